@@ -1,0 +1,73 @@
+# cierzo: two-pair SHDSL transceiver chip, IHP SG13G2, one flat level.
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 68000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+[decks]
+density = true
+
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func"]
+period_ns = 7.142
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = ["afe_clk"]
+modes = ["func", "shift"]
+period_ns = 27.126
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func", "shift"]
+period_ns = 40.0
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 40.0
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.port]]
+name = ["hi_data*", "hi_valid", "hi_start"]
+modes = ["func"]
+input_ns = [2.0, 18.0]
+against = "pin"
+
+[[timing.port]]
+name = ["ho_data*", "ho_valid", "ho_start", "hi_ready"]
+modes = ["func"]
+output_ns = [0.0, 20.0]
+load_ff = 10000
+against = "pin"
+
+[[timing.port]]
+name = ["hi_data*"]
+modes = ["shift"]
+input_ns = [2.0, 18.0]
+against = "pin"
+
+[[timing.port]]
+name = ["ho_data*"]
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+load_ff = 10000
+against = "pin"
+
+[[goal]]
+figure = "bench_pass_cycles"
+max = 64
+
+[[goal]]
+figure = "bench_payload_kbps"
+min = 5696
