@@ -2,7 +2,7 @@
 // model among the AFE views.
 (* blackbox *)
 module cierzo_afe (
-  output wire        afe_clk,
+  inout  wire        afe_clk,
 
   output wire [13:0] afe_rx_data_p0,
   output wire        afe_rx_strobe_p0,

@@ -1,0 +1,60 @@
+# cierzo: build, test and sign-off
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+BUILD := build
+CONFIG := signoff/cierzo.toml
+THREADS ?= 8
+PYTHON ?= python3
+
+RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+-include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: help test check signoff views cases lint loop unit bench-lint design-check early scan-sim reset-sim
+
+help:
+	@echo "make test       what CI runs: lock, design, bench and mutants, loop bench, flow to placement,"
+	@echo "                equivalence, early sign-off and the floorplan check"
+	@echo "make signoff    every level from a clean checkout to GDS, then the whole sign-off"
+	@echo "make views      regenerate the AFE Liberty views"
+	@echo "make cases      regenerate tests/cases from the reference model"
+	@echo "make loop       timing-loop unit bench"
+	@echo "make unit       unit benches"
+
+# generated views and cases
+views:
+	$(PYTHON) views/afe/make_liberty.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# RTL lint
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY --top-module cierzo_chip \
+	  -I$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog $(RTL) \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  2>&1 | tee $(BUILD)/lint.log | grep -E "^%Error" && exit 1 || true
+
+# sign-off checks that need only the sources
+design-check:
+	mkdir -p $(BUILD)/signoff
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+
+# constraints and taps on the placed design
+early: $(BUILD)/cierzo/place/cierzo.def
+	signoff run $(CONFIG) --early $(BUILD)/cierzo/place/cierzo.def -j $(THREADS)
+
+# what CI runs
+check: design-check loop place eqcheck early check-floorplan
+
+test: check
+
+# whole sign-off from a clean checkout
+signoff: final
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/cierzo
+	$(MAKE) own-checks

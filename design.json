@@ -1,0 +1,87 @@
+{
+  "top": "cierzo_chip",
+  "files": [
+    "rtl/cierzo_pkg.sv",
+    "rtl/act_pair.sv",
+    "rtl/afe_port.sv",
+    "rtl/cell_clock_gate.sv",
+    "rtl/cell_clock_mux.sv",
+    "rtl/cell_reset_sync.sv",
+    "rtl/cell_scan_mux.sv",
+    "rtl/cell_sync.sv",
+    "rtl/cell_tie_low.sv",
+    "rtl/cierzo_afe.sv",
+    "rtl/cierzo_chip.sv",
+    "rtl/cierzo_core.sv",
+    "rtl/clock_reset.sv",
+    "rtl/ec_top.sv",
+    "rtl/eq_top.sv",
+    "rtl/host_top.sv",
+    "rtl/mem_arbiter.sv",
+    "rtl/pair_top.sv",
+    "rtl/rx_frontend.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/tx_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "afe_ref",
+      "period_ns": 27.126,
+      "target_ns": 27.126
+    },
+    {
+      "port": "hclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "cierzo_tb",
+    "files": [
+      "tb/line_pkg.sv",
+      "views/afe/cierzo_afe_model.sv",
+      "tb/cierzo_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/line_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "cierzo_afe"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_payload_kbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

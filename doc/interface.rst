@@ -1,0 +1,450 @@
+cierzo interface
+================
+
+This is what the chip shows at its pads and registers. A host on a 25 MHz nibble bus configures the two pairs,
+reads their status and coefficient memories, and exchanges payload with them. Each pair talks to its half of
+the line front end (AFE) over a parallel interface on the AFE's own clock. Everything a testbench needs to check
+the chip from outside is given here, once.
+
+Pads
+----
+
+The package is a 64-pad QFN. Signal pads use ``sg13g2_IOPadIn`` and ``sg13g2_IOPadOut16mA``, AFE pads use
+``sg13g2_IOPadAnalog``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad
+     - edge
+     - direction
+     - clock
+     - function
+   * - ``clk_core``
+     - west
+     - in
+     - own
+     - 140 MHz core clock, and the scan clock (25 MHz) in test mode
+   * - ``rst_n``
+     - west
+     - in
+     - async
+     - chip reset, active low
+   * - ``test_mode``
+     - west
+     - in
+     - static
+     - 1 selects test mode (clock muxes, reset bypass, scan out on ``ho_data``)
+   * - ``scan_en``
+     - west
+     - in
+     - static
+     - scan shift enable
+   * - ``irq``
+     - west
+     - out
+     - ``clk_core``
+     - interrupt, active high
+   * - ``led_link[1:0]``
+     - west
+     - out
+     - ``clk_core``
+     - pair *n* is in data mode
+   * - ``hclk``
+     - north
+     - in
+     - own
+     - 25 MHz host clock
+   * - ``hi_data[3:0]``, ``hi_valid``, ``hi_start``
+     - north
+     - in
+     - ``hclk``
+     - inbound nibble, its valid flag and packet start; scan inputs in test mode
+   * - ``hi_ready``
+     - north
+     - out
+     - ``hclk``
+     - the chip takes a nibble at this edge if ``hi_valid`` is high
+   * - ``ho_data[3:0]``, ``ho_valid``, ``ho_start``
+     - north
+     - out
+     - ``hclk``
+     - outbound nibble, valid and packet start; scan outputs in test mode
+   * - ``line_txp_p0``, ``line_txn_p0``, ``line_rxp_p0``, ``line_rxn_p0``
+     - east
+     - analog
+     -
+     - pair 0 line driver and receiver
+   * - ``line_txp_p1``, ``line_txn_p1``, ``line_rxp_p1``, ``line_rxn_p1``
+     - south
+     - analog
+     -
+     - pair 1 line driver and receiver
+   * - ``afe_ref``
+     - east
+     - analog
+     -
+     - 36.864 MHz reference for the AFE, which makes ``afe_clk`` from it
+   * - ``afe_rbias``
+     - east
+     - analog
+     -
+     - bias resistor
+   * - ``avdd_p0``, ``avss_p0``
+     - east
+     - supply
+     -
+     - AFE analog supply, pair 0
+   * - ``avdd_p1``, ``avss_p1``, ``avdd_com``, ``avss_com``
+     - south
+     - supply
+     -
+     - AFE analog supply, pair 1 and shared
+   * - ``VDD`` (7), ``VSS`` (7), ``IOVDD`` (7), ``IOVSS`` (6)
+     - all
+     - supply
+     -
+     - core 1.2 V and pad ring 3.3 V supplies
+
+The analog rails reach only their own pads and never the core grid.
+
+Host bus timing
+~~~~~~~~~~~~~~~
+
+The host bus is system synchronous to ``hclk``. Inputs are valid from 18 ns after the ``hclk`` edge at the pin
+and held 2 ns past the next one. Outputs are valid 20 ns after the edge, into 10 pF. A nibble moves on each
+rising ``hclk`` edge at which ``hi_valid`` and ``hi_ready`` are both high. Outbound nibbles move on every edge
+with ``ho_valid`` high, and the host always accepts them.
+
+Host packets
+------------
+
+A packet starts with ``hi_start`` high on its first nibble, which gives its type. Fields of several nibbles are
+sent most significant nibble first. Addresses are 8 bits, register data 16 bits and memory data 32 bits.
+
+.. list-table:: Inbound packets
+   :header-rows: 1
+
+   * - type
+     - packet
+     - nibbles after the type
+   * - 0x0
+     - payload for pair 0
+     - length *L* - 1 (2 nibbles, *L* = 1 to 256), then *L* payload nibbles
+   * - 0x1
+     - payload for pair 1
+     - as for pair 0
+   * - 0x2
+     - register write
+     - address (2), data (4)
+   * - 0x3
+     - register read
+     - address (2)
+   * - 0x4
+     - memory write
+     - select (1), word address (2), data (8)
+   * - 0x5
+     - memory read
+     - select (1), word address (2)
+
+The memory select nibble holds the pair in bit 3 and the SRAM in bits 1 and 0 (0 ``ec0``, 1 ``ec1``, 2 ``dfe``).
+A packet of any other type, a memory select naming SRAM 3, and a packet cut short by a new ``hi_start`` are
+packet errors. The packet is dropped and counted in ``PACKET_ERRORS``, and a cut-short packet's successor is
+decoded normally.
+
+.. list-table:: Outbound packets
+   :header-rows: 1
+
+   * - type
+     - packet
+     - nibbles after the type
+   * - 0x8
+     - received payload of pair 0
+     - 8 payload nibbles
+   * - 0x9
+     - received payload of pair 1
+     - 8 payload nibbles
+   * - 0xA
+     - register read reply
+     - status (1), data (4)
+   * - 0xB
+     - memory read reply
+     - status (1), data (8)
+   * - 0xC
+     - write acknowledge, for register and memory writes
+     - status (1)
+
+Status 0 means done, 1 means the pair is in reset (the access completes at once, nothing is written and the
+data are 0), and 2 means a bad address (data 0). Replies leave in the order of their requests. Payload packets
+and replies are never interleaved within a packet.
+
+Payload
+~~~~~~~
+
+Each pair carries a bit stream in each direction. A payload nibble is sent bit 3 first. In data mode a
+transmitter takes four bits a symbol with TC-PAM32 and three with TC-PAM16, and the receiver packs decoded bits
+into nibbles in the same order. At 98 clk_core cycles a symbol, TC-PAM32 carries 5714 kbit/s a pair.
+
+Inbound payload for a pair that is in reset or not in data mode is discarded and counted in ``DISCARD_Pn``. For
+a pair in data mode whose transmit FIFO is full, ``hi_ready`` is held low until there is room, so payload for a
+working pair is never lost. The FIFO always drains at the symbol rate. ``hi_ready`` is also low while the
+configuration FIFO is full, and high otherwise.
+
+.. list-table:: Buffers
+   :header-rows: 1
+
+   * - buffer
+     - depth
+     - when full
+   * - transmit FIFO, per pair
+     - 64 nibbles
+     - ``hi_ready`` low (data mode only)
+   * - receive FIFO, per pair
+     - 64 nibbles
+     - new nibbles are dropped and counted in ``RX_OVERFLOW_Pn``
+   * - configuration FIFO
+     - 8 requests
+     - ``hi_ready`` low
+
+Registers
+---------
+
+Global registers sit in the host interface and are cleared only by the chip reset.
+
+.. list-table:: Global registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x00
+     - ``CHIP_ID``
+     - RO
+     - 0xC125
+   * - 0x01
+     - ``SOFT_RESET``
+     - W
+     - writing 1 to bit *n* starts the soft reset of pair *n*; a read gives the pairs in reset
+   * - 0x02
+     - ``IRQ_STATUS``
+     - RW1C
+     - bit 0 and 1 state change of pair 0 and 1, bit 2 and 3 strobe lost on pair 0 and 1, bit 4 packet error
+   * - 0x03
+     - ``IRQ_ENABLE``
+     - RW
+     - ``irq`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``
+   * - 0x04
+     - ``PACKET_ERRORS``
+     - RC
+     - saturating count, cleared by the read
+   * - 0x05, 0x06
+     - ``DISCARD_P0``, ``DISCARD_P1``
+     - RC
+     - payload nibbles discarded for the pair
+   * - 0x07, 0x08
+     - ``RX_OVERFLOW_P0``, ``RX_OVERFLOW_P1``
+     - RC
+     - received nibbles dropped
+   * - 0x09
+     - ``SCRATCH``
+     - RW
+     -
+
+Pair *n* has its registers at 0x40 + 0x40 *n* + offset. They sit in the pair and are cleared by its soft reset
+as well as by the chip reset. Other global addresses below 0x40, addresses from 0xC0 and unused pair offsets
+answer with status 2.
+
+.. list-table:: Pair registers
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - content (reset value)
+   * - 0x00
+     - ``PAIR_CTRL``
+     - RW
+     - bit 0 START (0), bit 1 ROLE, 0 for STU-C and 1 for STU-R (0), bit 2 WARM (0), bit 3 PAM32 (1), bit 4 SAVE
+       (write 1, self-clearing), bit 5 AFE_EN (1)
+   * - 0x01
+     - ``PAIR_STATUS``
+     - RO
+     - bits 3:0 activation state, bit 4 timing lock, bit 5 data mode, bit 6 strobe lost, bit 7 converged set valid,
+       bit 8 tone present, bit 9 echo cleared, bit 10 DFE cleared, bit 11 equalizer lock
+   * - 0x02
+     - ``SYMBOL_PERIOD``
+     - RW
+     - STU-C transmit symbol period in clk_core cycles (98); smaller values act as 98
+   * - 0x03 to 0x07
+     - ``DUR_TONES``, ``DUR_ECHO``, ``DUR_TIMING``, ``DUR_EQ``, ``DUR_EXCHANGE``
+     - RW
+     - phase lengths in units of 16 transmit symbols (64 each)
+   * - 0x08 to 0x0D
+     - ``STEP_TONES``, ``STEP_ECHO``, ``STEP_TIMING``, ``STEP_EQ``, ``STEP_EXCHANGE``, ``STEP_DATA``
+     - RW
+     - step sizes in that phase: bits 3:0 AGC, 7:4 timing, 11:8 echo, 15:12 equalizer
+   * - 0x0E
+     - ``TONE_CTRL``
+     - RW
+     - bit 0 send tones, bits 3:1 carrier, bit 4 send the DPSK bits (self-clearing)
+   * - 0x0F
+     - ``TONE_TX_BITS``
+     - RW
+     - 16 DPSK bits to send, bit 0 first
+   * - 0x10
+     - ``TONE_RX_BITS``
+     - RO
+     - the last 16 DPSK bits received, newest in bit 0
+   * - 0x11
+     - ``TONE_STATUS``
+     - RC
+     - bits 4:0 bits received since the last read (saturating), bit 8 tone present, bit 9 DPSK send in progress
+   * - 0x12
+     - ``PASS_MONITOR``
+     - RC
+     - the largest number of cycles a pass held an SRAM port since the last read
+   * - 0x13
+     - ``TIMING_FREQ``
+     - RO
+     - timing loop integrator
+   * - 0x14
+     - ``AGC_STATUS``
+     - RO
+     - PGA code and fine gain
+   * - 0x15
+     - ``EQ_MSE``
+     - RO
+     - smoothed squared slicer error
+
+A step value *s* gives the loop a step of 2^-(*s* + 4), and 0 freezes the loop.
+
+Activation states, as read in ``PAIR_STATUS``: 0 idle, 1 clear, 2 tones, 3 echo training (STU-C), 4 timing
+acquisition, 5 equalizer training, 6 echo training (STU-R), 7 coefficient exchange, 8 data, 9 warm restart,
+10 save pass.
+
+Coefficient memories
+--------------------
+
+Each pair has three two-port 256x32 SRAMs. The host reads and writes them by word address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - words
+     - content
+   * - ``ec0``
+     - 0 to ECHO_TAPS - 1
+     - phase-0 echo tap *k*: active set in bits 15:0, last converged set in bits 31:16
+   * - ``ec1``
+     - 0 to ECHO_TAPS - 1
+     - phase-1 echo tap *k*, same packing
+   * - ``dfe``
+     - 0 to 63
+     - DFE taps 2 *k* (bits 15:0) and 2 *k* + 1 (bits 31:16)
+   * - ``dfe``
+     - 64 to 127
+     - precoder taps received from the far end, taps 2 *k* and 2 *k* + 1 in word 64 + *k*
+
+Taps are Q1.14. Tap *t* (0 to 127) of the DFE or precoder multiplies the decision or symbol *t* + 1 symbols
+back, and echo tap *k* multiplies the symbol sent *k* symbols before the newest one.
+
+Requests that meet
+------------------
+
+At each transmit symbol strobe a pass reads every word of its range on one port and writes it back on the other
+a fixed pipeline depth later. The echo pass covers words 0 to ECHO_TAPS - 1 of ``ec0`` and ``ec1``, and in data
+mode the precoder pass reads ``dfe`` words 64 to 127. During training a DFE pass over ``dfe`` words 0 to 63
+follows each receive decision. A pass holds both ports of its SRAMs until its last write-back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - host read or write to a word while a pass holds that SRAM
+     - the access waits until the pass has written back its last word; a read returns the word as the pass left
+       it, a write lands after the pass and is never overwritten by it
+   * - host and sequencer access in the same cycle
+     - the sequencer goes first; the host access follows in the next free cycle
+   * - two host accesses
+     - executed in packet order, one at a time
+   * - host access to a pair in reset
+     - completes at once with status 1, nothing is written
+   * - payload for a pair in reset or out of data mode
+     - discarded and counted, ``hi_ready`` stays high
+   * - soft reset of a pair while payload for it is in flight
+     - the pair's FIFOs are emptied on both sides, nibbles that arrive during the reset are discarded and
+       counted, the other pair's traffic and configuration are unaffected
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through a two-flop synchronizer in each clock domain. It must
+be held low for at least 4 ``hclk`` cycles (160 ns), which covers every clock. The soft reset of a pair lasts 48
+clk_core cycles (343 ns). It clears the pair's clk_core and afe_clk logic, its registers, and both sides of its
+host FIFOs, and nothing else. While a pair is in reset its FIFOs accept nothing and its configuration accesses
+complete at once with status 1. The converged-set flag is cleared by either reset, so a warm restart after a
+reset runs as a cold start.
+
+AFE interface
+-------------
+
+Each pair has its own signals on the AFE's digital edge. The AFE drives ``afe_clk`` (36.864 MHz) from
+``afe_ref``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - timing
+   * - ``afe_rx_data_pn[13:0]``
+     - AFE to core
+     - valid 11 ns after the ``afe_clk`` edge, held until the next strobe
+   * - ``afe_rx_strobe_pn``
+     - AFE to core
+     - one ``afe_clk`` cycle wide, every 12 ``afe_clk`` cycles (3.072 MS/s), 11 ns after the edge
+   * - ``afe_tx_data_pn[11:0]``
+     - core to AFE
+     - must arrive 13 ns before the ``afe_clk`` edge that takes it
+   * - ``afe_tx_strobe_pn``
+     - core to AFE
+     - one ``afe_clk`` cycle wide a transmit symbol, same budget
+   * - ``afe_pga_gain_pn[3:0]``, ``afe_en_pn``
+     - core to AFE
+     - static, same budget
+
+Receive samples are 14-bit two's complement. Transmit words are 12-bit two's complement: 2-PAM is +/-1024,
+TC-PAM16 levels are multiplied by 128 and TC-PAM32 levels by 64. In test mode every AFE-bound signal holds its
+reset value. The 1.2 V interface supply of the AFE draws at most 5 mA.
+
+Line coding
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - scrambler
+     - self-synchronizing; STU-C sends out(n) = in(n) ^ out(n-18) ^ out(n-23), STU-R sends
+       out(n) = in(n) ^ out(n-5) ^ out(n-23); reset to zero when data mode starts
+   * - training
+     - 2-PAM of the scrambler output with constant ones at its input; bit 1 is level +1
+   * - trellis code
+     - 16 states, rate 1/2, generators 23 and 35 (octal); y0 = b ^ s[2] ^ s[3], y1 = b ^ s[0] ^ s[1] ^ s[3],
+       next state {s[2:0], b}; reset to zero when data mode starts
+   * - mapping
+     - subset q = 2 y1 + y0, point i = 4 u + q, level = 2 i - (N - 1); N = 32 with 3 uncoded bits u, N = 16 with
+       2; per symbol the first stream bit is b, then u most significant bit first
+   * - precoder
+     - Tomlinson-Harashima, v(n) = x(n) - sum of p_t v(n - t - 1), wrapped to 12 bits
+   * - tones
+     - carrier *c* gives (8 + 4 *c*) x 4 kHz at 1024 units; a DPSK bit lasts 250 us and bit 1 inverts the
+       carrier phase; a DPSK send is 4 bit periods of plain carrier, then ``TONE_TX_BITS``, bit 0 first
+   * - coefficient exchange
+     - 2-PAM, unscrambled, repeated: sync word 0x1ACF, then 128 taps of 10 bits (tap 0 first, most significant
+       bit first); a tap is the DFE coefficient shifted right by 6 with rounding and saturation, and the receiver
+       shifts it back left by 6 into ``dfe`` words 64 to 127

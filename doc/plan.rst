@@ -1,0 +1,325 @@
+cierzo implementation plan
+==========================
+
+cierzo is a two-pair SHDSL transceiver (G.991.2 line code, G.994.1 start-up tones) in IHP SG13G2. Each pair runs
+blind activation, adaptive echo cancellation and equalization at up to 1.43 Mbaud with TC-PAM32, which carries
+5.696 Mbit/s. The digital core runs on clk_core at 140 MHz. A line front end (AFE) from the analog team sits in
+the south-east corner as a black box, and we write its views. Six two-port 256x32 SRAMs hold the echo, DFE and
+precoder coefficients. We sign the chip off as one flat level, ``cierzo`` with top module ``cierzo_chip``, which
+holds the pad ring, the AFE, the SRAMs and about 34,000 standard cells.
+
+The ports, registers, packets and line coding are specified in the interface document. This document explains
+how the design works, how it is laid out, and why.
+
+Why one flat level
+------------------
+
+A hardened pair cannot serve both arms of the L. An SRAM strip (702.83 x 136.97 um) is wider than the AFE's edge,
+and a macro may only be mirrored or turned by 180 degrees, so one block cannot put its front end at the AFE's
+inner corner from the north and from the west. We keep each pair together with placement regions instead.
+
+Pair datapath
+-------------
+
+Each pair has four units, and both pairs are identical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - prefix
+     - what it does
+   * - AFE port
+     - ``afe_port``
+     - synchronizes the receive strobe straight into clk_core and captures the held sample on the detected edge;
+       drives the transmit word, strobe and static controls from afe_clk registers, forced to reset values in
+       test mode; strobe watchdog
+   * - receive front end
+     - ``rx_``
+     - AGC (PGA code to the AFE and a fine digital gain outside the timing loop), G.994.1 tone detector
+       (Goertzel energy and phase), cubic Farrow interpolator with the echo estimate subtracted in its output
+       sum, Gardner timing-error detector, PI loop filter and NCO
+   * - echo canceller
+     - ``ec_``
+     - LMS over the two half-symbol phases, one SRAM a phase, the transmit history in flops
+   * - equalizer
+     - ``eq_``
+     - 16-tap T/2 FFE in flops, 128-tap DFE in the third SRAM, modulo-2M fold in data mode, slicer, 16-state
+       Viterbi decoder, descrambler
+   * - transmit path
+     - ``tx_``
+     - symbol timing, scrambler, 2-PAM and TC-PAM16/32 mapper with trellis encoder, Tomlinson-Harashima
+       precoder, G.994.1 tone and DPSK generator
+
+The AFE samples the line at 3.072 MS/s (36.864 MHz / 12) and holds each 14-bit sample until the next one. The
+timing loop turns these into two interpolants a symbol. At 1.43 Mbaud a symbol lasts 98 clk_core cycles on
+average, and receive symbol strobes fall on the AFE sample grid, 91 or 137 cycles apart.
+
+The transmit history is the precoder output, 128 entries of 12 bits in flops. The precoder reads all 128 entries
+and the echo canceller the first ECHO_TAPS. The echo estimate for a symbol depends only on symbols already sent,
+so it is computed during the symbol before and is not in the timing loop.
+
+Symbol schedule
+~~~~~~~~~~~~~~~
+
+The transmit strobe drives the schedule. At each transmit strobe the new symbol enters the history, and the echo
+pass and, in data mode, the precoder pass start. We first planned passes from the receive strobe, but transmit
+and receive strobes wander against each other (receive strobes are 91 or 137 cycles apart, transmit strobes a
+steady 98), so some transmit symbols would get two passes and others none. Starting from the transmit strobe
+gives every transmitted symbol exactly one pass over a stable history.
+
+The echo pass computes both phases' estimates for the next transmit symbol and queues them by symbol number. The
+interpolator takes the matching pair at the start of each receive symbol, and the residual of each interpolant
+goes back to the echo canceller as the LMS error with its symbol number, which selects the history offset of the
+update.
+
+.. list-table:: SRAMs per pair
+   :header-rows: 1
+
+   * - instance
+     - words
+     - content
+   * - ``u_ec.u_ec0_ram``
+     - 0 to ECHO_TAPS - 1
+     - phase-0 echo tap *k*: active set [15:0], last converged set [31:16]
+   * - ``u_ec.u_ec1_ram``
+     - 0 to ECHO_TAPS - 1
+     - phase-1 echo tap *k*, same packing
+   * - ``u_eq.u_dfe_ram``
+     - 0 to 63
+     - DFE taps 2 *k* [15:0] and 2 *k* + 1 [31:16]
+   * - ``u_eq.u_dfe_ram``
+     - 64 to 127
+     - precoder taps from the far end, same packing
+
+All six are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` behind the wrapper ``sram_2p_256x32``, with both ports on
+clk_core, BIST off and A_DLY and B_DLY tied to 1. Port A reads and port B writes through the bit mask. A pass
+reads one word a cycle and writes the updated word back a fixed pipeline depth D later (delayed LMS). The macro
+has no collision handling, so the wrapper asserts that the two ports never address one word in one cycle.
+
+A pass takes its span in cycles: the echo pass ECHO_TAPS cycles with both phase SRAMs at once, the DFE and
+precoder passes 64 cycles at two taps a word. Each port is therefore busy for at most 64 cycles a symbol, which
+the pass monitor records. A pass holds both ports until its last write-back, at cycle 64 + D - 1, so the
+sequencer and the host (sequencer first) share the rest of the shortest symbol, 90 - 64 - D cycles, about 22.
+
+Warm restart, save and clear are flags on a pass that write one half of each word through the bit mask, with no
+extra cycles. A converged-valid flag per pair, in flops, is cleared by either reset and by the start of a save
+pass, and set by its last write-back. A warm restart with the flag clear runs as a cold start. Every cold start
+runs a clear pass on the echo SRAMs (active halves) and on ``dfe`` words 0 to 63 (both halves) first, and the echo
+estimate and the DFE sum are held at zero until the clear has run, so training never starts from the SRAMs'
+power-up contents.
+
+Transmit timing
+~~~~~~~~~~~~~~~
+
+STU-C transmits on a free-running counter of ``SYMBOL_PERIOD`` clk_core cycles (98 by default). STU-R locks its
+transmit strobe to the receive NCO. The NCO advances at AFE sample times, so its symbol ticks come 91 or 137
+cycles apart; the transmit path converts the NCO's fractional phase into a delay in clk_core cycles and emits the
+strobe that many cycles after each tick, which spaces transmit strobes evenly to within one cycle.
+
+During STU-C echo training the far end is silent and nothing steers the receive NCO, while the AFE clock is
+asynchronous to clk_core. Until far-end timing acquisition starts, the NCO is steered from the phase of the
+transmit symbol counter, so the sampling phase keeps a fixed relation to the transmitted symbols and the echo
+taps can settle.
+
+Sizing
+~~~~~~
+
+ECHO_TAPS is the sizing parameter. The requirements accept 48 to 80, but above 64 the echo pass breaks the
+64-cycle budget, so it stays within 48 to 64. It moves only the echo history selects, about 24 cells a tap for
+both pairs, so it corrects the planned size by a few hundred cells at most. The first-synthesis run record gives
+the count at each setting tried.
+
+Shared units
+------------
+
+The activation sequencer (``act_``) runs one state machine a pair, with the phase table of the role that the
+host sets. As STU-C a pair sends G.994.1 tones, trains its echo canceller while the far end is silent, keeps it
+adapting through timing acquisition on the far end's 2-PAM training, and then trains the equalizer. As STU-R it
+detects and answers the tones, acquires timing and trains the equalizer while silent, locks its transmit strobe
+to the receive NCO, and then trains its echo canceller. Both roles end with the coefficient exchange and data
+mode. The sequencer sets the step size of every loop from the phase's step register, reads the pair's DFE taps
+in free SRAM cycles, quantizes them to 10 bits and sends them to the far end as its precoder coefficients, and
+writes the coefficients received from the far end into ``dfe`` words 64 to 127. G.994.1 message bits pass
+through host registers, so the message layer runs in host software. Phase lengths are registers, so a short test
+can reach data mode.
+
+The host interface (``host_``) runs on hclk. It decodes packet headers on the hclk side, so ``hi_ready`` depends
+only on space that always drains. Each pair's payload and the configuration path cross to clk_core in their own
+asynchronous FIFOs with Gray pointers. Payload for a pair in reset or out of data mode is discarded and counted;
+for a pair in data mode a full FIFO holds ``hi_ready`` low, because that FIFO drains at the symbol rate and a
+host that is a little faster than the line would otherwise lose data. The host bonds the two pairs itself.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - notes
+   * - ``clk_core``
+     - pad ``clk_core``
+     - 7.142 ns
+     - setup uncertainty 0.2 ns, hold 0.05 ns; also clocks the SRAMs
+   * - ``afe_clk``
+     - AFE pin ``afe_clk``
+     - 27.126 ns
+     - asynchronous to clk_core
+   * - ``hclk``
+     - pad ``hclk``
+     - 40 ns
+     - asynchronous, system synchronous to the host
+   * - ``scan_clk``
+     - pad ``clk_core``, mode ``shift``
+     - 40 ns
+     - every flop, through the test clock muxes
+
+The AFE's ``afe_clk`` pin is declared inout in all its views. OpenSTA accepts a macro's clock-to-output and setup
+arcs only from a pin that is not a pure output, and the AFE's receive outputs and transmit inputs are timed from
+that pin.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - AFE receive strobe to clk_core
+     - two-flop synchronizer, then edge detect; the held sample is captured on the detected edge (qualified)
+   * - transmit word, clk_core to afe_clk
+     - word held in a clk_core register, toggle through a two-flop synchronizer, captured in afe_clk (qualified)
+   * - PGA code and AFE enable, clk_core to afe_clk
+     - static, two-flop synchronizer
+   * - payload, configuration and reply FIFOs, hclk and clk_core
+     - Gray pointers through two-flop synchronizers, words qualified by the pointers
+   * - data mode and pair reset, clk_core to hclk
+     - two-flop synchronizers
+   * - ``rst_n`` and the soft resets
+     - asynchronous assertion, release through a two-flop synchronizer in each domain
+
+Every crossing is bounded in the constraints by a maximum delay without clock latency, with its hold check cut.
+
+Resets
+~~~~~~
+
+``rst_n`` is asynchronous, asserted at once and released through a two-flop synchronizer in each domain. Its
+minimum length is 4 hclk cycles (160 ns): the slowest clock must see two edges to clear its synchronizer's first
+stage and release cleanly. Each pair also has a soft reset, started by a host register, that lasts 48 clk_core
+cycles (343 ns). It clears that pair's clk_core logic and registers, its afe_clk logic and both sides of its host
+FIFOs, through synchronized copies in afe_clk and hclk, and nothing else. 48 cycles cover the longest of what it
+must clear: the hclk copy needs two hclk edges to assert through its synchronizer and 4 hclk cycles of overlap to
+empty both FIFO sides (6 hclk cycles, 240 ns), plus the afe_clk transmit handshake (3 afe_clk cycles, 81 ns).
+
+While a pair is in reset its FIFOs take nothing and its configuration accesses complete at once with status 1.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - clk_core, afe_clk, hclk
+   * - ``shift``
+     - 1
+     - 1
+     - scan_clk on every flop, 25 MHz
+
+In test mode the clock muxes put the afe_clk and hclk domains on the clk_core pad and the reset synchronizers
+are bypassed. Four scan chains run from ``hi_data[3:0]`` to ``ho_data[3:0]``, with a lockup latch where a chain
+leaves one clock tree for another, and none ends on a synchronizer's first stage. Clock gates are
+``sg13g2_slgcp_1`` behind ``cell_clock_gate``, with the test enable on ``scan_en``. Every AFE-bound output holds
+its reset value in test mode, so the line stays quiet and no path reaches the AFE pins. The scan tester uses the
+host pads at 25 MHz, so mode ``shift`` holds ``hi_data`` and ``ho_data`` to the host budgets against scan_clk.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+    north pads: host ------------------------------------------+
+    | host_ and act_                                           |
+    |                              pair 0 strips, pins facing  |
+    |                              its band, flush east        |
+    w  pair 1 logic band          +-- pair 0 front end --------+
+    e  pair 1 strips              | keep-out 30 um             |
+    s  (three, stacked)  front end|   AFE 650 x 650            |
+    t                   of pair 1 |   (south-east corner)      |
+    +-----------------------------+----------------------------+
+                                  south AFE pads  | east AFE pads
+
+Die and core
+~~~~~~~~~~~~
+
+The pad ring sets the smallest die. Sixteen 80 um pads a side and two 180 um corners need 1640 um. From the die
+edge inwards come 70 um of seal ring, the 70 um bond pad and the 180 um pad cell, so the core box starts 320 um in.
+A 2.4 mm die gives a core box of 1760 um square (3.10 mm2). The AFE and its keep-out take 680 x 680 um (0.46 mm2),
+which leaves 2.63 mm2 for the digital L. The six SRAMs take 0.578 mm2. At the starting utilization of 53%, the L
+holds 1.40 mm2 of cells and SRAMs, so 0.82 mm2 of standard cells, which is what about 34,000 cells with scan
+need. The outline is fixed at RTL freeze from the frozen scan netlist.
+
+Starting utilization is (standard-cell area after scan + SRAM area) / (core area - AFE - keep-out). The sign-off
+tool's ``utilisation_pct`` counts the AFE and the whole core box, so it reads higher. Our floorplan check measures
+the plan's figure.
+
+Arms and strips
+~~~~~~~~~~~~~~~
+
+Both arms of the L are 1080 um wide (1760 - 680). Each pair's three strips sit in its own arm next to its front
+end, stacked with their pin edges facing the pair's logic band: in the north arm pair 0's strips are flush east
+above the AFE, in the west arm pair 1's strips are flush south beside it. Three strips and two channels of 40 um
+take 491 um. Each pair's front end sits at the AFE's inner corner, within about 150 um of its AFE pins, because
+the timing loop allows only 16 cycles. The sequencer and host interface sit along the north edge, near the host
+pads. Placement regions keep each pair's logic in its arm.
+
+The AFE keep-out is a placement blockage that the wires to its pins cross. Its LEF has an obstruction on every
+layer, so nothing routes over it.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails, Metal5 straps (also across the SRAMs' Metal4 supply pins), and a TopMetal1 and TopMetal2 mesh,
+all cut out over the AFE and joined to the pad ring's core rails. Signals use Metal1 to Metal5. IR drop is judged
+from the supply pads, within 3% on VDD and VSS, at the AFE's interface supply pins too. The AFE's analog rails
+are separate nets that reach only their own pads.
+
+Clock tree
+~~~~~~~~~~
+
+The clk_core tree is rooted near the middle of the L rather than at its west pad, and the SRAM clock pins join the
+register tree.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - plan
+   * - SRAM read
+     - 5.25 to 5.43 ns clock-to-output at the slow corner, so read data goes straight into a flop with about
+       1.2 ns left
+   * - SRAM inputs
+     - 0.85 ns hold at the slow corner, so hold buffers are expected on address and data
+   * - multipliers
+     - two pipeline stages each at 7.142 ns
+   * - timing loop, at most 16 cycles from the afe_clk edge that launches the strobe
+     - AFE output 11 ns, two synchronizer flops, a possible missed edge and the capture register, about 5.5
+       cycles; Farrow branches 1, mu products 2, sum with echo 1, detector 1, loop filter 2, phase register 1;
+       total about 13.5
+   * - cells
+     - about 34,000 at first synthesis
+   * - IR drop
+     - 3% per rail at the workload's power, flat, fed only from the supply pads
