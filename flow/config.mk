@@ -1,0 +1,52 @@
+# cierzo_chip on ihp-sg13g2: one flat level with the pad ring, the AFE and six SRAMs
+
+export DESIGN_NAME = cierzo_chip
+export DESIGN_NICKNAME = cierzo
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+HOOKS := $(FLOW_DIR)hooks
+PROJECT_DIR := $(abspath $(FLOW_DIR)..)
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# inputs
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export ADDITIONAL_LEFS = $(KIT)/sg13g2_sram/lef/$(SRAM).lef $(PROJECT_DIR)/views/afe/cierzo_afe.lef
+export ADDITIONAL_SLOW_LIBS = $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib \
+  $(wildcard $(PROJECT_DIR)/views/afe/cierzo_afe_slow.lib)
+export ADDITIONAL_FAST_LIBS = $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib \
+  $(wildcard $(PROJECT_DIR)/views/afe/cierzo_afe_fast.lib)
+export ADDITIONAL_TYP_LIBS = $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib \
+  $(wildcard $(PROJECT_DIR)/views/afe/cierzo_afe_typ.lib)
+export CORNERS = slow fast
+export NUM_CORES = 8
+
+# floorplan
+# The outline comes from the synthesized netlist (outline.py), for 53% starting utilization of the L.
+export FOOTPRINT_TCL = $(HOOKS)/pad_ring.tcl
+export MAKE_TRACKS = $(HOOKS)/tracks.tcl
+export FASTROUTE_TCL = $(HOOKS)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
+export DONT_BUFFER_PORTS = 1
+export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+  sg13g2_dllrq_1
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# macros and regions
+export MACRO_PLACEMENT_TCL = $(HOOKS)/macros.tcl
+export MACRO_PLACE_HALO = 20 20
+
+# power grid
+export PDN_TCL = $(HOOKS)/pdn.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_checks.tcl
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# outline, written by the flow from the netlist
+include $(CIERZO_BUILD)/outline.mk
