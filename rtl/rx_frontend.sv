@@ -1,3 +1,5 @@
+// Receive front end of one pair: timing recovery with the Farrow interpolator and echo subtraction in the
+// loop, gain control outside it, and the handshake tone detector on the raw samples.
 module rx_frontend
   import cierzo_pkg::*;
 (
@@ -46,4 +48,78 @@ module rx_frontend
   output logic                   dpsk_bit,
   output logic                   dpsk_valid
 );
+  // interpolant request
+  logic        interp_due;
+  logic        interp_phase;
+  logic [9:0]  mu;
+  logic [9:0]  mu_square;
+  logic [9:0]  mu_cube;
+
+  rx_interp u_interp (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .rx_sample       (rx_sample),
+    .rx_sample_valid (rx_sample_valid),
+    .interp_due      (interp_due),
+    .interp_phase    (interp_phase),
+    .mu              (mu),
+    .mu_square       (mu_square),
+    .mu_cube         (mu_cube),
+    .echo_p0         (echo_p0),
+    .echo_p1         (echo_p1),
+    .residual        (residual),
+    .residual_valid  (residual_valid),
+    .residual_phase  (residual_phase)
+  );
+
+  rx_timing u_timing (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .rx_sample_valid  (rx_sample_valid),
+    .residual         (residual),
+    .residual_valid   (residual_valid),
+    .residual_phase   (residual_phase),
+    .timing_step      (timing_step),
+    .timing_enable    (timing_enable),
+    .nco_steer        (nco_steer),
+    .tx_strobe        (tx_strobe),
+    .interp_due       (interp_due),
+    .interp_phase     (interp_phase),
+    .mu               (mu),
+    .mu_square        (mu_square),
+    .mu_cube          (mu_cube),
+    .rx_symbol_start  (rx_symbol_start),
+    .nco_symbol_tick  (nco_symbol_tick),
+    .nco_fraction     (nco_fraction),
+    .timing_lock      (timing_lock),
+    .timing_frequency (timing_frequency)
+  );
+
+  rx_agc u_agc (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .rx_sample       (rx_sample),
+    .rx_sample_valid (rx_sample_valid),
+    .agc_step        (agc_step),
+    .residual        (residual),
+    .residual_valid  (residual_valid),
+    .residual_phase  (residual_phase),
+    .pga_gain        (pga_gain),
+    .agc_status      (agc_status),
+    .eq_sample       (eq_sample),
+    .eq_sample_valid (eq_sample_valid),
+    .eq_sample_phase (eq_sample_phase)
+  );
+
+  rx_tone u_tone (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .rx_sample       (rx_sample),
+    .rx_sample_valid (rx_sample_valid),
+    .tone_carrier    (tone_carrier),
+    .tone_present    (tone_present),
+    .dpsk_bit        (dpsk_bit),
+    .dpsk_valid      (dpsk_valid)
+  );
+
 endmodule
