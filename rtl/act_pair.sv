@@ -1,3 +1,4 @@
+// Activation sequencer of one pair: register block, state machine and coefficient exchange.
 module act_pair
   import cierzo_pkg::*;
 (
@@ -73,4 +74,125 @@ module act_pair
   input  logic                   mem_ack,
   input  logic [31:0]            mem_rdata
 );
+
+  logic              start;
+  logic              warm;
+  logic              save_request;
+  logic              send_tones;
+  logic [4:0][15:0]  phase_duration;
+  logic [5:0][15:0]  phase_step;
+  logic [3:0]        state;
+  logic              echo_cleared;
+  logic              dfe_cleared;
+  logic              exchange_active;
+  logic              exchange_rx_done;
+  logic              exchange_tx_done;
+  logic              clear_request;
+
+  assign ec_save = save_request;
+  assign ec_clear = clear_request;
+  assign dfe_clear = clear_request;
+
+  act_regs u_regs (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .reg_wr                (reg_wr),
+    .reg_rd                (reg_rd),
+    .reg_addr              (reg_addr),
+    .reg_wdata             (reg_wdata),
+    .reg_rdata             (reg_rdata),
+    .state                 (state),
+    .data_mode             (data_mode),
+    .echo_cleared          (echo_cleared),
+    .dfe_cleared           (dfe_cleared),
+    .strobe_lost           (strobe_lost),
+    .timing_lock           (timing_lock),
+    .timing_frequency      (timing_frequency),
+    .agc_status            (agc_status),
+    .tone_present          (tone_present),
+    .dpsk_bit              (dpsk_bit),
+    .dpsk_valid            (dpsk_valid),
+    .dpsk_busy             (dpsk_busy),
+    .eq_mse                (eq_mse),
+    .eq_lock               (eq_lock),
+    .converged_valid       (converged_valid),
+    .ec_pass_cycles        (ec_pass_cycles),
+    .ec_pass_cycles_valid  (ec_pass_cycles_valid),
+    .dfe_pass_cycles       (dfe_pass_cycles),
+    .dfe_pass_cycles_valid (dfe_pass_cycles_valid),
+    .start                 (start),
+    .role                  (role),
+    .warm                  (warm),
+    .pam32                 (pam32),
+    .save_request          (save_request),
+    .afe_enable            (afe_enable),
+    .symbol_period         (symbol_period),
+    .phase_duration        (phase_duration),
+    .phase_step            (phase_step),
+    .send_tones            (send_tones),
+    .tone_carrier          (tone_carrier),
+    .dpsk_send             (dpsk_send),
+    .dpsk_bits             (dpsk_bits)
+  );
+
+  act_fsm u_fsm (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .start            (start),
+    .role             (role),
+    .warm             (warm),
+    .save_request     (save_request),
+    .send_tones       (send_tones),
+    .phase_duration   (phase_duration),
+    .phase_step       (phase_step),
+    .tx_strobe        (tx_strobe),
+    .strobe_lost      (strobe_lost),
+    .tone_present     (tone_present),
+    .dpsk_busy        (dpsk_busy),
+    .ec_clear_done    (ec_clear_done),
+    .ec_warm_done     (ec_warm_done),
+    .dfe_clear_done   (dfe_clear_done),
+    .converged_valid  (converged_valid),
+    .exchange_rx_done (exchange_rx_done),
+    .exchange_tx_done (exchange_tx_done),
+    .state            (state),
+    .echo_cleared     (echo_cleared),
+    .dfe_cleared      (dfe_cleared),
+    .exchange_active  (exchange_active),
+    .tx_mode          (tx_mode),
+    .rx_mode          (rx_mode),
+    .timing_enable    (timing_enable),
+    .nco_steer        (nco_steer),
+    .precoder_enable  (precoder_enable),
+    .agc_step         (agc_step),
+    .timing_step      (timing_step),
+    .echo_step        (echo_step),
+    .ffe_step         (ffe_step),
+    .dfe_step         (dfe_step),
+    .ec_clear         (clear_request),
+    .ec_warm          (ec_warm),
+    .data_mode        (data_mode),
+    .state_change     (state_change)
+  );
+
+  act_exchange u_exchange (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .active         (exchange_active),
+    .rx_done        (exchange_rx_done),
+    .tx_done        (exchange_tx_done),
+    .exchange_bit   (exchange_bit),
+    .exchange_valid (exchange_valid),
+    .exchange_take  (exchange_take),
+    .rx_bit         (rx_bit),
+    .rx_bit_valid   (rx_bit_valid),
+    .mem_req        (mem_req),
+    .mem_we         (mem_we),
+    .mem_ram        (mem_ram),
+    .mem_addr       (mem_addr),
+    .mem_wdata      (mem_wdata),
+    .mem_ack        (mem_ack),
+    .mem_rdata      (mem_rdata)
+  );
+
 endmodule
