@@ -1,7 +1,7 @@
 // Transmit history of one pair: the last HISTORY_DEPTH transmit words in flops,
 // newest in entry 0. The shift register runs on a clock gated by tx_strobe, so it
-// moves once a symbol. Two read ports serve the precoder pass over the whole
-// history and one serves the echo pass, which reads one entry a cycle.
+// moves once a symbol. Two read ports serve the precoder pass, which reads entries
+// 2k and 2k+1 together, and one serves the echo pass, which reads one entry a cycle.
 module ec_history
   import cierzo_pkg::*;
 #(
@@ -27,6 +27,8 @@ module ec_history
   logic                   shift_clk;
   logic [TX_SYMBOL_W-1:0] history [HISTORY_DEPTH];
   logic [TX_SYMBOL_W-1:0] pass_window [HISTORY_DEPTH];
+  logic [TX_SYMBOL_W-1:0] even_entries [HISTORY_DEPTH/2];
+  logic [TX_SYMBOL_W-1:0] odd_entries [HISTORY_DEPTH/2];
 
   cell_clock_gate u_shift_gate (
     .clk         (clk),
@@ -50,8 +52,16 @@ module ec_history
   end
 
   // precoder reads
-  assign precoder_data_a = history[precoder_addr_a];
-  assign precoder_data_b = history[precoder_addr_b];
+  // Port a only ever reads even entries and port b odd ones, so each select spans half the history.
+  always_comb begin
+    for (int i = 0; i < HISTORY_DEPTH / 2; i++) begin
+      even_entries[i] = history[2*i];
+      odd_entries[i] = history[2*i+1];
+    end
+  end
+
+  assign precoder_data_a = even_entries[precoder_addr_a[6:1]];
+  assign precoder_data_b = odd_entries[precoder_addr_b[6:1]];
 
   // echo pass read
   always_comb begin
