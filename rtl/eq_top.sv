@@ -1,3 +1,6 @@
+// Equalizer of one pair: FFE, DFE with its SRAM, fold and slicer, trellis decoder, descrambler and packer.
+// Training modes slice 2-PAM and adapt both filters. Data mode folds the precoded signal, decodes the trellis
+// code and runs the precoder pass for the transmit path.
 module eq_top
   import cierzo_pkg::*;
 (
@@ -49,4 +52,208 @@ module eq_top
   output logic                   mem_ack,
   output logic [31:0]            mem_rdata
 );
+
+  logic       training;
+  logic       data_mode;
+  logic       receiving;
+  logic       data_mode_seen;
+  logic       pam32_held;
+  logic       role_held;
+  logic [3:0] ffe_step_held;
+  logic [3:0] dfe_step_held;
+  logic       data_start;
+
+  logic signed [20:0]         z;
+  logic                       z_valid;
+  logic signed [22:0]         feedback;
+  logic signed [SIGNAL_W-1:0] slice_input;
+  logic                       slice_input_valid;
+  logic                       decision;
+  logic signed [SIGNAL_W-1:0] error;
+  logic                       error_valid;
+  logic [31:0]                error_square;
+  logic                       error_square_valid;
+
+  logic       symbol_bit;
+  logic [2:0] symbol_uncoded;
+  logic       symbol_valid;
+  logic       payload_bit;
+  logic       payload_bit_valid;
+
+  logic        ram_read_enable;
+  logic [7:0]  ram_read_addr;
+  logic [31:0] ram_read_data;
+  logic        ram_write_enable;
+  logic [7:0]  ram_write_addr;
+  logic [31:0] ram_write_data;
+  logic [31:0] ram_write_mask;
+
+  // receive mode and settings, registered at the boundary
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      training <= 1'b0;
+      data_mode <= 1'b0;
+      receiving <= 1'b0;
+      data_mode_seen <= 1'b0;
+      pam32_held <= 1'b0;
+      role_held <= 1'b0;
+      ffe_step_held <= '0;
+      dfe_step_held <= '0;
+    end else begin
+      training <= (rx_mode == RX_PAM2) || (rx_mode == RX_EXCHANGE);
+      data_mode <= (rx_mode == RX_DATA);
+      receiving <= (rx_mode != RX_IDLE);
+      data_mode_seen <= data_mode;
+      pam32_held <= pam32;
+      role_held <= role;
+      ffe_step_held <= ffe_step;
+      dfe_step_held <= dfe_step;
+    end
+  end
+
+  assign data_start = data_mode && !data_mode_seen;
+
+  // equalizer and slicer
+  eq_ffe u_ffe (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .sample             (eq_sample),
+    .sample_valid       (eq_sample_valid),
+    .sample_phase       (eq_sample_phase),
+    .enable             (receiving),
+    .step               (ffe_step_held),
+    .z                  (z),
+    .z_valid            (z_valid),
+    .error              (error),
+    .error_valid        (error_valid),
+    .error_square       (error_square),
+    .error_square_valid (error_square_valid)
+  );
+
+  eq_slicer u_slicer (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .z                 (z),
+    .z_valid           (z_valid),
+    .feedback          (feedback),
+    .data_mode         (data_mode),
+    .pam32             (pam32_held),
+    .slice_input       (slice_input),
+    .slice_input_valid (slice_input_valid),
+    .decision          (decision),
+    .error             (error),
+    .error_valid       (error_valid)
+  );
+
+  // DFE, clear and precoder passes
+  eq_dfe_pass u_pass (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .training           (training),
+    .decision           (decision),
+    .error              (error),
+    .decision_valid     (error_valid),
+    .step               (dfe_step_held),
+    .feedback           (feedback),
+    .clear_request      (dfe_clear_request),
+    .clear_done         (dfe_clear_done),
+    .tx_strobe          (tx_strobe),
+    .precoder_enable    (precoder_enable),
+    .hist_addr_a        (hist_addr_a),
+    .hist_addr_b        (hist_addr_b),
+    .hist_data_a        (hist_data_a),
+    .hist_data_b        (hist_data_b),
+    .precoder_sum       (precoder_sum),
+    .precoder_sum_valid (precoder_sum_valid),
+    .pass_cycles        (pass_cycles),
+    .pass_cycles_valid  (pass_cycles_valid),
+    .mem_req            (mem_req),
+    .mem_we             (mem_we),
+    .mem_addr           (mem_addr),
+    .mem_wdata          (mem_wdata),
+    .mem_ack            (mem_ack),
+    .mem_rdata          (mem_rdata),
+    .ram_read_enable    (ram_read_enable),
+    .ram_read_addr      (ram_read_addr),
+    .ram_read_data      (ram_read_data),
+    .ram_write_enable   (ram_write_enable),
+    .ram_write_addr     (ram_write_addr),
+    .ram_write_data     (ram_write_data),
+    .ram_write_mask     (ram_write_mask)
+  );
+
+  sram_2p_256x32 u_dfe_ram (
+    .clk          (clk),
+    .read_enable  (ram_read_enable),
+    .read_addr    (ram_read_addr),
+    .read_data    (ram_read_data),
+    .write_enable (ram_write_enable),
+    .write_addr   (ram_write_addr),
+    .write_data   (ram_write_data),
+    .write_mask   (ram_write_mask)
+  );
+
+  // training decisions
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_bit <= 1'b0;
+      rx_bit_valid <= 1'b0;
+    end else begin
+      rx_bit_valid <= error_valid && training;
+      if (error_valid) begin
+        rx_bit <= decision;
+      end
+    end
+  end
+
+  // data mode decoding
+  eq_viterbi u_viterbi (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .start             (data_start),
+    .pam32             (pam32_held),
+    .slice_input       (slice_input),
+    .slice_input_valid (slice_input_valid && data_mode),
+    .symbol_bit        (symbol_bit),
+    .symbol_uncoded    (symbol_uncoded),
+    .symbol_valid      (symbol_valid)
+  );
+
+  eq_descrambler u_descrambler (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start          (data_start),
+    .role           (role_held),
+    .pam32          (pam32_held),
+    .symbol_bit     (symbol_bit),
+    .symbol_uncoded (symbol_uncoded),
+    .symbol_valid   (symbol_valid),
+    .bit_out        (payload_bit),
+    .bit_valid      (payload_bit_valid)
+  );
+
+  eq_packer u_packer (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (data_start),
+    .bit_in       (payload_bit),
+    .bit_valid    (payload_bit_valid),
+    .nibble       (rx_payload_data),
+    .nibble_valid (rx_payload_valid)
+  );
+
+  // status
+  eq_monitor u_monitor (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .enable             (receiving),
+    .error_square       (error_square),
+    .error_square_valid (error_square_valid),
+    .mse                (eq_mse),
+    .lock               (eq_lock)
+  );
+
 endmodule
