@@ -32,6 +32,32 @@ views:
 cases:
 	$(PYTHON) model/gen_cases.py
 
+# kit models for the project's own benches
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+UNIT_RTL := $(filter-out rtl/cierzo_chip.sv rtl/cierzo_afe.sv,$(RTL))
+UNIT_BENCHES := $(sort $(basename $(notdir $(wildcard tb/unit/*_tb.sv))))
+
+# unit benches, each must end in BENCH PASS
+unit:
+	@mkdir -p $(BUILD)/unit
+	@for bench in $(UNIT_BENCHES); do \
+	  $(UNIT_SIM) $(UNIT_RTL) $(KIT_MODELS) tb/unit/$$bench.sv --top $$bench > $(BUILD)/unit/$$bench.log 2>&1 || true; \
+	  if [ "$$(tail -n 1 $(BUILD)/unit/$$bench.log)" = "BENCH PASS" ]; then echo "PASS $$bench"; \
+	  else echo "FAIL $$bench"; tail -n 5 $(BUILD)/unit/$$bench.log; exit 1; fi; \
+	done
+
+# timing loop, at most 16 clk_core cycles from the afe_clk edge that launches the strobe
+LOOP_LIMIT := 16
+loop:
+	@mkdir -p $(BUILD)/unit
+	$(UNIT_SIM) $(UNIT_RTL) $(KIT_MODELS) tb/rx_loop_tb.sv --top rx_loop_tb > $(BUILD)/unit/rx_loop_tb.log 2>&1
+	@test "$$(tail -n 1 $(BUILD)/unit/rx_loop_tb.log)" = "BENCH PASS"
+	@awk '/^FIGURE loop_cycles/ { found = 1; print; if ($$3 > $(LOOP_LIMIT)) bad = 1 } \
+	  END { if (!found) { print "no FIGURE loop_cycles"; exit 1 } exit bad }' $(BUILD)/unit/rx_loop_tb.log
+
 # RTL lint
 lint:
 	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY --top-module cierzo_chip \

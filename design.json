@@ -2,7 +2,10 @@
   "top": "cierzo_chip",
   "files": [
     "rtl/cierzo_pkg.sv",
+    "rtl/act_exchange.sv",
+    "rtl/act_fsm.sv",
     "rtl/act_pair.sv",
+    "rtl/act_regs.sv",
     "rtl/afe_port.sv",
     "rtl/cell_clock_gate.sv",
     "rtl/cell_clock_mux.sv",
@@ -14,14 +17,40 @@
     "rtl/cierzo_chip.sv",
     "rtl/cierzo_core.sv",
     "rtl/clock_reset.sv",
+    "rtl/ec_history.sv",
+    "rtl/ec_lms.sv",
+    "rtl/ec_multiplier.sv",
     "rtl/ec_top.sv",
+    "rtl/eq_descrambler.sv",
+    "rtl/eq_dfe_pass.sv",
+    "rtl/eq_ffe.sv",
+    "rtl/eq_monitor.sv",
+    "rtl/eq_multiplier.sv",
+    "rtl/eq_packer.sv",
+    "rtl/eq_slicer.sv",
     "rtl/eq_top.sv",
+    "rtl/eq_viterbi.sv",
+    "rtl/host_config.sv",
+    "rtl/host_event_cross.sv",
+    "rtl/host_fifo.sv",
+    "rtl/host_regs.sv",
+    "rtl/host_rx_packet.sv",
     "rtl/host_top.sv",
+    "rtl/host_tx_packet.sv",
     "rtl/mem_arbiter.sv",
     "rtl/pair_top.sv",
+    "rtl/rx_agc.sv",
     "rtl/rx_frontend.sv",
+    "rtl/rx_interp.sv",
+    "rtl/rx_mult.sv",
+    "rtl/rx_timing.sv",
+    "rtl/rx_tone.sv",
     "rtl/sram_2p_256x32.sv",
-    "rtl/tx_top.sv"
+    "rtl/tx_scrambler.sv",
+    "rtl/tx_timing.sv",
+    "rtl/tx_tone.sv",
+    "rtl/tx_top.sv",
+    "rtl/tx_trellis.sv"
   ],
   "inc": [],
   "clocks": [

@@ -21,7 +21,7 @@ CIERZO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stage is redone when the content of its inputs changes: each one's sum is rewritten only then.
 define content_sum
 	@mkdir -p $(dir $@)
-	@sha256sum $^ $(1) | sha256sum > $@.new
+	@sha256sum $(filter-out cierzo-always,$^) $(1) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 .PHONY: cierzo-always

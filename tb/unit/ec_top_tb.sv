@@ -401,9 +401,9 @@ module ec_top_tb;
       end
     end
 
-    // history read ports
-    hist_addr_a = 7'($urandom);
-    hist_addr_b = 7'($urandom);
+    // history read ports: the precoder pass reads an even entry on port a and the odd one above it on port b
+    hist_addr_a = {6'($urandom), 1'b0};
+    hist_addr_b = {6'($urandom), 1'b1};
   end
 
   // estimate handoff, checked the cycle after rx_symbol_start
