@@ -80,6 +80,7 @@
     "files": [
       "tb/line_pkg.sv",
       "views/afe/cierzo_afe_model.sv",
+      "tb/host_bfm.sv",
       "tb/cierzo_tb.sv"
     ],
     "inc": [],
@@ -92,7 +93,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/line_model.py",
+  "model": "model/linecode.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "cierzo_afe"
