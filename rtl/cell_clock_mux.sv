@@ -5,6 +5,7 @@ module cell_clock_mux (
   output logic clk_out
 );
 
+  (* dont_touch = "true" *)
   sg13g2_mux2_2 u_mux (
     .A0 (clk_func),
     .A1 (clk_test),

@@ -20,6 +20,14 @@ module cell_reset_sync (
     end
   end
 
-  assign rst_n = test_mode ? async_rst_n : stage2;
+  // The bypass is a fixed cell: built of gates, synthesis merges it with the synchronizer's own reset and
+  // the raw reset then reaches every flop in functional mode too.
+  (* dont_touch = "true" *)
+  sg13g2_mux2_2 u_bypass (
+    .A0 (stage2),
+    .A1 (async_rst_n),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
 
 endmodule

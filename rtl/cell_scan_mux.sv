@@ -5,6 +5,7 @@ module cell_scan_mux (
   output logic out
 );
 
+  (* dont_touch = "true" *)
   sg13g2_mux2_1 u_mux (
     .A0 (func_in),
     .A1 (scan_in),
