@@ -89,7 +89,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=registers",
+      "+test=packets",
+      "+test=memory",
+      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=workload",
+      "+test=isolation",
+      "+test=cold_c +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=cold_r",
+      "+test=handshake",
+      "+test=save_restart"
     ]
   },
   "spec": "doc/plan.rst",

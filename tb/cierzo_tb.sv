@@ -1,0 +1,1319 @@
+// Top-level testbench of cierzo_chip
+`timescale 1ns / 1ps
+
+module cierzo_tb;
+
+  import line_pkg::*;
+
+  // clocks
+  localparam real HCLK_NS = 40.0;
+  localparam real AFE_REF_NS = 27.126;
+  localparam real RESET_MIN_NS = 80.0;
+  localparam real WATCHDOG_NS = 20.0e6;
+
+  // register map
+  localparam logic [7:0] CHIP_ID = 8'h00;
+  localparam logic [7:0] SOFT_RESET = 8'h01;
+  localparam logic [7:0] IRQ_STATUS = 8'h02;
+  localparam logic [7:0] IRQ_ENABLE = 8'h03;
+  localparam logic [7:0] PACKET_ERRORS = 8'h04;
+  localparam logic [7:0] DISCARD_P0 = 8'h05;
+  localparam logic [7:0] RX_OVERFLOW_P0 = 8'h07;
+  localparam logic [7:0] SCRATCH = 8'h09;
+
+  localparam int PAIR_CTRL = 8'h00;
+  localparam int PAIR_STATUS = 8'h01;
+  localparam int SYMBOL_PERIOD = 8'h02;
+  localparam int DUR_TONES = 8'h03;
+  localparam int DUR_ECHO = 8'h04;
+  localparam int DUR_TIMING = 8'h05;
+  localparam int DUR_EQ = 8'h06;
+  localparam int DUR_EXCHANGE = 8'h07;
+  localparam int STEP_TONES = 8'h08;
+  localparam int STEP_DATA = 8'h0D;
+  localparam int TONE_CTRL = 8'h0E;
+  localparam int TONE_TX_BITS = 8'h0F;
+  localparam int TONE_RX_BITS = 8'h10;
+  localparam int TONE_STATUS = 8'h11;
+  localparam int PASS_MONITOR = 8'h12;
+
+  // PAIR_CTRL bits
+  localparam logic [15:0] CTRL_START = 16'h0001;
+  localparam logic [15:0] CTRL_ROLE_R = 16'h0002;
+  localparam logic [15:0] CTRL_WARM = 16'h0004;
+  localparam logic [15:0] CTRL_PAM32 = 16'h0008;
+  localparam logic [15:0] CTRL_SAVE = 16'h0010;
+  localparam logic [15:0] CTRL_AFE_EN = 16'h0020;
+  localparam logic [15:0] CTRL_RESET_VALUE = CTRL_PAM32 | CTRL_AFE_EN;
+
+  // PAIR_STATUS bits
+  localparam int ST_DATA = 5;
+  localparam int ST_CONVERGED = 7;
+  localparam int ST_ECHO_CLEARED = 9;
+  localparam int ST_DFE_CLEARED = 10;
+
+  localparam int RAM_EC0 = 0;
+  localparam int RAM_EC1 = 1;
+  localparam int RAM_DFE = 2;
+  localparam int ECHO_WORDS = cierzo_pkg::ECHO_TAPS;
+
+  // pins
+  logic       clk_core = 1'b0;
+  logic       rst_n = 1'b0;
+  logic       test_mode = 1'b0;
+  logic       scan_en = 1'b0;
+  logic       hclk = 1'b0;
+  logic       afe_ref_clock = 1'b0;
+  wire        irq;
+  wire  [1:0] led_link;
+  wire  [3:0] hi_data;
+  wire        hi_valid;
+  wire        hi_start;
+  wire  [3:0] ho_data;
+  wire        ho_valid;
+  wire        ho_start;
+  wire        hi_ready;
+  wire        line_txp_p0;
+  wire        line_txn_p0;
+  wire        line_rxp_p0;
+  wire        line_rxn_p0;
+  wire        line_txp_p1;
+  wire        line_txn_p1;
+  wire        line_rxp_p1;
+  wire        line_rxn_p1;
+  wire        afe_ref;
+  wire        afe_rbias;
+  wire        avdd_p0;
+  wire        avss_p0;
+  wire        avdd_p1;
+  wire        avss_p1;
+  wire        avdd_com;
+  wire        avss_com;
+
+  assign afe_ref = afe_ref_clock;
+
+  cierzo_chip dut (
+    .clk_core    (clk_core),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .irq         (irq),
+    .led_link    (led_link),
+    .hclk        (hclk),
+    .hi_data     (hi_data),
+    .hi_valid    (hi_valid),
+    .hi_start    (hi_start),
+    .ho_data     (ho_data),
+    .ho_valid    (ho_valid),
+    .ho_start    (ho_start),
+    .hi_ready    (hi_ready),
+    .line_txp_p0 (line_txp_p0),
+    .line_txn_p0 (line_txn_p0),
+    .line_rxp_p0 (line_rxp_p0),
+    .line_rxn_p0 (line_rxn_p0),
+    .line_txp_p1 (line_txp_p1),
+    .line_txn_p1 (line_txn_p1),
+    .line_rxp_p1 (line_rxp_p1),
+    .line_rxn_p1 (line_rxn_p1),
+    .afe_ref     (afe_ref),
+    .afe_rbias   (afe_rbias),
+    .avdd_p0     (avdd_p0),
+    .avss_p0     (avss_p0),
+    .avdd_p1     (avdd_p1),
+    .avss_p1     (avss_p1),
+    .avdd_com    (avdd_com),
+    .avss_com    (avss_com)
+  );
+
+  host_bfm host (
+    .hclk     (hclk),
+    .rst_n    (rst_n),
+    .hi_data  (hi_data),
+    .hi_valid (hi_valid),
+    .hi_start (hi_start),
+    .hi_ready (hi_ready),
+    .ho_data  (ho_data),
+    .ho_valid (ho_valid),
+    .ho_start (ho_start)
+  );
+
+  real clk_ns = 7.142;
+  string test_name = "";
+
+  // Loop bounds add this variable, zero at run time, so that the build does not unroll the loops of host
+  // accesses, which made the generated code several times larger.
+  int  no_unroll = 0;
+  int  failures = 0;
+  int  checks = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_ns)) clk_ns = 7.142;
+    forever begin
+      #(clk_ns / 2.0) clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    #3.0;
+    forever #(HCLK_NS / 2.0) hclk = ~hclk;
+  end
+
+  initial begin
+    #1.7;
+    forever #(AFE_REF_NS / 2.0) afe_ref_clock = ~afe_ref_clock;
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    $display("BENCH FAIL watchdog: %s still running at %0t", test_name, $realtime);
+    $finish;
+  end
+
+  // test inputs from the reference model
+  logic [31:0] warm_image [2][0:255];
+  logic [31:0] line_words [2][0:143];
+  logic [3:0]  payload_tx [2][0:4095];
+  logic [3:0]  payload_rx [2][0:4095];
+  logic [11:0] encoder_vector [0:511];
+  logic [31:0] warm_file_p0 [0:255];
+  logic [31:0] warm_file_p1 [0:255];
+  logic [31:0] line_file_p0 [0:143];
+  logic [31:0] line_file_p1 [0:143];
+  logic [3:0]  payload_tx_p0 [0:4095];
+  logic [3:0]  payload_tx_p1 [0:4095];
+  logic [3:0]  payload_rx_p0 [0:4095];
+  logic [3:0]  payload_rx_p1 [0:4095];
+
+  function automatic logic [7:0] pair_reg(int pair, int offset);
+    return 8'(8'h40 + 8'h40 * pair + offset);
+  endfunction
+
+  // checks
+  function automatic void check(bit ok, string name, string reason = "");
+    checks++;
+    if (ok) begin
+      $display("check %s: ok", name);
+    end else begin
+      failures++;
+      $display("BENCH FAIL %s: %s", name, reason);
+    end
+  endfunction
+
+  task automatic expect_read(logic [7:0] address, logic [15:0] expected, string name, logic [15:0] mask = 16'hFFFF);
+    logic [3:0] status;
+    logic [15:0] data;
+    host.reg_read(address, status, data);
+    check(status == 0 && (data & mask) == (expected & mask), name,
+          $sformatf("register %h: status %0d data %h, expected status 0 data %h (mask %h)",
+                    address, status, data, expected, mask));
+  endtask
+
+  task automatic read(logic [7:0] address, output logic [15:0] data);
+    logic [3:0] status;
+    host.reg_read(address, status, data);
+    if (status != 0) check(0, $sformatf("read %h", address), $sformatf("status %0d", status));
+  endtask
+
+  task automatic write(logic [7:0] address, logic [15:0] data);
+    logic [3:0] status;
+    host.reg_write(address, data, status);
+    if (status != 0) check(0, $sformatf("write %h", address), $sformatf("status %0d", status));
+  endtask
+
+  task automatic mem_write(int pair, int ram, int address, logic [31:0] data);
+    logic [3:0] status;
+    host.mem_write(pair, ram, 8'(address), data, status);
+    if (status != 0)
+      check(0, $sformatf("memory write p%0d r%0d w%0d", pair, ram, address), $sformatf("status %0d", status));
+  endtask
+
+  task automatic mem_read(int pair, int ram, int address, output logic [31:0] data);
+    logic [3:0] status;
+    host.mem_read(pair, ram, 8'(address), status, data);
+    if (status != 0)
+      check(0, $sformatf("memory read p%0d r%0d w%0d", pair, ram, address), $sformatf("status %0d", status));
+  endtask
+
+  task automatic hclk_cycles(int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_us(real us);
+    #(us * 1000.0);
+  endtask
+
+  // chip reset of a given length, the host dropping what it had in flight
+  task automatic chip_reset(real length_ns);
+    rst_n = 1'b0;
+    host.abandon();
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic drain_replies(int cycles);
+    hclk_cycles(cycles);
+    host.reply_queue.delete();
+  endtask
+
+  task automatic wait_soft_reset_done();
+    logic [15:0] data;
+    int tries = 0;
+    do begin
+      read(SOFT_RESET, data);
+      tries++;
+    end while (data[1:0] != 0 && tries < 50);
+    check(data[1:0] == 0, "soft reset clears itself", $sformatf("SOFT_RESET still %h", data));
+  endtask
+
+  // line set-up shared by the runs that carry traffic
+  task automatic setup_line(int pair, int far_role_value, real offset_ppm);
+    set_defaults(pair);
+    load_line(pair, line_words[pair]);
+    load_source(pair, payload_rx[pair]);
+    far_role[pair] = far_role_value;
+    ppm[pair] = offset_ppm;
+    next_symbol_ns[pair] = $realtime + 13.0 + 97.0 * pair;
+  endtask
+
+  task automatic set_steps(int pair, logic [15:0] value);
+    for (int offset = STEP_TONES; offset <= STEP_DATA; offset++) write(pair_reg(pair, offset), value);
+  endtask
+
+  // payload streams, host to far end and back
+  bit  streaming [2] = '{0, 0};
+  longint sent_nibbles [2] = '{0, 0};
+
+  // The host paces each pair by the symbols the far end has heard, keeping its FIFO short of full, because a
+  // full FIFO holds hi_ready low for both pairs. A burst request lets the lead run out on purpose.
+  longint stream_base [2];
+  int burst_nibbles [2] = '{0, 0};
+
+  task automatic stream_payload();
+    logic [3:0] packet [$];
+    int pair = 0;
+    longint drained;
+    for (int k = 0; k < 2; k++) stream_base[k] = rx_count[k];
+    while (streaming[0] || streaming[1]) begin
+      drained = (rx_count[pair] - stream_base[pair]) * (pam32[pair] ? 4 : 3) / 4;
+      if (host.send_queue.size() < 24 && streaming[pair] &&
+          (sent_nibbles[pair] + 16 <= drained + 40 || burst_nibbles[pair] > 0)) begin
+        packet.delete();
+        for (int k = 0; k < 16; k++) packet.push_back(payload_tx[pair][(sent_nibbles[pair] + k) % 4096]);
+        host.post_payload(pair, packet);
+        sent_nibbles[pair] += 16;
+        if (burst_nibbles[pair] > 0) burst_nibbles[pair] -= 16;
+      end
+      pair = 1 - pair;
+      @(posedge hclk);
+    end
+  endtask
+
+  function automatic bit tx_source_bit(int pair, longint index);
+    return payload_tx[pair][(index / 4) % 4096][3 - index % 4];
+  endfunction
+
+  // host payload through the chip to the far end: returns bits compared and the rate in kb/s
+  function automatic void compare_to_far_end(int pair, string name, output int compared, output real kbps);
+    int errors = 0;
+    int start = -1;
+    int gaps = 0;
+    int gap_bits = 0;
+    int sent_bits;
+    sent_bits = int'(sent_nibbles[pair] * 4);
+    compared = 0;
+    kbps = 0.0;
+    for (int i = 0; i + 64 <= rx_bit_count[pair] && start < 0; i++) begin
+      bit match = 1;
+      for (int k = 0; k < 64 && match; k++) match = rx_bits[pair][i + k] == tx_source_bit(pair, k);
+      if (match) start = i;
+    end
+    if ($test$plusargs("dump")) begin
+      string line = "";
+      for (int k = 0; k < rx_bit_count[pair] && k < 8192; k++) line = {line, rx_bits[pair][k] ? "1" : "0"};
+      $display("DUMP far end pair %0d start %0d restarts %0d %s", pair, start, decoder_restarts[pair], line);
+    end
+    if (start < 0) begin
+      check(0, {name, " host to far end aligned"},
+            $sformatf("first 64 payload bits never seen in %0d bits decoded by the far end (%0d restarts)",
+                      rx_bit_count[pair], decoder_restarts[pair]));
+      return;
+    end
+    // An empty FIFO sends idle bits between payload bits, which is no loss, so a mismatch is first taken as
+    // such a gap if the host stream carries on unbroken a little later.
+    for (int k = 0, i = start; i < rx_bit_count[pair] && k < sent_bits; ) begin
+      if (rx_bits[pair][i] == tx_source_bit(pair, k)) begin
+        i++;
+        k++;
+        compared++;
+      end else begin
+        int resume = -1;
+        for (int j = i + 1; j + 64 <= rx_bit_count[pair] && j < i + 8192 && resume < 0; j++) begin
+          bit match = 1;
+          for (int m = 0; m < 64 && match && k + m < sent_bits; m++)
+            match = rx_bits[pair][j + m] == tx_source_bit(pair, k + m);
+          if (match) resume = j;
+        end
+        if (resume >= 0 && k + 64 <= sent_bits) begin
+          gaps++;
+          gap_bits += resume - i;
+          i = resume;
+        end else begin
+          if (errors < 4) $display("%s: bit %0d of the host stream differs at the far end", name, k);
+          errors++;
+          i++;
+          k++;
+          compared++;
+        end
+      end
+    end
+    if (gaps > 0) $display("%s: %0d idle gaps of %0d bits in all, the transmit FIFO ran empty", name, gaps, gap_bits);
+    if (compared > 1)
+      kbps = (compared - 1) / (rx_bit_time[pair][start + compared + gap_bits - 1] - rx_bit_time[pair][start]) * 1e6;
+    if (compared < sent_bits - 1024)
+      $display("%s: the far end decoded %0d bits (%0d restarts), the host sent %0d", name, rx_bit_count[pair],
+               decoder_restarts[pair], sent_bits);
+    check(errors == 0, {name, " host to far end bit-exact"},
+          $sformatf("%0d of %0d bits differ", errors, compared));
+  endfunction
+
+  // far end payload through the chip to the host
+  function automatic void compare_to_host(int pair, string name, output int compared, output real kbps);
+    int errors = 0;
+    int count;
+    int offset = -1;
+    int start = -1;
+    bit received [$];
+    realtime first_time;
+    realtime last_time;
+    int first_bit;
+    int last_bit;
+    compared = 0;
+    kbps = 0.0;
+    count = host.rx_nibbles[pair].size();
+    if ($test$plusargs("dump")) begin
+      string line = "";
+      for (int k = 0; k < count && k < 2048; k++) line = {line, $sformatf("%h", host.rx_nibbles[pair][k])};
+      $display("DUMP host pair %0d %s", pair, line);
+    end
+    for (int k = 0; k < count; k++)
+      for (int j = 3; j >= 0; j--) received.push_back(host.rx_nibbles[pair][k][j]);
+
+    // the chip's decoder may need some symbols, so the stream is found by its first 64 bits after 256
+    for (int i = 256; i + 64 <= received.size() && offset < 0 && i < 4096; i++) begin
+      for (int o = 0; o < SOURCE_BITS && offset < 0; o++) begin
+        bit match = 1;
+        for (int k = 0; k < 64 && match; k++) match = received[i + k] == source_bits[pair][(o + k) % SOURCE_BITS];
+        if (match) begin
+          offset = o;
+          start = i;
+        end
+      end
+    end
+    if (offset < 0) begin
+      check(0, {name, " far end to host aligned"},
+            $sformatf("far end payload not found in %0d bits from the host port", received.size()));
+      return;
+    end
+    for (int k = 0; start + k < received.size(); k++) begin
+      if (received[start + k] != source_bits[pair][(offset + k) % SOURCE_BITS]) begin
+        if (errors < 4) $display("%s: bit %0d after alignment differs at the host", name, k);
+        errors++;
+      end
+      compared++;
+    end
+    first_bit = ((start + 31) / 32) * 32;
+    last_bit = ((received.size() - 1) / 32) * 32;
+    if (last_bit > first_bit) begin
+      first_time = host.rx_nibble_time[pair][first_bit / 4];
+      last_time = host.rx_nibble_time[pair][last_bit / 4];
+      kbps = real'(last_bit - first_bit) / (last_time - first_time) * 1e6;
+    end
+    check(errors == 0, {name, " far end to host bit-exact"}, $sformatf("%0d of %0d bits differ", errors, compared));
+  endfunction
+
+  // pair status polling
+  task automatic wait_status_bit(int pair, int bit_index, bit value, real timeout_us, output bit seen);
+    logic [15:0] status;
+    realtime limit;
+    limit = $realtime + timeout_us * 1000.0;
+    seen = 0;
+    while ($realtime < limit && !seen) begin
+      read(pair_reg(pair, PAIR_STATUS), status);
+      seen = status[bit_index] == value;
+      if (!seen) wait_us(2.0);
+    end
+  endtask
+
+  int pass_cycles_max = 0;
+
+  task automatic show_receiver(int pair);
+    logic [15:0] status;
+    logic [15:0] frequency;
+    logic [15:0] agc;
+    logic [15:0] mse;
+    read(pair_reg(pair, PAIR_STATUS), status);
+    read(pair_reg(pair, 8'h13), frequency);
+    read(pair_reg(pair, 8'h14), agc);
+    read(pair_reg(pair, 8'h15), mse);
+    $display("pair %0d at %0.1f us: status %h, TIMING_FREQ %0d, AGC_STATUS %h, EQ_MSE %0d, far end heard %0d words",
+             pair, $realtime / 1000.0, status, $signed(frequency), agc, mse, rx_count[pair]);
+  endtask
+
+  task automatic sample_pass_monitor(int pair);
+    logic [15:0] value;
+    read(pair_reg(pair, PASS_MONITOR), value);
+    if (value > pass_cycles_max) pass_cycles_max = value;
+  endtask
+
+  // warm start of a pair from the converged set in tests/cases
+  task automatic load_warm_set(int pair);
+    host.lock();
+    for (int k = 0; k < ECHO_WORDS + no_unroll; k++) begin
+      host.post_mem_write(pair, RAM_EC0, 8'(k), warm_image[pair][k]);
+      host.post_mem_write(pair, RAM_EC1, 8'(k), warm_image[pair][64 + k]);
+    end
+    for (int k = 0; k < 128 + no_unroll; k++) host.post_mem_write(pair, RAM_DFE, 8'(k), warm_image[pair][128 + k]);
+    for (int k = 0; k < 2 * ECHO_WORDS + 128 + no_unroll; k++) begin
+      host_pkg::reply_t reply;
+      host.wait_reply(reply);
+      if (reply.kind != 4'hC || reply.status != 0) begin
+        check(0, $sformatf("warm set write %0d of pair %0d", k, pair),
+              $sformatf("reply %h status %0d", reply.kind, reply.status));
+        break;
+      end
+    end
+    host.unlock();
+  endtask
+
+  task automatic warm_start(int pair, bit stu_r);
+    bit converged;
+    load_warm_set(pair);
+    write(pair_reg(pair, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_SAVE | (stu_r ? CTRL_ROLE_R : 0));
+    wait_status_bit(pair, ST_CONVERGED, 1, 50.0, converged);
+    check(converged, $sformatf("pair %0d converged valid after save", pair), "PAIR_STATUS bit 7 stays low");
+    write(pair_reg(pair, DUR_TIMING), 16'd8);
+    write(pair_reg(pair, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_START | CTRL_WARM | (stu_r ? CTRL_ROLE_R : 0));
+  endtask
+
+  // far end of a warm pair: 2-PAM for timing, then data with the chip's DFE set
+  task automatic far_end_warm(int pair, int far_role_value);
+    logic [31:0] dfe_words [0:63];
+    setup_line(pair, far_role_value, 0.0);
+    for (int k = 0; k < 64; k++) dfe_words[k] = warm_image[pair][128 + k];
+    set_precoder_from_dfe(pair, dfe_words);
+    start_mode(pair, FE_PAM2);
+  endtask
+
+  task automatic enter_data(int pair, output bit in_data);
+    wait_status_bit(pair, ST_DATA, 1, 400.0, in_data);
+    check(in_data, $sformatf("pair %0d reaches data mode", pair), "PAIR_STATUS data mode bit not set in 400 us");
+    if (in_data) begin
+      start_mode(pair, FE_DATA);
+      start_data_receive(pair);
+    end
+  endtask
+
+  // both pairs warm, pair 0 as STU-C and pair 1 as STU-R, carrying payload both ways
+  task automatic start_traffic(output bit in_data [2]);
+    logic [15:0] data_steps;
+    far_end_warm(0, 1);
+    far_end_warm(1, 0);
+    if (!$value$plusargs("steps=%h", data_steps)) data_steps = 16'h8846;
+    for (int pair = 0; pair < 2; pair++) set_steps(pair, data_steps);
+    warm_start(0, 0);
+    warm_start(1, 1);
+    fork
+      enter_data(0, in_data[0]);
+      enter_data(1, in_data[1]);
+    join
+    wait_us(20.0);
+    for (int pair = 0; pair < 2; pair++) begin
+      sent_nibbles[pair] = 0;
+      streaming[pair] = in_data[pair];
+    end
+    fork
+      stream_payload();
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    streaming[0] = 0;
+    streaming[1] = 0;
+    hclk_cycles(4);
+    while (host.send_queue.size() > 0) hclk_cycles(1);
+    wait_us(60.0);
+  endtask
+
+  // runs
+  task automatic run_model_vectors();
+    int mismatches = 0;
+    logic [31:0] dfe_words [0:63];
+    set_defaults(0);
+    far_role[0] = 1;
+    load_source(0, payload_tx[0]);
+    for (int k = 0; k < 64; k++) dfe_words[k] = warm_image[0][128 + k];
+    set_precoder_from_dfe(0, dfe_words);
+    start_mode(0, FE_DATA);
+    for (int k = 0; k < 512; k++) begin
+      int word = data_word(0);
+      if (word[11:0] != encoder_vector[k]) mismatches++;
+    end
+    check(mismatches == 0, "far end encoder matches the reference model",
+          $sformatf("%0d of 512 words differ", mismatches));
+    set_defaults(0);
+  endtask
+
+  task automatic run_registers();
+    logic [3:0] status;
+    logic [15:0] data;
+    run_model_vectors();
+
+    expect_read(CHIP_ID, 16'hC125, "CHIP_ID");
+    expect_read(SOFT_RESET, 16'h0000, "SOFT_RESET idle", 16'h0003);
+    expect_read(IRQ_ENABLE, 16'h0000, "IRQ_ENABLE reset value", 16'h001F);
+    expect_read(PACKET_ERRORS, 16'h0000, "PACKET_ERRORS reset value");
+    expect_read(SCRATCH, 16'h0000, "SCRATCH reset value");
+    write(SCRATCH, 16'hA55A);
+    expect_read(SCRATCH, 16'hA55A, "SCRATCH write");
+    write(SCRATCH, 16'h5AA5);
+    expect_read(SCRATCH, 16'h5AA5, "SCRATCH rewrite");
+    check(irq === 1'b0, "irq low after reset", $sformatf("irq %b", irq));
+
+    // unused addresses
+    begin
+      logic [7:0] bad [9] = '{8'h0A, 8'h20, 8'h3F, 8'hC0, 8'hFF, 8'h56, 8'h7F, 8'h96, 8'hBF};
+      foreach (bad[k]) begin
+        host.reg_read(bad[k], status, data);
+        check(status == 2 && data == 0, $sformatf("read of unused address %h", bad[k]),
+              $sformatf("status %0d data %h, expected status 2 data 0", status, data));
+        host.reg_write(bad[k], 16'h1234, status);
+        check(status == 2, $sformatf("write to unused address %h", bad[k]), $sformatf("status %0d", status));
+      end
+    end
+
+    // pair registers, reset values and write back
+    for (int pair = 0; pair < 2; pair++) begin
+      expect_read(pair_reg(pair, PAIR_CTRL), CTRL_RESET_VALUE, $sformatf("pair %0d PAIR_CTRL reset value", pair),
+                  16'h003F);
+      expect_read(pair_reg(pair, PAIR_STATUS), {12'h0, cierzo_pkg::ACT_IDLE},
+                  $sformatf("pair %0d idle, out of data mode", pair), 16'h002F);
+      expect_read(pair_reg(pair, SYMBOL_PERIOD), 16'd98, $sformatf("pair %0d SYMBOL_PERIOD reset value", pair));
+      for (int offset = DUR_TONES; offset <= DUR_EXCHANGE; offset++)
+        expect_read(pair_reg(pair, offset), 16'd64, $sformatf("pair %0d duration %0d reset value", pair, offset));
+      write(pair_reg(pair, SYMBOL_PERIOD), 16'd90);
+      expect_read(pair_reg(pair, SYMBOL_PERIOD), 16'd98, $sformatf("pair %0d SYMBOL_PERIOD below 98", pair));
+      write(pair_reg(pair, SYMBOL_PERIOD), 16'd123);
+      expect_read(pair_reg(pair, SYMBOL_PERIOD), 16'd123, $sformatf("pair %0d SYMBOL_PERIOD 123", pair));
+      for (int offset = DUR_TONES; offset <= STEP_DATA; offset++) begin
+        logic [15:0] value = 16'(16'h1111 * (offset - 2) + 16'h0102 * pair);
+        write(pair_reg(pair, offset), value);
+        expect_read(pair_reg(pair, offset), value, $sformatf("pair %0d register %0d write", pair, offset));
+      end
+      write(pair_reg(pair, TONE_TX_BITS), 16'hB5A3 ^ 16'(pair));
+      expect_read(pair_reg(pair, TONE_TX_BITS), 16'hB5A3 ^ 16'(pair), $sformatf("pair %0d TONE_TX_BITS", pair));
+      write(pair_reg(pair, PAIR_CTRL), CTRL_AFE_EN | CTRL_ROLE_R);
+      expect_read(pair_reg(pair, PAIR_CTRL), CTRL_AFE_EN | CTRL_ROLE_R,
+                  $sformatf("pair %0d PAIR_CTRL write", pair), 16'h002F);
+      host.reg_write(pair_reg(pair, 8'h16), 16'h1, status);
+      check(status == 2, $sformatf("pair %0d offset 16 unused", pair), $sformatf("status %0d", status));
+    end
+
+    // counters clear on read
+    host.post_payload(0, '{4'h1, 4'h2, 4'h3, 4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9, 4'hA});
+    host.post_payload(1, '{4'hF, 4'hE, 4'hD});
+    wait_us(2.0);
+    expect_read(DISCARD_P0, 16'd10, "DISCARD_P0 counts payload of an idle pair");
+    expect_read(DISCARD_P0, 16'd0, "DISCARD_P0 clears on read");
+    expect_read(DISCARD_P0 + 8'h1, 16'd3, "DISCARD_P1 counts payload of an idle pair");
+    expect_read(RX_OVERFLOW_P0, 16'd0, "RX_OVERFLOW_P0 zero");
+    expect_read(RX_OVERFLOW_P0 + 8'h1, 16'd0, "RX_OVERFLOW_P1 zero");
+
+    // interrupt on a packet error
+    write(IRQ_ENABLE, 16'h0010);
+    expect_read(IRQ_ENABLE, 16'h0010, "IRQ_ENABLE write", 16'h001F);
+    host.post('{4'h7, 4'h1, 4'h2});
+    wait_us(1.0);
+    expect_read(IRQ_STATUS, 16'h0010, "IRQ_STATUS packet error", 16'h0010);
+    check(irq === 1'b1, "irq follows an enabled packet error", $sformatf("irq %b", irq));
+    write(IRQ_STATUS, 16'h0010);
+    expect_read(IRQ_STATUS, 16'h0000, "IRQ_STATUS write one to clear", 16'h0010);
+    core_cycles(4);
+    check(irq === 1'b0, "irq falls after the clear", $sformatf("irq %b", irq));
+    expect_read(PACKET_ERRORS, 16'd1, "PACKET_ERRORS counts");
+    expect_read(PACKET_ERRORS, 16'd0, "PACKET_ERRORS clears on read");
+
+    // replies in request order
+    begin
+      host_pkg::reply_t reply [5];
+      host.lock();
+      host.post_reg_read(CHIP_ID);
+      host.post_reg_write(SCRATCH, 16'h0F0F);
+      host.post_reg_read(SCRATCH);
+      host.post_reg_read(8'h30);
+      host.post_mem_read(0, RAM_DFE, 8'd200);
+      for (int k = 0; k < 5; k++) host.wait_reply(reply[k]);
+      host.unlock();
+      check(reply[0].kind == 4'hA && reply[0].data[15:0] == 16'hC125, "reply order 1, CHIP_ID",
+            $sformatf("%h %h", reply[0].kind, reply[0].data));
+      check(reply[1].kind == 4'hC && reply[1].status == 0, "reply order 2, write acknowledge",
+            $sformatf("%h %h", reply[1].kind, reply[1].status));
+      check(reply[2].kind == 4'hA && reply[2].data[15:0] == 16'h0F0F, "reply order 3, SCRATCH",
+            $sformatf("%h %h", reply[2].kind, reply[2].data));
+      check(reply[3].kind == 4'hA && reply[3].status == 2, "reply order 4, unused address",
+            $sformatf("%h %h", reply[3].kind, reply[3].status));
+      check(reply[4].kind == 4'hB && reply[4].status == 0, "reply order 5, memory read",
+            $sformatf("%h %h", reply[4].kind, reply[4].status));
+    end
+  endtask
+
+  task automatic run_packets();
+    logic [15:0] data;
+    host.gap_percent = 30;
+    write(SCRATCH, 16'h1357);
+
+    // types with no meaning
+    begin
+      logic [3:0] bad_types [6] = '{4'h6, 4'h7, 4'h8, 4'hA, 4'hD, 4'hF};
+      foreach (bad_types[k]) host.post('{bad_types[k], 4'h0, 4'h9, 4'h1, 4'h2, 4'h3, 4'h4});
+    end
+    expect_read(SCRATCH, 16'h1357, "unknown types change nothing");
+    expect_read(PACKET_ERRORS, 16'd6, "six unknown types counted");
+
+    // a write cut short by a new start is dropped, the new packet runs
+    host.post('{4'h2, 4'h0, 4'h9, 4'hF});
+    expect_read(SCRATCH, 16'h1357, "cut-short write dropped, next read served");
+    expect_read(PACKET_ERRORS, 16'd1, "cut-short packet counted");
+    begin
+      host_pkg::reply_t reply;
+      host.lock();
+      host.post('{4'h3, 4'h0});
+      host.post_reg_write(SCRATCH, 16'h2468);
+      host.wait_reply(reply);
+      host.unlock();
+      check(reply.kind == 4'hC && reply.status == 0, "cut-short read gives no reply, next write acknowledged",
+            $sformatf("reply %h status %0d", reply.kind, reply.status));
+    end
+    expect_read(SCRATCH, 16'h2468, "write after a cut-short read runs");
+    expect_read(PACKET_ERRORS, 16'd1, "cut-short read counted");
+
+    // memory select with RAM 3: dropped without a reply
+    host.post('{4'h4, 4'h3, 4'h0, 4'h5, 4'h1, 4'h2, 4'h3, 4'h4, 4'h5, 4'h6, 4'h7, 4'h8});
+    host.post('{4'h5, 4'hB, 4'h0, 4'h5});
+    expect_read(CHIP_ID, 16'hC125, "RAM 3 accesses give no reply");
+    expect_read(PACKET_ERRORS, 16'd2, "RAM 3 accesses counted");
+    expect_read(IRQ_STATUS, 16'h0010, "packet errors raise IRQ bit 4", 16'h0010);
+
+    // a payload packet cut short, then full-length payload to idle pairs
+    host.post('{4'h0, 4'h0, 4'h7, 4'h1, 4'h2});
+    host.post_reg_read(PACKET_ERRORS);
+    begin
+      host_pkg::reply_t reply;
+      host.lock();
+      host.wait_reply(reply);
+      host.unlock();
+      check(reply.kind == 4'hA && reply.data[15:0] == 16'd1, "cut-short payload counted",
+            $sformatf("reply %h data %h", reply.kind, reply.data));
+    end
+    read(DISCARD_P0, data);
+    begin
+      logic [3:0] payload [$];
+      for (int k = 0; k < 256; k++) payload.push_back(4'(k));
+      host.post_payload(0, payload);
+      host.post_payload(1, payload);
+      host.post_payload(1, payload[0:0]);
+    end
+    wait_us(30.0);
+    expect_read(DISCARD_P0, 16'd256, "256-nibble payload to an idle pair 0 discarded and counted");
+    expect_read(DISCARD_P0 + 8'h1, 16'd257, "payload to an idle pair 1 discarded and counted");
+    expect_read(PACKET_ERRORS, 16'd0, "full-length payload is no packet error");
+
+    // configuration FIFO full: back-to-back requests all answered in order
+    begin
+      host_pkg::reply_t reply;
+      longint low_before;
+      int wrong = 0;
+      host.gap_percent = 0;
+      low_before = host.ready_low_cycles;
+      host.lock();
+      for (int k = 0; k < 24 + no_unroll; k++) begin
+        host.post_reg_write(SCRATCH, 16'(16'h100 + k));
+        host.post_reg_read(SCRATCH);
+      end
+      for (int k = 0; k < 24 + no_unroll; k++) begin
+        host.wait_reply(reply);
+        if (reply.kind != 4'hC || reply.status != 0) wrong++;
+        host.wait_reply(reply);
+        if (reply.kind != 4'hA || reply.data[15:0] != 16'(16'h100 + k)) wrong++;
+      end
+      host.unlock();
+      check(wrong == 0, "48 back-to-back requests answered in order", $sformatf("%0d replies wrong", wrong));
+      $display("hi_ready low for %0d hclk cycles in the burst", host.ready_low_cycles - low_before);
+    end
+    check(host.protocol_errors == 0, "outbound packets well formed", host.last_protocol_error);
+  endtask
+
+  task automatic run_memory();
+    logic [31:0] data;
+    int wrong;
+    int addresses [8] = '{0, 1, 31, 62, 63, 64, 127, 255};
+
+    // every RAM of both pairs, written then read back
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int ram = 0; ram < 3; ram++) begin
+        wrong = 0;
+        foreach (addresses[k]) mem_write(pair, ram, addresses[k], 32'h9E37_79B9 * (8 * ram + k + 1) ^ pair);
+        foreach (addresses[k]) begin
+          mem_read(pair, ram, addresses[k], data);
+          if (data != (32'h9E37_79B9 * (8 * ram + k + 1) ^ pair)) begin
+            wrong++;
+            $display("pair %0d RAM %0d word %0d: read %h", pair, ram, addresses[k], data);
+          end
+        end
+        check(wrong == 0, $sformatf("pair %0d RAM %0d write and read back", pair, ram),
+              $sformatf("%0d words wrong", wrong));
+      end
+    end
+
+    // a pair in reset completes memory accesses at once with status 1
+    begin
+      host_pkg::reply_t reply [3];
+      host.lock();
+      host.post_reg_write(SOFT_RESET, 16'h0002);
+      host.post_mem_read(1, RAM_EC0, 8'd0);
+      host.post_mem_write(1, RAM_EC0, 8'd1, 32'hDEAD_BEEF);
+      for (int k = 0; k < 3; k++) host.wait_reply(reply[k]);
+      host.unlock();
+      check(reply[1].kind == 4'hB && reply[1].status == 1 && reply[1].data == 0, "memory read of a pair in reset",
+            $sformatf("reply %h status %0d data %h", reply[1].kind, reply[1].status, reply[1].data));
+      wait_soft_reset_done();
+      mem_read(1, RAM_EC0, 1, data);
+
+      // the 12-nibble write may arrive after the 48-cycle reset, so either outcome stands if it is consistent
+      check(reply[2].kind == 4'hC && ((reply[2].status == 1 && data != 32'hDEAD_BEEF) ||
+                                      (reply[2].status == 0 && data == 32'hDEAD_BEEF)),
+            "memory write behind a soft reset", $sformatf("reply %h status %0d, word holds %h", reply[2].kind,
+                                                          reply[2].status, data));
+    end
+    expect_read(pair_reg(1, PAIR_CTRL), CTRL_RESET_VALUE, "pair 1 registers after its soft reset", 16'h003F);
+
+    // host accesses aimed at the end of a pass: frozen loops, so a pass writes back what it read
+    setup_line(0, 1, 0.0);
+    setup_line(1, 0, 0.0);
+    set_steps(0, 16'h0000);
+    write(pair_reg(0, DUR_TONES), 16'hFFFF);
+    write(pair_reg(0, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_START);
+    wait_us(20.0);
+    read(pair_reg(0, PASS_MONITOR), data[15:0]);
+    begin
+      int targets_ram [6] = '{RAM_EC0, RAM_EC1, RAM_DFE, RAM_EC0, RAM_EC1, RAM_DFE};
+      int targets_word [6] = '{ECHO_WORDS - 1, ECHO_WORDS - 1, 63, ECHO_WORDS - 2, ECHO_WORDS - 3, 62};
+      logic [15:0] monitor;
+      longint heard;
+      real symbol;
+      wrong = 0;
+      symbol = 98 * clk_ns;
+      for (int k = 0; k < 48 + no_unroll; k++) begin
+        host_pkg::reply_t reply [3];
+        int ram = targets_ram[k % 6];
+        int word = targets_word[k % 6];
+        logic [31:0] pattern = 32'h1357_9BDF * (k + 3);
+        heard = rx_count[0];
+        wait (rx_count[0] != heard);
+        #(symbol * k / 48.0);
+        host.lock();
+        host.post_mem_write(0, ram, 8'(word), pattern);
+        host.post_mem_read(0, ram, 8'(word));
+        host.post_mem_read(0, ram, 8'(word));
+        for (int j = 0; j < 3; j++) host.wait_reply(reply[j]);
+        host.unlock();
+        if (reply[0].status != 0 || reply[1].data != pattern || reply[2].data != pattern) begin
+          wrong++;
+          $display("pass aim %0d: RAM %0d word %0d wrote %h, read %h then %h (status %0d)", k, ram, word,
+                   pattern, reply[1].data, reply[2].data, reply[0].status);
+        end
+      end
+      check(wrong == 0, "host writes at the end of a pass land and stay", $sformatf("%0d of 48 lost", wrong));
+      read(pair_reg(0, PASS_MONITOR), monitor);
+      check(monitor > 0, "passes ran during the aimed accesses", "PASS_MONITOR read 0");
+      check(monitor < 90, "passes leave free cycles in the shortest symbol", $sformatf("PASS_MONITOR %0d", monitor));
+      $display("PASS_MONITOR %0d during the aimed accesses", monitor);
+    end
+  endtask
+
+  // resets
+  task automatic expect_reset_state(string name);
+    expect_read(CHIP_ID, 16'hC125, {name, ": CHIP_ID"});
+    expect_read(SCRATCH, 16'h0000, {name, ": SCRATCH back to 0"});
+    expect_read(IRQ_ENABLE, 16'h0000, {name, ": IRQ_ENABLE back to 0"}, 16'h001F);
+    expect_read(pair_reg(0, DUR_ECHO), 16'd64, {name, ": pair 0 DUR_ECHO back to 64"});
+    expect_read(pair_reg(1, DUR_ECHO), 16'd64, {name, ": pair 1 DUR_ECHO back to 64"});
+  endtask
+
+  task automatic dirty_state();
+    write(SCRATCH, 16'h7E57);
+    write(IRQ_ENABLE, 16'h0013);
+    write(pair_reg(0, DUR_ECHO), 16'd5);
+    write(pair_reg(1, DUR_ECHO), 16'd6);
+  endtask
+
+  task automatic run_resets();
+    logic [15:0] data;
+    host_pkg::reply_t reply;
+
+    check(host.taken_in_reset == 0 && !host.in_reset_seen, "hi_ready low during the power-on reset",
+          "a nibble was taken while rst_n was low");
+
+    // chip reset alone at its minimum length, with an access waiting for the first free cycle
+    dirty_state();
+    @(posedge hclk);
+    #7.3;
+    rst_n = 1'b0;
+    host.abandon();
+    #(RESET_MIN_NS);
+    host.post_reg_read(CHIP_ID);
+    rst_n = 1'b1;
+    host.lock();
+    host.wait_reply(reply);
+    host.unlock();
+    check(reply.kind == 4'hA && reply.status == 0 && reply.data[15:0] == 16'hC125,
+          "access waiting across the end of a chip reset", $sformatf("reply %h status %0d data %h",
+                                                                      reply.kind, reply.status, reply.data));
+    check(host.taken_in_reset == 0, "no nibble taken during a chip reset", "hi_ready high while rst_n low");
+    expect_reset_state("minimum chip reset");
+
+    // chip reset at each step of a configuration transfer, hclk to clk_core and back
+    for (int k = 0; k < 48 + no_unroll; k++) begin
+      dirty_state();
+      host.post_reg_write(SCRATCH, 16'hBEEF);
+      host.post_reg_read(SCRATCH);
+      #(13.0 + 23.7 * k);
+      chip_reset(RESET_MIN_NS);
+      host.lock();
+      host.post_reg_read(SCRATCH);
+      host.wait_reply(reply);
+      host.unlock();
+      check(reply.kind == 4'hA && reply.status == 0 && reply.data[15:0] == 16'h0000,
+            $sformatf("chip reset %0.1f ns into a transfer", 13.0 + 23.7 * k),
+            $sformatf("SCRATCH read gives reply %h status %0d data %h", reply.kind, reply.status, reply.data));
+    end
+    check(host.protocol_errors == 0, "outbound packets cut only by resets", host.last_protocol_error);
+    expect_reset_state("after the transfer sweep");
+
+    // soft reset of each pair alone, both together, with accesses right behind it
+    for (int mask = 1; mask <= 3; mask++) begin
+      dirty_state();
+      for (int k = 0; k < 10 + no_unroll; k++) begin
+        host_pkg::reply_t replies [3];
+        logic [15:0] value;
+        host.lock();
+        host.post_reg_write(pair_reg(0, DUR_EQ), 16'd64);
+        host.post_reg_write(pair_reg(1, DUR_EQ), 16'd64);
+        host.wait_reply(replies[0]);
+        host.wait_reply(replies[0]);
+        host.post_reg_write(SOFT_RESET, 16'(mask));
+        hclk_cycles(k);
+        host.post_reg_write(pair_reg(mask == 2 ? 1 : 0, DUR_EQ), 16'd77);
+        host.post_reg_read(pair_reg(mask == 2 ? 1 : 0, DUR_EQ));
+        for (int j = 0; j < 3; j++) host.wait_reply(replies[j]);
+        host.unlock();
+        value = replies[2].data[15:0];
+        check(replies[0].status == 0 &&
+              ((replies[1].status == 1 && replies[2].status == 1 && value == 0) ||
+               (replies[1].status == 1 && replies[2].status == 0 && value == 64) ||
+               (replies[1].status == 0 && replies[2].status == 0 && value == 77)),
+              $sformatf("soft reset %0d, access %0d hclk cycles behind", mask, k),
+              $sformatf("write status %0d, read status %0d data %0d", replies[1].status, replies[2].status, value));
+        wait_soft_reset_done();
+      end
+      expect_read(SCRATCH, 16'h7E57, $sformatf("soft reset %0d leaves global registers", mask));
+      if (mask == 1) expect_read(pair_reg(1, DUR_ECHO), 16'd6, "soft reset of pair 0 leaves pair 1");
+      if (mask == 2) expect_read(pair_reg(0, DUR_ECHO), 16'd5, "soft reset of pair 1 leaves pair 0");
+      if (mask != 2) expect_read(pair_reg(0, DUR_ECHO), 16'd64, $sformatf("soft reset %0d clears pair 0", mask));
+      if (mask != 1) expect_read(pair_reg(1, DUR_ECHO), 16'd64, $sformatf("soft reset %0d clears pair 1", mask));
+    end
+
+    // soft reset in the middle of payload to that pair: every nibble discarded and counted
+    begin
+      logic [3:0] payload [$];
+      read(DISCARD_P0 + 8'h1, data);
+      for (int k = 0; k < 200; k++) payload.push_back(4'(k * 7));
+      host.post_payload(1, payload);
+      hclk_cycles(60);
+      write(SOFT_RESET, 16'h0002);
+      wait_us(10.0);
+      expect_read(DISCARD_P0 + 8'h1, 16'd200, "payload across a soft reset all counted");
+    end
+
+    // chip reset and soft reset together
+    dirty_state();
+    host.post_reg_write(SOFT_RESET, 16'h0003);
+    hclk_cycles(5);
+    chip_reset(RESET_MIN_NS);
+    expect_reset_state("chip reset over a soft reset");
+    expect_read(SOFT_RESET, 16'h0000, "no soft reset left after a chip reset", 16'h0003);
+    check(host.protocol_errors == 0, "outbound packets well formed", host.last_protocol_error);
+  endtask
+
+  task automatic run_workload();
+    bit in_data [2];
+    int compared;
+    real kbps;
+    real slowest = 1e9;
+    start_traffic(in_data);
+    for (int k = 0; k < 6 + no_unroll; k++) begin
+      wait_us(200.0);
+      sample_pass_monitor(0);
+      sample_pass_monitor(1);
+      if (k == 2) begin
+        host.ready_low_longest = 0;
+        burst_nibbles[0] = 48;
+        wait_us(150.0);
+        check(host.ready_low_longest > 4,
+              "full transmit FIFO of pair 0 holds hi_ready low",
+              $sformatf("longest low stretch %0d hclk cycles", host.ready_low_longest));
+      end
+    end
+    show_receiver(0);
+    show_receiver(1);
+    stop_traffic();
+    for (int pair = 0; pair < 2; pair++) begin
+      compare_to_far_end(pair, $sformatf("pair %0d", pair), compared, kbps);
+      $display("pair %0d host to far end: %0d bits, %.1f kb/s", pair, compared, kbps);
+      if (kbps < slowest) slowest = kbps;
+      compare_to_host(pair, $sformatf("pair %0d", pair), compared, kbps);
+      $display("pair %0d far end to host: %0d bits, %.1f kb/s", pair, compared, kbps);
+      if (kbps < slowest) slowest = kbps;
+      expect_read(8'(DISCARD_P0 + pair), 16'd0, $sformatf("pair %0d no payload discarded in data mode", pair));
+      expect_read(8'(RX_OVERFLOW_P0 + pair), 16'd0, $sformatf("pair %0d no receive overflow", pair));
+    end
+    $display("FIGURE pass_cycles %0d", pass_cycles_max);
+    $display("FIGURE payload_kbps %0d", int'($floor(slowest == 1e9 ? 0.0 : slowest)));
+    check(slowest >= 5696.0 && slowest < 1e9, "payload rate of the slower pair", $sformatf("%.1f kb/s", slowest));
+    check(host.protocol_errors == 0, "outbound packets well formed", host.last_protocol_error);
+  endtask
+
+  task automatic run_isolation();
+    bit in_data [2];
+    int compared;
+    real kbps;
+    logic [15:0] data;
+    logic [3:0] status;
+    start_traffic(in_data);
+    wait_us(100.0);
+
+    // strobe loss on pair 1
+    strobe_stop[1] = 1;
+    wait_us(100.0);
+    expect_read(IRQ_STATUS, 16'h0008, "strobe loss of pair 1 flagged", 16'h0008);
+    expect_read(pair_reg(1, PAIR_STATUS), 16'h0040, "pair 1 strobe lost, out of data mode", 16'h0060);
+    strobe_stop[1] = 0;
+    write(IRQ_STATUS, 16'h001F);
+    read(DISCARD_P0 + 8'h1, data);
+    check(data > 0, "payload to pair 1 without strobe discarded and counted", "DISCARD_P1 0");
+
+    // lock loss on pair 1: its far end falls silent
+    start_mode(1, FE_SILENT);
+    wait_us(100.0);
+    expect_read(CHIP_ID, 16'hC125, "configuration reachable while pair 1 has no signal");
+
+    // soft reset of pair 1 with its payload in flight
+    write(SOFT_RESET, 16'h0002);
+    wait_us(50.0);
+    host.reg_read(pair_reg(1, PAIR_CTRL), status, data);
+    check(status == 0 && data[5:0] == CTRL_RESET_VALUE[5:0], "pair 1 back at reset values",
+          $sformatf("status %0d PAIR_CTRL %h", status, data));
+    expect_read(pair_reg(0, PAIR_STATUS), 16'h0020, "pair 0 stays in data mode", 16'h0020);
+    read(DISCARD_P0 + 8'h1, data);
+    check(data > 0, "payload to pair 1 in reset discarded and counted", "DISCARD_P1 0");
+    wait_us(100.0);
+    check(host.ready_low_longest < 2000, "hi_ready never held low for long",
+          $sformatf("longest low stretch %0d hclk cycles", host.ready_low_longest));
+    stop_traffic();
+    compare_to_far_end(0, "pair 0 beside pair 1 faults", compared, kbps);
+    compare_to_host(0, "pair 0 beside pair 1 faults", compared, kbps);
+    expect_read(DISCARD_P0, 16'd0, "no pair 0 payload discarded");
+  endtask
+
+  // cold activation against the far end playing the other role
+  task automatic run_cold(bit stu_r);
+    real offset_ppm;
+    logic [95:0] cold_steps;
+    bit in_data;
+    int compared;
+    real kbps;
+    logic [15:0] status;
+    logic [31:0] word;
+    logic [3:0] last_state = 4'hF;
+    realtime limit;
+    int wrong = 0;
+
+    if (!$value$plusargs("ppm=%f", offset_ppm)) offset_ppm = 50.0;
+    setup_line(0, stu_r ? 0 : 1, offset_ppm);
+    far_sequence[0] = stu_r ? SEQ_STU_C : SEQ_STU_R;
+    dur_tones[0] = 4 * 16;
+    dur_echo[0] = 16 * 16;
+    dur_exchange[0] = 170 * 16;
+    setup_line(1, 1, 0.0);
+    write(pair_reg(0, DUR_TONES), 16'd4);
+    write(pair_reg(0, DUR_ECHO), 16'd16);
+    write(pair_reg(0, DUR_TIMING), 16'd16);
+    write(pair_reg(0, DUR_EQ), 16'd32);
+    write(pair_reg(0, DUR_EXCHANGE), 16'd170);
+    write(pair_reg(0, TONE_CTRL), 16'(carrier[0] << 1));
+    if (!$value$plusargs("cold_steps=%h", cold_steps)) cold_steps = 96'h0006_0806_0846_8848_9958_AA68;
+    for (int k = 0; k < 6; k++) write(pair_reg(0, STEP_TONES + k), cold_steps[16 * (5 - k) +: 16]);
+    write(pair_reg(0, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_START | (stu_r ? CTRL_ROLE_R : 0));
+
+    wait_us(10.0);
+    read(pair_reg(0, PAIR_STATUS), status);
+    check(status[ST_ECHO_CLEARED] && status[ST_DFE_CLEARED], "cold start clears echo and DFE",
+          $sformatf("PAIR_STATUS %h", status));
+
+    limit = $realtime + 6.0e6;
+    in_data = 0;
+    while ($realtime < limit && !in_data) begin
+      read(pair_reg(0, PAIR_STATUS), status);
+      if (status[3:0] != last_state) begin
+        $display("pair 0 state %0d at %0.1f us, far end mode %0d, heard %0d words", status[3:0],
+                 $realtime / 1000.0, tx_mode[0], rx_count[0]);
+        show_receiver(0);
+        last_state = status[3:0];
+      end
+      in_data = status[ST_DATA];
+      if (!in_data) wait_us(10.0);
+    end
+    check(in_data, $sformatf("cold start as %s reaches data mode", stu_r ? "STU-R" : "STU-C"),
+          $sformatf("state %0d after 6 ms, far end mode %0d, exchange frames heard %0d", last_state, tx_mode[0],
+                    frames_received[0]));
+    check(frames_received[0] > 0, "far end received the chip's exchange frame", "no frame after the sync word");
+    if (received_taps_valid[0])
+      $display("chip DFE taps 0..2 sent: %0d %0d %0d (line %0d %0d %0d)", received_taps[0][0], received_taps[0][1],
+               received_taps[0][2], $rtoi(channel_tap[0][1] * 16384), $rtoi(channel_tap[0][2] * 16384),
+               $rtoi(channel_tap[0][3] * 16384));
+    if (!in_data) return;
+
+    for (int k = 0; k < 8 + no_unroll; k++) begin
+      mem_read(0, RAM_DFE, 64 + k, word);
+      if (word[15:0] != 16'(far_taps[0][2 * k]) || word[31:16] != 16'(far_taps[0][2 * k + 1])) wrong++;
+    end
+    check(wrong == 0, "precoder words hold the far end's exchange taps", $sformatf("%0d of 8 words differ", wrong));
+
+    wait_us(20.0);
+    sent_nibbles[0] = 0;
+    streaming[0] = 1;
+    fork
+      stream_payload();
+    join_none
+    wait_us(300.0);
+    stop_traffic();
+    compare_to_far_end(0, "cold pair 0", compared, kbps);
+    compare_to_host(0, "cold pair 0", compared, kbps);
+  endtask
+
+  // G.994.1 tones with DPSK bits both ways, through the host registers
+  bit tone_stream [$];
+
+  // host software side: collect the bits the chip reports, oldest first
+  task automatic collect_tone_bits(int pair, output bit tone_seen);
+    logic [15:0] first_read;
+    logic [15:0] second_read;
+    logic [15:0] tone_status;
+    int count;
+    do begin
+      read(pair_reg(pair, TONE_RX_BITS), first_read);
+      read(pair_reg(pair, TONE_STATUS), tone_status);
+      read(pair_reg(pair, TONE_RX_BITS), second_read);
+    end while (first_read != second_read);
+    count = tone_status[4:0] > 16 ? 16 : tone_status[4:0];
+    for (int k = count - 1; k >= 0; k--) tone_stream.push_back(second_read[k]);
+    tone_seen = tone_status[8];
+  endtask
+
+  task automatic run_handshake();
+    logic [15:0] data;
+    bit tone_seen = 0;
+    bit present;
+    int found = -1;
+    logic [15:0] chip_bits = 16'hB5A3;
+    logic [15:0] far_bits = 16'h3C69;
+
+    setup_line(0, 1, 0.0);
+    for (int k = 0; k < LINE_TAPS; k++) echo_tap[0][k] = 0.0;
+    carrier[0] = 3;
+    listen_dpsk(0);
+    write(pair_reg(0, TONE_TX_BITS), chip_bits);
+    write(pair_reg(0, DUR_TONES), 16'hFFFF);
+    write(pair_reg(0, TONE_CTRL), 16'(16'h0001 | (carrier[0] << 1)));
+    write(pair_reg(0, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_START);
+    wait_us(50.0);
+    check(chip_tone[0], "far end detects the chip's tone", $sformatf("%0d words heard", rx_count[0]));
+    write(pair_reg(0, TONE_CTRL), 16'(16'h0011 | (carrier[0] << 1)));
+    send_dpsk(0, far_bits);
+
+    for (int k = 0; k < 24 + no_unroll; k++) begin
+      wait_us(250.0);
+      collect_tone_bits(0, present);
+      if (present) tone_seen = 1;
+    end
+    check(tone_seen, "chip detects the far end's tone", "TONE_STATUS bit 8 never set");
+    check(dpsk_count[0] == 16 && dpsk_received[0] == chip_bits, "far end receives the chip's DPSK bits",
+          $sformatf("%0d bits, %h, sent %h; %0d words heard, tone %0d", dpsk_count[0], dpsk_received[0][15:0],
+                    chip_bits, rx_count[0], chip_tone[0]));
+    for (int start = 0; start + 16 <= tone_stream.size() && found < 0; start++) begin
+      bit match = 1;
+      for (int k = 0; k < 16; k++) match &= tone_stream[start + k] == far_bits[k];
+      if (match && start >= 3) for (int k = start - 3; k < start; k++) match &= tone_stream[k] == 0;
+      if (match) found = start;
+    end
+    begin
+      string text = "";
+      foreach (tone_stream[k]) text = {text, tone_stream[k] ? "1" : "0"};
+      check(found >= 0, "chip receives the far end's DPSK bits after its plain carrier",
+            $sformatf("bits reported, oldest first: %s", text));
+    end
+    read(pair_reg(0, TONE_CTRL), data);
+    check(data[4] == 0, "DPSK send bit clears itself", $sformatf("TONE_CTRL %h", data));
+  endtask
+
+  // soft reset in the middle of a save pass, then a warm restart request
+  task automatic run_save_restart();
+    logic [31:0] word;
+    logic [15:0] status;
+    bit seen;
+    int wrong;
+    int torn;
+
+    setup_line(0, 1, 0.0);
+    setup_line(1, 0, 0.0);
+    set_steps(0, 16'h0000);
+    write(pair_reg(0, DUR_TONES), 16'hFFFF);
+
+    // a clean save, then a warm start copies converged to active
+    for (int k = 0; k < ECHO_WORDS + no_unroll; k++) begin
+      mem_write(0, RAM_EC0, k, {16'(16'h4000 + k), 16'h0000});
+      mem_write(0, RAM_EC1, k, {16'(16'h5000 + k), 16'h0000});
+    end
+    write(pair_reg(0, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_SAVE);
+    wait_status_bit(0, ST_CONVERGED, 1, 20.0, seen);
+    check(seen, "save pass sets converged valid", "PAIR_STATUS bit 7 not set");
+    mem_read(0, RAM_EC0, 5, word);
+    check(word == 32'h0000_0000, "save pass copies active to converged",
+          $sformatf("ec0 word 5 %h, expected converged half 0", word));
+    for (int k = 0; k < ECHO_WORDS + no_unroll; k++) mem_write(0, RAM_EC0, k, {16'(16'h4000 + k), 16'(16'h1000 + k)});
+    write(pair_reg(0, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_SAVE);
+    wait_us(5.0);
+    write(pair_reg(0, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_START | CTRL_WARM);
+    wait_us(10.0);
+    read(pair_reg(0, PAIR_STATUS), status);
+    check(status[3:0] != cierzo_pkg::ACT_CLEAR && status[3:0] != cierzo_pkg::ACT_TONES && !status[ST_ECHO_CLEARED],
+          "warm restart with converged valid skips the clear", $sformatf("PAIR_STATUS %h", status));
+    mem_read(0, RAM_EC0, 7, word);
+    check(word == {16'(16'h1007), 16'(16'h1007)}, "warm pass copies converged to active",
+          $sformatf("ec0 word 7 %h", word));
+
+    // the torn save: soft reset at a sweep of delays behind SAVE, until one lands inside the pass
+    write(SOFT_RESET, 16'h0001);
+    wait_soft_reset_done();
+    torn = 0;
+    for (int delay = 0; delay < 48 + no_unroll; delay++) begin
+      host_pkg::reply_t replies [2];
+      logic [31:0] first_word;
+      logic [31:0] last_word;
+      mem_write(0, RAM_EC0, 0, {16'h3000, 16'h2000});
+      mem_write(0, RAM_EC0, ECHO_WORDS - 1, {16'h3000, 16'h2000});
+      host.lock();
+      host.post_reg_write(pair_reg(0, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_SAVE);
+      hclk_cycles(delay / 2);
+      #(delay % 2 == 0 ? 0.0 : 17.9);
+      host.post_reg_write(SOFT_RESET, 16'h0001);
+      host.wait_reply(replies[0]);
+      host.wait_reply(replies[1]);
+      host.unlock();
+      wait_soft_reset_done();
+      read(pair_reg(0, PAIR_STATUS), status);
+      check(replies[0].status == 0 && replies[1].status == 0 && !status[ST_CONVERGED],
+            $sformatf("soft reset %0d hclk half-cycles behind SAVE clears converged valid", delay),
+            $sformatf("acknowledge status %0d %0d, PAIR_STATUS %h", replies[0].status, replies[1].status, status));
+      mem_read(0, RAM_EC0, 0, first_word);
+      mem_read(0, RAM_EC0, ECHO_WORDS - 1, last_word);
+      if (first_word[31:16] == 16'h2000 && last_word[31:16] == 16'h3000) torn++;
+    end
+    $display("%0d of 48 soft resets landed inside the save pass", torn);
+    check(torn > 0, "a soft reset landed inside a save pass", "every save ran whole or not at all");
+    set_steps(0, 16'h0000);
+    write(pair_reg(0, DUR_TONES), 16'hFFFF);
+    write(pair_reg(0, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_START | CTRL_WARM);
+    wait_us(10.0);
+    read(pair_reg(0, PAIR_STATUS), status);
+    check(status[ST_ECHO_CLEARED] && status[ST_DFE_CLEARED] && status[3:0] != cierzo_pkg::ACT_WARM,
+          "warm request after a torn save runs as a cold start", $sformatf("PAIR_STATUS %h", status));
+    wrong = 0;
+    for (int k = 0; k < ECHO_WORDS; k += 21) begin
+      mem_read(0, RAM_EC0, k, word);
+      if (word[15:0] != 0) wrong++;
+      mem_read(0, RAM_DFE, k, word);
+      if (word != 0) wrong++;
+    end
+    check(wrong == 0, "cold start cleared the active taps", $sformatf("%0d words not zero", wrong));
+  endtask
+
+  // main
+  initial begin
+    $readmemh("tests/cases/warm_p0.hex", warm_file_p0);
+    $readmemh("tests/cases/warm_p1.hex", warm_file_p1);
+    $readmemh("tests/cases/line_p0.hex", line_file_p0);
+    $readmemh("tests/cases/line_p1.hex", line_file_p1);
+    $readmemh("tests/cases/payload_tx_p0.hex", payload_tx_p0);
+    $readmemh("tests/cases/payload_tx_p1.hex", payload_tx_p1);
+    $readmemh("tests/cases/payload_rx_p0.hex", payload_rx_p0);
+    $readmemh("tests/cases/payload_rx_p1.hex", payload_rx_p1);
+    warm_image[0] = warm_file_p0;
+    warm_image[1] = warm_file_p1;
+    line_words[0] = line_file_p0;
+    line_words[1] = line_file_p1;
+    payload_tx[0] = payload_tx_p0;
+    payload_tx[1] = payload_tx_p1;
+    payload_rx[0] = payload_rx_p0;
+    payload_rx[1] = payload_rx_p1;
+    $readmemh("tests/cases/encoder_pam32.hex", encoder_vector);
+    line_pkg::clk_ns = 7.142;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
+    void'($value$plusargs("period_ns=%f", line_pkg::clk_ns));
+    check(!$isunknown(warm_image[0][255]) && !$isunknown(encoder_vector[511]) && !$isunknown(payload_rx[1][4095]),
+          "inputs from tests/cases read", "a file in tests/cases is missing or short");
+    setup_line(0, 1, 0.0);
+    setup_line(1, 0, 0.0);
+
+    // power-on reset with the host waiting to send
+    rst_n = 1'b0;
+    #(RESET_MIN_NS + 200.0);
+    rst_n = 1'b1;
+    hclk_cycles(4);
+
+    $display("test %s, clk_core %.3f ns", test_name, clk_ns);
+    case (test_name)
+      "registers": run_registers();
+      "packets": run_packets();
+      "memory": run_memory();
+      "resets": run_resets();
+      "workload": run_workload();
+      "isolation": run_isolation();
+      "cold_c": run_cold(0);
+      "cold_r": run_cold(1);
+      "handshake": run_handshake();
+      "save_restart": run_save_restart();
+      default: check(0, "test name", $sformatf("no test called %s", test_name));
+    endcase
+    check(host.reply_timeouts == 0, "every request answered", $sformatf("%0d replies missing", host.reply_timeouts));
+
+    $display("%0d checks, %0d failed, %.1f us simulated", checks, failures, $realtime / 1000.0);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d of %0d checks", failures, checks);
+    $finish;
+  end
+
+endmodule
