@@ -70,6 +70,23 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 7.142 -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
+# afe_clk and hclk
+# No functional signal crosses between these two. Only the scan chains do, at their lockup latches, and their
+# scan data pins are unselected in this mode, so the joint only needs a bound.
+set_max_delay -ignore_clock_latency 27.126 -from [get_clocks afe_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks afe_clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency 27.126 -from [get_clocks hclk] -to [get_clocks afe_clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks afe_clk]
+
+# scan inputs
+# hi_data also feeds the first flop of each scan chain, whatever its clock. With scan_en low that scan data
+# pin is unselected, but the timer still checks it against the flop's own clock. The netlist has scan flops
+# only once the floorplan has swapped them in.
+set scan_data_pins [get_pins -quiet */SCD]
+if {[llength $scan_data_pins] > 0} {
+  set_false_path -from [get_ports {hi_data[*]}] -to $scan_data_pins
+}
+
 # asynchronous inputs
 # The zero input delays only give the bounds below a start; the bounds replace the clock's timing.
 set_input_delay -clock clk_core 0.0 [get_ports {rst_n test_mode scan_en}]

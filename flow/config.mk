@@ -12,6 +12,8 @@ SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # inputs
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+# Hooks read the constraints again after the netlist changes; the stock variable is unset by then.
+export CIERZO_FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export ADDITIONAL_LEFS = $(KIT)/sg13g2_sram/lef/$(SRAM).lef $(PROJECT_DIR)/views/afe/cierzo_afe.lef
 export ADDITIONAL_SLOW_LIBS = $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib \
   $(wildcard $(PROJECT_DIR)/views/afe/cierzo_afe_slow.lib)
@@ -43,6 +45,7 @@ export PDN_TCL = $(HOOKS)/pdn.tcl
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(HOOKS)/group_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_checks.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0

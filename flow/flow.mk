@@ -78,7 +78,8 @@ $(CIERZO_BUILD)/floorplan.def: $(CIERZO_BUILD)/floorplan.sum
 	ODB=$(CIERZO_BUILD)/floorplan.odb DEF=$@.new $(LAYOUT_RUN) $(CIERZO_FLOW)write_def.tcl
 	mv $@.new $@
 
-# placement: scan stitch after a first global placement, then global and detailed placement
+# placement: scan stitch after a first global placement, then global and detailed placement, then timing
+# repair on the placed cells, which the clock tree stage starts from
 .PHONY: place
 place: $(CIERZO_BUILD)/placed.def $(CIERZO_BUILD)/placed.png
 
@@ -88,7 +89,9 @@ $(CIERZO_BUILD)/place.sum: $(CIERZO_BUILD)/floorplan.def cierzo-always
 $(CIERZO_BUILD)/placed.def: $(CIERZO_BUILD)/place.sum
 	rm -f $(CIERZO_RESULTS)/3_*
 	$(CIERZO_ORFS) do-place
+	$(CIERZO_ORFS) do-3_6_place_repair_timing
 	$(CIERZO_FLOW)scan_logs.sh '$(LAYOUT_FAILURE_PATTERN)' $(CIERZO_LOGS)
+	cp $(CIERZO_RESULTS)/3_6_place_repair_timing.odb $(CIERZO_RESULTS)/3_place.odb
 	cp $(CIERZO_RESULTS)/3_place.odb $(CIERZO_BUILD)/placed.odb
 	cp $(CIERZO_RESULTS)/3_place.sdc $(CIERZO_BUILD)/placed.sdc
 	ODB=$(CIERZO_BUILD)/placed.odb DEF=$@.new $(LAYOUT_RUN) $(CIERZO_FLOW)write_def.tcl
@@ -109,3 +112,4 @@ check-floorplan: $(CIERZO_BUILD)/placed.def
 check-floorplan-fault:
 	! python3 $(CIERZO_ROOT)/scripts/check_floorplan.py --def $(CIERZO_ROOT)/tests/cases/floorplan_fault.def \
 	  --config $(CIERZO_FLOW)config.mk
+

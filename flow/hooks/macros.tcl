@@ -55,45 +55,59 @@ lassign [put $ec0 $x [expr {$y + $sram_height + $band}] R0] - y
 lassign [put $dfe $x [expr {$y + $sram_height + $channel}] MX] - pair1_top
 set pair1_top [expr {$pair1_top + $sram_height}]
 
-# Regions, inclusive so that shared logic and repair buffers may also use them. Pair 1 takes the west arm up to
-# its front-end band, pair 0 the part of the north arm above the AFE, widened west over the inner corner. Each
-# grows north until it holds its pair's cells at the placement density, with a tenth to spare.
-proc pair_area {pair} {
+# Regions, inclusive so that repair buffers may also use them. The host interface and the shared logic keep a
+# band along the north edge, under the host pads, that belongs to no region. Below that band the L is shared
+# between the pairs in proportion to their cells: pair 0 takes the north arm east of a split line, down to the
+# AFE keep-out, and pair 1 the rest, which reaches round the inner corner to the AFE's west pins.
+proc unit_area {pattern} {
   set area 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match "u_core.u_$pair.*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
-      set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    set master [$inst getMaster]
+    if {[string match $pattern [$inst getName]] && ![$master isBlock] && ![$master isPad] && [$master getType] ne "COVER"} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
   }
-  return [expr {1.1 * $area / $::env(PLACE_DENSITY) + 3 * double($::sram_width) * $::sram_height}]
+  return $area
 }
-set ::sram_width $sram_width
-set ::sram_height $sram_height
 set inner_x [expr {[$afe xMin] - $keepout}]
-set pair0_west [expr {[$core xMax] - $sram_width - round(230.0 * $dbu)}]
-set pair1_low [expr {double($inner_x - $pair0_west) * ($north_arm - [$core yMin])}]
-set pair1_top [expr {max($pair1_top + $band, [$core yMin] + round(([pair_area pair1] - $pair1_low) / ($pair0_west - [$core xMin])))}]
-set pair0_top [expr {max($pair0_top + round(60.0 * $dbu), $north_arm + round([pair_area pair0] / ([$core xMax] - $pair0_west)))}]
-set pair1_top [expr {min($pair1_top, [$core yMax])}]
-set pair0_top [expr {min($pair0_top, [$core yMax])}]
+set core_width [expr {[$core xMax] - [$core xMin]}]
+
+# host band, with a quarter to spare for repair and tree buffers
+# Synthesis keeps names only in the pairs, so the shared logic is what is left of the cells.
+set host_height [expr {1.25 * ([unit_area "*"] - [unit_area "u_core.u_pair*"]) / $::env(PLACE_DENSITY) / $core_width}]
+set host_height [expr {max(round(100.0 * $dbu), round($host_height / $row_height + 1) * $row_height)}]
+set pairs_top [expr {[$core yMax] - $host_height}]
+
+# split line: pair 0 gets its share of the area left below the band, but always room for its strips and band
+set area0 [unit_area "u_core.u_pair0.*"]
+set area1 [unit_area "u_core.u_pair1.*"]
+set shared [expr {double($core_width) * ($pairs_top - [$core yMin]) - double([$core xMax] - $inner_x) * ($north_arm - [$core yMin])}]
+set pair0_west [expr {round([$core xMax] - $area0 / ($area0 + $area1) * $shared / ($pairs_top - $north_arm))}]
+set pair0_west [expr {min($pair0_west, [$core xMax] - $sram_width - round(230.0 * $dbu))}]
+set pair0_west [expr {max($pair0_west, [$core xMin] + $sram_width + round(230.0 * $dbu))}]
+set pair0_west [expr {[$core xMin] + (($pair0_west - [$core xMin]) / $site_width) * $site_width}]
+if {$pairs_top < $pair0_top || $pairs_top < $pair1_top} {
+  utl::error FLW 3 "the host band leaves no room above the SRAM strips"
+}
 
 set region [odb::dbRegion_create $block pair1]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [$core xMin] [$core yMin] $pair0_west $pair1_top
+odb::dbBox_create $region [$core xMin] [$core yMin] $pair0_west $pairs_top
 odb::dbBox_create $region $pair0_west [$core yMin] $inner_x $north_arm
-set group [odb::dbGroup_create $region pair1]
+odb::dbGroup_create $region pair1
 
 set region [odb::dbRegion_create $block pair0]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region $pair0_west $north_arm [$core xMax] $pair0_top
-set group0 [odb::dbGroup_create $region pair0]
+odb::dbBox_create $region $pair0_west $north_arm [$core xMax] $pairs_top
+odb::dbGroup_create $region pair0
 
 set counts {pair0 0 pair1 0}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
-  if {[regexp {^u_core\.u_(pair[01])\.} [$inst getName] -> pair]} {
-    [$block findGroup $pair] addInst $inst
-    dict incr counts $pair
+  if {[regexp {^u_core\.u_(pair[01])\.} [$inst getName] -> unit]} {
+    [$block findGroup $unit] addInst $inst
+    dict incr counts $unit
   }
 }
 puts "regions: [dict get $counts pair0] cells in pair0, [dict get $counts pair1] in pair1"
+puts "regions: host band [expr {$host_height / double($dbu)}] um, pair 0 west edge [expr {$pair0_west / double($dbu)}] um"

@@ -29,3 +29,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan: $swapped flops swapped"
+
+# The constraints name scan pins, which exist only from here on, so they are read again before the floorplan
+# writes its copy for the later stages.
+read_sdc $::env(CIERZO_FUNC_SDC)
