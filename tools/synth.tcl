@@ -49,6 +49,9 @@ if {$source_list ne ""} {
 read_slang -top cierzo_chip {*}$sources
 read_sdc $root/constraints/func.sdc
 
+# Synthesis aims 0.8 ns inside the clk_core period: placement, scan flops and the clock tree take the rest.
+set_clock_uncertainty -setup 1.0 [get_clocks clk_core]
+
 synthesize -stages $out/stages
 report_results
 report_cell_usage -flat
