@@ -17,3 +17,33 @@ has a short record beside this table.
      - DRC
      - area (um2)
      - record
+   * - s1
+     - 837478b
+     - synthesis
+     - (estimate) -0.002
+     -
+     -
+     -
+     -
+     - 3,459,518 (all instances)
+     - first-synthesis
+   * - p1
+     - 9471b37
+     - placement
+     - -21.09
+     - -2664
+     -
+     -
+     -
+     -
+     - trial-placement
+   * - p4
+     - 17d6b20
+     - placement with repair
+     - -0.57
+     - -15.5
+     - -0.16
+     -
+     -
+     -
+     - trial-placement
