@@ -64,10 +64,30 @@ module rx_interp
   assign weight_next = power_1 + (power_2 <<< 2) - (power_3 <<< 1) - power_3;
   assign weight_newest = power_3 - power_2;
 
+  // older weights, registered
+  // The weights of the older samples feed the shared multiplier through a register of their own, to keep
+  // the weight sums out of the first multiplier stage. They are not in the timing loop, so the extra cycle
+  // only delays the older sum, which is needed at the next sample.
+  logic signed [12:0] weight_oldest_q;
+  logic signed [12:0] weight_base_q;
+  logic signed [12:0] weight_next_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_oldest_q <= '0;
+      weight_base_q <= '0;
+      weight_next_q <= '0;
+    end else begin
+      weight_oldest_q <= weight_oldest;
+      weight_base_q <= weight_base;
+      weight_next_q <= weight_next;
+    end
+  end
+
   // older samples, one product a cycle in rounds of four
   // The product of the tap entered two cycles earlier arrives now, and slot 3 enters nothing, so the
-  // accumulator holds a full sum when that slot's product arrives. The sum is valid two rounds after the
-  // last change of mu or of the delay line.
+  // accumulator holds a full sum when that slot's product arrives. The sum is valid two rounds and a cycle
+  // after the last change of mu or of the delay line.
   logic [1:0]         tap;
   logic [1:0]         tap_product;
   logic signed [13:0] older_sample;
@@ -80,15 +100,15 @@ module rx_interp
     case (tap)
       2'd0: begin
         older_sample = sample_3;
-        older_weight = weight_oldest;
+        older_weight = weight_oldest_q;
       end
       2'd1: begin
         older_sample = sample_2;
-        older_weight = weight_base;
+        older_weight = weight_base_q;
       end
       2'd2: begin
         older_sample = sample_1;
-        older_weight = weight_next;
+        older_weight = weight_next_q;
       end
       default: begin
         older_sample = '0;
