@@ -13,8 +13,9 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/checks.mk
 
-.PHONY: help test check signoff views cases lint loop unit bench-lint design-check early scan-sim reset-sim
+.PHONY: help test check signoff views cases lint loop unit design-check early own-faults
 
 help:
 	@echo "make test       what CI runs: lock, design, bench and mutants, loop bench, flow to placement,"
@@ -72,11 +73,14 @@ design-check:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # constraints and taps on the placed design
-early: $(BUILD)/cierzo/place/cierzo.def
-	signoff run $(CONFIG) --early $(BUILD)/cierzo/place/cierzo.def -j $(THREADS)
+early: $(BUILD)/cierzo/placed.def
+	signoff run $(CONFIG) --early $(BUILD)/cierzo/placed.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 # what CI runs
-check: design-check loop place eqcheck early check-floorplan
+check: design-check loop unit place eqcheck scan-sim reset-sim early check-floorplan own-faults
+
+# the project's own checks, each on its bad input, where it must fail
+own-faults: check-floorplan-fault checks-faults
 
 test: check
 

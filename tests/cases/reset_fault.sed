@@ -1,0 +1,1 @@
+/tx_data_reg <= '0;/d
