@@ -60,11 +60,6 @@
       "target_ns": 7.142
     },
     {
-      "port": "afe_ref",
-      "period_ns": 27.126,
-      "target_ns": 27.126
-    },
-    {
       "port": "hclk",
       "period_ns": 40.0,
       "target_ns": 40.0
@@ -112,8 +107,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

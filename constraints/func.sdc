@@ -15,6 +15,10 @@ set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
+# The pad library times its analog pad at the typical corner only, so that cell gets the 10% of a
+# typical-only view.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sg13g2_IOPadAnalog]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sg13g2_IOPadAnalog]
 
 # mode
 # Functional mode holds test_mode low, so the test clock muxes pass afe_clk and hclk and the reset
@@ -80,11 +84,12 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks afe_clk]
 
 # scan inputs
 # hi_data also feeds the first flop of each scan chain, whatever its clock. With scan_en low that scan data
-# pin is unselected, but the timer still checks it against the flop's own clock. The netlist has scan flops
-# only once the floorplan has swapped them in.
+# pin is unselected, but the timer still times it against the flop's own clock, so it gets the bound of one
+# scan period instead. The netlist has scan flops only once the floorplan has swapped them in.
 set scan_data_pins [get_pins -quiet */SCD]
 if {[llength $scan_data_pins] > 0} {
-  set_false_path -from [get_ports {hi_data[*]}] -to $scan_data_pins
+  set_max_delay -ignore_clock_latency 40.0 -from [get_ports {hi_data[*]}] -to $scan_data_pins
+  set_false_path -hold -from [get_ports {hi_data[*]}] -to $scan_data_pins
 }
 
 # asynchronous inputs
@@ -94,6 +99,9 @@ set_input_delay -clock clk_core 0.0 [get_ports {rst_n test_mode scan_en}]
 # those flops only needs a bound.
 set_max_delay -ignore_clock_latency 7.142 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# test_mode and scan_en are static while the tester runs a pattern, so they only get a bound.
-set_max_delay -ignore_clock_latency 7.142 -from [get_ports {test_mode scan_en}]
-set_false_path -hold -from [get_ports {test_mode scan_en}]
+# In the layout flow scan_en is free and reaches every scan flop's enable. It is static while a pattern runs,
+# so it only gets a bound there.
+if {[info exists ::env(CIERZO_SCAN_ENABLE_FREE)]} {
+  set_max_delay -ignore_clock_latency 7.142 -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+}

@@ -17,6 +17,10 @@ set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
+# The pad library times its analog pad at the typical corner only, so that cell gets the 10% of a
+# typical-only view.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sg13g2_IOPadAnalog]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sg13g2_IOPadAnalog]
 
 # mode
 # Shift mode holds test_mode and scan_en high: every flop shifts on scan_clk, the reset synchronizers are

@@ -38,3 +38,27 @@ name = "cierzo_afe"
 lef = "views/afe/cierzo_afe.lef"
 lib = { slow = "views/afe/cierzo_afe_slow.lib", typical = "views/afe/cierzo_afe_typ.lib", fast = "views/afe/cierzo_afe_fast.lib" }
 model = ["tb/line_pkg.sv", "views/afe/cierzo_afe_model.sv"]
+
+# ports beyond the locked budgets
+[[timing.analog_port]]
+name = ["line_txp_p0", "line_txn_p0", "line_rxp_p0", "line_rxn_p0", "line_txp_p1", "line_txn_p1", "line_rxp_p1",
+  "line_rxn_p1", "afe_ref", "afe_rbias", "avdd_p0", "avss_p0", "avdd_p1", "avss_p1", "avdd_com", "avss_com"]
+reason = "line, reference, bias and analog supply pins of the AFE, joined to their pads with no digital timing"
+
+[[timing.port]]
+name = ["clk_core", "hclk", "rst_n", "test_mode", "scan_en", "hi_data*", "hi_valid", "hi_start"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["irq", "led_link*", "ho_data*", "ho_valid", "ho_start", "hi_ready"]
+load_ff = 10000
+
+[[timing.port]]
+name = ["hi_valid", "hi_start"]
+modes = ["shift"]
+input_ns = [2.0, 18.0]
+
+[[timing.port]]
+name = ["ho_valid", "ho_start", "hi_ready"]
+modes = ["shift"]
+output_ns = [0.0, 20.0]
