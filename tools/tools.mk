@@ -12,8 +12,12 @@ SYNTH_RUN = gatesyn $(TOOLS_DIR)synth.tcl
 LAYOUT_TOOL = /usr/local/bin/laypnr
 LAYOUT_RUN = $(LAYOUT_TOOL) -no_init -threads 8 -exit
 
-# pictures come from the open tool, which reads DEF
-PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit
+# The layout tool's tree builder spends skew on data paths unless a limit bounds it. 0.3 ns is the spread
+# that sign-off allows the registers on port paths around their mean arrival.
+LAYOUT_CTS_OPTIONS = -max_skew 0.3
+
+# Pictures come from the open tool, which reads DEF. Its GUI mode fails here, and save_image works without it.
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 # log lines that mark a synthesis or layout failure the tools only warn of
 SYNTH_FAILURE_PATTERN = ERROR|\[SDC-002\]
