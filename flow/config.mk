@@ -51,5 +51,43 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# clock tree
+# The stock repair after the tree is skipped, so that the hook can source the SDC again once the tree stands
+# and repair against propagated clocks. The SDC is passed under a name of our own because the flow has unset
+# SDC_FILE by then.
+export CIERZO_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export PRE_CTS_TCL = $(HOOKS)/cts.tcl
+export POST_CTS_TCL = $(HOOKS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CIERZO_CTS_OPTIONS)
+
+# timing repair
+# Hold into the SRAM inputs needs about 0.1 ns beyond the uncertainty before sign-off sees it met.
+export HOLD_SLACK_MARGIN = 0.1
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/antenna.tcl
+# The hook repairs antennas itself, with a margin.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# fill cells
+# Plain fill cells only, because the decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
+export POST_FILLCELL_TCL = $(HOOKS)/fill.tcl
+
+# final
+# Metal fill and the seal ring are added to the GDS afterwards, and IR drop is judged by sign-off from the
+# supply pads, so the flow's own fill and grid analysis stay off.
+export USE_FILL = 0
+export ADDITIONAL_GDS = $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export POST_FINAL_REPORT_TCL = $(HOOKS)/final.tcl
+
 # outline, written by the flow from the netlist
 include $(CIERZO_BUILD)/outline.mk

@@ -113,3 +113,4 @@ check-floorplan-fault:
 	! python3 $(CIERZO_ROOT)/scripts/check_floorplan.py --def $(CIERZO_ROOT)/tests/cases/floorplan_fault.def \
 	  --config $(CIERZO_FLOW)config.mk
 
+include $(CIERZO_FLOW)finish.mk

@@ -1,8 +1,4 @@
-# placed layout as a picture
+# layout as a picture, drawn without the GUI
 foreach lef $::env(LEFS) { read_lef $lef }
 read_def $::env(DEF)
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::fit
-save_image -width 1600 $::env(PNG)
+save_image -width 1600 -display_option {Nets/* false} -display_option {Instances/* true} $::env(PNG)
