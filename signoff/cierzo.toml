@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/cierzo/synth/cierzo.v"
+synth = "build/cierzo/synth.v"
 def = "build/cierzo/final/cierzo.def"
 gds = "build/cierzo/final/cierzo.gds"
 
