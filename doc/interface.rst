@@ -190,6 +190,10 @@ a pair in data mode whose transmit FIFO is full, ``hi_ready`` is held low until 
 working pair is never lost. The FIFO always drains at the symbol rate. ``hi_ready`` is also low while the
 configuration FIFO is full, and high otherwise.
 
+When a data-mode pair's transmit FIFO runs empty, the transmitter sends a nibble of zeros in its place,
+scrambled and coded like payload, so the far host receives zero nibbles for the gap. The host keeps the FIFO fed
+to avoid them.
+
 .. list-table:: Buffers
    :header-rows: 1
 
@@ -204,7 +208,11 @@ configuration FIFO is full, and high otherwise.
      - new nibbles are dropped and counted in ``RX_OVERFLOW_Pn``
    * - configuration FIFO
      - 8 requests
-     - ``hi_ready`` low
+     - ``hi_ready`` low on the last nibble of a request
+
+Each FIFO also holds one word in its output register, so a transmit FIFO takes 65 nibbles before it is full.
+A full configuration FIFO holds ``hi_ready`` low only when the last nibble of a further request arrives, so
+payload nibbles never wait for configuration traffic.
 
 Registers
 ---------
@@ -317,7 +325,14 @@ answer with status 2.
      - RO
      - smoothed squared slicer error
 
-A step value *s* gives the loop a step of 2^-(*s* + 4), and 0 freezes the loop.
+A step value *s* gives the loop a step of 2^-(*s* + 4), and 0 freezes the loop. Writes to read-only registers
+are acknowledged with status 0 and change nothing. Unused bits read 0.
+
+Tones are sent only in the tone phase. The STU-C sends them for the whole phase, the STU-R once it has detected
+the far end's tone, or from the start of the phase when ``TONE_CTRL`` bit 0 is set. The carrier field selects
+the frequency both sent and detected. The coefficient exchange lasts ``DUR_EXCHANGE`` x 16 symbols and at least
+until a complete frame from the far end has been received and written, and the pair's own sync word has then
+been sent three more times, so that the far end can take a whole frame too.
 
 Activation states, as read in ``PAIR_STATUS``: 0 idle, 1 clear, 2 tones, 3 echo training (STU-C), 4 timing
 acquisition, 5 equalizer training, 6 echo training (STU-R), 7 coefficient exchange, 8 data, 9 warm restart,
@@ -354,7 +369,8 @@ Requests that meet
 ------------------
 
 At each transmit symbol strobe a pass reads every word of its range on one port and writes it back on the other
-a fixed pipeline depth later. The echo pass covers words 0 to ECHO_TAPS - 1 of ``ec0`` and ``ec1``, and in data
+a fixed pipeline depth later. The echo pass holds its SRAMs for 74 cycles from the cycle after the strobe, so at
+the shortest symbol (90 cycles) the sequencer and the host share 16 free cycles. The echo pass covers words 0 to ECHO_TAPS - 1 of ``ec0`` and ``ec1``, and in data
 mode the precoder pass reads ``dfe`` words 64 to 127. During training a DFE pass over ``dfe`` words 0 to 63
 follows each receive decision. A pass holds both ports of its SRAMs until its last write-back.
 
@@ -382,8 +398,9 @@ Resets
 ------
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer in each clock domain. It must
-be held low for at least 4 ``hclk`` cycles (160 ns), which covers every clock. The soft reset of a pair lasts 48
-clk_core cycles (343 ns). It clears the pair's clk_core and afe_clk logic, its registers, and both sides of its
+be held low for at least 80 ns (two ``hclk`` periods). Every flop clears asynchronously, and both sides of each
+FIFO and handshake clear from the same reset, so the length only has to let the slowest clock's synchronizer
+see the reset on one edge before it is released. The soft reset of a pair lasts 48 clk_core cycles (343 ns). It clears the pair's clk_core and afe_clk logic, its registers, and both sides of its
 host FIFOs, and nothing else. While a pair is in reset its FIFOs accept nothing and its configuration accesses
 complete at once with status 1. The converged-set flag is cleared by either reset, so a warm restart after a
 reset runs as a cold start.
@@ -416,7 +433,7 @@ Each pair has its own signals on the AFE's digital edge. The AFE drives ``afe_cl
      - core to AFE
      - static, same budget
 
-Receive samples are 14-bit two's complement. Transmit words are 12-bit two's complement: 2-PAM is +/-1024,
+The PGA code resets to 8, and a higher code means more gain. Receive samples are 14-bit two's complement. Transmit words are 12-bit two's complement: 2-PAM is +/-1024,
 TC-PAM16 levels are multiplied by 128 and TC-PAM32 levels by 64. In test mode every AFE-bound signal holds its
 reset value. The 1.2 V interface supply of the AFE draws at most 5 mA.
 

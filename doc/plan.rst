@@ -208,8 +208,9 @@ Resets
 ~~~~~~
 
 ``rst_n`` is asynchronous, asserted at once and released through a two-flop synchronizer in each domain. Its
-minimum length is 4 hclk cycles (160 ns): the slowest clock must see two edges to clear its synchronizer's first
-stage and release cleanly. Each pair also has a soft reset, started by a host register, that lasts 48 clk_core
+minimum length is 80 ns, two hclk periods. Every flop clears asynchronously and both sides of every FIFO and
+handshake clear from the same reset, so no edge is needed to clear anything; the length lets the slowest
+domain's synchronizer take the reset on one clock edge, so that all three domains release in a known order. Each pair also has a soft reset, started by a host register, that lasts 48 clk_core
 cycles (343 ns). It clears that pair's clk_core logic and registers, its afe_clk logic and both sides of its host
 FIFOs, through synchronized copies in afe_clk and hclk, and nothing else. 48 cycles cover the longest of what it
 must clear: the hclk copy needs two hclk edges to assert through its synchronizer and 4 hclk cycles of overlap to

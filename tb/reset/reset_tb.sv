@@ -6,7 +6,7 @@ module reset_tb;
   localparam real CLK_CORE_NS = 7.142;
   localparam real HCLK_NS = 40.0;
   localparam real AFE_REF_NS = 27.126;
-  localparam real RESET_NS = 4 * HCLK_NS;
+  localparam real RESET_NS = 2 * HCLK_NS;
 
   // The reset is held from power-up, and the check starts once every domain's two-flop synchronizer has
   // released (two hclk edges, with margin).
