@@ -99,8 +99,10 @@ has no collision handling, so the wrapper asserts that the two ports never addre
 
 A pass takes its span in cycles: the echo pass ECHO_TAPS cycles with both phase SRAMs at once, the DFE and
 precoder passes 64 cycles at two taps a word. Each port is therefore busy for at most 64 cycles a symbol, which
-the pass monitor records. A pass holds both ports until its last write-back, at cycle 64 + D - 1, so the
-sequencer and the host (sequencer first) share the rest of the shortest symbol, 90 - 64 - D cycles, about 22.
+the pass monitor records. A pass holds both ports until its last write-back. The echo pass reads the history
+into a small window six cycles ahead of its SRAM reads and writes back four cycles after them (D = 4), so it
+holds its SRAMs for 74 cycles from the cycle after the strobe, and the sequencer and the host (sequencer first)
+share the 16 cycles left in the shortest symbol of 90. The DFE pass holds its SRAM for 67 cycles (D = 3).
 
 Warm restart, save and clear are flags on a pass that write one half of each word through the bit mask, with no
 extra cycles. A converged-valid flag per pair, in flops, is cleared by either reset and by the start of a save
