@@ -6,6 +6,9 @@ package cierzo_pkg;
   parameter int FFE_TAPS = 16;
   parameter int DFE_TAPS = 128;
 
+  // history entries skipped by the echo pass, for the AFE's echo delay
+  parameter int ECHO_LATENCY = 3;
+
   // sample and symbol widths
   parameter int RX_SAMPLE_W = 14;
   parameter int TX_SYMBOL_W = 12;

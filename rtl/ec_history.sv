@@ -5,7 +5,8 @@
 module ec_history
   import cierzo_pkg::*;
 #(
-  parameter int PASS_SPAN = 71
+  parameter int PASS_SPAN = 71,
+  parameter int PASS_OFFSET = 0
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -19,7 +20,7 @@ module ec_history
   output logic [TX_SYMBOL_W-1:0] precoder_data_a,
   output logic [TX_SYMBOL_W-1:0] precoder_data_b,
 
-  // echo pass, entries 0 to PASS_SPAN-1, zero above
+  // echo pass, entries PASS_OFFSET to PASS_OFFSET+PASS_SPAN-1 at addresses from 0, zero above
   input  logic [6:0]             pass_addr,
   output logic [TX_SYMBOL_W-1:0] pass_data
 );
@@ -66,7 +67,10 @@ module ec_history
   // echo pass read
   always_comb begin
     for (int i = 0; i < HISTORY_DEPTH; i++) begin
-      pass_window[i] = i < PASS_SPAN ? history[i] : '0;
+      pass_window[i] = '0;
+    end
+    for (int i = 0; i < PASS_SPAN; i++) begin
+      pass_window[i] = history[i + PASS_OFFSET];
     end
   end
 

@@ -38,6 +38,7 @@ module ec_lms
   logic [TX_SYMBOL_W-1:0]      update_symbol_q;
   logic signed [27:0]          update_product;
   logic [31:0]                 word_delayed;
+  logic signed [12:0]          update_half;
   logic signed [11:0]          update_delta;
   logic signed [16:0]          tap_sum;
   logic signed [15:0]          tap_updated;
@@ -50,7 +51,7 @@ module ec_lms
   logic [17:0]                 low_sum;
   logic signed [16:0]          high_addend;
   logic signed [33:0]          accumulator;
-  logic signed [23:0]          accumulator_scaled;
+  logic signed [19:0]          accumulator_scaled;
 
   // SRAM read data straight into a flop
   always_ff @(posedge clk or negedge rst_n) begin
@@ -76,7 +77,11 @@ module ec_lms
 
   // The product is rescaled by 2^-16 (residual and symbol scale into Q1.14),
   // then mu = 2^-(s+4) is the arithmetic shift by s. s = 0 freezes the taps.
-  assign update_delta = step_shift == 4'd0 ? 12'sd0 : $signed(update_product[27:16]) >>> step_shift;
+  // The update is rounded, shifting one place short and adding the last bit back. A plain floor pulls every
+  // tap down by half a unit a symbol, which in data mode, where the far end's signal makes most updates
+  // smaller than one unit, walks the whole set away from the echo.
+  assign update_half = $signed(update_product[27:15]) >>> step_shift;
+  assign update_delta = step_shift == 4'd0 ? 12'sd0 : 12'((update_half + 13'sd1) >>> 1);
   assign tap_sum = 17'(signed'(word_delayed[15:0])) + 17'(update_delta);
 
   // saturate to 16 bits
@@ -123,8 +128,8 @@ module ec_lms
 
   // The accumulator runs in two 17-bit halves, the carry of the lower half
   // entering the upper half one cycle later. Once accumulate_enable drops, the
-  // last carry is added in the next cycle. The lower half starts at 2^9 so
-  // that the shift by 10 below rounds.
+  // last carry is added in the next cycle. The lower half starts at 2^13 so
+  // that the shift by 14 below rounds.
   assign low_sum = {1'b0, accumulator_low} + {1'b0, estimate_product[16:0]};
   assign high_addend = accumulate_enable ? 17'($signed(estimate_product[27:17])) : '0;
 
@@ -134,7 +139,7 @@ module ec_lms
       accumulator_high <= '0;
       accumulator_carry <= 1'b0;
     end else if (accumulate_start) begin
-      accumulator_low <= 17'd512;
+      accumulator_low <= 17'd8192;
       accumulator_high <= '0;
       accumulator_carry <= 1'b0;
     end else begin
@@ -146,16 +151,16 @@ module ec_lms
     end
   end
 
-  // Q1.14 tap times symbol (full scale 2^11) gives 2^25 for a full-scale echo,
-  // which is 2^15 in the residual scale, hence the shift by 10.
+  // A tap of 1.0 (Q1.14) carries one transmit unit into one residual unit,
+  // hence the shift by 14.
   assign accumulator = {accumulator_high, accumulator_low};
-  assign accumulator_scaled = accumulator[33:10];
+  assign accumulator_scaled = accumulator[33:14];
 
   // saturate to 16 bits
   always_comb begin
-    if (accumulator_scaled[23:15] == '0 || accumulator_scaled[23:15] == '1) begin
+    if (accumulator_scaled[19:15] == '0 || accumulator_scaled[19:15] == '1) begin
       estimate = accumulator_scaled[15:0];
-    end else if (accumulator_scaled[23]) begin
+    end else if (accumulator_scaled[19]) begin
       estimate = 16'h8000;
     end else begin
       estimate = 16'h7FFF;

@@ -520,8 +520,11 @@ module ec_top
   );
 
   // history, one entry a pass cycle
+  // The AFE returns the echo of a transmit word four symbols after taking it, and the handoff covers one of
+  // them, so the pass starts ECHO_LATENCY entries past the newest.
   ec_history #(
-    .PASS_SPAN (ECHO_TAPS + LAG_MAX - 1)
+    .PASS_SPAN   (ECHO_TAPS + LAG_MAX - 1),
+    .PASS_OFFSET (ECHO_LATENCY)
   ) u_history (
     .clk             (clk),
     .rst_n           (rst_n),

@@ -64,6 +64,7 @@ module eq_top
   logic       data_start;
 
   logic signed [20:0]         z;
+  logic signed [20:0]         z_scaled;
   logic                       z_valid;
   logic signed [22:0]         feedback;
   logic signed [SIGNAL_W-1:0] slice_input;
@@ -131,10 +132,15 @@ module eq_top
     .error_square_valid (error_square_valid)
   );
 
+  // Data mode doubles z. PAM32 levels 128 transmit units apart are 2048 apart in z, while the 2-PAM levels,
+  // 2048 transmit units apart, are 16384 apart. Data mode thus needs twice the training gain, which a Q1.14
+  // FFE tap cannot hold.
+  assign z_scaled = data_mode ? (z <<< 1) : z;
+
   eq_slicer u_slicer (
     .clk               (clk),
     .rst_n             (rst_n),
-    .z                 (z),
+    .z                 (z_scaled),
     .z_valid           (z_valid),
     .feedback          (feedback),
     .data_mode         (data_mode),

@@ -25,7 +25,9 @@ module rx_agc
 );
 
   localparam logic [3:0] PGA_RESET = 4'd8;
-  localparam logic [18:0] GAIN_UNITY = 19'd65536;
+  // The fine gain starts at 2, where a 2-PAM symbol over a lossless line (residual 4096) meets the target, so
+  // a warm start with its short timing phase enters data mode at the right scale.
+  localparam logic [18:0] GAIN_NOMINAL = 19'd131072;
   localparam logic signed [19:0] GAIN_MIN = 20'sd4096;
   localparam logic signed [19:0] GAIN_MAX = 20'sd524287;
   localparam logic signed [16:0] EQ_TARGET = 17'sd8192;
@@ -140,7 +142,7 @@ module rx_agc
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fine_gain <= GAIN_UNITY;
+      fine_gain <= GAIN_NOMINAL;
     end else if (agc_run && eq_sample_valid && !eq_sample_phase) begin
       if (gain_next < GAIN_MIN) begin
         fine_gain <= 19'(GAIN_MIN);

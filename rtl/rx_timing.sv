@@ -1,7 +1,7 @@
 // Symbol timing recovery: a Gardner detector on the residual, a PI loop filter and an NCO that holds the time
 // to the next interpolant in AFE sample intervals. At each sample the NCO either requests an interpolant (time
 // below one interval, mu is its fraction) and adds the nominal half-symbol step, or counts one interval down,
-// and once a symbol the loop filter output is added eight cycles after the sample that completed the first
+// and once a symbol the loop filter output is added nine cycles after the sample that completed the first
 // interpolant. While nco_steer is high the detector gives way to the measured delay from tx_strobe to the NCO
 // symbol boundary, so the receive phase follows the local transmitter.
 module rx_timing
@@ -14,6 +14,11 @@ module rx_timing
   input  logic [SIGNAL_W-1:0] residual,
   input  logic                residual_valid,
   input  logic                residual_phase,
+
+  // fine-gain samples, for the detector scale
+  input  logic [SIGNAL_W-1:0] eq_sample,
+  input  logic                eq_sample_valid,
+  input  logic                eq_sample_phase,
 
   // loop control
   input  logic [3:0]          timing_step,
@@ -119,21 +124,54 @@ module rx_timing
     end
   end
 
-  // symbol start and tick
+  // symbol tick
   logic symbol_due;
 
   assign symbol_due = rx_sample_valid & interp_due & ~half;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_symbol_start <= 1'b0;
       nco_symbol_tick <= 1'b0;
       nco_fraction <= '0;
     end else begin
-      rx_symbol_start <= symbol_due;
       nco_symbol_tick <= symbol_due;
       if (symbol_due) begin
         nco_fraction <= phase[23:16];
+      end
+    end
+  end
+
+  // symbol start
+  // The request sample of a phase-0 interpolant comes one to two sample intervals after the interpolant's
+  // instant, by mu, so a transmit strobe in between would hand the echo estimate of either of two symbols.
+  // The start is counted instead from the sample before the request, mu x 45.5625 cycles less two, which
+  // keeps it a fixed time after the instant and no later than two cycles after the request.
+  logic        sample_seen;
+  logic [15:0] start_delay;
+  logic [5:0]  start_cycles;
+  logic        start_pending;
+  logic [5:0]  start_count;
+
+  assign start_delay = {mu, 5'b00000} + {2'b00, mu, 3'b000} + {3'b000, mu, 2'b00} + {6'b000000, mu}
+                     + {7'b0000000, mu[9:1]} + {10'b0000000000, mu[9:4]};
+  assign start_cycles = (start_delay[15:10] > 6'd2) ? start_delay[15:10] - 6'd2 : 6'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_seen <= 1'b0;
+      start_pending <= 1'b0;
+      start_count <= '0;
+      rx_symbol_start <= 1'b0;
+    end else begin
+      sample_seen <= rx_sample_valid;
+      rx_symbol_start <= start_pending && (start_count == 6'd0);
+      if (sample_seen && interp_due && !half) begin
+        start_pending <= 1'b1;
+        start_count <= start_cycles;
+      end else if (start_pending && (start_count == 6'd0)) begin
+        start_pending <= 1'b0;
+      end else if (start_pending) begin
+        start_count <= start_count - 6'd1;
       end
     end
   end
@@ -180,54 +218,85 @@ module rx_timing
   end
 
   // Gardner detector
-  // The symbol values are replaced by their signs, e = y_mid x (sign(y_prev) - sign(y_now)) / 2, which keeps a
-  // multiplier out of the loop and is exact for the 2-PAM training sequence. The negated mid sample is formed
-  // when it arrives, half a symbol ahead of its use.
-  logic signed [15:0] mid_sample;
-  logic signed [15:0] mid_negated;
-  logic               last_negative;
+  // e = g y_mid x (y_prev - y_now) / 2^14, from two products on one multiplier. The mid sample is taken after
+  // the fine gain g, which scales e with the signal rather than its square, so the loop gain holds across
+  // line levels. Its product with the last symbol sample is formed when it arrives, half a symbol ahead, and
+  // only the product with the newest sample lies in the loop. Signs in place of the symbol samples would move
+  // the lock point by a fifth of a symbol on a line with postcursors, where the equalizer and the far end's
+  // precoder expect the peak.
+  logic signed [15:0] symbol_sample;
+  logic signed [15:0] mid_scaled;
+  logic               cross_issue;
+  logic signed [15:0] product_operand;
+  logic signed [17:0] product;
+  logic [1:0]         product_now;
+  logic [1:0]         product_cross;
+  logic signed [17:0] cross_product;
+  logic signed [18:0] gardner_wide;
   logic signed [15:0] gardner;
   logic signed [15:0] detector_error;
   logic               detector_valid;
   logic [15:0]        error_magnitude;
   logic [15:0]        sample_magnitude;
 
+  assign product_operand = cross_issue ? symbol_sample : $signed(residual);
+
+  rx_mult #(
+    .A_W     (16),
+    .B_W     (16),
+    .LOW_W   (8),
+    .OUT_LSB (14)
+  ) u_detector_mult (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .a       (product_operand),
+    .b       (mid_scaled),
+    .product (product)
+  );
+
+  assign gardner_wide = 19'(cross_product) - 19'(product);
+
   always_comb begin
-    if (last_negative == residual[15]) begin
-      gardner = '0;
-    end else if (residual[15]) begin
-      gardner = mid_sample;
+    if (gardner_wide > 19'sd32767) begin
+      gardner = 16'sd32767;
+    end else if (gardner_wide < -19'sd32767) begin
+      gardner = -16'sd32767;
     end else begin
-      gardner = mid_negated;
+      gardner = 16'(gardner_wide);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mid_sample <= '0;
-      mid_negated <= '0;
-      last_negative <= 1'b0;
+      symbol_sample <= '0;
+      mid_scaled <= '0;
+      cross_issue <= 1'b0;
+      product_now <= '0;
+      product_cross <= '0;
+      cross_product <= '0;
       detector_error <= '0;
       detector_valid <= 1'b0;
       error_magnitude <= '0;
       sample_magnitude <= '0;
     end else begin
-      detector_valid <= residual_valid & ~residual_phase;
-      if (residual_valid & residual_phase) begin
-        mid_sample <= $signed(residual);
-        mid_negated <= -$signed(residual);
+      cross_issue <= eq_sample_valid & eq_sample_phase;
+      if (eq_sample_valid & eq_sample_phase) begin
+        mid_scaled <= $signed(eq_sample);
       end
       if (residual_valid & ~residual_phase) begin
-        last_negative <= residual[15];
-        detector_error <= nco_steer ? steer_error : gardner;
-        if (last_negative == residual[15]) begin
-          error_magnitude <= '0;
-        end else if (mid_sample[15]) begin
-          error_magnitude <= mid_negated;
-        end else begin
-          error_magnitude <= mid_sample;
-        end
+        symbol_sample <= $signed(residual);
         sample_magnitude <= residual[15] ? 16'(-$signed(residual)) : residual;
+      end
+
+      product_now <= {product_now[0], residual_valid & ~residual_phase & ~cross_issue};
+      product_cross <= {product_cross[0], cross_issue};
+      detector_valid <= product_now[1];
+      if (product_cross[1]) begin
+        cross_product <= product;
+      end
+      if (product_now[1]) begin
+        detector_error <= nco_steer ? steer_error : gardner;
+        error_magnitude <= gardner[15] ? 16'(-gardner) : gardner;
       end
     end
   end
@@ -296,22 +365,20 @@ module rx_timing
   end
 
   // loop filter, second stage: integrator and correction
-  // The correction takes the integrator before this symbol's step, one symbol late, which keeps the adders
-  // of this stage side by side.
+  // The correction goes straight into the phase adder and takes the integrator before this symbol's step,
+  // one symbol late, which keeps the integrator adder beside the phase adder.
   logic signed [15:0] integrator;
   logic signed [17:0] integral_sum;
 
   assign integral_sum = 18'(integrator) + 18'(integral_step);
+  assign loop_update = filter_valid;
+  assign loop_correction = 27'(proportional) + 27'(integrator);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       integrator <= '0;
-      loop_correction <= '0;
-      loop_update <= 1'b0;
     end else begin
-      loop_update <= filter_valid;
       if (filter_valid) begin
-        loop_correction <= 27'(proportional) + 27'(integrator);
         if (integral_sum > 18'sd32767) begin
           integrator <= 16'sd32767;
         end else if (integral_sum < -18'sd32767) begin

@@ -171,8 +171,8 @@ module ec_top_tb;
           converged[p][k] = active[p][k];
         end else if (error_fresh[p] && s != 0) begin
           longint product;
-          product = longint'(error_value[p]) * longint'(history_x(error_symbol[p] - 1 - k));
-          active[p][k] = saturate16(longint'(active[p][k]) + (product >>> (16 + s)));
+          product = longint'(error_value[p]) * longint'(history_x(error_symbol[p] - 1 - k - ECHO_LATENCY));
+          active[p][k] = saturate16(longint'(active[p][k]) + (((product >>> (15 + s)) + 1) >>> 1));
           updates++;
         end
       end
@@ -187,11 +187,11 @@ module ec_top_tb;
       converged_cycle = cycle + FREE_AFTER;
     end
     for (int p = 0; p < 2; p++) begin
-      sum = 512;
+      sum = 8192;
       for (int k = 0; k < ECHO_TAPS; k++) begin
-        sum += longint'(active[p][k]) * longint'(history_x(n - k));
+        sum += longint'(active[p][k]) * longint'(history_x(n - k - ECHO_LATENCY));
       end
-      estimates[p][n + 1] = (ready_cycle <= cycle + FREE_AFTER + 3) ? saturate16(sum >>> 10) : 0;
+      estimates[p][n + 1] = (ready_cycle <= cycle + FREE_AFTER + 3) ? saturate16(sum >>> 14) : 0;
     end
     passes++;
     total_passes++;

@@ -215,7 +215,8 @@ module eq_top_tb;
       if (disturbance > (wide ? 1024 : 2048) || disturbance < (wide ? -1024 : -2048)) beyond++;
       value = (n < symbols) ? levels[n] + disturbance : 0;
       if (n == 3) rx_mode = RX_DATA;
-      send_symbol(16'(value), 16'(0));
+      // The equalizer doubles its output in data mode, so the sample carries half the level scale.
+      send_symbol(16'(value / 2), 16'(0));
     end
     repeat (200) @(posedge clk);
 
