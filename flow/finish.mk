@@ -13,6 +13,17 @@ CIERZO_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 CIERZO_FINISH_ORFS = $(CIERZO_ORFS) FLOW_VARIANT=finish CIERZO_CTS_OPTIONS='$(LAYOUT_CTS_OPTIONS)' \
   GDS_ALLOW_EMPTY='cierzo_afe|RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)'
 
+# A pass that is allowed to be dirty: global routing may overflow, without repair at global route, detailed
+# routing stops after a fixed number of rounds, and markers and a missing extraction no longer stop the flow.
+# It gives a complete layout for sign-off to judge while the floorplan does not route yet.
+ifneq ($(CIERZO_DIRTY),)
+CIERZO_FINISH_ORFS += GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations 30 -verbose' \
+  SKIP_INCREMENTAL_REPAIR=1 DETAILED_ROUTE_END_ITERATION=8 GENERATE_ARTIFACTS_ON_FAILURE=1
+CIERZO_MARKER_LIMIT = 1000000000
+else
+CIERZO_MARKER_LIMIT = 0
+endif
+
 CIERZO_PICTURE_LEFS = $(CIERZO_PLATFORM)/lef/sg13g2_tech.lef $(CIERZO_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(CIERZO_PLATFORM)/lef/sg13g2_io.lef $(CIERZO_PLATFORM)/lef/bondpad_70x70.lef \
   $(CIERZO_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(CIERZO_ROOT)/views/afe/cierzo_afe.lef
@@ -85,7 +96,8 @@ $(CIERZO_BUILD)/routed.def: $(CIERZO_BUILD)/route.sum
 	$(CIERZO_FINISH_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(CIERZO_FLOW)scan_logs.sh '$(LAYOUT_FAILURE_PATTERN)' $(CIERZO_FINISH_LOGS)
 	markers=$$(grep -c '^violation type' $(CIERZO_FINISH_REPORTS)/5_route_drc.rpt || true); \
-	  echo "router markers: $$markers, see $(CIERZO_FINISH_REPORTS)/5_route_drc.rpt"; test "$$markers" -eq 0
+	  echo "router markers: $$markers, see $(CIERZO_FINISH_REPORTS)/5_route_drc.rpt"; \
+	  test "$$markers" -le $(CIERZO_MARKER_LIMIT)
 	$(call keep_stage,5_route,routed)
 
 # Final database, extraction, netlist and the merged GDS, then the seal ring and metal fill on the GDS.
@@ -99,16 +111,18 @@ $(CIERZO_FINAL)/cierzo.def: $(CIERZO_BUILD)/final.sum
 	rm -f $(CIERZO_FINISH_RESULTS)/6_* $(CIERZO_FINISH_LOGS)/6_*
 	cp $(CIERZO_BUILD)/routed.odb $(CIERZO_FINISH_RESULTS)/5_route.odb
 	cp $(CIERZO_BUILD)/routed.sdc $(CIERZO_FINISH_RESULTS)/5_route.sdc
-	$(CIERZO_FINISH_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(CIERZO_FINISH_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(CIERZO_FINISH_ORFS) do-6_report || test -n "$(CIERZO_DIRTY)"
+	$(CIERZO_FINISH_ORFS) do-gds
 	$(CIERZO_FLOW)scan_logs.sh '$(LAYOUT_FAILURE_PATTERN)' $(CIERZO_FINISH_LOGS)
 	mkdir -p $(CIERZO_FINAL)
 	cp $(CIERZO_FINISH_RESULTS)/6_final.odb $(CIERZO_FINAL)/cierzo.odb
 	cp $(CIERZO_FINISH_RESULTS)/6_final.v $(CIERZO_FINAL)/cierzo.v
 	cp $(CIERZO_FINISH_RESULTS)/6_final.sdc $(CIERZO_FINAL)/cierzo.sdc
-	cp $(CIERZO_FINISH_RESULTS)/6_final.spef $(CIERZO_FINAL)/cierzo.spef
+	cp $(CIERZO_FINISH_RESULTS)/6_final.spef $(CIERZO_FINAL)/cierzo.spef || test -n "$(CIERZO_DIRTY)"
 	cp $(CIERZO_FINISH_RESULTS)/6_final.gds $(CIERZO_FINAL)/cierzo_merged.gds
 	cp $(CIERZO_FINISH_REPORTS)/6_corners.rpt $(CIERZO_FINISH_REPORTS)/6_limits.rpt $(CIERZO_FINISH_REPORTS)/6_paths.rpt \
-	  $(CIERZO_FINAL)/
+	  $(CIERZO_FINAL)/ || test -n "$(CIERZO_DIRTY)"
 	cp $(CIERZO_FINISH_RESULTS)/6_final.def $@
 
 # The kit's seal ring script runs under KLayout with the kit's technology and PCell library. Fill keeps out
