@@ -15,7 +15,7 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 -include flow/flow.mk
 -include flow/checks.mk
 
-.PHONY: help test check signoff views cases lint loop unit design-check early own-faults
+.PHONY: help test check signoff views cases lint loop unit design-check early own-faults afe-placed
 
 help:
 	@echo "make test       what CI runs: lock, design, bench and mutants, loop bench, flow to placement,"
@@ -79,7 +79,11 @@ early: $(BUILD)/cierzo/placed.def
 	signoff run $(CONFIG) --early $(BUILD)/cierzo/placed.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 # what CI runs
-check: design-check loop unit place eqcheck scan-sim reset-sim early check-floorplan own-faults
+check: design-check loop unit place eqcheck scan-sim reset-sim early check-floorplan afe-placed own-faults
+
+# the AFE checks on the placed design, and on a copy with two planted faults
+afe-placed: place
+	$(MAKE) check-afe check-afe-fault CHECK_AFE_DEF=$(CURDIR)/$(BUILD)/cierzo/placed.def
 
 # the project's own checks, each on its bad input, where it must fail
 own-faults: check-floorplan-fault checks-faults

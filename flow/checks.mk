@@ -168,3 +168,26 @@ ir-afe-fault:
 	  > $(CIERZO_CHECKS)/ir-afe-fault.txt 2>&1 || status=$$?; } && cat $(CIERZO_CHECKS)/ir-afe-fault.txt && \
 	  test $$status = 1
 	grep -q 'over the limit' $(CIERZO_CHECKS)/ir-afe-fault.txt
+
+# AFE placement, keep-out, nothing drawn over it, and its analog rails on their own pads alone
+CHECKS_AFE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+  $(CHECKS_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(CHECKS_AFE_LEF)
+CHECKS_AFE_RUN = openroad -no_init -python -exit $(CIERZO_ROOT)/scripts/check_afe.py -- \
+  $(foreach lef,$(CHECKS_AFE_LEFS),--lef $(lef))
+CHECK_AFE_DEF ?= $(CIERZO_BUILD)/final/cierzo.def
+
+.PHONY: check-afe check-afe-fault
+check-afe: $(CHECK_AFE_DEF)
+	$(CHECKS_AFE_RUN) --def $(CHECK_AFE_DEF)
+
+# the same design with one standard cell moved into the keep-out and one analog rail joined to a core cell,
+# which must fail
+check-afe-fault: $(CHECK_AFE_DEF)
+	mkdir -p $(CIERZO_CHECKS)
+	python3 $(CIERZO_ROOT)/scripts/plant_afe_fault.py $(CHECK_AFE_DEF) $(CIERZO_CHECKS)/afe_fault.def
+	status=0 && { $(CHECKS_AFE_RUN) --def $(CIERZO_CHECKS)/afe_fault.def > $(CIERZO_CHECKS)/afe_fault.txt 2>&1 || \
+	  status=$$?; } && tail -n 4 $(CIERZO_CHECKS)/afe_fault.txt && test $$status = 1
+	grep -q 'in the AFE or its keep-out' $(CIERZO_CHECKS)/afe_fault.txt
+	grep -q 'also reaches' $(CIERZO_CHECKS)/afe_fault.txt

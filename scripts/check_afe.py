@@ -85,13 +85,45 @@ def main():
     # nothing drawn over the AFE but the ends of wires to its own pins
     inner = int(INNER_MARGIN_UM * dbu)
     afe_inner = (afe_box[0] + inner, afe_box[1] + inner, afe_box[2] - inner, afe_box[3] - inner)
+    # The grid may land on the AFE's own supply pins, which lie inside its outline: the part of a supply
+    # shape that lies within the AFE must then lie on such a pin.
+    supply_pins = []
+    origin_x, origin_y = afe.getOrigin()
+    if afe.getOrient() != "R0":
+        errors.append(f"u_afe is placed {afe.getOrient()}, the plan keeps it R0")
+    # The supply pins of one layer form one landing area, since a strap crosses the other rail's bar on its
+    # way to its own.
+    landing = {}
+    for mterm in afe.getMaster().getMTerms():
+        if mterm.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for mpin in mterm.getMPins():
+            for geometry in mpin.getGeometry():
+                layer = geometry.getTechLayer().getName()
+                box = (origin_x + geometry.xMin(), origin_y + geometry.yMin(),
+                       origin_x + geometry.xMax(), origin_y + geometry.yMax())
+                if layer in landing:
+                    old = landing[layer]
+                    box = (min(old[0], box[0]), min(old[1], box[1]), max(old[2], box[2]), max(old[3], box[3]))
+                landing[layer] = box
+    for box in landing.values():
+        supply_pins.append((box[0] - inner, box[1] - inner, box[2] + inner, box[3] + inner))
     over = []
     for net in block.getNets():
         for swire in net.getSWires():
             for shape in swire.getWires():
-                if overlaps((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), afe_inner):
-                    over.append(net.getName())
-                    break
+                box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                if not overlaps(box, afe_inner):
+                    continue
+                inside = (max(box[0], afe_box[0]), max(box[1], afe_box[1]),
+                          min(box[2], afe_box[2]), min(box[3], afe_box[3]))
+                if net.getSigType() in ("POWER", "GROUND") and any(
+                        inside[0] >= pin[0] and inside[1] >= pin[1] and inside[2] <= pin[2] and inside[3] <= pin[3]
+                        for pin in supply_pins):
+                    continue
+                over.append(net.getName())
+                print(f"over_afe {net.getName()} {box[0] / dbu:.2f} {box[1] / dbu:.2f} {box[2] / dbu:.2f} {box[3] / dbu:.2f}")
+                break
         wire = net.getWire()
         if wire is None:
             continue
@@ -110,7 +142,7 @@ def main():
             errors.append(f"AFE pin {pin} is not connected")
             continue
         net = iterm.getNet()
-        if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
+        if net.getSigType() in ("POWER", "GROUND"):
             errors.append(f"AFE pin {pin} is on the supply net {net.getName()}")
         others = []
         for other in net.getITerms():
@@ -119,6 +151,8 @@ def main():
                 continue
             if inst.getMaster().getName() == "sg13g2_IOPadAnalog" and other.getMTerm().getName() == "pad" \
                     and inst.getName() == f"u_pad_{pin}":
+                continue
+            if inst.getMaster().getName().startswith("bondpad") and inst.getName() == f"IO_BOND_u_pad_{pin}":
                 continue
             others.append(f"{inst.getName()}/{other.getMTerm().getName()}")
         if others:

@@ -21,3 +21,23 @@ set keepout_box [list [expr {[$afe_box xMin] - $keepout}] [$afe_box yMin] [$afe_
   [expr {[$afe_box yMax] + $keepout}]]
 set blockage [odb::dbBlockage_create $block {*}$keepout_box]
 puts "AFE at [expr {$afe_x / double($dbu)}] [expr {$afe_y / double($dbu)}], keep-out [lmap v $keepout_box {expr {$v / double($dbu)}}]"
+
+# Rows end at the keep-out, so that no cell, fill or rail of the grid reaches into it or over the AFE.
+set rows_cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= [lindex $keepout_box 1] || [$box yMin] >= [lindex $keepout_box 3]} continue
+  if {[$box xMax] <= [lindex $keepout_box 0]} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set sites [expr {([lindex $keepout_box 0] - [$box xMin]) / $site_width}]
+  set name [$row getName]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites $site_width
+  }
+  incr rows_cut
+}
+puts "AFE keep-out: $rows_cut rows cut back to its edge"
