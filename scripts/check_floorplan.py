@@ -83,7 +83,8 @@ def read_def(path):
             numbers = [float(v) for v in re.findall(r"\( (-?\d+) (-?\d+) \)", statement) for v in v]
             design.blockages.append(tuple(numbers[:4]))
         elif section == "NETS" and head == "-":
-            name = words[1].replace("\\", "")
+            # Net names keep their escapes: a hierarchical name and a bus bit can read alike without them.
+            name = words[1]
             pins = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
             design.nets[name] = [(inst.replace("\\", ""), pin) for inst, pin in pins]
     if design.units is None or design.die is None or not design.rows or not design.components:
@@ -243,14 +244,19 @@ def main():
             net_of[(inst, pin)] = net
     flops = {name for name, item in design.components.items() if SCAN_FLOP.match(item[0])}
 
-    # Placement repair may put buffers between a flop and the next scan input.
-    def scan_readers(net, depth=0):
-        found = [inst for inst, pin in readers.get(net, []) if pin == "SCD" and inst in flops]
-        if found or depth > 6:
+    # Placement repair may put buffers or inverter pairs between a flop and the next scan input. A scan input
+    # behind an odd number of inverters would take the complement, and counts as a break.
+    def scan_readers(net, depth=0, inverted=False):
+        found = [inst for inst, pin in readers.get(net, []) if pin == "SCD" and inst in flops and not inverted]
+        if found or depth > 16:
             return found
         for inst, pin in readers.get(net, []):
-            if pin == "A" and re.match(r"sg13g2_(buf|dlygate)", design.components[inst][0]):
-                found += scan_readers(net_of.get((inst, "X")), depth + 1)
+            if pin != "A":
+                continue
+            if re.match(r"sg13g2_(buf|dlygate)", design.components[inst][0]):
+                found += scan_readers(net_of.get((inst, "X")), depth + 1, inverted)
+            elif re.match(r"sg13g2_inv_", design.components[inst][0]):
+                found += scan_readers(net_of.get((inst, "Y")), depth + 1, not inverted)
         return found
     seen = set()
     lengths = []

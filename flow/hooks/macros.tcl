@@ -59,11 +59,21 @@ set pair1_top [expr {$pair1_top + $sram_height}]
 # band along the north edge, under the host pads, that belongs to no region. Below that band the L is shared
 # between the pairs in proportion to their cells: pair 0 takes the north arm east of a split line, down to the
 # AFE keep-out, and pair 1 the rest, which reaches round the inner corner to the AFE's west pins.
+# A pair's cells are its own and those of its host FIFOs, which sit with the pair so that the host band only
+# holds what both pairs share.
+proc pair_of {name} {
+  if {[regexp {^u_core\.u_(pair[01])\.} $name -> pair]} { return $pair }
+  if {[regexp {^u_core\.u_host\.g_pair\[([01])\]\.} $name -> index]} { return pair$index }
+  return ""
+}
+
 proc unit_area {pattern} {
   set area 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[string match $pattern [$inst getName]] && ![$master isBlock] && ![$master isPad] && [$master getType] ne "COVER"} {
+    set name [$inst getName]
+    set unit [expr {[pair_of $name] ne "" ? [pair_of $name] : "shared"}]
+    if {[string match $pattern $unit] && ![$master isBlock] && ![$master isPad] && [$master getType] ne "COVER"} {
       set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
   }
@@ -73,14 +83,14 @@ set inner_x [expr {[$afe xMin] - $keepout}]
 set core_width [expr {[$core xMax] - [$core xMin]}]
 
 # host band, with a quarter to spare for repair and tree buffers
-# Synthesis keeps names only in the pairs, so the shared logic is what is left of the cells.
-set host_height [expr {1.25 * ([unit_area "*"] - [unit_area "u_core.u_pair*"]) / $::env(PLACE_DENSITY) / $core_width}]
+# Synthesis keeps names only in the pairs and the host FIFOs, so the shared logic is what is left of the cells.
+set host_height [expr {1.25 * [unit_area "shared"] / $::env(PLACE_DENSITY) / $core_width}]
 set host_height [expr {max(round(100.0 * $dbu), round($host_height / $row_height + 1) * $row_height)}]
 set pairs_top [expr {[$core yMax] - $host_height}]
 
 # split line: pair 0 gets its share of the area left below the band, but always room for its strips and band
-set area0 [unit_area "u_core.u_pair0.*"]
-set area1 [unit_area "u_core.u_pair1.*"]
+set area0 [unit_area "pair0"]
+set area1 [unit_area "pair1"]
 set shared [expr {double($core_width) * ($pairs_top - [$core yMin]) - double([$core xMax] - $inner_x) * ($north_arm - [$core yMin])}]
 set pair0_west [expr {round([$core xMax] - $area0 / ($area0 + $area1) * $shared / ($pairs_top - $north_arm))}]
 set pair0_west [expr {min($pair0_west, [$core xMax] - $sram_width - round(230.0 * $dbu))}]
@@ -104,7 +114,8 @@ odb::dbGroup_create $region pair0
 set counts {pair0 0 pair1 0}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
-  if {[regexp {^u_core\.u_(pair[01])\.} [$inst getName] -> unit]} {
+  set unit [pair_of [$inst getName]]
+  if {$unit ne ""} {
     [$block findGroup $unit] addInst $inst
     dict incr counts $unit
   }

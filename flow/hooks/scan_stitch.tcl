@@ -62,7 +62,8 @@ for {set chain 0} {$chain < 4} {incr chain} {
 }
 
 # A chain never ends on the first stage of a synchronizer, whose capture in the last shift cycle would be
-# read by the tester: such a flop trades places with the one before it.
+# read by the tester: the last flop that is no such stage moves to the end. A word-wide synchronizer puts
+# several first stages side by side, so the one before the end may be one too.
 proc first_stage {inst} { string match *stage1* [$inst getName] }
 
 set tie_high [$db findMaster sg13g2_tiehi]
@@ -70,8 +71,14 @@ set latch_master [$db findMaster sg13g2_dllrq_1]
 set lockups 0
 for {set chain 0} {$chain < 4} {incr chain} {
   set members [lindex $chains $chain]
-  if {[first_stage [lindex $members end 0]]} {
-    set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+  set last [expr {[llength $members] - 1}]
+  while {$last > 0 && [first_stage [lindex $members $last 0]]} {
+    incr last -1
+  }
+  if {$last < [llength $members] - 1} {
+    set moved [lindex $members $last]
+    set members [lreplace $members $last $last]
+    lappend members $moved
   }
 
   set scan_in [[[$block findInst u_pad_hi_data$chain] findITerm p2c] getNet]
