@@ -37,9 +37,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # design
-# Each pair stays a module of its own until the netlist is written, so that every cell's name starts with
-# its pair and the layout can hold the pair in its placement region.
-set_keep_hierarchy pair_top
+# Each pair and each host FIFO stays a module of its own until the netlist is written, so that every cell's
+# name starts with its instance and the layout can hold it in its pair's placement region.
+set_keep_hierarchy {pair_top host_fifo}
 if {$source_list ne ""} {
   set sources [split [string trim [read [open $source_list]]] "\n"]
 } else {
