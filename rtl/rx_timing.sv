@@ -125,18 +125,36 @@ module rx_timing
   end
 
   // symbol tick
-  logic symbol_due;
+  // The tick leaves TICK_DELAY cycles after the request of the half-symbol interpolant, with that request's
+  // fraction. The STU-R transmit word then reaches the AFE on the receive symbol instant, where the echo taps
+  // of phase 0 are taken. A tick at the phase-0 request put the word 0.19 of a symbol late, and the echo
+  // canceller could not reach the matching taps in data mode against the far end's signal.
+  localparam logic [4:0] TICK_DELAY = 5'd30;
+
+  logic       symbol_due;
+  logic       half_due;
+  logic       tick_pending;
+  logic [4:0] tick_count;
 
   assign symbol_due = rx_sample_valid & interp_due & ~half;
+  assign half_due = rx_sample_valid & interp_due & half;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      tick_pending <= 1'b0;
+      tick_count <= '0;
       nco_symbol_tick <= 1'b0;
       nco_fraction <= '0;
     end else begin
-      nco_symbol_tick <= symbol_due;
-      if (symbol_due) begin
+      nco_symbol_tick <= tick_pending && (tick_count == 5'd0);
+      if (half_due) begin
+        tick_pending <= 1'b1;
+        tick_count <= TICK_DELAY;
         nco_fraction <= phase[23:16];
+      end else if (tick_pending && (tick_count == 5'd0)) begin
+        tick_pending <= 1'b0;
+      end else if (tick_pending) begin
+        tick_count <= tick_count - 5'd1;
       end
     end
   end
