@@ -111,6 +111,25 @@ runs a clear pass on the echo SRAMs (active halves) and on ``dfe`` words 0 to 63
 estimate and the DFE sum are held at zero until the clear has run, so training never starts from the SRAMs'
 power-up contents.
 
+Receive scaling and alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The residual is the interpolant at the sample scale times four, with the echo estimate subtracted. The estimate
+is the sum of tap times transmit word, shifted right by 14 with rounding, so a Q1.14 tap of 1.0 maps one
+transmit unit to one residual unit. The AFE returns the echo of a transmit word four symbols after it takes the
+word, so echo tap *k* meets the word sent *k* symbols before that delay: the echo pass reads history entries
+three places further back than the tap index (ECHO_LATENCY = 3). Echo updates are rounded, not floored, because
+most data-mode updates are below one unit and a floor walks every tap down.
+
+The timing detector is the linear Gardner form, e = g y_mid (y_prev - y_now) / 2^14, with the mid sample taken
+after the fine gain g, so that the loop gain follows the signal level and not its square. The fine gain starts
+at 2.0, where a 2-PAM symbol over a lossless line meets the equalizer's 8192 target. In data mode the equalizer
+output is doubled after the FFE: a TC-PAM32 level step of 128 transmit units must span 2048 in z, while in 2-PAM
+a step of 2048 units spans 16384, and a Q1.14 FFE tap cannot hold the factor of two.
+
+The STU-R receive NCO ticks 30 cycles after the half-symbol request, with that request's fraction, which puts
+its transmit words on the receive symbol instant, as the echo image of a warm start assumes.
+
 Transmit timing
 ~~~~~~~~~~~~~~~
 
