@@ -47,3 +47,13 @@ has a short record beside this table.
      -
      -
      - trial-placement
+   * - b3
+     - 
+     - bench, 11 runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - receive-bringup
