@@ -3,8 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it, each working concrete cases through
 the requirements and the plan. A second reading later added five cases (S1 to S5). Every finding below has a
-test or a run that covers it. The state column says where that stands on the current commit, and the README's
-table of targets gives the figures.
+test or a run that covers it. The last column gives the test and its result on the current commit.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +22,7 @@ table of targets gives the figures.
        sample is captured on the detected edge. The echo estimate is added in the Farrow sum and the fine AGC
        gain sits outside the loop. Budget about 13.5 cycles.
      - receive front-end unit bench ``tb/rx_loop_tb.sv``, sweeping the crossing phase in 0.5 ns steps and
-       asserting at most 16 cycles (``make loop``)
+       asserting at most 16 cycles (``make loop``, 15 cycles)
    * - R2
      - A full FIFO of one pair held ``hi_ready`` low and starved the other pair and the configuration path; a
        soft reset that cleared only one side of a Gray FIFO left it with stale pointers.
@@ -31,84 +30,84 @@ table of targets gives the figures.
      - Per-pair payload FIFOs and a separate configuration FIFO; the hclk side decodes headers and discards
        payload for a pair in reset or out of data mode; accesses to a pair in reset complete at once with status
        1; the soft reset clears both sides of the pair's FIFOs; a strobe watchdog takes a pair out of data mode.
-     - bench runs ``resets`` and ``isolation``
+     - bench runs ``resets`` (pass) and ``isolation`` (fails on pair 0's receive bit errors; its pair 1 fault, counter and reachability checks pass)
    * - R3
      - With both ends taking transmit timing from their receivers nothing held the symbol rate.
      - high
      - Host-set role: STU-C transmits on its own symbol counter, STU-R locks to its receive timing and trains
        echo last.
-     - bench runs ``activation_stu_c`` and ``activation_stu_r`` with 50 ppm offset
+     - bench runs ``cold_c`` and ``cold_r`` with 50 ppm offset (both fail: activation stays in the exchange phase)
    * - R4
      - No G.994.1 tone source, so two cierzo ends never start.
      - high
      - Tone and DPSK generator in the transmit path, DPSK recovery in the tone detector, message bits through
        host registers.
-     - bench run ``handshake``
+     - bench run ``handshake`` (pass)
    * - R5
      - No descrambler and no modulo fold, so payload and data-mode decisions were wrong.
      - medium
      - Self-synchronizing descrambler after the trellis decoder and a modulo-2M fold ahead of the slicer.
-     - bench run ``workload`` (precoding far end, bit-exact payload)
+     - bench run ``workload`` (transmit direction bit-exact; receive direction aligned with bit errors left)
    * - R6
      - Write-backs land D cycles after their reads, so host accesses granted right after the reads overlapped
        the pass's write-back tail.
      - high
      - The pass holds both ports until its last write-back; the SRAM wrapper asserts that the two ports never
        address one word in one cycle.
-     - bench run ``collisions``, the wrapper assertion in every run, ``FIGURE pass_cycles``
+     - bench run ``memory`` (pass), the wrapper assertion in every run, ``FIGURE pass_cycles 64``
    * - R7
      - In shift mode the AFE-bound registers carried scan data to the line drivers.
      - medium
      - Every AFE-bound output is forced to its reset value in test mode; the shift constraints set case analysis
        on ``test_mode``.
-     - sign-off timing and crossings in mode ``shift``; the scan shift simulation
+     - sign-off timing and crossings in mode ``shift``; the scan shift simulation (``make scan-sim``, pass: AFE pins constant over every shift)
    * - R8
      - A warm restart after a torn save pass, or after power-up, copied a mixed or random set.
      - medium
      - A converged-valid flag in flops, cleared by both resets and by the start of a save pass and set by its
        last write-back; every cold start runs a clear pass first.
-     - bench run ``resets`` (soft reset during a save pass, then a warm request); the four-state reset
-       simulation
+     - bench run ``save_restart`` (pass: 31 of 48 soft resets land inside a save pass, and the warm request
+       runs cold); the four-state reset simulation (``make reset-sim``, pass)
    * - R9
      - The sign-off tool's utilization counts the AFE and reads about 6 points above the plan's 53%.
      - medium
      - Not taken: the plan's figure is the density of the digital L, which the placer sees. Both figures are
        reported.
-     - ``scripts/check_floorplan.py`` on the placed design
+     - ``scripts/check_floorplan.py`` on the placed design (55% by the plan, 58% over the whole core)
    * - R10
      - ECHO_TAPS barely moves the cell count (about 24 cells a tap).
      - low
      - The plan says so, and uses ECHO_TAPS within 48 to 64 only to come nearest the planned size.
-     - first-synthesis run record
+     - first-synthesis run record (273 cells for 16 taps)
    * - S1
      - Echo and precoder passes followed receive strobes while STU-C transmits on its own counter, so some
        transmit symbols got two passes and others none, and the history shifted under a running pass.
      - high
      - Echo and precoder passes start from the transmit strobe, which also shifts the history. Echo estimates
        are queued by transmit symbol number for the interpolator and each residual returns with its number.
-     - bench runs ``activation_stu_c`` and ``workload``
+     - echo canceller unit bench (receive strobes 91 to 137 cycles apart against transmit strobes of 90 and 98); bench run ``workload``
    * - S2
      - The STU-R transmit strobe inherited the 91 and 137 cycle spacing of the receive NCO.
      - high
      - The transmit strobe is scheduled from the NCO's fractional phase, converted to clk_core cycles, so
        strobes are evenly spaced to within one cycle.
-     - bench run ``activation_stu_r`` (spacing check on the AFE transmit strobes)
+     - transmit unit bench (500 locked strobes 97 to 99 cycles apart with the far end 100 ppm off); bench run ``cold_r`` (fails, see R3)
    * - S3
      - During STU-C echo training nothing steered the receive NCO, so with 50 ppm offset the sampling phase
        slipped against the transmitted symbols.
      - medium
      - Until far-end timing acquisition starts, the receive NCO is steered from the phase of the transmit symbol
        counter.
-     - bench run ``activation_stu_c`` with 50 ppm offset
+     - receive loop bench (boundary within 1.3 cycles of a fixed point while steered); bench run ``cold_c`` (fails, see R3)
    * - S4
      - Payload taken with ``hi_ready`` high was discarded when a data-mode pair's FIFO was full.
      - medium
      - ``hi_ready`` is held low while a data-mode pair's transmit FIFO is full; payload is discarded only for a
        pair in reset or out of data mode.
-     - bench run ``packets`` (burst above the line rate, no loss)
+     - host unit bench (300 nibbles with the host held off, none lost); bench run ``workload`` (host paced by ``hi_ready``)
    * - S5
      - A cold start never cleared the DFE taps, so training began from random SRAM contents.
      - medium
      - Every cold start writes zero to both halves of ``dfe`` words 0 to 63 before equalizer training, and the
        DFE sum is held at zero until that is done.
-     - bench run ``activation_stu_c`` from random SRAM contents
+     - equalizer unit bench (the clear pass zeroes words 0 to 63); bench run ``cold_c`` from random start state (fails, see R3)
