@@ -288,12 +288,18 @@ def main():
             continue
         end = net_of.get((mux, "A1"))
         tail = net_of.get((members[-1], "Q"))
-        for _ in range(6):
-            if end == tail or end is None:
+        inverted = False
+        for _ in range(16):
+            if (end == tail and not inverted) or end is None:
                 break
-            buffers = [inst for inst, pin in design.nets.get(end, []) if pin == "X"]
-            end = net_of.get((buffers[0], "A")) if buffers else None
-        if end != tail:
+            drivers = [(inst, pin) for inst, pin in design.nets.get(end, []) if pin in ("X", "Y")]
+            if not drivers:
+                end = None
+                break
+            inst, pin = drivers[0]
+            inverted ^= pin == "Y"
+            end = net_of.get((inst, "A"))
+        if end != tail or inverted:
             failures.append(f"chain {chain} does not end on {mux}/A1")
         if "stage1" in members[-1]:
             failures.append(f"chain {chain} ends on the first synchronizer stage {members[-1]}")
