@@ -123,3 +123,10 @@ reason = "host input timed against hclk at the pin; its bound covers only the sc
 name = ["u_pad_irq/pad", "u_pad_led_link0/pad", "u_pad_led_link1/pad", "u_pad_ho_data0/pad", "u_pad_ho_data1/pad",
   "u_pad_ho_data2/pad", "u_pad_ho_data3/pad", "u_pad_ho_valid/pad", "u_pad_ho_start/pad", "u_pad_hi_ready/pad"]
 reason = "the board's 10 pF lies above the pad Liberty's capacitance limit but inside its delay tables"
+
+# scan, added in the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added after the floorplan; functional mode holds scan_en and test_mode low"
