@@ -57,3 +57,23 @@ has a short record beside this table.
      -
      -
      - receive-bringup
+   * - ci
+     - 942fa97
+     - placement with repair
+     - -1.25
+     - -62.4
+     - 0.00
+     -
+     -
+     -
+     - README
+   * - f2
+     - 9b138fc
+     - GDS (dirty route), whole sign-off
+     - -8.44
+     - -969
+     - -0.84
+     - 9% of the die
+     - 15,644
+     - 3,488,655 (all instances)
+     - first-signoff
