@@ -147,9 +147,12 @@ Sizing
 ~~~~~~
 
 ECHO_TAPS is the sizing parameter. The requirements accept 48 to 80, but above 64 the echo pass breaks the
-64-cycle budget, so it stays within 48 to 64. It moves only the echo history selects, about 24 cells a tap for
-both pairs, so it corrects the planned size by a few hundred cells at most. The first-synthesis run record gives
-the count at each setting tried.
+64-cycle budget, so it stays within 48 to 64. It moves only the echo history selects, 17 cells a tap for both
+pairs at the first synthesis, so it corrects the planned size by a few hundred cells at most. The whole RTL came
+to 91,660 cells at 64 taps and 91,387 at 48, 2.7 times the planned 34,000, because the registers alone number
+17,140 (the transmit history, the Viterbi survivors, the FFE and the host FIFOs). No setting comes near the plan,
+so ECHO_TAPS stays at 64, which keeps the full echo span for 273 cells, and the planned size is corrected to the
+synthesized count instead. The sign-off limit allows 102,000 logic cells.
 
 Shared units
 ------------
@@ -286,10 +289,12 @@ Die and core
 
 The pad ring sets the smallest die. Sixteen 80 um pads a side and two 180 um corners need 1640 um. From the die
 edge inwards come 70 um of seal ring, the 70 um bond pad and the 180 um pad cell, so the core box starts 320 um in.
-A 2.4 mm die gives a core box of 1760 um square (3.10 mm2). The AFE and its keep-out take 680 x 680 um (0.46 mm2),
-which leaves 2.63 mm2 for the digital L. The six SRAMs take 0.578 mm2. At the starting utilization of 53%, the L
-holds 1.40 mm2 of cells and SRAMs, so 0.82 mm2 of standard cells, which is what about 34,000 cells with scan
-need. The outline is fixed at RTL freeze from the frozen scan netlist.
+The plan's 2.4 mm die gives a core box of 1760 um square (3.10 mm2). The AFE and its keep-out take 680 x 680 um
+(0.46 mm2), which leaves 2.63 mm2 for the digital L. The six SRAMs take 0.578 mm2. At the starting utilization
+of 53%, that L holds 1.40 mm2 of cells and SRAMs, so 0.82 mm2 of standard cells, which is what about 34,000 cells
+with scan need. The synthesized design needs 1.77 mm2 of standard cells after scan, so the outline script
+(``flow/outline.py``) derives the core from the netlist instead: a core of 2237.8 um square and a die of 2949 um
+square (8.70 mm2) give 53% in the L. The outline is fixed at RTL freeze from the frozen scan netlist.
 
 Starting utilization is (standard-cell area after scan + SRAM area) / (core area - AFE - keep-out). The sign-off
 tool's ``utilisation_pct`` counts the AFE and the whole core box, so it reads higher. Our floorplan check measures
@@ -298,10 +303,12 @@ the plan's figure.
 Arms and strips
 ~~~~~~~~~~~~~~~
 
-Both arms of the L are 1080 um wide (1760 - 680). Each pair's three strips sit in its own arm next to its front
-end, stacked with their pin edges facing the pair's logic band: in the north arm pair 0's strips are flush east
-above the AFE, in the west arm pair 1's strips are flush south beside it. Three strips and two channels of 40 um
-take 491 um. Each pair's front end sits at the AFE's inner corner, within about 150 um of its AFE pins, because
+Both arms of the L are 1558 um wide at the derived outline (2238 - 680). Each pair's three strips sit in its own arm next to its front
+end: in the north arm pair 0's strips are flush east above the AFE, in the west arm pair 1's strips are flush west
+from the south edge. Of each stack, the two strips that face each other enclose a datapath band of 150 um, and
+the third faces the band beside the AFE. The host interface and the shared logic keep a band of their own along
+the north edge under the host pads; below it the L is shared between the pairs in proportion to their cells,
+with each pair's host FIFOs in its region. Each pair's front end sits at the AFE's inner corner, within about 150 um of its AFE pins, because
 the timing loop allows only 16 cycles. The sequencer and host interface sit along the north edge, near the host
 pads. Placement regions keep each pair's logic in its arm.
 
