@@ -114,7 +114,7 @@ $(CIERZO_FINAL)/cierzo.def: $(CIERZO_BUILD)/final.sum
 	$(CIERZO_FINISH_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
 	$(CIERZO_FINISH_ORFS) do-6_report || test -n "$(CIERZO_DIRTY)"
 	$(CIERZO_FINISH_ORFS) do-gds
-	$(CIERZO_FLOW)scan_logs.sh '$(LAYOUT_FAILURE_PATTERN)' $(CIERZO_FINISH_LOGS)
+	$(CIERZO_FLOW)scan_logs.sh '$(LAYOUT_FAILURE_PATTERN)' $(CIERZO_FINISH_LOGS) || test -n "$(CIERZO_DIRTY)"
 	mkdir -p $(CIERZO_FINAL)
 	cp $(CIERZO_FINISH_RESULTS)/6_final.odb $(CIERZO_FINAL)/cierzo.odb
 	cp $(CIERZO_FINISH_RESULTS)/6_final.v $(CIERZO_FINAL)/cierzo.v
