@@ -2,7 +2,8 @@ First whole sign-off
 ====================
 
 Run f2 is the first layout taken to GDS and through the whole sign-off. The RTL is that of commit 9b138fc; the
-flow is that of commit c3b0127, but for its change to the scan stitch, which came after this placement. Global routing overflowed (9% of the die over capacity, at most 174%
+flow is that of commit c3b0127, but for its change to the scan stitch, which came after this placement, and with
+the final stage's tolerance of a refused extraction (commit 0438d3e). Global routing overflowed (9% of the die over capacity, at most 174%
 near (1238, 2333) um, where the host band meets the two pairs), so the layout was routed with ``CIERZO_DIRTY=1``:
 global routing may overflow, there is no repair at global route, and detailed routing stops after eight rounds.
 The point of the run is a complete layout whose failures are the next work.
