@@ -130,3 +130,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = []
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added after the floorplan; functional mode holds scan_en and test_mode low"
+
+# The extra rules run on one core and take over an hour on this die; a release leaves them out too at this size.
+[decks]
+extra_rules = false
