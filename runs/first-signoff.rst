@@ -68,6 +68,10 @@ The point of the run is a complete layout whose failures are the next work.
      - fail: 14 nets, ratio up to 278
    * - power, ir
      - not judged: the workload fails on the final netlist
+   * - lvs
+     - fail: 322 shorts, 16 opens (the analog rails and line nets)
+   * - rtl
+     - fail: the layout is older than the RTL (the receive NCO change came after it) and scan was undeclared
 
 The equivalence of the placed netlist with the RTL is proved in CI (eqcheck, 34 s), so the netlist simulations'
 failure is not a logic difference. Every failing run reads ``PAIR_STATUS`` 0641: both clear passes have run but
