@@ -38,6 +38,7 @@
     "rtl/host_top.sv",
     "rtl/host_tx_packet.sv",
     "rtl/mem_arbiter.sv",
+    "rtl/mem_host_stage.sv",
     "rtl/pair_top.sv",
     "rtl/rx_agc.sv",
     "rtl/rx_frontend.sv",

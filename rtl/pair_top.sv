@@ -126,6 +126,13 @@ module pair_top
   logic [31:0]            seq_mem_wdata;
   logic                   seq_mem_ack;
   logic [31:0]            seq_mem_rdata;
+  logic                   staged_mem_req;
+  logic                   staged_mem_we;
+  logic [1:0]             staged_mem_ram;
+  logic [7:0]             staged_mem_addr;
+  logic [31:0]            staged_mem_wdata;
+  logic                   staged_mem_ack;
+  logic [31:0]            staged_mem_rdata;
   logic                   ec_mem_req;
   logic                   ec_mem_we;
   logic [1:0]             ec_mem_ram;
@@ -353,6 +360,25 @@ module pair_top
     .mem_rdata             (seq_mem_rdata)
   );
 
+  mem_host_stage u_mem_host_stage (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .host_req   (host_mem_req),
+    .host_we    (host_mem_we),
+    .host_ram   (host_mem_ram),
+    .host_addr  (host_mem_addr),
+    .host_wdata (host_mem_wdata),
+    .host_ack   (host_mem_ack),
+    .host_rdata (host_mem_rdata),
+    .pair_req   (staged_mem_req),
+    .pair_we    (staged_mem_we),
+    .pair_ram   (staged_mem_ram),
+    .pair_addr  (staged_mem_addr),
+    .pair_wdata (staged_mem_wdata),
+    .pair_ack   (staged_mem_ack),
+    .pair_rdata (staged_mem_rdata)
+  );
+
   mem_arbiter u_mem_arbiter (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -363,13 +389,13 @@ module pair_top
     .seq_wdata  (seq_mem_wdata),
     .seq_ack    (seq_mem_ack),
     .seq_rdata  (seq_mem_rdata),
-    .host_req   (host_mem_req),
-    .host_we    (host_mem_we),
-    .host_ram   (host_mem_ram),
-    .host_addr  (host_mem_addr),
-    .host_wdata (host_mem_wdata),
-    .host_ack   (host_mem_ack),
-    .host_rdata (host_mem_rdata),
+    .host_req   (staged_mem_req),
+    .host_we    (staged_mem_we),
+    .host_ram   (staged_mem_ram),
+    .host_addr  (staged_mem_addr),
+    .host_wdata (staged_mem_wdata),
+    .host_ack   (staged_mem_ack),
+    .host_rdata (staged_mem_rdata),
     .ec_req     (ec_mem_req),
     .ec_we      (ec_mem_we),
     .ec_ram     (ec_mem_ram),

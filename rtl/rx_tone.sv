@@ -103,49 +103,72 @@ module rx_tone
   logic               tone_now;
 
   // shared multiplier
+  // The operands are registered ahead of the multiplier, so each is selected one step before the step that
+  // uses it, from the value that its register will hold by then. The product still comes two steps later.
   logic signed [21:0] mult_a;
   logic signed [17:0] mult_b;
+  logic signed [21:0] operand_a;
+  logic signed [17:0] operand_b;
   logic signed [31:0] product;
+  logic signed [17:0] window_real_next;
+  logic signed [19:0] window_real_full;
+  logic signed [19:0] window_imag_full;
+
+  assign window_real_full = 20'(bin_block_real[0]) + 20'(bin_block_real[1]) + 20'(bin_block_real[2]) + 20'(bin_block_real[3]);
+  assign window_imag_full = 20'(bin_block_imag[0]) + 20'(bin_block_imag[1]) + 20'(bin_block_imag[2]) + 20'(bin_block_imag[3]);
+  assign window_real_next = 18'(window_real_full >>> 2);
 
   always_comb begin
     case (step)
-      4'd1: begin
-        mult_a = state_1;
-        mult_b = coef_twice_cos;
+      4'd0: begin
+        operand_a = state_1;
+        operand_b = coef_twice_cos;
+      end
+      // state_2 takes the value of state_1 at the end of step 3
+      4'd3: begin
+        operand_a = state_1;
+        operand_b = coef_cos;
       end
       4'd4: begin
-        mult_a = state_2;
-        mult_b = coef_cos;
+        operand_a = state_2;
+        operand_b = coef_sin;
       end
-      4'd5: begin
-        mult_a = state_2;
-        mult_b = coef_sin;
+      // window_real is written at the end of step 8
+      4'd8: begin
+        operand_a = 22'(window_real_next);
+        operand_b = window_real_next;
       end
       4'd9: begin
-        mult_a = 22'(window_real);
-        mult_b = window_real;
+        operand_a = 22'(window_imag);
+        operand_b = window_imag;
       end
       4'd10: begin
-        mult_a = 22'(window_imag);
-        mult_b = window_imag;
+        operand_a = 22'(threshold);
+        operand_b = threshold;
       end
       4'd11: begin
-        mult_a = 22'(threshold);
-        mult_b = threshold;
+        operand_a = 22'(window_real);
+        operand_b = window_past_real;
       end
       4'd12: begin
-        mult_a = 22'(window_real);
-        mult_b = window_past_real;
-      end
-      4'd13: begin
-        mult_a = 22'(window_imag);
-        mult_b = window_past_imag;
+        operand_a = 22'(window_imag);
+        operand_b = window_past_imag;
       end
       default: begin
-        mult_a = '0;
-        mult_b = '0;
+        operand_a = '0;
+        operand_b = '0;
       end
     endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mult_a <= '0;
+      mult_b <= '0;
+    end else begin
+      mult_a <= operand_a;
+      mult_b <= operand_b;
+    end
   end
 
   rx_mult #(
@@ -165,13 +188,9 @@ module rx_tone
   // The state is cleared only at step 7, after the block result has read it.
   logic signed [21:0] state_next;
   logic [9:0]         sample_magnitude;
-  logic signed [19:0] window_real_full;
-  logic signed [19:0] window_imag_full;
 
   assign state_next = 22'(sample_in) + 22'(product >>> 8) - state_2;
   assign sample_magnitude = sample_in[9] ? 10'(-sample_in) : 10'(sample_in);
-  assign window_real_full = 20'(bin_block_real[0]) + 20'(bin_block_real[1]) + 20'(bin_block_real[2]) + 20'(bin_block_real[3]);
-  assign window_imag_full = 20'(bin_block_imag[0]) + 20'(bin_block_imag[1]) + 20'(bin_block_imag[2]) + 20'(bin_block_imag[3]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -230,7 +249,7 @@ module rx_tone
           step <= 4'd8;
         end
         4'd8: begin
-          window_real <= 18'(window_real_full >>> 2);
+          window_real <= window_real_next;
           window_imag <= 18'(window_imag_full >>> 2);
           threshold <= 18'(magnitude_block >> 3);
           step <= 4'd9;
