@@ -42,10 +42,11 @@ export MACRO_PLACE_HALO = 20 20
 
 # power grid
 export PDN_TCL = $(HOOKS)/pdn.tcl
+export POST_PDN_TCL = $(HOOKS)/analog_nets.tcl
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(HOOKS)/group_buffers.tcl
+export PRE_DETAIL_PLACE_TCL = $(HOOKS)/release_regions.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/place_checks.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0

@@ -51,7 +51,8 @@ CIERZO_TIMING_INPUTS = $(CIERZO_FLOW)config.mk $(CIERZO_ROOT)/constraints/func.s
 cts: $(CIERZO_BUILD)/cts.def
 
 $(CIERZO_BUILD)/cts.sum: $(CIERZO_BUILD)/placed.def cierzo-always
-	$(call stage_sum,$(CIERZO_TIMING_INPUTS) $(CIERZO_FLOW)hooks/cts.tcl $(CIERZO_FLOW)hooks/post_cts.tcl)
+	$(call stage_sum,$(CIERZO_TIMING_INPUTS) $(CIERZO_FLOW)hooks/cts.tcl $(CIERZO_FLOW)hooks/post_cts.tcl \
+	  $(CIERZO_FLOW)shift_hold.tcl $(CIERZO_ROOT)/constraints/shift.sdc)
 
 $(CIERZO_BUILD)/cts.def: $(CIERZO_BUILD)/cts.sum
 	rm -rf $(CIERZO_FINISH_RESULTS) $(CIERZO_FINISH_LOGS) $(CIERZO_FINISH_REPORTS)
@@ -59,6 +60,9 @@ $(CIERZO_BUILD)/cts.def: $(CIERZO_BUILD)/cts.sum
 	cp $(CIERZO_BUILD)/placed.odb $(CIERZO_FINISH_RESULTS)/3_place.odb
 	cp $(CIERZO_BUILD)/placed.sdc $(CIERZO_FINISH_RESULTS)/3_place.sdc
 	$(CIERZO_FINISH_ORFS) do-cts
+	cp $(CIERZO_ROOT)/constraints/shift.sdc $(CIERZO_FINISH_RESULTS)/4_cts_shift.sdc
+	$(CIERZO_FINISH_ORFS) run RUN_SCRIPT=$(CIERZO_FLOW)shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	grep -q '^shift hold: done' $(CIERZO_FINISH_LOGS)/4_2_shift_hold.log
 	$(CIERZO_FLOW)scan_logs.sh '$(LAYOUT_FAILURE_PATTERN)' $(CIERZO_FINISH_LOGS)
 	$(call keep_stage,4_cts,cts)
 
