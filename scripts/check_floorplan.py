@@ -247,7 +247,9 @@ def main():
     # Placement repair may put buffers or inverter pairs between a flop and the next scan input. A scan input
     # behind an odd number of inverters would take the complement, and counts as a break.
     def scan_readers(net, depth=0, inverted=False):
-        found = [inst for inst, pin in readers.get(net, []) if pin == "SCD" and inst in flops and not inverted]
+        found = [inst for inst, pin in readers.get(net, [])
+                 if not inverted and ((pin == "SCD" and inst in flops)
+                                      or (pin == "D" and design.components[inst][0].startswith("sg13g2_dllrq")))]
         if found or depth > 16:
             return found
         for inst, pin in readers.get(net, []):
@@ -266,12 +268,11 @@ def main():
         for _ in range(len(flops) + 10):
             follow = scan_readers(net)
             if not follow:
-                latches = [inst for inst, pin in readers.get(net, [])
-                           if pin == "D" and design.components[inst][0].startswith("sg13g2_dllrq")]
-                if latches:
-                    net = net_of.get((latches[0], "Q"))
-                    continue
                 break
+            # A lockup latch passes the chain on to the next clock tree.
+            if len(follow) == 1 and follow[0] not in flops:
+                net = net_of.get((follow[0], "Q"))
+                continue
             if len(follow) > 1:
                 failures.append(f"chain {chain}: {net} feeds {len(follow)} scan inputs")
             flop = follow[0]
