@@ -310,7 +310,16 @@ the third faces the band beside the AFE. The host interface and the shared logic
 the north edge under the host pads; below it the L is shared between the pairs in proportion to their cells,
 with each pair's host FIFOs in its region. Each pair's front end sits at the AFE's inner corner, within about 150 um of its AFE pins, because
 the timing loop allows only 16 cycles. The sequencer and host interface sit along the north edge, near the host
-pads. Placement regions keep each pair's logic in its arm.
+pads. Placement regions keep each pair's logic in its arm during global placement. They are removed before the
+first legalization, because the legalizer keeps cells that belong to no region out of them: in the first placement
+a repair buffer between an SRAM output and its read flop was pushed into the host band, 2 mm away, and the path
+missed by 1.25 ns. With the regions released the same netlist placed with 0.48 ns to spare.
+
+The host's configuration logic sits in its band, up to 2 mm from a pair's SRAMs. Its memory requests therefore
+pass a register stage at each pair (``mem_host_stage``), which also registers the acknowledge and read data on
+their way back. A host access takes two cycles more, and the copy of the request that is still in flight after
+the acknowledge is masked. Without the stage, run f2 missed setup by 8.4 ns from the host's write data to a
+pair's SRAM.
 
 The AFE keep-out is a placement blockage that the wires to its pins cross. Its LEF has an obstruction on every
 layer, so nothing routes over it.
@@ -321,7 +330,9 @@ Power grid
 Metal1 rails, Metal5 straps (also across the SRAMs' Metal4 supply pins), and a TopMetal1 and TopMetal2 mesh,
 all cut out over the AFE and joined to the pad ring's core rails. Signals use Metal1 to Metal5. IR drop is judged
 from the supply pads, within 3% on VDD and VSS, at the AFE's interface supply pins too. The AFE's analog rails
-are separate nets that reach only their own pads.
+are separate nets that reach only their own pads. Each analog pad is aligned with the AFE pin it serves, and a
+Metal2 strap as wide as that pin (10 um) joins the pad's core-side pin to it across the 35 um gap. The pad ring
+marks these nets special, so the router leaves them to the strap.
 
 Clock tree
 ~~~~~~~~~~
