@@ -88,6 +88,7 @@ export USE_FILL = 0
 export ADDITIONAL_GDS = $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
+export PRE_FINAL_REPORT_TCL = $(HOOKS)/extraction.tcl
 export POST_FINAL_REPORT_TCL = $(HOOKS)/final.tcl
 
 # outline, written by the flow from the netlist

@@ -109,7 +109,8 @@ $(CIERZO_BUILD)/routed.def: $(CIERZO_BUILD)/route.sum
 final: $(CIERZO_FINAL)/cierzo.gds $(CIERZO_FINAL)/cierzo.png
 
 $(CIERZO_BUILD)/final.sum: $(CIERZO_BUILD)/routed.def cierzo-always
-	$(call stage_sum,$(CIERZO_TIMING_INPUTS) $(CIERZO_FLOW)hooks/final.tcl)
+	$(call stage_sum,$(CIERZO_TIMING_INPUTS) $(CIERZO_FLOW)hooks/final.tcl $(CIERZO_FLOW)hooks/extraction.tcl \
+	  $(CIERZO_FLOW)port_opens.sh $(CIERZO_FLOW)scan_logs.sh)
 
 $(CIERZO_FINAL)/cierzo.def: $(CIERZO_BUILD)/final.sum
 	rm -f $(CIERZO_FINISH_RESULTS)/6_* $(CIERZO_FINISH_LOGS)/6_*
@@ -117,8 +118,11 @@ $(CIERZO_FINAL)/cierzo.def: $(CIERZO_BUILD)/final.sum
 	cp $(CIERZO_BUILD)/routed.sdc $(CIERZO_FINISH_RESULTS)/5_route.sdc
 	$(CIERZO_FINISH_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
 	$(CIERZO_FINISH_ORFS) do-6_report || test -n "$(CIERZO_DIRTY)"
+	$(CIERZO_FLOW)port_opens.sh $(CIERZO_FINISH_LOGS)/6_report.log $(CIERZO_FINISH_RESULTS)/6_final.def || \
+	  test -n "$(CIERZO_DIRTY)"
 	$(CIERZO_FINISH_ORFS) do-gds
-	$(CIERZO_FLOW)scan_logs.sh '$(LAYOUT_FAILURE_PATTERN)' $(CIERZO_FINISH_LOGS) || test -n "$(CIERZO_DIRTY)"
+	$(CIERZO_FLOW)scan_logs.sh '$(LAYOUT_FAILURE_PATTERN)' $(CIERZO_FINISH_LOGS) 'RCX-0577\] [0-9]+ faults' || \
+	  test -n "$(CIERZO_DIRTY)"
 	mkdir -p $(CIERZO_FINAL)
 	cp $(CIERZO_FINISH_RESULTS)/6_final.odb $(CIERZO_FINAL)/cierzo.odb
 	cp $(CIERZO_FINISH_RESULTS)/6_final.v $(CIERZO_FINAL)/cierzo.v
