@@ -100,8 +100,10 @@ set_input_delay -clock clk_core 0.0 [get_ports {rst_n test_mode scan_en}]
 set_max_delay -ignore_clock_latency 7.142 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # In the layout flow scan_en is free and reaches every scan flop's enable. It is static while a pattern runs,
-# so it only gets a bound there.
+# so it only gets a bound there. The tester changes it at least half a scan clock period (20 ns) before the
+# next clock edge, and the bound of one clk_core period that stood here made repair deepen the enable tree
+# for nothing.
 if {[info exists ::env(CIERZO_SCAN_ENABLE_FREE)]} {
-  set_max_delay -ignore_clock_latency 7.142 -from [get_ports scan_en]
+  set_max_delay -ignore_clock_latency 20.0 -from [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
 }
