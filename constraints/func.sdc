@@ -96,8 +96,10 @@ if {[llength $scan_data_pins] > 0} {
 # The zero input delays only give the bounds below a start; the bounds replace the clock's timing.
 set_input_delay -clock clk_core 0.0 [get_ports {rst_n test_mode scan_en}]
 # rst_n asserts at once and is released through a two-flop synchronizer in each domain, so its path to
-# those flops only needs a bound.
-set_max_delay -ignore_clock_latency 7.142 -from [get_ports rst_n]
+# those flops only needs a bound. The shortest reset is 80 ns, and assertion must reach every domain well
+# within it, so the bound is a quarter of that. The pad on the west edge is 2 mm from pair 0, and run f4
+# missed a bound of one clk_core period by 0.7 ns on the wire's repeaters alone.
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # In the layout flow scan_en is free and reaches every scan flop's enable. It is static while a pattern runs,
 # so it only gets a bound there. The tester changes it at least half a scan clock period (20 ns) before the

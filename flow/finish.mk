@@ -90,7 +90,7 @@ $(CIERZO_BUILD)/grt.def: $(CIERZO_BUILD)/grt.sum
 route: $(CIERZO_BUILD)/routed.def
 
 $(CIERZO_BUILD)/route.sum: $(CIERZO_BUILD)/grt.def cierzo-always
-	$(call stage_sum,$(CIERZO_TIMING_INPUTS) $(CIERZO_FLOW)hooks/fill.tcl)
+	$(call stage_sum,$(CIERZO_TIMING_INPUTS) $(CIERZO_FLOW)hooks/fill.tcl $(CIERZO_FLOW)hooks/decap.tcl)
 
 $(CIERZO_BUILD)/routed.def: $(CIERZO_BUILD)/route.sum
 	rm -f $(CIERZO_FINISH_RESULTS)/5_[23]_* $(CIERZO_FINISH_RESULTS)/5_route* $(CIERZO_FINISH_RESULTS)/6_* \

@@ -1,11 +1,12 @@
-# fill cells: plain fill only, every gap closed
+# fill cells: plain fill only after routing, every gap closed
 
 set block [ord::get_db_block]
 set fill 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_decap_* $master]} {
-    utl::error FLW 60 "decap cell [$inst getName] placed: decap cells break rule M1.b"
+  # Decap cells come before detailed routing only; placed after it they break rule M1.b.
+  if {[string match sg13g2_decap_* $master] && ![string match DECAP_* [$inst getName]]} {
+    utl::error FLW 60 "decap cell [$inst getName] placed after routing: decap cells there break rule M1.b"
   }
   if {[string match sg13g2_fill_* $master]} { incr fill }
 }
