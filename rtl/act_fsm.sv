@@ -39,6 +39,7 @@ module act_fsm
   output logic              precoder_enable,
   output logic [3:0]        agc_step,
   output logic [3:0]        timing_step,
+  output logic [1:0]        timing_gear,
   output logic [3:0]        echo_step,
   output logic [3:0]        ffe_step,
   output logic [3:0]        dfe_step,
@@ -86,6 +87,7 @@ module act_fsm
   logic        converged_rise;
   logic [2:0]  tx_mode_next;
   logic [1:0]  rx_mode_next;
+  logic [1:0]  gear_next;
 
   // Done flags are taken on their rising edge, which serves pulse and level
   // handshakes alike.
@@ -336,6 +338,17 @@ module act_fsm
     endcase
   end
 
+  // The timing phase opens in the acquisition gear, and data mode runs in its own narrow gear.
+  always_comb begin
+    if ((current == ACT_TIMING) && (block_count < 16'(ACQUIRE_SYMBOLS / 16))) begin
+      gear_next = GEAR_ACQUIRE;
+    end else if (current == ACT_DATA) begin
+      gear_next = GEAR_DATA;
+    end else begin
+      gear_next = GEAR_TRACK;
+    end
+  end
+
   assign reported = saving ? ACT_SAVE : current;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -351,6 +364,7 @@ module act_fsm
       data_mode <= 1'b0;
       agc_step <= 4'd0;
       timing_step <= 4'd0;
+      timing_gear <= GEAR_TRACK;
       echo_step <= 4'd0;
       ffe_step <= 4'd0;
       dfe_step <= 4'd0;
@@ -366,6 +380,7 @@ module act_fsm
       data_mode <= (current == ACT_DATA);
       agc_step <= frozen ? 4'd0 : step_set[3:0];
       timing_step <= frozen ? 4'd0 : step_set[7:4];
+      timing_gear <= gear_next;
       echo_step <= frozen ? 4'd0 : step_set[11:8];
       ffe_step <= frozen ? 4'd0 : step_set[15:12];
       dfe_step <= frozen ? 4'd0 : step_set[15:12];

@@ -37,6 +37,14 @@ package cierzo_pkg;
   parameter logic [1:0] RX_EXCHANGE = 2'd2;
   parameter logic [1:0] RX_DATA = 2'd3;
 
+  // timing loop gears, set by the sequencer
+  parameter logic [1:0] GEAR_TRACK = 2'd0;
+  parameter logic [1:0] GEAR_ACQUIRE = 2'd1;
+  parameter logic [1:0] GEAR_DATA = 2'd2;
+
+  // symbols of the acquisition gear at the start of the timing phase
+  parameter int ACQUIRE_SYMBOLS = 64;
+
   // activation states, as read in PAIR_STATUS
   parameter logic [3:0] ACT_IDLE = 4'd0;
   parameter logic [3:0] ACT_CLEAR = 4'd1;

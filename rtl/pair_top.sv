@@ -103,6 +103,7 @@ module pair_top
   logic                   dpsk_busy;
   logic [3:0]             agc_step;
   logic [3:0]             timing_step;
+  logic [1:0]             timing_gear;
   logic                   timing_enable;
   logic                   nco_steer;
   logic [3:0]             echo_step;
@@ -168,6 +169,7 @@ module pair_top
     .rx_sample_valid  (rx_sample_valid),
     .agc_step         (agc_step),
     .timing_step      (timing_step),
+    .timing_gear      (timing_gear),
     .timing_enable    (timing_enable),
     .nco_steer        (nco_steer),
     .tx_strobe        (tx_strobe),
@@ -328,6 +330,7 @@ module pair_top
     .dpsk_send             (dpsk_send),
     .agc_step              (agc_step),
     .timing_step           (timing_step),
+    .timing_gear           (timing_gear),
     .timing_enable         (timing_enable),
     .nco_steer             (nco_steer),
     .echo_step             (echo_step),

@@ -13,6 +13,7 @@ module rx_frontend
   // loop control from the sequencer
   input  logic [3:0]             agc_step,
   input  logic [3:0]             timing_step,
+  input  logic [1:0]             timing_gear,
   input  logic                   timing_enable,
   input  logic                   nco_steer,
   input  logic                   tx_strobe,
@@ -83,6 +84,7 @@ module rx_frontend
     .eq_sample_valid  (eq_sample_valid),
     .eq_sample_phase  (eq_sample_phase),
     .timing_step      (timing_step),
+    .timing_gear      (timing_gear),
     .timing_enable    (timing_enable),
     .nco_steer        (nco_steer),
     .tx_strobe        (tx_strobe),

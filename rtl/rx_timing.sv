@@ -22,6 +22,7 @@ module rx_timing
 
   // loop control
   input  logic [3:0]          timing_step,
+  input  logic [1:0]          timing_gear,
   input  logic                timing_enable,
   input  logic                nco_steer,
   input  logic                tx_strobe,
@@ -321,20 +322,26 @@ module rx_timing
 
   // loop step, registered since it steers wide shifters
   logic [3:0] step;
+  logic [1:0] gear;
   logic       loop_run;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
+      gear <= GEAR_TRACK;
       loop_run <= 1'b0;
     end else begin
       step <= timing_step;
+      gear <= timing_gear;
       loop_run <= timing_enable & (timing_step != 4'd0);
     end
   end
 
   // loop filter, first stage: gains
-  // Proportional gain 2^(12 - step) and integral gain 2^(4 - step), in NCO units per detector unit.
+  // Proportional gain 2^(12 - step) and integral gain 2^(4 - step), in NCO units per detector unit, in the
+  // tracking gear. The acquisition gear has eight times the proportional gain and holds the integrator,
+  // which would otherwise wind up on the large errors of the pull-in. The data gear divides both gains by
+  // four, to keep the Gardner detector's pattern noise on TC-PAM32 off the sampling instant.
   localparam logic signed [31:0] PROPORTIONAL_LIMIT = 32'sd4194303;
   localparam logic signed [31:0] INTEGRAL_LIMIT = 32'sd32767;
 
@@ -346,10 +353,17 @@ module rx_timing
   logic signed [16:0] integral_step;
   logic               filter_valid;
 
-  assign proportional_shift = 5'(step) + 5'd4;
+  always_comb begin
+    case (gear)
+      GEAR_ACQUIRE: proportional_shift = 5'(step) + 5'd1;
+      GEAR_DATA:    proportional_shift = 5'(step) + 5'd6;
+      default:      proportional_shift = 5'(step) + 5'd4;
+    endcase
+  end
+
   assign error_wide = {detector_error, 16'h0000};
   assign proportional_term = error_wide >>> proportional_shift;
-  assign integral_term = proportional_term >>> 8;
+  assign integral_term = (gear == GEAR_ACQUIRE) ? 32'sd0 : proportional_term >>> 8;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -93,6 +93,7 @@ module rx_loop_tb;
     .rx_sample_valid  (rx_sample_valid),
     .agc_step         (agc_step),
     .timing_step      (timing_step),
+    .timing_gear      (GEAR_TRACK),
     .timing_enable    (timing_enable),
     .nco_steer        (nco_steer),
     .tx_strobe        (tx_strobe),

@@ -136,6 +136,7 @@ module act_pair_tb;
       .dpsk_send             (dpsk_send[p]),
       .agc_step              (agc_step[p]),
       .timing_step           (timing_step[p]),
+      .timing_gear           (),
       .timing_enable         (timing_enable[p]),
       .nco_steer             (nco_steer[p]),
       .echo_step             (echo_step[p]),
