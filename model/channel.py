@@ -55,7 +55,14 @@ def far_taps(pair):
     return taps
 
 
+# echo taps ahead of the main one, which the half-symbol phase hears from the next two words
+ECHO_PRECURSORS = 2
+
+
 def echo_taps(pair, phase, count=64):
-    """Echo coefficients at the sample scale times 4, receive phase 0 on the symbol, phase 1 half a symbol later."""
+    """Echo coefficients at the sample scale times 4, receive phase 0 on the symbol, phase 1 half a symbol later.
+
+    Tap k multiplies the word sent k - ECHO_PRECURSORS symbols before the one whose echo peaks on phase 0.
+    """
     echo = LINE[pair]["echo"]
-    return [q14(4.0 * response(echo, k + 0.5 * phase)) for k in range(count)]
+    return [q14(4.0 * response(echo, k - ECHO_PRECURSORS + 0.5 * phase)) for k in range(count)]

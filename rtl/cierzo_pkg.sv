@@ -6,8 +6,11 @@ package cierzo_pkg;
   parameter int FFE_TAPS = 16;
   parameter int DFE_TAPS = 128;
 
-  // history entries skipped by the echo pass, for the AFE's echo delay
-  parameter int ECHO_LATENCY = 3;
+  // History entries skipped by the echo pass. The AFE's echo delay of four symbols, less the handoff symbol,
+  // would skip three, but the half-symbol phase also hears the next two words, so the first two taps are
+  // precursors and the pass starts two entries nearer the newest.
+  parameter int ECHO_PRECURSORS = 2;
+  parameter int ECHO_LATENCY = 3 - ECHO_PRECURSORS;
 
   // sample and symbol widths
   parameter int RX_SAMPLE_W = 14;

@@ -521,7 +521,7 @@ module ec_top
 
   // history, one entry a pass cycle
   // The AFE returns the echo of a transmit word four symbols after taking it, and the handoff covers one of
-  // them, so the pass starts ECHO_LATENCY entries past the newest.
+  // them. Taps 0 and 1 are precursors, so the pass starts ECHO_LATENCY entries past the newest.
   ec_history #(
     .PASS_SPAN   (ECHO_TAPS + LAG_MAX - 1),
     .PASS_OFFSET (ECHO_LATENCY)
