@@ -1,4 +1,5 @@
-// Unit bench for rx_interp: interpolation error on a slow sine and echo subtraction by phase
+// Unit bench for rx_interp: interpolation error on a slow sine and on a tone in the band's roll-off, echo
+// subtraction by phase
 module rx_interp_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -42,9 +43,11 @@ module rx_interp_tb;
     .residual_phase  (residual_phase)
   );
 
-  // sine at 1/23 of the sample rate, 6000 peak
+  // sines of 6000 peak, at 1/23 of the sample rate and at 0.7 MHz (3.072 MS/s)
+  real cycles_per_sample = 1.0 / 23.0;
+
   function automatic real wave(real n);
-    return 6000.0 * $sin(2.0 * PI * n / 23.0);
+    return 6000.0 * $sin(2.0 * PI * n * cycles_per_sample);
   endfunction
 
   real expected [$];
@@ -66,12 +69,15 @@ module rx_interp_tb;
     end
   end
 
-  initial begin
+  // One pass over 400 samples, 44 cycles apart as at the fastest AFE strobe. mu moves ten cycles after a
+  // sample, as late as the timing loop moves it.
+  task automatic run_pass(real limit, string name);
     int  fraction;
     real position;
-    repeat (3) @(posedge clk);
-    rst_n = 1'b1;
+    checked = 0;
+    worst_error = 0.0;
     for (int n = 0; n < 400; n++) begin
+      repeat (10) @(posedge clk);
       fraction = (n * 337) % 1024;
       mu = 10'(fraction);
       mu_square = 10'((fraction * fraction) >> 10);
@@ -79,26 +85,36 @@ module rx_interp_tb;
       interp_phase = n[0];
       echo_p0 = 16'(n * 7);
       echo_p1 = 16'(-n * 5);
-      interp_due = (n >= 4);
-
-      // mu and the delay line settle in the gap, as they do between AFE samples
-      repeat (40) @(posedge clk);
+      interp_due = (n >= 6);
+      repeat (33) @(posedge clk);
       rx_sample = RX_SAMPLE_W'($rtoi(wave(real'(n))));
       rx_sample_valid = 1'b1;
-      if (n >= 4) begin
+      if (n >= 6) begin
         // The interpolant lies between the samples two and one before the newest.
         position = real'(n - 2) + real'(fraction) / 1024.0;
         expected.push_back(4.0 * wave(position) - (n[0] ? real'(-n * 5) : real'(n * 7)));
       end
       @(posedge clk);
       rx_sample_valid = 1'b0;
-      repeat (3) @(posedge clk);
     end
     repeat (10) @(posedge clk);
-    $display("checked %0d interpolants, worst error %0.1f", checked, worst_error);
-    if (checked != 396 || worst_error > 40.0) begin
+    $display("%s: checked %0d interpolants, worst error %0.1f (limit %0.1f)", name, checked, worst_error, limit);
+    if (checked != 394 || worst_error > limit) begin
       failures++;
     end
+  endtask
+
+  initial begin
+    repeat (3) @(posedge clk);
+    rst_n = 1'b1;
+
+    // A cubic meets the slow sine within 12 and misses the 0.7 MHz tone by 1985, while the fitted six-point
+    // weights stay within 24 and 128.
+    cycles_per_sample = 1.0 / 23.0;
+    run_pass(40.0, "slow sine");
+    cycles_per_sample = 0.7 / 3.072;
+    run_pass(160.0, "0.7 MHz");
+
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
