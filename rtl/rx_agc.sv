@@ -98,6 +98,7 @@ module rx_agc
   ) u_gain_mult (
     .clk     (clk),
     .rst_n   (rst_n),
+    .enable  (1'b1),
     .a       ($signed(residual)),
     .b       ($signed({1'b0, fine_gain[18:8]})),
     .product (scaled)

@@ -156,6 +156,7 @@ module rx_interp
   ) u_fir_mult (
     .clk     (clk),
     .rst_n   (rst_n),
+    .enable  (fir_issue),
     .a       (fir_operand),
     .b       (coefficient),
     .product (fir_product)
@@ -250,6 +251,7 @@ module rx_interp
   ) u_power_mult (
     .clk     (clk),
     .rst_n   (rst_n),
+    .enable  (power_issue),
     .a       (power_operand),
     .b       ({2'b00, power_value}),
     .product (power_product)
@@ -321,6 +323,7 @@ module rx_interp
   ) u_newest_mult (
     .clk     (clk),
     .rst_n   (rst_n),
+    .enable  (valid_pipe[0]),
     .a       (newest_q),
     .b       (newest_weight_q),
     .product (newest_product)

@@ -1,5 +1,6 @@
 // Signed multiplier in two pipeline stages. The first stage forms the products of a with the upper and the
-// lower part of b, the second adds them and keeps OUT_W bits of the sum from bit OUT_LSB up.
+// lower part of b, the second adds them and keeps OUT_W bits of the sum from bit OUT_LSB up. The stages load
+// only on enable and the cycle after, so a shared multiplier holds still between its rounds.
 module rx_mult #(
   parameter int A_W = 16,
   parameter int B_W = 16,
@@ -9,6 +10,7 @@ module rx_mult #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    enable,
   input  logic signed [A_W-1:0]   a,
   input  logic signed [B_W-1:0]   b,
   output logic signed [OUT_W-1:0] product
@@ -21,6 +23,7 @@ module rx_mult #(
   logic signed [A_W+HIGH_W-1:0]   part_high;
   logic signed [A_W+LOW_W:0]      part_low;
   logic signed [A_W+B_W-1:0]      sum;
+  logic                           enable_q;
 
   assign b_high = b[B_W-1:LOW_W];
   assign b_low = {1'b0, b[LOW_W-1:0]};
@@ -30,9 +33,13 @@ module rx_mult #(
     if (!rst_n) begin
       part_high <= '0;
       part_low <= '0;
+      enable_q <= 1'b0;
     end else begin
-      part_high <= a * b_high;
-      part_low <= a * b_low;
+      enable_q <= enable;
+      if (enable) begin
+        part_high <= a * b_high;
+        part_low <= a * b_low;
+      end
     end
   end
 
@@ -42,7 +49,7 @@ module rx_mult #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
-    end else begin
+    end else if (enable_q) begin
       product <= OUT_W'(sum >>> OUT_LSB);
     end
   end

@@ -105,6 +105,7 @@ module rx_timing
   ) u_power (
     .clk     (clk),
     .rst_n   (rst_n),
+    .enable  (1'b1),
     .a       (power_select ? {1'b0, mu_square} : {1'b0, mu}),
     .b       ({1'b0, mu}),
     .product (power_product)
@@ -268,6 +269,7 @@ module rx_timing
   ) u_detector_mult (
     .clk     (clk),
     .rst_n   (rst_n),
+    .enable  (1'b1),
     .a       (product_operand),
     .b       (mid_scaled),
     .product (product)

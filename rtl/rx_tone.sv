@@ -156,6 +156,7 @@ module rx_tone
   ) u_mult (
     .clk     (clk),
     .rst_n   (rst_n),
+    .enable  (1'b1),
     .a       (mult_a),
     .b       (mult_b),
     .product (product)
