@@ -88,6 +88,8 @@ module act_fsm
   logic [2:0]  tx_mode_next;
   logic [1:0]  rx_mode_next;
   logic [1:0]  gear_next;
+  logic        agc_frozen;
+  logic        equalizer_frozen;
 
   // Done flags are taken on their rising edge, which serves pulse and level
   // handshakes alike.
@@ -349,6 +351,15 @@ module act_fsm
     end
   end
 
+  // The AGC holds in data mode. Its fine gain aims at the mean magnitude of 2-PAM, which the precoded TC-PAM32
+  // signal does not share, and it walked the gain down by 3.5 % in 1.5 ms. The FFE keeps the level instead.
+  assign agc_frozen = frozen || (current == ACT_DATA);
+
+  // A warm start keeps the FFE at its reset value and the DFE at the stored set through the timing phase.
+  // The far end precodes with that stored set, and an equalizer that adapts while the timing is still
+  // settling leaves data mode with a response the precoder does not match (4000 rms at the slicer).
+  assign equalizer_frozen = frozen || (warm_run && (current == ACT_TIMING));
+
   assign reported = saving ? ACT_SAVE : current;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -378,12 +389,12 @@ module act_fsm
       nco_steer <= (current == ACT_ECHO_TRAIN);
       precoder_enable <= (current == ACT_DATA);
       data_mode <= (current == ACT_DATA);
-      agc_step <= frozen ? 4'd0 : step_set[3:0];
+      agc_step <= agc_frozen ? 4'd0 : step_set[3:0];
       timing_step <= frozen ? 4'd0 : step_set[7:4];
       timing_gear <= gear_next;
       echo_step <= frozen ? 4'd0 : step_set[11:8];
-      ffe_step <= frozen ? 4'd0 : step_set[15:12];
-      dfe_step <= frozen ? 4'd0 : step_set[15:12];
+      ffe_step <= equalizer_frozen ? 4'd0 : step_set[15:12];
+      dfe_step <= equalizer_frozen ? 4'd0 : step_set[15:12];
     end
   end
 

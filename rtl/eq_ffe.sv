@@ -219,9 +219,11 @@ module eq_ffe
   assign z_valid = accumulator_done;
 
   // coefficient update
+  // The update is e x / 2^(12 + step), which for eq_sample at the 2-PAM level of 8192 gives a step of 2^-step
+  // (a time constant of 2^step symbols) in training, and some 2.7 times that in data mode, where z is doubled.
   // The update is rounded, shifting one place short and adding the last bit back. A plain floor would add a
   // steady pull on every tap from the small products that round to -1.
-  assign update_shift = 6'd19 + 6'(step);
+  assign update_shift = 6'd11 + 6'(step);
   assign update_half = product >>> update_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin

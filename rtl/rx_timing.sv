@@ -59,29 +59,37 @@ module rx_timing
   assign interp_phase = half;
   assign mu = phase[23:14];
 
+  logic signed [26:0] deficit;
+
   always_comb begin
     if (!rx_sample_valid) begin
       advance = '0;
     end else if (interp_due) begin
-      advance = STEP_DUE;
+      advance = STEP_DUE + deficit;
     end else begin
-      advance = -ONE_SAMPLE;
+      advance = deficit - ONE_SAMPLE;
     end
   end
 
   assign phase_next = phase + advance + (loop_update ? loop_correction : 27'sd0);
 
   // A large negative correction can take the phase below zero. It is clamped so that the next sample
-  // requests an interpolant at mu = 0.
+  // requests an interpolant at mu = 0, and the part the clamp cut off goes in with that sample's step. A
+  // clamp that dropped it biased the integrator by 10,000 units once the gains were raised.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= ONE_SAMPLE;
       half <= 1'b0;
+      deficit <= '0;
     end else begin
       if (phase_next[26]) begin
         phase <= '0;
+        deficit <= phase_next;
       end else begin
         phase <= phase_next;
+        if (rx_sample_valid) begin
+          deficit <= '0;
+        end
       end
       if (rx_sample_valid & interp_due) begin
         half <= ~half;
@@ -341,16 +349,19 @@ module rx_timing
 
   // loop filter, first stage: gains
   // Proportional gain 2^(12 - step) and integral gain 2^(4 - step), in NCO units per detector unit, in the
-  // tracking gear. The acquisition gear has eight times the proportional gain and holds the integrator,
-  // which would otherwise wind up on the large errors of the pull-in. The data gear divides both gains by
-  // four, to keep the Gardner detector's pattern noise on TC-PAM32 off the sampling instant.
+  // tracking gear. The acquisition gear has eight times the proportional gain and holds the integrator, which
+  // would otherwise wind up on the large errors of the pull-in. The data gear divides both gains by four, to
+  // keep the Gardner detector's pattern noise on TC-PAM32 off the sampling instant. A wider tracking gear
+  // settles faster on 2-PAM but biased the integrator by some 1,000 units on the loop bench.
+  // The integral step is taken from the clamped proportional term, so that the integrator follows the
+  // corrections the NCO really took.
   localparam logic signed [31:0] PROPORTIONAL_LIMIT = 32'sd4194303;
-  localparam logic signed [31:0] INTEGRAL_LIMIT = 32'sd32767;
 
   logic [4:0]         proportional_shift;
   logic signed [31:0] error_wide;
   logic signed [31:0] proportional_term;
-  logic signed [31:0] integral_term;
+  logic signed [22:0] proportional_clamped;
+  logic signed [16:0] integral_term;
   logic signed [22:0] proportional;
   logic signed [16:0] integral_step;
   logic               filter_valid;
@@ -365,7 +376,23 @@ module rx_timing
 
   assign error_wide = {detector_error, 16'h0000};
   assign proportional_term = error_wide >>> proportional_shift;
-  assign integral_term = (gear == GEAR_ACQUIRE) ? 32'sd0 : proportional_term >>> 8;
+
+  always_comb begin
+    if (proportional_term > PROPORTIONAL_LIMIT) begin
+      proportional_clamped = 23'(PROPORTIONAL_LIMIT);
+    end else if (proportional_term < -PROPORTIONAL_LIMIT) begin
+      proportional_clamped = 23'(-PROPORTIONAL_LIMIT);
+    end else begin
+      proportional_clamped = 23'(proportional_term);
+    end
+  end
+
+  always_comb begin
+    case (gear)
+      GEAR_ACQUIRE: integral_term = '0;
+      default:      integral_term = 17'(proportional_clamped >>> 8);
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -379,20 +406,8 @@ module rx_timing
           proportional <= '0;
           integral_step <= '0;
         end else begin
-          if (proportional_term > PROPORTIONAL_LIMIT) begin
-            proportional <= 23'(PROPORTIONAL_LIMIT);
-          end else if (proportional_term < -PROPORTIONAL_LIMIT) begin
-            proportional <= 23'(-PROPORTIONAL_LIMIT);
-          end else begin
-            proportional <= 23'(proportional_term);
-          end
-          if (integral_term > INTEGRAL_LIMIT) begin
-            integral_step <= 17'(INTEGRAL_LIMIT);
-          end else if (integral_term < -INTEGRAL_LIMIT) begin
-            integral_step <= 17'(-INTEGRAL_LIMIT);
-          end else begin
-            integral_step <= 17'(integral_term);
-          end
+          proportional <= proportional_clamped;
+          integral_step <= integral_term;
         end
       end
     end

@@ -353,6 +353,7 @@ module act_pair_tb;
     logic       want_timing;
     logic       want_steer;
     logic       want_precoder;
+    logic [15:0] want_steps;
     logic       check_tx;
     int         step_index;
     want_tx = TX_SILENT;
@@ -413,13 +414,18 @@ module act_pair_tb;
                rx_mode[p], timing_enable[p], nco_steer[p], precoder_enable[p]);
       errors++;
     end
+    // The AGC holds in data mode, and a warm start holds the equalizer through the timing phase.
+    if (step_index >= 0) begin
+      want_steps = step_written[p][step_index];
+      if (state == ACT_DATA) want_steps[3:0] = 4'd0;
+      if ((state == ACT_TIMING) && warm_expected[p]) want_steps[15:12] = 4'd0;
+    end
     if (step_index < 0) begin
       if ({agc_step[p], timing_step[p], echo_step[p], ffe_step[p], dfe_step[p]} != 20'd0) begin
         $display("ERROR pair %0d state %0d: loops not frozen", p, state);
         errors++;
       end
-    end else if ({ffe_step[p], echo_step[p], timing_step[p], agc_step[p]} != step_written[p][step_index] ||
-                 (dfe_step[p] != ffe_step[p])) begin
+    end else if ({ffe_step[p], echo_step[p], timing_step[p], agc_step[p]} != want_steps || (dfe_step[p] != ffe_step[p])) begin
       $display("ERROR pair %0d state %0d: steps %h %h %h %h", p, state, ffe_step[p], echo_step[p], timing_step[p], agc_step[p]);
       errors++;
     end
