@@ -6,8 +6,11 @@ package cierzo_pkg;
   parameter int FFE_TAPS = 16;
   parameter int DFE_TAPS = 128;
 
-  // history entries skipped by the echo pass, for the AFE's echo delay
-  parameter int ECHO_LATENCY = 3;
+  // History entries skipped by the echo pass. The AFE's echo delay of four symbols, less the handoff symbol,
+  // would skip three, but the half-symbol phase also hears the next two words, so the first two taps are
+  // precursors and the pass starts two entries nearer the newest.
+  parameter int ECHO_PRECURSORS = 2;
+  parameter int ECHO_LATENCY = 3 - ECHO_PRECURSORS;
 
   // sample and symbol widths
   parameter int RX_SAMPLE_W = 14;
@@ -36,6 +39,14 @@ package cierzo_pkg;
   parameter logic [1:0] RX_PAM2 = 2'd1;
   parameter logic [1:0] RX_EXCHANGE = 2'd2;
   parameter logic [1:0] RX_DATA = 2'd3;
+
+  // timing loop gears, set by the sequencer
+  parameter logic [1:0] GEAR_TRACK = 2'd0;
+  parameter logic [1:0] GEAR_ACQUIRE = 2'd1;
+  parameter logic [1:0] GEAR_DATA = 2'd2;
+
+  // symbols of the acquisition gear at the start of the timing phase
+  parameter int ACQUIRE_SYMBOLS = 64;
 
   // activation states, as read in PAIR_STATUS
   parameter logic [3:0] ACT_IDLE = 4'd0;
