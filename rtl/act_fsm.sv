@@ -90,6 +90,7 @@ module act_fsm
   logic [1:0]  gear_next;
   logic        agc_frozen;
   logic        equalizer_frozen;
+  logic        echo_frozen;
 
   // Done flags are taken on their rising edge, which serves pulse and level
   // handshakes alike.
@@ -360,6 +361,11 @@ module act_fsm
   // settling leaves data mode with a response the precoder does not match (4000 rms at the slicer).
   assign equalizer_frozen = frozen || (warm_run && (current == ACT_TIMING));
 
+  // The echo canceller adapts only in the STU-C echo training phase, where the far end is silent. Its error
+  // is the residual, which elsewhere carries the far end's signal, some 4000 rms against an echo of 600, and
+  // at the echo steps in use that noise would swamp the taps.
+  assign echo_frozen = frozen || (current != ACT_ECHO_TRAIN);
+
   assign reported = saving ? ACT_SAVE : current;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -392,7 +398,7 @@ module act_fsm
       agc_step <= agc_frozen ? 4'd0 : step_set[3:0];
       timing_step <= frozen ? 4'd0 : step_set[7:4];
       timing_gear <= gear_next;
-      echo_step <= frozen ? 4'd0 : step_set[11:8];
+      echo_step <= echo_frozen ? 4'd0 : step_set[11:8];
       ffe_step <= equalizer_frozen ? 4'd0 : step_set[15:12];
       dfe_step <= equalizer_frozen ? 4'd0 : step_set[15:12];
     end

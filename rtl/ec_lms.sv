@@ -38,9 +38,9 @@ module ec_lms
   logic [TX_SYMBOL_W-1:0]      update_symbol_q;
   logic signed [27:0]          update_product;
   logic [31:0]                 word_delayed;
-  logic signed [12:0]          update_half;
-  logic signed [11:0]          update_delta;
-  logic signed [16:0]          tap_sum;
+  logic signed [27:0]          update_half;
+  logic signed [17:0]          update_delta;
+  logic signed [18:0]          tap_sum;
   logic signed [15:0]          tap_updated;
   logic signed [15:0]          active_next;
   logic signed [15:0]          active_q;
@@ -75,19 +75,34 @@ module ec_lms
     .product     (update_product)
   );
 
-  // The product is rescaled by 2^-16 (residual and symbol scale into Q1.14),
-  // then mu = 2^-(s+4) is the arithmetic shift by s. s = 0 freezes the taps.
+  // The update is e x / 2^(6 + s). At the transmit power of 2^20 (2-PAM of +-1024, and about that for
+  // precoded data) this is a normalized step of 2^-s, a time constant of 2^s symbols. The error comes back
+  // two to four symbols after its estimate, and with that delay 64 taps diverged at a step of 2^-6, so s
+  // should stay at 8 or above. s = 0 freezes the taps.
   // The update is rounded, shifting one place short and adding the last bit back. A plain floor pulls every
-  // tap down by half a unit a symbol, which in data mode, where the far end's signal makes most updates
-  // smaller than one unit, walks the whole set away from the echo.
-  assign update_half = $signed(update_product[27:15]) >>> step_shift;
-  assign update_delta = step_shift == 4'd0 ? 12'sd0 : 12'((update_half + 13'sd1) >>> 1);
-  assign tap_sum = 17'(signed'(word_delayed[15:0])) + 17'(update_delta);
+  // tap down by half a unit a symbol. Updates beyond 18 bits are clamped, which saturates the tap anyway.
+  assign update_half = update_product >>> (5'd5 + 5'(step_shift));
+
+  always_comb begin
+    if (step_shift == 4'd0) begin
+      update_delta = '0;
+    end else if (update_half > 28'sd262141) begin
+      update_delta = 18'sd131071;
+    end else if (update_half < -28'sd262143) begin
+      update_delta = -18'sd131071;
+    end else begin
+      update_delta = 18'((update_half + 28'sd1) >>> 1);
+    end
+  end
+
+  assign tap_sum = 19'(signed'(word_delayed[15:0])) + 19'(update_delta);
 
   // saturate to 16 bits
   always_comb begin
-    if (tap_sum[16] != tap_sum[15]) begin
-      tap_updated = tap_sum[16] ? -16'sd32768 : 16'sd32767;
+    if (tap_sum > 19'sd32767) begin
+      tap_updated = 16'sd32767;
+    end else if (tap_sum < -19'sd32768) begin
+      tap_updated = -16'sd32768;
     end else begin
       tap_updated = tap_sum[15:0];
     end

@@ -414,10 +414,12 @@ module act_pair_tb;
                rx_mode[p], timing_enable[p], nco_steer[p], precoder_enable[p]);
       errors++;
     end
-    // The AGC holds in data mode, and a warm start holds the equalizer through the timing phase.
+    // The AGC holds in data mode, a warm start holds the equalizer through the timing phase, and the echo
+    // canceller adapts only in the STU-C echo training phase.
     if (step_index >= 0) begin
       want_steps = step_written[p][step_index];
       if (state == ACT_DATA) want_steps[3:0] = 4'd0;
+      if (state != ACT_ECHO_TRAIN) want_steps[11:8] = 4'd0;
       if ((state == ACT_TIMING) && warm_expected[p]) want_steps[15:12] = 4'd0;
     end
     if (step_index < 0) begin

@@ -172,7 +172,7 @@ module ec_top_tb;
         end else if (error_fresh[p] && s != 0) begin
           longint product;
           product = longint'(error_value[p]) * longint'(history_x(error_symbol[p] - 1 - k - ECHO_LATENCY));
-          active[p][k] = saturate16(longint'(active[p][k]) + (((product >>> (15 + s)) + 1) >>> 1));
+          active[p][k] = saturate16(longint'(active[p][k]) + (((product >>> (5 + s)) + 1) >>> 1));
           updates++;
         end
       end
