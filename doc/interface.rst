@@ -325,8 +325,33 @@ answer with status 2.
      - RO
      - smoothed squared slicer error
 
-A step value *s* gives the loop a step of 2^-(*s* + 4), and 0 freezes the loop. Writes to read-only registers
-are acknowledged with status 0 and change nothing. Unused bits read 0.
+A step field of 0 freezes its loop. Otherwise a step value *s* sets each loop as below, and the sequencer
+overrides the fields in the phases named in the last column.
+
+.. list-table:: Loop steps
+   :header-rows: 1
+
+   * - field
+     - loop with step *s*
+     - held regardless of the field
+   * - AGC
+     - PGA stepped at most every 2^(*s* + 7) samples, fine gain updated by its error shifted right by *s* + 2
+     - data mode, where the precoded TC-PAM32 signal does not have the 2-PAM mean magnitude the fine gain aims at
+   * - timing
+     - proportional gain 2^(12 - *s*) and integral gain 2^(4 - *s*) NCO units (2^-24 of a sample interval) per
+       detector unit; for the first 64 symbols of the timing phase eight times the proportional gain with the
+       integrator held, and in data mode both gains divided by four
+     -
+   * - echo
+     - tap update e x / 2^(6 + *s*), a step of 2^-*s* and a time constant of 2^*s* symbols at the transmit
+       power; values below 8 are unstable with the update delay
+     - every phase but the STU-C echo training, because elsewhere the residual carries the far end's signal
+   * - equalizer
+     - FFE update e x / 2^(12 + *s*), a time constant of 2^*s* symbols on 2-PAM and about a third of that in
+       data mode; DFE as before, sign of the decision times e / 2^(5 + *s*)
+     - the timing phase of a warm start, where the far end already precodes with the stored DFE set
+
+Writes to read-only registers are acknowledged with status 0 and change nothing. Unused bits read 0.
 
 Tones are sent only in the tone phase. The STU-C sends them for the whole phase, the STU-R once it has detected
 the far end's tone, or from the start of the phase when ``TONE_CTRL`` bit 0 is set. The carrier field selects
@@ -363,7 +388,8 @@ Each pair has three two-port 256x32 SRAMs. The host reads and writes them by wor
      - precoder taps received from the far end, taps 2 *k* and 2 *k* + 1 in word 64 + *k*
 
 Taps are Q1.14. Tap *t* (0 to 127) of the DFE or precoder multiplies the decision or symbol *t* + 1 symbols
-back, and echo tap *k* multiplies the symbol sent *k* symbols before the newest one.
+back, and echo tap *k* multiplies the symbol sent *k* - 2 symbols before the newest one that the echo delay lets it
+hear, so taps 0 and 1 are precursors.
 
 Requests that meet
 ------------------

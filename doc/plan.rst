@@ -37,8 +37,8 @@ Each pair has four units, and both pairs are identical.
    * - receive front end
      - ``rx_``
      - AGC (PGA code to the AFE and a fine digital gain outside the timing loop), G.994.1 tone detector
-       (Goertzel energy and phase), cubic Farrow interpolator with the echo estimate subtracted in its output
-       sum, Gardner timing-error detector, PI loop filter and NCO
+       (Goertzel energy and phase), six-point Farrow interpolator with the echo estimate subtracted in its
+       output sum, Gardner timing-error detector, PI loop filter and NCO
    * - echo canceller
      - ``ec_``
      - LMS over the two half-symbol phases, one SRAM a phase, the transmit history in flops
@@ -117,9 +117,11 @@ Receive scaling and alignment
 The residual is the interpolant at the sample scale times four, with the echo estimate subtracted. The estimate
 is the sum of tap times transmit word, shifted right by 14 with rounding, so a Q1.14 tap of 1.0 maps one
 transmit unit to one residual unit. The AFE returns the echo of a transmit word four symbols after it takes the
-word, so echo tap *k* meets the word sent *k* symbols before that delay: the echo pass reads history entries
-three places further back than the tap index (ECHO_LATENCY = 3). Echo updates are rounded, not floored, because
-most data-mode updates are below one unit and a floor walks every tap down.
+word. The half-symbol interpolant also hears the next two words (0.26 and -0.05 of the main echo tap on this
+line), so taps 0 and 1 are precursors and tap *k* meets the word sent *k* - 2 symbols before that delay: the echo
+pass reads history entries one place further back than the tap index (ECHO_LATENCY = 1). The span stays at 64
+taps a phase, 2 ahead of the main tap and 61 behind it. Echo updates are rounded, not floored, because a floor
+walks every tap down.
 
 The timing detector is the linear Gardner form, e = g y_mid (y_prev - y_now) / 2^14, with the mid sample taken
 after the fine gain g, so that the loop gain follows the signal level and not its square. The fine gain starts
@@ -129,6 +131,37 @@ a step of 2048 units spans 16384, and a Q1.14 FFE tap cannot hold the factor of 
 
 The STU-R receive NCO ticks 30 cycles after the half-symbol request, with that request's fraction, which puts
 its transmit words on the receive symbol instant, as the echo image of a warm start assumes.
+
+Interpolator
+~~~~~~~~~~~~
+
+At 2.15 samples a symbol the band reaches 70 % of the AFE's Nyquist frequency, where a cubic (Catmull-Rom)
+interpolant is off by 80 to 100 rms against a half level step of 256 at the interpolant. We use six samples,
+from five before the newest up to the newest, for the interval between the second and third newest, so the
+interpolant sits where the cubic's did and the loop timing is unchanged. Each sample's weight is a cubic in mu
+whose coefficients are a least-squares fit over the receive band plus slow tones (``model/interpolator.py``,
+12 fraction bits). On the testbench's lines this leaves 14 to 22 rms. After each sample one multiplier runs
+the four FIR sums of the five older samples, one a power of mu (slots 1 to 20), and a second forms the newest
+sample's weight and the power products (slots 20 to 25). Only the newest sample's product stays in the timing
+loop, so the loop still takes 15 cycles. Both shared multipliers load only in their slots.
+
+Loop steps
+~~~~~~~~~~
+
+The step fields and what the sequencer holds are specified in the interface document. The echo canceller and
+the FFE take a normalized step of 2^-s, a time constant of 2^s symbols, because the old shifts gave 2^(s + 10)
+and 2^(s + 6) symbols and nothing settled within a phase. The echo canceller adapts only while the far end is
+silent, in the STU-C echo training, since its error is the residual and elsewhere carries some 4000 rms of far
+end signal against 600 rms of echo. A warm start holds the equalizer through its timing phase, where the far end
+already precodes with the stored DFE set, and the AGC holds in data mode, where the FFE keeps the level instead.
+
+The timing loop runs in three gears. A warm or cold timing phase starts in acquisition, eight times the step's
+proportional gain with the integrator held, for 64 symbols, because the Gardner detector has no pull near half a
+symbol from the peak and at the step's own gain takes some 330 symbols on 2-PAM over these lines. Tracking uses
+the step's gain, and data mode a quarter of it, which brings the jitter of the instant from 0.016 to 0.004 symbol
+rms on TC-PAM32. The integral step comes from the clamped proportional term, and when a large correction takes
+the NCO phase below zero the part that the clamp cuts off goes in with the next sample. A dropped remainder
+biased the integrator by 10,000 units on the loop testbench.
 
 Transmit timing
 ~~~~~~~~~~~~~~~

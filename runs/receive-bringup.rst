@@ -52,3 +52,96 @@ the detector's hang-up point, and the cubic interpolator alone leaves about 100 
 (an offline model gives 39 for six points). The cold runs need a step normalization that lets each loop settle
 within its phase; the current shifts give time constants of 2^(s+6) to 2^(s+10) symbols. These four runs stand
 in the pending list.
+
+Second bring-up: warm runs pass
+-------------------------------
+
+The same sign-off bench check, after the commits listed below, passes the workload and isolation runs and all
+runs that passed before. The cold runs now leave the exchange phase and reach data mode, where the far end to
+host direction still fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - workload, pair 0 / pair 1 wrong bits
+     - isolation
+     - cold STU-C, STU-R
+   * - b3
+     - baseline
+     - 1135 of 8077 / 180 of 7465
+     - 250 of 2893
+     - stay in the exchange phase
+   * - d7e0005
+     - timing gears
+     - 1042 of 7885 / 181 of 7800
+     -
+     -
+   * - 07871b1
+     - echo precursor taps
+     - 842 of 8053 / 94 of 7800
+     -
+     -
+   * - b1ab501
+     - six-point interpolator
+     - 231 of 8164 / 30 of 7873
+     -
+     -
+   * - 0cd6cff
+     - FFE step, AGC held in data, warm equalizer held, NCO clamp deficit
+     - 0 / 0, 5715 kbit/s
+     - 0
+     - data mode at 4.6 ms, payload not found
+   * - adc025e
+     - echo step normalized, echo held while the far end talks
+     - 0 / 0, 5715 kbit/s
+     - 0
+     - data mode at 4.6 ms, payload not found
+
+The figures of the last run are ``FIGURE pass_cycles 64`` and ``FIGURE payload_kbps 5715``. The sign-off check
+reports the pending rows of the workload and isolation runs as stale ("nothing fails under the pending row"),
+which the owner of the pending list has to remove. All ten unit benches pass and the loop bench gives
+``FIGURE loop_cycles 15``.
+
+We found the causes with a probe bound into the testbench that logged every sample, interpolant request,
+residual, loop update and slicer input, and compared them in Python with the line model of the testbench
+evaluated at the interpolant's own instant. On pair 0 the interpolant error was 81 rms on phase 0 and 62 on
+phase 1, all of it the cubic, and phase 1 carried 0.29 of the next word's echo. A least-squares fit of the
+residual against the transmit words gave the two precursor taps, which the echo pass now reads from one history
+entry past the newest. A band-fitted six-point Farrow interpolator took the interpolation error to 14 to 22 rms.
+
+The warm timing phase started 0.40 and 0.47 symbol from the far end's peak and stayed there, because the
+Gardner detector gives about 900 units a symbol of phase error on 2-PAM over these lines and the step's gain
+settled in 330 symbols. The acquisition gear pulls in within the first 64 symbols, and the data gear takes the
+jitter of the instant from 0.016 to 0.004 symbol rms. Even then pair 1 decoded with 30 errors although its
+residual was 24 rms: the slicer error against the sent levels was 500 rms and growing. The FFE never adapted
+(its shift gave a time constant of some 65,000 symbols), and the AGC, aiming at the 2-PAM mean magnitude, walked
+the fine gain down by 3.5 % in 1.5 ms. With the FFE step normalized it adapted in the warm timing phase instead,
+away from the response the far end's precoder expects, and data mode started at 4000 rms. Holding the AGC in data
+mode and the equalizer in the warm timing phase leaves a slicer error of 220 rms on pair 0 and 84 on pair 1
+(half a level step is 1024).
+
+The loop bench then failed: its integrator settled at -11,960 against -1,547, because the NCO's clamp at zero
+dropped part of large negative corrections. The remainder is now carried into the next sample's step, the
+integrator takes its step from the clamped proportional term, and the tracking gear stays at the step's gain.
+
+What is left
+~~~~~~~~~~~~
+
+Both cold runs reach data mode at 4625 us and fail with "far end payload not found in 2176 bits from the host
+port" (EQ_MSE about 31,000). The echo is the main cause. On cold STU-C the echo canceller now converges in its
+256-symbol training phase only to 300 rms of 620 (one time constant at step 8, and a step of 2^-6 diverged with
+the update delay). The far end of that run transmits 50 ppm off the chip's clock without looping its timing, so
+the echo's phase drifts by some 0.2 symbol between echo training and data mode, which only a decision-directed
+echo error could follow. On cold STU-R the far end keeps sending 2-PAM through the chip's echo training, so the
+residual error cannot train the echo canceller at all. Both need an echo error with the far end's signal taken
+out, from the equalizer's decisions, which the design does not have yet. The exchange frame's long runs of equal
+bits also leave the timing loop coasting on its integrator, so the frequency must be known to about 3000 units
+at the end of training, and the Gardner detector's pattern noise (2000 units a symbol rms on 2-PAM) is near that
+limit; a decision-directed timing detector would help here too.
+
+The bench took 87 s in all on a loaded machine, over its 40 s budget, against 40 s before. The two failing cold
+runs are most of it (up to 22 s each), because the testbench searches 4096 by 16,384 offsets for the payload it
+cannot find, and they will shorten once they pass. The STEP register defaults were not revised, and synthesis
+was not run, so the cell counts of the new interpolator multiplier and the wider echo update are estimates.
