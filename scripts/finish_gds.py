@@ -5,28 +5,45 @@ import time
 
 import pya
 
+THREADS = 4
 TILE = 200.0
-WINDOW_TILES = 4  # the kit's 800 um density window, stepped by half
+BORDER = 10.0
+WINDOW = 800.0
+WINDOW_STEP = 400.0
 
-# layer: (number, keep-out from the layer's own shapes, large square, its spacing, small square, its spacing)
-# The small squares of Metal1 and Metal2 stand 1.0 um apart, closer than the kit's 1.5 but well above its
-# 0.42, because these layers came out just under their global density with the kit's value.
+# Metal fill is the free area itself, cut into pieces by a grid of lines of the given pitch and width, so it also
+# takes the narrow channels between routes that a fixed grid of squares misses. Each piece stays below the
+# kit's 5 um maximum filler width, and the line width sets the density in open areas.
+CUT_PITCH = 5.0
 METALS = {
-    "Metal1": (8, 0.42, 3.5, 1.5, 1.0, 1.0),
-    "Metal2": (10, 0.42, 3.5, 1.5, 1.0, 1.0),
-    "Metal3": (30, 0.42, 4.0, 2.0, 1.0, 2.0),
-    "Metal4": (50, 0.42, 4.0, 2.0, 1.0, 2.0),
-    "Metal5": (67, 0.42, 4.0, 2.0, 1.0, 2.0),
+    "Metal1": (8, 1.0),
+    "Metal2": (10, 0.6),
+    "Metal3": (30, 1.0),
+    "Metal4": (50, 1.0),
+    "Metal5": (67, 1.2),
 }
+METAL_KEEPOUT = 0.42
+METAL_WIDTH = 1.0
+METAL_SPACE = 0.6
 TOP_METALS = {"TopMetal1": 126, "TopMetal2": 134}
 ACTIV = 1
 GATPOLY = 5
-CONT = 6
 TRANS = 26
 EDGE_SEAL = 39
 NO_METAL_FILL = 160
 FILLER = 22
 NO_FILL = 23
+
+# Activ, GatPoly, Cont, nSD:block, pSD, TRANS, SalBlock, NWell, nBuLay and PWell:block, with pins and no-fill marks
+FRONT_END_LAYERS = [(1, 0), (1, 2), (1, 23), (5, 0), (5, 2), (5, 23), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0),
+                    (31, 0), (32, 0), (46, 21)]
+
+# The front-end fill cell is 5 x 5 um: an Activ square of 3.4 x 4.0 crossed by a GatPoly bar of 4.2 x 3.0, which
+# passes the Activ by 0.4 at both ends (GFil.j asks 0.18). Neighbouring cells keep GatPoly 0.8 and Activ 1.0 apart.
+FRONT_END_PITCH = 5.0
+ACTIV_BOX = (0.8, 0.5, 4.2, 4.5)
+GATPOLY_BOX = (0.4, 1.0, 4.6, 4.0)
+FRONT_END_KEEPOUT = 1.5
 
 # global and local density limits of the kit's density deck, as fractions
 LIMITS = {
@@ -43,6 +60,7 @@ LIMITS = {
 
 PAD_CELLS = re.compile(r"^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d|bondpad)")
 SRAM_CELLS = re.compile(r"^RM_IHPSG13_")
+VIA_CELLS = re.compile(r"^(VIA|via)", re.I)
 
 
 def log(message):
@@ -66,28 +84,61 @@ def black_box_outline(layout, def_path, cell, lef_path):
     return pya.Region(pya.DBox(x, y, x + width, y + height).to_itype(layout.dbu))
 
 
-def grid_boxes(area, width, height, space_x, space_y, dbu):
-    """Boxes of one size on a grid fixed to the origin, those that lie wholly inside the area."""
-    step_x, step_y = width + space_x, height + space_y
-    box = area.bbox().to_dtype(dbu)
-    candidates = pya.Region()
-    y = (box.bottom // step_y) * step_y
-    while y < box.top:
-        x = (box.left // step_x) * step_x
-        while x < box.right:
-            candidates.insert(pya.DBox(x, y, x + width, y + height).to_itype(dbu))
-            x += step_x
-        y += step_y
-    return candidates.inside(area)
+def outlines(layout, top, front_end_layers):
+    """Boxes of the placed cells (routing vias aside), each grown to its own front-end layers, and the outlines of
+    the pad ring and of the SRAMs."""
+    names, extents = {}, {}
+    cells, pads, srams = pya.Region(), pya.Region(), pya.Region()
+    for instance in top.each_inst():
+        index = instance.cell_index
+        if index not in names:
+            cell = layout.cell(index)
+            names[index] = cell.name
+            extent = cell.bbox()
+            for layer in front_end_layers:
+                extent += cell.bbox_per_layer(layer)
+            extents[index] = extent
+        name = names[index]
+        if VIA_CELLS.match(name) or extents[index].empty():
+            continue
+        outline = instance.bbox()
+        for trans in instance.cell_inst.each_trans():
+            cells.insert(extents[index].transformed(trans))
+        if PAD_CELLS.match(name):
+            pads.insert(outline)
+        elif SRAM_CELLS.match(name):
+            srams.insert(outline)
+    return cells, pads, srams
 
 
-def layer_region(layout, top, layer_numbers, box):
-    region = pya.Region()
-    for number, datatype in layer_numbers:
-        index = layout.find_layer(number, datatype)
-        if index is not None:
-            region.insert(pya.RecursiveShapeIterator(layout, top, index, box))
-    return region
+def cut_lines(die, pitch, width, length, dbu):
+    """Lines of the given width centred on a pitch grid from the origin, both ways, in pieces of the given length."""
+    lines = pya.Region()
+    half = width / 2
+    die = die.to_dtype(dbu)
+    steps = int(max(die.right, die.top) / pitch) + 2
+    pieces = int(max(die.right, die.top) / length) + 1
+    for step in range(steps):
+        position = step * pitch
+        for piece in range(pieces):
+            start, end = piece * length - half, (piece + 1) * length + half
+            lines.insert(pya.DBox(position - half, start, position + half, end).to_itype(dbu))
+            lines.insert(pya.DBox(start, position - half, end, position + half).to_itype(dbu))
+    return lines
+
+
+def placed(top, cell):
+    return sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
+
+
+class Areas(pya.TileOutputReceiver):
+    """Collects one number per tile."""
+
+    def __init__(self):
+        self.values = {}
+
+    def put(self, ix, iy, tile, value, dbu, clip):
+        self.values[(ix, iy)] = value
 
 
 def main():
@@ -97,7 +148,7 @@ def main():
     dbu = layout.dbu
     log(f"read {input}, top cell {top.name}")
 
-    # Seal ring: the kit's shapes are copied flat into the top cell, and its own cells are dropped.
+    # seal ring, flat in the top cell
     layout.read(seal)
     for wrapper in [cell for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
         for index in layout.layer_indexes():
@@ -105,8 +156,7 @@ def main():
         layout.delete_cell_rec(wrapper.cell_index())
     log("seal ring placed")
 
-    seal_index = layout.find_layer(EDGE_SEAL, 0)
-    seal_shapes = pya.Region(top.begin_shapes_rec(seal_index)).merged()
+    seal_shapes = pya.Region(top.begin_shapes_rec(layout.find_layer(EDGE_SEAL, 0))).merged()
     inside = seal_shapes.holes().merged()
     if inside.is_empty():
         sys.exit("finish_gds: the seal ring encloses nothing")
@@ -118,66 +168,104 @@ def main():
         black += black_box_outline(layout, def_file, cell, lef)
     log(f"black boxes {black.bbox().to_dtype(dbu)}")
 
-    fill_layers = {name: layout.layer(number, FILLER) for name, (number, *_) in METALS.items()}
-    fill_layers.update({name: layout.layer(number, FILLER) for name, number in TOP_METALS.items()})
-    fill_layers["Activ"] = layout.layer(ACTIV, FILLER)
-    counts = {name: 0 for name in fill_layers}
+    # front end, clear of every cell and of the front-end layers that the kit's AFil and GFil rules name
+    front_end_layers = [layout.layer(number, datatype) for number, datatype in FRONT_END_LAYERS]
+    cells, pads, srams = outlines(layout, top, front_end_layers)
+    log(f"outlines of {cells.count()} cells, {pads.count()} pad cells, {srams.count()} SRAMs")
+    front_end = cells.dup()
+    for layer in front_end_layers:
+        shapes = pya.RecursiveShapeIterator(layout, top, layer)
+        shapes.max_depth = 0
+        front_end.insert(shapes)
+    free_front_end = inside - front_end.sized(int(round(FRONT_END_KEEPOUT / dbu))) - black.sized(int(5.0 / dbu)) - pads
+    log(f"front-end fill area {free_front_end.area() * dbu * dbu / 1e6:.3f} mm2")
 
     die = top.bbox()
-    tile = int(TILE / dbu)
-    columns = (die.width() + tile - 1) // tile
-    rows = (die.height() + tile - 1) // tile
-    margin = int(5.0 / dbu)
-    edge = int(1.6 / dbu)
-    for row in range(rows):
-        for column in range(columns):
-            box = pya.Box(die.left + column * tile, die.bottom + row * tile,
-                          die.left + (column + 1) * tile, die.bottom + (row + 1) * tile)
-            # Each tile keeps half the widest spacing from its edges, so fill of two tiles never comes closer.
-            area = inside & pya.Region(box.enlarged(-edge, -edge))
-            if area.is_empty():
-                continue
-            near = box.enlarged(margin, margin)
-            cells, pads, srams = outlines(layout, top, near)
-            # Front-end fill keeps 1.1 um from the cells, as from their poly and contacts.
-            cells = (cells + (black & pya.Region(near))).merged().sized(int(1.1 / dbu))
-            transistors = layer_region(layout, top, [(TRANS, 0)], near).sized(int(1.0 / dbu))
-            blocked = (layer_region(layout, top, [(NO_METAL_FILL, 0)], near) + black.sized(margin)
-                       + pads + transistors)
+    processor = pya.TilingProcessor()
+    processor.threads = THREADS
+    processor.dbu = dbu
+    processor.tile_size(TILE, TILE)
+    processor.tile_origin(0, 0)
+    processor.tile_border(BORDER, BORDER)
+    processor.frame = die.to_dtype(dbu)
 
-            # Activ squares only where no cell lies, clear of the seal ring's own front end
-            front_end = layer_region(layout, top, [(ACTIV, 0), (GATPOLY, 0), (CONT, 0)], near).sized(int(1.1 / dbu))
-            free = area - cells - pads - transistors - front_end
-            for square in grid_boxes(free, 3.4, 3.4, 1.6, 1.6, dbu).each():
-                top.shapes(fill_layers["Activ"]).insert(square)
-                counts["Activ"] += 1
+    def layer_input(name, number, datatype):
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            index = layout.layer(number, datatype)
+        processor.input(name, pya.RecursiveShapeIterator(layout, top, index))
+        return name
 
-            # metals: large squares first, small ones in what is left
-            for name, (number, keepout, large, large_space, small, small_space) in METALS.items():
-                own = layer_region(layout, top, [(number, 0), (number, 2), (number, FILLER), (number, NO_FILL)],
-                                   near)
-                # The SRAMs' own layers end at Metal4, and Metal5 crosses them with the grid's straps.
-                free = area - own.sized(int(keepout / dbu)) - blocked
-                if name != "Metal5":
-                    free -= srams
-                squares = grid_boxes(free, large, large, large_space, large_space, dbu)
-                rest = free - squares.sized(int(large_space / dbu))
-                squares += grid_boxes(rest, small, small, small_space, small_space, dbu)
-                for square in squares.each():
-                    top.shapes(fill_layers[name]).insert(square)
-                counts[name] += squares.count()
+    def layers(name, number, datatypes):
+        return "(" + " + ".join(layer_input(f"{name}_{datatype}", number, datatype) for datatype in datatypes) + ")"
 
-            # top metals: the kit's 5 x 10 um bars, 3 um from their layer's metal
-            for name, number in TOP_METALS.items():
-                own = layer_region(layout, top, [(number, 0), (number, 2), (number, FILLER), (number, NO_FILL)],
-                                   near)
-                free = area - own.sized(int(3.05 / dbu)) - blocked - transistors.sized(int(3.9 / dbu))
-                for bar in grid_boxes(free, 5.0, 10.0, 3.05, 3.05, dbu).each():
-                    top.shapes(fill_layers[name]).insert(bar)
-                    counts[name] += 1
-        log(f"row {row + 1} of {rows} filled")
+    # The processor reads its regions only when it runs, so every region handed to it is kept here till then.
+    regions = {"inside": inside, "black": black.sized(int(5.0 / dbu)), "pads": pads, "srams": srams}
+    for name, region in regions.items():
+        processor.input(name, region)
+    trans = layers("trans", TRANS, [0])
+    no_metal_fill = layers("no_metal_fill", NO_METAL_FILL, [0])
 
+    # metal fill
+    results = {}
+    um = 1.0 / dbu
+    keepout = int(round(METAL_KEEPOUT * um))
+    half_width = int(round(METAL_WIDTH / 2 * um))
+    blocked = f"black + pads + {no_metal_fill} + {trans}.sized({int(round(1.0 * um))})"
+    for name, (number, cut_width) in METALS.items():
+        regions[f"cuts_{name}"] = cut_lines(die, CUT_PITCH, cut_width, TILE / 10, dbu)
+        processor.input(f"cuts_{name}", regions[f"cuts_{name}"])
+        own = layers(name, number, [0, 2, FILLER, NO_FILL])
+        # The SRAMs' own layers end at Metal4, and Metal5 crosses them with the grid's straps.
+        block = blocked if name == "Metal5" else blocked + " + srams"
+        results[name] = pya.Region()
+        processor.output(f"fill_{name}", results[name])
+        processor.queue(f"""
+            var free = inside & _tile.sized({int(BORDER * um)}) - {own}.sized({keepout}) - ({block});
+            var pieces = free.sized(-{half_width}).sized({half_width}) - cuts_{name};
+            pieces = pieces.sized(-{half_width}).sized({half_width});
+            pieces = pieces.not_interacting(pieces.space_check({int(round(METAL_SPACE * um))}).polygons(1));
+            _output(fill_{name}, pieces.inside(_tile))
+        """)
+
+    # top metals: the kit's 5 x 10 um bars, 3 um from their layer's metal
+    for name, number in TOP_METALS.items():
+        own = layers(name, number, [0, 2, FILLER, NO_FILL])
+        results[name] = pya.Region()
+        processor.output(f"free_{name}", results[name])
+        processor.queue(f"""
+            var free = inside - {own}.sized({int(3.05 * um)}) - ({blocked}) - {trans}.sized({int(3.9 * um)});
+            _output(free_{name}, free & _tile)
+        """)
+
+    log(f"tiles of {TILE:.0f} um on {THREADS} threads")
+    processor.execute("fill")
+    log("free areas done")
+
+    counts = {}
+    for name, (number, _) in METALS.items():
+        index = layout.layer(number, FILLER)
+        top.shapes(index).insert(results[name])
+        counts[name] = results[name].count()
+
+    for name, number in TOP_METALS.items():
+        bar = layout.create_cell(f"cierzo_fill_{name}")
+        bar.shapes(layout.layer(number, FILLER)).insert(pya.DBox(0, 0, 5.0, 10.0))
+        top.fill_region(results[name].merged(), bar.cell_index(), bar.bbox(), pya.Vector(int(8.05 * um), 0),
+                        pya.Vector(0, int(13.05 * um)), pya.Point(0, 0))
+        counts[name] = placed(top, bar)
+
+    tile_cell = layout.create_cell("cierzo_fill_front_end")
+    tile_cell.shapes(layout.layer(ACTIV, FILLER)).insert(pya.DBox(*ACTIV_BOX))
+    tile_cell.shapes(layout.layer(GATPOLY, FILLER)).insert(pya.DBox(*GATPOLY_BOX))
+    pitch = int(FRONT_END_PITCH * um)
+    # Each polygon of the free area takes its own origin. Two polygons lie at least twice the keep-out apart, so
+    # cells of different origins still keep the kit's spacing.
+    top.fill_region(free_front_end, tile_cell.cell_index(), tile_cell.bbox(), pya.Vector(pitch, 0),
+                    pya.Vector(0, pitch), None)
+    counts["Activ and GatPoly"] = placed(top, tile_cell)
     log("fill: " + ", ".join(f"{name} {count}" for name, count in counts.items()))
+
     report_density(layout, top, die)
 
     options = pya.SaveLayoutOptions()
@@ -186,50 +274,54 @@ def main():
     log(f"wrote {output}")
 
 
-def outlines(layout, top, box):
-    """Outlines of the instances near a tile: all of them, the pad ring's and the SRAMs'."""
-    cells, pads, srams = pya.Region(), pya.Region(), pya.Region()
-    for instance in top.each_overlapping_inst(box):
-        outline = instance.bbox()
-        if outline.empty():
-            continue
-        cells.insert(outline)
-        name = layout.cell(instance.cell_index).name
-        if PAD_CELLS.match(name):
-            pads.insert(outline)
-        elif SRAM_CELLS.match(name):
-            srams.insert(outline)
-    return cells, pads.merged(), srams.merged()
-
-
 def report_density(layout, top, die):
-    """Global density over the die and the worst 800 um window, layer by layer, as the kit's deck measures."""
+    """Global density and the 800 um windows on a 400 um step, as the kit's deck measures them."""
+    dbu = layout.dbu
     numbers = {"Activ": ACTIV, "GatPoly": GATPOLY}
     numbers.update({name: values[0] for name, values in METALS.items()})
     numbers.update(TOP_METALS)
-    tile = int(TILE / layout.dbu)
+    step = WINDOW_STEP
+    processor = pya.TilingProcessor()
+    processor.threads = THREADS
+    processor.dbu = dbu
+    processor.tile_size(step / 2, step / 2)
+    processor.tile_origin(0, 0)
+    processor.frame = die.to_dtype(dbu)
+    receivers = {}
+    for name, number in numbers.items():
+        terms = []
+        for datatype in (0, FILLER):
+            index = layout.find_layer(number, datatype)
+            if index is not None:
+                processor.input(f"{name}_{datatype}", pya.RecursiveShapeIterator(layout, top, index))
+                terms.append(f"{name}_{datatype}")
+        receivers[name] = Areas()
+        processor.output(f"area_{name}", receivers[name])
+        processor.queue(f"_output(area_{name}, (({' + '.join(terms)}) & _tile).area)")
+    processor.execute("density")
+
+    tile = int(step / 2 / dbu)
     columns = (die.width() + tile - 1) // tile
     rows = (die.height() + tile - 1) // tile
-    for name, number in numbers.items():
-        areas = {}
-        for row in range(rows):
-            for column in range(columns):
-                box = pya.Box(die.left + column * tile, die.bottom + row * tile,
-                              die.left + (column + 1) * tile, die.bottom + (row + 1) * tile)
-                shapes = layer_region(layout, top, [(number, 0), (number, 2), (number, FILLER)], box)
-                areas[(column, row)] = (shapes & pya.Region(box)).area()
+    per_window = int(WINDOW / step * 2)
+    for name in numbers:
+        areas = receivers[name].values
         total = sum(areas.values()) / die.area()
         windows = []
-        for row in range(0, max(1, rows - WINDOW_TILES + 1), WINDOW_TILES // 2):
-            for column in range(0, max(1, columns - WINDOW_TILES + 1), WINDOW_TILES // 2):
-                covered = sum(areas.get((column + i, row + j), 0) for i in range(WINDOW_TILES)
-                              for j in range(WINDOW_TILES))
-                windows.append(covered / (tile * WINDOW_TILES) ** 2)
+        starts = lambda count: sorted(set(list(range(0, max(1, count - per_window + 1), 2)) + [max(0, count - per_window)]))
+        for row in starts(rows):
+            for column in starts(columns):
+                box = pya.Box(die.left + column * tile, die.bottom + row * tile,
+                              min(die.right, die.left + (column + per_window) * tile),
+                              min(die.top, die.bottom + (row + per_window) * tile))
+                covered = sum(areas.get((column + i, row + j), 0) for i in range(per_window) for j in range(per_window))
+                windows.append((covered / box.area(), box.to_dtype(dbu)))
         (low, high), local = LIMITS[name]
         verdict = "ok" if low <= total <= high else "outside"
         line = f"density {name}: global {100 * total:.1f}% ({100 * low:.0f} to {100 * high:.0f}, {verdict})"
         if local:
-            line += (f", windows {100 * min(windows):.1f}% to {100 * max(windows):.1f}%"
+            worst, where = min(windows, key=lambda item: item[0])
+            line += (f", windows {100 * worst:.1f}% at {where} to {100 * max(windows)[0]:.1f}%"
                      f" ({100 * local[0]:.0f} to {100 * local[1]:.0f})")
         log(line)
 
