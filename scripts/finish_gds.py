@@ -13,7 +13,8 @@ WINDOW_STEP = 400.0
 
 # Metal fill is the free area itself, cut into pieces by a grid of lines of the given pitch and width, so it also
 # takes the narrow channels between routes that a fixed grid of squares misses. Each piece stays below the
-# kit's 5 um maximum filler width, and the line width sets the density in open areas.
+# kit's 5 um maximum filler width, and the line width sets the density in open areas. The opening leaves some
+# pieces with a diagonal neck or a close neighbour, which are dropped.
 CUT_PITCH = 5.0
 METALS = {
     "Metal1": (8, 1.0),
@@ -224,7 +225,9 @@ def main():
             var free = inside & _tile.sized({int(BORDER * um)}) - {own}.sized({keepout}) - ({block});
             var pieces = free.sized(-{half_width}).sized({half_width}) - cuts_{name};
             pieces = pieces.sized(-{half_width}).sized({half_width});
-            pieces = pieces.not_interacting(pieces.space_check({int(round(METAL_SPACE * um))}).polygons(1));
+            var faults = pieces.space_check({int(round(METAL_SPACE * um))}).polygons(1)
+                + pieces.width_check({2 * half_width}).polygons(1);
+            pieces = pieces.not_interacting(faults);
             _output(fill_{name}, pieces.inside(_tile))
         """)
 
