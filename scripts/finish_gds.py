@@ -39,7 +39,7 @@ NO_FILL = 23
 FRONT_END_LAYERS = [(1, 0), (1, 2), (1, 23), (5, 0), (5, 2), (5, 23), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0),
                     (31, 0), (32, 0), (46, 21)]
 
-# The front-end fill cell is 5 x 5 um: an Activ square of 3.4 x 4.0 crossed by a GatPoly bar of 4.2 x 3.0, which
+# The front-end fill cell is 5 x 5 um: an Activ rectangle of 3.4 x 4.0 crossed by a GatPoly bar of 4.2 x 3.0, which
 # passes the Activ by 0.4 at both ends (GFil.j asks 0.18). Neighbouring cells keep GatPoly 0.8 and Activ 1.0 apart.
 FRONT_END_PITCH = 5.0
 ACTIV_BOX = (0.8, 0.5, 4.2, 4.5)
@@ -278,7 +278,8 @@ def main():
 
 
 def report_density(layout, top, die):
-    """Global density and the 800 um windows on a 400 um step, as the kit's deck measures them."""
+    """Global density and the 800 um windows on a 400 um step. The kit's deck puts its last windows at the die edge,
+    which is approximated here with windows that start on the 200 um tile grid."""
     dbu = layout.dbu
     numbers = {"Activ": ACTIV, "GatPoly": GATPOLY}
     numbers.update({name: values[0] for name, values in METALS.items()})
