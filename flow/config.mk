@@ -74,7 +74,6 @@ export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/antenna.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # detailed route
-export PRE_DETAIL_ROUTE_TCL = $(HOOKS)/decap.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # fill cells
