@@ -8,41 +8,40 @@ named `cierzo` (top module `cierzo_chip`).
 
 ![routed layout](doc/cierzo_routed.png)
 
-The picture is the routed layout of run f2 (`runs/first-signoff.rst`).
+The picture is the routed layout of run f2 (`runs/first-signoff.rst`); run f3 is recorded in `runs/signoff.csv`.
 
 ## State
 
-The design is **not signed off**. Its first whole sign-off run (f2) judged a layout routed in a pass that was
-allowed to stay dirty, on the RTL of commit 9b138fc, and the failures it found are the next work. The list of
-misses, each with its figure, is `signoff/pending`. The README's figures come from the runs named in the table;
-the commit of each run is in `runs/README.rst`.
+The design is **not signed off**. Its latest whole sign-off run (f3, `runs/signoff.csv`) judged a layout routed
+with no router marker, on the RTL of commit 1e8af39 and the flow of commit bb86b9d: slack, clocks, equivalence,
+RTL comparison, LVS, antennas, structure, placement, grid, macros, corners and constraints pass. The RTL has moved
+on since (the receive datapath of the `receive` merge, after which the workload and isolation runs pass), and that
+RTL has not been laid out yet. The list of misses, each with its figure, is `signoff/pending`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clk_core setup, slow 1.08 V 125 C, 5% OCV | 7.142 ns, no negative slack | -8.44 ns (host write data to an SRAM across the die), 1011 endpoints | f2 |
-| hold, slow and fast | no negative slack | -0.84 ns slow, -0.67 ns fast (SRAM inputs) | f2 |
-| placed setup (trial netlist target) | no worse than -0.36 ns | -0.57 ns (run p4); -1.25 ns at commit 942fa97 (SRAM read data) | p4, ci |
-| starting utilization | 53% of the L (cells after scan and SRAMs over core less AFE and keep-out) | 54.9% after placement and repair (sign-off's whole-core figure 58.3%) | ci |
-| cells | about 34,000 | 93,728 synthesized (2.8 times the plan; the locked limit allows 102,000) | f2 |
-| timing loop, AFE strobe to phase update | at most 16 clk_core cycles | 15 | `make loop` |
-| pass length | at most 64 cycles a port a symbol | 64 (`FIGURE pass_cycles`) | bench |
-| payload | 5696 kbit/s a pair, bit-exact | 5714 kbit/s, transmit bit-exact, receive with 1135 of 8077 bits wrong | b3 |
-| IR drop | 3% per rail, also at the AFE's supply pins | not measured: the workload fails on the netlist | f2 |
-| AFE in place, keep-out empty, grid off the AFE, analog rails on their pads alone | own check | pass on the routed DEF | f2 |
-| analog rails routed to their pads | LVS | 16 analog nets left unrouted | f2 |
-| routing | no router marker, no short or open | 10,159 shorts, 16 opens | f2 |
-| clock slew at registers | at most 150 ps | 1375 ps | f2 |
-| equivalence, placed netlist and RTL | proved | proved (eqcheck, 34 s) | ci |
-| scan | four chains from `hi_data` to `ho_data` | 4 x 4339 flops, shifted intact, AFE pins constant | ci |
+| clk_core setup, slow 1.08 V 125 C, 5% OCV | 7.142 ns, no negative slack | +0.089 ns | f3 |
+| hold, all corners | no negative slack | +0.076 ns | f3 |
+| placed setup (trial netlist target) | no worse than -0.36 ns | +0.48 ns | f3 placement |
+| starting utilization | 53% of the L | 54.4% after placement and repair | f3 |
+| die area | outline at 53% | 8,696,601 um2 (2949 x 2949 um) | f3 |
+| cells | about 34,000 | 93,631 synthesized (the locked limit allows 102,000) | f3 |
+| timing loop | at most 16 clk_core cycles | 15 | `make loop` |
+| pass length | at most 64 cycles | 64 (`FIGURE pass_cycles`) | bench |
+| payload | 5696 kbit/s a pair, bit-exact | 5715 kbit/s, bit-exact both ways (workload run) | bench on the current RTL |
+| cold activation, both roles | data mode, bit-exact | data mode reached, far-end payload not found | bench on the current RTL |
+| routing | no marker, no open or short | 0 router markers; the check stops on the analog ports' terminals | f3 |
+| density | kit's global and window rules | GatPoly 10.6% (15%), Activ windows over the AFE under 25% | f3 |
+| IR drop, power | 3% per rail | not judged: the netlist simulations fail (see `signoff/pending`) | f3 |
 
-Closed: the specification, interface and review table (doc/), the whole RTL at full size with both pairs and both
-shared units, the AFE views with their generators, the reference model, the top testbench (eleven runs, seven
-pass) and ten unit benches, constraints for both modes (the early sign-off passes), synthesis, and the flow
-through placement with scan, the clock tree, routing, fill, seal ring and metal fill.
+Closed: the specification, interface and review table (doc/), the whole RTL at full size, the AFE views, the
+reference model, the top testbench (nine of eleven runs pass) and ten unit benches, constraints for both modes,
+and the flow to a routed, filled and sealed GDS with scan, clock trees and shift-mode hold repair.
 
-Open: the receive direction against the testbench's far end and both cold activations; the netlist
-simulations, which stay in the clear phase; routing congestion where the host band meets the pairs; hold at the
-SRAM inputs; the clock tree's slew; the analog rails' routing; RTL freeze and the outline for it.
+Open: the cold activations, coverage and mutants (they need every bench run to pass), the netlist simulations
+(the sign-off's analog pad model), the analog nets' extraction and the analog port terminals, GatPoly and
+window density (the fill script since meets GatPoly and Metal2 globally, not yet judged by sign-off), a layout
+of the current RTL, and RTL freeze.
 
 ## Use
 
