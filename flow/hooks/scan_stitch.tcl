@@ -55,16 +55,50 @@ foreach tree $trees {
   }]
   foreach item [lsort -integer -index 0 $keyed] { lappend ordered [lindex $item 1] }
 }
+# The first stage of a synchronizer may feed nothing but its second stage, so that stage follows it in the
+# chain. Scan data from the first stage into any other flop or a lockup latch would be a second path out of
+# a flop that goes metastable.
+proc first_stage {inst} { string match *stage1* [$inst getName] }
+
+proc second_stage {inst} {
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdfrbp* [[$sink getMaster] getName]]} {
+      return $sink
+    }
+  }
+  return "NULL"
+}
+
+set pairs 0
+foreach flop $ordered {
+  set first [lindex $flop 0]
+  if {![first_stage $first]} continue
+  set second [second_stage $first]
+  if {$second eq "NULL"} { utl::error FLW 24 "scan: synchronizer stage [$first getName] feeds no scan flop" }
+  set from [lsearch -exact -index 0 $ordered $second]
+  set moved [lindex $ordered $from]
+  set ordered [lreplace $ordered $from $from]
+  set to [expr {[lsearch -exact -index 0 $ordered $first] + 1}]
+  set ordered [linsert $ordered $to $moved]
+  incr pairs
+}
+puts "scan: $pairs synchronizer first stages followed by their second stages"
+
+# Four balanced chains, cut so that no synchronizer pair is split.
 set count [llength $ordered]
 set chains {}
+set start 0
 for {set chain 0} {$chain < 4} {incr chain} {
-  lappend chains [lrange $ordered [expr {$chain * $count / 4}] [expr {($chain + 1) * $count / 4 - 1}]]
+  set end [expr {$chain == 3 ? $count - 1 : ($chain + 1) * $count / 4 - 1}]
+  while {$end < $count - 1 && [first_stage [lindex $ordered $end 0]]} { incr end }
+  lappend chains [lrange $ordered $start $end]
+  set start [expr {$end + 1}]
 }
 
 # A chain never ends on the first stage of a synchronizer, whose capture in the last shift cycle would be
 # read by the tester: the last flop that is no such stage moves to the end. A word-wide synchronizer puts
 # several first stages side by side, so the one before the end may be one too.
-proc first_stage {inst} { string match *stage1* [$inst getName] }
 
 set tie_high [$db findMaster sg13g2_tiehi]
 set latch_master [$db findMaster sg13g2_dllrq_1]
