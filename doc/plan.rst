@@ -296,7 +296,9 @@ Modes
 
 In test mode the clock muxes put the afe_clk and hclk domains on the clk_core pad and the reset synchronizers
 are bypassed. Four scan chains run from ``hi_data[3:0]`` to ``ho_data[3:0]``, with a lockup latch where a chain
-leaves one clock tree for another, and none ends on a synchronizer's first stage. Clock gates are
+leaves one clock tree for another, and none ends on a synchronizer's first stage. Each synchronizer's second
+stage follows its first stage in the chain, because a first stage must feed nothing but that flop (run f3 found
+pair 1's afe_clk reset synchronizer passing its scan data to a lockup latch). Clock gates are
 ``sg13g2_slgcp_1`` behind ``cell_clock_gate``, with the test enable on ``scan_en``. Every AFE-bound output holds
 its reset value in test mode, so the line stays quiet and no path reaches the AFE pins. The scan tester uses the
 host pads at 25 MHz, so mode ``shift`` holds ``hi_data`` and ``ho_data`` to the host budgets against scan_clk.
