@@ -16,6 +16,7 @@ SETUP_NS = 13.0
 HOLD_NS = 0.5
 INPUT_CAP_PF = 0.005
 OUTPUT_TRANSITION_NS = 0.4
+MAX_TRANSITION_NS = 1.0
 
 # 1.2 V interface supply: 5 mA budget for both pairs' digital interface
 INTERFACE_CURRENT_MA = 5.0
@@ -32,6 +33,7 @@ def output_pin(name, delay):
     return f"""    pin ({name}) {{
       direction : output ;
       max_capacitance : 0.2 ;
+      max_transition : {MAX_TRANSITION_NS} ;
       timing () {{
         related_pin : "afe_clk" ;
         timing_type : rising_edge ;
@@ -49,6 +51,7 @@ def input_pin(name):
     return f"""    pin ({name}) {{
       direction : input ;
       capacitance : {INPUT_CAP_PF} ;
+      max_transition : {MAX_TRANSITION_NS} ;
       timing () {{
         related_pin : "afe_clk" ;
         timing_type : setup_rising ;
@@ -110,7 +113,6 @@ library (cierzo_afe_{corner}) {{
   slew_upper_threshold_pct_rise : 70 ;
   slew_lower_threshold_pct_fall : 30 ;
   slew_upper_threshold_pct_fall : 70 ;
-  default_max_transition : 1.0 ;
   type (bus14) {{ base_type : array ; data_type : bit ; bit_width : 14 ; bit_from : 13 ; bit_to : 0 ; downto : true ; }}
   type (bus12) {{ base_type : array ; data_type : bit ; bit_width : 12 ; bit_from : 11 ; bit_to : 0 ; downto : true ; }}
   type (bus4) {{ base_type : array ; data_type : bit ; bit_width : 4 ; bit_from : 3 ; bit_to : 0 ; downto : true ; }}
@@ -133,6 +135,7 @@ library (cierzo_afe_{corner}) {{
       direction : inout ;
       clock : true ;
       max_capacitance : 0.5 ;
+      max_transition : {MAX_TRANSITION_NS} ;
     }}
 """]
     for pair in (0, 1):
@@ -142,6 +145,9 @@ library (cierzo_afe_{corner}) {{
         parts.append(input_pin(f"afe_tx_strobe_p{pair}"))
         parts.append(bus_group(f"afe_pga_gain_p{pair}", 4, "in", delay))
         parts.append(input_pin(f"afe_en_p{pair}"))
+    # The line, reference and supply pins are analog, so they carry no slew limit, and the library sets no
+    # default that would reach them. A timer otherwise reads the analog pad's 200 ns placeholder transition
+    # as a digital slew on them.
     for name in ANALOG_PINS:
         parts.append(f"""    pin ({name}) {{
       direction : inout ;
