@@ -8,7 +8,7 @@ EQUIV_LIBERTY := $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.
   $(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 EQUIV_PADS := $(EQUIV_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 EQUIV_BUDGET_S ?= 1800
-EQUIV_THREADS ?= 8
+EQUIV_THREADS ?= $(THREADS)
 
 # exit code of a proven difference (2 and above mean no answer or a refused setup)
 EQUIV_DIFFERENCE_EXIT := 1

@@ -4,7 +4,7 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 lassign $argv out io_lib source_list
 set out [file normalize $out]
 file mkdir $out
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(CIERZO_THREADS)] ? $::env(CIERZO_THREADS) : 8}]
 
 # kit views
 set kit [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]

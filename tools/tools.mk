@@ -4,13 +4,14 @@ ifndef CIERZO_TOOLS_MK
 CIERZO_TOOLS_MK := 1
 
 TOOLS_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+THREADS ?= 8
 
 # synthesis: SCRIPT OUTPUT_DIR IO_LIBERTY [SOURCE_LIST]
-SYNTH_RUN = gatesyn $(TOOLS_DIR)synth.tcl
+SYNTH_RUN = CIERZO_THREADS=$(THREADS) gatesyn $(TOOLS_DIR)synth.tcl
 
 # place and route, also under the stock flow
 LAYOUT_TOOL = /usr/local/bin/laypnr
-LAYOUT_RUN = $(LAYOUT_TOOL) -no_init -threads 8 -exit
+LAYOUT_RUN = $(LAYOUT_TOOL) -no_init -threads $(THREADS) -exit
 
 # The layout tool's tree builder spends skew on data paths unless a limit bounds it. 0.3 ns is the spread
 # that sign-off allows the registers on port paths around their mean arrival.
