@@ -15,7 +15,7 @@ export CIERZO_BUILD
 # The stock flow runs on the layout tool, with the synthesized netlist and a free scan enable.
 CIERZO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CIERZO_FLOW)config.mk WORK_HOME=$(CIERZO_WORK) \
-  OPENROAD_EXE=$(LAYOUT_TOOL) SYNTH_NETLIST_FILES=$(CIERZO_BUILD)/synth.v NUM_CORES=8 \
+  OPENROAD_EXE=$(LAYOUT_TOOL) SYNTH_NETLIST_FILES=$(CIERZO_BUILD)/synth.v NUM_CORES=$(THREADS) \
   CIERZO_SCAN_ENABLE_FREE=1
 
 # A stage is redone when the content of its inputs changes: each one's sum is rewritten only then.
