@@ -84,3 +84,42 @@ connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} u_pad_*
 place_io_terminals u_pad_*/pad
 remove_io_rows
+
+# one pin per signal port
+# Each signal port now has two pins, the bond pad and the pad cell's landing strip that it abuts. They are
+# joined into one shape: the router's checker refuses a terminal with two pins (DRT-0302), and the extractor
+# refuses a terminal that lies wholly inside the bond pad's own pin once its net carries a wire (ODB-0420).
+set joined 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set pins [$bterm getBPins]
+  if {[llength $pins] < 2} continue
+  set layers {}
+  set area 0
+  set union {}
+  foreach pin $pins {
+    foreach box [$pin getBoxes] {
+      lappend layers [[$box getTechLayer] getName]
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set area [expr {$area + double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+      if {$union eq ""} {
+        set union $rect
+      } else {
+        set union [list [expr {min([lindex $union 0], [lindex $rect 0])}] [expr {min([lindex $union 1], [lindex $rect 1])}] \
+          [expr {max([lindex $union 2], [lindex $rect 2])}] [expr {max([lindex $union 3], [lindex $rect 3])}]]
+      }
+    }
+  }
+  lassign $union x0 y0 x1 y1
+  if {[llength [lsort -unique $layers]] != 1 || $area != double($x1 - $x0) * ($y1 - $y0)} {
+    utl::error FLW 2 "port [$bterm getName]: its pins do not form one rectangle on one layer"
+  }
+  set layer [[ord::get_db_tech] findLayer [lindex $layers 0]]
+  set status [[lindex $pins 0] getPlacementStatus]
+  foreach pin $pins { odb::dbBPin_destroy $pin }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+  $pin setPlacementStatus $status
+  incr joined
+}
+puts "pad ring: $joined signal ports with one pin over bond pad and landing strip"
