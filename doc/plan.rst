@@ -364,8 +364,16 @@ Metal1 rails, Metal5 straps (also across the SRAMs' Metal4 supply pins), and a T
 all cut out over the AFE and joined to the pad ring's core rails. Signals use Metal1 to Metal5. IR drop is judged
 from the supply pads, within 3% on VDD and VSS, at the AFE's interface supply pins too. The AFE's analog rails
 are separate nets that reach only their own pads. Each analog pad is aligned with the AFE pin it serves, and a
-Metal2 strap as wide as that pin (10 um) joins the pad's core-side pin to it across the 35 um gap. The pad ring
-marks these nets special, so the router leaves them to the strap.
+Metal2 or Metal3 strap as wide as that pin (10 um) joins the pad's core-side pin to it across the 35 um gap. The
+pad ring marks these nets special, so the router leaves them to the strap. Extraction reads no special wire, so
+the final stage redraws each strap as an ordinary wire of the same shape on a 10 um non-default rule. Each
+signal port has one pin, which covers its bond pad and the pad cell's landing strip that the bond pad abuts.
+
+An analog net's port and bond pad meet the pad cell only by abutment, and the pad cell joins its outer side to
+its core-side pin in its own metal. Extraction follows neither, so the final stage also gives each analog net
+two short TopMetal2 wires (10 um by 2 um), one inside the landing strip and one inside the bond pad. Through
+them and the pad cell's pin the port, the bond pad, the strap and the AFE pin form one network. Both wires lie
+within metal of the same net, so the GDS gains no shape and no connection.
 
 Clock tree
 ~~~~~~~~~~

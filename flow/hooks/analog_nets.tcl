@@ -1,7 +1,8 @@
 # analog nets: a straight strap from each analog pad's core-side pin to the AFE pin it faces
 # The pad ring marks these nets special, so the router leaves them alone. Each pad is aligned with its AFE pin,
 # which lies on the AFE's south edge (Metal2) or east edge (Metal3). The strap is drawn on the AFE pin's layer,
-# as wide as that pin, and ends inside the pad pin's shape on the same layer.
+# as wide as that pin, and ends inside the pad pin's shape on the same layer. Extraction reads no special wire,
+# so the final stage redraws each strap as an ordinary wire of the same shape (extraction.tcl).
 
 set block [ord::get_db_block]
 set afe [$block findInst u_afe]
