@@ -77,3 +77,13 @@ has a short record beside this table.
      - 15,644
      - 3,488,655 (all instances)
      - first-signoff
+   * - a2
+     - 54dd89f
+     - GDS, routing, parasitics, electrical, structure and LVS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - analog-nets
