@@ -145,3 +145,38 @@ The bench took 87 s in all on a loaded machine, over its 40 s budget, against 40
 runs are most of it (up to 22 s each), because the testbench searches 4096 by 16,384 offsets for the payload it
 cannot find, and they will shorten once they pass. The STEP register defaults were not revised, and synthesis
 was not run, so the cell counts of the new interpolator multiplier and the wider echo update are estimates.
+
+Loop-timed far end STU-R
+------------------------
+
+The testbench's far end used to send on its own clock 50 ppm off the chip's in both cold runs. That is right
+for a far end STU-C, which is the timing master of the line, but an STU-R loop times its transmitter from the
+symbols it receives, so it sends at the STU-C's rate with a fixed phase. The chip does the same as STU-R (its
+transmit strobe is locked to the receive NCO). In the cold STU-C run the offset made the far end's phase drift
+against the chip's own transmit symbols, and the echo image with it, which no real line does.
+
+The line package now gives a far end STU-R exactly the chip's symbol period, with the phase that the set-up
+gave it, and keeps the ``ppm`` offset (50 ppm in the cold runs, ``+ppm=`` to change it) for a far end STU-C
+only. The cold STU-R run is unchanged by this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cold STU-C run
+     - far end 50 ppm off
+     - far end loop timed
+   * - data mode reached at
+     - 4614 us
+     - 4614 us
+   * - ``TIMING_FREQ`` in data mode
+     - -4687
+     - -5279
+   * - ``EQ_MSE`` in data mode
+     - 32,328
+     - 31,894
+   * - far end to host
+     - payload not found in 2176 bits
+     - payload not found in 2176 bits
+
+The cold STU-C run still fails at the same check, so the drift was not its main cause. The echo canceller's
+convergence in its 256-symbol phase, given above, is still open.

@@ -152,7 +152,10 @@ package line_pkg;
     return $sqrt(-2.0 * $ln(uniform())) * $cos(2.0 * PI * uniform());
   endfunction
 
+  // An STU-R far end is loop timed: it sends at exactly the chip's symbol rate, with the phase that set-up gave
+  // it. Only an STU-C far end runs on a clock of its own, ppm off the chip's.
   function automatic real symbol_ns(int pair);
+    if (far_role[pair] == 1) return chip_symbol_ns(pair);
     return chip_period[pair] * clk_ns / (1.0 + ppm[pair] * 1e-6);
   endfunction
 
