@@ -323,6 +323,7 @@ module cierzo_tb;
     int gaps = 0;
     int gap_bits = 0;
     int sent_bits;
+    longint received_window [];
     sent_bits = int'(sent_nibbles[pair] * 4);
     compared = 0;
     kbps = 0.0;
@@ -351,13 +352,21 @@ module cierzo_tb;
         compared++;
       end else begin
         int resume = -1;
-        for (int j = i + 1; j + 64 <= rx_bit_count[pair] && j < i + 8192 && resume < 0; j++) begin
-          bit match = 1;
-          for (int m = 0; m < 64 && match && k + m < sent_bits; m++)
-            match = rx_bits[pair][j + m] == tx_source_bit(pair, k + m);
-          if (match) resume = j;
+        if (k + 64 <= sent_bits) begin
+          longint wanted = 0;
+          if (received_window.size() == 0) begin
+            longint window = 0;
+            received_window = new[rx_bit_count[pair]];
+            for (int j = rx_bit_count[pair] - 1; j >= 0; j--) begin
+              window = (window >> 1) | (longint'(rx_bits[pair][j]) << 63);
+              received_window[j] = window;
+            end
+          end
+          for (int m = 0; m < 64; m++) wanted = (wanted << 1) | longint'(tx_source_bit(pair, k + m));
+          for (int j = i + 1; j + 64 <= rx_bit_count[pair] && j < i + 8192 && resume < 0; j++)
+            if (received_window[j] == wanted) resume = j;
         end
-        if (resume >= 0 && k + 64 <= sent_bits) begin
+        if (resume >= 0) begin
           gaps++;
           gap_bits += resume - i;
           i = resume;
@@ -402,13 +411,23 @@ module cierzo_tb;
     for (int k = 0; k < count; k++)
       for (int j = 3; j >= 0; j--) received.push_back(host.rx_nibbles[pair][k][j]);
 
-    // the chip's decoder may need some symbols, so the stream is found by its first 64 bits after 256
-    for (int i = 256; i + 64 <= received.size() && offset < 0 && i < 4096; i++) begin
-      for (int o = 0; o < SOURCE_BITS && offset < 0; o++) begin
-        bit match = 1;
-        for (int k = 0; k < 64 && match; k++) match = received[i + k] == source_bits[pair][(o + k) % SOURCE_BITS];
-        if (match) begin
-          offset = o;
+    // The chip's decoder may need some symbols, so the stream is found by its first 64 bits after 256. Every
+    // 64-bit window of the cyclic source is indexed once, lowest offset first, and each received window is
+    // looked up, which finds the same start and offset as trying every offset at every position.
+    begin
+      int source_offset [longint];
+      longint window = 0;
+      for (int k = 0; k < 64; k++) window = (window << 1) | longint'(source_bits[pair][k]);
+      for (int o = 0; o < SOURCE_BITS; o++) begin
+        if (!source_offset.exists(window)) source_offset[window] = o;
+        window = (window << 1) | longint'(source_bits[pair][(o + 64) % SOURCE_BITS]);
+      end
+      window = 0;
+      for (int i = 256; i + 64 <= received.size() && offset < 0 && i < 4096; i++) begin
+        if (i == 256) for (int k = 0; k < 64; k++) window = (window << 1) | longint'(received[i + k]);
+        else window = (window << 1) | longint'(received[i + 63]);
+        if (source_offset.exists(window)) begin
+          offset = source_offset[window];
           start = i;
         end
       end
