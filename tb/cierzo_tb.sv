@@ -1137,28 +1137,52 @@ module cierzo_tb;
   bit tone_stream [$];
 
   // host software side: collect the bits the chip reports, oldest first
-  task automatic collect_tone_bits(int pair, output bit tone_seen);
-    logic [15:0] first_read;
-    logic [15:0] second_read;
+  // TONE_STATUS clears its count when read, so every count read is added up. TONE_RX_BITS is read between
+  // two status reads, repeated until the second count is zero, so that no bit arrived around that read.
+  task automatic collect_tone_bits(int pair, output bit tone_seen, output bit sending);
+    logic [15:0] bits;
     logic [15:0] tone_status;
     int count;
-    do begin
-      read(pair_reg(pair, TONE_RX_BITS), first_read);
-      read(pair_reg(pair, TONE_STATUS), tone_status);
-      read(pair_reg(pair, TONE_RX_BITS), second_read);
-    end while (first_read != second_read);
-    count = tone_status[4:0] > 16 ? 16 : tone_status[4:0];
-    for (int k = count - 1; k >= 0; k--) tone_stream.push_back(second_read[k]);
+    read(pair_reg(pair, TONE_STATUS), tone_status);
+    count = tone_status[4:0];
     tone_seen = tone_status[8];
+    sending = tone_status[9];
+    do begin
+      read(pair_reg(pair, TONE_RX_BITS), bits);
+      read(pair_reg(pair, TONE_STATUS), tone_status);
+      count += tone_status[4:0];
+      tone_seen |= tone_status[8];
+      sending |= tone_status[9];
+    end while (tone_status[4:0] != 0);
+    if (count > 16) begin
+      $display("pair %0d: %0d DPSK bits arrived between two host polls, the oldest %0d are lost", pair, count,
+               count - 16);
+      count = 16;
+    end
+    for (int k = count - 1; k >= 0; k--) tone_stream.push_back(bits[k]);
   endtask
+
+  // first place of the 16 bits in the reported stream, after at least three bits of plain carrier
+  function automatic int find_tone_bits(logic [15:0] bits);
+    for (int start = 0; start + 16 <= tone_stream.size(); start++) begin
+      bit match = 1;
+      for (int k = 0; k < 16; k++) match &= tone_stream[start + k] == bits[k];
+      if (match && start >= 3) for (int k = start - 3; k < start; k++) match &= tone_stream[k] == 0;
+      if (match) return start;
+    end
+    return -1;
+  endfunction
 
   task automatic run_handshake();
     logic [15:0] data;
     bit tone_seen = 0;
     bit present;
+    bit sending;
+    bit send_seen = 0;
     int found = -1;
     logic [15:0] chip_bits = 16'hB5A3;
     logic [15:0] far_bits = 16'h3C69;
+    realtime limit;
 
     setup_line(0, 1, 0.0);
     for (int k = 0; k < LINE_TAPS; k++) echo_tap[0][k] = 0.0;
@@ -1173,29 +1197,35 @@ module cierzo_tb;
     write(pair_reg(0, TONE_CTRL), 16'(16'h0011 | (carrier[0] << 1)));
     send_dpsk(0, far_bits);
 
-    for (int k = 0; k < 24 + no_unroll; k++) begin
-      wait_us(250.0);
-      collect_tone_bits(0, present);
+    // Both sends take 20 periods of 250 us. Polling stops once each end holds its 16 bits, or 300 us after
+    // the sends have ended.
+    limit = $realtime + 5.3e6;
+    do begin
+      wait_us(125.0);
+      collect_tone_bits(0, present, sending);
       if (present) tone_seen = 1;
-    end
+      if (sending) send_seen = 1;
+      found = find_tone_bits(far_bits);
+    end while ($realtime < limit && (found < 0 || dpsk_count[0] < 16));
     check(tone_seen, "chip detects the far end's tone", "TONE_STATUS bit 8 never set");
+    check(send_seen, "TONE_STATUS shows the DPSK send in progress", "bit 9 never set");
     check(dpsk_count[0] == 16 && dpsk_received[0] == chip_bits, "far end receives the chip's DPSK bits",
           $sformatf("%0d bits, %h, sent %h; %0d words heard, tone %0d", dpsk_count[0], dpsk_received[0][15:0],
                     chip_bits, rx_count[0], chip_tone[0]));
-    for (int start = 0; start + 16 <= tone_stream.size() && found < 0; start++) begin
-      bit match = 1;
-      for (int k = 0; k < 16; k++) match &= tone_stream[start + k] == far_bits[k];
-      if (match && start >= 3) for (int k = start - 3; k < start; k++) match &= tone_stream[k] == 0;
-      if (match) found = start;
-    end
     begin
       string text = "";
       foreach (tone_stream[k]) text = {text, tone_stream[k] ? "1" : "0"};
       check(found >= 0, "chip receives the far end's DPSK bits after its plain carrier",
             $sformatf("bits reported, oldest first: %s", text));
     end
-    read(pair_reg(0, TONE_CTRL), data);
+    // The far end may hold all 16 bits before the chip's last bit period has ended.
+    limit = $realtime + 300.0e3;
+    do begin
+      wait_us(20.0);
+      read(pair_reg(0, TONE_CTRL), data);
+    end while (data[4] && $realtime < limit);
     check(data[4] == 0, "DPSK send bit clears itself", $sformatf("TONE_CTRL %h", data));
+    expect_read(pair_reg(0, TONE_STATUS), 16'h0000, "send in progress falls with the send bit", 16'h0200);
   endtask
 
   // soft reset in the middle of a save pass, then a warm restart request
