@@ -687,6 +687,44 @@ module cierzo_tb;
       check(reply[4].kind == 4'hB && reply[4].status == 0, "reply order 5, memory read",
             $sformatf("%h %h", reply[4].kind, reply[4].status));
     end
+
+    tone_carriers();
+  endtask
+
+  // each carrier code sent and detected in the tone phase
+  // The echo path is cut so that the chip does not hear its own tone.
+  task automatic tone_carriers();
+    logic [15:0] status;
+    realtime limit;
+    write(SOFT_RESET, 16'h0001);
+    wait_soft_reset_done();
+    setup_line(0, 1, 0.0);
+    for (int k = 0; k < LINE_TAPS; k++) echo_tap[0][k] = 0.0;
+    start_mode(0, FE_TONE);
+    write(pair_reg(0, DUR_TONES), 16'hFFFF);
+    write(pair_reg(0, TONE_CTRL), 16'h0001);
+    write(pair_reg(0, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_START);
+
+    for (int code = 0; code < 8; code++) begin
+      carrier[0] = code;
+      write(pair_reg(0, TONE_CTRL), 16'(16'h0001 | (code << 1)));
+      limit = $realtime + 400.0e3;
+      do begin
+        wait_us(10.0);
+        read(pair_reg(0, TONE_STATUS), status);
+      end while (!(status[8] && chip_tone[0]) && $realtime < limit);
+      check(status[8], $sformatf("chip detects the far tone on carrier %0d", code),
+            $sformatf("TONE_STATUS %h", status));
+      check(chip_tone[0], $sformatf("far end detects the chip's tone on carrier %0d", code),
+            $sformatf("%0d words heard", rx_count[0]));
+      expect_read(pair_reg(0, PAIR_STATUS), 16'h0100, $sformatf("PAIR_STATUS tone present on carrier %0d", code),
+                  16'h0100);
+    end
+
+    expect_read(pair_reg(0, PAIR_STATUS), {12'h0, cierzo_pkg::ACT_TONES}, "pair 0 stays in the tone phase",
+                16'h000F);
+    write(SOFT_RESET, 16'h0001);
+    wait_soft_reset_done();
   endtask
 
   task automatic run_packets();
@@ -1192,6 +1230,18 @@ module cierzo_tb;
     write(pair_reg(0, DUR_TONES), 16'hFFFF);
     write(pair_reg(0, TONE_CTRL), 16'(16'h0001 | (carrier[0] << 1)));
     write(pair_reg(0, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_START);
+
+    // a far tone on another carrier is not reported
+    carrier[0] = 7;
+    start_mode(0, FE_TONE);
+    limit = $realtime + 300.0e3;
+    do begin
+      wait_us(20.0);
+      read(pair_reg(0, TONE_STATUS), data);
+    end while (!data[8] && $realtime < limit);
+    check(!data[8], "far tone on carrier 7 ignored on carrier 3", $sformatf("TONE_STATUS %h", data));
+    carrier[0] = 3;
+    start_mode(0, FE_SILENT);
     wait_us(50.0);
     check(chip_tone[0], "far end detects the chip's tone", $sformatf("%0d words heard", rx_count[0]));
     write(pair_reg(0, TONE_CTRL), 16'(16'h0011 | (carrier[0] << 1)));
@@ -1226,6 +1276,10 @@ module cierzo_tb;
     end while (data[4] && $realtime < limit);
     check(data[4] == 0, "DPSK send bit clears itself", $sformatf("TONE_CTRL %h", data));
     expect_read(pair_reg(0, TONE_STATUS), 16'h0000, "send in progress falls with the send bit", 16'h0200);
+
+    // far end silent for four bit periods
+    wait_us(1000.0);
+    expect_read(pair_reg(0, TONE_STATUS), 16'h0000, "tone present falls once the far end is silent", 16'h0100);
   endtask
 
   // soft reset in the middle of a save pass, then a warm restart request
