@@ -508,20 +508,26 @@ module cierzo_tb;
     host.unlock();
   endtask
 
+  // pairs that carry TC-PAM16 in the traffic runs
+  bit pam16 [2] = '{0, 0};
+
   task automatic warm_start(int pair, bit stu_r);
     bit converged;
+    logic [15:0] control;
+    control = (pam16[pair] ? CTRL_AFE_EN : CTRL_RESET_VALUE) | (stu_r ? CTRL_ROLE_R : 0);
     load_warm_set(pair);
-    write(pair_reg(pair, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_SAVE | (stu_r ? CTRL_ROLE_R : 0));
+    write(pair_reg(pair, PAIR_CTRL), control | CTRL_SAVE);
     wait_status_bit(pair, ST_CONVERGED, 1, 50.0, converged);
     check(converged, $sformatf("pair %0d converged valid after save", pair), "PAIR_STATUS bit 7 stays low");
     write(pair_reg(pair, DUR_TIMING), 16'd8);
-    write(pair_reg(pair, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_START | CTRL_WARM | (stu_r ? CTRL_ROLE_R : 0));
+    write(pair_reg(pair, PAIR_CTRL), control | CTRL_START | CTRL_WARM);
   endtask
 
   // far end of a warm pair: 2-PAM for timing, then data with the chip's DFE set
   task automatic far_end_warm(int pair, int far_role_value);
     logic [31:0] dfe_words [0:63];
     setup_line(pair, far_role_value, 0.0);
+    pam32[pair] = !pam16[pair];
     for (int k = 0; k < 64; k++) dfe_words[k] = warm_image[pair][128 + k];
     set_precoder_from_dfe(pair, dfe_words);
     start_mode(pair, FE_PAM2);
@@ -899,6 +905,38 @@ module cierzo_tb;
       check(monitor < 90, "passes leave free cycles in the shortest symbol", $sformatf("PASS_MONITOR %0d", monitor));
       $display("PASS_MONITOR %0d during the aimed accesses", monitor);
     end
+
+    // test mode holds the AFE outputs at their reset values
+    // Test mode is left under the chip reset, because the AFE port's registers ran on clk_core meanwhile.
+    begin
+      longint heard;
+      int loud = 0;
+      int words = 0;
+      heard = rx_count[0];
+      wait (rx_count[0] > heard + 2);
+      check(chip_word[0][0] != 0, "chip sends tones before test mode", "far end hears zero words");
+      test_mode = 1'b1;
+      heard = rx_count[0];
+      repeat (200) begin
+        #100.0;
+        if (rx_count[0] != heard) begin
+          words++;
+          if (chip_word[0][0] != 0) loud++;
+          heard = rx_count[0];
+        end
+      end
+      check(loud == 0, "test mode holds the transmit word at zero",
+            $sformatf("%0d of %0d words heard in 20 us were not zero", loud, words));
+      rst_n = 1'b0;
+      host.abandon();
+      #(RESET_MIN_NS);
+      test_mode = 1'b0;
+      #(RESET_MIN_NS);
+      rst_n = 1'b1;
+      expect_read(CHIP_ID, 16'hC125, "host access after test mode and a chip reset");
+      expect_read(pair_reg(0, PAIR_STATUS), {12'h0, cierzo_pkg::ACT_IDLE}, "pair 0 idle after test mode",
+                  16'h000F);
+    end
   endtask
 
   // resets
@@ -1059,12 +1097,21 @@ module cierzo_tb;
     real kbps;
     logic [15:0] data;
     logic [3:0] status;
+    pam16[1] = 1;
     start_traffic(in_data);
-    wait_us(100.0);
+    wait_us(200.0);
 
-    // strobe loss on pair 1
+    // pair 1 on TC-PAM16 before its faults
+    compare_to_far_end(1, "pair 1 TC-PAM16", compared, kbps);
+    check(compared > 256, "pair 1 TC-PAM16 payload reaches the far end", $sformatf("%0d bits compared", compared));
+    compare_to_host(1, "pair 1 TC-PAM16", compared, kbps);
+    check(compared > 256, "pair 1 TC-PAM16 payload reaches the host", $sformatf("%0d bits compared", compared));
+    expect_read(pair_reg(1, PAIR_CTRL), CTRL_AFE_EN | CTRL_ROLE_R | CTRL_WARM | CTRL_START,
+                "pair 1 PAIR_CTRL shows TC-PAM16", 16'h002F);
+
+    // strobe loss on pair 1, longer than the 16-bit count of clk_core cycles between transmit strobes
     strobe_stop[1] = 1;
-    wait_us(100.0);
+    wait_us(500.0);
     expect_read(IRQ_STATUS, 16'h0008, "strobe loss of pair 1 flagged", 16'h0008);
     expect_read(pair_reg(1, PAIR_STATUS), 16'h0040, "pair 1 strobe lost, out of data mode", 16'h0060);
     strobe_stop[1] = 0;
