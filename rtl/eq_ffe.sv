@@ -55,6 +55,7 @@ module eq_ffe
   logic                held_valid;
 
   logic signed [SIGNAL_W-1:0] error_held;
+  logic [3:0]                 step_held;
   logic                       frozen;
 
   logic shift_line;
@@ -110,6 +111,7 @@ module eq_ffe
       state <= IDLE;
       count <= '0;
       error_held <= '0;
+      step_held <= '0;
       frozen <= 1'b1;
     end else begin
       case (state)
@@ -129,6 +131,7 @@ module eq_ffe
           count <= '0;
           if (error_valid) begin
             error_held <= error;
+            step_held <= step;
             frozen <= (step == 4'd0);
             state <= UPDATE;
           end else if (!enable) begin
@@ -223,7 +226,9 @@ module eq_ffe
   // (a time constant of 2^step symbols) in training, and some 2.7 times that in data mode, where z is doubled.
   // The update is rounded, shifting one place short and adding the last bit back. A plain floor would add a
   // steady pull on every tap from the small products that round to -1.
-  assign update_shift = 6'd11 + 6'(step);
+  // The round keeps the step that came with its error. When the sequencer froze the equalizer within a round,
+  // the rest of that round was applied with the shift of step 0, 2^step times too large.
+  assign update_shift = 6'd11 + 6'(step_held);
   assign update_half = product >>> update_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -324,6 +324,30 @@ module eq_top_tb;
         dfe_step = 4'd3;
         ffe_step = 4'd4;
       end
+      // a freeze within an update round
+      if (n == TRAIN_SYMBOLS - 40) begin
+        fork
+          begin
+            logic signed [COEF_W-1:0] coef_before [FFE_TAPS];
+            int change;
+            int largest;
+            wait (dut.u_ffe.state == 3'd2);
+            @(negedge clk);
+            coef_before = dut.u_ffe.coef;
+            wait (dut.u_ffe.state == 3'd3);
+            ffe_step = 4'd0;
+            wait (dut.u_ffe.state == 3'd0);
+            largest = 0;
+            for (int k = 0; k < FFE_TAPS; k++) begin
+              change = $signed(dut.u_ffe.coef[k]) - $signed(coef_before[k]);
+              if (change < 0) change = -change;
+              if (change > largest) largest = change;
+            end
+            $display("FFE frozen in an update round, largest tap change %0d", largest);
+            check(largest < 64, "an update round keeps the step of its error");
+          end
+        join_none
+      end
       if (n == 1200) begin
         fork
           begin
