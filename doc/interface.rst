@@ -348,7 +348,8 @@ overrides the fields in the phases named in the last column.
      - every phase but the STU-C echo training, because elsewhere the residual carries the far end's signal
    * - equalizer
      - FFE update e x / 2^(12 + *s*), a time constant of 2^*s* symbols on 2-PAM and about a third of that in
-       data mode; DFE as before, sign of the decision times e / 2^(5 + *s*)
+       data mode; DFE update the sign of the decision times e / 2^(*s* - 1), also a time constant of 2^*s*
+       symbols
      - the timing phase of a warm start, where the far end already precodes with the stored DFE set
 
 Writes to read-only registers are acknowledged with status 0 and change nothing. Unused bits read 0.

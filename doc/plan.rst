@@ -148,12 +148,16 @@ loop, so the loop still takes 15 cycles. Both shared multipliers load only in th
 Loop steps
 ~~~~~~~~~~
 
-The step fields and what the sequencer holds are specified in the interface document. The echo canceller and
-the FFE take a normalized step of 2^-s, a time constant of 2^s symbols, because the old shifts gave 2^(s + 10)
-and 2^(s + 6) symbols and nothing settled within a phase. The echo canceller adapts only while the far end is
-silent, in the STU-C echo training, since its error is the residual and elsewhere carries some 4000 rms of far
-end signal against 600 rms of echo. A warm start holds the equalizer through its timing phase, where the far end
-already precodes with the stored DFE set, and the AGC holds in data mode, where the FFE keeps the level instead.
+The step fields and what the sequencer holds are specified in the interface document. The echo canceller, the
+FFE and the DFE take a normalized step of 2^-s, a time constant of 2^s symbols, because the old shifts gave
+2^(s + 10), 2^(s + 6) and 2^(s + 6) symbols and nothing settled within a phase. The FFE and the DFE share the
+equalizer field, and with the old DFE shift a cold start left the DFE at 40 of the line's 7373 for its first
+tap, so the far end hardly precoded and the FFE took up the postcursors with taps of -2,750 next to its
+centre. The echo canceller adapts only while the far end is silent, in the STU-C echo training, since its
+error is the residual and elsewhere carries some 4000 rms of far end signal against 600 rms of echo.
+
+A warm start holds the equalizer through its timing phase, where the far end already precodes with the stored
+DFE set, and the AGC holds in data mode, where the FFE keeps the level instead.
 
 The timing loop runs in three gears. A warm or cold timing phase starts in acquisition, eight times the step's
 proportional gain with the integrator held, for 64 symbols, because the Gardner detector has no pull near half a

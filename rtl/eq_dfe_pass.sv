@@ -105,7 +105,7 @@ module eq_dfe_pass
   logic [DFE_TAPS+1:0]      decisions_padded;
   logic [3:0]               window;
   logic signed [15:0]       error_step;
-  logic signed [15:0]       error_half;
+  logic signed [17:0]       error_half;
   logic                     frozen;
   logic signed [15:0]       tap_low;
   logic signed [15:0]       tap_high;
@@ -334,15 +334,16 @@ module eq_dfe_pass
     end
   end
 
-  // rounded like the FFE update
-  assign error_half = error >>> (5'd4 + 5'(step));
+  // The update is e / 2^(s - 1), a time constant of 2^s symbols like the FFE's, because a 2-PAM decision feeds
+  // back half a tap into z. It is rounded like the FFE update.
+  assign error_half = (18'(error) <<< 2) >>> step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_step <= '0;
       frozen <= 1'b1;
     end else if (decision_valid && training) begin
-      error_step <= (step == 4'd0) ? 16'sd0 : (error_half + 16'sd1) >>> 1;
+      error_step <= (step == 4'd0) ? 16'sd0 : 16'((error_half + 18'sd1) >>> 1);
       frozen <= (step == 4'd0);
     end
   end

@@ -309,7 +309,7 @@ module eq_top_tb;
 
     // 2-PAM training, DFE alone first
     rx_mode = RX_PAM2;
-    dfe_step = 4'd2;
+    dfe_step = 4'd8;
     ffe_step = 4'd0;
     training_check = 1'b1;
     for (int n = 0; n < TRAIN_SYMBOLS; n++) begin
@@ -321,7 +321,7 @@ module eq_top_tb;
         $display("DFE taps 0 and 1 after 1000 symbols: %0d %0d", $signed(word[15:0]), $signed(word[31:16]));
         check($signed(word[15:0]) > 3700 && $signed(word[15:0]) < 4500, "DFE tap 0 near 0.25");
         check($signed(word[31:16]) < -1700 && $signed(word[31:16]) > -2400, "DFE tap 1 near -0.125");
-        dfe_step = 4'd3;
+        dfe_step = 4'd9;
         ffe_step = 4'd4;
       end
       // a freeze within an update round
