@@ -134,3 +134,9 @@ reason = "scan flops, chains and lockup latches are added after the floorplan; f
 # The extra rules run on one core and take over an hour on this die; a release leaves them out too at this size.
 [decks]
 extra_rules = false
+
+# coverage
+[[coverage.exclude]]
+module = "host_regs"
+text = ["default: global_rdata"]
+reason = "the configuration decoder answers global addresses above SCRATCH (0x09) with status 2 and never strobes a global read for them, so the read mux sees only the ten listed addresses"
