@@ -138,6 +138,7 @@ module cierzo_tb;
   );
 
   real clk_ns = 7.142;
+  real hclk_ns = HCLK_NS;
   string test_name = "";
 
   // Loop bounds add this variable, zero at run time, so that the build does not unroll the loops of host
@@ -155,7 +156,7 @@ module cierzo_tb;
 
   initial begin
     #3.0;
-    forever #(HCLK_NS / 2.0) hclk = ~hclk;
+    forever #(hclk_ns / 2.0) hclk = ~hclk;
   end
 
   initial begin
@@ -1140,6 +1141,17 @@ module cierzo_tb;
     compare_to_far_end(0, "pair 0 beside pair 1 faults", compared, kbps);
     compare_to_host(0, "pair 0 beside pair 1 faults", compared, kbps);
     expect_read(DISCARD_P0, 16'd0, "no pair 0 payload discarded");
+
+    // receive FIFO full: the host port slowed to 2 us a cycle while pair 0 keeps receiving
+    read(RX_OVERFLOW_P0, data);
+    hclk_ns = 2000.0;
+    wait_us(100.0);
+    hclk_ns = HCLK_NS;
+    hclk_cycles(4);
+    read(RX_OVERFLOW_P0, data);
+    check(data > 0, "full receive FIFO of pair 0 drops nibbles and counts them", "RX_OVERFLOW_P0 0");
+    $display("RX_OVERFLOW_P0 %0d after 100 us of a slow host port", data);
+    expect_read(RX_OVERFLOW_P0, 16'd0, "RX_OVERFLOW_P0 clears on read");
   endtask
 
   // cold activation against the far end playing the other role
