@@ -336,7 +336,8 @@ overrides the fields in the phases named in the last column.
      - held regardless of the field
    * - AGC
      - PGA stepped at most every 2^(*s* + 7) samples, fine gain updated by its error shifted right by *s* + 2
-     - data mode, where the precoded TC-PAM32 signal does not have the 2-PAM mean magnitude the fine gain aims at
+     - data mode, where the precoded TC-PAM32 signal does not have the 2-PAM mean magnitude the fine gain aims at,
+       and the coefficient exchange, whose unscrambled frames have long runs of one level
    * - timing
      - proportional gain 2^(12 - *s*) and integral gain 2^(4 - *s*) NCO units (2^-24 of a sample interval) per
        detector unit; for the first 64 symbols of the timing phase eight times the proportional gain with the
@@ -350,7 +351,8 @@ overrides the fields in the phases named in the last column.
      - FFE update e x / 2^(12 + *s*), a time constant of 2^*s* symbols on 2-PAM and about a third of that in
        data mode; DFE update the sign of the decision times e / 2^(*s* - 1), also a time constant of 2^*s*
        symbols
-     - the timing phase of a warm start, where the far end already precodes with the stored DFE set
+     - the timing phase of a warm start, where the far end already precodes with the stored DFE set, and the
+       coefficient exchange from the far end's complete frame on, because the far end may then send data
 
 Writes to read-only registers are acknowledged with status 0 and change nothing. Unused bits read 0.
 

@@ -157,7 +157,10 @@ centre. The echo canceller adapts only while the far end is silent, in the STU-C
 error is the residual and elsewhere carries some 4000 rms of far end signal against 600 rms of echo.
 
 A warm start holds the equalizer through its timing phase, where the far end already precodes with the stored
-DFE set, and the AGC holds in data mode, where the FFE keeps the level instead.
+DFE set. The AGC holds in the coefficient exchange and in data mode, where the FFE keeps the level instead,
+because neither the exchange frames nor the precoded signal have the 2-PAM mean magnitude that the fine gain
+aims at. The equalizer also holds in the exchange once the far end's frame is in. The far end can then start
+data mode while our frames still go out, and a 2-PAM slicer on its precoded signal pulls the FFE away.
 
 The timing loop runs in three gears. A warm or cold timing phase starts in acquisition, eight times the step's
 proportional gain with the integrator held, for 64 symbols, because the Gardner detector has no pull near half a

@@ -91,6 +91,7 @@ module act_fsm
   logic        agc_frozen;
   logic        equalizer_frozen;
   logic        echo_frozen;
+  logic        far_frame_in;
 
   // Done flags are taken on their rising edge, which serves pulse and level
   // handshakes alike.
@@ -352,14 +353,21 @@ module act_fsm
     end
   end
 
+  assign far_frame_in = (current == ACT_EXCHANGE) && exchange_rx_done;
+
   // The AGC holds in data mode. Its fine gain aims at the mean magnitude of 2-PAM, which the precoded TC-PAM32
   // signal does not share, and it walked the gain down by 3.5 % in 1.5 ms. The FFE keeps the level instead.
-  assign agc_frozen = frozen || (current == ACT_DATA);
+  // It also holds in the exchange, because the unscrambled frames have long runs of one level, whose magnitude
+  // is the line's DC gain. The fine gain fell by 7.5 % there in a cold run, which the frozen FFE cannot take up.
+  assign agc_frozen = frozen || (current == ACT_DATA) || (current == ACT_EXCHANGE);
 
   // A warm start keeps the FFE at its reset value and the DFE at the stored set through the timing phase.
   // The far end precodes with that stored set, and an equalizer that adapts while the timing is still
   // settling leaves data mode with a response the precoder does not match (4000 rms at the slicer).
-  assign equalizer_frozen = frozen || (warm_run && (current == ACT_TIMING));
+  // The equalizer also holds once the far end's frame is in. The far end may then start data mode while our own
+  // frames still go out, and the 2-PAM slicer on its precoded signal (4000 rms error) took the FFE centre tap
+  // from 15,190 to 13,960 before our data mode began.
+  assign equalizer_frozen = frozen || (warm_run && (current == ACT_TIMING)) || far_frame_in;
 
   // The echo canceller adapts only in the STU-C echo training phase, where the far end is silent. Its error
   // is the residual, which elsewhere carries the far end's signal, some 4000 rms against an echo of 600, and

@@ -95,6 +95,7 @@ module act_pair_tb;
   int          state_changes [2];
   int          symbols_in_state [2];
   int          exchange_underflows = 0;
+  logic [1:0]  frame_in_history [2] = '{2'b00, 2'b00};
 
   for (genvar p = 0; p < 2; p++) begin : g_pair
     act_pair u_dut (
@@ -315,6 +316,11 @@ module act_pair_tb;
     // phase table against the state
     logic [3:0] seen_state;
     int         stable;
+    // far end's exchange frame taken, as the sequencer sees it, one and two cycles back
+    always @(posedge clk) begin
+      frame_in_history[p] <= {frame_in_history[p][0], u_dut.exchange_rx_done && (current_state[p] == ACT_EXCHANGE)};
+    end
+
     always @(posedge clk) begin
       if (!rst_n) begin
         seen_state <= ACT_IDLE;
@@ -414,13 +420,16 @@ module act_pair_tb;
                rx_mode[p], timing_enable[p], nco_steer[p], precoder_enable[p]);
       errors++;
     end
-    // The AGC holds in data mode, a warm start holds the equalizer through the timing phase, and the echo
-    // canceller adapts only in the STU-C echo training phase.
+    // The AGC holds in the exchange and data mode, a warm start holds the equalizer through the timing phase,
+    // the equalizer holds once the far end's exchange frame is in, and the echo canceller adapts only in the
+    // STU-C echo training phase. The cycle in which the frame comes in is not checked.
     if (step_index >= 0) begin
       want_steps = step_written[p][step_index];
-      if (state == ACT_DATA) want_steps[3:0] = 4'd0;
+      if ((state == ACT_DATA) || (state == ACT_EXCHANGE)) want_steps[3:0] = 4'd0;
       if (state != ACT_ECHO_TRAIN) want_steps[11:8] = 4'd0;
       if ((state == ACT_TIMING) && warm_expected[p]) want_steps[15:12] = 4'd0;
+      if ((state == ACT_EXCHANGE) && frame_in_history[p][1]) want_steps[15:12] = 4'd0;
+      if (frame_in_history[p][1] != frame_in_history[p][0]) want_steps[15:12] = ffe_step[p];
     end
     if (step_index < 0) begin
       if ({agc_step[p], timing_step[p], echo_step[p], ffe_step[p], dfe_step[p]} != 20'd0) begin
