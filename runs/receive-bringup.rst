@@ -180,3 +180,94 @@ only. The cold STU-R run is unchanged by this.
 
 The cold STU-C run still fails at the same check, so the drift was not its main cause. The echo canceller's
 convergence in its 256-symbol phase, given above, is still open.
+
+Third bring-up: cold start receive path
+---------------------------------------
+
+We traced the cold runs with a probe bound into a Verilator build of the bench, outside the repository. It
+printed, every 128 symbols of pair 0, the rms slicer error, the FFE taps, the DFE and echo taps read from the
+SRAM models, the timing integrator, the fine gain, and the sampling phase against the far end's symbol times
+in the line package. The same probe could zero the line's echo or the DFE tail for an experiment. Three
+receive faults were fixed on the way, and each gives the far end a better start into data mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - seen in the cold STU-C run before the change
+   * - 7fa7374
+     - FFE update round keeps the step of its error
+     - a freeze inside a round applied the rest of it 2^step too large (unit bench: 500 against 31)
+   * - fd4928e
+     - DFE step normalized to 2^s symbols
+     - DFE tap 0 at 64 of the line's 7373 when the exchange started
+   * - 712ceda
+     - AGC held in the exchange, equalizer held once the far end's frame is in
+     - fine gain 1081 to 1000 in the exchange, FFE centre tap 15,190 to 13,960 on the far end's data
+
+The sign-off bench check gives the same verdict before and after these commits, 13 of 15 runs passing, and
+after the merge of the bench's new handshake checks 12 of 15.
+
+.. code-block:: text
+
+   fail run/test=handshake: BENCH FAIL chip receives the far end's DPSK bits after its plain carrier
+   fail run/test=cold_c,verilator+rand+reset+2,verilator+seed+5: BENCH FAIL cold pair 0 far end to host
+        aligned: far end payload not found in 2176 bits from the host port
+   fail run/test=cold_r: BENCH FAIL cold pair 0 far end to host aligned: far end payload not found in 2176
+        bits from the host port
+
+The handshake run fails on the bench branch's own checks in the same way, before our last commit. The DPSK
+receiver loses the first bits after the plain carrier and the tone flag stays set once the far end is silent.
+We have not looked into the tone detector.
+
+What the cold runs still lack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slicer error in data mode is 550 to 620 rms on pair 0 in both cold runs, against 130 to 290 in the
+workload's warm run on the same line (half a TC-PAM32 step is 1024). Two causes add up to that, and each is
+enough to fail the run.
+
+The echo is not cancelled at the phase where the receiver ends up. In the cold STU-C run the echo canceller
+trains in its own phase with the NCO steered from the transmit counter, and the timing loop then moves the
+sampling instant to the far end's symbols. The trained phase-0 taps 1 to 5 are 1008, 3498, 4448, 1518, -374,
+where the instant of data mode needs about 0, 7864, 3932, -1966 (the warm image). In the cold STU-R run the
+canceller never adapts, because the far end sends through the STU-R echo training. With the line's echo set to
+zero from the start, both runs find the payload and fail the bit comparison instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line echo
+     - cold STU-C
+     - cold STU-R
+   * - as set up
+     - payload not found
+     - payload not found
+   * - zero
+     - 390 of 1553 bits differ
+     - 371 of 1217 bits differ
+
+The equalizer has not converged when the precoder taps are sent. In 512 symbols of equalizer training at step 8
+the slicer error falls from 2600 to 880 rms on the 2-PAM scale, and the sent taps 0 to 2 are 3200, -2176,
+1536 against the line's 7373, -3277, 1638, with FFE taps of -1,860 and -1,970 next to the centre. Data mode
+doubles z and its precoded signal has some 2.3 times the 2-PAM rms, so the training residual comes back at
+about twice its size. The following experiments, all with the echo set to zero, left the data-mode error at 540
+to 630 rms.
+
+* The DFE tail beyond taps 4, 8 or 16 held at zero through training and the exchange (309, 228 and 327 wrong
+  bits).
+* The FFE step two or four places slower than the DFE's. The DFE then reaches 4913 and 6307 on tap 0 and the
+  FFE stays near a single tap, but the error is unchanged.
+* Data-mode equalizer steps 8 and 7 in place of 10 (bench plusarg ``+cold_steps``).
+* Equalizer step 7 in the training phase (177 wrong bits). Step 6 diverges and the exchange never completes.
+
+The fine gain is right in data mode (a fit of the error against the decided level gives -0.1 %). The
+sampling phase matters, though. In the warm run the same equalizer gives 126 rms at 0.46 symbol from the
+far end's symbol time and 285 rms at 0.41, and the Gardner detector wanders by 0.06 symbol during the exchange,
+whose frames give it little to work with. The equalizer trained at one instant then runs at another.
+
+A cold start therefore needs an echo error with the far end's signal taken out, from the equalizer's decisions,
+so that the canceller can adapt while the far end talks and follow the final sampling phase. It also needs
+equalizer training that converges within its phase, which likely means a decision-directed timing detector
+that keeps the instant steady from training to data mode. Neither is built yet.
