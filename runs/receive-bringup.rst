@@ -218,8 +218,10 @@ after the merge of the bench's new handshake checks 12 of 15.
         bits from the host port
 
 The handshake run fails on the bench branch's own checks in the same way, before our last commit. The DPSK
-receiver loses the first bits after the plain carrier and the tone flag stays set once the far end is silent.
-We have not looked into the tone detector.
+receiver loses the first bits after the plain carrier, which we have not traced. The tone flag stays set once
+the far end is silent because the AGC has taken the PGA to code 15, where the line noise gives block thresholds
+of 6 to 8 against the floor of 8. Every few blocks one passes, which resets the count of eight failing blocks
+that clears the flag. Neither is fixed.
 
 What the cold runs still lack
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
