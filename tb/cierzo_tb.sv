@@ -138,6 +138,7 @@ module cierzo_tb;
   );
 
   real clk_ns = 7.142;
+  real hclk_ns = HCLK_NS;
   string test_name = "";
 
   // Loop bounds add this variable, zero at run time, so that the build does not unroll the loops of host
@@ -155,7 +156,7 @@ module cierzo_tb;
 
   initial begin
     #3.0;
-    forever #(HCLK_NS / 2.0) hclk = ~hclk;
+    forever #(hclk_ns / 2.0) hclk = ~hclk;
   end
 
   initial begin
@@ -323,6 +324,7 @@ module cierzo_tb;
     int gaps = 0;
     int gap_bits = 0;
     int sent_bits;
+    longint received_window [];
     sent_bits = int'(sent_nibbles[pair] * 4);
     compared = 0;
     kbps = 0.0;
@@ -351,13 +353,21 @@ module cierzo_tb;
         compared++;
       end else begin
         int resume = -1;
-        for (int j = i + 1; j + 64 <= rx_bit_count[pair] && j < i + 8192 && resume < 0; j++) begin
-          bit match = 1;
-          for (int m = 0; m < 64 && match && k + m < sent_bits; m++)
-            match = rx_bits[pair][j + m] == tx_source_bit(pair, k + m);
-          if (match) resume = j;
+        if (k + 64 <= sent_bits) begin
+          longint wanted = 0;
+          if (received_window.size() == 0) begin
+            longint window = 0;
+            received_window = new[rx_bit_count[pair]];
+            for (int j = rx_bit_count[pair] - 1; j >= 0; j--) begin
+              window = (window >> 1) | (longint'(rx_bits[pair][j]) << 63);
+              received_window[j] = window;
+            end
+          end
+          for (int m = 0; m < 64; m++) wanted = (wanted << 1) | longint'(tx_source_bit(pair, k + m));
+          for (int j = i + 1; j + 64 <= rx_bit_count[pair] && j < i + 8192 && resume < 0; j++)
+            if (received_window[j] == wanted) resume = j;
         end
-        if (resume >= 0 && k + 64 <= sent_bits) begin
+        if (resume >= 0) begin
           gaps++;
           gap_bits += resume - i;
           i = resume;
@@ -402,13 +412,23 @@ module cierzo_tb;
     for (int k = 0; k < count; k++)
       for (int j = 3; j >= 0; j--) received.push_back(host.rx_nibbles[pair][k][j]);
 
-    // the chip's decoder may need some symbols, so the stream is found by its first 64 bits after 256
-    for (int i = 256; i + 64 <= received.size() && offset < 0 && i < 4096; i++) begin
-      for (int o = 0; o < SOURCE_BITS && offset < 0; o++) begin
-        bit match = 1;
-        for (int k = 0; k < 64 && match; k++) match = received[i + k] == source_bits[pair][(o + k) % SOURCE_BITS];
-        if (match) begin
-          offset = o;
+    // The chip's decoder may need some symbols, so the stream is found by its first 64 bits after 256. Every
+    // 64-bit window of the cyclic source is indexed once, lowest offset first, and each received window is
+    // looked up, which finds the same start and offset as trying every offset at every position.
+    begin
+      int source_offset [longint];
+      longint window = 0;
+      for (int k = 0; k < 64; k++) window = (window << 1) | longint'(source_bits[pair][k]);
+      for (int o = 0; o < SOURCE_BITS; o++) begin
+        if (!source_offset.exists(window)) source_offset[window] = o;
+        window = (window << 1) | longint'(source_bits[pair][(o + 64) % SOURCE_BITS]);
+      end
+      window = 0;
+      for (int i = 256; i + 64 <= received.size() && offset < 0 && i < 4096; i++) begin
+        if (i == 256) for (int k = 0; k < 64; k++) window = (window << 1) | longint'(received[i + k]);
+        else window = (window << 1) | longint'(received[i + 63]);
+        if (source_offset.exists(window)) begin
+          offset = source_offset[window];
           start = i;
         end
       end
@@ -489,20 +509,26 @@ module cierzo_tb;
     host.unlock();
   endtask
 
+  // pairs that carry TC-PAM16 in the traffic runs
+  bit pam16 [2] = '{0, 0};
+
   task automatic warm_start(int pair, bit stu_r);
     bit converged;
+    logic [15:0] control;
+    control = (pam16[pair] ? CTRL_AFE_EN : CTRL_RESET_VALUE) | (stu_r ? CTRL_ROLE_R : 0);
     load_warm_set(pair);
-    write(pair_reg(pair, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_SAVE | (stu_r ? CTRL_ROLE_R : 0));
+    write(pair_reg(pair, PAIR_CTRL), control | CTRL_SAVE);
     wait_status_bit(pair, ST_CONVERGED, 1, 50.0, converged);
     check(converged, $sformatf("pair %0d converged valid after save", pair), "PAIR_STATUS bit 7 stays low");
     write(pair_reg(pair, DUR_TIMING), 16'd8);
-    write(pair_reg(pair, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_START | CTRL_WARM | (stu_r ? CTRL_ROLE_R : 0));
+    write(pair_reg(pair, PAIR_CTRL), control | CTRL_START | CTRL_WARM);
   endtask
 
   // far end of a warm pair: 2-PAM for timing, then data with the chip's DFE set
   task automatic far_end_warm(int pair, int far_role_value);
     logic [31:0] dfe_words [0:63];
     setup_line(pair, far_role_value, 0.0);
+    pam32[pair] = !pam16[pair];
     for (int k = 0; k < 64; k++) dfe_words[k] = warm_image[pair][128 + k];
     set_precoder_from_dfe(pair, dfe_words);
     start_mode(pair, FE_PAM2);
@@ -668,6 +694,44 @@ module cierzo_tb;
       check(reply[4].kind == 4'hB && reply[4].status == 0, "reply order 5, memory read",
             $sformatf("%h %h", reply[4].kind, reply[4].status));
     end
+
+    tone_carriers();
+  endtask
+
+  // each carrier code sent and detected in the tone phase
+  // The echo path is cut so that the chip does not hear its own tone.
+  task automatic tone_carriers();
+    logic [15:0] status;
+    realtime limit;
+    write(SOFT_RESET, 16'h0001);
+    wait_soft_reset_done();
+    setup_line(0, 1, 0.0);
+    for (int k = 0; k < LINE_TAPS; k++) echo_tap[0][k] = 0.0;
+    start_mode(0, FE_TONE);
+    write(pair_reg(0, DUR_TONES), 16'hFFFF);
+    write(pair_reg(0, TONE_CTRL), 16'h0001);
+    write(pair_reg(0, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_START);
+
+    for (int code = 0; code < 8; code++) begin
+      carrier[0] = code;
+      write(pair_reg(0, TONE_CTRL), 16'(16'h0001 | (code << 1)));
+      limit = $realtime + 400.0e3;
+      do begin
+        wait_us(10.0);
+        read(pair_reg(0, TONE_STATUS), status);
+      end while (!(status[8] && chip_tone[0]) && $realtime < limit);
+      check(status[8], $sformatf("chip detects the far tone on carrier %0d", code),
+            $sformatf("TONE_STATUS %h", status));
+      check(chip_tone[0], $sformatf("far end detects the chip's tone on carrier %0d", code),
+            $sformatf("%0d words heard", rx_count[0]));
+      expect_read(pair_reg(0, PAIR_STATUS), 16'h0100, $sformatf("PAIR_STATUS tone present on carrier %0d", code),
+                  16'h0100);
+    end
+
+    expect_read(pair_reg(0, PAIR_STATUS), {12'h0, cierzo_pkg::ACT_TONES}, "pair 0 stays in the tone phase",
+                16'h000F);
+    write(SOFT_RESET, 16'h0001);
+    wait_soft_reset_done();
   endtask
 
   task automatic run_packets();
@@ -842,6 +906,38 @@ module cierzo_tb;
       check(monitor < 90, "passes leave free cycles in the shortest symbol", $sformatf("PASS_MONITOR %0d", monitor));
       $display("PASS_MONITOR %0d during the aimed accesses", monitor);
     end
+
+    // test mode holds the AFE outputs at their reset values
+    // Test mode is left under the chip reset, because the AFE port's registers ran on clk_core meanwhile.
+    begin
+      longint heard;
+      int loud = 0;
+      int words = 0;
+      heard = rx_count[0];
+      wait (rx_count[0] > heard + 2);
+      check(chip_word[0][0] != 0, "chip sends tones before test mode", "far end hears zero words");
+      test_mode = 1'b1;
+      heard = rx_count[0];
+      repeat (200) begin
+        #100.0;
+        if (rx_count[0] != heard) begin
+          words++;
+          if (chip_word[0][0] != 0) loud++;
+          heard = rx_count[0];
+        end
+      end
+      check(loud == 0, "test mode holds the transmit word at zero",
+            $sformatf("%0d of %0d words heard in 20 us were not zero", loud, words));
+      rst_n = 1'b0;
+      host.abandon();
+      #(RESET_MIN_NS);
+      test_mode = 1'b0;
+      #(RESET_MIN_NS);
+      rst_n = 1'b1;
+      expect_read(CHIP_ID, 16'hC125, "host access after test mode and a chip reset");
+      expect_read(pair_reg(0, PAIR_STATUS), {12'h0, cierzo_pkg::ACT_IDLE}, "pair 0 idle after test mode",
+                  16'h000F);
+    end
   endtask
 
   // resets
@@ -1002,12 +1098,21 @@ module cierzo_tb;
     real kbps;
     logic [15:0] data;
     logic [3:0] status;
+    pam16[1] = 1;
     start_traffic(in_data);
-    wait_us(100.0);
+    wait_us(200.0);
 
-    // strobe loss on pair 1
+    // pair 1 on TC-PAM16 before its faults
+    compare_to_far_end(1, "pair 1 TC-PAM16", compared, kbps);
+    check(compared > 256, "pair 1 TC-PAM16 payload reaches the far end", $sformatf("%0d bits compared", compared));
+    compare_to_host(1, "pair 1 TC-PAM16", compared, kbps);
+    check(compared > 256, "pair 1 TC-PAM16 payload reaches the host", $sformatf("%0d bits compared", compared));
+    expect_read(pair_reg(1, PAIR_CTRL), CTRL_AFE_EN | CTRL_ROLE_R | CTRL_WARM | CTRL_START,
+                "pair 1 PAIR_CTRL shows TC-PAM16", 16'h002F);
+
+    // strobe loss on pair 1, longer than the 16-bit count of clk_core cycles between transmit strobes
     strobe_stop[1] = 1;
-    wait_us(100.0);
+    wait_us(500.0);
     expect_read(IRQ_STATUS, 16'h0008, "strobe loss of pair 1 flagged", 16'h0008);
     expect_read(pair_reg(1, PAIR_STATUS), 16'h0040, "pair 1 strobe lost, out of data mode", 16'h0060);
     strobe_stop[1] = 0;
@@ -1036,6 +1141,17 @@ module cierzo_tb;
     compare_to_far_end(0, "pair 0 beside pair 1 faults", compared, kbps);
     compare_to_host(0, "pair 0 beside pair 1 faults", compared, kbps);
     expect_read(DISCARD_P0, 16'd0, "no pair 0 payload discarded");
+
+    // receive FIFO full: the host port slowed to 2 us a cycle while pair 0 keeps receiving
+    read(RX_OVERFLOW_P0, data);
+    hclk_ns = 2000.0;
+    wait_us(100.0);
+    hclk_ns = HCLK_NS;
+    hclk_cycles(4);
+    read(RX_OVERFLOW_P0, data);
+    check(data > 0, "full receive FIFO of pair 0 drops nibbles and counts them", "RX_OVERFLOW_P0 0");
+    $display("RX_OVERFLOW_P0 %0d after 100 us of a slow host port", data);
+    expect_read(RX_OVERFLOW_P0, 16'd0, "RX_OVERFLOW_P0 clears on read");
   endtask
 
   // cold activation against the far end playing the other role
@@ -1118,28 +1234,52 @@ module cierzo_tb;
   bit tone_stream [$];
 
   // host software side: collect the bits the chip reports, oldest first
-  task automatic collect_tone_bits(int pair, output bit tone_seen);
-    logic [15:0] first_read;
-    logic [15:0] second_read;
+  // TONE_STATUS clears its count when read, so every count read is added up. TONE_RX_BITS is read between
+  // two status reads, repeated until the second count is zero, so that no bit arrived around that read.
+  task automatic collect_tone_bits(int pair, output bit tone_seen, output bit sending);
+    logic [15:0] bits;
     logic [15:0] tone_status;
     int count;
-    do begin
-      read(pair_reg(pair, TONE_RX_BITS), first_read);
-      read(pair_reg(pair, TONE_STATUS), tone_status);
-      read(pair_reg(pair, TONE_RX_BITS), second_read);
-    end while (first_read != second_read);
-    count = tone_status[4:0] > 16 ? 16 : tone_status[4:0];
-    for (int k = count - 1; k >= 0; k--) tone_stream.push_back(second_read[k]);
+    read(pair_reg(pair, TONE_STATUS), tone_status);
+    count = tone_status[4:0];
     tone_seen = tone_status[8];
+    sending = tone_status[9];
+    do begin
+      read(pair_reg(pair, TONE_RX_BITS), bits);
+      read(pair_reg(pair, TONE_STATUS), tone_status);
+      count += tone_status[4:0];
+      tone_seen |= tone_status[8];
+      sending |= tone_status[9];
+    end while (tone_status[4:0] != 0);
+    if (count > 16) begin
+      $display("pair %0d: %0d DPSK bits arrived between two host polls, the oldest %0d are lost", pair, count,
+               count - 16);
+      count = 16;
+    end
+    for (int k = count - 1; k >= 0; k--) tone_stream.push_back(bits[k]);
   endtask
+
+  // first place of the 16 bits in the reported stream, after at least three bits of plain carrier
+  function automatic int find_tone_bits(logic [15:0] bits);
+    for (int start = 0; start + 16 <= tone_stream.size(); start++) begin
+      bit match = 1;
+      for (int k = 0; k < 16; k++) match &= tone_stream[start + k] == bits[k];
+      if (match && start >= 3) for (int k = start - 3; k < start; k++) match &= tone_stream[k] == 0;
+      if (match) return start;
+    end
+    return -1;
+  endfunction
 
   task automatic run_handshake();
     logic [15:0] data;
     bit tone_seen = 0;
     bit present;
+    bit sending;
+    bit send_seen = 0;
     int found = -1;
     logic [15:0] chip_bits = 16'hB5A3;
     logic [15:0] far_bits = 16'h3C69;
+    realtime limit;
 
     setup_line(0, 1, 0.0);
     for (int k = 0; k < LINE_TAPS; k++) echo_tap[0][k] = 0.0;
@@ -1149,34 +1289,56 @@ module cierzo_tb;
     write(pair_reg(0, DUR_TONES), 16'hFFFF);
     write(pair_reg(0, TONE_CTRL), 16'(16'h0001 | (carrier[0] << 1)));
     write(pair_reg(0, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_START);
+
+    // a far tone on another carrier is not reported
+    carrier[0] = 7;
+    start_mode(0, FE_TONE);
+    limit = $realtime + 300.0e3;
+    do begin
+      wait_us(20.0);
+      read(pair_reg(0, TONE_STATUS), data);
+    end while (!data[8] && $realtime < limit);
+    check(!data[8], "far tone on carrier 7 ignored on carrier 3", $sformatf("TONE_STATUS %h", data));
+    carrier[0] = 3;
+    start_mode(0, FE_SILENT);
     wait_us(50.0);
     check(chip_tone[0], "far end detects the chip's tone", $sformatf("%0d words heard", rx_count[0]));
     write(pair_reg(0, TONE_CTRL), 16'(16'h0011 | (carrier[0] << 1)));
     send_dpsk(0, far_bits);
 
-    for (int k = 0; k < 24 + no_unroll; k++) begin
-      wait_us(250.0);
-      collect_tone_bits(0, present);
+    // Both sends take 20 periods of 250 us. Polling stops once each end holds its 16 bits, or 300 us after
+    // the sends have ended.
+    limit = $realtime + 5.3e6;
+    do begin
+      wait_us(125.0);
+      collect_tone_bits(0, present, sending);
       if (present) tone_seen = 1;
-    end
+      if (sending) send_seen = 1;
+      found = find_tone_bits(far_bits);
+    end while ($realtime < limit && (found < 0 || dpsk_count[0] < 16));
     check(tone_seen, "chip detects the far end's tone", "TONE_STATUS bit 8 never set");
+    check(send_seen, "TONE_STATUS shows the DPSK send in progress", "bit 9 never set");
     check(dpsk_count[0] == 16 && dpsk_received[0] == chip_bits, "far end receives the chip's DPSK bits",
           $sformatf("%0d bits, %h, sent %h; %0d words heard, tone %0d", dpsk_count[0], dpsk_received[0][15:0],
                     chip_bits, rx_count[0], chip_tone[0]));
-    for (int start = 0; start + 16 <= tone_stream.size() && found < 0; start++) begin
-      bit match = 1;
-      for (int k = 0; k < 16; k++) match &= tone_stream[start + k] == far_bits[k];
-      if (match && start >= 3) for (int k = start - 3; k < start; k++) match &= tone_stream[k] == 0;
-      if (match) found = start;
-    end
     begin
       string text = "";
       foreach (tone_stream[k]) text = {text, tone_stream[k] ? "1" : "0"};
       check(found >= 0, "chip receives the far end's DPSK bits after its plain carrier",
             $sformatf("bits reported, oldest first: %s", text));
     end
-    read(pair_reg(0, TONE_CTRL), data);
+    // The far end may hold all 16 bits before the chip's last bit period has ended.
+    limit = $realtime + 300.0e3;
+    do begin
+      wait_us(20.0);
+      read(pair_reg(0, TONE_CTRL), data);
+    end while (data[4] && $realtime < limit);
     check(data[4] == 0, "DPSK send bit clears itself", $sformatf("TONE_CTRL %h", data));
+    expect_read(pair_reg(0, TONE_STATUS), 16'h0000, "send in progress falls with the send bit", 16'h0200);
+
+    // far end silent for four bit periods
+    wait_us(1000.0);
+    expect_read(pair_reg(0, TONE_STATUS), 16'h0000, "tone present falls once the far end is silent", 16'h0100);
   endtask
 
   // soft reset in the middle of a save pass, then a warm restart request

@@ -309,7 +309,7 @@ module eq_top_tb;
 
     // 2-PAM training, DFE alone first
     rx_mode = RX_PAM2;
-    dfe_step = 4'd2;
+    dfe_step = 4'd8;
     ffe_step = 4'd0;
     training_check = 1'b1;
     for (int n = 0; n < TRAIN_SYMBOLS; n++) begin
@@ -321,8 +321,32 @@ module eq_top_tb;
         $display("DFE taps 0 and 1 after 1000 symbols: %0d %0d", $signed(word[15:0]), $signed(word[31:16]));
         check($signed(word[15:0]) > 3700 && $signed(word[15:0]) < 4500, "DFE tap 0 near 0.25");
         check($signed(word[31:16]) < -1700 && $signed(word[31:16]) > -2400, "DFE tap 1 near -0.125");
-        dfe_step = 4'd3;
+        dfe_step = 4'd9;
         ffe_step = 4'd4;
+      end
+      // a freeze within an update round
+      if (n == TRAIN_SYMBOLS - 40) begin
+        fork
+          begin
+            logic signed [COEF_W-1:0] coef_before [FFE_TAPS];
+            int change;
+            int largest;
+            wait (dut.u_ffe.state == 3'd2);
+            @(negedge clk);
+            coef_before = dut.u_ffe.coef;
+            wait (dut.u_ffe.state == 3'd3);
+            ffe_step = 4'd0;
+            wait (dut.u_ffe.state == 3'd0);
+            largest = 0;
+            for (int k = 0; k < FFE_TAPS; k++) begin
+              change = $signed(dut.u_ffe.coef[k]) - $signed(coef_before[k]);
+              if (change < 0) change = -change;
+              if (change > largest) largest = change;
+            end
+            $display("FFE frozen in an update round, largest tap change %0d", largest);
+            check(largest < 64, "an update round keeps the step of its error");
+          end
+        join_none
       end
       if (n == 1200) begin
         fork
