@@ -13,10 +13,10 @@ CHECKS_RTL := $(addprefix $(CIERZO_ROOT)/,$(shell python3 -c \
   "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(CIERZO_ROOT)/design.json))
 CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-.PHONY: own-checks eqcheck eqcheck-fault eqcheck-synth scan-sim scan-sim-fault reset-sim reset-sim-fault \
+.PHONY: own-checks eqcheck eqcheck-fault eqcheck-synth scan-sim scan-sim-final scan-sim-fault reset-sim reset-sim-fault \
   ir-afe ir-afe-case ir-afe-fault checks-faults
 
-own-checks: eqcheck scan-sim reset-sim ir-afe
+own-checks: eqcheck scan-sim scan-sim-final reset-sim ir-afe clock-report check-afe
 
 checks-faults: eqcheck-fault scan-sim-fault reset-sim-fault ir-afe-case ir-afe-fault
 
@@ -26,6 +26,16 @@ $(CIERZO_CHECKS)/netlist/placed.v: $(CIERZO_BUILD)/placed.def
 	mkdir -p $(dir $@)
 	ODB=$(CIERZO_BUILD)/placed.odb NETLIST=$@.raw $(LAYOUT_RUN) $(CIERZO_ROOT)/scripts/write_netlist.tcl \
 	  > $(dir $@)write.log 2>&1 || (tail -5 $(dir $@)write.log; false)
+	awk 'skip { if (/;/) skip = 0; next } \
+	  /^ (bondpad_70x70|sg13g2_Filler[0-9]+|sg13g2_Corner) / { if (!/;/) skip = 1; next } { print }' $@.raw > $@.new
+	grep -q '^module cierzo_chip' $@.new
+	mv $@.new $@
+
+# routed netlist, with the clock trees, the shift-mode hold buffers and the filler cells of the final layout
+$(CIERZO_CHECKS)/netlist/final.v: $(CIERZO_FINAL)/cierzo.def
+	mkdir -p $(dir $@)
+	ODB=$(CIERZO_FINAL)/cierzo.odb NETLIST=$@.raw $(LAYOUT_RUN) $(CIERZO_ROOT)/scripts/write_netlist.tcl \
+	  > $(dir $@)write-final.log 2>&1 || (tail -5 $(dir $@)write-final.log; false)
 	awk 'skip { if (/;/) skip = 0; next } \
 	  /^ (bondpad_70x70|sg13g2_Filler[0-9]+|sg13g2_Corner) / { if (!/;/) skip = 1; next } { print }' $@.raw > $@.new
 	grep -q '^module cierzo_chip' $@.new
@@ -101,6 +111,11 @@ scan-sim: $(CIERZO_CHECKS)/netlist/placed.v
 	$(call check_shift,$(CIERZO_CHECKS)/scan,$<)
 	test "$$(cat $(CIERZO_CHECKS)/scan/exit)" = 0
 	test "$$(tail -n 1 $(CIERZO_CHECKS)/scan/sim.log)" = "BENCH PASS"
+
+scan-sim-final: $(CIERZO_CHECKS)/netlist/final.v
+	$(call check_shift,$(CIERZO_CHECKS)/scan-final,$<)
+	test "$$(cat $(CIERZO_CHECKS)/scan-final/exit)" = 0
+	test "$$(tail -n 1 $(CIERZO_CHECKS)/scan-final/sim.log)" = "BENCH PASS"
 
 # The fault case swaps the scan inputs of chains 1 and 2 and drives afe_en_p0 from a scan input: both chains and
 # the AFE pin must be reported.
