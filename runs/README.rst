@@ -87,3 +87,23 @@ has a short record beside this table.
      - 0
      -
      - analog-nets
+   * - f7
+     - 739126c
+     - GDS, whole sign-off
+     - +0.066
+     - 0
+     - +0.043
+     - 0
+     - 14 (density windows over the AFE)
+     - 2,088,427 (cells)
+     - second-signoff
+   * - f8
+     - 679498c
+     - GDS, layout groups of sign-off
+     - +0.409
+     - 0
+     - +0.050
+     - 0
+     - not run
+     -
+     - second-signoff
