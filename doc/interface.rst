@@ -362,6 +362,20 @@ the frequency both sent and detected. The coefficient exchange lasts ``DUR_EXCHA
 until a complete frame from the far end has been received and written, and the pair's own sync word has then
 been sent three more times, so that the far end can take a whole frame too.
 
+The tone detector works on blocks of 192 samples and on a window of the last four blocks, which spans one DPSK
+bit. A block passes when the window's bin magnitude at the carrier exceeds half the block's summed sample
+magnitudes and the block's summed magnitudes are at least those of a carrier of 32 units amplitude (16 once
+the tone is present). Tone present
+(``TONE_STATUS`` bit 8) is set after four passing blocks in a row and cleared after eight failing ones, about
+500 us after the far end stops. The floor is fixed in sample units, well above the 6 to 8 units that line noise
+gives at the highest PGA code, so that an AGC which has raised the PGA in silence cannot hold the flag.
+
+While the tone is present the detector reports one DPSK bit every four blocks into ``TONE_RX_BITS``. Plain
+carrier gives zeros at whatever block offset the detector started on. The first phase reversal moves the
+decisions to the block where it lies in line with the window and fixes them there until the tone is lost. A
+reversal that the old offset has already reported is not reported again, so the host sees exactly one bit per
+bit period.
+
 Activation states, as read in ``PAIR_STATUS``: 0 idle, 1 clear, 2 tones, 3 echo training (STU-C), 4 timing
 acquisition, 5 equalizer training, 6 echo training (STU-R), 7 coefficient exchange, 8 data, 9 warm restart,
 10 save pass.

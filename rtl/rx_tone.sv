@@ -1,8 +1,9 @@
 // G.994.1 tone detector. A Goertzel filter runs over blocks of 192 samples, which hold a whole number of
 // carrier cycles (2 + tone_carrier), and the last four block results add up to the 768-sample DFT bin of one
 // DPSK bit period. The tone is present when that bin magnitude exceeds half the newest block's summed sample
-// magnitudes (a pure tone gives pi). A bit is the sign of the product of the bin with the bin one bit period
-// earlier, taken at the block offset whose windows hold the most energy, the one in line with the bit edges.
+// magnitudes and the block is above a fixed floor, which is lower once the tone is present. A bit is the sign
+// of the product of the bin with the bin one bit period earlier. The block offset of the bit decisions is
+// locked to the first phase reversal, at the block whose product is near minus the earlier bin's energy.
 module rx_tone
   import cierzo_pkg::*;
 (
@@ -82,7 +83,11 @@ module rx_tone
   // result, the window sum, its energy against the threshold and the product with the window one bit earlier,
   // through one shared multiplier. Samples arrive 44 cycles apart or more, so the steps never overlap.
   localparam logic [7:0] BLOCK_LAST = 8'd191;
-  localparam logic signed [17:0] THRESHOLD_FLOOR = 18'sd8;
+
+  // The floors are in units of an eighth of the summed magnitudes of a block, where a carrier of amplitude a
+  // (14-bit units) gives about a. Line noise at the highest PGA code gives 6 to 8.
+  localparam logic signed [17:0] FLOOR_SET = 18'sd32;
+  localparam logic signed [17:0] FLOOR_HOLD = 18'sd16;
 
   logic [3:0]         step;
   logic [7:0]         sample_count;
@@ -96,8 +101,9 @@ module rx_tone
   logic signed [17:0] bin_block_imag [4];
   logic signed [17:0] window_real;
   logic signed [17:0] window_imag;
-  logic signed [17:0] window_past_real;
-  logic signed [17:0] window_past_imag;
+  logic signed [17:0] window_past_real [4];
+  logic signed [17:0] window_past_imag [4];
+  logic [21:0]        energy_now;
   logic signed [17:0] threshold;
   logic signed [32:0] accumulator;
   logic               tone_now;
@@ -148,11 +154,11 @@ module rx_tone
       end
       4'd11: begin
         operand_a = 22'(window_real);
-        operand_b = window_past_real;
+        operand_b = window_past_real[3];
       end
       4'd12: begin
         operand_a = 22'(window_imag);
-        operand_b = window_past_imag;
+        operand_b = window_past_imag[3];
       end
       default: begin
         operand_a = '0;
@@ -208,6 +214,7 @@ module rx_tone
       threshold <= '0;
       accumulator <= '0;
       tone_now <= 1'b0;
+      energy_now <= '0;
       for (int i = 0; i < 4; i++) begin
         bin_block_real[i] <= '0;
         bin_block_imag[i] <= '0;
@@ -264,7 +271,8 @@ module rx_tone
           step <= 4'd13;
         end
         4'd13: begin
-          tone_now <= (accumulator >= 33'(product)) && (threshold >= THRESHOLD_FLOOR);
+          tone_now <= (accumulator >= 33'(product)) && (threshold >= (tone_present ? FLOOR_HOLD : FLOOR_SET));
+          energy_now <= 22'(accumulator >>> 4);
           step <= 4'd14;
         end
         4'd14: begin
@@ -283,47 +291,50 @@ module rx_tone
 
   // decisions at the end of each block
   logic               dot_negative;
+  logic               reversal;
+  logic signed [33:0] reversal_margin;
   logic [1:0]         block_index;
-  logic [1:0]         best_offset;
-  logic [15:0]        offset_energy [4];
-  logic [15:0]        energy_scaled;
-  logic [15:0]        offset_energy_next;
-  logic [15:0]        best_energy;
+  logic [1:0]         bit_offset;
+  logic               offset_locked;
+  logic [21:0]        energy_past [4];
   logic [1:0]         pass_count;
   logic [2:0]         fail_count;
 
+  // A reversal in line with the blocks gives a product of minus the earlier window's energy, one a block off
+  // gives half of that, so the test sits at five eighths.
   assign dot_negative = (accumulator + 33'(product)) < 33'sd0;
-  assign energy_scaled = 16'(accumulator >>> 11);
-  assign offset_energy_next = offset_energy[block_index] - (offset_energy[block_index] >> 2) + (energy_scaled >> 2);
-  assign best_energy = offset_energy[best_offset];
+  assign reversal_margin = 34'((accumulator + 33'(product)) >>> 4) + 34'(energy_past[3] >> 1)
+                         + 34'(energy_past[3] >> 3);
+  assign reversal = reversal_margin < 34'sd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_index <= '0;
-      best_offset <= '0;
+      bit_offset <= '0;
+      offset_locked <= 1'b0;
       pass_count <= '0;
       fail_count <= '0;
       tone_present <= 1'b0;
       dpsk_bit <= 1'b0;
       dpsk_valid <= 1'b0;
-      window_past_real <= '0;
-      window_past_imag <= '0;
       for (int i = 0; i < 4; i++) begin
-        offset_energy[i] <= '0;
+        window_past_real[i] <= '0;
+        window_past_imag[i] <= '0;
+        energy_past[i] <= '0;
       end
     end else begin
       dpsk_valid <= 1'b0;
 
-      // window energy by block offset, taken while the accumulator still holds it
-      if (step == 4'd13) begin
-        offset_energy[block_index] <= offset_energy_next;
-        if (block_index != best_offset && offset_energy_next > best_energy + (best_energy >> 3)) begin
-          best_offset <= block_index;
-        end
-      end
-
       if (step == 4'd15) begin
         block_index <= block_index + 2'd1;
+        window_past_real[0] <= window_real;
+        window_past_imag[0] <= window_imag;
+        energy_past[0] <= energy_now;
+        for (int i = 1; i < 4; i++) begin
+          window_past_real[i] <= window_past_real[i-1];
+          window_past_imag[i] <= window_past_imag[i-1];
+          energy_past[i] <= energy_past[i-1];
+        end
 
         // tone present, set after four passing windows and cleared after eight failing ones
         if (tone_now) begin
@@ -343,10 +354,21 @@ module rx_tone
         end
 
         // DPSK bit, 1 where the carrier phase turned over
-        if (block_index == best_offset) begin
-          window_past_real <= window_real;
-          window_past_imag <= window_imag;
-          dpsk_valid <= tone_present;
+        // Until the first reversal the decisions run at any offset and give zeros. The reversal moves them to
+        // its own block. If the old offset has already reported it as a 1 in the last three blocks, nothing is
+        // reported now, so that every bit period gives exactly one bit.
+        if (!tone_present) begin
+          offset_locked <= 1'b0;
+          dpsk_bit <= 1'b0;
+        end else if (!offset_locked && reversal) begin
+          offset_locked <= 1'b1;
+          bit_offset <= block_index;
+          if (block_index == bit_offset || !dpsk_bit) begin
+            dpsk_valid <= 1'b1;
+            dpsk_bit <= 1'b1;
+          end
+        end else if (block_index == bit_offset) begin
+          dpsk_valid <= 1'b1;
           dpsk_bit <= dot_negative;
         end
       end

@@ -273,3 +273,43 @@ A cold start therefore needs an echo error with the far end's signal taken out, 
 so that the canceller can adapt while the far end talks and follow the final sampling phase. It also needs
 equalizer training that converges within its phase, which likely means a decision-directed timing detector
 that keeps the instant steady from training to data mode. Neither is built yet.
+
+Handshake run: DPSK bit timing and tone release
+-----------------------------------------------
+
+The handshake run failed two of its checks. The chip reported the far end's 16 DPSK bits with two bits too
+many after the first reversal (``0000001000010110001111000`` for ``0x3C69``), and the tone flag stayed set once
+the far end was silent.
+
+The detector chose its decision offset by the smoothed window energy at each of the four block offsets. On
+plain carrier all offsets carry the same energy, so the choice was left to noise, and it moved when the first
+reversals arrived. Every move set two decisions less than four blocks apart, which reported a bit of its own.
+The window products are now taken every block against the window four blocks earlier. The first product below
+five eighths of minus that window's energy, which only a reversal in line with the blocks gives, fixes the
+offset until the tone is lost. If the old offset reported the reversal as a 1 in the three blocks before, the
+move reports nothing.
+
+The tone flag stayed set because the AGC raises the PGA to code 15 in silence, and the line noise then gave
+block thresholds of 6 to 8 against the floor of 8. A block passed every few blocks and restarted the count of
+eight failing blocks. The floor is now 32 to set the flag and 16 to hold it, in the units of the threshold
+(about the carrier amplitude at the receiver, 1296 for the far end's tone in this run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before
+     - after
+   * - chip receives the far end's DPSK bits after its plain carrier
+     - FAIL, two extra bits
+     - ok
+   * - tone present falls once the far end is silent
+     - FAIL, ``TONE_STATUS`` 0104 after 1000 us
+     - ok
+   * - sign-off bench check
+     - 12 of 15
+     - 13 of 15
+
+The unit bench of the detector now sends the message at four bit-edge positions a quarter block apart, and
+ends each with noise of +-3 units. The old detector fails it at the fourth position (the message is not found
+in the bits) and at every release. The cold runs still fail as before, after the same tone phase.

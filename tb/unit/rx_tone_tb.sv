@@ -1,4 +1,4 @@
-// Unit bench for rx_tone: detection at the selected carrier only, DPSK bits recovered in order
+// Unit bench for rx_tone: detection at the selected carrier only, DPSK bits recovered in order, release in noise
 module rx_tone_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -47,6 +47,8 @@ module rx_tone_tb;
   int  sample_index = 0;
   int  gap = 45;
 
+  int noise_span = 100;
+
   task automatic send(int carrier, real amplitude, int bits, logic [15:0] pattern);
     real frequency;
     real start;
@@ -62,7 +64,7 @@ module rx_tone_tb;
           phase_offset += PI;
         end
       end
-      noise = int'($urandom_range(0, 200)) - 100;
+      noise = int'($urandom_range(0, 2 * noise_span)) - noise_span;
       rx_sample = RX_SAMPLE_W'($rtoi(amplitude * $sin(2.0 * PI * frequency * real'(sample_index) / SAMPLE_RATE
                                                     + phase_offset)) + noise);
       rx_sample_valid = 1'b1;
@@ -74,8 +76,47 @@ module rx_tone_tb;
     end
   endtask
 
+  task automatic send_gap();
+    rx_sample = '0;
+    rx_sample_valid = 1'b1;
+    @(posedge clk);
+    rx_sample_valid = 1'b0;
+    repeat (44) @(posedge clk);
+    sample_index++;
+  endtask
+
   int failures = 0;
-  int found;
+
+  // The message must follow two zeros of plain carrier, and the stream must hold no extra bit, which a move
+  // of the decision offset would add.
+  task automatic check_message(int lead);
+    int found;
+    int first_one;
+    found = -1;
+    first_one = -1;
+    for (int start = 0; start + 16 <= received.size(); start++) begin
+      int match;
+      match = 1;
+      for (int k = 0; k < 16; k++) begin
+        if (received[start + k] != MESSAGE[k]) begin
+          match = 0;
+        end
+      end
+      if (match == 1 && start >= 2 && received[start - 1] == 1'b0 && received[start - 2] == 1'b0 && found < 0) begin
+        found = start;
+      end
+    end
+    foreach (received[k]) begin
+      if (received[k] && first_one < 0) begin
+        first_one = k;
+      end
+    end
+    $display("lead %0d: %0d bits received, message at %0d, first 1 at %0d", lead, received.size(), found,
+             first_one);
+    if (found < 0 || found != first_one || received.size() > found + 19) begin
+      failures++;
+    end
+  endtask
 
   initial begin
     repeat (3) @(posedge clk);
@@ -93,40 +134,31 @@ module rx_tone_tb;
       failures++;
     end
 
-    // four bits of plain carrier, the message, plain carrier again
-    received.delete();
-    send(2, 3000.0, 4, 16'h0000);
-    if (!tone_present) begin
-      $display("tone not detected");
-      failures++;
-    end
-    phase_offset = phase_offset + PI * real'(MESSAGE[0]);
-    send(2, 3000.0, 16, MESSAGE);
-    send(2, 3000.0, 3, 16'h0000);
-
-    found = 0;
-    for (int start = 0; start + 16 <= received.size(); start++) begin
-      int match;
-      match = 1;
-      for (int k = 0; k < 16; k++) begin
-        if (received[start + k] != MESSAGE[k]) begin
-          match = 0;
-        end
+    // four bits of plain carrier, the message, plain carrier again, at bit edges spread over a block
+    for (int lead = 0; lead < 4; lead++) begin
+      received.delete();
+      send(2, 3000.0, 4, 16'h0000);
+      if (!tone_present) begin
+        $display("tone not detected");
+        failures++;
       end
-      if (match == 1 && start >= 2 && received[start - 1] == 1'b0 && received[start - 2] == 1'b0) begin
-        found = 1;
-      end
-    end
-    $display("%0d bits received, message found %0d", received.size(), found);
-    if (found == 0 || received.size() > 27) begin
-      failures++;
-    end
+      phase_offset = phase_offset + PI * real'(MESSAGE[0]);
+      send(2, 3000.0, 16, MESSAGE);
+      send(2, 3000.0, 3, 16'h0000);
+      check_message(lead);
 
-    // tone goes away
-    send(2, 0.0, 4, 16'h0000);
-    if (tone_present) begin
-      $display("tone still reported after it stopped");
-      failures++;
+      // The tone goes away into noise below one LSB of the detector's input, which the largest PGA code
+      // gives on a quiet line.
+      noise_span = 3;
+      send(2, 0.0, 4, 16'h0000);
+      noise_span = 100;
+      if (tone_present) begin
+        $display("tone still reported after it stopped");
+        failures++;
+      end
+
+      // next message starts a quarter block later
+      repeat (48) send_gap();
     end
 
     if (failures == 0) begin
