@@ -346,7 +346,9 @@ overrides the fields in the phases named in the last column.
    * - echo
      - tap update e x / 2^(6 + *s*), a step of 2^-*s* and a time constant of 2^*s* symbols at the transmit
        power; values below 8 are unstable with the update delay
-     - every phase but the STU-C echo training, because elsewhere the residual carries the far end's signal
+     - every phase but the STU-C echo training, which adapts on the residual, and the cold equalizer
+       training, the STU-R echo training, the exchange up to the far end's complete frame and data mode, which
+       adapt phase 0 only on the slicer error, because the residual carries the far end's signal there
    * - equalizer
      - FFE update e x / 2^(12 + *s*), a time constant of 2^*s* symbols on 2-PAM and about a third of that in
        data mode; DFE update the sign of the decision times e / 2^(*s* - 1), also a time constant of 2^*s*

@@ -153,8 +153,19 @@ FFE and the DFE take a normalized step of 2^-s, a time constant of 2^s symbols, 
 2^(s + 10), 2^(s + 6) and 2^(s + 6) symbols and nothing settled within a phase. The FFE and the DFE share the
 equalizer field, and with the old DFE shift a cold start left the DFE at 40 of the line's 7373 for its first
 tap, so the far end hardly precoded and the FFE took up the postcursors with taps of -2,750 next to its
-centre. The echo canceller adapts only while the far end is silent, in the STU-C echo training, since its
-error is the residual and elsewhere carries some 4000 rms of far end signal against 600 rms of echo.
+centre.
+
+The echo canceller's error is the residual while the far end is silent, in the STU-C echo training. Elsewhere
+the residual carries some 4000 rms of far end signal against 600 rms of echo, so the canceller takes the
+slicer error instead, which is the residual with the far end's decided symbols taken out and passed through the
+FFE. The FFE centre tap sits on the phase-0 sample three symbols before the newest, so that error updates the
+phase-0 taps with the tag of that residual, five to eight symbols after the pass that made its estimate. The
+update window is ten history entries for this reason. The slicer error says nothing about phase 1, which holds
+meanwhile. This lets the STU-C canceller follow the sampling phase when the timing loop moves it to the far
+end's symbols, and lets the STU-R canceller train while the far end talks. The decided error is used in the
+cold equalizer training, the STU-R echo training, the exchange up to the far end's frame and data mode, and
+it is scaled to the residual (the slicer error is about twice the residual in training and four times in data
+mode).
 
 A warm start holds the equalizer through its timing phase, where the far end already precodes with the stored
 DFE set. The AGC holds in the coefficient exchange and in data mode, where the FFE keeps the level instead,
@@ -198,8 +209,8 @@ Shared units
 ------------
 
 The activation sequencer (``act_``) runs one state machine a pair, with the phase table of the role that the
-host sets. As STU-C a pair sends G.994.1 tones, trains its echo canceller while the far end is silent, keeps it
-adapting through timing acquisition on the far end's 2-PAM training, and then trains the equalizer. As STU-R it
+host sets. As STU-C a pair sends G.994.1 tones, trains its echo canceller while the far end is silent, acquires timing
+on the far end's 2-PAM training, and then trains the equalizer. As STU-R it
 detects and answers the tones, acquires timing and trains the equalizer while silent, locks its transmit strobe
 to the receive NCO, and then trains its echo canceller. Both roles end with the coefficient exchange and data
 mode. The sequencer sets the step size of every loop from the phase's step register, reads the pair's DFE taps

@@ -41,6 +41,7 @@ module act_fsm
   output logic [3:0]        timing_step,
   output logic [1:0]        timing_gear,
   output logic [3:0]        echo_step,
+  output logic              echo_decided,
   output logic [3:0]        ffe_step,
   output logic [3:0]        dfe_step,
   output logic              ec_clear,
@@ -91,6 +92,7 @@ module act_fsm
   logic        agc_frozen;
   logic        equalizer_frozen;
   logic        echo_frozen;
+  logic        echo_decided_next;
   logic        far_frame_in;
 
   // Done flags are taken on their rising edge, which serves pulse and level
@@ -369,10 +371,15 @@ module act_fsm
   // from 15,190 to 13,960 before our data mode began.
   assign equalizer_frozen = frozen || (warm_run && (current == ACT_TIMING)) || far_frame_in;
 
-  // The echo canceller adapts only in the STU-C echo training phase, where the far end is silent. Its error
-  // is the residual, which elsewhere carries the far end's signal, some 4000 rms against an echo of 600, and
-  // at the echo steps in use that noise would swamp the taps.
-  assign echo_frozen = frozen || (current != ACT_ECHO_TRAIN);
+  // The residual carries the far end's signal, some 4000 rms against an echo of 600, so it trains the echo
+  // canceller only in the STU-C echo training phase, where the far end is silent. Wherever the slicer decides
+  // on the far end's symbols, the canceller takes the slicer error instead, which has that signal taken out.
+  // Its timing phase and the warm timing phase are left out because the decisions are not yet reliable
+  // there, and so is the exchange once the far end's frame is in, since the far end may then send data.
+  assign echo_decided_next = (!warm_run && ((current == ACT_EQ_TRAIN) || (current == ACT_ECHO_TRAIN_R)
+                                            || ((current == ACT_EXCHANGE) && !far_frame_in)))
+                           || (current == ACT_DATA);
+  assign echo_frozen = frozen || !((current == ACT_ECHO_TRAIN) || echo_decided_next);
 
   assign reported = saving ? ACT_SAVE : current;
 
@@ -391,6 +398,7 @@ module act_fsm
       timing_step <= 4'd0;
       timing_gear <= GEAR_TRACK;
       echo_step <= 4'd0;
+      echo_decided <= 1'b0;
       ffe_step <= 4'd0;
       dfe_step <= 4'd0;
     end else begin
@@ -407,6 +415,7 @@ module act_fsm
       timing_step <= frozen ? 4'd0 : step_set[7:4];
       timing_gear <= gear_next;
       echo_step <= echo_frozen ? 4'd0 : step_set[11:8];
+      echo_decided <= echo_decided_next;
       ffe_step <= equalizer_frozen ? 4'd0 : step_set[15:12];
       dfe_step <= equalizer_frozen ? 4'd0 : step_set[15:12];
     end

@@ -33,9 +33,12 @@ module ec_top
   input  logic [SIGNAL_W-1:0]    residual,
   input  logic                   residual_valid,
   input  logic                   residual_phase,
+  input  logic [SIGNAL_W-1:0]    decided_error,
+  input  logic                   decided_error_valid,
 
   // control from the sequencer
   input  logic [3:0]             echo_step,
+  input  logic                   echo_decided,
   input  logic                   clear_request,
   input  logic                   save_request,
   input  logic                   warm_request,
@@ -59,9 +62,9 @@ module ec_top
 
   // Write-back depth is fixed at 4 by the datapath: read, data flop, update
   // product, new word, write. Residual lags of 0 to LAG_MAX-1 symbols are used
-  // (2 to 4 occur), which sets the window lead and length.
+  // (2 to 4 occur, 5 to 8 for the decided error), which sets the window lead and length.
   localparam int WRITE_DEPTH = 4;
-  localparam int LAG_MAX = 6;
+  localparam int LAG_MAX = 10;
   localparam int WINDOW = LAG_MAX + WRITE_DEPTH;
   localparam logic [5:0] LAST_TAP = 6'(ECHO_TAPS - 1);
   localparam logic [6:0] LAST_LEAD = 7'(LAG_MAX - 1);
@@ -87,28 +90,28 @@ module ec_top
   logic [3:0]             pass_step;
   logic [SIGNAL_W-1:0]    pass_error0;
   logic [SIGNAL_W-1:0]    pass_error1;
-  logic [2:0]             pass_lag0;
-  logic [2:0]             pass_lag1;
-  logic [2:0]             lag0;
-  logic [2:0]             lag1;
+  logic [3:0]             pass_lag0;
+  logic [3:0]             pass_lag1;
+  logic [3:0]             lag0;
+  logic [3:0]             lag1;
   logic                   update0;
   logic                   update1;
-  logic [2:0]             pass_tag;
+  logic [3:0]             pass_tag;
   logic [31:0]            pass_mask;
   logic                   write0;
   logic                   write1;
 
   // transmit symbol number and residual pairing
-  logic [2:0]             tx_count;
-  logic [2:0]             current_symbol;
-  logic [2:0]             handed_tag;
+  logic [3:0]             tx_count;
+  logic [3:0]             current_symbol;
+  logic [3:0]             handed_tag;
   logic                   handed_valid;
-  logic [2:0]             phase1_tag;
+  logic [3:0]             phase1_tag;
   logic                   phase1_valid;
   logic [SIGNAL_W-1:0]    error0;
   logic [SIGNAL_W-1:0]    error1;
-  logic [2:0]             error0_tag;
-  logic [2:0]             error1_tag;
+  logic [3:0]             error0_tag;
+  logic [3:0]             error1_tag;
   logic                   error0_fresh;
   logic                   error1_fresh;
   logic                   residual0;
@@ -117,7 +120,7 @@ module ec_top
   // estimate queue, two symbols deep, slot = symbol number bit 0
   logic [SIGNAL_W-1:0]    slot_estimate0 [2];
   logic [SIGNAL_W-1:0]    slot_estimate1 [2];
-  logic [2:0]             slot_tag [2];
+  logic [3:0]             slot_tag [2];
   logic                   slot_valid [2];
   logic                   hand_slot;
   logic                   hand_match;
@@ -223,13 +226,13 @@ module ec_top
   end
 
   // transmit symbol number
-  assign current_symbol = tx_strobe ? tx_count + 3'd1 : tx_count;
+  assign current_symbol = tx_strobe ? tx_count + 4'd1 : tx_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_count <= '0;
     end else if (tx_strobe) begin
-      tx_count <= tx_count + 3'd1;
+      tx_count <= tx_count + 4'd1;
     end
   end
 
@@ -239,10 +242,11 @@ module ec_top
   assign warm_edge = warm_request && !warm_request_q;
 
   // A residual updates only if it is fresh and its lag fits the window.
-  assign lag0 = tx_count - error0_tag + 3'd2;
-  assign lag1 = tx_count - error1_tag + 3'd2;
-  assign update0 = echo_step != 4'd0 && error0_fresh && lag0 < 3'(LAG_MAX);
-  assign update1 = echo_step != 4'd0 && error1_fresh && lag1 < 3'(LAG_MAX);
+  // The decided error has no phase-1 counterpart, so phase 1 holds while it is in use.
+  assign lag0 = tx_count - error0_tag + 4'd2;
+  assign lag1 = tx_count - error1_tag + 4'd2;
+  assign update0 = echo_step != 4'd0 && error0_fresh && lag0 < 4'(LAG_MAX);
+  assign update1 = echo_step != 4'd0 && error1_fresh && lag1 < 4'(LAG_MAX) && !echo_decided;
 
   // Pass settings are taken at the strobe. A warm request without a valid
   // converged set runs as a clear pass so that no torn set reaches the taps.
@@ -297,7 +301,7 @@ module ec_top
         pass_error1 <= update1 ? error1 : '0;
         pass_lag0 <= update0 ? lag0 : '0;
         pass_lag1 <= update1 ? lag1 : '0;
-        pass_tag <= tx_count + 3'd2;
+        pass_tag <= tx_count + 4'd2;
       end
 
       if (last_write) begin
@@ -337,6 +341,13 @@ module ec_top
   // Phase 1 of a receive symbol follows its phase 0, so it takes the snapshot
   // of the phase-0 residual before it. This stays right when the phase-1
   // residual comes out after the next rx_symbol_start.
+  // The decided error is the slicer error of the symbol whose phase-0 sample sat on the FFE centre tap, three
+  // symbols before the newest. It takes the tag of that residual from a short line of phase-0 tags.
+  localparam int DECIDED_INDEX = 3;
+
+  logic [3:0] decided_tag [DECIDED_INDEX + 1];
+  logic       decided_valid [DECIDED_INDEX + 1];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error0 <= '0;
@@ -347,17 +358,34 @@ module ec_top
       error1_fresh <= 1'b0;
       phase1_tag <= '0;
       phase1_valid <= 1'b0;
+      for (int i = 0; i <= DECIDED_INDEX; i++) begin
+        decided_tag[i] <= '0;
+        decided_valid[i] <= 1'b0;
+      end
     end else begin
       if (pass_start) begin
         error0_fresh <= 1'b0;
         error1_fresh <= 1'b0;
       end
       if (residual0) begin
-        error0 <= residual;
-        error0_tag <= handed_tag;
-        error0_fresh <= handed_valid;
+        if (!echo_decided) begin
+          error0 <= residual;
+          error0_tag <= handed_tag;
+          error0_fresh <= handed_valid;
+        end
         phase1_tag <= handed_tag;
         phase1_valid <= handed_valid;
+        decided_tag[0] <= handed_tag;
+        decided_valid[0] <= handed_valid;
+        for (int i = 1; i <= DECIDED_INDEX; i++) begin
+          decided_tag[i] <= decided_tag[i-1];
+          decided_valid[i] <= decided_valid[i-1];
+        end
+      end
+      if (decided_error_valid && echo_decided) begin
+        error0 <= decided_error;
+        error0_tag <= decided_tag[DECIDED_INDEX];
+        error0_fresh <= decided_valid[DECIDED_INDEX];
       end
       if (residual1) begin
         error1 <= residual;
@@ -555,8 +583,8 @@ module ec_top
     end
   end
 
-  assign update0_data = window[4'(LAG_MAX - 1) - 4'(pass_lag0)];
-  assign update1_data = window[4'(LAG_MAX - 1) - 4'(pass_lag1)];
+  assign update0_data = window[4'(LAG_MAX - 1) - pass_lag0];
+  assign update1_data = window[4'(LAG_MAX - 1) - pass_lag1];
 
   // phase datapaths
   ec_lms u_lms0 (

@@ -38,6 +38,10 @@ module eq_top
   output logic [3:0]             rx_payload_data,
   output logic                   rx_payload_valid,
 
+  // slicer error for the echo canceller, on the residual scale
+  output logic [SIGNAL_W-1:0]    echo_error,
+  output logic                   echo_error_valid,
+
   // status
   output logic [15:0]            eq_mse,
   output logic                   eq_lock,
@@ -200,6 +204,19 @@ module eq_top
     .write_data   (ram_write_data),
     .write_mask   (ram_write_mask)
   );
+
+  // The fine gain of about 2 and data mode's doubled z put the slicer error at some 2 and 4 times the residual.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      echo_error <= '0;
+      echo_error_valid <= 1'b0;
+    end else begin
+      echo_error_valid <= error_valid;
+      if (error_valid) begin
+        echo_error <= data_mode ? SIGNAL_W'(error >>> 2) : SIGNAL_W'(error >>> 1);
+      end
+    end
+  end
 
   // training decisions
   always_ff @(posedge clk or negedge rst_n) begin

@@ -107,6 +107,9 @@ module pair_top
   logic                   timing_enable;
   logic                   nco_steer;
   logic [3:0]             echo_step;
+  logic                   echo_decided;
+  logic [SIGNAL_W-1:0]    echo_error;
+  logic                   echo_error_valid;
   logic [3:0]             ffe_step;
   logic [3:0]             dfe_step;
   logic                   ec_clear;
@@ -217,7 +220,10 @@ module pair_top
     .residual          (residual),
     .residual_valid    (residual_valid),
     .residual_phase    (residual_phase),
+    .decided_error       (echo_error),
+    .decided_error_valid (echo_error_valid),
     .echo_step         (echo_step),
+    .echo_decided      (echo_decided),
     .clear_request     (ec_clear),
     .save_request      (ec_save),
     .warm_request      (ec_warm),
@@ -261,6 +267,8 @@ module pair_top
     .rx_bit_valid       (rx_bit_valid),
     .rx_payload_data    (rx_payload_data),
     .rx_payload_valid   (rx_payload_valid),
+    .echo_error         (echo_error),
+    .echo_error_valid   (echo_error_valid),
     .eq_mse             (eq_mse),
     .eq_lock            (eq_lock),
     .pass_cycles        (dfe_pass_cycles),
@@ -341,6 +349,7 @@ module pair_top
     .timing_enable         (timing_enable),
     .nco_steer             (nco_steer),
     .echo_step             (echo_step),
+    .echo_decided          (echo_decided),
     .ffe_step              (ffe_step),
     .dfe_step              (dfe_step),
     .ec_clear              (ec_clear),

@@ -65,6 +65,7 @@ module act_pair_tb;
   logic        timing_enable [2];
   logic        nco_steer [2];
   logic [3:0]  echo_step [2];
+  logic        echo_decided [2];
   logic [3:0]  ffe_step [2];
   logic [3:0]  dfe_step [2];
   logic        ec_clear [2];
@@ -141,6 +142,7 @@ module act_pair_tb;
       .timing_enable         (timing_enable[p]),
       .nco_steer             (nco_steer[p]),
       .echo_step             (echo_step[p]),
+      .echo_decided          (echo_decided[p]),
       .ffe_step              (ffe_step[p]),
       .dfe_step              (dfe_step[p]),
       .ec_clear              (ec_clear[p]),
@@ -360,6 +362,7 @@ module act_pair_tb;
     logic       want_steer;
     logic       want_precoder;
     logic [15:0] want_steps;
+    logic        want_decided;
     logic       check_tx;
     int         step_index;
     want_tx = TX_SILENT;
@@ -421,15 +424,28 @@ module act_pair_tb;
       errors++;
     end
     // The AGC holds in the exchange and data mode, a warm start holds the equalizer through the timing phase,
-    // the equalizer holds once the far end's exchange frame is in, and the echo canceller adapts only in the
-    // STU-C echo training phase. The cycle in which the frame comes in is not checked.
+    // and the equalizer holds once the far end's exchange frame is in. The echo canceller adapts in the STU-C
+    // echo training phase on the residual, and on the slicer error in the cold equalizer training, the STU-R
+    // echo training, the exchange up to the far end's frame and data mode. The cycle in which the frame comes
+    // in is not checked.
     if (step_index >= 0) begin
       want_steps = step_written[p][step_index];
+      want_decided = (!warm_expected[p] && ((state == ACT_EQ_TRAIN) || (state == ACT_ECHO_TRAIN_R) ||
+                                            ((state == ACT_EXCHANGE) && !frame_in_history[p][1])))
+                     || (state == ACT_DATA);
       if ((state == ACT_DATA) || (state == ACT_EXCHANGE)) want_steps[3:0] = 4'd0;
-      if (state != ACT_ECHO_TRAIN) want_steps[11:8] = 4'd0;
+      if ((state != ACT_ECHO_TRAIN) && !want_decided) want_steps[11:8] = 4'd0;
       if ((state == ACT_TIMING) && warm_expected[p]) want_steps[15:12] = 4'd0;
       if ((state == ACT_EXCHANGE) && frame_in_history[p][1]) want_steps[15:12] = 4'd0;
-      if (frame_in_history[p][1] != frame_in_history[p][0]) want_steps[15:12] = ffe_step[p];
+      if (frame_in_history[p][1] != frame_in_history[p][0]) begin
+        want_steps[15:12] = ffe_step[p];
+        want_steps[11:8] = echo_step[p];
+        want_decided = echo_decided[p];
+      end
+      if (echo_decided[p] != want_decided) begin
+        $display("ERROR pair %0d state %0d: echo decided %0d", p, state, echo_decided[p]);
+        errors++;
+      end
     end
     if (step_index < 0) begin
       if ({agc_step[p], timing_step[p], echo_step[p], ffe_step[p], dfe_step[p]} != 20'd0) begin

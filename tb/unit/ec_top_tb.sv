@@ -3,7 +3,7 @@
 module ec_top_tb;
   import cierzo_pkg::*;
 
-  localparam int LEAD = 6;
+  localparam int LEAD = 10;
   localparam int OWNED_CYCLES = ECHO_TAPS + 4;
   localparam int FREE_AFTER = LEAD + OWNED_CYCLES + 1;
 
@@ -23,6 +23,9 @@ module ec_top_tb;
   logic                   residual_valid;
   logic                   residual_phase;
   logic [3:0]             echo_step;
+  logic                   echo_decided = 1'b0;
+  logic [SIGNAL_W-1:0]    decided_error = '0;
+  logic                   decided_error_valid = 1'b0;
   logic                   clear_request;
   logic                   save_request;
   logic                   warm_request;

@@ -32,6 +32,8 @@ module eq_top_tb;
   logic [3:0]             rx_payload_data;
   logic                   rx_payload_valid;
   logic [15:0]            eq_mse;
+  logic [SIGNAL_W-1:0]    echo_error;
+  logic                   echo_error_valid;
   logic                   eq_lock;
   logic [7:0]             pass_cycles;
   logic                   pass_cycles_valid;
