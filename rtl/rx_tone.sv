@@ -292,7 +292,8 @@ module rx_tone
   // decisions at the end of each block
   logic               dot_negative;
   logic               reversal;
-  logic signed [33:0] reversal_margin;
+  logic [21:0]        reversal_level;
+  logic signed [34:0] reversal_margin;
   logic [1:0]         block_index;
   logic [1:0]         bit_offset;
   logic               offset_locked;
@@ -301,17 +302,18 @@ module rx_tone
   logic [2:0]         fail_count;
 
   // A reversal in line with the blocks gives a product of minus the earlier window's energy, one a block off
-  // gives half of that, so the test sits at five eighths.
+  // gives half of that, so the test sits at five eighths. The level is registered a step ahead to keep the
+  // test to one three-input sum.
   assign dot_negative = (accumulator + 33'(product)) < 33'sd0;
-  assign reversal_margin = 34'((accumulator + 33'(product)) >>> 4) + 34'(energy_past[3] >> 1)
-                         + 34'(energy_past[3] >> 3);
-  assign reversal = reversal_margin < 34'sd0;
+  assign reversal_margin = 35'(accumulator) + 35'(product) + 35'({reversal_level, 4'd0});
+  assign reversal = reversal_margin < 35'sd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_index <= '0;
       bit_offset <= '0;
       offset_locked <= 1'b0;
+      reversal_level <= '0;
       pass_count <= '0;
       fail_count <= '0;
       tone_present <= 1'b0;
@@ -324,6 +326,10 @@ module rx_tone
       end
     end else begin
       dpsk_valid <= 1'b0;
+
+      if (step == 4'd14) begin
+        reversal_level <= (energy_past[3] >> 1) + (energy_past[3] >> 3);
+      end
 
       if (step == 4'd15) begin
         block_index <= block_index + 2'd1;
