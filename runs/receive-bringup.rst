@@ -313,3 +313,87 @@ eight failing blocks. The floor is now 32 to set the flag and 16 to hold it, in 
 The unit bench of the detector now sends the message at four bit-edge positions a quarter block apart, and
 ends each with noise of +-3 units. The old detector fails it at the fourth position (the message is not found
 in the bits) and at every release. The cold runs still fail as before, after the same tone phase.
+
+Cold start: echo canceller on the slicer error
+----------------------------------------------
+
+The echo canceller now takes the slicer error in place of the residual wherever the slicer decides on the far
+end's symbols (the cold equalizer training, the STU-R echo training, the exchange up to the far end's frame and
+data mode). The slicer error is the residual with the far end's decided contribution taken out, seen through
+the FFE, whose centre tap sits on the phase-0 sample three symbols before the newest. We pair it with the tag
+of that residual and update phase 0 only, because the slicer error carries little of phase 1. The lag grows to
+five to eight symbols, so the tags are now four bits and the update window ten entries. The pass starts four
+cycles later and still ends well within the 98-cycle symbol.
+
+We measured with the probe build of earlier runs, printing every 128 symbols of pair 0 the rms slicer error and
+the taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - phase-0 echo tap 2 at data start
+     - data-mode slicer error, rms
+     - far end to host
+   * - cold STU-C, before
+     - 3498 (warm image 7864)
+     - 550 to 620
+     - payload not found
+   * - cold STU-C, after
+     - 7816
+     - 520 to 613
+     - 378 of 1069 bits differ
+   * - cold STU-R, before
+     - never adapted
+     - 550 to 620
+     - payload not found
+   * - cold STU-R, after
+     - 6712
+     - 594 to 619
+     - payload not found
+   * - workload (warm), after
+     - 7991 to 8099
+     - 120 to 190 (286 in the first 128 symbols)
+     - 0 wrong bits, 5714 kbit/s
+
+With the line's echo set to zero in the same build, the cold STU-C run gives 537 to 610 rms and the cold STU-R
+run 543 to 611 rms (414 of 1133 bits differ). The canceller thus removes the echo of the STU-C run as well as no
+echo at all, and the slicer error left in data mode no longer comes from the echo. In the STU-R run phase 1 is
+never trained, since the far end talks through all of its echo training, and its echo still costs the payload
+search.
+
+We also tried holding the FFE taps older than the centre so that the DFE alone takes the postcursors. The DFE's
+first tap then reached 5639 and 5197 in the cold runs (3251 and 3080 before, the line has 7373), but the
+training error stayed at 240 to 290 rms and the data-mode error at 565 to 603. The warm workload run failed
+(3202 of 7733 bits differ, 600 rms), because its FFE adapts those taps in data mode. The change was dropped.
+
+The sign-off bench check still gives 13 of 15 runs, with both cold runs failing. What is left is the equalizer
+and the sampling instant. The 2-PAM training error of 200 to 290 rms comes back at about twice that in data
+mode, against 120 to 190 in the warm run with the same line, and the ideal DFE split does not change it. The
+next steps are a decision-directed timing detector that keeps the instant steady from training into data
+mode, and an error for the phase-1 echo taps while the far end talks.
+
+Synthesis of the design before the tone detector change and after the echo change gives the counts below
+(the synthesis step's own estimate, not the sign-off's count). Most of the 492 new registers are the tone
+detector's window and energy history (about 155 a pair) and the echo canceller's longer window and tag line
+(about 95 a pair). The layout estimate of the clock's shortfall moved from 0.43 to 1.40 ns, on a path inside
+the timing loop that neither change touches, so the layout has to tell whether it is real. The worst slack
+with ideal wires is -1.86 ns against -1.85 ns, and the total negative slack -1614 ns against -1431 ns. The
+tone detector's reversal level, registered a step ahead after this synthesis to keep its test to one sum, adds
+22 flops a pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - registers
+     - estimated clock shortfall
+   * - 712ceda
+     - 102,274
+     - 18,280
+     - 0.43 ns
+   * - tone and echo changes
+     - 103,654
+     - 18,772
+     - 1.40 ns
