@@ -346,8 +346,8 @@ The plan's 2.4 mm die gives a core box of 1760 um square (3.10 mm2). The AFE and
 (0.46 mm2), which leaves 2.63 mm2 for the digital L. The six SRAMs take 0.578 mm2. At the starting utilization
 of 53%, that L holds 1.40 mm2 of cells and SRAMs, so 0.82 mm2 of standard cells, which is what about 34,000 cells
 with scan need. The synthesized design needs 1.77 mm2 of standard cells after scan, so the outline script
-(``flow/outline.py``) derives the core from the netlist instead: a core of 2237.8 um square and a die of 2949 um
-square (8.70 mm2) give 53% in the L. The outline is fixed at RTL freeze from the frozen scan netlist.
+(``flow/outline.py``) derives the core from the netlist instead. On the frozen netlist (103,701 cells, 1.99 mm2
+of logic after scan) a core of 2328.48 um square and a die of 3039 um square (9,235,521 um2) give 53% in the L.
 
 Starting utilization is (standard-cell area after scan + SRAM area) / (core area - AFE - keep-out). The sign-off
 tool's ``utilisation_pct`` counts the AFE and the whole core box, so it reads higher. Our floorplan check measures
@@ -424,3 +424,13 @@ Budgets
      - about 34,000 at first synthesis
    * - IR drop
      - 3% per rail at the workload's power, flat, fed only from the supply pads
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ca8c2db. Its scan netlist sets the outline above, and every layout after it is
+judged against that die. The cold activation runs still fail at freeze, for the receive causes in the pending
+list, so changes to the receive datapath remain expected. Any later RTL change must come with a failing bench
+run, sign-off check or review finding that it mends, named in its commit and in the run record, and must be
+laid out again before it counts. A change that moves the synthesized logic area by more than 2% also resizes
+the outline, which then has to be restated here.
