@@ -91,6 +91,8 @@ own-faults: check-floorplan-fault checks-faults
 test: check
 
 # whole sign-off from a clean checkout
+# A whole run needs about 31 GB at four jobs, which is what this machine holds beside nothing else.
+SIGNOFF_JOBS ?= 4
 signoff: final
-	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/cierzo
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cierzo
 	$(MAKE) own-checks
