@@ -91,7 +91,7 @@ own-faults: check-floorplan-fault checks-faults
 test: check
 
 # whole sign-off from a clean checkout
-# A whole run needs about 31 GB at four jobs, which is what this machine holds beside nothing else.
+# Four jobs kept run f7 within the 47 GB of this machine beside other work; more were not tried.
 SIGNOFF_JOBS ?= 4
 signoff: final
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cierzo
