@@ -696,6 +696,7 @@ module cierzo_tb;
     end
 
     tone_carriers();
+    discard_saturation();
   endtask
 
   // each carrier code sent and detected in the tone phase
@@ -730,8 +731,78 @@ module cierzo_tb;
 
     expect_read(pair_reg(0, PAIR_STATUS), {12'h0, cierzo_pkg::ACT_TONES}, "pair 0 stays in the tone phase",
                 16'h000F);
+
+    agc_range();
+
+    // STU-C symbol rate from SYMBOL_PERIOD
+    // 300 cycles also leaves the receiver more than 255 cycles without a transmit strobe.
+    symbol_rate(0, 98);
+    write(pair_reg(0, SYMBOL_PERIOD), 16'd300);
+    symbol_rate(0, 300);
     write(SOFT_RESET, 16'h0001);
     wait_soft_reset_done();
+  endtask
+
+  // AGC against a far tone far too quiet and then far too loud
+  // The AFE model applies no PGA gain, so the PGA code runs to the end of its range. With the signal below its
+  // aim, every fine gain update adds a positive error, so the gain may stop but never fall.
+  task automatic agc_range();
+    logic [15:0] agc;
+    logic [15:0] previous;
+    int falls = 0;
+    int wrong_code = 0;
+    write(pair_reg(0, STEP_TONES), 16'h0001);
+    line_gain[0] = 0.001;
+    wait_us(700.0);
+    read(pair_reg(0, 8'h14), previous);
+    for (int k = 0; k < 12 + no_unroll; k++) begin
+      wait_us(50.0);
+      read(pair_reg(0, 8'h14), agc);
+      if (agc[3:0] != 4'd15) wrong_code++;
+      if (agc[15:4] < previous[15:4]) begin
+        if (falls == 0) $display("AGC_STATUS %h after %h on a quiet line", agc, previous);
+        falls++;
+      end
+      previous = agc;
+    end
+    check(wrong_code == 0, "PGA code rises to 15 and stays on a quiet line",
+          $sformatf("%0d of 12 reads not 15", wrong_code));
+    check(falls == 0, "fine gain never falls on a quiet line",
+          $sformatf("%0d of 12 reads lower than the one before", falls));
+    line_gain[0] = 64.0;
+    wait_us(1400.0);
+    read(pair_reg(0, 8'h14), agc);
+    check(agc[3:0] == 4'd0, "PGA code falls to 0 on a loud line", $sformatf("AGC_STATUS %h", agc));
+    wait_us(100.0);
+    expect_read(pair_reg(0, 8'h14), 16'h0000, "PGA code stays at 0", 16'h000F);
+    line_gain[0] = 1.0;
+  endtask
+
+  // words the far end hears in 200 us against the period in clk_core cycles
+  task automatic symbol_rate(int pair, int period);
+    longint heard;
+    real expected;
+    wait_us(10.0);
+    heard = rx_count[pair];
+    wait_us(200.0);
+    heard = rx_count[pair] - heard;
+    expected = 200.0e3 / (period * clk_ns);
+    check(heard > expected - 2.0 && heard < expected + 2.0,
+          $sformatf("pair %0d sends one word every %0d clk_core cycles", pair, period),
+          $sformatf("%0d words in 200 us, expected %.1f", heard, expected));
+  endtask
+
+  // DISCARD_P0 saturates, then clears on read
+  task automatic discard_saturation();
+    logic [3:0] payload [$];
+    logic [15:0] data;
+    read(DISCARD_P0, data);
+    for (int k = 0; k < 256; k++) payload.push_back(4'(k));
+    for (int k = 0; k < 260 + no_unroll; k++) host.post_payload(0, payload);
+    while (host.send_queue.size() > 0) hclk_cycles(64);
+    wait_us(2.0);
+    expect_read(DISCARD_P0, 16'hFFFF, "DISCARD_P0 holds at FFFF after 66560 nibbles");
+    expect_read(DISCARD_P0, 16'd0, "DISCARD_P0 clears on read after saturating");
   endtask
 
   task automatic run_packets();
