@@ -140,3 +140,13 @@ extra_rules = false
 module = "host_regs"
 text = ["default: global_rdata"]
 reason = "the configuration decoder answers global addresses above SCRATCH (0x09) with status 2 and never strobes a global read for them, so the read mux sees only the ten listed addresses"
+
+[[coverage.exclude]]
+module = "tx_timing"
+text = ["since_strobe != 16'hFFFF"]
+reason = "the else arm needs since_strobe at FFFF without a strobe, but at FFFF the count has reached free_limit (at most FFFE) when unlocked and lost_limit (at most FFFF) when locked, so fire is always high there"
+
+[[coverage.exclude]]
+module = "rx_interp"
+text = ["fir_cut > 24'sd1048575", "fir_cut < -24'sd1048576"]
+reason = "each FIR sum is five exact products of a 14-bit sample and a fixed coefficient, and the largest coefficient magnitude sum (19742, the mu^2 set) times 8192 shifted right by 8 is 631744, inside the 21-bit clamp"
