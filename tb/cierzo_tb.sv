@@ -1161,6 +1161,33 @@ module cierzo_tb;
     $display("FIGURE payload_kbps %0d", int'($floor(slowest == 1e9 ? 0.0 : slowest)));
     check(slowest >= 5696.0 && slowest < 1e9, "payload rate of the slower pair", $sformatf("%.1f kb/s", slowest));
     check(host.protocol_errors == 0, "outbound packets well formed", host.last_protocol_error);
+    reset_into_payload_packet();
+  endtask
+
+  // soft reset of pair 0 aimed into one of its outbound payload packets
+  // Packets of pair 0 leave every eight symbols, and the write takes some 360 ns from its first nibble to the
+  // reset, so it is posted 200 ns before the next packet is due.
+  task automatic reset_into_payload_packet();
+    realtime first;
+    realtime period;
+    real aim_ns;
+    host_pkg::reply_t reply;
+    if (!$value$plusargs("aim_ns=%f", aim_ns)) aim_ns = -200.0;
+    @(posedge hclk iff (ho_start === 1'b1 && ho_data === 4'h8));
+    first = $realtime;
+    @(posedge hclk iff (ho_start === 1'b1 && ho_data === 4'h8));
+    period = $realtime - first;
+    #(period + aim_ns);
+    host.lock();
+    host.post_reg_write(SOFT_RESET, 16'h0001);
+    host.wait_reply(reply);
+    host.unlock();
+    check(reply.kind == 4'hC && reply.status == 0, "soft reset of pair 0 against its payload packet acknowledged",
+          $sformatf("reply %h status %0d", reply.kind, reply.status));
+    wait_soft_reset_done();
+    expect_read(pair_reg(0, PAIR_STATUS), 16'h0000, "pair 0 out of data mode after its soft reset", 16'h0020);
+    expect_read(pair_reg(1, PAIR_STATUS), 16'h0020, "pair 1 stays in data mode", 16'h0020);
+    check(host.protocol_errors == 0, "payload packet cut by a soft reset leaves whole", host.last_protocol_error);
   endtask
 
   task automatic run_isolation();
