@@ -132,22 +132,23 @@ module rx_agc
   logic [15:0]        eq_magnitude;
   logic signed [16:0] gain_error;
   logic signed [16:0] gain_change;
-  logic signed [19:0] gain_next;
+  logic signed [20:0] gain_next;
   logic [4:0]         gain_shift;
 
   assign eq_magnitude = eq_sample[15] ? 16'(-$signed(eq_sample)) : eq_sample;
   assign gain_error = EQ_TARGET - $signed({1'b0, eq_magnitude});
   assign gain_shift = 5'(step) + 5'd2;
   assign gain_change = gain_error >>> gain_shift;
-  assign gain_next = $signed({1'b0, fine_gain}) + 20'(gain_change);
+  // one bit above the gain's own range, so a step past the top clamps instead of wrapping negative
+  assign gain_next = $signed({2'b00, fine_gain}) + 21'(gain_change);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fine_gain <= GAIN_NOMINAL;
     end else if (agc_run && eq_sample_valid && !eq_sample_phase) begin
-      if (gain_next < GAIN_MIN) begin
+      if (gain_next < 21'(GAIN_MIN)) begin
         fine_gain <= 19'(GAIN_MIN);
-      end else if (gain_next > GAIN_MAX) begin
+      end else if (gain_next > 21'(GAIN_MAX)) begin
         fine_gain <= 19'(GAIN_MAX);
       end else begin
         fine_gain <= 19'(gain_next);
