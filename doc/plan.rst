@@ -428,9 +428,20 @@ Budgets
 RTL freeze
 ----------
 
-The RTL is frozen at commit ca8c2db. Its scan netlist sets the outline above, and every layout after it is
-judged against that die. The cold activation runs still fail at freeze, for the receive causes in the pending
+The RTL is frozen at commit ca8c2db. Its scan netlist sets the outline above, which the flow now reads from a
+committed file (``flow/outline.mk``) instead of deriving it from each netlist, so every layout after freeze is
+made on that die. The cold activation runs still fail at freeze, for the receive causes in the pending
 list, so changes to the receive datapath remain expected. Any later RTL change must come with a failing bench
 run, sign-off check or review finding that it mends, named in its commit and in the run record, and must be
 laid out again before it counts. A change that moves the synthesized logic area by more than 2% also resizes
 the outline, which then has to be restated here.
+
+.. list-table:: Changes after freeze
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ff37a70
+     - The AGC's fine gain sum is one bit wider, so a step past the top of the range clamps.
+     - The registers run's quiet-line check failed: the gain wrapped from the top of its range to its minimum.

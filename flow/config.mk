@@ -25,7 +25,7 @@ export CORNERS = slow fast
 export NUM_CORES = 8
 
 # floorplan
-# The outline comes from the synthesized netlist (outline.py), for 53% starting utilization of the L.
+# The outline is the one frozen with the RTL (outline.mk), for 53% starting utilization of the L.
 export FOOTPRINT_TCL = $(HOOKS)/pad_ring.tcl
 export MAKE_TRACKS = $(HOOKS)/tracks.tcl
 export FASTROUTE_TCL = $(HOOKS)/fastroute.tcl
@@ -91,5 +91,5 @@ export GND_NETS_VOLTAGES =
 export PRE_FINAL_REPORT_TCL = $(HOOKS)/extraction.tcl
 export POST_FINAL_REPORT_TCL = $(HOOKS)/final.tcl
 
-# outline, written by the flow from the netlist
-include $(CIERZO_BUILD)/outline.mk
+# outline, frozen with the RTL
+include $(FLOW_DIR)outline.mk

@@ -65,7 +65,7 @@ $(CIERZO_BUILD)/synth.v: $(CIERZO_BUILD)/synth.sum $(CIERZO_BUILD)/views/sg13g2_
 floorplan: $(CIERZO_BUILD)/floorplan.def
 
 $(CIERZO_BUILD)/floorplan.sum: $(CIERZO_BUILD)/synth.v cierzo-always
-	$(call content_sum,$(CIERZO_LAYOUT_INPUTS) $(CIERZO_BUILD)/outline.mk)
+	$(call content_sum,$(CIERZO_LAYOUT_INPUTS) $(CIERZO_FLOW)outline.mk)
 
 $(CIERZO_BUILD)/floorplan.def: $(CIERZO_BUILD)/floorplan.sum
 	rm -rf $(CIERZO_RESULTS) $(CIERZO_LOGS)
