@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it, each working concrete cases through
-the requirements and the plan. A second reading later added five cases (S1 to S5). Every finding below has a
-test or a run that covers it. The last column gives the test and its result on the current commit.
+The plan's design review worked concrete cases through the requirements and the plan and found R1 to R10. A
+second reading added five cases (S1 to S5). Every finding below has a test or a run that covers it. The last
+column gives the test and its result on the frozen RTL with the bench of commit ff37a70.
 
 .. list-table::
    :header-rows: 1
@@ -30,24 +30,26 @@ test or a run that covers it. The last column gives the test and its result on t
      - Per-pair payload FIFOs and a separate configuration FIFO; the hclk side decodes headers and discards
        payload for a pair in reset or out of data mode; accesses to a pair in reset complete at once with status
        1; the soft reset clears both sides of the pair's FIFOs; a strobe watchdog takes a pair out of data mode.
-     - bench runs ``resets`` (pass) and ``isolation`` (fails on pair 0's receive bit errors; its pair 1 fault, counter and reachability checks pass)
+     - bench runs ``resets``, from reset and from a random start state, and ``isolation`` (all pass)
    * - R3
      - With both ends taking transmit timing from their receivers nothing held the symbol rate.
      - high
      - Host-set role: STU-C transmits on its own symbol counter, STU-R locks to its receive timing and trains
        echo last.
-     - bench runs ``cold_c`` and ``cold_r`` with 50 ppm offset (both fail: activation stays in the exchange phase)
+     - bench runs ``cold_c`` and ``cold_r`` with 50 ppm offset. Both reach data mode with the chip-to-far-end
+       direction bit-exact, so the symbol rate holds. Both fail on the far-end-to-chip direction, for the
+       equalizer and echo causes in the pending list.
    * - R4
      - No G.994.1 tone source, so two cierzo ends never start.
      - high
      - Tone and DPSK generator in the transmit path, DPSK recovery in the tone detector, message bits through
        host registers.
-     - bench run ``handshake`` (pass)
+     - bench run ``handshake`` (pass, with the tone flag's release and the DPSK bits after plain carrier)
    * - R5
      - No descrambler and no modulo fold, so payload and data-mode decisions were wrong.
      - medium
      - Self-synchronizing descrambler after the trellis decoder and a modulo-2M fold ahead of the slicer.
-     - bench run ``workload`` (transmit direction bit-exact; receive direction aligned with bit errors left)
+     - bench run ``workload`` (pass: bit-exact both ways, 5714 kbit/s on the slower pair)
    * - R6
      - Write-backs land D cycles after their reads, so host accesses granted right after the reads overlapped
        the pass's write-back tail.
@@ -60,7 +62,7 @@ test or a run that covers it. The last column gives the test and its result on t
      - medium
      - Every AFE-bound output is forced to its reset value in test mode; the shift constraints set case analysis
        on ``test_mode``.
-     - sign-off timing and crossings in mode ``shift``; the scan shift simulation (``make scan-sim``, pass: AFE pins constant over every shift)
+     - sign-off timing and crossings in mode ``shift``; the scan shift simulation (``make scan-sim scan-sim-final``, on the placed and the routed netlists, pass: AFE pins constant over every shift)
    * - R8
      - A warm restart after a torn save pass, or after power-up, copied a mixed or random set.
      - medium
@@ -73,7 +75,7 @@ test or a run that covers it. The last column gives the test and its result on t
      - medium
      - Not taken: the plan's figure is the density of the digital L, which the placer sees. Both figures are
        reported.
-     - ``scripts/check_floorplan.py`` on the placed design (55% by the plan, 58% over the whole core)
+     - ``scripts/check_floorplan.py`` on the placed design (run f9: 53.1% by the plan, 56.3% over the whole core)
    * - R10
      - ECHO_TAPS barely moves the cell count (about 24 cells a tap).
      - low
@@ -91,14 +93,14 @@ test or a run that covers it. The last column gives the test and its result on t
      - high
      - The transmit strobe is scheduled from the NCO's fractional phase, converted to clk_core cycles, so
        strobes are evenly spaced to within one cycle.
-     - transmit unit bench (500 locked strobes 97 to 99 cycles apart with the far end 100 ppm off); bench run ``cold_r`` (fails, see R3)
+     - transmit unit bench (500 locked strobes 97 to 99 cycles apart with the far end 100 ppm off); bench run ``cold_r`` (fails on the receive direction, see R3)
    * - S3
      - During STU-C echo training nothing steered the receive NCO, so with 50 ppm offset the sampling phase
        slipped against the transmitted symbols.
      - medium
      - Until far-end timing acquisition starts, the receive NCO is steered from the phase of the transmit symbol
        counter.
-     - receive loop bench (boundary within 1.3 cycles of a fixed point while steered); bench run ``cold_c`` (fails, see R3)
+     - receive loop bench (boundary within 1.3 cycles of a fixed point while steered); bench run ``cold_c`` (fails on the receive direction, see R3)
    * - S4
      - Payload taken with ``hi_ready`` high was discarded when a data-mode pair's FIFO was full.
      - medium
@@ -110,4 +112,4 @@ test or a run that covers it. The last column gives the test and its result on t
      - medium
      - Every cold start writes zero to both halves of ``dfe`` words 0 to 63 before equalizer training, and the
        DFE sum is held at zero until that is done.
-     - equalizer unit bench (the clear pass zeroes words 0 to 63); bench run ``cold_c`` from random start state (fails, see R3)
+     - equalizer unit bench (the clear pass zeroes words 0 to 63); bench run ``cold_c`` from random start state (fails on the receive direction, see R3)
