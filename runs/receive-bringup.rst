@@ -397,3 +397,125 @@ tone detector's reversal level, registered a step ahead after this synthesis to 
      - 103,654
      - 18,772
      - 1.40 ns
+
+Cold start: sampling instant held through the exchange
+------------------------------------------------------
+
+We logged the sampling instant and the slicer error every 128 symbols of pair 0, with a probe bound into a
+private build of the bench. In the cold STU-C run the far end is loop timed, so the instant's delay from our own
+transmit strobe is the instant against the far end's symbols up to a constant. The table gives that delay as a
+fraction of a symbol, against an arbitrary zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cold STU-C, pair 0
+     - instant, before
+     - integrator, before
+     - instant, held
+     - integrator, held
+     - slicer error, rms
+   * - timing phase, end
+     - 0.26
+     - -5988
+     - 0.26
+     - -5988
+     - 3642
+   * - equalizer training
+     - 0.18 to 0.15
+     - -12,436 to -4023
+     - 0.18 to 0.15
+     - -12,436 to -4023
+     - 4205 to 1338
+   * - exchange, to the far end's frame
+     - 0.15 to 0.97
+     - -7825 to -8877
+     - 0.143 to 0.149
+     - -4863 to -3331
+     - 529 to 145
+   * - exchange, after the frame
+     - 0.96 to 0.85, then 1.21
+     - -6280 to +24,167
+     - 0.149
+     - -3371 to -3295
+     - 263 to 417, then 4300 to 5150
+   * - data mode
+     - 1.15 to 1.14
+     - -5286 to -4211
+     - 0.151 to 0.159
+     - -2989 to -2547
+     - 533 to 613, held 578 to 592
+
+The Gardner detector gets almost nothing from the exchange frames, whose taps beyond the first few are runs of
+one level. The loop then coasted on an integrator some 5,000 units below the frequency that keeps the instant
+still (with the loop stopped in the exchange the instant walked 0.019 symbol every 128 symbols at -8647). Over
+the exchange it drifted 0.3 symbol, and once the far end's precoded data arrived the detector pulled it on to
+the next symbol's peak, a whole symbol from where the equalizer had trained. The narrow data gear from the
+equalizer training on did not help (the instant walked as far, and 657 of 1701 bits differed).
+
+A cold STU-C now learns the instant's delay from the transmit strobe in the equalizer training and steers to it
+through the exchange (commit d354816, with the delay registered first in 997360e). The instant then stays within 0.001 symbol and the integrator settles at
+the value that data mode finds. The data-mode slicer error does not change, though, so the instant is not what
+limits the cold runs. The bench's verdict changes from 378 of 1069 bits differing to the payload not being
+found, both on the same error level.
+
+We also correlated the data-mode slicer error of the held run with the far end's 160 latest precoded words,
+over 500 symbols. The slicer input gives 0.63 at the main lag, which confirms the alignment, but the error stays
+below 0.12 at every lag, and the squares of all 160 correlations add up to 0.27 where noise alone gives 0.32. In
+the warm workload run every lag stays below 0.04 over 2048 symbols. The far end's signal is therefore equalized
+to within the noise of this estimate, and the precoder taps miss no part of the line's response within 160
+symbols. The excess error is not linear in the far end's signal. Its distribution is close to Gaussian (30 % of
+the symbols beyond 700 against 23 % for a Gaussian of the same rms), so it does not come from occasional wrong
+folds either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - sign-off bench check
+     - 13 of 15, cold_c and cold_r fail as before
+   * - workload
+     - ``FIGURE pass_cycles 64``, ``FIGURE payload_kbps 5714``
+   * - unit benches
+     - all ten pass
+   * - loop bench
+     - ``FIGURE loop_cycles 15``, held instant 24.0 to 25.2 cycles after a learned 23.9
+
+The loop bench's new check fails with the hold input left low (the instant coasts to 26.8 to 35.8 cycles).
+Synthesis of the merged RTL before and after the two commits gives the counts below (the synthesis step's own
+estimate). The 94 new registers are the learned delay, its offset, the registered delay and two sequencer flags
+a pair. The latest path before was in the trellis decoder's metric compare; in the last record it ran from the
+NCO phase register to the steering error, which the registered delay now cuts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - registers
+     - estimated clock shortfall
+     - worst slack, ideal wires
+     - total negative slack
+   * - ab9d0d8
+     - 103,772
+     - 18,816
+     - 1.53 ns
+     - -1.92 ns
+     - -1700 ns
+   * - 997360e
+     - 104,452
+     - 18,910
+     - 1.03 ns
+     - -1.57 ns
+     - -1346 ns
+
+What is left
+~~~~~~~~~~~~
+
+Both cold runs still fail. The same correlation against our own 160 latest transmit words, as the far end
+receives them, adds up to 0.28 against the noise's 0.32, so no echo is left either. The cold STU-C error is thus
+neither the instant, nor the far end's signal, nor the echo, and it is not linear in either signal's words. What
+is left is a source that is not linear in them, such as the modulo of the precoder against the fold, the taps'
+movement within the data window or the chip's DFE in data mode, and none of these has been measured. The phase-1 echo taps of the cold STU-R run still have no error while the far end talks, and a cold
+STU-R has no instant to hold against its own strobe, since that strobe follows the receive NCO.
