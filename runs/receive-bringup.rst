@@ -515,7 +515,8 @@ What is left
 
 Both cold runs still fail. The same correlation against our own 160 latest transmit words, as the far end
 receives them, adds up to 0.28 against the noise's 0.32, so no echo is left either. The cold STU-C error is thus
-neither the instant, nor the far end's signal, nor the echo, and it is not linear in either signal's words. What
-is left is a source that is not linear in them, such as the modulo of the precoder against the fold, the taps'
-movement within the data window or the chip's DFE in data mode, and none of these has been measured. The phase-1 echo taps of the cold STU-R run still have no error while the far end talks, and a cold
+neither the instant, nor the far end's signal, nor the echo, and it is not linear in either signal's words. Holding the
+DFE or the FFE through data mode leaves the error at 578 to 592 and 571 to 590 rms, so the taps' movement in the
+data window is not the cause either. What is left is a source that is not linear in the two signals, such as the
+precoder's modulo against the slicer's fold or the data-mode feedback path, and neither has been measured. The phase-1 echo taps of the cold STU-R run still have no error while the far end talks, and a cold
 STU-R has no instant to hold against its own strobe, since that strobe follows the receive NCO.
