@@ -454,8 +454,8 @@ the next symbol's peak, a whole symbol from where the equalizer had trained. The
 equalizer training on did not help (the instant walked as far, and 657 of 1701 bits differed).
 
 A cold STU-C now learns the instant's delay from the transmit strobe in the equalizer training and steers to it
-through the exchange (commit d354816, with the delay registered first in 997360e). The instant then stays within 0.001 symbol and the integrator settles at
-the value that data mode finds. The data-mode slicer error does not change, though, so the instant is not what
+through the exchange (commits d354816 and 997360e on the ``receive`` branch). The instant then stays within 0.001
+symbol and the integrator settles at the value that data mode finds. The data-mode slicer error does not change, though, so the instant is not what
 limits the cold runs. The bench's verdict changes from 378 of 1069 bits differing to the payload not being
 found, both on the same error level.
 
@@ -520,3 +520,7 @@ DFE or the FFE through data mode leaves the error at 578 to 592 and 571 to 590 r
 data window is not the cause either. What is left is a source that is not linear in the two signals, such as the
 precoder's modulo against the slicer's fold or the data-mode feedback path, and neither has been measured. The phase-1 echo taps of the cold STU-R run still have no error while the far end talks, and a cold
 STU-R has no instant to hold against its own strobe, since that strobe follows the receive NCO.
+
+The hold mends no failing run, so by the plan's freeze rule it was not taken into the frozen RTL. Its two
+commits stay on the ``receive`` branch for the next receive work, with the learned-instant check of the loop
+bench that goes with them.

@@ -8,40 +8,43 @@ named `cierzo` (top module `cierzo_chip`).
 
 ![routed layout](doc/cierzo_routed.png)
 
-The picture is the routed layout of run f2 (`runs/first-signoff.rst`); run f3 is recorded in `runs/signoff.csv`.
+The picture is the routed layout of run f9 (`runs/second-signoff.rst`), the frozen RTL on its 53% outline.
 
 ## State
 
-The design is **not signed off**. Its latest whole sign-off run (f3, `runs/signoff.csv`) judged a layout routed
-with no router marker, on the RTL of commit 1e8af39 and the flow of commit bb86b9d: slack, clocks, equivalence,
-RTL comparison, LVS, antennas, structure, placement, grid, macros, corners and constraints pass. The RTL has moved
-on since (the receive datapath of the `receive` merge, after which the workload and isolation runs pass), and that
-RTL has not been laid out yet. The list of misses, each with its figure, is `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit ca8c2db (see the plan's RTL freeze section, which
+lists the one change since). Run f9 laid out the frozen RTL on the outline that gives 53% starting utilization,
+a die of 3039 x 3039 um (9,235,521 um2), and took it through the whole sign-off. Its figures below come from
+commit ab9d0d8 (the frozen RTL with the bench of that day). The list of misses, each with its figure, is
+`signoff/pending`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clk_core setup, slow 1.08 V 125 C, 5% OCV | 7.142 ns, no negative slack | +0.089 ns | f3 |
-| hold, all corners | no negative slack | +0.076 ns | f3 |
-| placed setup (trial netlist target) | no worse than -0.36 ns | +0.48 ns | f3 placement |
-| starting utilization | 53% of the L | 54.4% after placement and repair | f3 |
-| die area | outline at 53% | 8,696,601 um2 (2949 x 2949 um) | f3 |
-| cells | about 34,000 | 93,631 synthesized (the locked limit allows 102,000) | f3 |
+| clk_core setup, slow 1.08 V 125 C, 5% OCV | 7.142 ns, no negative slack | SETUP_F9 | f9 |
+| hold, all corners | no negative slack | HOLD_F9 | f9 |
+| starting utilization | 53% of the L | 53.1% after placement (56.3% over the whole core) | f9 |
+| die area | outline at 53% | 9,235,521 um2 (3039 x 3039 um) | f9 |
+| cells | about 34,000 | CELLS_F9 | f9 |
 | timing loop | at most 16 clk_core cycles | 15 | `make loop` |
-| pass length | at most 64 cycles | 64 (`FIGURE pass_cycles`) | bench |
-| payload | 5696 kbit/s a pair, bit-exact | 5715 kbit/s, bit-exact both ways (workload run) | bench on the current RTL |
-| cold activation, both roles | data mode, bit-exact | data mode reached, far-end payload not found | bench on the current RTL |
-| routing | no marker, no open or short | 0 router markers; the check stops on the analog ports' terminals | f3 |
-| density | kit's global and window rules | GatPoly 10.6% (15%), Activ windows over the AFE under 25% | f3 |
-| IR drop, power | 3% per rail | not judged: the netlist simulations fail (see `signoff/pending`) | f3 |
+| pass length | at most 64 cycles | 64 (`FIGURE pass_cycles`) | f9 bench |
+| payload | 5696 kbit/s a pair, bit-exact | 5714 kbit/s, bit-exact both ways (workload run) | f9 bench |
+| cold activation, both roles | data mode, bit-exact | data mode reached, chip to far end bit-exact, far end to chip not | f9 bench |
+| scan | four balanced chains, AFE pins still in shift | 4 x 4704 flops, shifted intact on the routed netlist, AFE pins still | f9, `make scan-sim-final` |
+| routing | no marker, no open or short | 0 router markers, LVS clean; 37 ports on their TopMetal2 bond pads | f9 |
+| density | kit's global and window rules | every global density met; 14 window markers over the AFE black box | f9 |
+| IR drop, power | 3% per rail | not judged: the netlist simulations fail on the sign-off's analog pad model | f9 |
+| coverage | 90% of lines and branches | not measured by sign-off while the cold runs fail; 92% of lines and branches on the passing runs (the simulator's own count) | bench |
 
-Closed: the specification, interface and review table (doc/), the whole RTL at full size, the AFE views, the
-reference model, the top testbench (nine of eleven runs pass) and ten unit benches, constraints for both modes,
-and the flow to a routed, filled and sealed GDS with scan, clock trees and shift-mode hold repair.
+Closed: the specification, interface and review table (doc/), the whole RTL at full size, frozen, the AFE
+views, the reference model, the top testbench (eleven runs, nine pass) and ten unit benches, constraints for
+both modes, and the flow from a clean checkout to a routed, filled and sealed GDS with scan, clock trees,
+antenna and shift-mode hold repair. Slack, clocks, crossings, equivalence, RTL comparison, LVS, antennas,
+parasitics, electrical limits, structure, placement, grid, macros, corners and constraints pass at sign-off.
 
-Open: the cold activations, coverage and mutants (they need every bench run to pass), the netlist simulations
-(the sign-off's analog pad model), the analog nets' extraction and the analog port terminals, GatPoly and
-window density (the fill script since meets GatPoly and Metal2 globally, not yet judged by sign-off), a layout
-of the current RTL, and RTL freeze.
+Open: the cold activations' receive direction (equalizer convergence and, for STU-R, the echo canceller's second
+phase), and with them sign-off's coverage and mutants, which need every run to pass; the netlist simulations,
+power and IR drop, which the sign-off's model of the analog pad stops (a tool fault, see `signoff/pending`); the
+density windows over the AFE, which has no layout; and the locked top layer, which the bond pads exceed.
 
 ## Use
 
@@ -52,12 +55,14 @@ The test command, which CI runs, is
 It runs the sign-off tool's lock, design and bench checks, the unit and timing-loop benches, synthesis and the
 flow through placement, the equivalence check of the placed netlist against the RTL, the scan shift and
 four-state reset simulations, the tool's early sign-off on the placed DEF, the floorplan and AFE checks, and each
-own check on its fault case. It takes about ten minutes here. `make final` continues to the GDS (`make final
-CIERZO_DIRTY=1` lets an overflowing route through, as run f2 did), and `make signoff` runs the whole sign-off.
-`make help` lists the other targets.
+own check on its fault case. It took six minutes on 8 threads here. `make final` continues to the GDS in about
+eleven minutes, and `make signoff` runs the whole sign-off (about an hour at four jobs) and then the own checks
+on the final layout: equivalence, scan shift on the placed and routed netlists, reset, the IR drop at the AFE's
+supply pins, the clock report and the AFE checks. `make help` lists the other targets.
 
 The project needs the installed sign-off command `signoff` (its verdict is the sign-off), the IHP SG13G2 kit in
-`$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Verilator and Python 3 with NumPy. The
+`$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3 with NumPy, and ImageMagick for
+the picture above. The
 synthesis, layout, simulation and equivalence tools and the steps each runs are listed in `tools/README.rst`.
 
 ## Layout of the repository
