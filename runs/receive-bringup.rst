@@ -454,7 +454,7 @@ the next symbol's peak, a whole symbol from where the equalizer had trained. The
 equalizer training on did not help (the instant walked as far, and 657 of 1701 bits differed).
 
 A cold STU-C now learns the instant's delay from the transmit strobe in the equalizer training and steers to it
-through the exchange (commits d354816 and 997360e on the ``receive`` branch). The instant then stays within 0.001
+through the exchange (commits d354816 and 997360e, on a side branch that was not merged). The instant then stays within 0.001
 symbol and the integrator settles at the value that data mode finds. The data-mode slicer error does not change, though, so the instant is not what
 limits the cold runs. The bench's verdict changes from 378 of 1069 bits differing to the payload not being
 found, both on the same error level.
@@ -521,6 +521,6 @@ data window is not the cause either. What is left is a source that is not linear
 precoder's modulo against the slicer's fold or the data-mode feedback path, and neither has been measured. The phase-1 echo taps of the cold STU-R run still have no error while the far end talks, and a cold
 STU-R has no instant to hold against its own strobe, since that strobe follows the receive NCO.
 
-The hold mends no failing run, so by the plan's freeze rule it was not taken into the frozen RTL. Its two
-commits stay on the ``receive`` branch for the next receive work, with the learned-instant check of the loop
-bench that goes with them.
+The hold mends no failing run, so by the plan's freeze rule it was not taken into the frozen RTL, and neither
+was the learned-instant check of the loop bench that went with it. The measurements above stand for the next
+receive work.
