@@ -107,3 +107,23 @@ has a short record beside this table.
      - not run
      -
      - second-signoff
+   * - f9
+     - ab9d0d8
+     - GDS, whole sign-off, frozen RTL
+     - +0.005
+     - 0
+     - +0.086
+     - 0
+     - 12 (density windows over the AFE)
+     - 2,107,992 (cells)
+     - second-signoff
+   * - f10
+     - 744d2c5
+     - GDS, whole sign-off, frozen RTL with the AGC clamp, frozen outline
+     - +0.535
+     - 0
+     - +0.061
+     - 0
+     - 13 (density windows over the AFE)
+     - 2,117,144 (cells)
+     - second-signoff

@@ -117,3 +117,74 @@ keep-out, no net over the AFE, 16 analog pins on their own pads). The clock repo
 
 The SRAM clock pins arrive within 0.19 ns of the registers' mean at the slow corner. The earliest clk_core
 registers, at the same arrival as the afe_clk tree, were not traced in this run. Sign-off's clock group passes.
+
+Runs f9 and f10: the frozen RTL
+-------------------------------
+
+Run f9 is the layout of commit ab9d0d8, the RTL frozen at ca8c2db (tone detector and echo canceller fixes of the
+third bring-up), on the outline that the outline script derives from its scan netlist for 53%: 3039 um square.
+Run f10 is the layout of commit 744d2c5, which adds the one change after freeze (the AGC's fine gain clamp,
+found by the registers run's new quiet-line check) and reads the outline from the committed file written from
+run f9's netlist. Both went through the whole sign-off with ``--record``, and ``runs/signoff.csv`` holds run f10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - f9
+     - f10
+   * - synthesized cells (sign-off's count, buffers and ties aside)
+     - 103,738 (98,001)
+     - 103,468 (99,228)
+   * - starting utilization, by the plan / over the whole core
+     - 53.1% / 56.3%
+     - 53.1% / 56.4%
+   * - flow setup WNS, slow / hold WNS, slow and fast
+     - +0.181 / +0.232, +0.087 ns
+     - +0.580 / +0.187, +0.091 ns
+   * - sign-off setup / hold slack
+     - +0.005 / +0.086 ns
+     - +0.535 / +0.061 ns
+   * - worst setup path at sign-off
+     - pair 0 DFE pass read word to the precoder multiplier
+     - AFE receive data of pair 0 into its sample register
+   * - wire length
+     - 5.72 m
+     - 5.58 m
+   * - DRC markers (all density windows over the AFE)
+     - 12
+     - 13
+   * - bench
+     - 13 of 15 items (cold_c, cold_r fail)
+     - 13 of 15 items (cold_c, cold_r fail)
+
+In both runs lock, design, size, structure, equiv, crossings, antenna, placement, grid, parasitics, electrical,
+slack, corners, macros, constrained, clocks, exceptions, sdc, LVS, rtl and goals pass (21 groups). Open are
+bench, coverage and mutants (the cold runs), gatesim, power and IR (the sign-off's analog pad model, as in run
+f7), routing (top layer only) and DRC (the windows over the AFE). Run f9's sign-off slack of +0.005 ns against
+the flow's +0.181 ns was within margin by chance. Run f10 has the same RTL but for the AGC clamp, and its worst
+path moved to the AFE receive data, which the AFE's 11 ns output budget sets, with half a nanosecond to spare.
+
+Both runs end on the record group, which failed only on its stale pending row:
+
+::
+
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row cierzo:record: remove the row
+            note: 14 figures were written to runs/signoff.csv, not compared
+
+The row is removed since. The sign-off reads the pending list at its start, so run f10's verdict (SIGNOFF FAIL,
+on record alone) was not taken again with the list as it now stands, which would give SIGNOFF OPEN.
+
+Own checks on run f10: the scan shift on the routed netlist passes (four chains of 4704 flops, 65 bits compared
+a chain, none wrong, AFE pins still over 4768 shifts), the final AFE check passes, and the IR drop check at the
+AFE's supply pins fails as it must with no voltage file from the sign-off. The clock report:
+
+::
+
+    clock      sinks        count  earliest      mean    latest    spread
+    clk_core   registers    18818     0.932     4.183     4.416     3.484
+               macros          12     4.116     4.175     4.244     0.128
+    afe_clk    registers       77     0.932     1.037     1.051     0.118
+    hclk       registers     1200     3.249     3.333     3.366     0.117
+
