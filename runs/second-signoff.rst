@@ -161,9 +161,10 @@ run f9's netlist. Both went through the whole sign-off with ``--record``, and ``
 In both runs lock, design, size, structure, equiv, crossings, antenna, placement, grid, parasitics, electrical,
 slack, corners, macros, constrained, clocks, exceptions, sdc, LVS, rtl and goals pass (21 groups). Open are
 bench, coverage and mutants (the cold runs), gatesim, power and IR (the sign-off's analog pad model, as in run
-f7), routing (top layer only) and DRC (the windows over the AFE). Run f9's sign-off slack of +0.005 ns against
-the flow's +0.181 ns was within margin by chance. Run f10 has the same RTL but for the AGC clamp, and its worst
-path moved to the AFE receive data, which the AFE's 11 ns output budget sets, with half a nanosecond to spare.
+f7), routing (top layer only) and DRC (the windows over the AFE). Run f9's sign-off setup slack was only +0.005 ns,
+0.18 ns below the flow's own figure, on a pass-engine multiplier path. Run f10 has the same RTL but for the AGC
+clamp, and there that path has more slack than the AFE receive data, which the AFE's 11 ns output budget sets and
+which now binds with half a nanosecond to spare. The difference between the two placements was not analysed.
 
 Both runs end on the record group, which failed only on its stale pending row:
 
