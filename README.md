@@ -8,38 +8,41 @@ named `cierzo` (top module `cierzo_chip`).
 
 ![routed layout](doc/cierzo_routed.png)
 
-The picture is the routed layout of run f9 (`runs/second-signoff.rst`), the frozen RTL on its 53% outline.
+The picture is the routed layout of run f10 (`runs/second-signoff.rst`), the frozen RTL on its 53% outline.
 
 ## State
 
 The design is **not signed off**. The RTL is frozen at commit ca8c2db (see the plan's RTL freeze section, which
-lists the one change since). Run f9 laid out the frozen RTL on the outline that gives 53% starting utilization,
-a die of 3039 x 3039 um (9,235,521 um2), and took it through the whole sign-off. Its figures below come from
-commit ab9d0d8 (the frozen RTL with the bench of that day). The list of misses, each with its figure, is
-`signoff/pending`.
+lists the one change since, the AGC clamp of ff37a70). The outline that gives 53% starting utilization on the
+frozen scan netlist is a die of 3039 x 3039 um (9,235,521 um2), committed in `flow/outline.mk`. Run f10 laid out
+commit 744d2c5 on it and took it through the whole sign-off; the figures below come from that run, and
+`runs/signoff.csv` holds them. Its verdict was SIGNOFF FAIL on one item alone, a stale pending row for the record
+group, removed since (commit 2efbaae); every other miss is on the pending list, `signoff/pending`, with its
+figure.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clk_core setup, slow 1.08 V 125 C, 5% OCV | 7.142 ns, no negative slack | SETUP_F9 | f9 |
-| hold, all corners | no negative slack | HOLD_F9 | f9 |
-| starting utilization | 53% of the L | 53.1% after placement (56.3% over the whole core) | f9 |
-| die area | outline at 53% | 9,235,521 um2 (3039 x 3039 um) | f9 |
-| cells | about 34,000 | CELLS_F9 | f9 |
+| clk_core setup, slow 1.08 V 125 C, 5% OCV | 7.142 ns, no negative slack | +0.535 ns (both modes) | f10 |
+| hold, all corners | no negative slack | +0.061 ns (fast corner) | f10 |
+| starting utilization | 53% of the L | 53.1% after placement (56.4% over the whole core) | f10 |
+| die area | outline at 53% | 9,235,521 um2 (3039 x 3039 um) | f9 outline, f10 |
+| cells | about 34,000 | 103,468 synthesized, 99,228 without buffers and ties (the locked limit allows 102,000) | f10 |
 | timing loop | at most 16 clk_core cycles | 15 | `make loop` |
-| pass length | at most 64 cycles | 64 (`FIGURE pass_cycles`) | f9 bench |
-| payload | 5696 kbit/s a pair, bit-exact | 5714 kbit/s, bit-exact both ways (workload run) | f9 bench |
-| cold activation, both roles | data mode, bit-exact | data mode reached, chip to far end bit-exact, far end to chip not | f9 bench |
-| scan | four balanced chains, AFE pins still in shift | 4 x 4704 flops, shifted intact on the routed netlist, AFE pins still | f9, `make scan-sim-final` |
-| routing | no marker, no open or short | 0 router markers, LVS clean; 37 ports on their TopMetal2 bond pads | f9 |
-| density | kit's global and window rules | every global density met; 14 window markers over the AFE black box | f9 |
-| IR drop, power | 3% per rail | not judged: the netlist simulations fail on the sign-off's analog pad model | f9 |
-| coverage | 90% of lines and branches | not measured by sign-off while the cold runs fail; 92% of lines and branches on the passing runs (the simulator's own count) | bench |
+| pass length | at most 64 cycles | 64 (`FIGURE pass_cycles`) | f10 bench |
+| payload | 5696 kbit/s a pair, bit-exact | 5714 kbit/s, bit-exact both ways (workload run) | f10 bench |
+| cold activation, both roles | data mode, bit-exact | data mode reached, chip to far end bit-exact, far end to chip not | f10 bench |
+| scan | four balanced chains, AFE pins still in shift | 4 x 4704 flops, shifted intact on the routed netlist, AFE pins still | f10, `make scan-sim-final` |
+| routing | no marker, no open or short | 0 router markers, LVS clean; 37 ports on their TopMetal2 bond pads | f10 |
+| density | kit's global and window rules | every global density met; 13 window markers over the AFE black box | f10 |
+| IR drop, power | 3% per rail | not judged: the netlist simulations fail on the sign-off's analog pad model | f10 |
+| coverage | 90% of lines and branches | not measured by sign-off while the cold runs fail; 91.5% of lines and 92.1% of branches on eight passing runs (the simulator's own count) | bench |
 
 Closed: the specification, interface and review table (doc/), the whole RTL at full size, frozen, the AFE
-views, the reference model, the top testbench (eleven runs, nine pass) and ten unit benches, constraints for
+views, the reference model, the top testbench (eleven runs, nine pass, 24 s together) and ten unit benches, constraints for
 both modes, and the flow from a clean checkout to a routed, filled and sealed GDS with scan, clock trees,
 antenna and shift-mode hold repair. Slack, clocks, crossings, equivalence, RTL comparison, LVS, antennas,
-parasitics, electrical limits, structure, placement, grid, macros, corners and constraints pass at sign-off.
+parasitics, electrical limits, structure, placement, grid, macros, corners, constraints and goals pass at
+sign-off (21 groups in run f10).
 
 Open: the cold activations' receive direction (equalizer convergence and, for STU-R, the echo canceller's second
 phase), and with them sign-off's coverage and mutants, which need every run to pass; the netlist simulations,
