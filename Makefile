@@ -18,9 +18,11 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 .PHONY: help test check signoff views cases lint loop unit design-check early own-faults afe-placed
 
 help:
-	@echo "make test       what CI runs: lock, design, bench and mutants, loop bench, flow to placement,"
-	@echo "                equivalence, early sign-off and the floorplan check"
-	@echo "make signoff    every level from a clean checkout to GDS, then the whole sign-off"
+	@echo "make test       what CI runs: lock, design and bench, unit and loop benches, flow to placement,"
+	@echo "                equivalence, scan and reset simulations, early sign-off, floorplan and AFE checks"
+	@echo "make final      the flow on to the merged GDS"
+	@echo "make signoff    every level from a clean checkout to GDS, the whole sign-off, then the own checks"
+	@echo "make doc-picture  the README's layout picture from the final layout"
 	@echo "make views      regenerate the AFE Liberty views"
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make loop       timing-loop unit bench"
