@@ -1,13 +1,17 @@
 // Coefficient exchange of one pair. The transmit side reads the local DFE taps
 // (words 0 to 63 of the DFE RAM) one word ahead of the bit stream, rounds each
-// tap to 10 bits and sends the frame of sync word and 128 taps over and over.
-// The receive side finds the far end's sync word, writes its taps back at full
+// tap to 10 bits and sends the frame of sync word and 128 taps over and over;
+// the transmit path scrambles the frame bits with the 2-PAM training scrambler.
+// The receive side descrambles the training decisions with the far end's
+// polynomial, finds the far end's sync word, writes its taps back at full
 // scale into words 64 to 127 and accepts the frame once the next sync follows.
 module act_exchange
   import cierzo_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
+
+  input  logic        role,
 
   input  logic        active,
   output logic        rx_done,
@@ -78,6 +82,8 @@ module act_exchange
   logic        need_word;
 
   // receive side
+  logic [22:0] rx_line;
+  logic        rx_plain;
   rx_state_t   rx_state;
   logic [14:0] rx_window;
   logic [15:0] rx_window_next;
@@ -159,10 +165,23 @@ module act_exchange
     end
   end
 
+  // Self-synchronizing descrambler of the training decisions. It runs in every training phase, so it is in
+  // step when the far end's first frame begins. STU-C receives the STU-R polynomial (taps 5 and 23), STU-R the
+  // STU-C one (taps 18 and 23).
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_line <= '0;
+    end else if (rx_bit_valid) begin
+      rx_line <= {rx_line[21:0], rx_bit};
+    end
+  end
+
+  assign rx_plain = rx_bit ^ (role ? rx_line[17] : rx_line[4]) ^ rx_line[22];
+
   // frame receiver
-  assign rx_window_next = {rx_window[14:0], rx_bit};
+  assign rx_window_next = {rx_window[14:0], rx_plain};
   assign rx_sync_match = (rx_window_next == SYNC_WORD);
-  assign rx_pair_next = {rx_pair[18:0], rx_bit};
+  assign rx_pair_next = {rx_pair[18:0], rx_plain};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

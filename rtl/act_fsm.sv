@@ -27,6 +27,7 @@ module act_fsm
   input  logic              converged_valid,
   input  logic              exchange_rx_done,
   input  logic              exchange_tx_done,
+  input  logic              far_data,
 
   output logic [3:0]        state,
   output logic              echo_cleared,
@@ -44,6 +45,7 @@ module act_fsm
   output logic              echo_decided,
   output logic [3:0]        ffe_step,
   output logic [3:0]        dfe_step,
+  output logic              adapt_guard,
   output logic              ec_clear,
   output logic              ec_warm,
   output logic              data_mode,
@@ -172,6 +174,8 @@ module act_fsm
       end
       ACT_EXCHANGE: begin
         if (phase_done && exchange_rx_done && exchange_tx_done) begin
+          next = ACT_DATA;
+        end else if (exchange_rx_done && far_data) begin
           next = ACT_DATA;
         end
       end
@@ -366,10 +370,13 @@ module act_fsm
   // A warm start keeps the FFE at its reset value and the DFE at the stored set through the timing phase.
   // The far end precodes with that stored set, and an equalizer that adapts while the timing is still
   // settling leaves data mode with a response the precoder does not match (4000 rms at the slicer).
-  // The equalizer also holds once the far end's frame is in. The far end may then start data mode while our own
-  // frames still go out, and the 2-PAM slicer on its precoded signal (4000 rms error) took the FFE centre tap
-  // from 15,190 to 13,960 before our data mode began.
-  assign equalizer_frozen = frozen || (warm_run && (current == ACT_TIMING)) || far_frame_in;
+  // Once the far end's frame is in, the far end may start data mode while our own frames still go out, and the
+  // 2-PAM slicer on its precoded signal (4000 rms error) took the FFE centre tap from 15,190 to 13,960 before
+  // our data mode began when the equalizer adapted on. A held equalizer, though, met a sampling instant that
+  // had wandered by 0.02 to 0.03 symbol over the rest of the exchange, some 400 rms of error at the slicer. So
+  // the equalizer adapts on under the guard of eq_top, which stops it at the far end's first decision off the
+  // 2-PAM levels, and data mode begins once the far end's data is seen.
+  assign equalizer_frozen = frozen || (warm_run && (current == ACT_TIMING));
 
   // The residual carries the far end's signal, some 4000 rms against an echo of 600, so it trains the echo
   // canceller only in the STU-C echo training phase, where the far end is silent. Wherever the slicer decides
@@ -401,6 +408,7 @@ module act_fsm
       echo_decided <= 1'b0;
       ffe_step <= 4'd0;
       dfe_step <= 4'd0;
+      adapt_guard <= 1'b0;
     end else begin
       state <= reported;
       state_change <= (reported != state);
@@ -418,6 +426,7 @@ module act_fsm
       echo_decided <= echo_decided_next;
       ffe_step <= equalizer_frozen ? 4'd0 : step_set[15:12];
       dfe_step <= equalizer_frozen ? 4'd0 : step_set[15:12];
+      adapt_guard <= far_frame_in;
     end
   end
 

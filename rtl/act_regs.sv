@@ -67,16 +67,20 @@ module act_regs
   localparam logic [15:0] DURATION_DEFAULT = 16'd64;
 
   // Step defaults by phase in register order, one nibble a loop (AGC,
-  // timing, echo, equalizer from the low end). Training phases get coarse
-  // steps and data mode fine ones, and the echo phase keeps the timing loop
-  // and the equalizer tracking for the STU-R.
+  // timing, echo, equalizer from the low end): the set with which a cold
+  // start of either role reaches data mode on the testbench's lines. The
+  // equalizer trains at 2^-7 in its phase and 2^-8 in the exchange, the
+  // timing loop slows from step 4 to 7 from phase to phase, and data mode
+  // tracks at 2^-9. The echo phase holds the timing loop and the
+  // equalizer, so that an STU-R, whose transmit strobe follows its receive
+  // NCO, keeps the echo image still while its canceller trains.
   localparam logic [15:0] STEP_DEFAULTS [6] = '{
-    16'h0003,
-    16'h8260,
-    16'h0424,
-    16'h3436,
-    16'h6650,
-    16'h8860
+    16'h0006,
+    16'h0806,
+    16'h0846,
+    16'h7858,
+    16'h8978,
+    16'h9A68
   };
 
   logic        write_ctrl;

@@ -19,6 +19,8 @@ module eq_top
   input  logic                   pam32,
   input  logic [3:0]             ffe_step,
   input  logic [3:0]             dfe_step,
+  input  logic                   adapt_guard,
+  output logic                   far_data,
   input  logic                   dfe_clear_request,
   output logic                   dfe_clear_done,
 
@@ -66,6 +68,12 @@ module eq_top
   logic [3:0] ffe_step_held;
   logic [3:0] dfe_step_held;
   logic       data_start;
+  logic       guard_held;
+  logic [2:0] off_level_count;
+  logic       off_level;
+  logic       adapt_hold;
+  logic [3:0] ffe_step_used;
+  logic [3:0] dfe_step_used;
 
   logic signed [20:0]         z;
   logic signed [20:0]         z_scaled;
@@ -104,6 +112,7 @@ module eq_top
       role_held <= 1'b0;
       ffe_step_held <= '0;
       dfe_step_held <= '0;
+      guard_held <= 1'b0;
     end else begin
       training <= (rx_mode == RX_PAM2) || (rx_mode == RX_EXCHANGE);
       data_mode <= (rx_mode == RX_DATA);
@@ -113,8 +122,36 @@ module eq_top
       role_held <= role;
       ffe_step_held <= ffe_step;
       dfe_step_held <= dfe_step;
+      guard_held <= adapt_guard;
     end
   end
+
+  // Far end data seen through the 2-PAM slicer. Once the far end's exchange frame is in, the sequencer raises
+  // adapt_guard and the equalizer keeps adapting on the far end's frames, which are scrambled 2-PAM. When the
+  // far end starts data mode, its precoded signal puts half of the 2-PAM decisions more than half a level off
+  // (the trained error is some 200 rms against a level of 8192). The first such decision stops the adaptation,
+  // in the same cycle as the update it would have made, and the eighth tells the sequencer that the far end
+  // sends data.
+  assign off_level = guard_held && error_valid && ((error > 16'sd4095) || (error < -16'sd4096));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      off_level_count <= '0;
+      far_data <= 1'b0;
+    end else if (!guard_held) begin
+      off_level_count <= '0;
+      far_data <= 1'b0;
+    end else begin
+      if (off_level && (off_level_count != 3'd7)) begin
+        off_level_count <= off_level_count + 3'd1;
+      end
+      far_data <= (off_level_count == 3'd7);
+    end
+  end
+
+  assign adapt_hold = guard_held && (off_level || (off_level_count != 3'd0));
+  assign ffe_step_used = adapt_hold ? 4'd0 : ffe_step_held;
+  assign dfe_step_used = adapt_hold ? 4'd0 : dfe_step_held;
 
   assign data_start = data_mode && !data_mode_seen;
 
@@ -127,7 +164,7 @@ module eq_top
     .sample_valid       (eq_sample_valid),
     .sample_phase       (eq_sample_phase),
     .enable             (receiving),
-    .step               (ffe_step_held),
+    .step               (ffe_step_used),
     .z                  (z),
     .z_valid            (z_valid),
     .error              (error),
@@ -165,7 +202,7 @@ module eq_top
     .decision           (decision),
     .error              (error),
     .decision_valid     (error_valid),
-    .step               (dfe_step_held),
+    .step               (dfe_step_used),
     .feedback           (feedback),
     .clear_request      (dfe_clear_request),
     .clear_done         (dfe_clear_done),

@@ -112,6 +112,8 @@ module pair_top
   logic                   echo_error_valid;
   logic [3:0]             ffe_step;
   logic [3:0]             dfe_step;
+  logic                   adapt_guard;
+  logic                   far_data;
   logic                   ec_clear;
   logic                   ec_save;
   logic                   ec_warm;
@@ -253,6 +255,8 @@ module pair_top
     .pam32              (pam32),
     .ffe_step           (ffe_step),
     .dfe_step           (dfe_step),
+    .adapt_guard        (adapt_guard),
+    .far_data           (far_data),
     .dfe_clear_request  (dfe_clear),
     .dfe_clear_done     (dfe_clear_done),
     .tx_strobe          (tx_strobe),
@@ -352,6 +356,8 @@ module pair_top
     .echo_decided          (echo_decided),
     .ffe_step              (ffe_step),
     .dfe_step              (dfe_step),
+    .adapt_guard           (adapt_guard),
+    .far_data              (far_data),
     .ec_clear              (ec_clear),
     .ec_save               (ec_save),
     .ec_warm               (ec_warm),

@@ -60,7 +60,9 @@ module rx_agc
   assign agc_run = (step != 4'd0);
   assign interval_shift = 5'(step) + 5'd7;
   assign interval_length = 23'd1 << interval_shift;
-  assign interval_last = ({1'b0, interval_count} == interval_length - 23'd1);
+  // At or past the end, so that a step written smaller than the running count ends the interval at once
+  // instead of letting the count run on through its whole range.
+  assign interval_last = ({1'b0, interval_count} >= interval_length - 23'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,7 +1,8 @@
 // Transmit symbol path of one pair. Every strobe latches the mode of the next symbol and starts a four-cycle
 // preparation (payload bits, scrambler, trellis encoder and mapper, or tone sample) into x_next. When the
-// next strobe fires, tx_symbol is loaded from x_next, less the rounded precoder sum in data mode, or from the
-// exchange bit, so the word is registered and valid in the tx_strobe cycle.
+// next strobe fires, tx_symbol is loaded from x_next, less the rounded precoder sum in data mode, so the word
+// is registered and valid in the tx_strobe cycle. Exchange bits go through the 2-PAM training scrambler, which
+// runs on from the training, so the line carries no long runs of one level.
 module tx_top
   import cierzo_pkg::*;
 (
@@ -64,7 +65,6 @@ module tx_top
   logic                   sum_held;
   logic [TX_SYMBOL_W:0]   sum_used;
   logic [TX_SYMBOL_W-1:0] feedback;
-  logic [TX_SYMBOL_W-1:0] exchange_word;
   logic                   unused_sum_bits;
 
   tx_timing u_timing (
@@ -110,7 +110,7 @@ module tx_top
   assign data_symbol = (symbol_mode == TX_DATA);
 
   always_comb begin
-    if (symbol_mode == TX_PAM2) begin
+    if ((symbol_mode == TX_PAM2) || (symbol_mode == TX_EXCHANGE)) begin
       bit_count = 3'd1;
     end else if (!data_symbol) begin
       bit_count = 3'd0;
@@ -147,7 +147,17 @@ module tx_top
   end
 
   // scrambler, trellis and mapper
-  assign scrambler_in = data_symbol ? payload_bits[7:4] : 4'b1000;
+  // 2-PAM training scrambles ones. An exchange symbol scrambles the frame bit, or a one while the frame waits
+  // for its next word.
+  always_comb begin
+    if (data_symbol) begin
+      scrambler_in = payload_bits[7:4];
+    end else if ((symbol_mode == TX_EXCHANGE) && exchange_valid) begin
+      scrambler_in = {exchange_bit, 3'b000};
+    end else begin
+      scrambler_in = 4'b1000;
+    end
+  end
 
   tx_scrambler u_scrambler (
     .clk       (clk),
@@ -176,7 +186,7 @@ module tx_top
     end else if (prep_stage[3]) begin
       case (symbol_mode)
         TX_TONE: x_next <= tone_sample;
-        TX_PAM2: x_next <= scrambled[3] ? PAM2_PLUS : PAM2_MINUS;
+        TX_PAM2, TX_EXCHANGE: x_next <= scrambled[3] ? PAM2_PLUS : PAM2_MINUS;
         TX_DATA: x_next <= level_word;
         default: x_next <= '0;
       endcase
@@ -212,21 +222,15 @@ module tx_top
   // round(sum / 16), taken modulo 2^12 like the result
   assign feedback = sum_used[TX_SYMBOL_W:1] + {{(TX_SYMBOL_W-1){1'b0}}, sum_used[0]};
 
-  assign exchange_word = (exchange_valid && !exchange_bit) ? PAM2_MINUS : PAM2_PLUS;
-
   // symbol out
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_symbol <= '0;
       exchange_take <= 1'b0;
     end else begin
-      exchange_take <= strobe_next && (symbol_mode == TX_EXCHANGE) && exchange_valid;
+      exchange_take <= prep_stage[1] && (symbol_mode == TX_EXCHANGE) && exchange_valid;
       if (strobe_next) begin
-        case (symbol_mode)
-          TX_DATA: tx_symbol <= x_next - feedback;
-          TX_EXCHANGE: tx_symbol <= exchange_word;
-          default: tx_symbol <= x_next;
-        endcase
+        tx_symbol <= data_symbol ? x_next - feedback : x_next;
       end
     end
   end

@@ -1256,6 +1256,8 @@ module cierzo_tb;
   task automatic run_cold(bit stu_r);
     real offset_ppm;
     logic [95:0] cold_steps;
+    int dur_eq;
+    realtime far_data_at;
     bit in_data;
     int compared;
     real kbps;
@@ -1275,10 +1277,11 @@ module cierzo_tb;
     write(pair_reg(0, DUR_TONES), 16'd4);
     write(pair_reg(0, DUR_ECHO), 16'd16);
     write(pair_reg(0, DUR_TIMING), 16'd16);
-    write(pair_reg(0, DUR_EQ), 16'd32);
+    if (!$value$plusargs("dur_eq=%d", dur_eq)) dur_eq = 64;
+    write(pair_reg(0, DUR_EQ), 16'(dur_eq));
     write(pair_reg(0, DUR_EXCHANGE), 16'd170);
     write(pair_reg(0, TONE_CTRL), 16'(carrier[0] << 1));
-    if (!$value$plusargs("cold_steps=%h", cold_steps)) cold_steps = 96'h0006_0806_0846_8848_9958_AA68;
+    if (!$value$plusargs("cold_steps=%h", cold_steps)) cold_steps = 96'h0006_0806_0846_7858_8978_9A68;
     for (int k = 0; k < 6; k++) write(pair_reg(0, STEP_TONES + k), cold_steps[16 * (5 - k) +: 16]);
     write(pair_reg(0, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_START | (stu_r ? CTRL_ROLE_R : 0));
 
@@ -1289,7 +1292,9 @@ module cierzo_tb;
 
     limit = $realtime + 6.0e6;
     in_data = 0;
+    far_data_at = -1.0;
     while ($realtime < limit && !in_data) begin
+      if (tx_mode[0] == FE_DATA && far_data_at < 0.0) far_data_at = $realtime;
       read(pair_reg(0, PAIR_STATUS), status);
       if (status[3:0] != last_state) begin
         $display("pair 0 state %0d at %0.1f us, far end mode %0d, heard %0d words", status[3:0],
@@ -1304,6 +1309,11 @@ module cierzo_tb;
           $sformatf("state %0d after 6 ms, far end mode %0d, exchange frames heard %0d", last_state, tx_mode[0],
                     frames_received[0]));
     check(frames_received[0] > 0, "far end received the chip's exchange frame", "no frame after the sync word");
+    // The exchange ends once the far end is seen sending data, a few symbols after it starts; the host polls
+    // every 10 us.
+    check(far_data_at >= 0.0 && $realtime - far_data_at < 30.0e3, "data mode follows the far end's data",
+          $sformatf("far end data from %0.1f us, chip data mode seen at %0.1f us", far_data_at / 1000.0,
+                    $realtime / 1000.0));
     if (received_taps_valid[0])
       $display("chip DFE taps 0..2 sent: %0d %0d %0d (line %0d %0d %0d)", received_taps[0][0], received_taps[0][1],
                received_taps[0][2], $rtoi(channel_tap[0][1] * 16384), $rtoi(channel_tap[0][2] * 16384),

@@ -78,7 +78,6 @@ package line_pkg;
   longint chip_pam2_start [PAIRS];
   int  sync_shift [PAIRS];
   bit  training_descrambler [PAIRS][23];
-  int  training_window [PAIRS];
   longint chip_exchange_start [PAIRS];
   int  exchange_fill [PAIRS];
   bit  exchange_bits [PAIRS][EXCHANGE_BITS];
@@ -238,7 +237,6 @@ package line_pkg;
     pam2_run[pair] = 0;
     chip_pam2_start[pair] = -1;
     sync_shift[pair] = 0;
-    training_window[pair] = 32'hFFFF;
     for (int k = 0; k < 23; k++) training_descrambler[pair][k] = 0;
     chip_exchange_start[pair] = -1;
     exchange_fill[pair] = -1;
@@ -451,7 +449,7 @@ package line_pkg;
       FE_TONE: return tone_word(pair);
       FE_DPSK: return dpsk_word(pair);
       FE_PAM2: return scramble_bit(pair, 1) ? 1024 : -1024;
-      FE_EXCHANGE: return exchange_bit(pair) ? 1024 : -1024;
+      FE_EXCHANGE: return scramble_bit(pair, exchange_bit(pair)) ? 1024 : -1024;
       FE_DATA: return data_word(pair);
       default: return 0;
     endcase
@@ -663,8 +661,8 @@ package line_pkg;
     else pam2_run[pair] = 0;
     if (pam2_run[pair] == 32 && chip_pam2_start[pair] < 0) chip_pam2_start[pair] = n - 31;
 
-    // exchange frame: sync word, then 128 taps of 10 bits. Scrambled ones can carry the sync pattern, so a
-    // sync counts only where the descrambled training bits show that the ones sequence has ended.
+    // exchange frame: sync word, then 128 taps of 10 bits, scrambled on from the 2-PAM training, so the frame
+    // is read from the descrambled bits. The training's descrambled ones never hold the sync word.
     if (word == 1024 || word == -1024) begin
       int line_bit;
       int plain;
@@ -672,10 +670,9 @@ package line_pkg;
       plain = line_bit ^ training_descrambler[pair][short_tap(1 - far_role[pair]) - 1] ^ training_descrambler[pair][22];
       for (int j = 22; j > 0; j--) training_descrambler[pair][j] = training_descrambler[pair][j - 1];
       training_descrambler[pair][0] = line_bit[0];
-      training_window[pair] = ((training_window[pair] << 1) | plain) & 32'hFFFF;
-      sync_shift[pair] = ((sync_shift[pair] << 1) | line_bit) & 32'hFFFF;
+      sync_shift[pair] = ((sync_shift[pair] << 1) | plain) & 32'hFFFF;
       if (exchange_fill[pair] >= 0) begin
-        exchange_bits[pair][16 + exchange_fill[pair]] = word > 0;
+        exchange_bits[pair][16 + exchange_fill[pair]] = plain[0];
         exchange_fill[pair]++;
         if (exchange_fill[pair] == EXCHANGE_BITS - 16) begin
           for (int k = 0; k < TAPS; k++) begin
@@ -690,7 +687,7 @@ package line_pkg;
             for (int k = 0; k < TAPS; k++) precoder_taps[pair][k] = received_taps[pair][k];
           exchange_fill[pair] = -1;
         end
-      end else if (sync_shift[pair] == 16'h1ACF && (chip_exchange_start[pair] >= 0 || training_window[pair] != 32'hFFFF)) begin
+      end else if (sync_shift[pair] == 16'h1ACF) begin
         exchange_fill[pair] = 0;
         if (chip_exchange_start[pair] < 0) chip_exchange_start[pair] = n - 15;
       end

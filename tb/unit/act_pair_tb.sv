@@ -4,6 +4,7 @@ module act_pair_tb;
 
   localparam int STROBE_PERIOD = 20;
   localparam logic [15:0] SHORT_DURATION = 16'd2;
+  localparam logic [15:0] LONG_EXCHANGE = 16'd4096;
   localparam logic [15:0] FALSE_SYNC = 16'h1ACF;
   localparam logic [5:0] OFF_PAIR_CTRL = 6'h00;
   localparam logic [5:0] OFF_PAIR_STATUS = 6'h01;
@@ -68,6 +69,8 @@ module act_pair_tb;
   logic        echo_decided [2];
   logic [3:0]  ffe_step [2];
   logic [3:0]  dfe_step [2];
+  logic        adapt_guard [2];
+  logic        far_data [2];
   logic        ec_clear [2];
   logic        ec_save [2];
   logic        ec_warm [2];
@@ -145,6 +148,8 @@ module act_pair_tb;
       .echo_decided          (echo_decided[p]),
       .ffe_step              (ffe_step[p]),
       .dfe_step              (dfe_step[p]),
+      .adapt_guard           (adapt_guard[p]),
+      .far_data              (far_data[p]),
       .ec_clear              (ec_clear[p]),
       .ec_save               (ec_save[p]),
       .ec_warm               (ec_warm[p]),
@@ -191,15 +196,20 @@ module act_pair_tb;
     // Line model: an exchange bit when the sender is in the exchange,
     // random 2-PAM otherwise, decided at the receiver a few cycles later.
     // The 2-PAM carries the sync word every 64 symbols to test false locks.
-    logic line_bit;
-    logic line_valid;
-    int   pam_count;
+    // Every bit goes through the sender's training scrambler, as the transmit
+    // path sends it (STU-C taps 18 and 23, STU-R taps 5 and 23).
+    logic        line_bit;
+    logic        line_valid;
+    logic        plain_bit;
+    logic [22:0] line_history;
+    int          pam_count;
     always @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         exchange_take[p] <= 1'b0;
         pam_count <= 0;
         line_bit <= 1'b0;
         line_valid <= 1'b0;
+        line_history <= '0;
         rx_bit[1 - p] <= 1'b0;
         rx_bit_valid[1 - p] <= 1'b0;
       end else begin
@@ -210,20 +220,33 @@ module act_pair_tb;
           if (tx_mode[p] == TX_EXCHANGE) begin
             if (exchange_valid[p]) begin
               exchange_take[p] <= 1'b1;
-              line_bit <= exchange_bit[p];
+              plain_bit = exchange_bit[p];
             end else begin
               exchange_underflows <= exchange_underflows + 1;
-              line_bit <= 1'b0;
+              plain_bit = 1'b1;
             end
           end else if ((tx_mode[p] == TX_PAM2) && (pam_count < 16)) begin
-            line_bit <= FALSE_SYNC[15 - pam_count];
+            plain_bit = FALSE_SYNC[15 - pam_count];
           end else begin
-            line_bit <= 1'($urandom);
+            plain_bit = 1'($urandom);
           end
+          plain_bit = plain_bit ^ (role[p] ? line_history[4] : line_history[17]) ^ line_history[22];
+          line_bit <= plain_bit;
+          line_history <= {line_history[21:0], plain_bit};
           pam_count <= (pam_count == 63) ? 0 : pam_count + 1;
         end
         rx_bit[1 - p] <= line_bit;
         rx_bit_valid[1 - p] <= line_valid;
+      end
+    end
+
+    // The receiver's equalizer guard reports the far end's data once the
+    // sender is in data mode and the guard is up.
+    always @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        far_data[1 - p] <= 1'b0;
+      end else begin
+        far_data[1 - p] <= adapt_guard[1 - p] && (tx_mode[p] == TX_DATA);
       end
     end
 
@@ -423,8 +446,9 @@ module act_pair_tb;
                rx_mode[p], timing_enable[p], nco_steer[p], precoder_enable[p]);
       errors++;
     end
-    // The AGC holds in the exchange and data mode, a warm start holds the equalizer through the timing phase,
-    // and the equalizer holds once the far end's exchange frame is in. The echo canceller adapts in the STU-C
+    // The AGC holds in the exchange and data mode and a warm start holds the equalizer through the timing phase.
+    // Once the far end's exchange frame is in, the equalizer adapts under the guard, which is raised with the
+    // frame and only in the exchange. The echo canceller adapts in the STU-C
     // echo training phase on the residual, and on the slicer error in the cold equalizer training, the STU-R
     // echo training, the exchange up to the far end's frame and data mode. The cycle in which the frame comes
     // in is not checked.
@@ -436,11 +460,14 @@ module act_pair_tb;
       if ((state == ACT_DATA) || (state == ACT_EXCHANGE)) want_steps[3:0] = 4'd0;
       if ((state != ACT_ECHO_TRAIN) && !want_decided) want_steps[11:8] = 4'd0;
       if ((state == ACT_TIMING) && warm_expected[p]) want_steps[15:12] = 4'd0;
-      if ((state == ACT_EXCHANGE) && frame_in_history[p][1]) want_steps[15:12] = 4'd0;
       if (frame_in_history[p][1] != frame_in_history[p][0]) begin
         want_steps[15:12] = ffe_step[p];
         want_steps[11:8] = echo_step[p];
         want_decided = echo_decided[p];
+      end
+      if (adapt_guard[p] != ((state == ACT_EXCHANGE) && frame_in_history[p][0])) begin
+        $display("ERROR pair %0d state %0d: equalizer guard %0d", p, state, adapt_guard[p]);
+        errors++;
       end
       if (echo_decided[p] != want_decided) begin
         $display("ERROR pair %0d state %0d: echo decided %0d", p, state, echo_decided[p]);
@@ -533,6 +560,7 @@ module act_pair_tb;
     logic [15:0] data;
     int          limit;
     int          seed;
+    int          data_cycle [2];
 
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
@@ -561,7 +589,7 @@ module act_pair_tb;
     ram[0][1] = {16'h7FE0, 16'h7FDF};
     ram[0][2] = {16'hFFDF, 16'hFFE0};
     ram[1][63] = {16'h0020, 16'h001F};
-    step_written[0] = '{16'h0003, 16'h8260, 16'h0424, 16'h3436, 16'h6650, 16'h8860};
+    step_written[0] = '{16'h0006, 16'h0806, 16'h0846, 16'h7858, 16'h8978, 16'h9A68};
     step_written[1] = step_written[0];
 
     repeat (5) @(posedge clk);
@@ -673,7 +701,8 @@ module act_pair_tb;
     // STU-C receiver after that has started looking for the sync word.
     for (int p = 0; p < 2; p++) begin
       for (int i = 0; i < 5; i++) begin
-        reg_write(p, OFF_DUR_TONES + 6'(i), SHORT_DURATION + 16'(i % 2) + ((p == 1) && (i == 1) ? 16'd5 : 16'd0));
+        reg_write(p, OFF_DUR_TONES + 6'(i), ((p == 1) && (i == 4)) ? LONG_EXCHANGE :
+                  SHORT_DURATION + 16'(i % 2) + ((p == 1) && (i == 1) ? 16'd5 : 16'd0));
       end
       for (int i = 0; i < 6; i++) begin
         step_written[p][i] = 16'h1111 * 16'(i + 1) + 16'(p);
@@ -688,7 +717,15 @@ module act_pair_tb;
     end
     limit = 400000;
     wait_state(0, ACT_DATA, limit, "cold start");
+    data_cycle[0] = cycle;
     wait_state(1, ACT_DATA, limit, "cold start");
+    data_cycle[1] = cycle;
+    // pair 1's exchange is longer than the whole run, so only the far end's data ends it
+    if ((data_cycle[1] < data_cycle[0]) || (data_cycle[1] - data_cycle[0] > 200)) begin
+      $display("ERROR pair 1 entered data mode %0d cycles after pair 0, not on the far end's data",
+               data_cycle[1] - data_cycle[0]);
+      errors++;
+    end
     repeat (10) @(posedge clk);
     $display("cold start: data mode at cycle %0d, echo training %0d symbols, frames rejected %0d and %0d", cycle, echo_symbols,
              rejected_frames[0], rejected_frames[1]);

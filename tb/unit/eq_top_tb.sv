@@ -17,6 +17,8 @@ module eq_top_tb;
   logic                   pam32 = 1'b1;
   logic [3:0]             ffe_step = '0;
   logic [3:0]             dfe_step = '0;
+  logic                   adapt_guard = 1'b0;
+  logic                   far_data;
   logic                   dfe_clear_request = 1'b0;
   logic                   dfe_clear_done;
   logic                   tx_strobe = 1'b0;
@@ -381,6 +383,56 @@ module eq_top_tb;
     run_data(1'b0, 400, 2400, 1'b0);
     role = 1'b1;
     run_data(1'b1, 200, 600, 1'b0);
+
+    // Guard in the exchange, on the training line: the equalizer adapts on 2-PAM, stops at the first decision more than half a level
+    // off, and reports the far end's data at the eighth. The far end's data here is uniform over twice the 2-PAM
+    // range, as a precoded signal is.
+    rx_mode = RX_EXCHANGE;
+    dfe_step = 4'd9;
+    ffe_step = 4'd9;
+    for (int n = 0; n < 201; n++) train_bits[n] = 1'($urandom);
+    for (int n = 0; n < 200; n++) begin
+      // the guard rises once the delay line holds 2-PAM only
+      if (n == 20) adapt_guard = 1'b1;
+      send_symbol(16'(on_time_level(n)), 16'((on_time_level(n) + on_time_level(n + 1)) / 2));
+    end
+    $display("guard: far_data %0d ffe frozen %0d dfe frozen %0d off-level count %0d", far_data, dut.u_ffe.frozen, dut.u_pass.frozen, dut.off_level_count);
+    check(!far_data && !dut.u_ffe.frozen && !dut.u_pass.frozen, "guarded equalizer adapts on 2-PAM");
+    begin
+      logic signed [COEF_W-1:0] coef_held [FFE_TAPS];
+      logic [31:0] dfe_held;
+      int changed;
+      bit held_seen;
+      held_seen = 1'b0;
+      fork
+        begin
+          wait (dut.off_level);
+          wait (dut.u_ffe.state == 3'd0);
+          @(negedge clk);
+          coef_held = dut.u_ffe.coef;
+          held_seen = 1'b1;
+        end
+      join_none
+      for (int n = 0; n < 40; n++) begin
+        send_symbol(16'(int'($urandom % 32768) - 16384), 16'(int'($urandom % 32768) - 16384));
+      end
+      check(far_data, "far end data reported");
+      check(held_seen, "far end data decision seen");
+      mem_read(8'd0, dfe_held);
+      for (int n = 0; n < 40; n++) begin
+        send_symbol(16'(int'($urandom % 32768) - 16384), 16'(int'($urandom % 32768) - 16384));
+      end
+      wait (dut.u_ffe.state == 3'd0);
+      @(negedge clk);
+      changed = 0;
+      for (int k = 0; k < FFE_TAPS; k++) if (dut.u_ffe.coef[k] != coef_held[k]) changed++;
+      check(changed == 0, "FFE holds from the first decision off the 2-PAM levels");
+      mem_read(8'd0, word);
+      check(word == dfe_held, "DFE holds on the far end's data");
+    end
+    adapt_guard = 1'b0;
+    repeat (4) @(posedge clk);
+    check(!far_data, "far end data flag drops with the guard");
 
     $display("pass monitor largest %0d", pass_largest);
     if (failures == 0) begin

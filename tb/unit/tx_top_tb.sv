@@ -161,6 +161,8 @@ module tx_top_tb;
     pending_tone = 0;
     case (model_mode)
       TX_PAM2: pending = scramble(1'b1) ? 1024 : -1024;
+      // The exchange bit is scrambled when the transmit path takes it, two cycles after the strobe.
+      TX_EXCHANGE: pending = 0;
       TX_TONE: begin
         pending = tone_level(model_phase, model_invert);
         pending_tone = 1;
@@ -216,6 +218,11 @@ module tx_top_tb;
         model_prepare();
       end
 
+      // exchange bit, or a one while the frame waits, through the training scrambler
+      if (dut.prep_stage[1] && (model_mode == TX_EXCHANGE)) begin
+        pending = scramble(exchange_valid ? exchange_bit : 1'b1) ? 1024 : -1024;
+      end
+
       if (dut.strobe_next) begin
         case (model_mode)
           TX_DATA: begin
@@ -223,7 +230,6 @@ module tx_top_tb;
             else if (model_sum_valid) expected = wrap12(pending - ((int'($signed(model_sum)) + 8) >>> 4));
             else expected = pending;
           end
-          TX_EXCHANGE: expected = (!exchange_valid || exchange_bit) ? 1024 : -1024;
           default: expected = pending;
         endcase
         expected_tone = (model_mode == TX_TONE) && pending_tone;
