@@ -36,9 +36,8 @@ column gives the test and its result on the frozen RTL with the bench of commit 
      - high
      - Host-set role: STU-C transmits on its own symbol counter, STU-R locks to its receive timing and trains
        echo last.
-     - bench runs ``cold_c`` and ``cold_r`` with 50 ppm offset. Both reach data mode with the chip-to-far-end
-       direction bit-exact, so the symbol rate holds. Both fail on the far-end-to-chip direction, for the
-       equalizer and echo causes in the pending list.
+     - bench runs ``cold_c`` and ``cold_r`` with 50 ppm offset (both pass: data mode reached, payload bit-exact
+       both ways)
    * - R4
      - No G.994.1 tone source, so two cierzo ends never start.
      - high
@@ -93,14 +92,14 @@ column gives the test and its result on the frozen RTL with the bench of commit 
      - high
      - The transmit strobe is scheduled from the NCO's fractional phase, converted to clk_core cycles, so
        strobes are evenly spaced to within one cycle.
-     - transmit unit bench (500 locked strobes 97 to 99 cycles apart with the far end 100 ppm off); bench run ``cold_r`` (fails on the receive direction, see R3)
+     - transmit unit bench (500 locked strobes 97 to 99 cycles apart with the far end 100 ppm off); bench run ``cold_r`` (pass)
    * - S3
      - During STU-C echo training nothing steered the receive NCO, so with 50 ppm offset the sampling phase
        slipped against the transmitted symbols.
      - medium
      - Until far-end timing acquisition starts, the receive NCO is steered from the phase of the transmit symbol
        counter.
-     - receive loop bench (boundary within 1.3 cycles of a fixed point while steered); bench run ``cold_c`` (fails on the receive direction, see R3)
+     - receive loop bench (boundary within 1.3 cycles of a fixed point while steered); bench run ``cold_c`` (pass)
    * - S4
      - Payload taken with ``hi_ready`` high was discarded when a data-mode pair's FIFO was full.
      - medium
@@ -112,4 +111,4 @@ column gives the test and its result on the frozen RTL with the bench of commit 
      - medium
      - Every cold start writes zero to both halves of ``dfe`` words 0 to 63 before equalizer training, and the
        DFE sum is held at zero until that is done.
-     - equalizer unit bench (the clear pass zeroes words 0 to 63); bench run ``cold_c`` from random start state (fails on the receive direction, see R3)
+     - equalizer unit bench (the clear pass zeroes words 0 to 63); bench run ``cold_c`` from random start state (pass)

@@ -291,7 +291,9 @@ answer with status 2.
    * - 0x08 to 0x0D
      - ``STEP_TONES``, ``STEP_ECHO``, ``STEP_TIMING``, ``STEP_EQ``, ``STEP_EXCHANGE``, ``STEP_DATA``
      - RW
-     - step sizes in that phase: bits 3:0 AGC, 7:4 timing, 11:8 echo, 15:12 equalizer
+     - step sizes in that phase: bits 3:0 AGC, 7:4 timing, 11:8 echo, 15:12 equalizer; reset values 0006,
+       0806, 0846, 7858, 8978 and 9A68, with which a cold start of either role reaches data mode with the
+       default phase lengths
    * - 0x0E
      - ``TONE_CTRL``
      - RW
@@ -337,7 +339,7 @@ overrides the fields in the phases named in the last column.
    * - AGC
      - PGA stepped at most every 2^(*s* + 7) samples, fine gain updated by its error shifted right by *s* + 2
      - data mode, where the precoded TC-PAM32 signal does not have the 2-PAM mean magnitude the fine gain aims at,
-       and the coefficient exchange, whose unscrambled frames have long runs of one level
+       and the coefficient exchange, where the far end may start data mode at any time
    * - timing
      - proportional gain 2^(12 - *s*) and integral gain 2^(4 - *s*) NCO units (2^-24 of a sample interval) per
        detector unit; for the first 64 symbols of the timing phase eight times the proportional gain with the
@@ -353,8 +355,10 @@ overrides the fields in the phases named in the last column.
      - FFE update e x / 2^(12 + *s*), a time constant of 2^*s* symbols on 2-PAM and about a third of that in
        data mode; DFE update the sign of the decision times e / 2^(*s* - 1), also a time constant of 2^*s*
        symbols
-     - the timing phase of a warm start, where the far end already precodes with the stored DFE set, and the
-       coefficient exchange from the far end's complete frame on, because the far end may then send data
+     - the timing phase of a warm start, where the far end already precodes with the stored DFE set; in the
+       coefficient exchange from the far end's complete frame on, the equalizer adapts until the first 2-PAM
+       decision more than half a level off, which only the far end's data gives, and holds from that decision's
+       own update on
 
 Writes to read-only registers are acknowledged with status 0 and change nothing. Unused bits read 0.
 
@@ -362,7 +366,9 @@ Tones are sent only in the tone phase. The STU-C sends them for the whole phase,
 the far end's tone, or from the start of the phase when ``TONE_CTRL`` bit 0 is set. The carrier field selects
 the frequency both sent and detected. The coefficient exchange lasts ``DUR_EXCHANGE`` x 16 symbols and at least
 until a complete frame from the far end has been received and written, and the pair's own sync word has then
-been sent three more times, so that the far end can take a whole frame too.
+been sent three more times, so that the far end can take a whole frame too. It ends earlier, at once, when the
+far end is seen sending data after its frame has been taken: the eighth 2-PAM decision more than half a level
+(4096 at the slicer) off its level. The far end only sends data once it holds our taps.
 
 The tone detector works on blocks of 192 samples and on a window of the last four blocks, which spans one DPSK
 bit. A block passes when the window's bin magnitude at the carrier exceeds half the block's summed sample
@@ -507,6 +513,8 @@ Line coding
      - carrier *c* gives (8 + 4 *c*) x 4 kHz at 1024 units; a DPSK bit lasts 250 us and bit 1 inverts the
        carrier phase; a DPSK send is 4 bit periods of plain carrier, then ``TONE_TX_BITS``, bit 0 first
    * - coefficient exchange
-     - 2-PAM, unscrambled, repeated: sync word 0x1ACF, then 128 taps of 10 bits (tap 0 first, most significant
-       bit first); a tap is the DFE coefficient shifted right by 6 with rounding and saturation, and the receiver
-       shifts it back left by 6 into ``dfe`` words 64 to 127
+     - 2-PAM through the training scrambler, which runs on from the training without a reset, repeated: sync
+       word 0x1ACF, then 128 taps of 10 bits (tap 0 first, most significant bit first); a bit waiting for its
+       word is sent as a one; a tap is the DFE coefficient shifted right by 6 with rounding and saturation, and
+       the receiver descrambles with the far end's polynomial and shifts each tap back left by 6 into ``dfe``
+       words 64 to 127

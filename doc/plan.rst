@@ -169,9 +169,23 @@ mode).
 
 A warm start holds the equalizer through its timing phase, where the far end already precodes with the stored
 DFE set. The AGC holds in the coefficient exchange and in data mode, where the FFE keeps the level instead,
-because neither the exchange frames nor the precoded signal have the 2-PAM mean magnitude that the fine gain
-aims at. The equalizer also holds in the exchange once the far end's frame is in. The far end can then start
-data mode while our frames still go out, and a 2-PAM slicer on its precoded signal pulls the FFE away.
+because the precoded signal does not have the 2-PAM mean magnitude that the fine gain aims at, and the far end
+may start sending it at any time in the exchange.
+
+Once the far end's frame is in, the far end can start data mode while our frames still go out, and a 2-PAM
+slicer on its precoded signal pulls the FFE away (its centre tap fell from 15,190 to 13,960 in one cold run).
+Holding the equalizer from the far end's frame on, as the first design did, left it trained for an instant
+that had moved by 0.02 to 0.03 symbol by data mode, some 400 rms at the slicer on TC-PAM32. The equalizer
+therefore adapts on under a guard: the first 2-PAM decision more than half a level off (4096 at the slicer,
+where the trained error is about 200 rms) stops it, in the cycle of the update it would make, and the eighth
+ends the exchange. Precoded data puts half of all decisions that far off, so data mode starts some ten symbols
+after the far end's. The far end only sends data once it holds our taps, so this is also the exchange's
+acknowledgement.
+
+The exchange frames go through the 2-PAM training scrambler, which runs on from the training. Sent plain, a
+frame is mostly runs of one level (the taps far down the DFE are zero), which biased the Gardner detector: the
+instant walked 0.3 symbol over a cold exchange and then jumped back once the far end's data arrived, and data
+mode met a slicer error of some 1800 rms before the fold.
 
 The timing loop runs in three gears. A warm or cold timing phase starts in acquisition, eight times the step's
 proportional gain with the integrator held, for 64 symbols, because the Gardner detector has no pull near half a
@@ -430,8 +444,8 @@ RTL freeze
 
 The RTL is frozen at commit ca8c2db. Its scan netlist sets the outline above, which the flow now reads from a
 committed file (``flow/outline.mk``) instead of deriving it from each netlist, so every layout after freeze is
-made on that die. The cold activation runs still fail at freeze, for the receive causes in the pending
-list, so changes to the receive datapath remain expected. Any later RTL change must come with a failing bench
+made on that die. The cold activation runs failed at freeze, for receive causes, and changes to the receive
+datapath were expected; the table below lists them. Any later RTL change must come with a failing bench
 run, sign-off check or review finding that it mends, named in its commit and in the run record, and must be
 laid out again before it counts. A change that moves the synthesized logic area by more than 2% also resizes
 the outline, which then has to be restated here.
@@ -445,3 +459,15 @@ the outline, which then has to be restated here.
    * - ff37a70
      - The AGC's fine gain sum is one bit wider, so a step past the top of the range clamps.
      - The registers run's quiet-line check failed: the gain wrapped from the top of its range to its minimum.
+   * - d693e94
+     - Exchange frames scrambled with the training scrambler; the equalizer adapts in the exchange under a
+       guard, and the exchange ends on the far end's data.
+     - The cold runs failed: 378 of 1069 bits from the far end differed (cold STU-C) and the payload was not
+       found (cold STU-R), from an instant biased by the plain frames and an equalizer held while it moved.
+   * - d693e94
+     - Step register reset values set to the cold start set.
+     - The reset values dated from the step shifts before normalization; with them no cold start converges.
+   * - d693e94
+     - The AGC interval ends at or past its length.
+     - The registers run failed once the tone-phase default grew: a smaller step written over a running count
+       left the PGA unstepped for 2^22 samples.

@@ -524,3 +524,107 @@ STU-R has no instant to hold against its own strobe, since that strobe follows t
 The hold mends no failing run, so by the plan's freeze rule it was not taken into the frozen RTL, and neither
 was the learned-instant check of the loop bench that went with it. The measurements above stand for the next
 receive work.
+
+Fourth bring-up: both cold runs pass
+------------------------------------
+
+We traced the cold runs again with a probe bound into a private build of the bench (outside the repository).
+It logged, for pair 0, every slicer input with the receive mode, every far-end and chip transmit word, the
+far end's data levels before and after its precoder, the FFE taps every 50 us, and at each symbol interpolant
+the AFE sample time and mu, from which the instant is taken against the far end's symbol times in the line
+package (in fractions of a symbol, against an arbitrary zero). All figures below come from those logs.
+
+The data-mode slicer error of 520 to 613 rms that the earlier records give is the error after the fold, which
+wraps it into half a level step (1024). An error that fills that range evenly has 591 rms and 32 % of its
+values beyond 700, which is what was measured. Taken before the fold, against the far end's own levels, the
+error at the RTL of run f10 is much larger, and most of it is linear in the far end's precoded words, so the
+earlier correlations, taken on the wrapped error, could not see it.
+
+.. list-table:: Data mode at the RTL of run f10 (commit 744d2c5), error before the fold, rms
+   :header-rows: 1
+
+   * - run
+     - symbols 0 to 255
+     - 256 to 511
+     - 512 on
+     - variance explained by 45 lags of the far end's precoded words
+   * - cold STU-C
+     - 1991
+     - 1806
+     - 1312
+     - 62 %
+   * - cold STU-R
+     - 2448
+     - 1929
+     - 2186
+     - 78 %
+
+The instant shows why. In the cold STU-C run it held at -0.06 symbol from the timing phase through the
+equalizer training, then walked to -0.375 over the exchange and jumped back to -0.01 to -0.06 once the far
+end's data arrived; the cold STU-R run walked from -0.08 to -0.22 and back in the same way. The exchange frames
+went out unscrambled, and a frame is mostly runs of one level, since the DFE taps far from the main one are
+zero. The Gardner detector's zero on those patterns is not its zero on random data. The equalizer adapted
+through that walk up to the far end's frame, then held, and data mode met it at the other instant.
+
+.. list-table:: Changes and their effect, sign-off bench check and probe logs
+   :header-rows: 1
+
+   * - change (probe build)
+     - cold STU-C
+     - cold STU-R
+   * - none (RTL of run f10)
+     - 378 of 1069 bits differ
+     - payload not found
+   * - exchange frames scrambled with the training scrambler, descrambled at the receiver
+     - 15 of 1920 bits differ; instant -0.057 to -0.083 throughout; error before the fold 658, 726, 427
+     - 316 of 1740 bits differ
+   * - and the equalizer adapting after the far end's frame under the guard, exchange ended on the far end's
+       data
+     - pass; error 651, 543, 353
+     - 159 of 1888 bits differ; error 1003 to 932
+   * - and the DFE held through the exchange (dropped)
+     - 307 of 957 bits differ
+     - 222 of 648 bits differ
+   * - guard, with steps 7858, 8978, 9A68 and the default equalizer phase of 64 x 16 symbols (commit d693e94)
+     - pass; error 215, 151, 118
+     - pass; error 224, 179, 153
+
+The equalizer's 2-PAM error with scrambled frames falls from 4110 rms to 1302 in the 512 symbols of the bench's
+old equalizer phase, and to 264 in the exchange before the far end's frame; half a 2-PAM level is 8192 there.
+Holding the equalizer from the frame on then let the error rise to 300 to 390 rms. A least-squares fit of that
+error against 60 lags of the far end's words left 100 rms in the cold STU-R run, and the fitted terms were
++250 and -264 on the two symbols beside the main one, the antisymmetric pattern of an instant offset; the instant
+had moved by 0.01 to 0.03 symbol. The echo explained less than 90 rms in every window fitted. Hence the
+guard: the equalizer follows the instant until the far end's data begins, and data mode starts some ten symbols
+later. Holding the DFE through the exchange, so that the FFE would train against the taps that the far end
+precodes with, was tried and dropped: the DFE is not settled when the exchange starts.
+
+The steps were chosen from those measurements, not from a sweep of the bench verdict: the equalizer's phase
+needs a time constant well inside its length (2^7 symbols in 1024), the exchange a slower one (2^8) that still
+follows the instant, and a slower timing loop in the exchange (step 7) narrows the instant's wander there.
+Runs of the final set outside the bench's own plusargs, on the probe build: cold STU-R with the far end at
+-100, -50, +20 and +100 ppm passed with a data-mode start error of 176, 164, 338 and 175 rms; an equalizer
+phase of 48 x 16 symbols passed both roles (185 and 253 rms) and one of 32 x 16 passed cold STU-R (380 rms).
+
+The registers run then failed: with the new tone-phase default (AGC step 6) the AGC's interval count was past
+the length of the step 1 that the run writes, and the interval ended only at an exact count. It now ends at or
+past the length.
+
+.. list-table:: Sign-off bench check at commit d693e94 (``signoff run --only bench``)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - runs
+     - 11 of 11 pass, 26 s of run time in all (cold runs 4.0 and 4.1 s)
+   * - workload
+     - ``FIGURE pass_cycles 64``, ``FIGURE payload_kbps 5714``
+   * - cold STU-C, STU-R
+     - data mode at 3241 and 3263 us, some ten symbols after the far end's; payload bit-exact both ways
+   * - unit benches and loop bench
+     - all ten pass; ``FIGURE loop_cycles 15``
+
+What the cold runs still do not show: the exchange's own end (its length, a far frame and three syncs) is
+reached in neither cold run, since the far end's data always comes first there; the act_pair unit bench
+reaches it. The STU-R echo canceller still trains phase 1 only in the STU-C way, that is never while the far
+end talks, and its residual is left to the FFE. The runs use one line per role and one noise seed.
