@@ -18,7 +18,7 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 .PHONY: help test check signoff views cases lint loop unit design-check early own-faults afe-placed
 
 help:
-	@echo "make test       what CI runs: lock, design and bench, unit and loop benches, flow to placement,"
+	@echo "make test       what CI runs: lock, design, bench and mutants, unit and loop benches, flow to placement,"
 	@echo "                equivalence, scan and reset simulations, early sign-off, floorplan and AFE checks"
 	@echo "make final      the flow on to the merged GDS"
 	@echo "make signoff    every level from a clean checkout to GDS, the whole sign-off, then the own checks"
@@ -69,12 +69,10 @@ lint:
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	  2>&1 | tee $(BUILD)/lint.log | grep -E "^%Error" && exit 1 || true
 
-# sign-off checks that need only the sources
-# Mutants join this list once every run of the bench passes, since a mutant is only caught against a bench
-# that passes without it.
+# sign-off checks that need only the sources: every run of the bench passes, so its mutants are judged too
 design-check:
 	mkdir -p $(BUILD)/signoff
-	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # constraints and taps on the placed design
 early: $(BUILD)/cierzo/placed.def

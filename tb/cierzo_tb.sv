@@ -51,6 +51,7 @@ module cierzo_tb;
   localparam int ST_CONVERGED = 7;
   localparam int ST_ECHO_CLEARED = 9;
   localparam int ST_DFE_CLEARED = 10;
+  localparam int ST_EQ_LOCK = 11;
 
   localparam int RAM_EC0 = 0;
   localparam int RAM_EC1 = 1;
@@ -735,8 +736,11 @@ module cierzo_tb;
     agc_range();
 
     // STU-C symbol rate from SYMBOL_PERIOD
-    // 300 cycles also leaves the receiver more than 255 cycles without a transmit strobe.
+    // 300 cycles also leaves the receiver more than 255 cycles without a transmit strobe. 200 and 300 differ
+    // from 98 in bits of their own (bits 3 and 5 are zero in 200, bit 1 in 300).
     symbol_rate(0, 98);
+    write(pair_reg(0, SYMBOL_PERIOD), 16'd200);
+    symbol_rate(0, 200);
     write(pair_reg(0, SYMBOL_PERIOD), 16'd300);
     symbol_rate(0, 300);
     write(SOFT_RESET, 16'h0001);
@@ -746,36 +750,50 @@ module cierzo_tb;
   // AGC against a far tone far too quiet and then far too loud
   // The AFE model applies no PGA gain, so the PGA code runs to the end of its range. With the signal below its
   // aim, every fine gain update adds a positive error, so the gain may stop but never fall.
-  task automatic agc_range();
+  task automatic agc_range_pair(int pair);
     logic [15:0] agc;
     logic [15:0] previous;
     int falls = 0;
     int wrong_code = 0;
-    write(pair_reg(0, STEP_TONES), 16'h0001);
-    line_gain[0] = 0.001;
+    write(pair_reg(pair, STEP_TONES), 16'h0001);
+    line_gain[pair] = 0.001;
     wait_us(700.0);
-    read(pair_reg(0, 8'h14), previous);
+    read(pair_reg(pair, 8'h14), previous);
     for (int k = 0; k < 12 + no_unroll; k++) begin
       wait_us(50.0);
-      read(pair_reg(0, 8'h14), agc);
+      read(pair_reg(pair, 8'h14), agc);
       if (agc[3:0] != 4'd15) wrong_code++;
       if (agc[15:4] < previous[15:4]) begin
-        if (falls == 0) $display("AGC_STATUS %h after %h on a quiet line", agc, previous);
+        if (falls == 0) $display("pair %0d AGC_STATUS %h after %h on a quiet line", pair, agc, previous);
         falls++;
       end
       previous = agc;
     end
-    check(wrong_code == 0, "PGA code rises to 15 and stays on a quiet line",
+    check(wrong_code == 0, $sformatf("pair %0d PGA code rises to 15 and stays on a quiet line", pair),
           $sformatf("%0d of 12 reads not 15", wrong_code));
-    check(falls == 0, "fine gain never falls on a quiet line",
+    check(falls == 0, $sformatf("pair %0d fine gain never falls on a quiet line", pair),
           $sformatf("%0d of 12 reads lower than the one before", falls));
-    line_gain[0] = 64.0;
+    line_gain[pair] = 64.0;
     wait_us(1400.0);
-    read(pair_reg(0, 8'h14), agc);
-    check(agc[3:0] == 4'd0, "PGA code falls to 0 on a loud line", $sformatf("AGC_STATUS %h", agc));
+    read(pair_reg(pair, 8'h14), agc);
+    check(agc[3:0] == 4'd0, $sformatf("pair %0d PGA code falls to 0 on a loud line", pair),
+          $sformatf("AGC_STATUS %h", agc));
     wait_us(100.0);
-    expect_read(pair_reg(0, 8'h14), 16'h0000, "PGA code stays at 0", 16'h000F);
-    line_gain[0] = 1.0;
+    expect_read(pair_reg(pair, 8'h14), 16'h0000, $sformatf("pair %0d PGA code stays at 0", pair), 16'h000F);
+    line_gain[pair] = 1.0;
+  endtask
+
+  // Pair 1 joins pair 0 in the tone phase, against a far tone of its own, and both pairs run at once.
+  task automatic agc_range();
+    setup_line(1, 1, 0.0);
+    start_mode(1, FE_TONE);
+    write(pair_reg(1, DUR_TONES), 16'hFFFF);
+    write(pair_reg(1, TONE_CTRL), 16'h0001);
+    write(pair_reg(1, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_START);
+    fork
+      agc_range_pair(0);
+      agc_range_pair(1);
+    join
   endtask
 
   // words the far end hears in 200 us against the period in clk_core cycles
@@ -1252,90 +1270,117 @@ module cierzo_tb;
     expect_read(RX_OVERFLOW_P0, 16'd0, "RX_OVERFLOW_P0 clears on read");
   endtask
 
-  // cold activation against the far end playing the other role
+  // cold activation of both pairs at once, each against a far end playing the other role: pair 0 takes the
+  // role that the run names and pair 1 the other, so each run starts one STU-C and one STU-R on their own lines
   task automatic run_cold(bit stu_r);
     real offset_ppm;
     logic [95:0] cold_steps;
     int dur_eq;
-    realtime far_data_at;
-    bit in_data;
+    realtime far_data_at [2];
+    bit role_r [2];
+    bit in_data [2];
     int compared;
     real kbps;
     logic [15:0] status;
     logic [31:0] word;
-    logic [3:0] last_state = 4'hF;
+    logic [3:0] last_state [2] = '{4'hF, 4'hF};
     realtime limit;
-    int wrong = 0;
+    int wrong;
 
     if (!$value$plusargs("ppm=%f", offset_ppm)) offset_ppm = 50.0;
-    setup_line(0, stu_r ? 0 : 1, offset_ppm);
-    far_sequence[0] = stu_r ? SEQ_STU_C : SEQ_STU_R;
-    dur_tones[0] = 4 * 16;
-    dur_echo[0] = 16 * 16;
-    dur_exchange[0] = 170 * 16;
-    setup_line(1, 1, 0.0);
-    write(pair_reg(0, DUR_TONES), 16'd4);
-    write(pair_reg(0, DUR_ECHO), 16'd16);
-    write(pair_reg(0, DUR_TIMING), 16'd16);
     if (!$value$plusargs("dur_eq=%d", dur_eq)) dur_eq = 64;
-    write(pair_reg(0, DUR_EQ), 16'(dur_eq));
-    write(pair_reg(0, DUR_EXCHANGE), 16'd170);
-    write(pair_reg(0, TONE_CTRL), 16'(carrier[0] << 1));
     if (!$value$plusargs("cold_steps=%h", cold_steps)) cold_steps = 96'h0006_0806_0846_7858_8978_9A68;
-    for (int k = 0; k < 6; k++) write(pair_reg(0, STEP_TONES + k), cold_steps[16 * (5 - k) +: 16]);
-    write(pair_reg(0, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_START | (stu_r ? CTRL_ROLE_R : 0));
+    role_r[0] = stu_r;
+    role_r[1] = !stu_r;
+    for (int pair = 0; pair < 2; pair++) begin
+      setup_line(pair, role_r[pair] ? 0 : 1, offset_ppm);
+      far_sequence[pair] = role_r[pair] ? SEQ_STU_C : SEQ_STU_R;
+      dur_tones[pair] = 4 * 16;
+      dur_echo[pair] = 16 * 16;
+      dur_exchange[pair] = 170 * 16;
+      write(pair_reg(pair, DUR_TONES), 16'd4);
+      write(pair_reg(pair, DUR_ECHO), 16'd16);
+      write(pair_reg(pair, DUR_TIMING), 16'd16);
+      write(pair_reg(pair, DUR_EQ), 16'(dur_eq));
+      write(pair_reg(pair, DUR_EXCHANGE), 16'd170);
+      write(pair_reg(pair, TONE_CTRL), 16'(carrier[pair] << 1));
+      for (int k = 0; k < 6; k++) write(pair_reg(pair, STEP_TONES + k), cold_steps[16 * (5 - k) +: 16]);
+    end
+    for (int pair = 0; pair < 2; pair++)
+      write(pair_reg(pair, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_START | (role_r[pair] ? CTRL_ROLE_R : 0));
 
     wait_us(10.0);
-    read(pair_reg(0, PAIR_STATUS), status);
-    check(status[ST_ECHO_CLEARED] && status[ST_DFE_CLEARED], "cold start clears echo and DFE",
-          $sformatf("PAIR_STATUS %h", status));
+    for (int pair = 0; pair < 2; pair++) begin
+      read(pair_reg(pair, PAIR_STATUS), status);
+      check(status[ST_ECHO_CLEARED] && status[ST_DFE_CLEARED], $sformatf("cold start clears echo and DFE of pair %0d", pair),
+            $sformatf("PAIR_STATUS %h", status));
+    end
 
     limit = $realtime + 6.0e6;
-    in_data = 0;
-    far_data_at = -1.0;
-    while ($realtime < limit && !in_data) begin
-      if (tx_mode[0] == FE_DATA && far_data_at < 0.0) far_data_at = $realtime;
-      read(pair_reg(0, PAIR_STATUS), status);
-      if (status[3:0] != last_state) begin
-        $display("pair 0 state %0d at %0.1f us, far end mode %0d, heard %0d words", status[3:0],
-                 $realtime / 1000.0, tx_mode[0], rx_count[0]);
-        show_receiver(0);
-        last_state = status[3:0];
+    in_data = '{0, 0};
+    far_data_at = '{-1.0, -1.0};
+    while ($realtime < limit && !(in_data[0] && in_data[1])) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        if (tx_mode[pair] == FE_DATA && far_data_at[pair] < 0.0) far_data_at[pair] = $realtime;
+        if (in_data[pair]) continue;
+        read(pair_reg(pair, PAIR_STATUS), status);
+        if (status[3:0] != last_state[pair]) begin
+          $display("pair %0d state %0d at %0.1f us, far end mode %0d, heard %0d words", pair, status[3:0],
+                   $realtime / 1000.0, tx_mode[pair], rx_count[pair]);
+          show_receiver(pair);
+          last_state[pair] = status[3:0];
+        end
+        in_data[pair] = status[ST_DATA];
+        // The exchange ends once the far end is seen sending data, a few symbols after it starts; the host
+        // polls every 10 us.
+        if (in_data[pair])
+          check(far_data_at[pair] >= 0.0 && $realtime - far_data_at[pair] < 30.0e3,
+                $sformatf("pair %0d data mode follows the far end's data", pair),
+                $sformatf("far end data from %0.1f us, chip data mode seen at %0.1f us", far_data_at[pair] / 1000.0,
+                          $realtime / 1000.0));
       end
-      in_data = status[ST_DATA];
-      if (!in_data) wait_us(10.0);
+      if (!(in_data[0] && in_data[1])) wait_us(10.0);
     end
-    check(in_data, $sformatf("cold start as %s reaches data mode", stu_r ? "STU-R" : "STU-C"),
-          $sformatf("state %0d after 6 ms, far end mode %0d, exchange frames heard %0d", last_state, tx_mode[0],
-                    frames_received[0]));
-    check(frames_received[0] > 0, "far end received the chip's exchange frame", "no frame after the sync word");
-    // The exchange ends once the far end is seen sending data, a few symbols after it starts; the host polls
-    // every 10 us.
-    check(far_data_at >= 0.0 && $realtime - far_data_at < 30.0e3, "data mode follows the far end's data",
-          $sformatf("far end data from %0.1f us, chip data mode seen at %0.1f us", far_data_at / 1000.0,
-                    $realtime / 1000.0));
-    if (received_taps_valid[0])
-      $display("chip DFE taps 0..2 sent: %0d %0d %0d (line %0d %0d %0d)", received_taps[0][0], received_taps[0][1],
-               received_taps[0][2], $rtoi(channel_tap[0][1] * 16384), $rtoi(channel_tap[0][2] * 16384),
-               $rtoi(channel_tap[0][3] * 16384));
-    if (!in_data) return;
+    for (int pair = 0; pair < 2; pair++) begin
+      check(in_data[pair], $sformatf("cold start of pair %0d as %s reaches data mode", pair, role_r[pair] ? "STU-R" : "STU-C"),
+            $sformatf("state %0d after 6 ms, far end mode %0d, exchange frames heard %0d", last_state[pair],
+                      tx_mode[pair], frames_received[pair]));
+      check(frames_received[pair] > 0, $sformatf("far end of pair %0d received the chip's exchange frame", pair),
+            "no frame after the sync word");
+      if (received_taps_valid[pair])
+        $display("pair %0d DFE taps 0..2 sent: %0d %0d %0d (line %0d %0d %0d)", pair, received_taps[pair][0],
+                 received_taps[pair][1], received_taps[pair][2], $rtoi(channel_tap[pair][1] * 16384),
+                 $rtoi(channel_tap[pair][2] * 16384), $rtoi(channel_tap[pair][3] * 16384));
+    end
+    if (!(in_data[0] && in_data[1])) return;
 
-    for (int k = 0; k < 8 + no_unroll; k++) begin
-      mem_read(0, RAM_DFE, 64 + k, word);
-      if (word[15:0] != 16'(far_taps[0][2 * k]) || word[31:16] != 16'(far_taps[0][2 * k + 1])) wrong++;
+    for (int pair = 0; pair < 2; pair++) begin
+      wrong = 0;
+      for (int k = 0; k < 8 + no_unroll; k++) begin
+        mem_read(pair, RAM_DFE, 64 + k, word);
+        if (word[15:0] != 16'(far_taps[pair][2 * k]) || word[31:16] != 16'(far_taps[pair][2 * k + 1])) wrong++;
+      end
+      check(wrong == 0, $sformatf("precoder words of pair %0d hold the far end's exchange taps", pair),
+            $sformatf("%0d of 8 words differ", wrong));
     end
-    check(wrong == 0, "precoder words hold the far end's exchange taps", $sformatf("%0d of 8 words differ", wrong));
 
     wait_us(20.0);
-    sent_nibbles[0] = 0;
-    streaming[0] = 1;
+    for (int pair = 0; pair < 2; pair++) begin
+      sent_nibbles[pair] = 0;
+      streaming[pair] = 1;
+    end
     fork
       stream_payload();
     join_none
     wait_us(300.0);
     stop_traffic();
-    compare_to_far_end(0, "cold pair 0", compared, kbps);
-    compare_to_host(0, "cold pair 0", compared, kbps);
+    for (int pair = 0; pair < 2; pair++) begin
+      compare_to_far_end(pair, $sformatf("cold pair %0d", pair), compared, kbps);
+      compare_to_host(pair, $sformatf("cold pair %0d", pair), compared, kbps);
+      read(pair_reg(pair, PAIR_STATUS), status);
+      check(status[ST_EQ_LOCK], $sformatf("pair %0d equalizer lock after 300 us of data", pair),
+            $sformatf("PAIR_STATUS %h", status));
+    end
   endtask
 
   // G.994.1 tones with DPSK bits both ways, through the host registers
