@@ -1384,7 +1384,7 @@ module cierzo_tb;
   endtask
 
   // G.994.1 tones with DPSK bits both ways, through the host registers
-  bit tone_stream [$];
+  bit tone_stream [2][$];
 
   // host software side: collect the bits the chip reports, oldest first
   // TONE_STATUS clears its count when read, so every count read is added up. TONE_RX_BITS is read between
@@ -1409,15 +1409,15 @@ module cierzo_tb;
                count - 16);
       count = 16;
     end
-    for (int k = count - 1; k >= 0; k--) tone_stream.push_back(bits[k]);
+    for (int k = count - 1; k >= 0; k--) tone_stream[pair].push_back(bits[k]);
   endtask
 
   // first place of the 16 bits in the reported stream, after at least three bits of plain carrier
-  function automatic int find_tone_bits(logic [15:0] bits);
-    for (int start = 0; start + 16 <= tone_stream.size(); start++) begin
+  function automatic int find_tone_bits(int pair, logic [15:0] bits);
+    for (int start = 0; start + 16 <= tone_stream[pair].size(); start++) begin
       bit match = 1;
-      for (int k = 0; k < 16; k++) match &= tone_stream[start + k] == bits[k];
-      if (match && start >= 3) for (int k = start - 3; k < start; k++) match &= tone_stream[k] == 0;
+      for (int k = 0; k < 16; k++) match &= tone_stream[pair][start + k] == bits[k];
+      if (match && start >= 3) for (int k = start - 3; k < start; k++) match &= tone_stream[pair][k] == 0;
       if (match) return start;
     end
     return -1;
@@ -1432,6 +1432,11 @@ module cierzo_tb;
     int found = -1;
     logic [15:0] chip_bits = 16'hB5A3;
     logic [15:0] far_bits = 16'h3C69;
+    logic [15:0] chip_bits_1 = 16'h4E17;
+    logic [15:0] far_bits_1 = 16'hD2A8;
+    int found_1 = -1;
+    bit present_1;
+    bit sending_1;
     realtime limit;
 
     setup_line(0, 1, 0.0);
@@ -1459,6 +1464,18 @@ module cierzo_tb;
     write(pair_reg(0, TONE_CTRL), 16'(16'h0011 | (carrier[0] << 1)));
     send_dpsk(0, far_bits);
 
+    // Pair 1 exchanges its own DPSK bits on carrier 5 in the same time, with its echo path cut too.
+    setup_line(1, 1, 0.0);
+    for (int k = 0; k < LINE_TAPS; k++) echo_tap[1][k] = 0.0;
+    carrier[1] = 5;
+    listen_dpsk(1);
+    start_mode(1, FE_TONE);
+    write(pair_reg(1, TONE_TX_BITS), chip_bits_1);
+    write(pair_reg(1, DUR_TONES), 16'hFFFF);
+    write(pair_reg(1, TONE_CTRL), 16'(16'h0011 | (carrier[1] << 1)));
+    write(pair_reg(1, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_START);
+    send_dpsk(1, far_bits_1);
+
     // Both sends take 20 periods of 250 us. Polling stops once each end holds its 16 bits, or 300 us after
     // the sends have ended.
     limit = $realtime + 5.3e6;
@@ -1467,8 +1484,14 @@ module cierzo_tb;
       collect_tone_bits(0, present, sending);
       if (present) tone_seen = 1;
       if (sending) send_seen = 1;
-      found = find_tone_bits(far_bits);
-    end while ($realtime < limit && (found < 0 || dpsk_count[0] < 16));
+      found = find_tone_bits(0, far_bits);
+      collect_tone_bits(1, present_1, sending_1);
+      found_1 = find_tone_bits(1, far_bits_1);
+    end while ($realtime < limit && (found < 0 || dpsk_count[0] < 16 || found_1 < 0 || dpsk_count[1] < 16));
+    check(dpsk_count[1] == 16 && dpsk_received[1] == chip_bits_1, "far end of pair 1 receives its DPSK bits",
+          $sformatf("%0d bits, %h, sent %h", dpsk_count[1], dpsk_received[1][15:0], chip_bits_1));
+    check(found_1 >= 0, "pair 1 receives its far end's DPSK bits after its plain carrier",
+          $sformatf("%0d bits reported", tone_stream[1].size()));
     check(tone_seen, "chip detects the far end's tone", "TONE_STATUS bit 8 never set");
     check(send_seen, "TONE_STATUS shows the DPSK send in progress", "bit 9 never set");
     check(dpsk_count[0] == 16 && dpsk_received[0] == chip_bits, "far end receives the chip's DPSK bits",
@@ -1476,7 +1499,7 @@ module cierzo_tb;
                     chip_bits, rx_count[0], chip_tone[0]));
     begin
       string text = "";
-      foreach (tone_stream[k]) text = {text, tone_stream[k] ? "1" : "0"};
+      foreach (tone_stream[0][k]) text = {text, tone_stream[0][k] ? "1" : "0"};
       check(found >= 0, "chip receives the far end's DPSK bits after its plain carrier",
             $sformatf("bits reported, oldest first: %s", text));
     end
