@@ -471,6 +471,19 @@ module cierzo_tb;
 
   int pass_cycles_max = 0;
 
+  // PAIR_STATUS bit 11 read eight times 30 us apart: a lock that is held reads set every time
+  task automatic check_eq_lock(int pair, string when);
+    logic [15:0] status;
+    int clear = 0;
+    for (int k = 0; k < 8 + no_unroll; k++) begin
+      read(pair_reg(pair, PAIR_STATUS), status);
+      if (!status[ST_EQ_LOCK]) clear++;
+      wait_us(30.0);
+    end
+    check(clear == 0, $sformatf("pair %0d equalizer lock held %s", pair, when),
+          $sformatf("%0d of 8 reads of PAIR_STATUS without bit 11, last %h", clear, status));
+  endtask
+
   task automatic show_receiver(int pair);
     logic [15:0] status;
     logic [15:0] frequency;
@@ -1164,6 +1177,10 @@ module cierzo_tb;
     end
     show_receiver(0);
     show_receiver(1);
+    fork
+      check_eq_lock(0, "in data mode");
+      check_eq_lock(1, "in data mode");
+    join
     stop_traffic();
     for (int pair = 0; pair < 2; pair++) begin
       compare_to_far_end(pair, $sformatf("pair %0d", pair), compared, kbps);
@@ -1377,9 +1394,7 @@ module cierzo_tb;
     for (int pair = 0; pair < 2; pair++) begin
       compare_to_far_end(pair, $sformatf("cold pair %0d", pair), compared, kbps);
       compare_to_host(pair, $sformatf("cold pair %0d", pair), compared, kbps);
-      read(pair_reg(pair, PAIR_STATUS), status);
-      check(status[ST_EQ_LOCK], $sformatf("pair %0d equalizer lock after 300 us of data", pair),
-            $sformatf("PAIR_STATUS %h", status));
+      check_eq_lock(pair, "after 300 us of data");
     end
   endtask
 
