@@ -127,3 +127,13 @@ has a short record beside this table.
      - 13 (density windows over the AFE)
      - 2,117,144 (cells)
      - second-signoff
+   * - f11
+     - d693e94
+     - GDS, whole sign-off (run from 5d1d6c2), cold start fix
+     - +0.060
+     - 0
+     - +0.053
+     - 0
+     - 13 (density windows over the AFE)
+     - 2,128,536 (cells)
+     - third-signoff

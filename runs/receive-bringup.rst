@@ -628,3 +628,9 @@ What the cold runs still do not show: the exchange's own end (its length, a far 
 reached in neither cold run, since the far end's data always comes first there; the act_pair unit bench
 reaches it. The STU-R echo canceller still trains phase 1 only in the STU-C way, that is never while the far
 end talks, and its residual is left to the FFE. The runs use one line per role and one noise seed.
+
+After this record's commit the bench grew (commits 44458d7 to 13a01f4, to answer surviving mutants): each
+cold run now activates pair 1 as well, in the other role and on its own line, with its own far end. Both pairs
+reach data mode and carry payload bit-exact both ways in both runs, and each holds its equalizer lock bit
+through eight reads (sign-off bench check of 627d2e9, run m5 in the third sign-off record; cold runs 5.3 and
+3.4 s).

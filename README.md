@@ -8,46 +8,54 @@ named `cierzo` (top module `cierzo_chip`).
 
 ![routed layout](doc/cierzo_routed.png)
 
-The picture is the routed layout of run f10 (`runs/second-signoff.rst`), the frozen RTL on its 53% outline.
+The picture is the routed layout of run f11 (`runs/third-signoff.rst`), on the frozen 53% outline.
 
 ## State
 
-The design is **not signed off**. The RTL is frozen at commit ca8c2db (see the plan's RTL freeze section, which
-lists the one change since, the AGC clamp of ff37a70). The outline that gives 53% starting utilization on the
-frozen scan netlist is a die of 3039 x 3039 um (9,235,521 um2), committed in `flow/outline.mk`. Run f10 laid out
-commit 744d2c5 on it and took it through the whole sign-off; the figures below come from that run, and
-`runs/signoff.csv` holds them. Its verdict was SIGNOFF FAIL on one item alone, a stale pending row for the record
-group, removed since (commit 2efbaae); every other miss is on the pending list, `signoff/pending`, with its
-figure.
+The design is **not signed off**. The RTL was frozen at commit ca8c2db; the plan's RTL freeze section lists the
+changes since, each with the failing run it mended (the AGC clamp of ff37a70, and the cold start fix of d693e94:
+scrambled exchange frames, the equalizer's guard in the exchange, working step defaults and the AGC interval).
+The outline is a die of 3039 x 3039 um (9,235,521 um2), committed in `flow/outline.mk`. Run f11 laid out
+commit d693e94 on it and took it through the whole sign-off from commit 5d1d6c2 (documents only since); the
+figures below come from that run unless the row says otherwise, and `runs/signoff.csv` holds them. Its verdict
+was SIGNOFF OPEN: 23 groups pass, and every open item is on the pending list, `signoff/pending`, with its
+figure. The bench gained checks after run f11 (both pairs in the cold runs, pair 1 in the handshake and AGC
+checks, more register checks); sign-off's lock, design, bench, coverage and mutants checks on that final bench
+are run m5 (commit 627d2e9), all passing.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clk_core setup, slow 1.08 V 125 C, 5% OCV | 7.142 ns, no negative slack | +0.535 ns (both modes) | f10 |
-| hold, all corners | no negative slack | +0.061 ns (fast corner) | f10 |
-| starting utilization | 53% of the L | 53.1% after placement (56.4% over the whole core) | f10 |
-| die area | outline at 53% | 9,235,521 um2 (3039 x 3039 um) | f9 outline, f10 |
-| cells | about 34,000 | 103,468 synthesized, 99,228 without buffers and ties (the locked limit allows 102,000) | f10 |
+| clk_core setup, slow 1.08 V 125 C, 5% OCV | 7.142 ns, no negative slack | +0.060 ns (func), +0.465 ns (shift) | f11 |
+| hold, all corners | no negative slack | +0.053 ns (fast corner) | f11 |
+| starting utilization | 53% of the L | 53.4% by the plan's definition after placement (56.6% over the whole core; 57.7% at sign-off, after repair) | CI dry run of the final commit, f11 |
+| die area | outline at 53% | 9,235,521 um2 (3039 x 3039 um) | f9 outline, f11 |
+| cells | about 34,000 | 104,037 synthesized, 99,727 without buffers and ties (the locked limit allows 102,000) | f11 |
 | timing loop | at most 16 clk_core cycles | 15 | `make loop` |
-| pass length | at most 64 cycles | 64 (`FIGURE pass_cycles`) | f10 bench |
-| payload | 5696 kbit/s a pair, bit-exact | 5714 kbit/s, bit-exact both ways (workload run) | f10 bench |
-| cold activation, both roles | data mode, bit-exact | data mode reached, chip to far end bit-exact, far end to chip not | f10 bench |
-| scan | four balanced chains, AFE pins still in shift | 4 x 4704 flops, shifted intact on the routed netlist, AFE pins still | f10, `make scan-sim-final` |
-| routing | no marker, no open or short | 0 router markers, LVS clean; 37 ports on their TopMetal2 bond pads | f10 |
-| density | kit's global and window rules | every global density met; 13 window markers over the AFE black box | f10 |
-| IR drop, power | 3% per rail | not judged: the netlist simulations fail on the sign-off's analog pad model | f10 |
-| coverage | 90% of lines and branches | not measured by sign-off while the cold runs fail; 91.5% of lines and 92.1% of branches on eight passing runs (the simulator's own count) | bench |
+| pass length | at most 64 cycles | 64 (`FIGURE pass_cycles`) | f11 bench |
+| payload | 5696 kbit/s a pair, bit-exact | 5714 kbit/s, bit-exact both ways (workload run) | f11 bench |
+| cold activation, both roles | data mode, bit-exact | both roles reach data mode, payload bit-exact both ways, on both pairs | f11 bench (pair 0), m5 (both pairs) |
+| scan | four balanced chains, AFE pins still in shift | 4 x 4704 flops, shifted intact on the placed and routed netlists | own checks on f11 |
+| routing | no marker, no open or short | 0 router markers, LVS clean; 37 ports on their TopMetal2 bond pads | f11 |
+| density | kit's global and window rules | every global density met; 13 window markers over the AFE black box | f11 |
+| coverage | 90% of lines and branches | 99.2% of lines, 99.1% of branches | f11 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30 (27 in run m4, where one more survivor was proved equivalent), 16 of 20 | m5 (final bench) |
+| IR drop, power | 3% per rail | not judged: the netlist simulations fail on the sign-off's analog pad model | f11 |
 
-Closed: the specification, interface and review table (doc/), the whole RTL at full size, frozen, the AFE
-views, the reference model, the top testbench (eleven runs, nine pass, 24 s together) and ten unit benches, constraints for
-both modes, and the flow from a clean checkout to a routed, filled and sealed GDS with scan, clock trees,
-antenna and shift-mode hold repair. Slack, clocks, crossings, equivalence, RTL comparison, LVS, antennas,
-parasitics, electrical limits, structure, placement, grid, macros, corners, constraints and goals pass at
-sign-off (21 groups in run f10).
+Closed: the specification, interface and review table (doc/), the whole RTL at full size, the AFE views, the
+reference model, the top testbench (eleven runs, all pass, about 30 s together) and ten unit benches,
+constraints for both modes, and the flow from a clean checkout to a routed, filled and sealed GDS with scan,
+clock trees, antenna and shift-mode hold repair. Bench, coverage, slack, clocks, crossings, equivalence, RTL
+comparison, LVS, antennas, parasitics, electrical limits, structure, placement, grid, macros, corners,
+constraints and goals pass at sign-off (23 groups in run f11), and mutants on the final bench (run m5).
 
-Open: the cold activations' receive direction (equalizer convergence and, for STU-R, the echo canceller's second
-phase), and with them sign-off's coverage and mutants, which need every run to pass; the netlist simulations,
-power and IR drop, which the sign-off's model of the analog pad stops (a tool fault, see `signoff/pending`); the
-density windows over the AFE, which has no layout; and the locked top layer, which the bond pads exceed.
+Open: the netlist simulations, power and IR drop, which the sign-off's model of the analog pad stops (a tool
+fault, see `signoff/pending`; eqcheck of the placed netlist against the RTL stands in for the netlist
+simulations, and the project's IR check at the AFE's supply pins fails because it reads the voltage files that
+sign-off writes only when its ir group runs); the density windows over the AFE, which has no layout; and the locked
+top layer, which the bond pads exceed. Listed weaknesses: the surviving mutants (`runs/third-signoff.rst`), a margin of one on the mutant bar,
+the STU-R echo canceller's second phase, which trains only while the far end is silent, and the exchange's own
+end (length, far frame and three syncs), which no top-level run reaches because the far end's data always
+comes first.
 
 ## Use
 
@@ -55,11 +63,12 @@ The test command, which CI runs, is
 
     make test
 
-It runs the sign-off tool's lock, design and bench checks, the unit and timing-loop benches, synthesis and the
+It runs the sign-off tool's lock, design, bench and mutants checks, the unit and timing-loop benches, synthesis and the
 flow through placement, the equivalence check of the placed netlist against the RTL, the scan shift and
 four-state reset simulations, the tool's early sign-off on the placed DEF, the floorplan and AFE checks, and each
-own check on its fault case. It took six minutes on 8 threads here. `make final` continues to the GDS in about
-eleven minutes, and `make signoff` runs the whole sign-off (about an hour at four jobs) and then the own checks
+own check on its fault case. It took 14.5 minutes on 8 threads here, of which sign-off's mutants check took
+9.5. `make final` continues to the GDS (6 minutes from an empty build folder in run f11, synthesis included),
+and `make signoff` runs the whole sign-off (103 minutes at four jobs in run f11) and then the own checks
 on the final layout: equivalence, scan shift on the placed and routed netlists, reset, the IR drop at the AFE's
 supply pins, the clock report and the AFE checks. `make help` lists the other targets.
 
