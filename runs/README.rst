@@ -137,3 +137,13 @@ has a short record beside this table.
      - 13 (density windows over the AFE)
      - 2,128,536 (cells)
      - third-signoff
+   * - f12
+     - 9932996
+     - whole sign-off of the f11 layout with the final bench
+     - +0.060
+     - 0
+     - +0.053
+     - 0
+     - 13 (density windows over the AFE)
+     - 2,128,536 (cells)
+     - third-signoff

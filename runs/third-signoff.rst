@@ -168,3 +168,13 @@ the first call did not reach:
        of that mean
    * - AFE checks on the final DEF
      - pass: no instance in the keep-out, no net over the AFE, 16 analog pins checked
+
+Run f12: whole sign-off of the final commit
+-------------------------------------------
+
+The same layout as run f11 (no RTL, constraint or flow file changed), through the whole sign-off again at four
+jobs from commit 9932996, with the final bench, alone on the machine: 97 min. Verdict SIGNOFF OPEN, 24 groups
+pass: all that passed in run f11, and mutants (27 of 30 over all modules, with two survivors proved
+equivalent, and 16 of 20 in control logic). Coverage 99.2 % of lines and 99.1 % of branches, 21.1 s of RTL
+simulation for the eleven runs. Slack, size, DRC, routing and the tool's analog pad fault on gatesim, power and
+ir are as in run f11. ``--record`` wrote the same figures to ``runs/signoff.csv`` as run f11 did.

@@ -16,43 +16,42 @@ The design is **not signed off**. The RTL was frozen at commit ca8c2db; the plan
 changes since, each with the failing run it mended (the AGC clamp of ff37a70, and the cold start fix of d693e94:
 scrambled exchange frames, the equalizer's guard in the exchange, working step defaults and the AGC interval).
 The outline is a die of 3039 x 3039 um (9,235,521 um2), committed in `flow/outline.mk`. Run f11 laid out
-commit d693e94 on it and took it through the whole sign-off from commit 5d1d6c2 (documents only since); the
-figures below come from that run unless the row says otherwise, and `runs/signoff.csv` holds them. Its verdict
-was SIGNOFF OPEN: 23 groups pass, and every open item is on the pending list, `signoff/pending`, with its
-figure. The bench gained checks after run f11 (both pairs in the cold runs, pair 1 in the handshake and AGC
-checks, more register checks); sign-off's lock, design, bench, coverage and mutants checks on that final bench
-are run m5 (commit 627d2e9), all passing.
+commit d693e94 on it. Run f12 is the whole sign-off of that layout with the final bench, from commit 9932996
+(the RTL and flow are d693e94's; bench, documents and pending list have changed since): SIGNOFF OPEN, 24
+groups pass, and every open item (gatesim, power, ir, drc, routing) is on the pending list,
+`signoff/pending`, with its figure. The figures below come from run f12 unless the row says otherwise, and
+`runs/signoff.csv` holds them (written by f11 and again, unchanged, by f12).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clk_core setup, slow 1.08 V 125 C, 5% OCV | 7.142 ns, no negative slack | +0.060 ns (func), +0.465 ns (shift) | f11 |
-| hold, all corners | no negative slack | +0.053 ns (fast corner) | f11 |
+| clk_core setup, slow 1.08 V 125 C, 5% OCV | 7.142 ns, no negative slack | +0.060 ns (func), +0.465 ns (shift) | f12 |
+| hold, all corners | no negative slack | +0.053 ns (fast corner) | f12 |
 | starting utilization | 53% of the L | 53.4% by the plan's definition after placement (56.6% over the whole core; 57.7% at sign-off, after repair) | CI dry run of the final commit, f11 |
 | die area | outline at 53% | 9,235,521 um2 (3039 x 3039 um) | f9 outline, f11 |
 | cells | about 34,000 | 104,037 synthesized, 99,727 without buffers and ties (the locked limit allows 102,000) | f11 |
 | timing loop | at most 16 clk_core cycles | 15 | `make loop` |
-| pass length | at most 64 cycles | 64 (`FIGURE pass_cycles`) | f11 bench |
-| payload | 5696 kbit/s a pair, bit-exact | 5714 kbit/s, bit-exact both ways (workload run) | f11 bench |
-| cold activation, both roles | data mode, bit-exact | both roles reach data mode, payload bit-exact both ways, on both pairs | f11 bench (pair 0), m5 (both pairs) |
+| pass length | at most 64 cycles | 64 (`FIGURE pass_cycles`) | f12 bench |
+| payload | 5696 kbit/s a pair, bit-exact | 5714 kbit/s, bit-exact both ways (workload run) | f12 bench |
+| cold activation, both roles | data mode, bit-exact | both roles reach data mode, payload bit-exact both ways, on both pairs | f12 bench (both pairs) |
 | scan | four balanced chains, AFE pins still in shift | 4 x 4704 flops, shifted intact on the placed and routed netlists | own checks on f11 |
 | routing | no marker, no open or short | 0 router markers, LVS clean; 37 ports on their TopMetal2 bond pads | f11 |
 | density | kit's global and window rules | every global density met; 13 window markers over the AFE black box | f11 |
-| coverage | 90% of lines and branches | 99.2% of lines, 99.1% of branches | f11 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30 (27 in run m4, where one more survivor was proved equivalent), 16 of 20 | m5 (final bench) |
-| IR drop, power | 3% per rail | not judged: the netlist simulations fail on the sign-off's analog pad model | f11 |
+| coverage | 90% of lines and branches | 99.2% of lines, 99.1% of branches | f12 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 16 of 20 (26 of 30 in run m5, where one survivor's proof did not finish) | f12 |
+| IR drop, power | 3% per rail | not judged: the netlist simulations fail on the sign-off's analog pad model | f11, f12 |
 
 Closed: the specification, interface and review table (doc/), the whole RTL at full size, the AFE views, the
 reference model, the top testbench (eleven runs, all pass, about 30 s together) and ten unit benches,
 constraints for both modes, and the flow from a clean checkout to a routed, filled and sealed GDS with scan,
 clock trees, antenna and shift-mode hold repair. Bench, coverage, slack, clocks, crossings, equivalence, RTL
 comparison, LVS, antennas, parasitics, electrical limits, structure, placement, grid, macros, corners,
-constraints and goals pass at sign-off (23 groups in run f11), and mutants on the final bench (run m5).
+constraints, goals and mutants pass at sign-off (24 groups in run f12).
 
 Open: the netlist simulations, power and IR drop, which the sign-off's model of the analog pad stops (a tool
 fault, see `signoff/pending`; eqcheck of the placed netlist against the RTL stands in for the netlist
 simulations, and the project's IR check at the AFE's supply pins fails because it reads the voltage files that
 sign-off writes only when its ir group runs); the density windows over the AFE, which has no layout; and the locked
-top layer, which the bond pads exceed. Listed weaknesses: the surviving mutants (`runs/third-signoff.rst`), a margin of one on the mutant bar,
+top layer, which the bond pads exceed. Listed weaknesses: the surviving mutants (`runs/third-signoff.rst`), a margin of one or two on the mutant bar,
 the STU-R echo canceller's second phase, which trains only while the far end is silent, and the exchange's own
 end (length, far frame and three syncs), which no top-level run reaches because the far end's data always
 comes first.
