@@ -1,11 +1,14 @@
 # cierzo: two-pair SHDSL transceiver chip, IHP SG13G2, one flat level.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 68000
+# Ceiling: twice the planned size of about 100,000 cells, corrected from the first synthesis.
+cells = 200000
 
 [limits]
 ir_drop_pct = 3.0
 
+# Signals use Metal1 to Metal5, ports included: each port is drawn on its pad cell's pad pin at Metal5
+# or below, and the bond pads' TopMetal2 belongs to the kit's cells.
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
@@ -23,6 +26,13 @@ uncertainty_ns = [0.05, 0.2]
 name = ["afe_clk"]
 modes = ["func", "shift"]
 period_ns = 27.126
+
+# The AFE's 36.864 MHz reference, received by a digital input pad.
+[[timing.clock]]
+name = ["afe_ref"]
+modes = ["func", "shift"]
+period_ns = 27.126
+optional = true
 
 [[timing.clock]]
 name = ["hclk"]
@@ -71,3 +81,8 @@ max = 64
 [[goal]]
 figure = "bench_payload_kbps"
 min = 5696
+
+# Outline fixed at RTL freeze by 53% starting utilization: 3039 x 3039 um.
+[[goal]]
+figure = "die_area_um2"
+max = 9235521
