@@ -79,7 +79,7 @@ early: $(BUILD)/cierzo/placed.def
 	signoff run $(CONFIG) --early $(BUILD)/cierzo/placed.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 # what CI runs
-check: design-check loop unit place eqcheck scan-sim reset-sim early check-floorplan afe-placed own-faults
+check: design-check loop unit place equiv scan-sim reset-sim early check-floorplan afe-placed own-faults
 
 # the AFE checks on the placed design, and on a copy with two planted faults
 afe-placed: place

@@ -4,7 +4,7 @@ CIERZO_CHECKS_FLOW := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 CIERZO_ROOT ?= $(abspath $(CIERZO_CHECKS_FLOW)..)
 CIERZO_BUILD ?= $(CIERZO_ROOT)/build/cierzo
 include $(CIERZO_ROOT)/tools/tools.mk
-include $(CIERZO_ROOT)/tools/eqcheck.mk
+include $(CIERZO_ROOT)/tools/equivalence.mk
 
 CIERZO_CHECKS ?= $(CIERZO_BUILD)/checks
 CHECKS_REAL = $(shell realpath -m $(CIERZO_CHECKS))
@@ -13,12 +13,12 @@ CHECKS_RTL := $(addprefix $(CIERZO_ROOT)/,$(shell python3 -c \
   "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(CIERZO_ROOT)/design.json))
 CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-.PHONY: own-checks eqcheck eqcheck-fault eqcheck-synth scan-sim scan-sim-final scan-sim-fault reset-sim reset-sim-fault \
+.PHONY: own-checks equiv equiv-fault equiv-synth scan-sim scan-sim-final scan-sim-fault reset-sim reset-sim-fault \
   ir-afe ir-afe-case ir-afe-fault checks-faults
 
-own-checks: eqcheck scan-sim scan-sim-final reset-sim ir-afe clock-report check-afe
+own-checks: equiv scan-sim scan-sim-final reset-sim ir-afe clock-report check-afe
 
-checks-faults: eqcheck-fault scan-sim-fault reset-sim-fault ir-afe-case ir-afe-fault
+checks-faults: equiv-fault scan-sim-fault reset-sim-fault ir-afe-case ir-afe-fault
 
 # placed netlist
 # Bond pads, corners and pad fillers have no logic and no library view, so the copy leaves them out.
@@ -42,7 +42,7 @@ $(CIERZO_CHECKS)/netlist/final.v: $(CIERZO_FINAL)/cierzo.def
 	mv $@.new $@
 
 # reference
-$(CIERZO_CHECKS)/reference/ref.v: $(CHECKS_RTL) $(CIERZO_ROOT)/design.json $(CIERZO_ROOT)/tools/eqcheck.mk
+$(CIERZO_CHECKS)/reference/ref.v: $(CHECKS_RTL) $(CIERZO_ROOT)/design.json $(CIERZO_ROOT)/tools/equivalence.mk
 	rm -rf $(dir $@)
 	$(call equivalence_inputs,$(CIERZO_CHECKS)/reference,$(CHECKS_RTL))
 
@@ -64,26 +64,26 @@ define check_proof
 endef
 
 # placed netlist against the RTL
-eqcheck: $(CIERZO_CHECKS)/netlist/placed.v $(CIERZO_CHECKS)/reference/ref.v
-	$(call check_proof,eqcheck-placed,$<)
-	test "$$(cat $(CHECKS_REAL)/eqcheck-placed/exit)" = 0
+equiv: $(CIERZO_CHECKS)/netlist/placed.v $(CIERZO_CHECKS)/reference/ref.v
+	$(call check_proof,equiv-placed,$<)
+	test "$$(cat $(CHECKS_REAL)/equiv-placed/exit)" = 0
 
 # The fault case sends ho_valid and ho_start out on each other's pads, which must be found as a difference.
-$(CIERZO_CHECKS)/netlist/fault/placed.v: $(CIERZO_CHECKS)/netlist/placed.v $(CHECKS_CASES)/eqcheck_fault.sed
+$(CIERZO_CHECKS)/netlist/fault/placed.v: $(CIERZO_CHECKS)/netlist/placed.v $(CHECKS_CASES)/equiv_fault.sed
 	mkdir -p $(dir $@)
-	sed -f $(CHECKS_CASES)/eqcheck_fault.sed $< > $@.new
+	sed -f $(CHECKS_CASES)/equiv_fault.sed $< > $@.new
 	! cmp -s $< $@.new
 	mv $@.new $@
 
-eqcheck-fault: $(CIERZO_CHECKS)/netlist/fault/placed.v $(CIERZO_CHECKS)/reference/ref.v
-	$(call check_proof,eqcheck-fault,$<)
-	test "$$(cat $(CHECKS_REAL)/eqcheck-fault/exit)" = $(EQUIV_DIFFERENCE_EXIT)
-	grep -q '$(EQUIV_DIFFERENCE_AT).*ho_\(valid\|start\)' $(CHECKS_REAL)/eqcheck-fault/run.log
+equiv-fault: $(CIERZO_CHECKS)/netlist/fault/placed.v $(CIERZO_CHECKS)/reference/ref.v
+	$(call check_proof,equiv-fault,$<)
+	test "$$(cat $(CHECKS_REAL)/equiv-fault/exit)" = $(EQUIV_DIFFERENCE_EXIT)
+	grep -q '$(EQUIV_DIFFERENCE_AT).*ho_\(valid\|start\)' $(CHECKS_REAL)/equiv-fault/run.log
 
 # synthesized netlist, with the stages of synthesis as hints where it wrote them
-eqcheck-synth: $(CIERZO_BUILD)/synth.v $(CIERZO_CHECKS)/reference/ref.v
-	$(call check_proof,eqcheck-synth,$<,$(if $(wildcard $(CIERZO_BUILD)/synth/stages/*),$(CIERZO_BUILD)/synth/stages))
-	test "$$(cat $(CHECKS_REAL)/eqcheck-synth/exit)" = 0
+equiv-synth: $(CIERZO_BUILD)/synth.v $(CIERZO_CHECKS)/reference/ref.v
+	$(call check_proof,equiv-synth,$<,$(if $(wildcard $(CIERZO_BUILD)/synth/stages/*),$(CIERZO_BUILD)/synth/stages))
+	test "$$(cat $(CHECKS_REAL)/equiv-synth/exit)" = 0
 
 # scan shift on the placed netlist, with the chains as the netlist has them
 CHECKS_CELL_LIBERTY := $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

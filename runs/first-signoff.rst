@@ -73,7 +73,7 @@ The point of the run is a complete layout whose failures are the next work.
    * - rtl
      - fail: the layout is older than the RTL (the receive NCO change came after it) and scan was undeclared
 
-The equivalence of the placed netlist with the RTL is proved in CI (eqcheck, 34 s), so the netlist simulations'
+The equivalence of the placed netlist with the RTL is proved in CI (the equivalence check, 34 s), so the netlist simulations'
 failure is not a logic difference. Every failing run reads ``PAIR_STATUS`` 0641: both clear passes have run but
 the receive strobe is lost, so the pair returns to the clear phase. The sign-off tool models the analog pad as
 ``assign pad = pad``, which the flattened netlist turns into ``assign afe_ref = n_so31`` with ``n_so31 = afe_ref``,

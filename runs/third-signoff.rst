@@ -155,7 +155,7 @@ the first call did not reach:
 
    * - check
      - result
-   * - eqcheck of the placed netlist against the RTL
+   * - equivalence check of the placed netlist against the RTL (``make equiv``)
      - equivalent (63 s, scan_en and test_mode held at 0)
    * - scan shift, placed and routed netlists
      - pass (16 s and 33 s)

@@ -48,7 +48,7 @@ comparison, LVS, antennas, parasitics, electrical limits, structure, placement, 
 constraints, goals and mutants pass at sign-off (24 groups in run f12).
 
 Open: the netlist simulations, power and IR drop, which the sign-off's model of the analog pad stops (a tool
-fault, see `signoff/pending`; eqcheck of the placed netlist against the RTL stands in for the netlist
+fault, see `signoff/pending`; the equivalence check of the placed netlist against the RTL stands in for the netlist
 simulations, and the project's IR check at the AFE's supply pins fails because it reads the voltage files that
 sign-off writes only when its ir group runs); the density windows over the AFE, which has no layout; and the locked
 top layer, which the bond pads exceed. Listed weaknesses: the surviving mutants (`runs/third-signoff.rst`), a margin of one or two on the mutant bar,
