@@ -112,3 +112,46 @@ column gives the test and its result on the frozen RTL with the bench of commit 
      - Every cold start writes zero to both halves of ``dfe`` words 0 to 63 before equalizer training, and the
        DFE sum is held at zero until that is done.
      - equalizer unit bench (the clear pass zeroes words 0 to 63); bench run ``cold_c`` from random start state (pass)
+
+Changes after the first full pass
+---------------------------------
+
+The changes that followed the first full pass (the reference on a digital input pad, 48 echo taps, the planned
+size corrected to about 100,000 cells, ports at or below Metal5, density over the AFE and the arbiter arm
+removed) were read against the design at run f12. The table keeps what that reading found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - Dropping the top-layer limit because the bond pads lie on TopMetal2 would hide the rule that signals stay
+       on Metal1 to Metal5 instead of meeting it.
+     - high
+     - Taken. The limit stays at Metal5. Each port is drawn on its pad cell's pad pin at Metal5 or below, and the
+       analog nets lose their TopMetal2 pieces, so no signal wire or port lies above Metal5.
+     - sign-off's routing check (top layer, opens, shorts) and LVS on the final layout
+   * - C2
+     - At 64 taps the design would lie nearer a corrected size of 100,000 cells than at 48.
+     - medium
+     - Not taken. The sizing rule compares the tap count with the requirements' 34,000 cells at the first
+       synthesis, which 48 taps come nearest, and only what is still off corrects the planned size.
+     - every bench run at 48 taps, and the line model's echo tail against the 45-symbol reach in the echo span
+       record
+   * - C3
+     - A ceiling of 200,000 cells does not guard the outline.
+     - medium
+     - Not taken. The die-area goal and the utilization check guard the outline, and the planned size is
+       corrected rather than listed as a miss.
+     - sign-off's structure check, the die-area goal and the floorplan check's utilization
+   * - C4
+     - Not every density window over the AFE is out of reach: Metal1, Metal2 and Activ fail in more windows than
+       the AFE's share explains.
+     - medium
+     - Taken. Each failing window is worked out layer by layer, and the windows that fill can reach are filled.
+     - the per-window table in the density record, and sign-off's drc
