@@ -14,6 +14,7 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/checks.mk
+-include flow/handoff.mk
 
 .PHONY: help test check signoff views cases lint loop unit design-check early own-faults afe-placed
 

@@ -1,0 +1,241 @@
+# cierzo hand-off: views of the signed-off chip
+
+CIERZO_HANDOFF_FLOW := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+CIERZO_ROOT ?= $(abspath $(CIERZO_HANDOFF_FLOW)..)
+CIERZO_BUILD ?= $(CIERZO_ROOT)/build/cierzo
+CIERZO_SIGNOFF ?= $(CIERZO_ROOT)/build/signoff/cierzo
+include $(CIERZO_ROOT)/tools/tools.mk
+
+HANDOFF ?= $(CIERZO_ROOT)/build/handoff
+HANDOFF_FINAL ?= $(CIERZO_BUILD)/final
+HANDOFF_SCRIPTS := $(CIERZO_HANDOFF_FLOW)handoff
+HANDOFF_THREADS ?= 2
+HANDOFF_RUN = $(LAYOUT_TOOL) -no_init -threads $(HANDOFF_THREADS) -exit
+HANDOFF_READ = openroad -no_init -threads $(HANDOFF_THREADS) -exit
+HANDOFF_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+# views of the kit, as sign-off reads them
+HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+HANDOFF_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+HANDOFF_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+HANDOFF_TECH_LEF := $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef
+HANDOFF_CELL_LEFS := $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef $(HANDOFF_PLATFORM)/lef/sg13g2_io.lef \
+  $(HANDOFF_PLATFORM)/lef/bondpad_70x70.lef $(HANDOFF_KIT)/sg13g2_sram/lef/$(HANDOFF_SRAM).lef \
+  $(CIERZO_ROOT)/views/afe/cierzo_afe.lef
+
+# corners: sign-off's name, the kit's cell, pad and SRAM views, and the AFE's own
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_CORNER_slow := slow_1p08V_125C
+HANDOFF_CORNER_typ := typ_1p20V_25C
+HANDOFF_CORNER_fast := fast_1p32V_m40C
+HANDOFF_LIBS_slow := $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(HANDOFF_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(HANDOFF_KIT)/sg13g2_sram/lib/$(HANDOFF_SRAM)_slow_1p08V_125C.lib $(CIERZO_ROOT)/views/afe/cierzo_afe_slow.lib
+HANDOFF_LIBS_typ := $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(HANDOFF_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(HANDOFF_KIT)/sg13g2_sram/lib/$(HANDOFF_SRAM)_typ_1p20V_25C.lib $(CIERZO_ROOT)/views/afe/cierzo_afe_typ.lib
+HANDOFF_LIBS_fast := $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(HANDOFF_KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(HANDOFF_KIT)/sg13g2_sram/lib/$(HANDOFF_SRAM)_fast_1p32V_m55C.lib $(CIERZO_ROOT)/views/afe/cierzo_afe_fast.lib
+
+HANDOFF_ODB := $(HANDOFF_FINAL)/cierzo.odb
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF)/lib/cierzo_$(mode)_$(corner).lib))
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/cierzo_$(corner).spef)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/cierzo_$(mode).sdc)
+HANDOFF_VIEWS := $(HANDOFF)/cierzo.gds $(HANDOFF)/cierzo.lef $(HANDOFF)/cierzo.v $(HANDOFF)/cierzo_pg.v \
+  $(HANDOFF_MODELS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+
+.PHONY: handoff handoff-inputs handoff-readback handoff-fault
+
+handoff: handoff-readback
+
+# The views come from the signed-off run, so its database and sign-off's output must both be there, and the
+# database and constraints must be the ones that sign-off recorded.
+handoff-inputs:
+	@for file in $(HANDOFF_ODB) $(HANDOFF_FINAL)/cierzo.def $(HANDOFF_FINAL)/cierzo.gds $(CIERZO_SIGNOFF)/report.json \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(CIERZO_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$(corner)).spef); do \
+	  test -s $$file || { echo "hand-off: $$file is missing or empty, run make signoff first"; exit 1; }; done
+	python3 $(HANDOFF_SCRIPTS)/signed_off.py $(CIERZO_SIGNOFF)/report.json $(CIERZO_ROOT) \
+	  build/cierzo/final/cierzo.def=$(HANDOFF_FINAL)/cierzo.def build/cierzo/final/cierzo.gds=$(HANDOFF_FINAL)/cierzo.gds \
+	  $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc=$(CIERZO_ROOT)/constraints/$(mode).sdc)
+
+# merged GDS with fill and seal ring, as make final wrote it
+$(HANDOFF)/cierzo.gds: handoff-inputs
+	mkdir -p $(dir $@)
+	cmp -s $(HANDOFF_FINAL)/cierzo.gds $@ || cp $(HANDOFF_FINAL)/cierzo.gds $@
+
+# abstract and netlists
+$(HANDOFF)/cierzo.v: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/abstract.tcl | handoff-inputs
+	mkdir -p $(HANDOFF)/logs
+	ODB=$(HANDOFF_ODB) LEF=$(HANDOFF)/cierzo.lef NETLIST=$@ NETLIST_PG=$(HANDOFF)/cierzo_pg.v \
+	  LEFT_OUT=$(HANDOFF)/logs/left_out.txt \
+	  $(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/abstract.tcl > $(HANDOFF)/logs/abstract.log 2>&1 || \
+	  (tail -20 $(HANDOFF)/logs/abstract.log; false)
+	! grep -E '$(LAYOUT_FAILURE_PATTERN)' $(HANDOFF)/logs/abstract.log
+
+$(HANDOFF)/cierzo.lef $(HANDOFF)/cierzo_pg.v: $(HANDOFF)/cierzo.v
+
+# SPEF: sign-off's own extraction at each corner, the parasitics that the chip was signed off with
+define handoff_spef
+$(HANDOFF)/spef/cierzo_$(1).spef: $(CIERZO_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$(1)).spef | handoff-inputs
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(corner))))
+
+# SDC of each mode, as signed off
+$(HANDOFF)/sdc/cierzo_%.sdc: $(CIERZO_ROOT)/constraints/%.sdc | handoff-inputs
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# Interface timing model of each mode and corner, in a session of its own: with several corners loaded, a
+# model takes the slow corner's clock-to-output.
+$(HANDOFF)/model/%.sdc: $(CIERZO_ROOT)/constraints/%.sdc
+	mkdir -p $(dir $@)
+	sed '/^ *set_driving_cell/d' $< > $@.new
+	! cmp -s $< $@.new
+	mv $@.new $@
+
+define handoff_model
+$(HANDOFF)/lib/cierzo_$(1)_$(2).lib: $(HANDOFF)/model/$(1).sdc $(HANDOFF)/spef/cierzo_$(2).spef $(HANDOFF_ODB) \
+  $(HANDOFF_SCRIPTS)/timing_model.tcl
+	mkdir -p $$(dir $$@) $(HANDOFF)/logs
+	LIBS="$(HANDOFF_LIBS_$(2))" ODB=$(HANDOFF_ODB) SPEF=$(HANDOFF)/spef/cierzo_$(2).spef \
+	  SDC=$(HANDOFF)/model/$(1).sdc LIBRARY=cierzo_$(1)_$(2) MODEL=$$@ \
+	  $(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/timing_model.tcl > $(HANDOFF)/logs/model_$(1)_$(2).log 2>&1 || \
+	  (tail -20 $(HANDOFF)/logs/model_$(1)_$(2).log; false)
+	! grep -E '$(LAYOUT_FAILURE_PATTERN)' $(HANDOFF)/logs/model_$(1)_$(2).log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_model,$(mode),$(corner)))))
+
+# Each view is read back once in the tool that takes it: the GDS in KLayout, the LEF and both netlists into
+# fresh databases, each model into the timer, and each corner's SPEF with the netlist and each mode's SDC.
+# The RB_ variables point the read-back at other files, as the fault case below does.
+RB_DIR ?= $(HANDOFF)/check
+RB_GDS ?= $(HANDOFF)/cierzo.gds
+RB_LEF ?= $(HANDOFF)/cierzo.lef
+RB_NETLIST ?= $(HANDOFF)/cierzo.v
+RB_NETLIST_PG ?= $(HANDOFF)/cierzo_pg.v
+RB_MODELS ?= $(HANDOFF_MODELS)
+RB_LEFT_OUT ?= $(HANDOFF)/logs/left_out.txt
+RB_PAIRS ?= $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(corner)-$(mode)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval RB_SPEF_$(corner) ?= $(HANDOFF)/spef/cierzo_$(corner).spef))
+$(foreach mode,$(HANDOFF_MODES),$(eval RB_SDC_$(mode) ?= $(HANDOFF)/sdc/cierzo_$(mode).sdc))
+RB_ENV = TECH_LEF=$(HANDOFF_TECH_LEF) LEFS="$(HANDOFF_CELL_LEFS)"
+RB_FAILURE = \[ERROR|Error|not found|STA-0337|STA-0338|STA-0339|STA-0340|STA-0341|STA-0342|STA-0343|STA-0344
+
+.PHONY: handoff-readback-gds handoff-readback-lef handoff-readback-netlist handoff-readback-models \
+  handoff-readback-timing
+
+handoff-readback: $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory handoff-readback-gds handoff-readback-lef handoff-readback-netlist \
+	  handoff-readback-models handoff-readback-timing
+	cd $(HANDOFF) && find . -type f ! -path './check/*' ! -path './logs/*' ! -path './model/*' \
+	  ! -path './fault/*' ! -name MANIFEST -printf '%P\n' | sort | xargs sha256sum > MANIFEST
+	@echo "hand-off: $$(wc -l < $(HANDOFF)/MANIFEST) views in $(HANDOFF), each read back"
+
+handoff-readback-gds:
+	mkdir -p $(RB_DIR)
+	test -s $(RB_GDS)
+	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/readback_gds.py $(RB_GDS) $(RB_LEF) | tee $(RB_DIR)/gds.txt
+
+handoff-readback-lef:
+	mkdir -p $(RB_DIR)
+	test -s $(RB_LEF)
+	status=0; $(RB_ENV) LEF=$(RB_LEF) PINS=$(RB_DIR)/lef_pins.txt \
+	  $(HANDOFF_READ) $(HANDOFF_SCRIPTS)/readback_lef.tcl > $(RB_DIR)/lef.log 2>&1 || status=$$?; \
+	  grep -E 'read-back|$(RB_FAILURE)' $(RB_DIR)/lef.log | head -5; test $$status = 0
+	! grep -qE '$(RB_FAILURE)' $(RB_DIR)/lef.log
+
+# The netlist's ports must be the abstract's signal pins, with their directions, and the netlist with supply
+# pins must have every pin of the abstract.
+handoff-readback-netlist:
+	mkdir -p $(RB_DIR)
+	for netlist in $(RB_NETLIST) $(RB_NETLIST_PG); do \
+	  name=$$(basename $$netlist .v); test -s $$netlist; status=0; \
+	  $(RB_ENV) NETLIST=$$netlist PORTS=$(RB_DIR)/$$name.ports $(HANDOFF_READ) $(HANDOFF_SCRIPTS)/readback_netlist.tcl \
+	    > $(RB_DIR)/$$name.log 2>&1 || status=$$?; \
+	  grep -E 'read-back|$(RB_FAILURE)' $(RB_DIR)/$$name.log | head -5; test $$status = 0; \
+	  ! grep -qE '$(RB_FAILURE)' $(RB_DIR)/$$name.log; done
+	test -s $(RB_DIR)/lef_pins.txt
+	awk '$$3 != "POWER" && $$3 != "GROUND" { print $$1, $$2 }' $(RB_DIR)/lef_pins.txt | sort > $(RB_DIR)/lef_signals.txt
+	awk '{ print $$1, $$2 }' $(RB_DIR)/$(basename $(notdir $(RB_NETLIST))).ports | sort > $(RB_DIR)/netlist_signals.txt
+	diff $(RB_DIR)/lef_signals.txt $(RB_DIR)/netlist_signals.txt
+	diff <(awk '{ print $$1 }' $(RB_DIR)/lef_pins.txt | sort) \
+	  <(awk '{ print $$1 }' $(RB_DIR)/$(basename $(notdir $(RB_NETLIST_PG))).ports | sort)
+	@echo "read-back: both netlists link, with the abstract's $$(wc -l < $(RB_DIR)/lef_pins.txt) pins"
+
+# Each model goes into a timer of its own, because a timer that holds one cell in several libraries takes
+# them for corners of one another and warns of every arc that the other mode lacks.
+handoff-readback-models:
+	mkdir -p $(RB_DIR)
+	test -s $(RB_DIR)/lef_pins.txt
+	awk '$$3 != "POWER" && $$3 != "GROUND" { print $$1, tolower($$2) }' $(RB_DIR)/lef_pins.txt | sort \
+	  > $(RB_DIR)/lef_model_pins.txt
+	for model in $(RB_MODELS); do \
+	  name=$$(basename $$model .lib); \
+	  test -s $$model || { echo "read-back: $$model is missing or empty"; exit 1; }; \
+	  status=0; MODELS=$$model PINS=$(RB_DIR)/$$name.pins sta -no_init -no_splash -exit \
+	    $(HANDOFF_SCRIPTS)/readback_model.tcl > $(RB_DIR)/$$name.log 2>&1 || status=$$?; \
+	  grep -E 'read-back|$(RB_FAILURE)' $(RB_DIR)/$$name.log; test $$status = 0; \
+	  ! grep -qE '$(RB_FAILURE)|Warning' $(RB_DIR)/$$name.log; \
+	  diff $(RB_DIR)/lef_model_pins.txt <(awk '{ print $$2, $$3 }' $(RB_DIR)/$$name.pins | sort); \
+	done
+
+# Sign-off's SPEF still names the bond pads, corners and pad fillers that the netlist leaves out, so a SPEF
+# name that the netlist lacks passes only when it is one of those.
+handoff-readback-timing:
+	mkdir -p $(RB_DIR)
+	test -s $(RB_LEFT_OUT)
+	$(foreach corner,$(HANDOFF_CORNERS),spef_$(corner)="$(RB_SPEF_$(corner))"; libs_$(corner)="$(HANDOFF_LIBS_$(corner))";) \
+	$(foreach mode,$(HANDOFF_MODES),sdc_$(mode)="$(RB_SDC_$(mode))";) \
+	for pair in $(RB_PAIRS); do \
+	  corner=$${pair%-*}; mode=$${pair#*-}; eval spef=\$$spef_$$corner libs=\$$libs_$$corner sdc=\$$sdc_$$mode; \
+	  test -s "$$spef"; status=0; \
+	  $(RB_ENV) LIBS="$$libs" NETLIST=$(RB_NETLIST) SPEF=$$spef SDC="$$sdc" \
+	    $(HANDOFF_READ) $(HANDOFF_SCRIPTS)/readback_spef.tcl > $(RB_DIR)/timing_$$pair.log 2>&1 || status=$$?; \
+	  grep -E 'read-back|\[ERROR|Error' $(RB_DIR)/timing_$$pair.log; test $$status = 0; \
+	  awk 'NR == FNR { left[$$1] = 1; next } \
+	    /STA-16(48|50)\]/ { name = $$0; sub(/.* (instance|net) /, "", name); sub(/ not found.*/, "", name); \
+	      sub(/:.*/, "", name); if (!(name in left)) { print "read-back: SPEF names " name ", not in the netlist"; bad = 1 } \
+	      next } \
+	    /$(RB_FAILURE)/ { print; bad = 1 } END { exit bad }' $(RB_LEFT_OUT) $(RB_DIR)/timing_$$pair.log || exit 1; \
+	done
+
+# The read-back on bad views: a LEF cut in half, an empty timing model, a SPEF cut short, a netlist that
+# ends inside its module, a truncated GDS and an SDC that names a port the chip lacks. Each must fail.
+HANDOFF_FAULT := $(HANDOFF)/fault
+handoff-fault: $(HANDOFF_VIEWS)
+	test -s $(HANDOFF)/check/lef_pins.txt || $(MAKE) --no-print-directory handoff-readback-lef
+	rm -rf $(HANDOFF_FAULT)
+	mkdir -p $(HANDOFF_FAULT)
+	head -c $$(( $$(stat -c %s $(HANDOFF)/cierzo.lef) / 2 )) $(HANDOFF)/cierzo.lef > $(HANDOFF_FAULT)/cierzo.lef
+	: > $(HANDOFF_FAULT)/cierzo_func_slow.lib
+	head -c $$(( $$(stat -c %s $(HANDOFF)/spef/cierzo_slow.spef) * 3 / 4 )) $(HANDOFF)/spef/cierzo_slow.spef \
+	  > $(HANDOFF_FAULT)/cierzo_slow.spef
+	head -n $$(( $$(wc -l < $(HANDOFF)/cierzo.v) - 50 )) $(HANDOFF)/cierzo.v > $(HANDOFF_FAULT)/cierzo.v
+	head -c 1000000 $(HANDOFF)/cierzo.gds > $(HANDOFF_FAULT)/cierzo.gds
+	sed 's/get_ports {irq led_link\[\*\]}/get_ports {irq led_link[*] afe_ref_out}/' $(HANDOFF)/sdc/cierzo_func.sdc \
+	  > $(HANDOFF_FAULT)/cierzo_func.sdc
+	! cmp -s $(HANDOFF)/sdc/cierzo_func.sdc $(HANDOFF_FAULT)/cierzo_func.sdc
+	$(call handoff_fails,gds,RB_GDS=$(HANDOFF_FAULT)/cierzo.gds)
+	$(call handoff_fails,lef,RB_LEF=$(HANDOFF_FAULT)/cierzo.lef)
+	$(call handoff_fails,netlist,RB_NETLIST=$(HANDOFF_FAULT)/cierzo.v)
+	$(call handoff_fails,models,RB_MODELS=$(HANDOFF_FAULT)/cierzo_func_slow.lib)
+	$(call handoff_fails,timing,RB_SPEF_slow=$(HANDOFF_FAULT)/cierzo_slow.spef RB_PAIRS=slow-func,spef)
+	$(call handoff_fails,timing,RB_SDC_func=$(HANDOFF_FAULT)/cierzo_func.sdc RB_PAIRS=slow-func,sdc)
+	@echo "hand-off fault: every bad view failed its read-back"
+
+# $(call handoff_fails,VIEW,SETTINGS[,NAME]): the read-back of VIEW with SETTINGS, in a folder of its own, must fail
+define handoff_fails
+	rm -rf $(HANDOFF_FAULT)/$(or $(3),$(1))
+	mkdir -p $(HANDOFF_FAULT)/$(or $(3),$(1))
+	cp $(HANDOFF)/check/lef_pins.txt $(HANDOFF_FAULT)/$(or $(3),$(1))/
+	status=0; $(MAKE) --no-print-directory handoff-readback-$(1) RB_DIR=$(HANDOFF_FAULT)/$(or $(3),$(1)) $(2) \
+	  > $(HANDOFF_FAULT)/$(or $(3),$(1))/make.txt 2>&1 || status=$$?; \
+	  grep -E '^read-back|^Error|LEFPARS|not found|^[<>]' $(HANDOFF_FAULT)/$(or $(3),$(1))/make.txt | head -n 3 || true; \
+	  test $$status != 0 && echo "hand-off fault: the bad $(or $(3),$(1)) view fails its read-back"
+endef
