@@ -1,4 +1,4 @@
-# cierzo hand-off: views of the signed-off chip
+# cierzo hand-off: views of the signed-off chip and its pad list
 
 CIERZO_HANDOFF_FLOW := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 CIERZO_ROOT ?= $(abspath $(CIERZO_HANDOFF_FLOW)..)
@@ -239,3 +239,30 @@ define handoff_fails
 	  grep -E '^read-back|^Error|LEFPARS|not found|^[<>]' $(HANDOFF_FAULT)/$(or $(3),$(1))/make.txt | head -n 3 || true; \
 	  test $$status != 0 && echo "hand-off fault: the bad $(or $(3),$(1)) view fails its read-back"
 endef
+
+# pad list and pinout, from the routed database
+.PHONY: pads check-pads check-pads-fault
+PADS_DIR := $(CIERZO_BUILD)/pads
+PADS_DUMP := $(PADS_DIR)/pads.tsv
+PADS_TABLE = python3 $(CIERZO_ROOT)/scripts/pad_table.py $(PADS_DUMP)
+
+$(PADS_DUMP): $(HANDOFF_ODB) $(CIERZO_ROOT)/scripts/pad_dump.tcl
+	mkdir -p $(dir $@)
+	ODB=$(HANDOFF_ODB) PADS=$@.new $(HANDOFF_RUN) $(CIERZO_ROOT)/scripts/pad_dump.tcl > $(PADS_DIR)/dump.log 2>&1 || \
+	  (tail -20 $(PADS_DIR)/dump.log; false)
+	mv $@.new $@
+
+# RUN names the run whose database the table comes from.
+pads: $(PADS_DUMP)
+	$(PADS_TABLE) --write $(CIERZO_ROOT)/doc/pads.rst $(if $(RUN),--run $(RUN))
+
+check-pads: $(PADS_DUMP)
+	$(PADS_TABLE) --check $(CIERZO_ROOT)/doc/pads.rst
+
+# The fault case gives the hclk pad an output cell in a copy of the table, which must be found.
+check-pads-fault: $(PADS_DUMP)
+	sed -f $(CIERZO_ROOT)/tests/cases/pads_fault.sed $(CIERZO_ROOT)/doc/pads.rst > $(PADS_DIR)/pads_fault.rst
+	! cmp -s $(CIERZO_ROOT)/doc/pads.rst $(PADS_DIR)/pads_fault.rst
+	status=0; $(PADS_TABLE) --check $(PADS_DIR)/pads_fault.rst > $(PADS_DIR)/pads_fault.txt 2>&1 || status=$$?; \
+	  cat $(PADS_DIR)/pads_fault.txt; test $$status = 1
+	grep -q "(hclk): pad cell is 'sg13g2_IOPadOut16mA' in the table" $(PADS_DIR)/pads_fault.txt

@@ -1,0 +1,212 @@
+#!/usr/bin/env python3
+"""Pad list and pinout of the chip, from the pad dump of the routed database (scripts/pad_dump.tcl)."""
+import argparse
+import csv
+import re
+import sys
+
+PADS = 64
+PER_SIDE = 16
+SIDES = ("west", "south", "east", "north")
+COLUMNS = ["pin", "name", "direction", "pad cell", "side", "position", "domain", "connects to"]
+SHOWN = 3
+
+
+class TableError(Exception):
+    pass
+
+
+def module_of(instance):
+    """Hierarchy of a flat instance name, two levels at most, or None for a cell without one."""
+    plain = instance.replace("\\", "")
+    parts = re.split(r"\.(?![^\[]*\])", plain)
+    if len(parts) < 2:
+        return None
+    return ".".join(parts[:-1][:2])
+
+
+def split_term(term):
+    """'p2c>u_x.y/A#CORE' into (pin, kind, instance, instance pin, master type, signal type)."""
+    found = re.fullmatch(r"(\w+)([=<>])(.*)", term)
+    if not found:
+        raise TableError(f"unreadable term {term!r}")
+    pin, kind, rest = found.groups()
+    if rest.startswith("port "):
+        return pin, kind, None, rest[5:], "PORT", ""
+    fields = rest.split("#")
+    if len(fields) < 2 or "/" not in fields[0]:
+        raise TableError(f"unreadable term {term!r}")
+    instance, instance_pin = fields[0].rsplit("/", 1)
+    return pin, kind, instance, instance_pin, fields[1], fields[2] if len(fields) > 2 else ""
+
+
+def describe(row):
+    """Direction, supply domain and what the pad meets inside the chip."""
+    use = row["use"]
+    if use in ("POWER", "GROUND"):
+        domain = "core" if row["port"] in ("VDD", "VSS") else "I/O"
+        return "supply", f"{domain} ({row['port']})", f"supply net {row['port']}"
+
+    terms = [split_term(term) for term in row["terms"].split()]
+    analog = [term for term in terms if term[1] == "=" and term[4] == "BLOCK" and term[5] == "ANALOG"]
+    direction = {"INPUT": "in", "OUTPUT": "out", "INOUT": "inout"}.get(row["direction"])
+    if direction is None:
+        raise TableError(f"{row['instance']}: port {row['port']} has direction {row['direction']}")
+    if analog:
+        return "analog", "AFE analog", ", ".join(f"``{term[2]}`` pin {term[3]}" for term in analog)
+
+    inside = [term for term in terms if term[1] in "<>" and term[4] != "CORE_ANTENNACELL"]
+    if not inside:
+        raise TableError(f"{row['instance']}: pad {row['port']} reaches no cell inside the chip")
+    if len(inside) == 1:
+        instance, pin = inside[0][2], inside[0][3]
+        if instance is None:
+            return direction, "I/O", f"port {pin}"
+        name = re.sub(r"\$_[A-Z0-9_]+$", "", instance.replace("\\", ""))
+        return direction, "I/O", f"``{name}`` pin {pin}"
+    counts = {}
+    for term in inside:
+        module = module_of(term[2]) if term[2] else f"port {term[3]}"
+        counts[module or "top-level logic"] = counts.get(module or "top-level logic", 0) + 1
+    ranked = sorted(counts, key=lambda module: (-counts[module], module))
+    shown = ", ".join(f"``{module}``" for module in ranked[:SHOWN])
+    rest = f" and {len(ranked) - SHOWN} more" if len(ranked) > SHOWN else ""
+    pins = f"{len(inside)} pin" + ("s" if len(inside) != 1 else "")
+    return direction, "I/O", f"{shown}{rest} ({pins})"
+
+
+def read_dump(path):
+    # scan_en and the clocks list thousands of loads on one line
+    csv.field_size_limit(1 << 30)
+    with open(path, newline="") as stream:
+        rows = list(csv.DictReader(stream, delimiter="\t"))
+    if not rows:
+        raise TableError(f"{path} holds no pad")
+    for row in rows:
+        if None in row.values() or None in row:
+            raise TableError(f"{path}: unreadable line for {row.get('instance')}")
+    return rows
+
+
+def pinout(rows):
+    """Rows in package pin order: pin 1 at the top of the west side, counter-clockwise seen from the top."""
+    die = float(rows[0]["die_um"])
+    sides = {side: [] for side in SIDES}
+    for row in rows:
+        x, y = float(row["x_um"]), float(row["y_um"])
+        edges = {"west": x, "east": die - x, "south": y, "north": die - y}
+        sides[min(edges, key=edges.get)].append(row)
+    order = {
+        "west": lambda row: -float(row["y_um"]),
+        "south": lambda row: float(row["x_um"]),
+        "east": lambda row: float(row["y_um"]),
+        "north": lambda row: -float(row["x_um"]),
+    }
+    if len(rows) != PADS:
+        raise TableError(f"{len(rows)} pads, the package has {PADS}")
+    table = []
+    for side in SIDES:
+        if len(sides[side]) != PER_SIDE:
+            raise TableError(f"{len(sides[side])} pads on the {side} side, the ring has {PER_SIDE} a side")
+        for position, row in enumerate(sorted(sides[side], key=order[side]), start=1):
+            direction, domain, connects = describe(row)
+            name = row["port"] if direction != "supply" else f"{row['port']} ({row['instance'].removeprefix('u_pad_')})"
+            table.append([str(len(table) + 1), name, direction, row["cell"], side, str(position), domain, connects])
+    return table
+
+
+def render(table, run):
+    lines = [
+        ".. Generated by scripts/pad_table.py from the routed database (make pads); edit the generator, not",
+        "   this file.",
+        "",
+        "cierzo pads and pinout",
+        "======================",
+        "",
+        "The chip sits in a 64-pin QFN with one bond pad for each pin, 16 on each side of the die. Pins are",
+        "numbered counter-clockwise seen from the top, with pin 1 at the top of the west side: pins 1 to 16 run",
+        "down the west side, 17 to 32 east along the south side, 33 to 48 up the east side and 49 to 64 west",
+        "along the north side. The position counts along a side in the same direction. The AFE sits in the",
+        "south-east corner, so its pads are the last ones of the south side and the first ones of the east side.",
+        "",
+        "Digital pads work at the I/O supply (IOVDD, 3.3 V) on the pin side and at the core supply (VDD, 1.2 V)",
+        "on the core side. The analog pads join their pin straight to an AFE pin and carry the AFE's own",
+        "signals and rails, which never meet the core grid. The last column names the first cells that a pad",
+        "meets inside the chip, after buffers, so a clock or an enable that fans out names the blocks it",
+        "reaches most.",
+        "",
+    ]
+    if run:
+        lines += [f"The table below was written from the routed database of run {run}.", ""]
+    lines += [
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+    ]
+    for row in [COLUMNS] + table:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {value}" for value in row[1:])
+    return "\n".join(lines) + "\n"
+
+
+def parse_table(text):
+    rows, current = [], None
+    for line in text.splitlines():
+        if line.startswith("   * - "):
+            current = [line[7:]]
+            rows.append(current)
+        elif line.startswith("     - ") and current is not None:
+            current.append(line[7:])
+        elif line.strip() == "-" and current is not None:
+            current.append("")
+    return rows
+
+
+def check(table, path):
+    with open(path) as stream:
+        committed = parse_table(stream.read())
+    if not committed or committed[0] != COLUMNS:
+        raise TableError(f"{path} has no pad table with the columns {COLUMNS}")
+    committed = committed[1:]
+    wrong = []
+    built = {row[0]: row for row in table}
+    written = {row[0]: row for row in committed}
+    for pin in sorted(set(built) | set(written), key=int):
+        have, want = written.get(pin), built.get(pin)
+        if have is None or want is None:
+            wrong.append(f"pin {pin}: {'missing from the table' if have is None else 'not in the database'}")
+            continue
+        for column, old, new in zip(COLUMNS, have, want):
+            if old != new:
+                wrong.append(f"pin {pin} ({want[1]}): {column} is {old!r} in the table, {new!r} in the database")
+    return wrong
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("dump", help="tab-separated pad dump")
+    action = parser.add_mutually_exclusive_group(required=True)
+    action.add_argument("--write", help="write the table document here")
+    action.add_argument("--check", help="hold this table document against the database")
+    parser.add_argument("--run", help="run that made the database, named in the document")
+    args = parser.parse_args()
+    try:
+        table = pinout(read_dump(args.dump))
+        if args.write:
+            with open(args.write, "w") as stream:
+                stream.write(render(table, args.run))
+            print(f"pad table: {len(table)} pads written to {args.write}")
+            return 0
+        wrong = check(table, args.check)
+    except (TableError, OSError, KeyError, ValueError) as error:
+        print(f"pad table: {error}", file=sys.stderr)
+        return 2
+    for line in wrong:
+        print(f"pad table: {line}")
+    print(f"pad table: {len(wrong)} differences between {args.check} and the routed database")
+    print("pad table: FAIL" if wrong else "pad table: PASS")
+    return 1 if wrong else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
