@@ -1,4 +1,4 @@
-# cierzo hand-off: views of the signed-off chip and its pad list
+# cierzo hand-off: views of the signed-off chip, pad list, timing and IR reports
 
 CIERZO_HANDOFF_FLOW := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 CIERZO_ROOT ?= $(abspath $(CIERZO_HANDOFF_FLOW)..)
@@ -266,3 +266,85 @@ check-pads-fault: $(PADS_DUMP)
 	status=0; $(PADS_TABLE) --check $(PADS_DIR)/pads_fault.rst > $(PADS_DIR)/pads_fault.txt 2>&1 || status=$$?; \
 	  cat $(PADS_DIR)/pads_fault.txt; test $$status = 1
 	grep -q "(hclk): pad cell is 'sg13g2_IOPadOut16mA' in the table" $(PADS_DIR)/pads_fault.txt
+
+# timing and IR reports of the signed-off run, from its database, SDC and parasitics
+REPORTS ?= $(CIERZO_ROOT)/build/reports
+REPORTS_RUN ?=
+REPORTS_AFE := u_afe
+
+.PHONY: reports reports-timing reports-timing-fault reports-ir reports-ir-case reports-ir-missing
+
+reports: reports-timing reports-ir
+
+# The reports read the DEF in the open timer, as sign-off does, and so give its figures to the picosecond.
+# They depend on the database, which its rule writes with the DEF, because the DEF's own rule would lay the
+# chip out again.
+define report_session
+$(REPORTS)/timing/$(1)_$(2).rpt: $(CIERZO_ROOT)/constraints/$(1).sdc $(HANDOFF_ODB) \
+  $(CIERZO_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$(2)).spef $(CIERZO_ROOT)/scripts/timing_report.tcl | handoff-inputs
+	mkdir -p $$(dir $$@)
+	LEFS="$(HANDOFF_TECH_LEF) $(HANDOFF_CELL_LEFS)" LIBS="$(HANDOFF_LIBS_$(2))" DEF=$(HANDOFF_FINAL)/cierzo.def \
+	  SPEF=$(CIERZO_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$(2)).spef \
+	  SDC=$(CIERZO_ROOT)/constraints/$(1).sdc SDC_NAME=constraints/$(1).sdc MODE=$(1) CORNER=$(HANDOFF_CORNER_$(2)) \
+	  AFE=$(REPORTS_AFE) REPORT=$$@.new $(HANDOFF_READ) $(CIERZO_ROOT)/scripts/timing_report.tcl \
+	  > $(REPORTS)/timing/$(1)_$(2).log 2>&1 || (tail -20 $(REPORTS)/timing/$(1)_$(2).log; false)
+	! grep -E '$(LAYOUT_FAILURE_PATTERN)' $(REPORTS)/timing/$(1)_$(2).log
+	grep -q '^== AFE pins' $$@.new
+	mv $$@.new $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call report_session,$(mode),$(corner)))))
+
+REPORTS_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(REPORTS)/timing/$(mode)_$(corner).rpt))
+
+reports-timing: $(REPORTS_TIMING)
+	for file in $(REPORTS_TIMING); do test "$$(grep -c '^summary' $$file)" = 1; done
+	{ echo "Timing report of cierzo_chip$(if $(REPORTS_RUN), from run $(REPORTS_RUN)), each mode and corner"; echo; \
+	  grep -h '^summary' $(REPORTS_TIMING); echo; \
+	  for file in $(REPORTS_TIMING); do echo; echo "######## $$(basename $$file .rpt)"; cat $$file; done; } \
+	  > $(REPORTS)/timing.rpt.new
+	mv $(REPORTS)/timing.rpt.new $(REPORTS)/timing.rpt
+	sed -n '1,/^$$/d; /^$$/q; p' $(REPORTS)/timing.rpt
+
+# The fault case times the chip with the constraints less their clocks, which leaves no constrained path, and
+# the report must refuse to stand in figures for it.
+reports-timing-fault: | handoff-inputs
+	mkdir -p $(REPORTS)/fault
+	grep -v '^create_clock' $(CIERZO_ROOT)/constraints/func.sdc > $(REPORTS)/fault/func_no_clocks.sdc
+	status=0; LEFS="$(HANDOFF_TECH_LEF) $(HANDOFF_CELL_LEFS)" LIBS="$(HANDOFF_LIBS_slow)" \
+	  DEF=$(HANDOFF_FINAL)/cierzo.def SPEF=$(CIERZO_SIGNOFF)/parasitics/$(HANDOFF_CORNER_slow).spef \
+	  SDC=$(REPORTS)/fault/func_no_clocks.sdc SDC_NAME=func_no_clocks.sdc MODE=func CORNER=$(HANDOFF_CORNER_slow) \
+	  AFE=$(REPORTS_AFE) REPORT=$(REPORTS)/fault/func_slow.rpt $(HANDOFF_READ) $(CIERZO_ROOT)/scripts/timing_report.tcl \
+	  > $(REPORTS)/fault/func_slow.log 2>&1 || status=$$?; test $$status != 0
+	grep 'timing report: func slow_1p08V_125C has no constrained path' $(REPORTS)/fault/func_slow.log
+	! grep -q '^summary' $(REPORTS)/fault/func_slow.rpt
+
+# IR drop of each rail and at the AFE's 1.2 V interface pins, from sign-off's ir output. Without that output
+# the report fails; it never stands in a zero.
+REPORTS_IR = python3 $(CIERZO_ROOT)/scripts/ir_report.py --rail VDD=1.2 --rail VSS=0 --limit-pct 3 \
+  $(if $(REPORTS_RUN),--run '$(REPORTS_RUN)')
+
+# $(call ir_report,IR_FOLDER,DEF,REPORT,SIGN-OFF REPORT): the rails, then the AFE pins, whose check may find
+# a pin over the limit but must not fail to read its input
+define ir_report
+	mkdir -p $(dir $(3))
+	$(REPORTS_IR) --ir $(1) $(if $(4),--report $(4)) > $(3).new
+	echo >> $(3).new
+	status=0; $(CHECKS_IR_DROP) --ir $(1) --def $(2) >> $(3).new 2>&1 || status=$$?; \
+	  test $$status = 0 || grep -q '^AFE IR drop: FAIL' $(3).new || { tail -n 2 $(3).new; false; }
+	mv $(3).new $(3)
+	cat $(3)
+endef
+
+reports-ir: | handoff-inputs
+	$(call ir_report,$(CIERZO_SIGNOFF)/ir,$(HANDOFF_FINAL)/cierzo.def,$(REPORTS)/ir.rpt,$(CIERZO_SIGNOFF)/report.json)
+
+# the IR report on the small made-up case, and on a sign-off folder without ir output, which must fail
+reports-ir-case:
+	$(call ir_report,$(CHECKS_CASES)/ir_afe,$(CHECKS_CASES)/ir_afe/cierzo.def,$(REPORTS)/ir_case.rpt,)
+
+reports-ir-missing:
+	mkdir -p $(REPORTS)/ir_missing
+	status=0; $(REPORTS_IR) --ir $(REPORTS)/ir_missing/ir > $(REPORTS)/ir_missing/report.txt 2>&1 || status=$$?; \
+	  cat $(REPORTS)/ir_missing/report.txt; test $$status = 2
+	grep -q 'the ir output of sign-off is missing' $(REPORTS)/ir_missing/report.txt
+	! grep -q '^VDD' $(REPORTS)/ir_missing/report.txt
