@@ -205,7 +205,7 @@ handoff-readback-timing:
 	    /$(RB_FAILURE)/ { print; bad = 1 } END { exit bad }' $(RB_LEFT_OUT) $(RB_DIR)/timing_$$pair.log || exit 1; \
 	done
 
-# The read-back on bad views: a LEF cut in half, an empty timing model, a SPEF cut short, a netlist that
+# The read-back on bad views: a LEF cut in half, a timing model cut in half, a SPEF cut short, a netlist that
 # ends inside its module, a truncated GDS and an SDC that names a port the chip lacks. Each must fail.
 HANDOFF_FAULT := $(HANDOFF)/fault
 handoff-fault: $(HANDOFF_VIEWS)
@@ -213,7 +213,8 @@ handoff-fault: $(HANDOFF_VIEWS)
 	rm -rf $(HANDOFF_FAULT)
 	mkdir -p $(HANDOFF_FAULT)
 	head -c $$(( $$(stat -c %s $(HANDOFF)/cierzo.lef) / 2 )) $(HANDOFF)/cierzo.lef > $(HANDOFF_FAULT)/cierzo.lef
-	: > $(HANDOFF_FAULT)/cierzo_func_slow.lib
+	head -c $$(( $$(stat -c %s $(HANDOFF)/lib/cierzo_func_slow.lib) / 2 )) $(HANDOFF)/lib/cierzo_func_slow.lib \
+	  > $(HANDOFF_FAULT)/cierzo_func_slow.lib
 	head -c $$(( $$(stat -c %s $(HANDOFF)/spef/cierzo_slow.spef) * 3 / 4 )) $(HANDOFF)/spef/cierzo_slow.spef \
 	  > $(HANDOFF_FAULT)/cierzo_slow.spef
 	head -n $$(( $$(wc -l < $(HANDOFF)/cierzo.v) - 50 )) $(HANDOFF)/cierzo.v > $(HANDOFF_FAULT)/cierzo.v
