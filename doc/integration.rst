@@ -1,0 +1,269 @@
+cierzo integration notes
+========================
+
+cierzo is a two-pair SHDSL transceiver on a die of 3039 x 3039 um in IHP SG13G2, with seal ring and metal fill.
+It has 64 bond pads, 16 a side, for a 64-pin QFN. The digital core runs at 1.2 V (VDD, VSS) and the pad ring
+at 3.3 V (IOVDD, IOVSS). The line front end (AFE), a black box of 650 x 650 um, sits in the south-east corner of
+the core with its lower left corner at (2033.28, 355.32) um. These notes are for the engineers who place the
+chip on a board and for the analog team who deliver the AFE. The pins, their numbers and what each one meets
+inside the chip are listed in the pad list (cierzo pads and pinout), and the registers and packets in the
+interface specification (cierzo interface).
+
+Unless a line says otherwise, every timing figure below comes from the timing report of run f11's routed
+layout, with the parasitics that sign-off run f12 extracted and the constraints that it signed off. The chip
+is not signed off: run f12 ended SIGNOFF OPEN, with its open items on the pending list.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - pads
+     - use
+   * - VDD, VSS
+     - 7 each
+     - core grid, 1.2 V, also the AFE's 1.2 V digital interface supply
+   * - IOVDD, IOVSS
+     - 7 and 6
+     - pad ring, 3.3 V
+   * - ``avdd_p0``, ``avss_p0``
+     - 1 each, east side
+     - AFE analog supply of pair 0
+   * - ``avdd_p1``, ``avss_p1``, ``avdd_com``, ``avss_com``
+     - 1 each, south side
+     - AFE analog supply of pair 1 and the shared one
+
+The AFE's analog rails are separate nets that reach only their own pads and never the core grid, which the
+layout's AFE check confirmed on run f11's final layout.
+
+The AFE's 1.2 V interface supply pins draw at most 5 mA for both pairs (cierzo interface, section AFE
+interface). The chip's own supply current has not been measured, because sign-off's power and IR groups did not
+run on this layout, so no figure for VDD or IOVDD current is given here.
+
+Clocks and the reference input
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - frequency
+     - notes
+   * - ``clk_core``
+     - ``clk_core``
+     - 140 MHz
+     - core clock, and the scan clock at 25 MHz in test mode
+   * - ``hclk``
+     - ``hclk``
+     - 25 MHz
+     - host bus clock, asynchronous to clk_core
+   * - ``afe_ref``
+     - ``afe_ref``
+     - 36.864 MHz
+     - CMOS reference for the AFE, which makes ``afe_clk`` from it
+   * - ``afe_clk``
+     - none, inside the chip
+     - 36.864 MHz
+     - the AFE's sample clock, asynchronous to clk_core
+
+``afe_ref`` is moving from an analog pad to the digital input pad ``sg13g2_IOPadIn`` in the same place (pin 39,
+east side). Its core-side output then drives the AFE's reference pin, so the board drives it like any other
+digital input, at IOVDD levels. With that change the constraints give the reference a clock of 27.126 ns at
+its port in both modes, and the path into the AFE is not a timed endpoint. Run f11's layout still has the analog pad, so its
+hand-off views treat ``afe_ref`` as an untimed analog pin and the pad list shows ``sg13g2_IOPadAnalog``. The
+views and the pad list must be built again from the first layout with the new pad.
+
+Clock latency from the pin to the register clock pins, rising edges, function mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow corner (ns)
+     - fast corner (ns)
+   * - clk_core
+     - 2.314 to 2.974, skew 0.660
+     - 1.041 to 1.337, skew 0.296
+   * - hclk
+     - 1.316 to 1.665, skew 0.348
+     - 0.571 to 0.707, skew 0.135
+   * - afe_clk, from the AFE's clock pin
+     - up to 1.406
+     - up to 0.630
+
+AFE interface
+-------------
+
+The AFE's digital pins sit on its north edge (pair 0) and its west edge (pair 1), within 100 um of its
+north-west corner, next to each pair's front end. Its analog pins sit on its south and east edges, each facing
+its pad, and a 10 um Metal2 or Metal3 strap joins each one to its pad across the 35 um gap. The budgets are
+those of the interface specification. Receive data and strobe leave the AFE 11 ns after its clock edge (11.55
+ns at the slow corner with the 5% derate) and must reach their capture flops within a bound of 13 ns, because
+they cross into clk_core through a synchronizer and carry no hold check. Transmit data, strobe and the static
+controls must arrive 13 ns before the afe_clk edge that takes them.
+
+.. list-table:: Worst bit of each group, mode func
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - check
+     - slack, slow (ns)
+     - slack, fast (ns)
+   * - ``afe_rx_data_p0``, ``afe_rx_strobe_p0``
+     - AFE to core
+     - 13 ns bound
+     - 0.465, 0.649
+     - 4.154, 4.237
+   * - ``afe_rx_data_p1``, ``afe_rx_strobe_p1``
+     - AFE to core
+     - 13 ns bound
+     - 0.731, 0.935
+     - 4.279, 4.360
+   * - ``afe_tx_data_pn``, ``afe_tx_strobe_pn``
+     - core to AFE
+     - setup
+     - 9.252 or more
+     - 12.133 or more
+   * - ``afe_tx_data_pn``, ``afe_tx_strobe_pn``, ``afe_pga_gain_pn``, ``afe_en_pn``
+     - core to AFE
+     - hold
+     - 1.788 or more
+     - 0.457 or more
+   * - ``afe_pga_gain_pn``, ``afe_en_pn``
+     - core to AFE
+     - setup
+     - 9.411 or more
+     - 12.169 or more
+
+The receive data path of pair 0 has the least margin of any AFE pin. The analog team should hold the
+AFE's clock-to-output at or below the 11 ns of its timing views, since each 0.1 ns more comes off that 0.465 ns.
+
+Test mode
+---------
+
+With ``test_mode`` and ``scan_en`` high the chip shifts its four scan chains of 4704 flops each from
+``hi_data[3:0]`` to ``ho_data[3:0]``, on a 25 MHz scan clock at the ``clk_core`` pin. The test clock muxes put
+every flop on that clock and the reset synchronizers are bypassed. The tester uses the host pads with the host
+bus budgets, against the scan clock. In normal operation the board holds ``test_mode`` and ``scan_en`` low.
+
+In test mode every pin that the chip drives into the AFE is held at 0: ``afe_en_pn`` low, the PGA code 0, the
+transmit word 0 and no transmit strobe. The line therefore stays quiet, and the timing report finds these pins
+constant in mode shift. The AFE keeps running ``afe_clk`` and its receive outputs keep changing, which the
+flops that take them ignore while they shift. The scan shift simulation on run f11's placed and routed netlists
+shifted every chain intact with the AFE pins unchanged.
+
+Keep-out and routing over the AFE
+---------------------------------
+
+The core keeps a 30 um placement keep-out along the AFE's west and north edges, which the wires to the AFE's
+digital pins cross, and nothing is routed over the AFE, whose abstract blocks every metal layer. The AFE check
+found no instance in the keep-out and no net over the AFE on run f11's final layout. The chip's own abstract
+blocks every metal layer over the die, so a tool that reads it routes nothing over the chip.
+
+Metal fill keeps out of the AFE, which has no layout yet. Thirteen density windows over it fail in run f11
+(Activ in four 800 um windows, Metal1 and Metal2 in three, Metal3 to Metal5 in one), and the AFE's own layout
+must bring its area up to the densities that those windows need once it is merged. That density has not been
+derived yet.
+
+Power-up and reset
+------------------
+
+``rst_n`` is asynchronous and active low. It must be held low for at least 80 ns (two hclk periods) while
+clk_core, hclk and afe_clk run, because each domain releases it through its own two-flop synchronizer and
+afe_clk only runs once the AFE is powered and gets ``afe_ref``. The order is therefore:
+
+1. All supplies come up, in the order that the pad library and the AFE require.
+2. ``clk_core``, ``hclk`` and ``afe_ref`` run, with ``test_mode`` and ``scan_en`` low.
+3. ``rst_n`` is held low for 80 ns or more, then released.
+4. The host configures the pairs over the host bus.
+
+After reset the AFE enable in ``PAIR_CTRL`` is set and reaches ``afe_en_pn`` through its synchronizer, and
+both pairs stay idle until the host sets their START bit. The reset's path from the pin to every flop has
+15.98 ns of slack against its bound of 20 ns at the slow corner. No order between VDD, IOVDD and the AFE's analog rails has been
+specified or checked in this project.
+
+Host bus at the pins
+--------------------
+
+The host bus is system synchronous to ``hclk`` at the pins (cierzo interface, section Host bus timing). The
+board model in the constraints is an ``sg13g2_buf_4`` driver on each input and 10 pF on each output.
+
+.. list-table:: Mode func, worst pin over the three corners
+   :header-rows: 1
+
+   * - pins
+     - budget
+     - chip at its pins
+   * - ``hi_data[3:0]``, ``hi_valid``, ``hi_start``, setup
+     - valid 18 ns after the hclk edge
+     - takes data up to 34.616 ns after the edge (``hi_data[2]``, slow)
+   * - same pins, hold
+     - held 2 ns past the edge
+     - needs data held 0.611 ns past the edge (``hi_data[0]``, slow)
+   * - ``ho_data[3:0]``, ``ho_valid``, ``ho_start``, ``hi_ready``, latest
+     - valid 20 ns after the edge into 10 pF
+     - 9.097 ns after the edge (``hi_ready``, slow)
+   * - same pins, earliest
+     - 0 ns
+     - 2.266 ns after the edge (``ho_valid``, fast)
+   * - ``irq``, ``led_link[1:0]``
+     - 20 ns from their clk_core register to the pin
+     - 14.463 ns or more to spare (slow)
+
+In mode shift the same pins run against the scan clock. At the slow corner the chip takes scan data up to
+35.644 ns after the edge (``hi_data[2]``) and needs it held 1.747 ns past the edge (``hi_data[0]``, 0.253 ns
+inside the 2 ns budget), and the scan outputs are valid 10.299 ns after the edge (``ho_data[0]``).
+
+Views and how to rebuild them
+-----------------------------
+
+``make signoff`` builds the layout from a clean checkout and runs the whole sign-off. ``make handoff`` then
+writes the views into ``build/handoff`` from the final routed database and sign-off's output, reads each one
+back, and fails when one is missing, empty or unreadable. ``make handoff-fault`` shows that the read-back fails
+on bad copies. ``make pads`` writes the pad list from the routed database, and ``make check-pads`` holds the
+committed list against it. ``make reports`` writes the timing and IR reports into ``build/reports``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - made by
+   * - layout with fill and seal ring
+     - ``cierzo.gds``
+     - the final stage, copied
+   * - abstract: die, bond pad pins, obstruction on every layer
+     - ``cierzo.lef``
+     - the layout tool, from the routed database
+   * - netlist, without and with supply pins
+     - ``cierzo.v``, ``cierzo_pg.v``
+     - the layout tool; fill, corners, pad fillers and bond pads left out
+   * - interface timing model, each mode and corner
+     - ``lib/cierzo_MODE_CORNER.lib``
+     - the timer on the routed design with sign-off's SPEF, one corner a session
+   * - parasitics, each extraction corner
+     - ``spef/cierzo_CORNER.spef``
+     - sign-off's own extraction, as it timed the chip
+   * - constraints, each mode
+     - ``sdc/cierzo_MODE.sdc``
+     - the committed SDC, checked against the copy that sign-off read
+
+The timing models come from constraints without the board's driving cell, which the integrator's own
+constraints give. They leave out path exceptions given with ``-through`` or ``-to``, so they can read tighter
+than the flat timing. Sign-off's SPEF still names the bond pads that the netlist leaves out, on the analog nets,
+and a timer warns of those names when it reads the two together.
+
+Figures still to add
+--------------------
+
+These figures need runs that have not been made, and the integrator must add them:
+
+* the static IR drop of each rail and at the AFE's 1.2 V interface supply pins, from sign-off's ir group
+* the chip's power and its current on VDD and IOVDD, from sign-off's power group
+* the density that the AFE's own layout must reach under the failing fill windows
+* the power-up order of VDD, IOVDD and the AFE's analog rails
+* the timing and pad figures of ``afe_ref`` on its digital input pad
