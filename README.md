@@ -76,6 +76,19 @@ The project needs the installed sign-off command `signoff` (its verdict is the s
 the picture above. The
 synthesis, layout, simulation and equivalence tools and the steps each runs are listed in `tools/README.rst`.
 
+## Hand-off
+
+After `make signoff`, `make handoff` writes the hand-off views into `build/handoff` from the final routed
+database and sign-off's output, and reads each one back in the tool that takes it: the GDS with fill and seal
+ring, a LEF abstract of the chip, the netlist with and without supply pins, a timing model of the chip for each
+mode (func, shift) and corner (slow, typical, fast), sign-off's own SPEF of each corner, and the SDC of each mode
+as signed off. `make handoff-fault` shows the read-back failing on six bad views. The pad list and pinout (pin 1
+at the top of the west side, counter-clockwise) is generated into `doc/pads.rst` by `make pads` and held to the
+routed database by `make check-pads`. `make reports` writes the timing report (paths, clock latency and skew,
+ports against their budgets and the AFE pins, each mode and corner) and the IR report into `build/reports`. The
+IR report fails until sign-off's ir group has run. The integration notes in `doc/` say how the chip goes on a
+board, and `runs/handoff.rst` records the views and reports made from run f11 and sign-off run f12.
+
 ## Layout of the repository
 
 | folder | content |
@@ -88,6 +101,6 @@ synthesis, layout, simulation and equivalence tools and the steps each runs are 
 | `flow/` | layout flow settings, hooks and make rules |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | plan, interface, design review |
+| `doc/` | plan, interface, design review, pad list, integration notes |
 | `runs/` | run table and records |
 | `tools/` | tool commands, synthesis script and tool notes |
