@@ -349,3 +349,6 @@ reports-ir-missing:
 	  cat $(REPORTS)/ir_missing/report.txt; test $$status = 2
 	grep -q 'the ir output of sign-off is missing' $(REPORTS)/ir_missing/report.txt
 	! grep -q '^VDD' $(REPORTS)/ir_missing/report.txt
+
+# The whole sign-off's own checks also hold the pad list to the new layout.
+own-checks: check-pads
