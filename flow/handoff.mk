@@ -57,7 +57,7 @@ handoff-inputs:
 	@for file in $(HANDOFF_ODB) $(HANDOFF_FINAL)/cierzo.def $(HANDOFF_FINAL)/cierzo.gds $(CIERZO_SIGNOFF)/report.json \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(CIERZO_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$(corner)).spef); do \
 	  test -s $$file || { echo "hand-off: $$file is missing or empty, run make signoff first"; exit 1; }; done
-	python3 $(HANDOFF_SCRIPTS)/signed_off.py $(CIERZO_SIGNOFF)/report.json $(CIERZO_ROOT) \
+	python3 $(HANDOFF_SCRIPTS)/signed_off.py $(CIERZO_SIGNOFF)/report.json \
 	  build/cierzo/final/cierzo.def=$(HANDOFF_FINAL)/cierzo.def build/cierzo/final/cierzo.gds=$(HANDOFF_FINAL)/cierzo.gds \
 	  $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc=$(CIERZO_ROOT)/constraints/$(mode).sdc)
 
@@ -113,19 +113,19 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 
 # Each view is read back once in the tool that takes it: the GDS in KLayout, the LEF and both netlists into
 # fresh databases, each model into the timer, and each corner's SPEF with the netlist and each mode's SDC.
-# The RB_ variables point the read-back at other files, as the fault case below does.
-RB_DIR ?= $(HANDOFF)/check
-RB_GDS ?= $(HANDOFF)/cierzo.gds
-RB_LEF ?= $(HANDOFF)/cierzo.lef
-RB_NETLIST ?= $(HANDOFF)/cierzo.v
-RB_NETLIST_PG ?= $(HANDOFF)/cierzo_pg.v
-RB_MODELS ?= $(HANDOFF_MODELS)
-RB_LEFT_OUT ?= $(HANDOFF)/logs/left_out.txt
-RB_PAIRS ?= $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(corner)-$(mode)))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval RB_SPEF_$(corner) ?= $(HANDOFF)/spef/cierzo_$(corner).spef))
-$(foreach mode,$(HANDOFF_MODES),$(eval RB_SDC_$(mode) ?= $(HANDOFF)/sdc/cierzo_$(mode).sdc))
-RB_ENV = TECH_LEF=$(HANDOFF_TECH_LEF) LEFS="$(HANDOFF_CELL_LEFS)"
-RB_FAILURE = \[ERROR|Error|not found|STA-0337|STA-0338|STA-0339|STA-0340|STA-0341|STA-0342|STA-0343|STA-0344
+# The READBACK_ variables point the read-back at other files, as the fault case below does.
+READBACK_DIR ?= $(HANDOFF)/check
+READBACK_GDS ?= $(HANDOFF)/cierzo.gds
+READBACK_LEF ?= $(HANDOFF)/cierzo.lef
+READBACK_NETLIST ?= $(HANDOFF)/cierzo.v
+READBACK_NETLIST_PG ?= $(HANDOFF)/cierzo_pg.v
+READBACK_MODELS ?= $(HANDOFF_MODELS)
+READBACK_LEFT_OUT ?= $(HANDOFF)/logs/left_out.txt
+READBACK_PAIRS ?= $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(corner)-$(mode)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval READBACK_SPEF_$(corner) ?= $(HANDOFF)/spef/cierzo_$(corner).spef))
+$(foreach mode,$(HANDOFF_MODES),$(eval READBACK_SDC_$(mode) ?= $(HANDOFF)/sdc/cierzo_$(mode).sdc))
+READBACK_ENV = TECH_LEF=$(HANDOFF_TECH_LEF) LEFS="$(HANDOFF_CELL_LEFS)"
+READBACK_FAILURE = \[ERROR|Error|not found|STA-0337|STA-0338|STA-0339|STA-0340|STA-0341|STA-0342|STA-0343|STA-0344
 
 .PHONY: handoff-readback-gds handoff-readback-lef handoff-readback-netlist handoff-readback-models \
   handoff-readback-timing
@@ -138,75 +138,76 @@ handoff-readback: $(HANDOFF_VIEWS)
 	@echo "hand-off: $$(wc -l < $(HANDOFF)/MANIFEST) views in $(HANDOFF), each read back"
 
 handoff-readback-gds:
-	mkdir -p $(RB_DIR)
-	test -s $(RB_GDS)
-	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/readback_gds.py $(RB_GDS) $(RB_LEF) | tee $(RB_DIR)/gds.txt
+	mkdir -p $(READBACK_DIR)
+	test -s $(READBACK_GDS)
+	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/readback_gds.py $(READBACK_GDS) $(READBACK_LEF) | tee $(READBACK_DIR)/gds.txt
 
 handoff-readback-lef:
-	mkdir -p $(RB_DIR)
-	test -s $(RB_LEF)
-	status=0; $(RB_ENV) LEF=$(RB_LEF) PINS=$(RB_DIR)/lef_pins.txt \
-	  $(HANDOFF_READ) $(HANDOFF_SCRIPTS)/readback_lef.tcl > $(RB_DIR)/lef.log 2>&1 || status=$$?; \
-	  grep -E 'read-back|$(RB_FAILURE)' $(RB_DIR)/lef.log | head -5; test $$status = 0
-	! grep -qE '$(RB_FAILURE)' $(RB_DIR)/lef.log
+	mkdir -p $(READBACK_DIR)
+	test -s $(READBACK_LEF)
+	status=0; $(READBACK_ENV) LEF=$(READBACK_LEF) PINS=$(READBACK_DIR)/lef_pins.txt \
+	  $(HANDOFF_READ) $(HANDOFF_SCRIPTS)/readback_lef.tcl > $(READBACK_DIR)/lef.log 2>&1 || status=$$?; \
+	  grep -E 'read-back|$(READBACK_FAILURE)' $(READBACK_DIR)/lef.log | head -5; test $$status = 0
+	! grep -qE '$(READBACK_FAILURE)' $(READBACK_DIR)/lef.log
 
 # The netlist's ports must be the abstract's signal pins, with their directions, and the netlist with supply
 # pins must have every pin of the abstract.
 handoff-readback-netlist:
-	mkdir -p $(RB_DIR)
-	for netlist in $(RB_NETLIST) $(RB_NETLIST_PG); do \
+	mkdir -p $(READBACK_DIR)
+	for netlist in $(READBACK_NETLIST) $(READBACK_NETLIST_PG); do \
 	  name=$$(basename $$netlist .v); test -s $$netlist; status=0; \
-	  $(RB_ENV) NETLIST=$$netlist PORTS=$(RB_DIR)/$$name.ports $(HANDOFF_READ) $(HANDOFF_SCRIPTS)/readback_netlist.tcl \
-	    > $(RB_DIR)/$$name.log 2>&1 || status=$$?; \
-	  grep -E 'read-back|$(RB_FAILURE)' $(RB_DIR)/$$name.log | head -5; test $$status = 0; \
-	  ! grep -qE '$(RB_FAILURE)' $(RB_DIR)/$$name.log; done
-	test -s $(RB_DIR)/lef_pins.txt
-	awk '$$3 != "POWER" && $$3 != "GROUND" { print $$1, $$2 }' $(RB_DIR)/lef_pins.txt | sort > $(RB_DIR)/lef_signals.txt
-	awk '{ print $$1, $$2 }' $(RB_DIR)/$(basename $(notdir $(RB_NETLIST))).ports | sort > $(RB_DIR)/netlist_signals.txt
-	diff $(RB_DIR)/lef_signals.txt $(RB_DIR)/netlist_signals.txt
-	diff <(awk '{ print $$1 }' $(RB_DIR)/lef_pins.txt | sort) \
-	  <(awk '{ print $$1 }' $(RB_DIR)/$(basename $(notdir $(RB_NETLIST_PG))).ports | sort)
-	@echo "read-back: both netlists link, with the abstract's $$(wc -l < $(RB_DIR)/lef_pins.txt) pins"
+	  $(READBACK_ENV) NETLIST=$$netlist PORTS=$(READBACK_DIR)/$$name.ports $(HANDOFF_READ) $(HANDOFF_SCRIPTS)/readback_netlist.tcl \
+	    > $(READBACK_DIR)/$$name.log 2>&1 || status=$$?; \
+	  grep -E 'read-back|$(READBACK_FAILURE)' $(READBACK_DIR)/$$name.log | head -5; test $$status = 0; \
+	  ! grep -qE '$(READBACK_FAILURE)' $(READBACK_DIR)/$$name.log; done
+	test -s $(READBACK_DIR)/lef_pins.txt
+	awk '$$3 != "POWER" && $$3 != "GROUND" { print $$1, $$2 }' $(READBACK_DIR)/lef_pins.txt | sort > $(READBACK_DIR)/lef_signals.txt
+	awk '{ print $$1, $$2 }' $(READBACK_DIR)/$(basename $(notdir $(READBACK_NETLIST))).ports | sort > $(READBACK_DIR)/netlist_signals.txt
+	diff $(READBACK_DIR)/lef_signals.txt $(READBACK_DIR)/netlist_signals.txt
+	diff <(awk '{ print $$1 }' $(READBACK_DIR)/lef_pins.txt | sort) \
+	  <(awk '{ print $$1 }' $(READBACK_DIR)/$(basename $(notdir $(READBACK_NETLIST_PG))).ports | sort)
+	@echo "read-back: both netlists link, with the abstract's $$(wc -l < $(READBACK_DIR)/lef_pins.txt) pins"
 
 # Each model goes into a timer of its own, because a timer that holds one cell in several libraries takes
 # them for corners of one another and warns of every arc that the other mode lacks.
 handoff-readback-models:
-	mkdir -p $(RB_DIR)
-	test -s $(RB_DIR)/lef_pins.txt
-	awk '$$3 != "POWER" && $$3 != "GROUND" { print $$1, tolower($$2) }' $(RB_DIR)/lef_pins.txt | sort \
-	  > $(RB_DIR)/lef_model_pins.txt
-	for model in $(RB_MODELS); do \
+	mkdir -p $(READBACK_DIR)
+	test -s $(READBACK_DIR)/lef_pins.txt
+	awk '$$3 != "POWER" && $$3 != "GROUND" { print $$1, tolower($$2) }' $(READBACK_DIR)/lef_pins.txt | sort \
+	  > $(READBACK_DIR)/lef_model_pins.txt
+	for model in $(READBACK_MODELS); do \
 	  name=$$(basename $$model .lib); \
 	  test -s $$model || { echo "read-back: $$model is missing or empty"; exit 1; }; \
-	  status=0; MODELS=$$model PINS=$(RB_DIR)/$$name.pins sta -no_init -no_splash -exit \
-	    $(HANDOFF_SCRIPTS)/readback_model.tcl > $(RB_DIR)/$$name.log 2>&1 || status=$$?; \
-	  grep -E 'read-back|$(RB_FAILURE)' $(RB_DIR)/$$name.log; test $$status = 0; \
-	  ! grep -qE '$(RB_FAILURE)|Warning' $(RB_DIR)/$$name.log; \
-	  diff $(RB_DIR)/lef_model_pins.txt <(awk '{ print $$2, $$3 }' $(RB_DIR)/$$name.pins | sort); \
+	  status=0; MODELS=$$model PINS=$(READBACK_DIR)/$$name.pins sta -no_init -no_splash -exit \
+	    $(HANDOFF_SCRIPTS)/readback_model.tcl > $(READBACK_DIR)/$$name.log 2>&1 || status=$$?; \
+	  grep -E 'read-back|$(READBACK_FAILURE)' $(READBACK_DIR)/$$name.log; test $$status = 0; \
+	  ! grep -qE '$(READBACK_FAILURE)|Warning' $(READBACK_DIR)/$$name.log; \
+	  diff $(READBACK_DIR)/lef_model_pins.txt <(awk '{ print $$2, $$3 }' $(READBACK_DIR)/$$name.pins | sort); \
 	done
 
 # Sign-off's SPEF still names the bond pads, corners and pad fillers that the netlist leaves out, so a SPEF
 # name that the netlist lacks passes only when it is one of those.
 handoff-readback-timing:
-	mkdir -p $(RB_DIR)
-	test -s $(RB_LEFT_OUT)
-	$(foreach corner,$(HANDOFF_CORNERS),spef_$(corner)="$(RB_SPEF_$(corner))"; libs_$(corner)="$(HANDOFF_LIBS_$(corner))";) \
-	$(foreach mode,$(HANDOFF_MODES),sdc_$(mode)="$(RB_SDC_$(mode))";) \
-	for pair in $(RB_PAIRS); do \
+	mkdir -p $(READBACK_DIR)
+	test -s $(READBACK_LEFT_OUT)
+	$(foreach corner,$(HANDOFF_CORNERS),spef_$(corner)="$(READBACK_SPEF_$(corner))"; libs_$(corner)="$(HANDOFF_LIBS_$(corner))";) \
+	$(foreach mode,$(HANDOFF_MODES),sdc_$(mode)="$(READBACK_SDC_$(mode))";) \
+	for pair in $(READBACK_PAIRS); do \
 	  corner=$${pair%-*}; mode=$${pair#*-}; eval spef=\$$spef_$$corner libs=\$$libs_$$corner sdc=\$$sdc_$$mode; \
 	  test -s "$$spef"; status=0; \
-	  $(RB_ENV) LIBS="$$libs" NETLIST=$(RB_NETLIST) SPEF=$$spef SDC="$$sdc" \
-	    $(HANDOFF_READ) $(HANDOFF_SCRIPTS)/readback_spef.tcl > $(RB_DIR)/timing_$$pair.log 2>&1 || status=$$?; \
-	  grep -E 'read-back|\[ERROR|Error' $(RB_DIR)/timing_$$pair.log; test $$status = 0; \
+	  $(READBACK_ENV) LIBS="$$libs" NETLIST=$(READBACK_NETLIST) SPEF=$$spef SDC="$$sdc" \
+	    $(HANDOFF_READ) $(HANDOFF_SCRIPTS)/readback_spef.tcl > $(READBACK_DIR)/timing_$$pair.log 2>&1 || status=$$?; \
+	  grep -E 'read-back|\[ERROR|Error' $(READBACK_DIR)/timing_$$pair.log; test $$status = 0; \
 	  awk 'NR == FNR { left[$$1] = 1; next } \
 	    /STA-16(48|50)\]/ { name = $$0; sub(/.* (instance|net) /, "", name); sub(/ not found.*/, "", name); \
 	      sub(/:.*/, "", name); if (!(name in left)) { print "read-back: SPEF names " name ", not in the netlist"; bad = 1 } \
 	      next } \
-	    /$(RB_FAILURE)/ { print; bad = 1 } END { exit bad }' $(RB_LEFT_OUT) $(RB_DIR)/timing_$$pair.log || exit 1; \
+	    /$(READBACK_FAILURE)/ { print; bad = 1 } END { exit bad }' $(READBACK_LEFT_OUT) $(READBACK_DIR)/timing_$$pair.log || exit 1; \
 	done
 
 # The read-back on bad views: a LEF cut in half, a timing model cut in half, a SPEF cut short, a netlist that
-# ends inside its module, a truncated GDS and an SDC that names a port the chip lacks. Each must fail.
+# ends inside its module, a truncated GDS and an SDC that names a port the chip lacks. Each must fail, and
+# the changed SDC must also fail the comparison with what sign-off read.
 HANDOFF_FAULT := $(HANDOFF)/fault
 handoff-fault: $(HANDOFF_VIEWS)
 	test -s $(HANDOFF)/check/lef_pins.txt || $(MAKE) --no-print-directory handoff-readback-lef
@@ -222,12 +223,16 @@ handoff-fault: $(HANDOFF_VIEWS)
 	sed 's/get_ports {irq led_link\[\*\]}/get_ports {irq led_link[*] afe_ref_out}/' $(HANDOFF)/sdc/cierzo_func.sdc \
 	  > $(HANDOFF_FAULT)/cierzo_func.sdc
 	! cmp -s $(HANDOFF)/sdc/cierzo_func.sdc $(HANDOFF_FAULT)/cierzo_func.sdc
-	$(call handoff_fails,gds,RB_GDS=$(HANDOFF_FAULT)/cierzo.gds)
-	$(call handoff_fails,lef,RB_LEF=$(HANDOFF_FAULT)/cierzo.lef)
-	$(call handoff_fails,netlist,RB_NETLIST=$(HANDOFF_FAULT)/cierzo.v)
-	$(call handoff_fails,models,RB_MODELS=$(HANDOFF_FAULT)/cierzo_func_slow.lib)
-	$(call handoff_fails,timing,RB_SPEF_slow=$(HANDOFF_FAULT)/cierzo_slow.spef RB_PAIRS=slow-func,spef)
-	$(call handoff_fails,timing,RB_SDC_func=$(HANDOFF_FAULT)/cierzo_func.sdc RB_PAIRS=slow-func,sdc)
+	status=0; python3 $(HANDOFF_SCRIPTS)/signed_off.py $(CIERZO_SIGNOFF)/report.json \
+	  constraints/func.sdc=$(HANDOFF_FAULT)/cierzo_func.sdc > $(HANDOFF_FAULT)/inputs.txt 2>&1 || status=$$?; \
+	  cat $(HANDOFF_FAULT)/inputs.txt; test $$status = 1
+	grep -q 'is not the constraints/func.sdc that sign-off read' $(HANDOFF_FAULT)/inputs.txt
+	$(call handoff_fails,gds,READBACK_GDS=$(HANDOFF_FAULT)/cierzo.gds)
+	$(call handoff_fails,lef,READBACK_LEF=$(HANDOFF_FAULT)/cierzo.lef)
+	$(call handoff_fails,netlist,READBACK_NETLIST=$(HANDOFF_FAULT)/cierzo.v)
+	$(call handoff_fails,models,READBACK_MODELS=$(HANDOFF_FAULT)/cierzo_func_slow.lib)
+	$(call handoff_fails,timing,READBACK_SPEF_slow=$(HANDOFF_FAULT)/cierzo_slow.spef READBACK_PAIRS=slow-func,spef)
+	$(call handoff_fails,timing,READBACK_SDC_func=$(HANDOFF_FAULT)/cierzo_func.sdc READBACK_PAIRS=slow-func,sdc)
 	@echo "hand-off fault: every bad view failed its read-back"
 
 # $(call handoff_fails,VIEW,SETTINGS[,NAME]): the read-back of VIEW with SETTINGS, in a folder of its own, must fail
@@ -235,7 +240,7 @@ define handoff_fails
 	rm -rf $(HANDOFF_FAULT)/$(or $(3),$(1))
 	mkdir -p $(HANDOFF_FAULT)/$(or $(3),$(1))
 	cp $(HANDOFF)/check/lef_pins.txt $(HANDOFF_FAULT)/$(or $(3),$(1))/
-	status=0; $(MAKE) --no-print-directory handoff-readback-$(1) RB_DIR=$(HANDOFF_FAULT)/$(or $(3),$(1)) $(2) \
+	status=0; $(MAKE) --no-print-directory handoff-readback-$(1) READBACK_DIR=$(HANDOFF_FAULT)/$(or $(3),$(1)) $(2) \
 	  > $(HANDOFF_FAULT)/$(or $(3),$(1))/make.txt 2>&1 || status=$$?; \
 	  grep -E '^read-back|^Error|LEFPARS|not found|^[<>]' $(HANDOFF_FAULT)/$(or $(3),$(1))/make.txt | head -n 3 || true; \
 	  test $$status != 0 && echo "hand-off fault: the bad $(or $(3),$(1)) view fails its read-back"

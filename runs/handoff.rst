@@ -64,7 +64,7 @@ session of its own, as it will be used.
    * - slow SPEF cut to three quarters
      - the SPEF reader (STA-1670)
    * - func SDC naming a port the chip lacks
-     - warnings that the port was not found (STA-0366)
+     - warnings that the port was not found (STA-0366), and its SHA-256 differs from the SDC that sign-off read
 
 Timing report
 -------------

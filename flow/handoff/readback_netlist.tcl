@@ -12,8 +12,7 @@ foreach bterm [$block getBTerms] {
 }
 close $ports
 
-# Every instance pin on a signal net but the pads' unused outer pins must be joined to something else.
-set insts [llength [$block getInsts]]
-if {$insts == 0} { error "read-back: $::env(NETLIST) has no instance" }
-puts "read-back: netlist [file tail $::env(NETLIST)] $insts instances, [llength [$block getNets]] nets,\
+set count [llength [$block getInsts]]
+if {$count == 0} { error "read-back: $::env(NETLIST) has no instance" }
+puts "read-back: netlist [file tail $::env(NETLIST)] $count instances, [llength [$block getNets]] nets,\
   [llength [$block getBTerms]] ports"

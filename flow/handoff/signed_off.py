@@ -14,10 +14,10 @@ def digest(path):
 
 
 def main():
-    if len(sys.argv) < 4:
-        print("usage: signed_off.py REPORT ROOT KEY=PATH ...", file=sys.stderr)
+    if len(sys.argv) < 3:
+        print("usage: signed_off.py REPORT KEY=PATH ...", file=sys.stderr)
         return 2
-    report_path, _, pairs = sys.argv[1], sys.argv[2], sys.argv[3:]
+    report_path, pairs = sys.argv[1], sys.argv[2:]
     try:
         with open(report_path) as stream:
             report = json.load(stream)
