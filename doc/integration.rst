@@ -254,7 +254,10 @@ committed list against it. ``make reports`` writes the timing and IR reports int
 
 The timing models come from constraints without the board's driving cell, which the integrator's own
 constraints give. They leave out path exceptions given with ``-through`` or ``-to``, so they can read tighter
-than the flat timing. Sign-off's SPEF still names the bond pads that the netlist leaves out, on the analog nets,
+than the flat timing. In mode func this shows at ``hi_data``. The chip's constraints bound its path to the
+first flop of each scan chain, which is clocked by clk_core, with a ``set_max_delay -to`` those flops' scan
+pins, and the model drops that bound, so it checks ``hi_data`` against clk_core as well as against hclk. The
+integrator's constraints must treat hclk and clk_core as asynchronous for those checks. Sign-off's SPEF still names the bond pads that the netlist leaves out, on the analog nets,
 and a timer warns of those names when it reads the two together.
 
 Figures still to add

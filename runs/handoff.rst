@@ -66,6 +66,13 @@ session of its own, as it will be used.
    * - func SDC naming a port the chip lacks
      - warnings that the port was not found (STA-0366), and its SHA-256 differs from the SDC that sign-off read
 
+The func, slow model was also read once into the timer under a board netlist of one ``cierzo_chip`` with the
+host bus budgets, 10 pF on the outputs and no board driver. It gave ``hi_ready`` 11.63 ns of setup slack
+(10.70 ns in the flat timing, which counts the board driver on ``hclk``) and ``hi_data[0]`` 1.52 ns of hold
+(1.389 ns flat). It also checked ``hi_data[1]`` to ``hi_data[3]`` against clk_core and failed them by up to
+19.18 ns, because the model leaves out the chip's bound on the scan chains' first flops (an exception with
+``-to``). The integration notes tell the integrator to cut those checks.
+
 Timing report
 -------------
 
@@ -174,7 +181,8 @@ Pad list
 --------
 
 ``make pads RUN=f11`` wrote the pad list from the routed database, and ``make check-pads`` found no difference
-between it and the database. ``make check-pads-fault`` gives the hclk pad an output cell in a copy of the list
+between it and the database. The same dump read from the DEF in the open tool came out byte for byte equal to
+the one from the layout tool's database. ``make check-pads-fault`` gives the hclk pad an output cell in a copy of the list
 and fails with "pin 64 (hclk): pad cell is 'sg13g2_IOPadOut16mA' in the table, 'sg13g2_IOPadIn' in the
 database".
 
@@ -183,7 +191,8 @@ Unchecked and open
 
 * The IR report has run only on the made-up case. The drop at the AFE's supply pins and on each rail stays open
   until sign-off's ir group runs.
-* The timing models were read back but not used in a timer against the flat timing of the chip.
+* Only the func, slow model was used in a timer, and only at the host bus. The other five were read back but
+  not compared with the flat timing.
 * The chip's abstract blocks TopMetal2 from 70 um in from each die edge, so its bond pad pins lie inside that
   obstruction.
 * ``afe_ref`` is still on its analog pad in run f11. The views, the pad list and both reports must be made
