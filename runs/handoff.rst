@@ -67,9 +67,9 @@ session of its own, as it will be used.
      - warnings that the port was not found (STA-0366), and its SHA-256 differs from the SDC that sign-off read
 
 The func, slow model was also read once into the timer under a board netlist of one ``cierzo_chip`` with the
-host bus budgets, 10 pF on the outputs and no board driver. It gave ``hi_ready`` 11.63 ns of setup slack
-(10.70 ns in the flat timing, which counts the board driver on ``hclk``) and ``hi_data[0]`` 1.52 ns of hold
-(1.389 ns flat). It also checked ``hi_data[1]`` to ``hi_data[3]`` against clk_core and failed them by up to
+host bus budgets, 10 pF on the outputs, no board driver and no clock uncertainty. It gave ``hi_ready`` 11.63 ns
+of setup slack and ``hi_data[0]`` 1.52 ns of hold, against 10.70 ns and 1.389 ns in the flat timing, whose
+constraints add the board driver on every input, ``hclk`` included, and the uncertainties. It also checked ``hi_data[1]`` to ``hi_data[3]`` against clk_core and failed them by up to
 19.18 ns, because the model leaves out the chip's bound on the scan chains' first flops (an exception with
 ``-to``). The integration notes tell the integrator to cut those checks.
 
