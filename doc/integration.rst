@@ -10,8 +10,8 @@ inside the chip are listed in the pad list (cierzo pads and pinout), and the reg
 interface specification (cierzo interface).
 
 Unless a line says otherwise, every timing figure below comes from the timing report of run f11's routed
-layout, with the parasitics that sign-off run f12 extracted and the constraints that it signed off. The chip
-is not signed off: run f12 ended SIGNOFF OPEN, with its open items on the pending list.
+layout, with the parasitics that sign-off run f12 extracted and the constraints that it read. The chip is
+not signed off: run f12 ended SIGNOFF OPEN, with its open items on the pending list.
 
 Supplies
 --------
@@ -39,8 +39,9 @@ The AFE's analog rails are separate nets that reach only their own pads and neve
 layout's AFE check confirmed on run f11's final layout.
 
 The AFE's 1.2 V interface supply pins draw at most 5 mA for both pairs (cierzo interface, section AFE
-interface). The chip's own supply current has not been measured, because sign-off's power and IR groups did not
-run on this layout, so no figure for VDD or IOVDD current is given here.
+interface). The chip's own supply current has not been measured, because sign-off did not judge power or IR drop on this
+layout (its netlist simulation fails on its model of the analog pad), so no figure for VDD or IOVDD current is
+given here.
 
 Clocks and the reference input
 ------------------------------
@@ -72,9 +73,9 @@ Clocks and the reference input
 ``afe_ref`` is moving from an analog pad to the digital input pad ``sg13g2_IOPadIn`` in the same place (pin 39,
 east side). Its core-side output then drives the AFE's reference pin, so the board drives it like any other
 digital input, at IOVDD levels. With that change the constraints give the reference a clock of 27.126 ns at
-its port in both modes, and the path into the AFE is not a timed endpoint. Run f11's layout still has the analog pad, so its
-hand-off views treat ``afe_ref`` as an untimed analog pin and the pad list shows ``sg13g2_IOPadAnalog``. The
-views and the pad list must be built again from the first layout with the new pad.
+its port in both modes, and the path into the AFE is not a timed endpoint. Run f11's layout still has the
+analog pad, so its hand-off views treat ``afe_ref`` as an untimed analog pin and the pad list shows
+``sg13g2_IOPadAnalog``. The views and the pad list must be built again from the first layout with the new pad.
 
 Clock latency from the pin to the register clock pins, rising edges, function mode:
 
@@ -265,8 +266,8 @@ Figures still to add
 
 These figures need runs that have not been made, and the integrator must add them:
 
-* the static IR drop of each rail and at the AFE's 1.2 V interface supply pins, from sign-off's ir group
-* the chip's power and its current on VDD and IOVDD, from sign-off's power group
+* the static IR drop of each rail and at the AFE's 1.2 V interface supply pins, from sign-off's IR check
+* the chip's power and its current on VDD and IOVDD, from sign-off's power check
 * the density that the AFE's own layout must reach under the failing fill windows
 * the power-up order of VDD, IOVDD and the AFE's analog rails
 * the timing and pad figures of ``afe_ref`` on its digital input pad
