@@ -39,9 +39,9 @@ The AFE's analog rails are separate nets that reach only their own pads and neve
 layout's AFE check confirmed on run f11's final layout.
 
 The AFE's 1.2 V interface supply pins draw at most 5 mA for both pairs (cierzo interface, section AFE
-interface). The chip's own supply current has not been measured, because sign-off did not judge power or IR drop on this
-layout (its netlist simulation fails on its model of the analog pad), so no figure for VDD or IOVDD current is
-given here.
+interface). The chip's own supply current has not been measured, because sign-off did not judge power or IR drop
+on this layout (its netlist simulation fails on its model of the analog pad), so no figure for VDD or IOVDD
+current is given here.
 
 Clocks and the reference input
 ------------------------------
@@ -182,10 +182,10 @@ afe_clk only runs once the AFE is powered and gets ``afe_ref``. The order is the
 3. ``rst_n`` is held low for 80 ns or more, then released.
 4. The host configures the pairs over the host bus.
 
-After reset the AFE enable in ``PAIR_CTRL`` is set and reaches ``afe_en_pn`` through its synchronizer, and
-both pairs stay idle until the host sets their START bit. The reset's path from the pin to every flop has
-15.98 ns of slack against its bound of 20 ns at the slow corner. No order between VDD, IOVDD and the AFE's analog rails has been
-specified or checked in this project.
+After reset the AFE enable in ``PAIR_CTRL`` is set and reaches ``afe_en_pn`` through its synchronizer, and both
+pairs stay idle until the host sets their START bit. The reset's path from the pin to every flop has 15.98 ns of
+slack against its bound of 20 ns at the slow corner. No order between VDD, IOVDD and the AFE's analog rails has
+been specified or checked in this project.
 
 Host bus at the pins
 --------------------
@@ -253,13 +253,14 @@ committed list against it. ``make reports`` writes the timing and IR reports int
      - ``sdc/cierzo_MODE.sdc``
      - the committed SDC, checked against the copy that sign-off read
 
-The timing models come from constraints without the board's driving cell, which the integrator's own
-constraints give. They leave out path exceptions given with ``-through`` or ``-to``, so they can read tighter
-than the flat timing. In mode func this shows at ``hi_data``. The chip's constraints bound its path to the
-first flop of each scan chain, which is clocked by clk_core, with a ``set_max_delay -to`` those flops' scan
-pins, and the model drops that bound, so it checks ``hi_data`` against clk_core as well as against hclk. The
-integrator's constraints must treat hclk and clk_core as asynchronous for those checks. Sign-off's SPEF still names the bond pads that the netlist leaves out, on the analog nets,
-and a timer warns of those names when it reads the two together.
+The timing models come from constraints without the board's driving cell, which the integrator's own constraints
+give. They leave out path exceptions given with ``-through`` or ``-to``, so they can read tighter than the flat
+timing. In mode func this shows at ``hi_data``. The chip's constraints bound the path from ``hi_data`` to the
+first flop of each scan chain, whatever its clock, with a ``set_max_delay -to`` those flops' scan pins. The
+model drops that bound, so it checks ``hi_data[1]`` to ``hi_data[3]`` against clk_core, the clock of their
+chains' first flops, as well as against hclk. The integrator's constraints must treat hclk and clk_core as
+asynchronous for those checks. Sign-off's SPEF still names the bond pads that the netlist leaves out, on the
+analog nets, and a timer warns of those names when it reads the two together.
 
 Figures still to add
 --------------------

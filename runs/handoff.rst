@@ -69,9 +69,10 @@ session of its own, as it will be used.
 The func, slow model was also read once into the timer under a board netlist of one ``cierzo_chip`` with the
 host bus budgets, 10 pF on the outputs, no board driver and no clock uncertainty. It gave ``hi_ready`` 11.63 ns
 of setup slack and ``hi_data[0]`` 1.52 ns of hold, against 10.70 ns and 1.389 ns in the flat timing, whose
-constraints add the board driver on every input, ``hclk`` included, and the uncertainties. It also checked ``hi_data[1]`` to ``hi_data[3]`` against clk_core and failed them by up to
-19.18 ns, because the model leaves out the chip's bound on the scan chains' first flops (an exception with
-``-to``). The integration notes tell the integrator to cut those checks.
+constraints add the board driver on every input, ``hclk`` included, and the uncertainties. It also checked
+``hi_data[1]`` to ``hi_data[3]`` against clk_core and failed them by up to 19.18 ns, because the model leaves
+out the chip's bound on the scan chains' first flops (an exception with ``-to``). The integration notes tell the
+integrator to cut those checks.
 
 Timing report
 -------------
@@ -166,9 +167,9 @@ IR report
 ---------
 
 Sign-off's ir group did not run on this layout (see the pending list), so ``make reports-ir`` fails: "no folder
-build/signoff/cierzo/ir: the ir output of sign-off is missing". ``make reports-ir-missing`` shows that failure on
-its own. On the small made-up case (``make reports-ir-case``) the report gives each rail's worst point and the
-AFE pins:
+build/signoff/cierzo/ir: the ir output of sign-off is missing". ``make reports-ir-missing`` shows that failure
+on its own. On the small made-up case (``make reports-ir-case``) the report gives each rail's worst point and
+the AFE pins:
 
 .. code-block:: text
 
@@ -182,9 +183,9 @@ Pad list
 
 ``make pads RUN=f11`` wrote the pad list from the routed database, and ``make check-pads`` found no difference
 between it and the database. The same dump read from the DEF in the open tool came out byte for byte equal to
-the one from the layout tool's database. ``make check-pads-fault`` gives the hclk pad an output cell in a copy of the list
-and fails with "pin 64 (hclk): pad cell is 'sg13g2_IOPadOut16mA' in the table, 'sg13g2_IOPadIn' in the
-database".
+the one from the layout tool's database. ``make check-pads-fault`` gives the hclk pad an output cell in a copy
+of the list and fails with "pin 64 (hclk): pad cell is 'sg13g2_IOPadOut16mA' in the table, 'sg13g2_IOPadIn' in
+the database".
 
 Unchecked and open
 ------------------
