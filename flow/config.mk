@@ -24,6 +24,13 @@ export ADDITIONAL_TYP_LIBS = $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib \
 export CORNERS = slow fast
 export NUM_CORES = 8
 
+# parasitics
+# Sign-off extracts once and times the slow corner at maximum RC and the fast one at minimum RC, with every
+# capacitance 1.12 and 0.88 times nominal. The estimates (wire_rc.tcl) and the final report (final.tcl) take the
+# same factors.
+export CIERZO_RC_SCALES = slow 1.12 fast 0.88
+export LAYER_PARASITICS_FILE = $(HOOKS)/wire_rc.tcl
+
 # floorplan
 # The outline is the one frozen with the RTL (outline.mk), for 53% starting utilization of the L.
 export FOOTPRINT_TCL = $(HOOKS)/pad_ring.tcl
