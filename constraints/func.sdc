@@ -69,27 +69,37 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks afe_clk]
 # hclk and clk_core
 # Payload and configuration cross in asynchronous FIFOs with Gray pointers, and resets through
 # synchronizers. The bound of one clk_core period keeps the pointer bits within one cycle of each other.
+# A scan chain also passes from the hclk tree to the clk_core tree at a lockup latch, whose scan data pin is
+# unselected in this mode and shares the bound. The clock bounds also take in ports that are timed against
+# these clocks (hi_data into the chain heads on clk_core, rst_n into the hclk reset synchronizers). The ports'
+# own bounds below name them, so those take precedence on these paths.
 set_max_delay -ignore_clock_latency 7.142 -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 7.142 -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
 # afe_clk and hclk
-# No functional signal crosses between these two. Only the scan chains do, at their lockup latches, and their
-# scan data pins are unselected in this mode, so the joint only needs a bound.
+# No functional signal crosses between these two. Only a scan chain does, from the afe_clk tree to the hclk
+# tree at its lockup latch, and that scan data pin is unselected in this mode, so the joint only needs a
+# bound. Nothing runs from hclk to afe_clk but hi_data into the head of the chain that starts on afe_clk,
+# which the scan input bound covers.
 set_max_delay -ignore_clock_latency 27.126 -from [get_clocks afe_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks afe_clk] -to [get_clocks hclk]
-set_max_delay -ignore_clock_latency 27.126 -from [get_clocks hclk] -to [get_clocks afe_clk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks afe_clk]
 
 # scan inputs
 # hi_data also feeds the first flop of each scan chain, whatever its clock. With scan_en low that scan data
 # pin is unselected, but the timer still times it against the flop's own clock, so it gets the bound of one
-# scan period instead. The netlist has scan flops only once the floorplan has swapped them in.
-set scan_data_pins [get_pins -quiet */SCD]
-if {[llength $scan_data_pins] > 0} {
-  set_max_delay -ignore_clock_latency 40.0 -from [get_ports {hi_data[*]}] -to $scan_data_pins
-  set_false_path -hold -from [get_ports {hi_data[*]}] -to $scan_data_pins
+# scan period instead. The bound names only the scan data pins that hi_data reaches. The netlist has scan
+# flops once the floorplan has swapped them in, and chains once placement has stitched them.
+set chain_heads {}
+if {[llength [get_pins -quiet */SCD]] > 0} {
+  foreach pin [get_fanout -from [get_ports {hi_data[*]}] -endpoints_only -flat] {
+    if {[string match */SCD [get_full_name $pin]]} { lappend chain_heads $pin }
+  }
+}
+if {[llength $chain_heads] > 0} {
+  set_max_delay -ignore_clock_latency 40.0 -from [get_ports {hi_data[*]}] -to $chain_heads
+  set_false_path -hold -from [get_ports {hi_data[*]}] -to $chain_heads
 }
 
 # asynchronous inputs

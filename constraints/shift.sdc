@@ -59,6 +59,7 @@ set_false_path -hold -from [get_clocks afe_clk] -to [get_clocks scan_clk]
 # The zero input delay only gives the bound below a start; the bound replaces the clock's timing.
 set_input_delay -clock scan_clk 0.0 [get_ports rst_n]
 # In test mode rst_n reaches every flop's reset directly and stays high while a pattern shifts, so it only
-# gets a bound of half the scan period.
+# gets a bound of half the scan period. It also reaches the data pins of a few host configuration flops and
+# the enables of the clock gates, which the scan mux and the gates' test enable ignore while scan_en is high.
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
