@@ -81,10 +81,14 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 # afe_clk and hclk
 # No functional signal crosses between these two. Only a scan chain does, from the afe_clk tree to the hclk
 # tree at its lockup latch, and that scan data pin is unselected in this mode, so the joint only needs a
-# bound. Nothing runs from hclk to afe_clk but hi_data into the head of the chain that starts on afe_clk,
-# which the scan input bound covers.
+# bound.
 set_max_delay -ignore_clock_latency 27.126 -from [get_clocks afe_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks afe_clk] -to [get_clocks hclk]
+# The other way only hi_data runs, into the head of the chain that starts on afe_clk. The scan input bound
+# below takes that path once the chains are stitched, but placement times with the constraints as the
+# floorplan read them, before there was any scan flop, and there this bound is the only one the path has.
+set_max_delay -ignore_clock_latency 27.126 -from [get_clocks hclk] -to [get_clocks afe_clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks afe_clk]
 
 # scan inputs
 # hi_data also feeds the first flop of each scan chain, whatever its clock. With scan_en low that scan data
