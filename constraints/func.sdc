@@ -81,25 +81,25 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 # afe_clk and hclk
 # No functional signal crosses between these two. Only a scan chain does, from the afe_clk tree to the hclk
 # tree at its lockup latch, and that scan data pin is unselected in this mode, so the joint only needs a
-# bound.
+# bound. Nothing runs the other way but hi_data into the head of the chain that starts on afe_clk, which the
+# scan input bound takes.
 set_max_delay -ignore_clock_latency 27.126 -from [get_clocks afe_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks afe_clk] -to [get_clocks hclk]
-# The other way only hi_data runs, into the head of the chain that starts on afe_clk. The scan input bound
-# below takes that path once the chains are stitched, but placement times with the constraints as the
-# floorplan read them, before there was any scan flop, and there this bound is the only one the path has.
-set_max_delay -ignore_clock_latency 27.126 -from [get_clocks hclk] -to [get_clocks afe_clk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks afe_clk]
 
 # scan inputs
 # hi_data also feeds the first flop of each scan chain, whatever its clock. With scan_en low that scan data
 # pin is unselected, but the timer still times it against the flop's own clock, so it gets the bound of one
 # scan period instead. The bound names only the scan data pins that hi_data reaches. The netlist has scan
-# flops once the floorplan has swapped them in, and chains once placement has stitched them.
+# flops once the floorplan has swapped them in, and chains once placement has stitched them. Placement times
+# with the constraints that the floorplan read after the swap, while the heads were not known yet, so until
+# the chains are stitched the bound names every scan data pin.
 set chain_heads {}
-if {[llength [get_pins -quiet */SCD]] > 0} {
+set scan_data_pins [get_pins -quiet */SCD]
+if {[llength $scan_data_pins] > 0} {
   foreach pin [get_fanout -from [get_ports {hi_data[*]}] -endpoints_only -flat] {
     if {[string match */SCD [get_full_name $pin]]} { lappend chain_heads $pin }
   }
+  if {[llength $chain_heads] == 0} { set chain_heads $scan_data_pins }
 }
 if {[llength $chain_heads] > 0} {
   set_max_delay -ignore_clock_latency 40.0 -from [get_ports {hi_data[*]}] -to $chain_heads
