@@ -147,3 +147,43 @@ has a short record beside this table.
      - 13 (density windows over the AFE)
      - 2,128,536 (cells)
      - third-signoff
+   * - t1
+     - ff310d9
+     - GDS, sign-off slack group, corner RC factors in the flow
+     - +0.330
+     - 0
+     - +0.024 (fast corner read an edited SDC)
+     -
+     - 0 router markers
+     - 3,147,645 (flow's design area)
+     - timing-closure
+   * - t2
+     - 380beeb
+     - GDS, flow only, scan input bound on the chain heads
+     - (flow) +0.327
+     - 0
+     - (flow) +0.059
+     -
+     - 0 router markers
+     - 3,129,309 (flow's design area)
+     - timing-closure
+   * - t3
+     - 44c373c
+     - GDS, flow only, hclk to afe_clk bound restored
+     - (flow) +0.532
+     - 0
+     - (flow) +0.046
+     -
+     - 0 router markers
+     - 3,140,462 (flow's design area)
+     - timing-closure
+   * - t4
+     - 66e782d
+     - GDS, sign-off slack, exceptions and constrained groups
+     - +0.340
+     - 0
+     - +0.062 (fast)
+     -
+     - 0 router markers
+     - 3,125,225 (flow's design area)
+     - timing-closure
