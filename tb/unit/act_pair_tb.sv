@@ -100,6 +100,11 @@ module act_pair_tb;
   int          symbols_in_state [2];
   int          exchange_underflows = 0;
   logic [1:0]  frame_in_history [2] = '{2'b00, 2'b00};
+  logic        hold_far_data = 1'b0;
+  int          exchange_takes [2];
+  int          frame_taken_at [2];
+  int          exchange_end_bits [2];
+  int          exchange_end_symbols [2];
 
   for (genvar p = 0; p < 2; p++) begin : g_pair
     act_pair u_dut (
@@ -246,7 +251,7 @@ module act_pair_tb;
       if (!rst_n) begin
         far_data[1 - p] <= 1'b0;
       end else begin
-        far_data[1 - p] <= adapt_guard[1 - p] && (tx_mode[p] == TX_DATA);
+        far_data[1 - p] <= adapt_guard[1 - p] && (tx_mode[p] == TX_DATA) && !hold_far_data;
       end
     end
 
@@ -376,6 +381,69 @@ module act_pair_tb;
       end
     end
   end
+
+  // exchange end: own bits sent, the far frame taken and the exit, counted from the entry
+  for (genvar p = 0; p < 2; p++) begin : g_exchange
+    logic in_exchange;
+    int   entry_takes;
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        in_exchange <= 1'b0;
+        exchange_takes[p] <= 0;
+        frame_taken_at[p] <= -1;
+        exchange_end_bits[p] <= -1;
+        exchange_end_symbols[p] <= -1;
+      end else begin
+        in_exchange <= (current_state[p] == ACT_EXCHANGE);
+        if (exchange_take[p]) begin
+          exchange_takes[p] <= exchange_takes[p] + 1;
+        end
+        if ((current_state[p] == ACT_EXCHANGE) && !in_exchange) begin
+          entry_takes <= exchange_takes[p];
+          frame_taken_at[p] <= -1;
+          exchange_end_bits[p] <= -1;
+          exchange_end_symbols[p] <= -1;
+        end else if ((current_state[p] == ACT_EXCHANGE) && g_pair[p].u_dut.exchange_rx_done && (frame_taken_at[p] < 0)) begin
+          frame_taken_at[p] <= exchange_takes[p] - entry_takes;
+        end else if ((current_state[p] != ACT_EXCHANGE) && in_exchange) begin
+          exchange_end_bits[p] <= exchange_takes[p] - entry_takes;
+          exchange_end_symbols[p] <= symbols_in_state[p];
+        end
+      end
+    end
+  end
+
+  // Own end of the exchange, with no data from the far end: the later of DUR_EXCHANGE x 16 symbols and the last
+  // bit of the third own sync word that begins after the far frame was taken. A frame is 16 + 128 x 10 bits.
+  localparam int FRAME_BITS = 1296;
+
+  function automatic int sync_end_bits(input int taken_at);
+    int first_sync;
+    first_sync = (taken_at + FRAME_BITS - 1) / FRAME_BITS;
+    return FRAME_BITS * (first_sync + 2) + 16;
+  endfunction
+
+  task automatic check_exchange_end(input int p, input int duration, input string rule);
+    int by_syncs;
+    if (frame_taken_at[p] < 0 || exchange_end_bits[p] < 0) begin
+      $display("ERROR pair %0d %s: exchange left without a far frame (taken at %0d, %0d bits sent)", p, rule,
+               frame_taken_at[p], exchange_end_bits[p]);
+      errors++;
+      return;
+    end
+    by_syncs = sync_end_bits(frame_taken_at[p]);
+    $display("pair %0d exchange: far frame taken after %0d own bits, left after %0d bits and %0d symbols (syncs give %0d, length %0d)",
+             p, frame_taken_at[p], exchange_end_bits[p], exchange_end_symbols[p], by_syncs, 16 * duration);
+    if ((rule == "syncs") && ((by_syncs <= 16 * duration) || (exchange_end_bits[p] != by_syncs))) begin
+      $display("ERROR pair %0d: exchange did not end on its third sync after the far frame", p);
+      errors++;
+    end
+    if ((rule == "length") && ((by_syncs >= 16 * duration) || (exchange_end_symbols[p] < 16 * duration) ||
+                               (exchange_end_symbols[p] > 16 * duration + 1))) begin
+      $display("ERROR pair %0d: exchange did not end after its DUR_EXCHANGE length", p);
+      errors++;
+    end
+  endtask
 
   // expected phase table
   task automatic check_table(input int p, input logic [3:0] state);
@@ -758,6 +826,7 @@ module act_pair_tb;
       $display("ERROR %0d exchange bits were not ready", exchange_underflows);
       errors++;
     end
+    check_exchange_end(0, 2, "syncs");
 
     // exchanged taps
     for (int p = 0; p < 2; p++) begin
@@ -828,6 +897,27 @@ module act_pair_tb;
     repeat (3) @(posedge clk);
     if ((current_state[0] != ACT_IDLE) || (tx_mode[0] != TX_SILENT) || afe_enable[0]) begin
       $display("ERROR start cleared: not idle and silent");
+      errors++;
+    end
+
+    // Both exchanges run to their own end with the far end's data held back: the STU-R on its third sync, then
+    // the STU-C on its length.
+    reg_write(1, OFF_PAIR_CTRL, 16'h002A);
+    wait_state(1, ACT_IDLE, 10, "stop");
+    hold_far_data = 1'b1;
+    reg_write(0, OFF_DUR_TONES + 6'd4, 16'd440);
+    reg_write(1, OFF_DUR_TONES + 6'd4, SHORT_DURATION);
+    repeat (3) @(posedge clk);
+    reg_write(1, OFF_PAIR_CTRL, 16'h002B);
+    reg_write(0, OFF_PAIR_CTRL, 16'h0029);
+    wait_state(1, ACT_DATA, 400000, "exchange on its syncs");
+    wait_state(0, ACT_DATA, 400000, "exchange on its length");
+    repeat (3) @(posedge clk);
+    check_exchange_end(1, 2, "syncs");
+    check_exchange_end(0, 440, "length");
+    hold_far_data = 1'b0;
+    if (exchange_underflows != 0) begin
+      $display("ERROR %0d exchange bits were not ready", exchange_underflows);
       errors++;
     end
 
