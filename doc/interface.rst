@@ -370,6 +370,14 @@ been sent three more times, so that the far end can take a whole frame too. It e
 far end is seen sending data after its frame has been taken: the eighth 2-PAM decision more than half a level
 (4096 at the slicer) off its level. The far end only sends data once it holds our taps.
 
+A frame is 1296 symbols (a 16-bit sync word and 128 taps of 10 bits), so our own sync words begin at symbols
+0, 1296, 2592 and so on of the exchange. With no data from the far end, the exchange ends at the later of
+``DUR_EXCHANGE`` x 16 symbols and the last bit of the third sync word that begins after the far end's frame has
+been received and written, and the next symbol is data. For example, a far frame taken after 2687 symbols
+counts the syncs that begin at 3888, 5184 and 6480, so the exchange lasts 6496 symbols unless ``DUR_EXCHANGE``
+is above 406. The activation pair unit bench checks both cases, the syncs ending an exchange of 2 x 16 symbols
+and a length of 440 x 16 symbols outlasting them.
+
 The tone detector works on blocks of 192 samples and on a window of the last four blocks, which spans one DPSK
 bit. A block passes when the window's bin magnitude at the carrier exceeds half the block's summed sample
 magnitudes and the block's summed magnitudes are at least those of a carrier of 32 units amplitude (16 once
