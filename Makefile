@@ -15,7 +15,7 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 -include flow/flow.mk
 -include flow/checks.mk
 
-.PHONY: help test check signoff views cases lint loop unit design-check early own-faults afe-placed
+.PHONY: help test check signoff views cases lint loop unit echo-probe design-check early own-faults afe-placed
 
 help:
 	@echo "make test       what CI runs: lock, design, bench and mutants, unit and loop benches, flow to placement,"
@@ -27,6 +27,7 @@ help:
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make loop       timing-loop unit bench"
 	@echo "make unit       unit benches"
+	@echo "make echo-probe residual echo of both receive phases in data mode, cold and warm"
 
 # generated views and cases
 views:
@@ -50,6 +51,21 @@ unit:
 	  $(UNIT_SIM) $(UNIT_RTL) $(KIT_MODELS) tb/unit/$$bench.sv --top $$bench > $(BUILD)/unit/$$bench.log 2>&1 || true; \
 	  if [ "$$(tail -n 1 $(BUILD)/unit/$$bench.log)" = "BENCH PASS" ]; then echo "PASS $$bench"; \
 	  else echo "FAIL $$bench"; tail -n 5 $(BUILD)/unit/$$bench.log; exit 1; fi; \
+	done
+
+# residual echo of both receive phases, from a probe of the interpolator in the echo windows of three runs
+# Each run must pass and report both phases of both pairs in its silent window.
+ECHO_RUNS := cold_c cold_r workload
+ECHO_MODELS := $(KIT_MODELS) $(KIT)/sg13g2_io/verilog/sg13g2_io.v
+echo-probe:
+	@mkdir -p $(BUILD)/echo
+	@for run in $(ECHO_RUNS); do \
+	  log=$(BUILD)/echo/$$run.log; \
+	  $(UNIT_SIM) $(ECHO_MODELS) $(RTL) tb/line_pkg.sv views/afe/cierzo_afe_model.sv tb/host_bfm.sv tb/cierzo_tb.sv \
+	    tb/echo_probe_tb.sv --top echo_probe_tb +test=$$run +echo_window > $$log 2>&1 || true; \
+	  if [ "$$(tail -n 1 $$log)" != "BENCH PASS" ] || [ "$$(grep -c '^ECHO .* window 2 ' $$log)" != 4 ]; then \
+	    echo "FAIL echo-probe $$run"; tail -n 5 $$log; exit 1; fi; \
+	  echo "run $$run"; grep '^ECHO ' $$log; \
 	done
 
 # timing loop, at most 16 clk_core cycles from the afe_clk edge that launches the strobe

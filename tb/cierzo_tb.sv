@@ -1196,6 +1196,10 @@ module cierzo_tb;
     $display("FIGURE payload_kbps %0d", int'($floor(slowest == 1e9 ? 0.0 : slowest)));
     check(slowest >= 5696.0 && slowest < 1e9, "payload rate of the slower pair", $sformatf("%.1f kb/s", slowest));
     check(host.protocol_errors == 0, "outbound packets well formed", host.last_protocol_error);
+    if ($test$plusargs("echo_window")) begin
+      echo_windows();
+      for (int pair = 0; pair < 2; pair++) start_mode(pair, FE_DATA);
+    end
     reset_into_payload_packet();
   endtask
 
@@ -1396,6 +1400,28 @@ module cierzo_tb;
       compare_to_host(pair, $sformatf("cold pair %0d", pair), compared, kbps);
       check_eq_lock(pair, "after 300 us of data");
     end
+    if ($test$plusargs("echo_window")) echo_windows();
+  endtask
+
+  // residual echo windows for a probe of the receiver, which the sign-off runs leave out
+  // Window 1 has the far end in data with every loop running. Window 2 starts once the far end's last pulse
+  // has passed, with every data-mode loop frozen, so the residual holds only the echo that the canceller left.
+  int echo_window = 0;
+
+  task automatic echo_windows();
+    echo_window = 1;
+    wait_us(100.0);
+    echo_window = 0;
+    for (int pair = 0; pair < 2; pair++) begin
+      write(pair_reg(pair, STEP_DATA), 16'h0000);
+      far_sequence[pair] = SEQ_MANUAL;
+      start_mode(pair, FE_SILENT);
+    end
+    wait_us(40.0);
+    echo_window = 2;
+    wait_us(200.0);
+    echo_window = 0;
+    wait_us(1.0);
   endtask
 
   // G.994.1 tones with DPSK bits both ways, through the host registers
