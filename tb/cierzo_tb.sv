@@ -1556,6 +1556,39 @@ module cierzo_tb;
     // far end silent for four bit periods
     wait_us(1000.0);
     expect_read(pair_reg(0, TONE_STATUS), 16'h0000, "tone present falls once the far end is silent", 16'h0100);
+
+    quiet_dpsk(1, 16'h6A53);
+  endtask
+
+  // DPSK bits from a far tone just above the detection floor
+  // A carrier of 36 units leaves the window bins at about 200, where an error of a few units in a bin
+  // component moves the reversal and bit decisions.
+  task automatic quiet_dpsk(int pair, logic [15:0] bits);
+    bit present;
+    bit sending;
+    bit tone_seen = 0;
+    int found = -1;
+    realtime limit;
+    line_gain[pair] = 36.0 / 1024.0;
+    collect_tone_bits(pair, present, sending);
+    tone_stream[pair].delete();
+    start_mode(pair, FE_SILENT);
+    send_dpsk(pair, bits);
+    limit = $realtime + 5.6e6;
+    do begin
+      wait_us(125.0);
+      collect_tone_bits(pair, present, sending);
+      if (present) tone_seen = 1;
+      found = find_tone_bits(pair, bits);
+    end while ($realtime < limit && found < 0);
+    check(tone_seen, $sformatf("pair %0d detects a far tone of 36 units", pair), "TONE_STATUS bit 8 never set");
+    begin
+      string text = "";
+      foreach (tone_stream[pair][k]) text = {text, tone_stream[pair][k] ? "1" : "0"};
+      check(found >= 0, $sformatf("pair %0d receives DPSK bits from a far tone of 36 units", pair),
+            $sformatf("bits reported, oldest first: %s", text));
+    end
+    line_gain[pair] = 1.0;
   endtask
 
   // soft reset in the middle of a save pass, then a warm restart request
