@@ -375,8 +375,7 @@ A frame is 1296 symbols (a 16-bit sync word and 128 taps of 10 bits), so our own
 ``DUR_EXCHANGE`` x 16 symbols and the last bit of the third sync word that begins after the far end's frame has
 been received and written, and the next symbol is data. For example, a far frame taken after 2687 symbols
 counts the syncs that begin at 3888, 5184 and 6480, so the exchange lasts 6496 symbols unless ``DUR_EXCHANGE``
-is above 406. The activation pair unit bench checks both cases, the syncs ending an exchange of 2 x 16 symbols
-and a length of 440 x 16 symbols outlasting them.
+is above 406.
 
 The tone detector works on blocks of 192 samples and on a window of the last four blocks, which spans one DPSK
 bit. A block passes when the window's bin magnitude at the carrier exceeds half the block's summed sample
