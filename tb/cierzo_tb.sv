@@ -1544,6 +1544,11 @@ module cierzo_tb;
       check(found >= 0, "chip receives the far end's DPSK bits after its plain carrier",
             $sformatf("bits reported, oldest first: %s", text));
     end
+    // Pair 1 goes on to a quiet far tone meanwhile.
+    fork
+      quiet_dpsk(1, 16'h6A53);
+    join_none
+
     // The far end may hold all 16 bits before the chip's last bit period has ended.
     limit = $realtime + 300.0e3;
     do begin
@@ -1556,8 +1561,7 @@ module cierzo_tb;
     // far end silent for four bit periods
     wait_us(1000.0);
     expect_read(pair_reg(0, TONE_STATUS), 16'h0000, "tone present falls once the far end is silent", 16'h0100);
-
-    quiet_dpsk(1, 16'h6A53);
+    wait fork;
   endtask
 
   // DPSK bits from a far tone just above the detection floor
@@ -1569,10 +1573,15 @@ module cierzo_tb;
     bit tone_seen = 0;
     int found = -1;
     realtime limit;
-    line_gain[pair] = 36.0 / 1024.0;
-    collect_tone_bits(pair, present, sending);
-    tone_stream[pair].delete();
     start_mode(pair, FE_SILENT);
+    limit = $realtime + 1.0e6;
+    do begin
+      wait_us(50.0);
+      collect_tone_bits(pair, present, sending);
+    end while (present && $realtime < limit);
+    check(!present, $sformatf("pair %0d tone present falls before the quiet tone", pair), "TONE_STATUS bit 8 stays set");
+    line_gain[pair] = 36.0 / 1024.0;
+    tone_stream[pair].delete();
     send_dpsk(pair, bits);
     limit = $realtime + 5.6e6;
     do begin
