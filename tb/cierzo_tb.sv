@@ -1291,8 +1291,32 @@ module cierzo_tb;
     expect_read(RX_OVERFLOW_P0, 16'd0, "RX_OVERFLOW_P0 clears on read");
   endtask
 
+  // An STU-C whose far end holds its data back ends the exchange on its own: on the last bit of the third sync
+  // that begins after it took the far frame, or at DUR_EXCHANGE x 16 symbols if that is later. The far frame
+  // is whole 1312 symbols into the far end's exchange, and the chip takes it a few symbols later.
+  task automatic check_own_end(int pair, int duration);
+    longint length;
+    longint taken;
+    bit match = 0;
+    length = chip_data_start[pair] - chip_exchange_start[pair];
+    taken = far_exchange_heard[pair] + 1312 - chip_exchange_start[pair];
+    for (int delay = 0; delay <= 24; delay++) begin
+      longint first_sync;
+      longint expected;
+      first_sync = (taken + delay + 1295) / 1296;
+      expected = 1296 * (first_sync + 2) + 16;
+      if (expected < 16 * duration) expected = 16 * duration;
+      if (length == expected) match = 1;
+    end
+    $display("pair %0d exchange of %0d symbols, far frame whole %0d symbols in", pair, length, taken);
+    check(chip_exchange_start[pair] >= 0 && chip_data_start[pair] >= 0 && far_exchange_heard[pair] >= 0 && match,
+          $sformatf("pair %0d exchange ends on its third sync after the far frame", pair),
+          $sformatf("exchange of %0d symbols, far frame whole %0d symbols in", length, taken));
+  endtask
+
   // cold activation of both pairs at once, each against a far end playing the other role: pair 0 takes the
   // role that the run names and pair 1 the other, so each run starts one STU-C and one STU-R on their own lines
+  // The STU-C's far end waits for the chip's data, and the STU-R's exchange ends on the far end's data.
   task automatic run_cold(bit stu_r);
     real offset_ppm;
     logic [95:0] cold_steps;
@@ -1319,6 +1343,7 @@ module cierzo_tb;
       dur_tones[pair] = 4 * 16;
       dur_echo[pair] = 16 * 16;
       dur_exchange[pair] = 170 * 16;
+      far_waits[pair] = !role_r[pair];
       write(pair_reg(pair, DUR_TONES), 16'd4);
       write(pair_reg(pair, DUR_ECHO), 16'd16);
       write(pair_reg(pair, DUR_TIMING), 16'd16);
@@ -1354,11 +1379,16 @@ module cierzo_tb;
         in_data[pair] = status[ST_DATA];
         // The exchange ends once the far end is seen sending data, a few symbols after it starts; the host
         // polls every 10 us.
-        if (in_data[pair])
+        if (in_data[pair] && !far_waits[pair])
           check(far_data_at[pair] >= 0.0 && $realtime - far_data_at[pair] < 30.0e3,
                 $sformatf("pair %0d data mode follows the far end's data", pair),
                 $sformatf("far end data from %0.1f us, chip data mode seen at %0.1f us", far_data_at[pair] / 1000.0,
                           $realtime / 1000.0));
+        if (in_data[pair] && far_waits[pair])
+          check(chip_data_start[pair] >= 0 && (far_data_heard[pair] < 0 || far_data_heard[pair] > chip_data_start[pair]),
+                $sformatf("pair %0d data mode ahead of the far end's data", pair),
+                $sformatf("chip data from word %0d, far end data from word %0d", chip_data_start[pair],
+                          far_data_heard[pair]));
       end
       if (!(in_data[0] && in_data[1])) wait_us(10.0);
     end
@@ -1374,6 +1404,7 @@ module cierzo_tb;
                  $rtoi(channel_tap[pair][2] * 16384), $rtoi(channel_tap[pair][3] * 16384));
     end
     if (!(in_data[0] && in_data[1])) return;
+    for (int pair = 0; pair < 2; pair++) if (far_waits[pair]) check_own_end(pair, 170);
 
     for (int pair = 0; pair < 2; pair++) begin
       wrong = 0;

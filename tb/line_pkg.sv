@@ -47,6 +47,7 @@ package line_pkg;
   int  dur_tones [PAIRS];
   int  dur_echo [PAIRS];
   int  dur_exchange [PAIRS];
+  bit  far_waits [PAIRS];
   int  far_taps [PAIRS][TAPS];
   int  precoder_taps [PAIRS][TAPS];
   bit  source_bits [PAIRS][SOURCE_BITS];
@@ -79,6 +80,9 @@ package line_pkg;
   int  sync_shift [PAIRS];
   bit  training_descrambler [PAIRS][23];
   longint chip_exchange_start [PAIRS];
+  longint chip_data_start [PAIRS];
+  longint far_exchange_heard [PAIRS];
+  longint far_data_heard [PAIRS];
   int  exchange_fill [PAIRS];
   bit  exchange_bits [PAIRS][EXCHANGE_BITS];
   int  frames_received [PAIRS];
@@ -239,6 +243,9 @@ package line_pkg;
     sync_shift[pair] = 0;
     for (int k = 0; k < 23; k++) training_descrambler[pair][k] = 0;
     chip_exchange_start[pair] = -1;
+    chip_data_start[pair] = -1;
+    far_exchange_heard[pair] = -1;
+    far_data_heard[pair] = -1;
     exchange_fill[pair] = -1;
     frames_received[pair] = 0;
     received_taps_valid[pair] = 0;
@@ -265,6 +272,7 @@ package line_pkg;
     dur_tones[pair] = 64 * 16;
     dur_echo[pair] = 64 * 16;
     dur_exchange[pair] = 64 * 16;
+    far_waits[pair] = 0;
     for (int k = 0; k < LINE_TAPS; k++) begin
       channel_tap[pair][k] = 0.0;
       echo_tap[pair][k] = 0.0;
@@ -309,7 +317,11 @@ package line_pkg;
       trellis_state[pair] = 0;
       for (int k = 0; k < TAPS; k++) precoder_history[pair][k] = 0;
     end
-    if (mode == FE_EXCHANGE) exchange_index[pair] = 0;
+    if (mode == FE_EXCHANGE) begin
+      exchange_index[pair] = 0;
+      far_exchange_heard[pair] = rx_count[pair];
+    end
+    if (mode == FE_DATA) far_data_heard[pair] = rx_count[pair];
   endfunction
 
   function automatic void send_dpsk(int pair, int bits);
@@ -422,7 +434,9 @@ package line_pkg;
         FE_PAM2:
           if (chip_exchange_start[pair] >= 0) start_mode(pair, FE_EXCHANGE);
         FE_EXCHANGE:
-          if (heard >= chip_exchange_start[pair] + dur_exchange[pair]) start_mode(pair, FE_DATA);
+          if (far_waits[pair] ? (chip_data_start[pair] >= 0 && heard >= chip_data_start[pair] + 8)
+                              : (heard >= chip_exchange_start[pair] + dur_exchange[pair]))
+            start_mode(pair, FE_DATA);
         default: ;
       endcase
     end else if (far_sequence[pair] == SEQ_STU_C) begin
@@ -437,7 +451,9 @@ package line_pkg;
               (chip_pam2_start[pair] >= 0 && heard >= chip_pam2_start[pair] + dur_echo[pair]))
             start_mode(pair, FE_EXCHANGE);
         FE_EXCHANGE:
-          if (tx_count[pair] - mode_start[pair] >= dur_exchange[pair]) start_mode(pair, FE_DATA);
+          if (far_waits[pair] ? (chip_data_start[pair] >= 0 && heard >= chip_data_start[pair] + 8)
+                              : (tx_count[pair] - mode_start[pair] >= dur_exchange[pair]))
+            start_mode(pair, FE_DATA);
         default: ;
       endcase
     end
@@ -696,7 +712,13 @@ package line_pkg;
     end
 
     // data mode and DPSK
-    if (far_sequence[pair] != SEQ_MANUAL && !data_receive[pair] && chip_exchange_start[pair] >= 0 &&
+    // A far end that waits for the chip's own end of the exchange takes the first word off the 2-PAM levels as
+    // the chip's first data word, which TC-PAM levels and an empty precoder history never put at +/-1024.
+    if (chip_exchange_start[pair] >= 0 && chip_data_start[pair] < 0 && word != 1024 && word != -1024) begin
+      chip_data_start[pair] = n;
+      if (far_waits[pair] && far_sequence[pair] != SEQ_MANUAL) start_data_receive(pair);
+    end
+    if (far_sequence[pair] != SEQ_MANUAL && !data_receive[pair] && !far_waits[pair] && chip_exchange_start[pair] >= 0 &&
         n + 1 >= chip_exchange_start[pair] + dur_exchange[pair])
       start_data_receive(pair);
     else if (data_receive[pair])
