@@ -1578,21 +1578,21 @@ module cierzo_tb;
     // Pair 1 goes on to a quiet far tone meanwhile.
     fork
       quiet_dpsk(1, 16'h6A53);
-    join_none
+      begin
+        // The far end may hold all 16 bits before the chip's last bit period has ended.
+        limit = $realtime + 300.0e3;
+        do begin
+          wait_us(20.0);
+          read(pair_reg(0, TONE_CTRL), data);
+        end while (data[4] && $realtime < limit);
+        check(data[4] == 0, "DPSK send bit clears itself", $sformatf("TONE_CTRL %h", data));
+        expect_read(pair_reg(0, TONE_STATUS), 16'h0000, "send in progress falls with the send bit", 16'h0200);
 
-    // The far end may hold all 16 bits before the chip's last bit period has ended.
-    limit = $realtime + 300.0e3;
-    do begin
-      wait_us(20.0);
-      read(pair_reg(0, TONE_CTRL), data);
-    end while (data[4] && $realtime < limit);
-    check(data[4] == 0, "DPSK send bit clears itself", $sformatf("TONE_CTRL %h", data));
-    expect_read(pair_reg(0, TONE_STATUS), 16'h0000, "send in progress falls with the send bit", 16'h0200);
-
-    // far end silent for four bit periods
-    wait_us(1000.0);
-    expect_read(pair_reg(0, TONE_STATUS), 16'h0000, "tone present falls once the far end is silent", 16'h0100);
-    wait fork;
+        // far end silent for four bit periods
+        wait_us(1000.0);
+        expect_read(pair_reg(0, TONE_STATUS), 16'h0000, "tone present falls once the far end is silent", 16'h0100);
+      end
+    join
   endtask
 
   // DPSK bits from a far tone just above the detection floor
