@@ -94,6 +94,7 @@
       "+test=isolation",
       "+test=cold_c +verilator+rand+reset+2 +verilator+seed+5",
       "+test=cold_r",
+      "+test=cold_c +own_end",
       "+test=handshake",
       "+test=save_restart"
     ]

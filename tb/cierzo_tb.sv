@@ -1291,7 +1291,7 @@ module cierzo_tb;
     expect_read(RX_OVERFLOW_P0, 16'd0, "RX_OVERFLOW_P0 clears on read");
   endtask
 
-  // An STU-C whose far end holds its data back ends the exchange on its own: on the last bit of the third sync
+  // A pair whose far end holds its data back ends the exchange on its own: on the last bit of the third sync
   // that begins after it took the far frame, or at DUR_EXCHANGE x 16 symbols if that is later. The far frame
   // is whole 1312 symbols into the far end's exchange, and the chip takes it a few symbols later.
   task automatic check_own_end(int pair, int duration);
@@ -1316,7 +1316,7 @@ module cierzo_tb;
 
   // cold activation of both pairs at once, each against a far end playing the other role: pair 0 takes the
   // role that the run names and pair 1 the other, so each run starts one STU-C and one STU-R on their own lines
-  // The STU-C's far end waits for the chip's data, and the STU-R's exchange ends on the far end's data.
+  // With +own_end both far ends hold their data until the chip's, so each exchange ends on its own.
   task automatic run_cold(bit stu_r);
     real offset_ppm;
     logic [95:0] cold_steps;
@@ -1343,7 +1343,7 @@ module cierzo_tb;
       dur_tones[pair] = 4 * 16;
       dur_echo[pair] = 16 * 16;
       dur_exchange[pair] = 170 * 16;
-      far_waits[pair] = !role_r[pair];
+      far_waits[pair] = $test$plusargs("own_end");
       write(pair_reg(pair, DUR_TONES), 16'd4);
       write(pair_reg(pair, DUR_ECHO), 16'd16);
       write(pair_reg(pair, DUR_TIMING), 16'd16);
