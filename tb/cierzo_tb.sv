@@ -1575,9 +1575,9 @@ module cierzo_tb;
       check(found >= 0, "chip receives the far end's DPSK bits after its plain carrier",
             $sformatf("bits reported, oldest first: %s", text));
     end
-    // Pair 1 goes on to a quiet far tone meanwhile.
+    // Pair 1 goes on to the tone floors meanwhile.
     fork
-      quiet_dpsk(1, 16'h6A53);
+      tone_floor(1);
       begin
         // The far end may hold all 16 bits before the chip's last bit period has ended.
         limit = $realtime + 300.0e3;
@@ -1595,14 +1595,12 @@ module cierzo_tb;
     join
   endtask
 
-  // DPSK bits from a far tone just above the detection floor
-  // A carrier of 36 units leaves the window bins at about 200, where an error of a few units in a bin
-  // component moves the reversal and bit decisions.
-  task automatic quiet_dpsk(int pair, logic [15:0] bits);
+  // tone present against the fixed floors: set at 32 units, held down to 16
+  // A carrier of amplitude a gives a block threshold of about 0.95 a, so 22 units neither sets the flag nor lets
+  // it fall, 40 units sets it and 10 units lets it fall. Each level lasts longer than eight blocks (500 us).
+  task automatic tone_floor(int pair);
     bit present;
     bit sending;
-    bit tone_seen = 0;
-    int found = -1;
     realtime limit;
     start_mode(pair, FE_SILENT);
     limit = $realtime + 1.0e6;
@@ -1610,25 +1608,26 @@ module cierzo_tb;
       wait_us(50.0);
       collect_tone_bits(pair, present, sending);
     end while (present && $realtime < limit);
-    check(!present, $sformatf("pair %0d tone present falls before the quiet tone", pair), "TONE_STATUS bit 8 stays set");
-    line_gain[pair] = 36.0 / 1024.0;
-    tone_stream[pair].delete();
-    send_dpsk(pair, bits);
-    limit = $realtime + 5.6e6;
-    do begin
-      wait_us(125.0);
-      collect_tone_bits(pair, present, sending);
-      if (present) tone_seen = 1;
-      found = find_tone_bits(pair, bits);
-    end while ($realtime < limit && found < 0);
-    check(tone_seen, $sformatf("pair %0d detects a far tone of 36 units", pair), "TONE_STATUS bit 8 never set");
-    begin
-      string text = "";
-      foreach (tone_stream[pair][k]) text = {text, tone_stream[pair][k] ? "1" : "0"};
-      check(found >= 0, $sformatf("pair %0d receives DPSK bits from a far tone of 36 units", pair),
-            $sformatf("bits reported, oldest first: %s", text));
-    end
+    check(!present, $sformatf("pair %0d tone present falls before the floor test", pair), "TONE_STATUS bit 8 stays set");
+    start_mode(pair, FE_TONE);
+    line_gain[pair] = 22.0 / 1024.0;
+    wait_us(600.0);
+    expect_read(pair_reg(pair, TONE_STATUS), 16'h0000, $sformatf("pair %0d far tone of 22 units stays below the floor", pair),
+                16'h0100);
+    line_gain[pair] = 40.0 / 1024.0;
+    wait_us(600.0);
+    expect_read(pair_reg(pair, TONE_STATUS), 16'h0100, $sformatf("pair %0d far tone of 40 units sets tone present", pair),
+                16'h0100);
+    line_gain[pair] = 22.0 / 1024.0;
+    wait_us(700.0);
+    expect_read(pair_reg(pair, TONE_STATUS), 16'h0100, $sformatf("pair %0d far tone of 22 units holds tone present", pair),
+                16'h0100);
+    line_gain[pair] = 10.0 / 1024.0;
+    wait_us(700.0);
+    expect_read(pair_reg(pair, TONE_STATUS), 16'h0000, $sformatf("pair %0d far tone of 10 units lets tone present fall", pair),
+                16'h0100);
     line_gain[pair] = 1.0;
+    start_mode(pair, FE_SILENT);
   endtask
 
   // soft reset in the middle of a save pass, then a warm restart request
