@@ -37,11 +37,11 @@ groups pass, and every open item (gatesim, power, ir, drc, routing) is on the pe
 | routing | no marker, no open or short | 0 router markers, LVS clean; 37 ports on their TopMetal2 bond pads | f11 |
 | density | kit's global and window rules | every global density met; 13 window markers over the AFE black box | f11 |
 | coverage | 90% of lines and branches | 99.2% of lines, 99.1% of branches | f12 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 16 of 20 (26 of 30 in run m5, where one survivor's proof did not finish) | f12 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 16 of 20 (26 of 30 in runs m5 to m7, where one survivor's proof did not finish) | f12 |
 | IR drop, power | 3% per rail | not judged: the netlist simulations fail on the sign-off's analog pad model | f11, f12 |
 
 Closed: the specification, interface and review table (doc/), the whole RTL at full size, the AFE views, the
-reference model, the top testbench (eleven runs, all pass, about 30 s together) and ten unit benches,
+reference model, the top testbench (twelve runs, all pass, about 35 s together) and ten unit benches,
 constraints for both modes, and the flow from a clean checkout to a routed, filled and sealed GDS with scan,
 clock trees, antenna and shift-mode hold repair. Bench, coverage, slack, clocks, crossings, equivalence, RTL
 comparison, LVS, antennas, parasitics, electrical limits, structure, placement, grid, macros, corners,
@@ -51,10 +51,11 @@ Open: the netlist simulations, power and IR drop, which the sign-off's model of 
 fault, see `signoff/pending`; the equivalence check of the placed netlist against the RTL stands in for the netlist
 simulations, and the project's IR check at the AFE's supply pins fails because it reads the voltage files that
 sign-off writes only when its ir group runs); the density windows over the AFE, which has no layout; and the locked
-top layer, which the bond pads exceed. Listed weaknesses: the surviving mutants (`runs/third-signoff.rst`), a margin of one or two on the mutant bar,
-the STU-R echo canceller's second phase, which trains only while the far end is silent, and the exchange's own
-end (length, far frame and three syncs), which no top-level run reaches because the far end's data always
-comes first.
+top layer, which the bond pads exceed. Listed weaknesses (`runs/tests-closure.rst`): the surviving mutants, of which
+by reading the RTL seven change no output and one only the time of a DPSK report at the tone floor, and a margin
+of none to two on the mutant bars; and the echo canceller's second phase after a cold start, which the STU-R never
+trains and the STU-C trains before timing acquisition moves its sampling instant, so in data mode it cancels 0 to
+3 dB of the echo (`make echo-probe`).
 
 ## Use
 
