@@ -1196,6 +1196,10 @@ module cierzo_tb;
     $display("FIGURE payload_kbps %0d", int'($floor(slowest == 1e9 ? 0.0 : slowest)));
     check(slowest >= 5696.0 && slowest < 1e9, "payload rate of the slower pair", $sformatf("%.1f kb/s", slowest));
     check(host.protocol_errors == 0, "outbound packets well formed", host.last_protocol_error);
+    if ($test$plusargs("echo_window")) begin
+      echo_windows();
+      for (int pair = 0; pair < 2; pair++) start_mode(pair, FE_DATA);
+    end
     reset_into_payload_packet();
   endtask
 
@@ -1287,8 +1291,32 @@ module cierzo_tb;
     expect_read(RX_OVERFLOW_P0, 16'd0, "RX_OVERFLOW_P0 clears on read");
   endtask
 
+  // A pair whose far end holds its data back ends the exchange on its own: on the last bit of the third sync
+  // that begins after it took the far frame, or at DUR_EXCHANGE x 16 symbols if that is later. The far frame
+  // is whole 1312 symbols into the far end's exchange, and the chip takes it a few symbols later.
+  task automatic check_own_end(int pair, int duration);
+    longint length;
+    longint taken;
+    bit match = 0;
+    length = chip_data_start[pair] - chip_exchange_start[pair];
+    taken = far_exchange_heard[pair] + 1312 - chip_exchange_start[pair];
+    for (int delay = 0; delay <= 24; delay++) begin
+      longint first_sync;
+      longint expected;
+      first_sync = (taken + delay + 1295) / 1296;
+      expected = 1296 * (first_sync + 2) + 16;
+      if (expected < 16 * duration) expected = 16 * duration;
+      if (length == expected) match = 1;
+    end
+    $display("pair %0d exchange of %0d symbols, far frame whole %0d symbols in", pair, length, taken);
+    check(chip_exchange_start[pair] >= 0 && chip_data_start[pair] >= 0 && far_exchange_heard[pair] >= 0 && match,
+          $sformatf("pair %0d exchange ends on its third sync after the far frame", pair),
+          $sformatf("exchange of %0d symbols, far frame whole %0d symbols in", length, taken));
+  endtask
+
   // cold activation of both pairs at once, each against a far end playing the other role: pair 0 takes the
   // role that the run names and pair 1 the other, so each run starts one STU-C and one STU-R on their own lines
+  // With +own_end both far ends hold their data until the chip's, so each exchange ends on its own.
   task automatic run_cold(bit stu_r);
     real offset_ppm;
     logic [95:0] cold_steps;
@@ -1315,6 +1343,7 @@ module cierzo_tb;
       dur_tones[pair] = 4 * 16;
       dur_echo[pair] = 16 * 16;
       dur_exchange[pair] = 170 * 16;
+      far_waits[pair] = $test$plusargs("own_end");
       write(pair_reg(pair, DUR_TONES), 16'd4);
       write(pair_reg(pair, DUR_ECHO), 16'd16);
       write(pair_reg(pair, DUR_TIMING), 16'd16);
@@ -1350,11 +1379,16 @@ module cierzo_tb;
         in_data[pair] = status[ST_DATA];
         // The exchange ends once the far end is seen sending data, a few symbols after it starts; the host
         // polls every 10 us.
-        if (in_data[pair])
+        if (in_data[pair] && !far_waits[pair])
           check(far_data_at[pair] >= 0.0 && $realtime - far_data_at[pair] < 30.0e3,
                 $sformatf("pair %0d data mode follows the far end's data", pair),
                 $sformatf("far end data from %0.1f us, chip data mode seen at %0.1f us", far_data_at[pair] / 1000.0,
                           $realtime / 1000.0));
+        if (in_data[pair] && far_waits[pair])
+          check(chip_data_start[pair] >= 0 && (far_data_heard[pair] < 0 || far_data_heard[pair] > chip_data_start[pair]),
+                $sformatf("pair %0d data mode ahead of the far end's data", pair),
+                $sformatf("chip data from word %0d, far end data from word %0d", chip_data_start[pair],
+                          far_data_heard[pair]));
       end
       if (!(in_data[0] && in_data[1])) wait_us(10.0);
     end
@@ -1370,6 +1404,7 @@ module cierzo_tb;
                  $rtoi(channel_tap[pair][2] * 16384), $rtoi(channel_tap[pair][3] * 16384));
     end
     if (!(in_data[0] && in_data[1])) return;
+    for (int pair = 0; pair < 2; pair++) if (far_waits[pair]) check_own_end(pair, 170);
 
     for (int pair = 0; pair < 2; pair++) begin
       wrong = 0;
@@ -1396,6 +1431,28 @@ module cierzo_tb;
       compare_to_host(pair, $sformatf("cold pair %0d", pair), compared, kbps);
       check_eq_lock(pair, "after 300 us of data");
     end
+    if ($test$plusargs("echo_window")) echo_windows();
+  endtask
+
+  // residual echo windows for a probe of the receiver, which the sign-off runs leave out
+  // Window 1 has the far end in data with every loop running. Window 2 starts once the far end's last pulse
+  // has passed, with every data-mode loop frozen, so the residual holds only the echo that the canceller left.
+  int echo_window = 0;
+
+  task automatic echo_windows();
+    echo_window = 1;
+    wait_us(100.0);
+    echo_window = 0;
+    for (int pair = 0; pair < 2; pair++) begin
+      write(pair_reg(pair, STEP_DATA), 16'h0000);
+      far_sequence[pair] = SEQ_MANUAL;
+      start_mode(pair, FE_SILENT);
+    end
+    wait_us(40.0);
+    echo_window = 2;
+    wait_us(200.0);
+    echo_window = 0;
+    wait_us(1.0);
   endtask
 
   // G.994.1 tones with DPSK bits both ways, through the host registers
@@ -1518,18 +1575,59 @@ module cierzo_tb;
       check(found >= 0, "chip receives the far end's DPSK bits after its plain carrier",
             $sformatf("bits reported, oldest first: %s", text));
     end
-    // The far end may hold all 16 bits before the chip's last bit period has ended.
-    limit = $realtime + 300.0e3;
-    do begin
-      wait_us(20.0);
-      read(pair_reg(0, TONE_CTRL), data);
-    end while (data[4] && $realtime < limit);
-    check(data[4] == 0, "DPSK send bit clears itself", $sformatf("TONE_CTRL %h", data));
-    expect_read(pair_reg(0, TONE_STATUS), 16'h0000, "send in progress falls with the send bit", 16'h0200);
+    // Pair 1 goes on to the tone floors meanwhile.
+    fork
+      tone_floor(1);
+      begin
+        // The far end may hold all 16 bits before the chip's last bit period has ended.
+        limit = $realtime + 300.0e3;
+        do begin
+          wait_us(20.0);
+          read(pair_reg(0, TONE_CTRL), data);
+        end while (data[4] && $realtime < limit);
+        check(data[4] == 0, "DPSK send bit clears itself", $sformatf("TONE_CTRL %h", data));
+        expect_read(pair_reg(0, TONE_STATUS), 16'h0000, "send in progress falls with the send bit", 16'h0200);
 
-    // far end silent for four bit periods
-    wait_us(1000.0);
-    expect_read(pair_reg(0, TONE_STATUS), 16'h0000, "tone present falls once the far end is silent", 16'h0100);
+        // far end silent for four bit periods
+        wait_us(1000.0);
+        expect_read(pair_reg(0, TONE_STATUS), 16'h0000, "tone present falls once the far end is silent", 16'h0100);
+      end
+    join
+  endtask
+
+  // tone present against the fixed floors: set at 32 units, held down to 16
+  // A carrier of amplitude a gives a block threshold of about 0.95 a, so 22 units neither sets the flag nor lets
+  // it fall, 40 units sets it and 10 units lets it fall. Each level lasts longer than eight blocks (500 us).
+  task automatic tone_floor(int pair);
+    bit present;
+    bit sending;
+    realtime limit;
+    start_mode(pair, FE_SILENT);
+    limit = $realtime + 1.0e6;
+    do begin
+      wait_us(50.0);
+      collect_tone_bits(pair, present, sending);
+    end while (present && $realtime < limit);
+    check(!present, $sformatf("pair %0d tone present falls before the floor test", pair), "TONE_STATUS bit 8 stays set");
+    start_mode(pair, FE_TONE);
+    line_gain[pair] = 22.0 / 1024.0;
+    wait_us(600.0);
+    expect_read(pair_reg(pair, TONE_STATUS), 16'h0000, $sformatf("pair %0d far tone of 22 units stays below the floor", pair),
+                16'h0100);
+    line_gain[pair] = 40.0 / 1024.0;
+    wait_us(600.0);
+    expect_read(pair_reg(pair, TONE_STATUS), 16'h0100, $sformatf("pair %0d far tone of 40 units sets tone present", pair),
+                16'h0100);
+    line_gain[pair] = 22.0 / 1024.0;
+    wait_us(700.0);
+    expect_read(pair_reg(pair, TONE_STATUS), 16'h0100, $sformatf("pair %0d far tone of 22 units holds tone present", pair),
+                16'h0100);
+    line_gain[pair] = 10.0 / 1024.0;
+    wait_us(700.0);
+    expect_read(pair_reg(pair, TONE_STATUS), 16'h0000, $sformatf("pair %0d far tone of 10 units lets tone present fall", pair),
+                16'h0100);
+    line_gain[pair] = 1.0;
+    start_mode(pair, FE_SILENT);
   endtask
 
   // soft reset in the middle of a save pass, then a warm restart request
