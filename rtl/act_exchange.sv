@@ -26,7 +26,6 @@ module act_exchange
 
   output logic        mem_req,
   output logic        mem_we,
-  output logic [1:0]  mem_ram,
   output logic [7:0]  mem_addr,
   output logic [31:0] mem_wdata,
   input  logic        mem_ack,
@@ -255,7 +254,6 @@ module act_exchange
   // memory port, one request at a time, held until ack
   assign read_wanted = active && !tx_next_valid;
   assign write_in_flight = mem_req && mem_we;
-  assign mem_ram = RAM_DFE;
   assign mem_wdata = write_data;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -69,10 +69,9 @@ module act_pair
   output logic                   exchange_valid,
   input  logic                   exchange_take,
 
-  // sequencer access to the pair's SRAMs, ahead of the host
+  // sequencer access to the DFE SRAM, ahead of the host
   output logic                   mem_req,
   output logic                   mem_we,
-  output logic [1:0]             mem_ram,
   output logic [7:0]             mem_addr,
   output logic [31:0]            mem_wdata,
   input  logic                   mem_ack,
@@ -197,7 +196,6 @@ module act_pair
     .rx_bit_valid   (rx_bit_valid),
     .mem_req        (mem_req),
     .mem_we         (mem_we),
-    .mem_ram        (mem_ram),
     .mem_addr       (mem_addr),
     .mem_wdata      (mem_wdata),
     .mem_ack        (mem_ack),

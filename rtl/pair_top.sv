@@ -127,7 +127,6 @@ module pair_top
   // memory access
   logic                   seq_mem_req;
   logic                   seq_mem_we;
-  logic [1:0]             seq_mem_ram;
   logic [7:0]             seq_mem_addr;
   logic [31:0]            seq_mem_wdata;
   logic                   seq_mem_ack;
@@ -371,7 +370,6 @@ module pair_top
     .exchange_take         (exchange_take),
     .mem_req               (seq_mem_req),
     .mem_we                (seq_mem_we),
-    .mem_ram               (seq_mem_ram),
     .mem_addr              (seq_mem_addr),
     .mem_wdata             (seq_mem_wdata),
     .mem_ack               (seq_mem_ack),
@@ -402,7 +400,6 @@ module pair_top
     .rst_n      (rst_n),
     .seq_req    (seq_mem_req),
     .seq_we     (seq_mem_we),
-    .seq_ram    (seq_mem_ram),
     .seq_addr   (seq_mem_addr),
     .seq_wdata  (seq_mem_wdata),
     .seq_ack    (seq_mem_ack),

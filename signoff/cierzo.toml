@@ -150,8 +150,3 @@ reason = "the else arm needs since_strobe at FFFF without a strobe, but at FFFF 
 module = "rx_interp"
 text = ["fir_cut > 24'sd1048575", "fir_cut < -24'sd1048576"]
 reason = "each FIR sum is five exact products of a 14-bit sample and a fixed coefficient, and the largest coefficient magnitude sum (19742, the mu^2 set) times 8192 shifted right by 8 is 631744, inside the 21-bit clamp"
-
-[[coverage.exclude]]
-module = "mem_arbiter"
-text = ["if (seq_on_ec)"]
-reason = "the sequencer port's only client is the coefficient exchange, whose SRAM select is tied to dfe, so the sequencer never holds ec0 or ec1"

@@ -84,7 +84,6 @@ module act_pair_tb;
   logic        exchange_take [2];
   logic        mem_req [2];
   logic        mem_we [2];
-  logic [1:0]  mem_ram [2];
   logic [7:0]  mem_addr [2];
   logic [31:0] mem_wdata [2];
   logic        mem_ack [2];
@@ -163,7 +162,6 @@ module act_pair_tb;
       .exchange_take         (exchange_take[p]),
       .mem_req               (mem_req[p]),
       .mem_we                (mem_we[p]),
-      .mem_ram               (mem_ram[p]),
       .mem_addr              (mem_addr[p]),
       .mem_wdata             (mem_wdata[p]),
       .mem_ack               (mem_ack[p]),
@@ -331,8 +329,8 @@ module act_pair_tb;
         end
       end
       if (rst_n && mem_req[p]) begin
-        if ((mem_ram[p] != RAM_DFE) || (mem_we[p] && ((mem_addr[p] < 8'd64) || (mem_addr[p] > 8'd127))) || (!mem_we[p] && (mem_addr[p] > 8'd63))) begin
-          $display("ERROR pair %0d: access to RAM %0d word %0d we %0d", p, mem_ram[p], mem_addr[p], mem_we[p]);
+        if ((mem_we[p] && ((mem_addr[p] < 8'd64) || (mem_addr[p] > 8'd127))) || (!mem_we[p] && (mem_addr[p] > 8'd63))) begin
+          $display("ERROR pair %0d: access to DFE word %0d we %0d", p, mem_addr[p], mem_we[p]);
           errors++;
         end
       end

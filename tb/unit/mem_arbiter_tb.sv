@@ -7,7 +7,6 @@ module mem_arbiter_tb;
   logic        rst_n;
   logic        seq_req;
   logic        seq_we;
-  logic [1:0]  seq_ram;
   logic [7:0]  seq_addr;
   logic [31:0] seq_wdata;
   logic        seq_ack;
@@ -46,6 +45,7 @@ module mem_arbiter_tb;
   int          ec_wait;
   int          dfe_wait;
   int          same_target_ties;
+  int          parallel_cycles;
 
   // targets: ack after a random wait, one access at a time, outputs as from registers
   always @(posedge clk) begin
@@ -86,12 +86,12 @@ module mem_arbiter_tb;
       logic [31:0] want;
       int          waited;
       we = 1'($urandom % 2);
-      ram = $urandom % 4;
+      ram = who == 0 ? RAM_DFE : $urandom % 4;
       addr = $urandom % 8;
       data = $urandom;
       @(negedge clk);
       if (who == 0) begin
-        {seq_req, seq_we, seq_ram, seq_addr, seq_wdata} = {1'b1, we, 2'(ram), 8'(addr), data};
+        {seq_req, seq_we, seq_addr, seq_wdata} = {1'b1, we, 8'(addr), data};
       end else begin
         {host_req, host_we, host_ram, host_addr, host_wdata} = {1'b1, we, 2'(ram), 8'(addr), data};
       end
@@ -124,15 +124,17 @@ module mem_arbiter_tb;
     end
   endtask
 
-  // the sequencer wins a tie for an idle target
+  // the sequencer wins a tie for the DFE SRAM, and the host meanwhile reaches the echo SRAMs
   always @(posedge clk) begin
-    if (rst_n && seq_req && host_req && !dut.seq_waiting && !dut.host_waiting &&
-        seq_ram != 2'd3 && (seq_ram[1] == host_ram[1]) && (seq_ram == 2'd2) == (host_ram == 2'd2)) begin
-      if (dut.grant_ec_host || dut.grant_dfe_host) begin
+    if (rst_n && seq_req && host_req && !dut.seq_waiting && !dut.host_waiting && host_ram == RAM_DFE) begin
+      if (dut.grant_dfe_host) begin
         errors++;
         $display("host granted over the sequencer");
       end
       same_target_ties++;
+    end
+    if (rst_n && ec_req && dfe_req && !dut.dfe_host) begin
+      parallel_cycles++;
     end
   end
 
@@ -143,13 +145,14 @@ module mem_arbiter_tb;
     ec_wait = 0;
     dfe_wait = 0;
     same_target_ties = 0;
+    parallel_cycles = 0;
     for (int r = 0; r < 3; r++) begin
       for (int a = 0; a < 256; a++) begin
         memory[r][a] = $urandom;
       end
     end
     rst_n = 1'b0;
-    {seq_req, seq_we, seq_ram, seq_addr, seq_wdata} = '0;
+    {seq_req, seq_we, seq_addr, seq_wdata} = '0;
     {host_req, host_we, host_ram, host_addr, host_wdata} = '0;
     ec_ack = 1'b0;
     ec_rdata = '0;
@@ -161,8 +164,9 @@ module mem_arbiter_tb;
       requester(0, 400);
       requester(1, 400);
     join
-    $display("accesses %0d + %0d, ties %0d", done[0], done[1], same_target_ties);
-    if (errors == 0 && same_target_ties > 0) begin
+    $display("accesses %0d + %0d, ties %0d, host on the echo SRAMs beside the sequencer %0d cycles", done[0], done[1],
+             same_target_ties, parallel_cycles);
+    if (errors == 0 && same_target_ties > 0 && parallel_cycles > 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
