@@ -55,11 +55,13 @@ def far_taps(pair):
     return taps
 
 
-# echo taps ahead of the main one, which the half-symbol phase hears from the next two words
+# echo canceller span a phase, and the taps of it ahead of the main one, which the half-symbol phase hears from
+# the next two words
+ECHO_TAPS = 48
 ECHO_PRECURSORS = 2
 
 
-def echo_taps(pair, phase, count=64):
+def echo_taps(pair, phase, count=ECHO_TAPS):
     """Echo coefficients at the sample scale times 4, receive phase 0 on the symbol, phase 1 half a symbol later.
 
     Tap k multiplies the word sent k - ECHO_PRECURSORS symbols before the one whose echo peaks on phase 0.

@@ -1,7 +1,7 @@
 package cierzo_pkg;
 
   // sizing
-  parameter int ECHO_TAPS = 64;
+  parameter int ECHO_TAPS = 48;
   parameter int HISTORY_DEPTH = 128;
   parameter int FFE_TAPS = 16;
   parameter int DFE_TAPS = 128;

@@ -57,6 +57,7 @@ module cierzo_tb;
   localparam int RAM_EC1 = 1;
   localparam int RAM_DFE = 2;
   localparam int ECHO_WORDS = cierzo_pkg::ECHO_TAPS;
+  localparam int WARM_WORDS = 2 * ECHO_WORDS + 128;
 
   // pins
   logic       clk_core = 1'b0;
@@ -172,13 +173,13 @@ module cierzo_tb;
   end
 
   // test inputs from the reference model
-  logic [31:0] warm_image [2][0:255];
+  logic [31:0] warm_image [2][0:WARM_WORDS-1];
   logic [31:0] line_words [2][0:143];
   logic [3:0]  payload_tx [2][0:4095];
   logic [3:0]  payload_rx [2][0:4095];
   logic [11:0] encoder_vector [0:511];
-  logic [31:0] warm_file_p0 [0:255];
-  logic [31:0] warm_file_p1 [0:255];
+  logic [31:0] warm_file_p0 [0:WARM_WORDS-1];
+  logic [31:0] warm_file_p1 [0:WARM_WORDS-1];
   logic [31:0] line_file_p0 [0:143];
   logic [31:0] line_file_p1 [0:143];
   logic [3:0]  payload_tx_p0 [0:4095];
@@ -508,9 +509,9 @@ module cierzo_tb;
     host.lock();
     for (int k = 0; k < ECHO_WORDS + no_unroll; k++) begin
       host.post_mem_write(pair, RAM_EC0, 8'(k), warm_image[pair][k]);
-      host.post_mem_write(pair, RAM_EC1, 8'(k), warm_image[pair][64 + k]);
+      host.post_mem_write(pair, RAM_EC1, 8'(k), warm_image[pair][ECHO_WORDS + k]);
     end
-    for (int k = 0; k < 128 + no_unroll; k++) host.post_mem_write(pair, RAM_DFE, 8'(k), warm_image[pair][128 + k]);
+    for (int k = 0; k < 128 + no_unroll; k++) host.post_mem_write(pair, RAM_DFE, 8'(k), warm_image[pair][2 * ECHO_WORDS + k]);
     for (int k = 0; k < 2 * ECHO_WORDS + 128 + no_unroll; k++) begin
       host_pkg::reply_t reply;
       host.wait_reply(reply);
@@ -543,7 +544,7 @@ module cierzo_tb;
     logic [31:0] dfe_words [0:63];
     setup_line(pair, far_role_value, 0.0);
     pam32[pair] = !pam16[pair];
-    for (int k = 0; k < 64; k++) dfe_words[k] = warm_image[pair][128 + k];
+    for (int k = 0; k < 64; k++) dfe_words[k] = warm_image[pair][2 * ECHO_WORDS + k];
     set_precoder_from_dfe(pair, dfe_words);
     start_mode(pair, FE_PAM2);
   endtask
@@ -595,7 +596,7 @@ module cierzo_tb;
     set_defaults(0);
     far_role[0] = 1;
     load_source(0, payload_tx[0]);
-    for (int k = 0; k < 64; k++) dfe_words[k] = warm_image[0][128 + k];
+    for (int k = 0; k < 64; k++) dfe_words[k] = warm_image[0][2 * ECHO_WORDS + k];
     set_precoder_from_dfe(0, dfe_words);
     start_mode(0, FE_DATA);
     for (int k = 0; k < 512; k++) begin
@@ -1636,7 +1637,7 @@ module cierzo_tb;
     line_pkg::clk_ns = 7.142;
     if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
     void'($value$plusargs("period_ns=%f", line_pkg::clk_ns));
-    check(!$isunknown(warm_image[0][255]) && !$isunknown(encoder_vector[511]) && !$isunknown(payload_rx[1][4095]),
+    check(!$isunknown(warm_image[0][WARM_WORDS - 1]) && !$isunknown(encoder_vector[511]) && !$isunknown(payload_rx[1][4095]),
           "inputs from tests/cases read", "a file in tests/cases is missing or short");
     setup_line(0, 1, 0.0);
     setup_line(1, 0, 0.0);
