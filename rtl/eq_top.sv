@@ -84,6 +84,8 @@ module eq_top
   logic                       decision;
   logic signed [SIGNAL_W-1:0] error;
   logic                       error_valid;
+  logic signed [SIGNAL_W-1:0] echo_error_limit;
+  logic                       echo_error_trusted;
   logic [31:0]                error_square;
   logic                       error_square_valid;
 
@@ -243,12 +245,18 @@ module eq_top
   );
 
   // The fine gain of about 2 and data mode's doubled z put the slicer error at some 2 and 4 times the residual.
+  // In data mode the fold wraps the error into half a level step either side, so an error beyond a quarter
+  // step may belong to the wrong level. Such an error is not passed on, because in a warm STU-C start these
+  // errors walked the echo taps away instead of letting them converge.
+  assign echo_error_limit = pam32_held ? 16'sd512 : 16'sd1024;
+  assign echo_error_trusted = !data_mode || (error < echo_error_limit && error > -echo_error_limit);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       echo_error <= '0;
       echo_error_valid <= 1'b0;
     end else begin
-      echo_error_valid <= error_valid;
+      echo_error_valid <= error_valid && echo_error_trusted;
       if (error_valid) begin
         echo_error <= data_mode ? SIGNAL_W'(error >>> 2) : SIGNAL_W'(error >>> 1);
       end
