@@ -498,6 +498,64 @@ module cierzo_tb;
              pair, $realtime / 1000.0, status, $signed(frequency), agc, mse, rx_count[pair]);
   endtask
 
+  // Residual echo from the active taps against the line's echo. The receive instant is fitted to the phase-0
+  // taps, which the slicer error keeps on it in data mode, and phase 1 sits half a symbol later. The precoded
+  // words are taken as white, with the rms of a uniform 12-bit word.
+  task automatic show_residual_echo(int pair);
+    real taps [2][ECHO_WORDS];
+    real echo [LINE_TAPS];
+    real best_error;
+    real best_instant;
+    real word_rms;
+    real far_phase;
+    real line_power [2];
+    real residual_power [2];
+    real tail_power [2];
+    logic [31:0] word;
+    for (int k = 0; k < ECHO_WORDS + no_unroll; k++) begin
+      mem_read(pair, RAM_EC0, k, word);
+      taps[0][k] = real'($signed(word[15:0])) / 16384.0;
+      mem_read(pair, RAM_EC1, k, word);
+      taps[1][k] = real'($signed(word[15:0])) / 16384.0;
+    end
+    for (int j = 0; j < LINE_TAPS; j++) echo[j] = 4.0 * line_gain[pair] * echo_tap[pair][j];
+
+    // instant in 1/64 symbol
+    best_error = 1e30;
+    best_instant = 0.0;
+    for (int step = -32; step <= 32 + no_unroll; step++) begin
+      real error = 0.0;
+      for (int k = 0; k < ECHO_WORDS; k++)
+        error += (taps[0][k] - response(echo, k - cierzo_pkg::ECHO_PRECURSORS + step / 64.0)) ** 2;
+      if (error < best_error) begin
+        best_error = error;
+        best_instant = step / 64.0;
+      end
+    end
+
+    // the line's echo reaches from PULSE_SPAN before its first tap to PULSE_SPAN after its last
+    for (int phase = 0; phase < 2; phase++) begin
+      line_power[phase] = 0.0;
+      residual_power[phase] = 0.0;
+      tail_power[phase] = 0.0;
+      for (int k = -PULSE_SPAN - 2; k < ECHO_WORDS + LINE_TAPS + PULSE_SPAN + no_unroll; k++) begin
+        real line_echo = response(echo, k - cierzo_pkg::ECHO_PRECURSORS + 0.5 * phase + best_instant);
+        line_power[phase] += line_echo ** 2;
+        if (k >= 0 && k < ECHO_WORDS) residual_power[phase] += (taps[phase][k] - line_echo) ** 2;
+        else tail_power[phase] += line_echo ** 2;
+      end
+    end
+    word_rms = 4096.0 / $sqrt(12.0);
+    far_phase = (sent_time[pair][0] - chip_time[pair][0]) / chip_symbol_ns(pair);
+    far_phase -= $floor(far_phase + 0.5);
+    $display("pair %0d echo at %0.1f us: instant %.3f symbol, far end's words %.3f after ours", pair,
+             $realtime / 1000.0, best_instant, far_phase);
+    $display("pair %0d echo rms, phase 0 and 1: line %0.1f %0.1f, residual %0.1f %0.1f, outside the span %0.1f %0.1f",
+             pair, word_rms * $sqrt(line_power[0]), word_rms * $sqrt(line_power[1]),
+             word_rms * $sqrt(residual_power[0] + tail_power[0]), word_rms * $sqrt(residual_power[1] + tail_power[1]),
+             word_rms * $sqrt(tail_power[0]), word_rms * $sqrt(tail_power[1]));
+  endtask
+
   task automatic sample_pass_monitor(int pair);
     logic [15:0] value;
     read(pair_reg(pair, PASS_MONITOR), value);
@@ -1178,6 +1236,8 @@ module cierzo_tb;
     end
     show_receiver(0);
     show_receiver(1);
+    show_residual_echo(0);
+    show_residual_echo(1);
     fork
       check_eq_lock(0, "in data mode");
       check_eq_lock(1, "in data mode");
@@ -1391,6 +1451,8 @@ module cierzo_tb;
       stream_payload();
     join_none
     wait_us(300.0);
+    show_residual_echo(0);
+    show_residual_echo(1);
     stop_traffic();
     for (int pair = 0; pair < 2; pair++) begin
       compare_to_far_end(pair, $sformatf("cold pair %0d", pair), compared, kbps);
