@@ -350,7 +350,9 @@ overrides the fields in the phases named in the last column.
        power; values below 8 are unstable with the update delay
      - every phase but the STU-C echo training, which adapts on the residual, and the cold equalizer
        training, the STU-R echo training, the exchange up to the far end's complete frame and data mode, which
-       adapt phase 0 only on the slicer error, because the residual carries the far end's signal there
+       adapt phase 0 only on the slicer error, because the residual carries the far end's signal there; in
+       data mode a slicer error of a quarter level step or more (512 for TC-PAM32, 1024 for TC-PAM16, at the
+       slicer's scale) makes no update
    * - equalizer
      - FFE update e x / 2^(12 + *s*), a time constant of 2^*s* symbols on 2-PAM and about a third of that in
        data mode; DFE update the sign of the decision times e / 2^(*s* - 1), also a time constant of 2^*s*
@@ -420,10 +422,11 @@ Requests that meet
 ------------------
 
 At each transmit symbol strobe a pass reads every word of its range on one port and writes it back on the other
-a fixed pipeline depth later. The echo pass holds its SRAMs for 74 cycles from the cycle after the strobe, so at
-the shortest symbol (90 cycles) the sequencer and the host share 16 free cycles. The echo pass covers words 0 to ECHO_TAPS - 1 of ``ec0`` and ``ec1``, and in data
-mode the precoder pass reads ``dfe`` words 64 to 127. During training a DFE pass over ``dfe`` words 0 to 63
-follows each receive decision. A pass holds both ports of its SRAMs until its last write-back.
+a fixed pipeline depth later. The echo pass covers words 0 to ECHO_TAPS - 1 (ECHO_TAPS is 48) of ``ec0`` and
+``ec1`` and holds them for 62 cycles from the cycle after the strobe, so at the shortest symbol (90 cycles) the
+host has 28 free cycles on them. In data mode the precoder pass reads ``dfe`` words 64 to 127. During training
+a DFE pass over ``dfe`` words 0 to 63 follows each receive decision. A pass holds both ports of its SRAMs until
+its last write-back.
 
 .. list-table::
    :header-rows: 1
@@ -433,8 +436,10 @@ follows each receive decision. A pass holds both ports of its SRAMs until its la
    * - host read or write to a word while a pass holds that SRAM
      - the access waits until the pass has written back its last word; a read returns the word as the pass left
        it, a write lands after the pass and is never overwritten by it
-   * - host and sequencer access in the same cycle
+   * - host and sequencer access to ``dfe`` in the same cycle
      - the sequencer goes first; the host access follows in the next free cycle
+   * - host access to ``ec0`` or ``ec1`` while the sequencer uses ``dfe``
+     - both are served at once, since the sequencer only ever reaches ``dfe`` (coefficient exchange)
    * - two host accesses
      - executed in packet order, one at a time
    * - host access to a pair in reset

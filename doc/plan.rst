@@ -6,7 +6,7 @@ blind activation, adaptive echo cancellation and equalization at up to 1.43 Mbau
 5.696 Mbit/s. The digital core runs on clk_core at 140 MHz. A line front end (AFE) from the analog team sits in
 the south-east corner as a black box, and we write its views. Six two-port 256x32 SRAMs hold the echo, DFE and
 precoder coefficients. We sign the chip off as one flat level, ``cierzo`` with top module ``cierzo_chip``, which
-holds the pad ring, the AFE, the SRAMs and about 34,000 standard cells.
+holds the pad ring, the AFE, the SRAMs and about 100,000 standard cells.
 
 The ports, registers, packets and line coding are specified in the interface document. This document explains
 how the design works, how it is laid out, and why.
@@ -97,12 +97,13 @@ clk_core, BIST off and A_DLY and B_DLY tied to 1. Port A reads and port B writes
 reads one word a cycle and writes the updated word back a fixed pipeline depth D later (delayed LMS). The macro
 has no collision handling, so the wrapper asserts that the two ports never address one word in one cycle.
 
-A pass takes its span in cycles: the echo pass ECHO_TAPS cycles with both phase SRAMs at once, the DFE and
+A pass takes its span in cycles: the echo pass ECHO_TAPS (48) cycles with both phase SRAMs at once, the DFE and
 precoder passes 64 cycles at two taps a word. Each port is therefore busy for at most 64 cycles a symbol, which
 the pass monitor records. A pass holds both ports until its last write-back. The echo pass reads the history
-into a small window six cycles ahead of its SRAM reads and writes back four cycles after them (D = 4), so it
-holds its SRAMs for 74 cycles from the cycle after the strobe, and the sequencer and the host (sequencer first)
-share the 16 cycles left in the shortest symbol of 90. The DFE pass holds its SRAM for 67 cycles (D = 3).
+into a small window ten cycles ahead of its SRAM reads and writes back four cycles after them (D = 4), so it
+holds its SRAMs for 62 cycles from the cycle after the strobe, and the host has the 28 cycles left in the
+shortest symbol of 90. The sequencer reaches only the DFE SRAM, where it goes ahead of the host. The DFE pass
+holds its SRAM for 67 cycles (D = 3).
 
 Warm restart, save and clear are flags on a pass that write one half of each word through the bit mask, with no
 extra cycles. A converged-valid flag per pair, in flops, is cleared by either reset and by the start of a save
@@ -119,9 +120,9 @@ is the sum of tap times transmit word, shifted right by 14 with rounding, so a Q
 transmit unit to one residual unit. The AFE returns the echo of a transmit word four symbols after it takes the
 word. The half-symbol interpolant also hears the next two words (0.26 and -0.05 of the main echo tap on this
 line), so taps 0 and 1 are precursors and tap *k* meets the word sent *k* - 2 symbols before that delay: the echo
-pass reads history entries one place further back than the tap index (ECHO_LATENCY = 1). The span stays at 64
-taps a phase, 2 ahead of the main tap and 61 behind it. Echo updates are rounded, not floored, because a floor
-walks every tap down.
+pass reads history entries one place further back than the tap index (ECHO_LATENCY = 1). The span is 48 taps
+a phase, 2 ahead of the main tap and 45 behind it. The testbench's line ends 7 symbols behind the main tap, well
+inside that reach. Echo updates are rounded, not floored, because a floor walks every tap down.
 
 The timing detector is the linear Gardner form, e = g y_mid (y_prev - y_now) / 2^14, with the mid sample taken
 after the fine gain g, so that the loop gain follows the signal level and not its square. The fine gain starts
@@ -165,7 +166,9 @@ meanwhile. This lets the STU-C canceller follow the sampling phase when the timi
 end's symbols, and lets the STU-R canceller train while the far end talks. The decided error is used in the
 cold equalizer training, the STU-R echo training, the exchange up to the far end's frame and data mode, and
 it is scaled to the residual (the slicer error is about twice the residual in training and four times in data
-mode).
+mode). In data mode an error beyond a quarter level step is dropped, because the fold may have taken it from
+the neighbouring level. A warm STU-C start whose stored taps sat 0.07 symbol off the instant otherwise walked
+its canceller away from the line's echo (run record "Echo span at 48 taps").
 
 A warm start holds the equalizer through its timing phase, where the far end already precodes with the stored
 DFE set. The AGC holds in the coefficient exchange and in data mode, where the FFE keeps the level instead,
@@ -212,12 +215,17 @@ Sizing
 ~~~~~~
 
 ECHO_TAPS is the sizing parameter. The requirements accept 48 to 80, but above 64 the echo pass breaks the
-64-cycle budget, so it stays within 48 to 64. It moves only the echo history selects, 17 cells a tap for both
-pairs at the first synthesis, so it corrects the planned size by a few hundred cells at most. The whole RTL came
-to 91,660 cells at 64 taps and 91,387 at 48, 2.7 times the planned 34,000, because the registers alone number
-17,140 (the transmit history, the Viterbi survivors, the FFE and the host FIFOs). No setting comes near the plan,
-so ECHO_TAPS stays at 64, which keeps the full echo span for 273 cells, and the planned size is corrected to the
-synthesized count instead. The sign-off limit allows 102,000 logic cells.
+64-cycle budget, so it is set within 48 to 64 to come nearest the planned size at the first synthesis, and
+whatever is still off corrects the planned size. It moves only the echo history selects, 17 cells a tap for
+both pairs at the first synthesis. The whole RTL came to 91,660 cells at 64 taps and 91,387 at 48, so ECHO_TAPS
+is 48. The canceller then spans 48 symbols a phase (33.6 us at 1.43 Mbaud), 2 ahead of the main echo tap and 45
+behind it, and the echo pass takes 48 cycles.
+
+Even at 48 taps the design is 2.7 times the first plan's 34,000 cells. The registers (17,140 at the first
+synthesis) and the logic that serves them set the size: the transmit history and its selects, the Viterbi
+survivors, the FFE, the host FIFOs, the tone detectors and eleven two-stage multipliers a pair. The planned size
+is therefore corrected to about 100,000 cells, and the locked ceiling is 200,000, twice that. The outline is not
+derived from this figure. It stays as frozen, held by the die-area goal and the utilization check.
 
 Shared units
 ------------
@@ -435,7 +443,7 @@ Budgets
        cycles; Farrow branches 1, mu products 2, sum with echo 1, detector 1, loop filter 2, phase register 1;
        total about 13.5
    * - cells
-     - about 34,000 at first synthesis
+     - about 100,000, corrected from 34,000 after the first synthesis
    * - IR drop
      - 3% per rail at the workload's power, flat, fed only from the supply pads
 
@@ -471,3 +479,16 @@ the outline, which then has to be restated here.
      - The AGC interval ends at or past its length.
      - The registers run failed once the tone-phase default grew: a smaller step written over a running count
        left the PGA unstepped for 2^22 samples.
+   * - 0320d23
+     - The sequencer's path from the memory arbiter to the echo SRAMs is removed, with the sequencer's SRAM
+       select.
+     - The coefficient exchange, the sequencer's only client, always selects ``dfe``, so the path had no client
+       and stood in coverage only through an exclusion.
+   * - e7b839d
+     - ECHO_TAPS is 48.
+     - The sizing rule sets ECHO_TAPS within 48 to 64 to come nearest the planned size at the first synthesis,
+       and 48 gave 91,387 cells against 91,660 at 64.
+   * - 7e80106
+     - In data mode a slicer error of a quarter level step or more no longer updates the echo canceller.
+     - At 48 taps the workload and isolation runs failed: the warm STU-C pair's canceller walked away from the
+       line's echo on errors folded from the neighbouring level (EQ_MSE 1320, 3587 of 9477 bits wrong).

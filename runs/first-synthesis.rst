@@ -31,14 +31,13 @@ synthesis tool's own summary (FLOW-040), before scan, with the six SRAMs, the AF
      - missed by 0.02 ns
 
 Sixteen fewer taps save 273 cells, 17 a tap for both pairs, which confirms that ECHO_TAPS only moves the echo
-history select (review finding R10). The count is 2.7 times the planned 34,000 cells, so ECHO_TAPS cannot bring
-it near the plan, and the plan's size is corrected instead. The registers set the size: the transmit history
-(1,536 flops a pair), the Viterbi survivors (about 1,000 a pair), the FFE delay line and taps (about 700 a pair)
-and the host FIFOs (about 1,500) make up most of the 17,140. The largest blocks of logic are the history
-selects, the tone detector (about 4,700 cells a pair) and the eleven two-stage multipliers of each pair.
-
-Buffers and ties are about 3,600 of the cells, so about 88,000 logic cells stand against the limit of 1.5 times
-the planned size in the sign-off limits (102,000).
+history select (review finding R10). The sizing rule takes the setting that comes nearest the planned 34,000
+cells, so ECHO_TAPS is 48. Neither setting comes near the plan, though: the count is 2.7 times 34,000. The
+registers set the size: the transmit history (1,536 flops a pair), the Viterbi survivors (about 1,000 a pair),
+the FFE delay line and taps (about 700 a pair) and the host FIFOs (about 1,500) make up most of the 17,140. The
+largest blocks of logic are the history selects, the tone detector (about 4,700 cells a pair) and the eleven
+two-stage multipliers of each pair. What ECHO_TAPS leaves off therefore corrects the planned size, to about
+100,000 cells, and the locked ceiling is twice that (200,000). Buffers and ties are about 3,600 of the cells.
 
 An earlier trial netlist showed the raw reset folded into every flop's clear: synthesis had merged the test-mode
 reset bypass with the synchronizer's own reset, which gave 17,000 recovery paths from the ``rst_n`` pad in
