@@ -147,3 +147,23 @@ has a short record beside this table.
      - 13 (density windows over the AFE)
      - 2,128,536 (cells)
      - third-signoff
+   * - s3
+     - 7e80106
+     - synthesis, 48 taps
+     - (estimate) -1.32
+     -
+     -
+     -
+     -
+     - 3,640,646 (all instances)
+     - echo-span
+   * - b4
+     - bf28101
+     - bench, 11 runs, 48 taps
+     -
+     -
+     -
+     -
+     -
+     -
+     - echo-span
