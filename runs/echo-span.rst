@@ -200,6 +200,29 @@ layout's wire loads (1.07 ns before). Its latest path is now pair 1's FFE update
 estimate multiplier. That is the synthesis tool's estimate, which the routed runs have not followed (run f11 met
 setup with +0.060 ns).
 
-What was not run: the mutants, the netlist simulations, the layout and the rest of the sign-off. The change
+Bench, coverage and mutants
+---------------------------
+
+.. list-table:: Sign-off checks at the branch's last RTL (7e80106) and bench (bf28101), two jobs
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - 11 of 11 runs pass, ``FIGURE pass_cycles 64``, ``FIGURE payload_kbps 5714``
+   * - coverage
+     - 99.15% of lines, 99.08% of branches, with no exclusion left in the memory arbiter
+   * - mutants
+     - 26 of 30 over all modules, 16 of 20 in control logic (1945 s)
+   * - unit and loop benches
+     - all ten pass, ``FIGURE loop_cycles 15``
+
+The mutant survivors are those of the third sign-off record (0, 8, 17, 90, 95, 101 and 102) and mutant 29,
+bit 0 of the first operand of pair 0's interpolator power multiplier stuck at 1. Run f12 caught mutant 29 in
+the isolation run, which it failed. Here that run passes with it, and why was not traced. Mutant 20, the host
+read data taken from the DFE SRAM whatever the SRAM, was proved to change no output, as in run f12. The bar over
+all modules now passes with no mutant to spare, one fewer than in run f12.
+
+What was not run: the netlist simulations, the layout and the rest of the sign-off. The change
 moves the logic area by far less than the 2% at which the freeze rule resizes the outline, and the frozen
 outline in ``flow/outline.mk`` is unchanged, but by that rule the change counts only once it has been laid out.
