@@ -187,3 +187,23 @@ has a short record beside this table.
      - 0 router markers
      - 3,125,225 (flow's design area)
      - timing-closure
+   * - s3
+     - 7e80106
+     - synthesis, 48 taps
+     - (estimate) -1.32
+     -
+     -
+     -
+     -
+     - 3,640,646 (all instances)
+     - echo-span
+   * - b4
+     - bf28101
+     - bench, 11 runs, 48 taps
+     -
+     -
+     -
+     -
+     -
+     -
+     - echo-span
