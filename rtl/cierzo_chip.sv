@@ -18,6 +18,7 @@ module cierzo_chip (
   output wire       hi_ready,
 
   // line front end, south and east
+  input  wire       afe_ref,
   inout  wire       line_txp_p0,
   inout  wire       line_txn_p0,
   inout  wire       line_rxp_p0,
@@ -26,7 +27,6 @@ module cierzo_chip (
   inout  wire       line_txn_p1,
   inout  wire       line_rxp_p1,
   inout  wire       line_rxn_p1,
-  inout  wire       afe_ref,
   inout  wire       afe_rbias,
   inout  wire       avdd_p0,
   inout  wire       avss_p0,
@@ -51,6 +51,7 @@ module cierzo_chip (
   wire       core_ho_valid;
   wire       core_ho_start;
   wire       core_hi_ready;
+  wire       core_afe_ref;
 
   // AFE digital interface
   wire        afe_clk;
@@ -101,7 +102,7 @@ module cierzo_chip (
   sg13g2_IOPadAnalog u_pad_line_txn_p1 (.pad(line_txn_p1), .padres());
   sg13g2_IOPadAnalog u_pad_line_rxp_p1 (.pad(line_rxp_p1), .padres());
   sg13g2_IOPadAnalog u_pad_line_rxn_p1 (.pad(line_rxn_p1), .padres());
-  sg13g2_IOPadAnalog u_pad_afe_ref (.pad(afe_ref), .padres());
+  sg13g2_IOPadIn u_pad_afe_ref (.pad(afe_ref), .p2c(core_afe_ref));
   sg13g2_IOPadAnalog u_pad_afe_rbias (.pad(afe_rbias), .padres());
   sg13g2_IOPadAnalog u_pad_avdd_p0 (.pad(avdd_p0), .padres());
   sg13g2_IOPadAnalog u_pad_avss_p0 (.pad(avss_p0), .padres());
@@ -162,7 +163,7 @@ module cierzo_chip (
     .line_txn_p1      (line_txn_p1),
     .line_rxp_p1      (line_rxp_p1),
     .line_rxn_p1      (line_rxn_p1),
-    .afe_ref          (afe_ref),
+    .afe_ref          (core_afe_ref),
     .afe_rbias        (afe_rbias),
     .avdd_p0          (avdd_p0),
     .avss_p0          (avss_p0),

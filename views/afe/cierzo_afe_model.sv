@@ -3,6 +3,7 @@
 
 module cierzo_afe (
   output wire        afe_clk,
+  input  wire        afe_ref,
 
   output wire [13:0] afe_rx_data_p0,
   output wire        afe_rx_strobe_p0,
@@ -26,7 +27,6 @@ module cierzo_afe (
   inout  wire        line_txn_p1,
   inout  wire        line_rxp_p1,
   inout  wire        line_rxn_p1,
-  inout  wire        afe_ref,
   inout  wire        afe_rbias,
   inout  wire        avdd_p0,
   inout  wire        avss_p0,

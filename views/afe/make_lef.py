@@ -15,8 +15,13 @@ ANALOG_HALF_WIDTH = 5.0
 ANALOG_DEPTH = 2.0
 OBSTRUCTION_GAP = 0.3
 
+# The reference pad is a digital input pad in the seventh east slot. Its p2c pin reaches the core edge at 524.41
+# to 524.91 um above the AFE's origin, and afe_ref faces it on the Metal3 track at 524.58 um (1249 x 0.42).
+REFERENCE_Y = 524.58
+
 SOUTH = ["line_txp_p1", "line_txn_p1", "line_rxp_p1", "line_rxn_p1", "avdd_p1", "avss_p1", "avdd_com", "avss_com"]
 EAST = ["line_txp_p0", "line_txn_p0", "line_rxp_p0", "line_rxn_p0", "avdd_p0", "avss_p0", "afe_ref", "afe_rbias"]
+REFERENCE = "afe_ref"
 
 # 1.2 V interface supply: TopMetal2 bars along the north edge, TopMetal1 bars along the west edge
 SUPPLY = {
@@ -61,6 +66,10 @@ def signal_pins():
         rect = (centre - ANALOG_HALF_WIDTH, 0.0, centre + ANALOG_HALF_WIDTH, ANALOG_DEPTH)
         pins.append((name, "INOUT", "ANALOG", "Metal2", rect))
     for index, name in enumerate(EAST):
+        if name == REFERENCE:
+            rect = (WIDTH - PIN_DEPTH, REFERENCE_Y - PIN_HALF_WIDTH, WIDTH, REFERENCE_Y + PIN_HALF_WIDTH)
+            pins.append((name, "INPUT", "CLOCK", "Metal3", rect))
+            continue
         centre = ANALOG_FIRST + ANALOG_PITCH * index
         rect = (WIDTH - ANALOG_DEPTH, centre - ANALOG_HALF_WIDTH, WIDTH, centre + ANALOG_HALF_WIDTH)
         pins.append((name, "INOUT", "ANALOG", "Metal3", rect))

@@ -24,7 +24,7 @@ INTERFACE_CURRENT_MA = 5.0
 ANALOG_PINS = [
     "line_txp_p0", "line_txn_p0", "line_rxp_p0", "line_rxn_p0",
     "line_txp_p1", "line_txn_p1", "line_rxp_p1", "line_rxn_p1",
-    "afe_ref", "afe_rbias",
+    "afe_rbias",
     "avdd_p0", "avss_p0", "avdd_p1", "avss_p1", "avdd_com", "avss_com",
 ]
 
@@ -137,6 +137,12 @@ library (cierzo_afe_{corner}) {{
       max_capacitance : 0.5 ;
       max_transition : {MAX_TRANSITION_NS} ;
     }}
+    pin (afe_ref) {{
+      direction : input ;
+      clock : true ;
+      capacitance : {INPUT_CAP_PF} ;
+      max_transition : {MAX_TRANSITION_NS} ;
+    }}
 """]
     for pair in (0, 1):
         parts.append(bus_group(f"afe_rx_data_p{pair}", 14, "out", delay))
@@ -145,7 +151,7 @@ library (cierzo_afe_{corner}) {{
         parts.append(input_pin(f"afe_tx_strobe_p{pair}"))
         parts.append(bus_group(f"afe_pga_gain_p{pair}", 4, "in", delay))
         parts.append(input_pin(f"afe_en_p{pair}"))
-    # The line, reference and supply pins are analog, so they carry no slew limit, and the library sets no
+    # The line, bias and supply pins are analog, so they carry no slew limit, and the library sets no
     # default that would reach them. A timer otherwise reads the analog pad's 200 ns placeholder transition
     # as a digital slew on them.
     for name in ANALOG_PINS:
