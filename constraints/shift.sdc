@@ -9,6 +9,12 @@ create_clock -name scan_clk -period 40.0 [get_ports clk_core]
 # AFE's own pins, because the test clock mux takes the scan clock.
 create_clock -name afe_clk -period 27.126 [get_pins u_afe/afe_clk]
 
+# afe_ref
+# The reference enters through its input pad and ends at the AFE's afe_ref pin, which has no timing check, so no
+# path into the black box is timed. The AFE makes afe_clk from it, and that clock is created on its own pin.
+create_clock -name afe_ref -period 27.126 [get_ports afe_ref]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports afe_ref]
+
 # hclk
 create_clock -name hclk -period 40.0 [get_ports hclk]
 

@@ -42,11 +42,11 @@ model = ["tb/line_pkg.sv", "views/afe/cierzo_afe_model.sv"]
 # ports beyond the locked budgets
 [[timing.analog_port]]
 name = ["line_txp_p0", "line_txn_p0", "line_rxp_p0", "line_rxn_p0", "line_txp_p1", "line_txn_p1", "line_rxp_p1",
-  "line_rxn_p1", "afe_ref", "afe_rbias", "avdd_p0", "avss_p0", "avdd_p1", "avss_p1", "avdd_com", "avss_com"]
-reason = "line, reference, bias and analog supply pins of the AFE, joined to their pads with no digital timing"
+  "line_rxn_p1", "afe_rbias", "avdd_p0", "avss_p0", "avdd_p1", "avss_p1", "avdd_com", "avss_com"]
+reason = "line, bias and analog supply pins of the AFE, joined to their pads with no digital timing"
 
 [[timing.port]]
-name = ["clk_core", "hclk", "rst_n", "test_mode", "scan_en", "hi_data*", "hi_valid", "hi_start"]
+name = ["clk_core", "hclk", "afe_ref", "rst_n", "test_mode", "scan_en", "hi_data*", "hi_valid", "hi_start"]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
