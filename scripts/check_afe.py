@@ -14,7 +14,7 @@ INNER_MARGIN_UM = 2.0
 ANALOG_PINS = [
     "line_txp_p0", "line_txn_p0", "line_rxp_p0", "line_rxn_p0",
     "line_txp_p1", "line_txn_p1", "line_rxp_p1", "line_rxn_p1",
-    "afe_ref", "afe_rbias",
+    "afe_rbias",
     "avdd_p0", "avss_p0", "avdd_p1", "avss_p1", "avdd_com", "avss_com",
 ]
 

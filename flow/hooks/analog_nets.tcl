@@ -60,5 +60,5 @@ foreach iterm [$afe getITerms] {
   odb::dbSBox_create $swire $layer {*}$box STRIPE
   incr straps
 }
-if {$straps != 16} { utl::error FLW 66 "$straps analog straps drawn, the AFE has 16 analog pins" }
+if {$straps != 15} { utl::error FLW 66 "$straps analog straps drawn, the AFE has 15 analog pins" }
 puts "analog nets: $straps straps from the pads to the AFE"

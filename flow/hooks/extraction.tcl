@@ -25,7 +25,7 @@ foreach iterm [$afe getITerms] {
     }
   }
 }
-if {[llength $straps] != 16} { utl::error FLW 71 "[llength $straps] analog straps found, the AFE has 16 analog pins" }
+if {[llength $straps] != 15} { utl::error FLW 71 "[llength $straps] analog straps found, the AFE has 15 analog pins" }
 
 set dbu [$block getDbUnitsPerMicron]
 set rule_widths {}
@@ -102,7 +102,7 @@ foreach net [lsort -unique [lmap strap $straps { lindex $strap 0 }]] {
   $encoder end
 }
 puts "analog nets: [llength $straps] straps redrawn as wires, $::stubs stubs on the port side"
-if {$::stubs != 32} { utl::error FLW 73 "$::stubs port-side stubs drawn, two for each of the 16 analog nets" }
+if {$::stubs != 30} { utl::error FLW 73 "$::stubs port-side stubs drawn, two for each of the 15 analog nets" }
 
 # port nets joined by abutment
 # The pad ring joins each port's terminal, bond pad and pad cell by abutting pin shapes, with no wire, and the

@@ -22,14 +22,14 @@ make_fake_io_site -name IOLibCSite -width $pad_height -height $pad_height
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset $pad_offset
 
 # Pad order of each side, west to east and south to north. The first analog pad of a row serves the AFE pin
-# nearest the corner of its row.
+# nearest the corner of its row. The reference input pad takes the east slot between avss_p0 and afe_rbias.
 set north {hclk hi_data0 hi_data1 hi_data2 hi_data3 hi_valid hi_start iovdd0 iovss0
   ho_data0 ho_data1 ho_data2 ho_data3 ho_valid ho_start hi_ready}
 set west {vdd0 vss0 clk_core iovdd1 rst_n test_mode scan_en vdd1 vss1 irq led_link0 led_link1 iovss1 iovdd2
   vdd2 vss2}
 set south_supply {vdd3 vss3 iovdd3 iovss2 vdd4 vss4 iovdd4 iovss3}
 set south_analog {line_txp_p1 line_txn_p1 line_rxp_p1 line_rxn_p1 avdd_p1 avss_p1 avdd_com avss_com}
-set east_analog {line_txp_p0 line_txn_p0 line_rxp_p0 line_rxn_p0 avdd_p0 avss_p0 afe_ref afe_rbias}
+set east_analog {line_txp_p0 line_txn_p0 line_rxp_p0 line_rxn_p0 avdd_p0 avss_p0 afe_rbias}
 set east_supply {vdd5 vss5 iovdd5 iovss4 vdd6 vss6 iovdd6 iovss5}
 
 # even spread of a list over a stretch of its row
@@ -49,13 +49,14 @@ proc spread {row names from to} {
 spread IO_NORTH $north $row_start $row_end
 spread IO_WEST $west $row_start $row_end
 
-# An analog pad's core pin is moved onto the centre of its AFE pin: place, measure, place again.
-proc align {row pad afe_pin axis} {
+# An analog pad's core pin, or the reference pad's p2c, is moved onto the centre of its AFE pin: place,
+# measure, place again.
+proc align {row pad afe_pin pad_pin axis} {
   set inst [[ord::get_db_block] findInst u_pad_$pad]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set target [[[ord::get_db_block] findInst u_afe] findITerm $afe_pin]
   place_pad -row $row -location 1000 u_pad_$pad
-  set pin_box [[$inst findITerm pad] getBBox]
+  set pin_box [[$inst findITerm $pad_pin] getBBox]
   set afe_box [$target getBBox]
   if {$axis eq "x"} {
     set shift [expr {([$afe_box xCenter] - [$pin_box xCenter]) / double($dbu)}]
@@ -63,10 +64,11 @@ proc align {row pad afe_pin axis} {
     set shift [expr {([$afe_box yCenter] - [$pin_box yCenter]) / double($dbu)}]
   }
   $inst setPlacementStatus PLACED
-  place_pad -row $row -location [expr {1000 + $shift}] u_pad_$pad
+  place_pad -row $row -location [expr {round(1000 + $shift)}] u_pad_$pad
 }
-foreach pad $south_analog { align IO_SOUTH $pad $pad x }
-foreach pad $east_analog { align IO_EAST $pad $pad y }
+foreach pad $south_analog { align IO_SOUTH $pad $pad pad x }
+foreach pad $east_analog { align IO_EAST $pad $pad pad y }
+align IO_EAST afe_ref afe_ref p2c y
 
 # supplies in the rest of the south and east rows
 set afe_box [[$block findInst u_afe] getBBox]

@@ -9,9 +9,9 @@ set report $::env(REPORTS_DIR)/3_check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks > $report
 set lines [lsearch -all -inline -not [split [string trim [read [set file [open $report]]]] "\n"] {}]
 close $file
-# The line and supply ports of the AFE are analog and reach only their pads, so the timer sees them as
+# The line, bias and supply ports of the AFE are analog and reach only their pads, so the timer sees them as
 # unconstrained ports. They are the only lines let through, with the count line above them.
-set analog {line_txp_p? line_txn_p? line_rxp_p? line_rxn_p? avdd_* avss_* afe_ref afe_rbias}
+set analog {line_txp_p? line_txn_p? line_rxp_p? line_rxn_p? avdd_* avss_* afe_rbias}
 set analog_ports 0
 set kept {}
 foreach line $lines {
