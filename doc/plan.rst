@@ -400,12 +400,15 @@ from the supply pads, within 3% on VDD and VSS, at the AFE's interface supply pi
 are separate nets that reach only their own pads. Each analog pad is aligned with the AFE pin it serves, and a
 Metal2 or Metal3 strap as wide as that pin (10 um) joins the pad's core-side pin to it across the 35 um gap. The
 pad ring marks these nets special, so the router leaves them to the strap. Extraction reads no special wire, so
-the final stage redraws each strap as an ordinary wire of the same shape on a 10 um non-default rule. Each
-signal port has one pin, which covers its bond pad and the pad cell's landing strip that the bond pad abuts.
+the final stage redraws each strap as an ordinary wire of the same shape on a 10 um non-default rule. The AFE
+reference is a CMOS clock, so it has an input pad in the analog row, and the router joins the pad's p2c pin to a
+digital AFE pin on the Metal3 track at the pad's height. Each signal port has one pin on Metal5, which covers
+its bond pad and the pad cell's landing strip that the bond pad abuts. Both carry every metal from Metal2 to
+TopMetal2 there, and the bond pads' TopMetal2 belongs to the kit's cells.
 
 An analog net's port and bond pad meet the pad cell only by abutment, and the pad cell joins its outer side to
 its core-side pin in its own metal. Extraction follows neither, so the final stage also gives each analog net
-two short TopMetal2 wires (10 um by 2 um), one inside the landing strip and one inside the bond pad. Through
+two short Metal5 wires (10 um by 0.2 um), one inside the landing strip and one inside the bond pad. Through
 them and the pad cell's pin the port, the bond pad, the strap and the AFE pin form one network. Both wires lie
 within metal of the same net, so the GDS gains no shape and no connection.
 

@@ -23,6 +23,10 @@ PAD_SIDES = {
     "south": ["line_txp_p1", "line_txn_p1", "line_rxp_p1", "line_rxn_p1", "avdd_p1", "avss_p1",
               "avdd_com", "avss_com"],
 }
+ANALOG_PADS = {"line_txp_p0", "line_txn_p0", "line_rxp_p0", "line_rxn_p0", "line_txp_p1", "line_txn_p1",
+               "line_rxp_p1", "line_rxn_p1", "afe_rbias", "avdd_p0", "avss_p0", "avdd_p1", "avss_p1",
+               "avdd_com", "avss_com"}
+SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 
 
 class Design:
@@ -33,6 +37,7 @@ class Design:
         self.components = {}
         self.blockages = []
         self.nets = {}
+        self.ports = {}
 
 
 def read_def(path):
@@ -82,6 +87,10 @@ def read_def(path):
         elif section == "BLOCKAGES" and head == "-" and words[1] == "PLACEMENT":
             numbers = [float(v) for v in re.findall(r"\( (-?\d+) (-?\d+) \)", statement) for v in v]
             design.blockages.append(tuple(numbers[:4]))
+        elif section == "PINS" and head == "-":
+            use = re.search(r"\+ USE (\w+)", statement)
+            design.ports[words[1]] = (use.group(1) if use else "SIGNAL",
+                                      set(re.findall(r"\+ LAYER (\S+)", statement)))
         elif section == "NETS" and head == "-":
             # Net names keep their escapes: a hierarchical name and a bus bit can read alike without them.
             name = words[1]
@@ -231,6 +240,18 @@ def main():
                         key=lambda item: item[1])[0]
             if found != side:
                 failures.append(f"pad {name} is on the {found} side, not {side}")
+            analog = design.components[name][0] == "sg13g2_IOPadAnalog"
+            if analog != (pad in ANALOG_PADS):
+                failures.append(f"pad {name} is {design.components[name][0]}")
+
+    # signal ports at or below Metal5
+    signal_ports = {name: layers for name, (use, layers) in design.ports.items() if use not in ("POWER", "GROUND")}
+    if not signal_ports:
+        failures.append("no signal ports in the DEF")
+    high = sorted(name for name, layers in signal_ports.items() if not layers or layers - SIGNAL_LAYERS)
+    if high:
+        failures.append(f"{len(high)} signal ports above Metal5 or without a layer, such as {high[:3]}")
+    print(f"ports: {len(signal_ports)} signal ports, {len(high)} above Metal5")
 
     # scan chains
     driver_of = {}

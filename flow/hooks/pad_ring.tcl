@@ -87,41 +87,48 @@ place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} u_pad_*
 place_io_terminals u_pad_*/pad
 remove_io_rows
 
-# one pin per signal port
-# Each signal port now has two pins, the bond pad and the pad cell's landing strip that it abuts. They are
-# joined into one shape: the router's checker refuses a terminal with two pins (DRT-0302), and the extractor
-# refuses a terminal that lies wholly inside the bond pad's own pin once its net carries a wire (ODB-0420).
-set joined 0
+# ports on the pad pins
+# place_io_terminals gives each signal port two pins on TopMetal2, over the bond pad and over the landing strip
+# of its pad cell. Both are replaced by one Metal5 pin over the same two shapes, which carry Metal2 to TopMetal2
+# there, so that signals stay at or below Metal5. The router's checker refuses a port with two pins (DRT-0302),
+# and the extractor refuses a port that lies wholly inside one cell's pin once its net carries a wire (ODB-0420),
+# so the pin spans the seam between the two.
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+set moved 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
-  set pins [$bterm getBPins]
-  if {[llength $pins] < 2} continue
-  set layers {}
-  set area 0
-  set union {}
-  foreach pin $pins {
-    foreach box [$pin getBoxes] {
-      lappend layers [[$box getTechLayer] getName]
-      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      set area [expr {$area + double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
-      if {$union eq ""} {
-        set union $rect
-      } else {
-        set union [list [expr {min([lindex $union 0], [lindex $rect 0])}] [expr {min([lindex $union 1], [lindex $rect 1])}] \
-          [expr {max([lindex $union 2], [lindex $rect 2])}] [expr {max([lindex $union 3], [lindex $rect 3])}]]
+  set shapes {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] ne "pad"} continue
+    set transform [[$iterm getInst] getTransform]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[$geometry getTechLayer] ne $port_layer} continue
+        set rect [odb::Rect]
+        $rect init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+        $transform apply $rect
+        lappend shapes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
       }
     }
   }
-  lassign $union x0 y0 x1 y1
-  if {[llength [lsort -unique $layers]] != 1 || $area != double($x1 - $x0) * ($y1 - $y0)} {
-    utl::error FLW 2 "port [$bterm getName]: its pins do not form one rectangle on one layer"
+  if {[llength $shapes] != 2} {
+    utl::error FLW 2 "port [$bterm getName]: [llength $shapes] pad pin shapes on [$port_layer getName], not two"
   }
-  set layer [[ord::get_db_tech] findLayer [lindex $layers 0]]
-  set status [[lindex $pins 0] getPlacementStatus]
-  foreach pin $pins { odb::dbBPin_destroy $pin }
+  lassign [lindex $shapes 0] ax0 ay0 ax1 ay1
+  lassign [lindex $shapes 1] bx0 by0 bx1 by1
+  set x0 [expr {min($ax0, $bx0)}]
+  set y0 [expr {min($ay0, $by0)}]
+  set x1 [expr {max($ax1, $bx1)}]
+  set y1 [expr {max($ay1, $by1)}]
+  set area [expr {double($ax1 - $ax0) * ($ay1 - $ay0) + double($bx1 - $bx0) * ($by1 - $by0)}]
+  if {$area != double($x1 - $x0) * ($y1 - $y0)} {
+    utl::error FLW 3 "port [$bterm getName]: landing strip and bond pad do not form one rectangle"
+  }
+  set status [[lindex [$bterm getBPins] 0] getPlacementStatus]
+  foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin }
   set pin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+  odb::dbBox_create $pin $port_layer $x0 $y0 $x1 $y1
   $pin setPlacementStatus $status
-  incr joined
+  incr moved
 }
-puts "pad ring: $joined signal ports with one pin over bond pad and landing strip"
+puts "pad ring: $moved signal ports on [$port_layer getName] over landing strip and bond pad"
