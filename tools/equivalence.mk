@@ -37,11 +37,12 @@ endef
 
 # $(call equivalence_job,FOLDER,NETLIST,HINTS): job file in FOLDER for FOLDER/in/NETLIST
 #
-# The AFE makes afe_clk from the afe_ref pad, and the checker takes only top inputs for clocks, so afe_ref
-# stands for that clock. With three clocks the pulse rule is off, and glitches and crossings are left to the
-# crossing check of sign-off. The reference holds x where a read of the echo window can pass its end (ec_top),
-# and such an x may take any value. The scan chains leave on ho_data through muxes that test_mode selects, so
-# with test_mode and scan_en held low the outputs are compared as they are, and no port comes off the reference.
+# The AFE makes afe_clk from the afe_ref input, which the checker can't follow through the box, and it takes
+# only top inputs for clocks, so afe_ref stands for that clock. With three clocks the pulse rule is off, and
+# glitches and crossings are left to the crossing check of sign-off. The reference holds x where a read of the
+# echo window can pass its end (ec_top), and such an x may take any value. The scan chains leave on ho_data
+# through muxes that test_mode selects, so with test_mode and scan_en held low the outputs are compared as they
+# are, and no port comes off the reference.
 define equivalence_job
 	printf '%s\n' \
 	  "input_paths:" \
