@@ -9,8 +9,9 @@ the chip from outside is given here, once.
 Pads
 ----
 
-The package is a 64-pad QFN. Signal pads use ``sg13g2_IOPadIn`` and ``sg13g2_IOPadOut16mA``, AFE pads use
-``sg13g2_IOPadAnalog``.
+The package is a 64-pad QFN. Signal pads use ``sg13g2_IOPadIn`` and ``sg13g2_IOPadOut16mA``, and so does the
+AFE reference ``afe_ref``, a CMOS clock. The other AFE pads use ``sg13g2_IOPadAnalog``. Every signal port is
+drawn on Metal5 over its pad cell's pad pin and its bond pad, so no signal lies above Metal5.
 
 .. list-table::
    :header-rows: 1
@@ -82,8 +83,8 @@ The package is a 64-pad QFN. Signal pads use ``sg13g2_IOPadIn`` and ``sg13g2_IOP
      - pair 1 line driver and receiver
    * - ``afe_ref``
      - east
-     - analog
-     -
+     - in
+     - own
      - 36.864 MHz reference for the AFE, which makes ``afe_clk`` from it
    * - ``afe_rbias``
      - east
@@ -468,6 +469,9 @@ Each pair has its own signals on the AFE's digital edge. The AFE drives ``afe_cl
    * - signal
      - direction
      - timing
+   * - ``afe_ref``
+     - pad to AFE
+     - 36.864 MHz CMOS clock from its input pad, untimed at the AFE pin
    * - ``afe_rx_data_pn[13:0]``
      - AFE to core
      - valid 11 ns after the ``afe_clk`` edge, held until the next strobe
