@@ -1,4 +1,4 @@
-# clk_core root near the middle of the L
+# clk_core root near the middle of the L, and no tree on the AFE reference
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,3 +24,15 @@ set root [insert_buffer -net [$pad_net getName] -buffer_cell sg13g2_buf_16 -loca
   -buffer_name clk_core_root -net_name clk_core_root]
 set_dont_touch $root
 puts "clk_core: root [get_full_name $root] at [format {%.1f %.1f} $root_x $root_y] um for $loads loads"
+
+# afe_ref
+# The reference pad's p2c drives only the AFE's afe_ref pin, across the empty strip east of the AFE. The tree
+# builder would put a buffer on that net in the nearest rows, north of the keep-out, and turn a 40 um wire into
+# one of 300 um, so the net is left as it is.
+set reference_net [[[$block findInst u_pad_afe_ref] findITerm p2c] getNet]
+if {$reference_net eq "NULL"} { utl::error FLW 42 "nothing on the core side of the afe_ref pad" }
+if {[llength [$reference_net getITerms]] != 2} {
+  utl::error FLW 43 "the afe_ref pad drives more than the AFE's afe_ref pin"
+}
+$reference_net setDoNotTouch 1
+puts "afe_ref: net [$reference_net getName] kept out of the clock tree"
