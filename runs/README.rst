@@ -147,3 +147,13 @@ has a short record beside this table.
      - 13 (density windows over the AFE)
      - 2,128,536 (cells)
      - third-signoff
+   * - f13
+     - ddcace9
+     - GDS, nine sign-off groups, reference pad and ports on Metal5
+     - -0.168
+     - -0.452
+     - +0.065
+     -
+     - not run
+     -
+     - reference-pad-and-ports
