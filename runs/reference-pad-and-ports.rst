@@ -133,3 +133,8 @@ first layout of this run and -0.096 ns in the rebuild. This was not analysed fur
 also failed on its stale pending row. With the row removed, a second routing run on the same layout passes 6
 of 6 items. The equivalence check proves the placed netlist equal to the RTL (exit 0, 76 s). Gatesim, power, IR
 drop, DRC and the other groups were not run.
+
+The scan shift bench passes on the placed netlist. The four-state reset bench on the RTL does not finish: the
+simulator stands at 13.563 ns, the first ``afe_ref`` edge, for over 120 s and is stopped, with the bench's own
+drive of ``afe_ref`` and with the clock connected straight to the port alike. The same bench passes on commit
+3feeb6b. The cause was not found.
