@@ -207,3 +207,13 @@ has a short record beside this table.
      -
      -
      - echo-span
+   * - f13
+     - ddcace9
+     - GDS, nine sign-off groups, reference pad and ports on Metal5
+     - -0.168
+     - -0.452
+     - +0.065
+     -
+     - not run
+     -
+     - reference-pad-and-ports
