@@ -97,6 +97,13 @@ module reset_tb;
   always @(posedge hclk) if (checking) look("hclk");
   always @(posedge afe_ref_clock) if (checking) look("afe_ref");
 
+  // The AFE model samples the line model at every strobe, which loops without a symbol period, so both pairs
+  // get the line model's default quiet line.
+  initial begin
+    line_pkg::set_defaults(0);
+    line_pkg::set_defaults(1);
+  end
+
   initial begin
     #(RESET_NS);
     rst_n = 1'b1;
