@@ -495,3 +495,19 @@ the outline, which then has to be restated here.
      - In data mode a slicer error of a quarter level step or more no longer updates the echo canceller.
      - At 48 taps the workload and isolation runs failed: the warm STU-C pair's canceller walked away from the
        line's echo on errors folded from the neighbouring level (EQ_MSE 1320, 3587 of 9477 bits wrong).
+   * - 8e37194
+     - ``afe_ref`` moves from an analog pad to ``sg13g2_IOPadIn`` in the same place, and the AFE's reference pin
+       becomes a core-level digital input with a clock at the chip port.
+     - The reference is a 36.864 MHz CMOS clock, which the analog pad handed to the AFE with no receiver. The
+       pad's timing view gives its pad pin as its own function, so in run f12 every netlist simulation that
+       starts a pair failed, and power and IR drop were never judged.
+   * - d8c4048
+     - The planned size is corrected to about 100,000 cells, with a ceiling of twice that.
+     - At 48 taps the first synthesis still came to 2.7 times the requirements' 34,000 cells, set by the 17,140
+       registers and the logic that serves them. The outline stays held by the die-area goal and the
+       utilization check.
+   * - 88e3820
+     - Each chip port is drawn on its pad cell's pad pin on Metal5, and the analog nets' extraction wires follow
+       it, so no signal lies above Metal5.
+     - Run f12's routing check found 37 nets above the top signal layer: the ports on their TopMetal2 bond pads
+       and the analog nets' TopMetal2 pieces.
