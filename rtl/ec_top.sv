@@ -88,6 +88,9 @@ module ec_top
   logic                   pass_write0;
   logic                   pass_write1;
   logic [3:0]             pass_step;
+  logic [3:0]             pass_step1;
+  logic [4:0]             phase1_shift;
+  logic [3:0]             phase1_step;
   logic [SIGNAL_W-1:0]    pass_error0;
   logic [SIGNAL_W-1:0]    pass_error1;
   logic [3:0]             pass_lag0;
@@ -242,11 +245,18 @@ module ec_top
   assign warm_edge = warm_request && !warm_request_q;
 
   // A residual updates only if it is fresh and its lag fits the window.
-  // The decided error has no phase-1 counterpart, so phase 1 holds while it is in use.
   assign lag0 = tx_count - error0_tag + 4'd2;
   assign lag1 = tx_count - error1_tag + 4'd2;
   assign update0 = echo_step != 4'd0 && error0_fresh && lag0 < 4'(LAG_MAX);
-  assign update1 = echo_step != 4'd0 && error1_fresh && lag1 < 4'(LAG_MAX) && !echo_decided;
+  assign update1 = echo_step != 4'd0 && error1_fresh && lag1 < 4'(LAG_MAX);
+
+  // The decided error has no phase-1 counterpart, so phase 1 keeps its own residual while phase 0 takes the
+  // slicer error. That residual still carries the far end's signal, which is uncorrelated with our symbols but
+  // some ten times the echo, so phase 1 steps PHASE1_EXTRA places finer, clamped at the slowest step.
+  localparam logic [4:0] PHASE1_EXTRA = 5'd5;
+
+  assign phase1_shift = 5'(echo_step) + PHASE1_EXTRA;
+  assign phase1_step = !echo_decided ? echo_step : phase1_shift[4] ? 4'd15 : phase1_shift[3:0];
 
   // Pass settings are taken at the strobe. A warm request without a valid
   // converged set runs as a clear pass so that no torn set reaches the taps.
@@ -264,6 +274,7 @@ module ec_top
       pass_write0 <= 1'b0;
       pass_write1 <= 1'b0;
       pass_step <= '0;
+      pass_step1 <= '0;
       pass_error0 <= '0;
       pass_error1 <= '0;
       pass_lag0 <= '0;
@@ -297,6 +308,7 @@ module ec_top
         pass_write0 <= clear_pending || warm_pending || save_pending || update0;
         pass_write1 <= clear_pending || warm_pending || save_pending || update1;
         pass_step <= echo_step;
+        pass_step1 <= phase1_step;
         pass_error0 <= update0 ? error0 : '0;
         pass_error1 <= update1 ? error1 : '0;
         pass_lag0 <= update0 ? lag0 : '0;
@@ -609,7 +621,7 @@ module ec_top
     .clk               (clk),
     .rst_n             (rst_n),
     .error             (pass_error1),
-    .step_shift        (pass_step),
+    .step_shift        (pass_step1),
     .clear_mode        (pass_clear),
     .warm_mode         (pass_warm),
     .save_mode         (pass_save),

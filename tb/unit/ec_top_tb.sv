@@ -91,6 +91,8 @@ module ec_top_tb;
   bit          traffic;
   bit          residuals_on;
   int          late_phase1;
+  bit          far_echo;
+  int          line_echo [ECHO_TAPS];
   int          pending_residual_cycle [2][$];
   int          pending_residual_symbol [2][$];
 
@@ -103,6 +105,7 @@ module ec_top_tb;
   logic [31:0] command_data;
   bit          request_post [3];
   int          step_post;
+  bit          decided_post;
 
   // memory port driver
   bit          access_active;
@@ -114,9 +117,28 @@ module ec_top_tb;
   int          access_addr;
   logic [31:0] access_data;
   int          access_ack_expected;
+  logic [31:0] access_seen;
 
   function automatic int history_x(int n);
     return symbols.exists(n) ? symbols[n] : 0;
+  endfunction
+
+  // phase-1 step: the residual carries the far end's signal once the decided error drives phase 0
+  function automatic int phase_step(int p, int s);
+    if (p == 1 && echo_decided) begin
+      return s + 5 > 15 ? 15 : s + 5;
+    end
+    return s;
+  endfunction
+
+  // line echo of phase 1 for the estimate handed with symbol n
+  function automatic int phase1_echo(int n);
+    longint sum;
+    sum = 8192;
+    for (int k = 0; k < ECHO_TAPS; k++) begin
+      sum += longint'(line_echo[k]) * longint'(history_x(n - 1 - k - ECHO_LATENCY));
+    end
+    return int'(sum >>> 14);
   endfunction
 
   function automatic int saturate16(longint v);
@@ -175,7 +197,7 @@ module ec_top_tb;
         end else if (error_fresh[p] && s != 0) begin
           longint product;
           product = longint'(error_value[p]) * longint'(history_x(error_symbol[p] - 1 - k - ECHO_LATENCY));
-          active[p][k] = saturate16(longint'(active[p][k]) + (((product >>> (5 + s)) + 1) >>> 1));
+          active[p][k] = saturate16(longint'(active[p][k]) + (((product >>> (5 + phase_step(p, s))) + 1) >>> 1));
           updates++;
         end
       end
@@ -310,6 +332,7 @@ module ec_top_tb;
       request_post[1] = 1'b0;
       request_post[2] = 1'b0;
       echo_step = 4'(step_post);
+      echo_decided = decided_post;
     end
 
     // pass monitor
@@ -333,6 +356,7 @@ module ec_top_tb;
           if ((mem_rdata & access_mask) !== (access_data & access_mask)) begin
             fail($sformatf("read ram %0d word %0d: %h, expected %h", access_ram, access_addr, mem_rdata, access_data));
           end
+          access_seen = mem_rdata;
           checked_reads++;
         end
         access_active = 1'b0;
@@ -393,12 +417,18 @@ module ec_top_tb;
           void'(pending_residual_cycle[p].pop_front());
           if (rx_send[r] && !residual_valid) begin
             value = int'($urandom % 16384) - 8192;
+            if (far_echo && p == 1 && rx_valid[r]) begin
+              value = saturate16(longint'(phase1_echo(rx_handed[r]) - estimates[1][rx_handed[r]])
+                                 + longint'($urandom % 8192) - 4096);
+            end
             residual_valid = 1'b1;
             residual_phase = 1'(p);
             residual = 16'(value);
-            error_fresh[p] = rx_valid[r];
-            error_value[p] = value;
-            error_symbol[p] = rx_handed[r];
+            if (p == 1 || !echo_decided) begin
+              error_fresh[p] = rx_valid[r];
+              error_value[p] = value;
+              error_symbol[p] = rx_handed[r];
+            end
           end
         end
       end
@@ -445,6 +475,17 @@ module ec_top_tb;
     end
   endtask
 
+  // residual echo rms that the phase-1 taps leave, read from u_ec1_ram, at the rms of a uniform 12-bit symbol
+  task automatic phase1_residual(output real rms);
+    real power;
+    power = 0.0;
+    for (int k = 0; k < ECHO_TAPS; k++) begin
+      run_access(1'b0, 1, k, 32'b0);
+      power += (real'(line_echo[k] - int'(signed'(access_seen[15:0]))) / 16384.0) ** 2;
+    end
+    rms = 4096.0 / $sqrt(12.0) * $sqrt(power);
+  endtask
+
   task automatic wait_passes(int n);
     int target;
     target = passes + n;
@@ -455,6 +496,7 @@ module ec_top_tb;
   endtask
 
   initial begin
+    real echo_rms;
     errors = 0;
     cycle = 0;
     rx_symbol = 0;
@@ -473,6 +515,8 @@ module ec_top_tb;
     request_post[1] = 1'b0;
     request_post[2] = 1'b0;
     step_post = 0;
+    decided_post = 1'b0;
+    far_echo = 1'b0;
     access_mask = '1;
     tx_period = 98;
     rx_period = 97;
@@ -625,6 +669,40 @@ module ec_top_tb;
       fail("warm request without a converged set did not run as a clear pass");
     end
     check_all_words();
+    wait_passes(3);
+
+    // Phase 1 on its own residual with a far signal four times the echo (2365 against 606 rms) while the
+    // decided error drives phase 0. At echo step 7 and 8 phase 1 takes 2^-12 and 2^-13, which should leave
+    // about 150 rms of misadjustment, so the residual echo must fall to a third.
+    for (int k = 0; k < ECHO_TAPS; k++) begin
+      line_echo[k] = int'(6000.0 * (k % 2 == 0 ? 1.0 : -1.0) * 0.7 ** k);
+    end
+    late_phase1 = 0;
+    far_echo = 1'b1;
+    decided_post = 1'b1;
+    step_post = 7;
+    phase1_residual(echo_rms);
+    $display("phase 1 residual echo %.1f rms at the start", echo_rms);
+    for (int round = 1; round <= 8; round++) begin
+      if (round == 4) begin
+        step_post = 8;
+      end
+      wait_passes(2000);
+      phase1_residual(echo_rms);
+      $display("phase 1 residual echo %.1f rms after %0d symbols", echo_rms, 2000 * round);
+    end
+    check_all_words();
+    if (echo_rms > 606.0 / 3.0) begin
+      fail($sformatf("phase 1 residual echo %.1f rms with the far end present", echo_rms));
+    end
+
+    // the finest phase-1 step, clamped
+    step_post = 12;
+    wait_passes(40);
+    check_all_words();
+    far_echo = 1'b0;
+    decided_post = 1'b0;
+    step_post = 0;
     wait_passes(3);
 
     // history shifts only with the clock gate enabled
