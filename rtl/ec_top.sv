@@ -250,10 +250,10 @@ module ec_top
   assign update0 = echo_step != 4'd0 && error0_fresh && lag0 < 4'(LAG_MAX);
   assign update1 = echo_step != 4'd0 && error1_fresh && lag1 < 4'(LAG_MAX);
 
-  // The decided error has no phase-1 counterpart, so phase 1 keeps its own residual while phase 0 takes the
-  // slicer error. That residual still carries the far end's signal, which is uncorrelated with our symbols but
-  // some ten times the echo, so phase 1 steps PHASE1_EXTRA places finer, clamped at the slowest step.
-  localparam logic [4:0] PHASE1_EXTRA = 5'd5;
+  // While phase 0 takes the slicer error, phase 1 takes its residual less the far end's signal interpolated
+  // from the phase-0 residuals around it. What is left of the far signal is uncorrelated with our symbols but
+  // still about the size of the echo, so phase 1 steps PHASE1_EXTRA places finer, clamped at the slowest step.
+  localparam logic [4:0] PHASE1_EXTRA = 5'd3;
 
   assign phase1_shift = 5'(echo_step) + PHASE1_EXTRA;
   assign phase1_step = !echo_decided ? echo_step : phase1_shift[4] ? 4'd15 : phase1_shift[3:0];
@@ -360,6 +360,34 @@ module ec_top
   logic [3:0] decided_tag [DECIDED_INDEX + 1];
   logic       decided_valid [DECIDED_INDEX + 1];
 
+  // The far signal at phase 1 of symbol m - 2 is the half-band interpolant of the phase-0 residuals of
+  // symbols m - 3 to m, (9 (r(m-2) + r(m-1)) - r(m-3) - r(m)) / 16, which takes it down by some 20 dB on the
+  // testbench's lines. So a phase-1 residual waits two symbols for the phase-0 residual that completes it.
+  logic signed [SIGNAL_W-1:0] near0 [3];
+  logic [SIGNAL_W-1:0]        held1 [2];
+  logic [3:0]                 held1_tag [2];
+  logic                       held1_valid [2];
+  logic signed [16:0]         inner_sum;
+  logic signed [16:0]         outer_sum;
+  logic signed [21:0]         far_sum;
+  logic signed [17:0]         far_removed;
+  logic [SIGNAL_W-1:0]        error1_far;
+
+  assign inner_sum = 17'(near0[0]) + 17'(near0[1]);
+  assign outer_sum = 17'(near0[2]) + 17'($signed(residual));
+  assign far_sum = (22'(inner_sum) <<< 3) + 22'(inner_sum) - 22'(outer_sum) + 22'sd8;
+  assign far_removed = 18'($signed(held1[1])) - 18'(far_sum >>> 4);
+
+  always_comb begin
+    if (far_removed > 18'sd32767) begin
+      error1_far = 16'h7FFF;
+    end else if (far_removed < -18'sd32768) begin
+      error1_far = 16'h8000;
+    end else begin
+      error1_far = far_removed[15:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error0 <= '0;
@@ -370,6 +398,14 @@ module ec_top
       error1_fresh <= 1'b0;
       phase1_tag <= '0;
       phase1_valid <= 1'b0;
+      for (int i = 0; i < 3; i++) begin
+        near0[i] <= '0;
+      end
+      for (int i = 0; i < 2; i++) begin
+        held1[i] <= '0;
+        held1_tag[i] <= '0;
+        held1_valid[i] <= 1'b0;
+      end
       for (int i = 0; i <= DECIDED_INDEX; i++) begin
         decided_tag[i] <= '0;
         decided_valid[i] <= 1'b0;
@@ -387,6 +423,14 @@ module ec_top
         end
         phase1_tag <= handed_tag;
         phase1_valid <= handed_valid;
+        near0[0] <= residual;
+        near0[1] <= near0[0];
+        near0[2] <= near0[1];
+        if (echo_decided) begin
+          error1 <= error1_far;
+          error1_tag <= held1_tag[1];
+          error1_fresh <= held1_valid[1];
+        end
         decided_tag[0] <= handed_tag;
         decided_valid[0] <= handed_valid;
         for (int i = 1; i <= DECIDED_INDEX; i++) begin
@@ -400,9 +444,17 @@ module ec_top
         error0_fresh <= decided_valid[DECIDED_INDEX];
       end
       if (residual1) begin
-        error1 <= residual;
-        error1_tag <= phase1_tag;
-        error1_fresh <= phase1_valid;
+        if (!echo_decided) begin
+          error1 <= residual;
+          error1_tag <= phase1_tag;
+          error1_fresh <= phase1_valid;
+        end
+        held1[0] <= residual;
+        held1[1] <= held1[0];
+        held1_tag[0] <= phase1_tag;
+        held1_tag[1] <= held1_tag[0];
+        held1_valid[0] <= phase1_valid;
+        held1_valid[1] <= held1_valid[0];
       end
     end
   end

@@ -93,6 +93,10 @@ module ec_top_tb;
   int          late_phase1;
   bit          far_echo;
   int          line_echo [ECHO_TAPS];
+  int          near0 [3];
+  int          held1 [2];
+  int          held1_symbol [2];
+  bit          held1_valid [2];
   int          pending_residual_cycle [2][$];
   int          pending_residual_symbol [2][$];
 
@@ -126,9 +130,14 @@ module ec_top_tb;
   // phase-1 step: the residual carries the far end's signal once the decided error drives phase 0
   function automatic int phase_step(int p, int s);
     if (p == 1 && echo_decided) begin
-      return s + 5 > 15 ? 15 : s + 5;
+      return s + 3 > 15 ? 15 : s + 3;
     end
     return s;
+  endfunction
+
+  // far end's signal at receive symbol t: two tones and some white noise, uncorrelated with our symbols
+  function automatic int far_signal(real t);
+    return int'(2800.0 * $sin(0.5 * t + 0.3) + 1800.0 * $sin(1.3 * t + 1.1)) + int'($urandom % 1024) - 512;
   endfunction
 
   // line echo of phase 1 for the estimate handed with symbol n
@@ -284,6 +293,14 @@ module ec_top_tb;
     model_converged = 1'b0;
     error_fresh[0] = 1'b0;
     error_fresh[1] = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      near0[i] = 0;
+    end
+    for (int i = 0; i < 2; i++) begin
+      held1[i] = 0;
+      held1_symbol[i] = 0;
+      held1_valid[i] = 1'b0;
+    end
     pending_residual_cycle[0].delete();
     pending_residual_cycle[1].delete();
     pending_residual_symbol[0].delete();
@@ -417,17 +434,38 @@ module ec_top_tb;
           void'(pending_residual_cycle[p].pop_front());
           if (rx_send[r] && !residual_valid) begin
             value = int'($urandom % 16384) - 8192;
-            if (far_echo && p == 1 && rx_valid[r]) begin
-              value = saturate16(longint'(phase1_echo(rx_handed[r]) - estimates[1][rx_handed[r]])
-                                 + longint'($urandom % 8192) - 4096);
+            if (far_echo) begin
+              value = far_signal(real'(r) + 0.5 * p);
+              if (p == 1 && rx_valid[r]) begin
+                value = saturate16(longint'(phase1_echo(rx_handed[r]) - estimates[1][rx_handed[r]] + value));
+              end
             end
             residual_valid = 1'b1;
             residual_phase = 1'(p);
             residual = 16'(value);
-            if (p == 1 || !echo_decided) begin
+            if (!echo_decided) begin
               error_fresh[p] = rx_valid[r];
               error_value[p] = value;
               error_symbol[p] = rx_handed[r];
+            end
+
+            // phase 1 of two symbols back, less the far signal interpolated from the phase-0 residuals
+            if (p == 0 && echo_decided) begin
+              error_fresh[1] = held1_valid[1];
+              error_value[1] = saturate16(held1[1] - ((9 * (near0[0] + near0[1]) - near0[2] - value + 8) >>> 4));
+              error_symbol[1] = held1_symbol[1];
+            end
+            if (p == 0) begin
+              near0[2] = near0[1];
+              near0[1] = near0[0];
+              near0[0] = value;
+            end else begin
+              held1[1] = held1[0];
+              held1_symbol[1] = held1_symbol[0];
+              held1_valid[1] = held1_valid[0];
+              held1[0] = value;
+              held1_symbol[0] = rx_handed[r];
+              held1_valid[0] = rx_valid[r];
             end
           end
         end
@@ -671,9 +709,10 @@ module ec_top_tb;
     check_all_words();
     wait_passes(3);
 
-    // Phase 1 on its own residual with a far signal four times the echo (2365 against 606 rms) while the
-    // decided error drives phase 0. At echo step 7 and 8 phase 1 takes 2^-12 and 2^-13, which should leave
-    // about 150 rms of misadjustment, so the residual echo must fall to a third.
+    // Phase 1 with a far signal four times the echo (2380 against 606 rms) while the decided error drives
+    // phase 0. The interpolated far signal leaves some 400 rms in its error, and at echo step 7 and 8 phase 1
+    // takes 2^-10 and 2^-11, which should leave about 50 rms of misadjustment. The residual echo must fall to
+    // a sixth.
     for (int k = 0; k < ECHO_TAPS; k++) begin
       line_echo[k] = int'(6000.0 * (k % 2 == 0 ? 1.0 : -1.0) * 0.7 ** k);
     end
@@ -692,7 +731,7 @@ module ec_top_tb;
       $display("phase 1 residual echo %.1f rms after %0d symbols", echo_rms, 2000 * round);
     end
     check_all_words();
-    if (echo_rms > 606.0 / 3.0) begin
+    if (echo_rms > 606.0 / 6.0) begin
       fail($sformatf("phase 1 residual echo %.1f rms with the far end present", echo_rms));
     end
 
