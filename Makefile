@@ -57,13 +57,15 @@ unit:
 # residual echo of both receive phases, from a probe of the interpolator in the echo windows of three runs
 # Each run must pass and report both phases of both pairs in its silent window.
 ECHO_RUNS := cold_c cold_r workload
+# data mode ahead of the windows, some ten time constants of phase 1 in data mode
+ECHO_SETTLE_MS ?= 60
 ECHO_MODELS := $(KIT_MODELS) $(KIT)/sg13g2_io/verilog/sg13g2_io.v
 echo-probe:
 	@mkdir -p $(BUILD)/echo
 	@for run in $(ECHO_RUNS); do \
 	  log=$(BUILD)/echo/$$run.log; \
 	  $(UNIT_SIM) $(ECHO_MODELS) $(RTL) tb/line_pkg.sv views/afe/cierzo_afe_model.sv tb/host_bfm.sv tb/cierzo_tb.sv \
-	    tb/echo_probe_tb.sv --top echo_probe_tb +test=$$run +echo_window > $$log 2>&1 || true; \
+	    tb/echo_probe_tb.sv --top echo_probe_tb +test=$$run +echo_window +echo_settle_ms=$(ECHO_SETTLE_MS) > $$log 2>&1 || true; \
 	  if [ "$$(tail -n 1 $$log)" != "BENCH PASS" ] || [ "$$(grep -c '^ECHO .* window 2 ' $$log)" != 4 ]; then \
 	    echo "FAIL echo-probe $$run"; tail -n 5 $$log; exit 1; fi; \
 	  echo "run $$run"; grep '^ECHO ' $$log; \

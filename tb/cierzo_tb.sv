@@ -166,8 +166,11 @@ module cierzo_tb;
     forever #(AFE_REF_NS / 2.0) afe_ref_clock = ~afe_ref_clock;
   end
 
+  // the probe's settling time extends the watchdog
   initial begin
-    #(WATCHDOG_NS);
+    int settle_ms;
+    if (!$value$plusargs("echo_settle_ms=%d", settle_ms)) settle_ms = 0;
+    #(WATCHDOG_NS + settle_ms * 1.0e6);
     $display("BENCH FAIL watchdog: %s still running at %0t", test_name, $realtime);
     $finish;
   end
@@ -1502,7 +1505,17 @@ module cierzo_tb;
   // has passed, with every data-mode loop frozen, so the residual holds only the echo that the canceller left.
   int echo_window = 0;
 
+  // With +echo_settle_ms=N data mode runs on for N ms ahead of the windows, and the taps' residual echo is
+  // printed every millisecond, which shows phase 1 converging on the far end's signal.
   task automatic echo_windows();
+    int settle_ms;
+    if ($value$plusargs("echo_settle_ms=%d", settle_ms)) begin
+      for (int k = 0; k < settle_ms + no_unroll; k++) begin
+        wait_us(1000.0);
+        show_residual_echo(0);
+        show_residual_echo(1);
+      end
+    end
     echo_window = 1;
     wait_us(100.0);
     echo_window = 0;
