@@ -347,12 +347,15 @@ overrides the fields in the phases named in the last column.
      -
    * - echo
      - tap update e x / 2^(6 + *s*), a step of 2^-*s* and a time constant of 2^*s* symbols at the transmit
-       power; values below 8 are unstable with the update delay
-     - every phase but the STU-C echo training, which adapts on the residual, and the cold equalizer
-       training, the STU-R echo training, the exchange up to the far end's complete frame and data mode, which
-       adapt phase 0 only on the slicer error, because the residual carries the far end's signal there; in
-       data mode a slicer error of a quarter level step or more (512 for TC-PAM32, 1024 for TC-PAM16, at the
-       slicer's scale) makes no update
+       power; values below 8 are unstable with the update delay. Where phase 0 adapts on the slicer error,
+       phase 1 takes *s* + 3 (15 at most)
+     - every phase but the STU-C echo training, which adapts both phases on the residual, and the cold
+       equalizer training, the STU-R echo training, the exchange up to the far end's complete frame and data
+       mode, where the residual carries the far end's signal. There phase 0 adapts on the slicer error, and
+       phase 1 on its residual less the far end's signal interpolated from the phase-0 residuals of the
+       symbol before it, its own and the two after it, (9 (r0(m) + r0(m+1)) - r0(m-1) - r0(m+2)) / 16 for
+       symbol m. In data mode a slicer error of a quarter level step or more (512 for TC-PAM32, 1024 for
+       TC-PAM16, at the slicer's scale) makes no phase-0 update
    * - equalizer
      - FFE update e x / 2^(12 + *s*), a time constant of 2^*s* symbols on 2-PAM and about a third of that in
        data mode; DFE update the sign of the decision times e / 2^(*s* - 1), also a time constant of 2^*s*

@@ -161,14 +161,59 @@ the residual carries some 4000 rms of far end signal against 600 rms of echo, so
 slicer error instead, which is the residual with the far end's decided symbols taken out and passed through the
 FFE. The FFE centre tap sits on the phase-0 sample three symbols before the newest, so that error updates the
 phase-0 taps with the tag of that residual, five to eight symbols after the pass that made its estimate. The
-update window is ten history entries for this reason. The slicer error says nothing about phase 1, which holds
-meanwhile. This lets the STU-C canceller follow the sampling phase when the timing loop moves it to the far
-end's symbols, and lets the STU-R canceller train while the far end talks. The decided error is used in the
-cold equalizer training, the STU-R echo training, the exchange up to the far end's frame and data mode, and
-it is scaled to the residual (the slicer error is about twice the residual in training and four times in data
-mode). In data mode an error beyond a quarter level step is dropped, because the fold may have taken it from
-the neighbouring level. A warm STU-C start whose stored taps sat 0.07 symbol off the instant otherwise walked
-its canceller away from the line's echo (run record "Echo span at 48 taps").
+update window is ten history entries for this reason. This lets the STU-C canceller follow the sampling phase
+when the timing loop moves it to the far end's symbols, and lets the STU-R canceller train while the far end
+talks. The decided error is used in the cold equalizer training, the STU-R echo training, the exchange up to the
+far end's frame and data mode, and it is scaled to the residual (the slicer error is about twice the residual in
+training and four times in data mode). In data mode an error beyond a quarter level step is dropped, because the
+fold may have taken it from the neighbouring level. A warm STU-C start whose stored taps sat 0.07 symbol off the
+instant otherwise walked its canceller away from the line's echo (run record "Echo span at 48 taps").
+
+The slicer error says nothing about phase 1, the half-symbol sample, and holding phase 1 meanwhile left it
+untrained after a cold start: the STU-R never adapts it, and the STU-C trains it before timing acquisition moves
+the instant, so it cancelled 0 to 3 dB in data mode. Phase 1 therefore adapts on its own residual in the same
+phases, with the far end's signal taken out as well as the phase-0 residuals allow. The far signal is band
+limited, so the half-band interpolant of the four phase-0 residuals around the sample, (9 (r0(m) + r0(m+1)) -
+r0(m-1) - r0(m+2)) / 16, predicts it at the half symbol. On the bench's line that leaves 380 to 470 rms of it
+against 4400 to 5500 in the raw residual (run record "Echo phase 1 with the far end talking"). The error waits
+two symbols for r0(m+2), so its lag grows from 2 to 4 symbols to 4 to 6, inside the update window.
+
+The step comes from the error's noise. With a normalized step of 2^-s and N taps, an error noise of rms sigma
+that is uncorrelated with our symbols leaves each tap wandering around its target, and the residual echo that
+this adds is about sigma x sqrt(N 2^-s / 2), while the time constant is 2^s symbols. With N = 48:
+
+.. list-table:: Phase-1 step, added residual echo and time constant
+   :header-rows: 1
+
+   * - phase-1 step
+     - raw residual (sigma 5000)
+     - interpolated error (sigma 470)
+     - time constant
+   * - 2^-10
+     - 765
+     - 72
+     - 1024 symbols (0.7 ms)
+   * - 2^-12
+     - 383
+     - 36
+     - 4096 symbols (2.9 ms)
+   * - 2^-13
+     - 271
+     - 25
+     - 8192 symbols (5.7 ms)
+   * - 2^-15
+     - 135
+     - 13
+     - 32768 symbols (23 ms)
+
+The residual that phase 1 has to remove is 390 to 620 rms, so the raw residual would need 2^-15 and more to stay
+well below it, and the 4-bit step field ends at 15. The interpolated error reaches 25 rms at 2^-13. A second
+floor comes from the interpolant itself, which carries the phase-0 residual echo into the error, so phase 1
+settles on its echo less the interpolated phase-0 error, which is about as large as phase 0's own residual.
+Phase 1 therefore takes the echo step plus 3: 2^-11 in the equalizer training and the STU-R echo training, 2^-12
+in the exchange and 2^-13 in data mode with the default steps. One place finer would take the first floor from
+25 to 18 rms, under the second, and double the time. In the STU-C echo training, where the far end is silent,
+phase 1 adapts on the raw residual at phase 0's step as before.
 
 A warm start holds the equalizer through its timing phase, where the far end already precodes with the stored
 DFE set. The AGC holds in the coefficient exchange and in data mode, where the FFE keeps the level instead,
@@ -492,3 +537,9 @@ the outline, which then has to be restated here.
      - In data mode a slicer error of a quarter level step or more no longer updates the echo canceller.
      - At 48 taps the workload and isolation runs failed: the warm STU-C pair's canceller walked away from the
        line's echo on errors folded from the neighbouring level (EQ_MSE 1320, 3587 of 9477 bits wrong).
+   * - fa81c6b, ff81e94
+     - Where phase 0 adapts on the slicer error, echo phase 1 adapts on its residual less the far signal
+       interpolated from the phase-0 residuals, at the echo step plus 3.
+     - The echo probe of the cold runs found phase 1 untrained in data mode: 390 to 620 rms of residual echo,
+       0 to 3 dB below the echo, with an estimate of exactly 0 on the STU-R (run record "Tests for the weak
+       spots of run f12", section "Residual echo").

@@ -378,9 +378,10 @@ module act_fsm
   // 2-PAM levels, and data mode begins once the far end's data is seen.
   assign equalizer_frozen = frozen || (warm_run && (current == ACT_TIMING));
 
-  // The residual carries the far end's signal, some 4000 rms against an echo of 600, so it trains the echo
-  // canceller only in the STU-C echo training phase, where the far end is silent. Wherever the slicer decides
-  // on the far end's symbols, the canceller takes the slicer error instead, which has that signal taken out.
+  // The residual carries the far end's signal, some 4000 rms against an echo of 600, so it trains both echo
+  // phases only in the STU-C echo training phase, where the far end is silent. Wherever the slicer decides on
+  // the far end's symbols, phase 0 takes the slicer error instead, which has that signal taken out, and the
+  // canceller takes most of it out of the phase-1 residual itself.
   // Its timing phase and the warm timing phase are left out because the decisions are not yet reliable
   // there, and so is the exchange once the far end's frame is in, since the far end may then send data.
   assign echo_decided_next = (!warm_run && ((current == ACT_EQ_TRAIN) || (current == ACT_ECHO_TRAIN_R)

@@ -53,9 +53,10 @@ simulations, and the project's IR check at the AFE's supply pins fails because i
 sign-off writes only when its ir group runs); the density windows over the AFE, which has no layout; and the locked
 top layer, which the bond pads exceed. Listed weaknesses (`runs/tests-closure.rst`): the surviving mutants, of which
 by reading the RTL seven change no output and one only the time of a DPSK report at the tone floor, and a margin
-of none to two on the mutant bars; and the echo canceller's second phase after a cold start, which the STU-R never
-trains and the STU-C trains before timing acquisition moves its sampling instant, so in data mode it cancels 0 to
-3 dB of the echo (`make echo-probe`).
+of none to two on the mutant bars. The echo canceller's second phase trains with the far end talking and settles
+over some 20 ms of data mode after a cold start, longer than the bench's data mode, so only the echo probe
+(`make echo-probe`, 60 ms of data mode a run) shows it settled (run record "Echo phase 1 with the far end
+talking").
 
 ## Use
 
