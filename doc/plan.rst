@@ -175,7 +175,7 @@ the instant, so it cancelled 0 to 3 dB in data mode. Phase 1 therefore adapts on
 phases, with the far end's signal taken out as well as the phase-0 residuals allow. The far signal is band
 limited, so the half-band interpolant of the four phase-0 residuals around the sample, (9 (r0(m) + r0(m+1)) -
 r0(m-1) - r0(m+2)) / 16, predicts it at the half symbol. On the bench's line that leaves 380 to 470 rms of it
-against 4400 to 5500 in the raw residual (run record "Echo phase 1 with the far end talking"). The error waits
+against 4500 to 5200 in the raw residual (run record "Echo phase 1 with the far end talking"). The error waits
 two symbols for r0(m+2), so its lag grows from 2 to 4 symbols to 4 to 6, inside the update window.
 
 The step comes from the error's noise. With a normalized step of 2^-s and N taps, an error noise of rms sigma

@@ -62,7 +62,8 @@ module ec_top
 
   // Write-back depth is fixed at 4 by the datapath: read, data flop, update
   // product, new word, write. Residual lags of 0 to LAG_MAX-1 symbols are used
-  // (2 to 4 occur, 5 to 8 for the decided error), which sets the window lead and length.
+  // (2 to 4 occur, 4 to 6 for the phase-1 error with the far signal taken out, 5 to 8 for the decided
+  // error), which sets the window lead and length.
   localparam int WRITE_DEPTH = 4;
   localparam int LAG_MAX = 10;
   localparam int WINDOW = LAG_MAX + WRITE_DEPTH;
