@@ -62,7 +62,8 @@ module ec_top
 
   // Write-back depth is fixed at 4 by the datapath: read, data flop, update
   // product, new word, write. Residual lags of 0 to LAG_MAX-1 symbols are used
-  // (2 to 4 occur, 5 to 8 for the decided error), which sets the window lead and length.
+  // (2 to 4 occur, 4 to 6 for the phase-1 error with the far signal taken out, 5 to 8 for the decided
+  // error), which sets the window lead and length.
   localparam int WRITE_DEPTH = 4;
   localparam int LAG_MAX = 10;
   localparam int WINDOW = LAG_MAX + WRITE_DEPTH;
@@ -88,6 +89,9 @@ module ec_top
   logic                   pass_write0;
   logic                   pass_write1;
   logic [3:0]             pass_step;
+  logic [3:0]             pass_step1;
+  logic [4:0]             phase1_shift;
+  logic [3:0]             phase1_step;
   logic [SIGNAL_W-1:0]    pass_error0;
   logic [SIGNAL_W-1:0]    pass_error1;
   logic [3:0]             pass_lag0;
@@ -242,11 +246,18 @@ module ec_top
   assign warm_edge = warm_request && !warm_request_q;
 
   // A residual updates only if it is fresh and its lag fits the window.
-  // The decided error has no phase-1 counterpart, so phase 1 holds while it is in use.
   assign lag0 = tx_count - error0_tag + 4'd2;
   assign lag1 = tx_count - error1_tag + 4'd2;
   assign update0 = echo_step != 4'd0 && error0_fresh && lag0 < 4'(LAG_MAX);
-  assign update1 = echo_step != 4'd0 && error1_fresh && lag1 < 4'(LAG_MAX) && !echo_decided;
+  assign update1 = echo_step != 4'd0 && error1_fresh && lag1 < 4'(LAG_MAX);
+
+  // While phase 0 takes the slicer error, phase 1 takes its residual less the far end's signal interpolated
+  // from the phase-0 residuals around it. What is left of the far signal is uncorrelated with our symbols but
+  // still about the size of the echo, so phase 1 steps PHASE1_EXTRA places finer, clamped at the slowest step.
+  localparam logic [4:0] PHASE1_EXTRA = 5'd3;
+
+  assign phase1_shift = 5'(echo_step) + PHASE1_EXTRA;
+  assign phase1_step = !echo_decided ? echo_step : phase1_shift[4] ? 4'd15 : phase1_shift[3:0];
 
   // Pass settings are taken at the strobe. A warm request without a valid
   // converged set runs as a clear pass so that no torn set reaches the taps.
@@ -264,6 +275,7 @@ module ec_top
       pass_write0 <= 1'b0;
       pass_write1 <= 1'b0;
       pass_step <= '0;
+      pass_step1 <= '0;
       pass_error0 <= '0;
       pass_error1 <= '0;
       pass_lag0 <= '0;
@@ -297,6 +309,7 @@ module ec_top
         pass_write0 <= clear_pending || warm_pending || save_pending || update0;
         pass_write1 <= clear_pending || warm_pending || save_pending || update1;
         pass_step <= echo_step;
+        pass_step1 <= phase1_step;
         pass_error0 <= update0 ? error0 : '0;
         pass_error1 <= update1 ? error1 : '0;
         pass_lag0 <= update0 ? lag0 : '0;
@@ -348,6 +361,34 @@ module ec_top
   logic [3:0] decided_tag [DECIDED_INDEX + 1];
   logic       decided_valid [DECIDED_INDEX + 1];
 
+  // The far signal at phase 1 of symbol m - 2 is the half-band interpolant of the phase-0 residuals of
+  // symbols m - 3 to m, (9 (r(m-2) + r(m-1)) - r(m-3) - r(m)) / 16, which takes it down by some 20 dB on the
+  // testbench's lines. So a phase-1 residual waits two symbols for the phase-0 residual that completes it.
+  logic signed [SIGNAL_W-1:0] near0 [3];
+  logic [SIGNAL_W-1:0]        held1 [2];
+  logic [3:0]                 held1_tag [2];
+  logic                       held1_valid [2];
+  logic signed [16:0]         inner_sum;
+  logic signed [16:0]         outer_sum;
+  logic signed [21:0]         far_sum;
+  logic signed [17:0]         far_removed;
+  logic [SIGNAL_W-1:0]        error1_far;
+
+  assign inner_sum = 17'(near0[0]) + 17'(near0[1]);
+  assign outer_sum = 17'(near0[2]) + 17'($signed(residual));
+  assign far_sum = (22'(inner_sum) <<< 3) + 22'(inner_sum) - 22'(outer_sum) + 22'sd8;
+  assign far_removed = 18'($signed(held1[1])) - 18'(far_sum >>> 4);
+
+  always_comb begin
+    if (far_removed > 18'sd32767) begin
+      error1_far = 16'h7FFF;
+    end else if (far_removed < -18'sd32768) begin
+      error1_far = 16'h8000;
+    end else begin
+      error1_far = far_removed[15:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error0 <= '0;
@@ -358,6 +399,14 @@ module ec_top
       error1_fresh <= 1'b0;
       phase1_tag <= '0;
       phase1_valid <= 1'b0;
+      for (int i = 0; i < 3; i++) begin
+        near0[i] <= '0;
+      end
+      for (int i = 0; i < 2; i++) begin
+        held1[i] <= '0;
+        held1_tag[i] <= '0;
+        held1_valid[i] <= 1'b0;
+      end
       for (int i = 0; i <= DECIDED_INDEX; i++) begin
         decided_tag[i] <= '0;
         decided_valid[i] <= 1'b0;
@@ -375,6 +424,14 @@ module ec_top
         end
         phase1_tag <= handed_tag;
         phase1_valid <= handed_valid;
+        near0[0] <= residual;
+        near0[1] <= near0[0];
+        near0[2] <= near0[1];
+        if (echo_decided) begin
+          error1 <= error1_far;
+          error1_tag <= held1_tag[1];
+          error1_fresh <= held1_valid[1];
+        end
         decided_tag[0] <= handed_tag;
         decided_valid[0] <= handed_valid;
         for (int i = 1; i <= DECIDED_INDEX; i++) begin
@@ -388,9 +445,17 @@ module ec_top
         error0_fresh <= decided_valid[DECIDED_INDEX];
       end
       if (residual1) begin
-        error1 <= residual;
-        error1_tag <= phase1_tag;
-        error1_fresh <= phase1_valid;
+        if (!echo_decided) begin
+          error1 <= residual;
+          error1_tag <= phase1_tag;
+          error1_fresh <= phase1_valid;
+        end
+        held1[0] <= residual;
+        held1[1] <= held1[0];
+        held1_tag[0] <= phase1_tag;
+        held1_tag[1] <= held1_tag[0];
+        held1_valid[0] <= phase1_valid;
+        held1_valid[1] <= held1_valid[0];
       end
     end
   end
@@ -609,7 +674,7 @@ module ec_top
     .clk               (clk),
     .rst_n             (rst_n),
     .error             (pass_error1),
-    .step_shift        (pass_step),
+    .step_shift        (pass_step1),
     .clear_mode        (pass_clear),
     .warm_mode         (pass_warm),
     .save_mode         (pass_save),

@@ -91,6 +91,12 @@ module ec_top_tb;
   bit          traffic;
   bit          residuals_on;
   int          late_phase1;
+  bit          far_echo;
+  int          line_echo [ECHO_TAPS];
+  int          near0 [3];
+  int          held1 [2];
+  int          held1_symbol [2];
+  bit          held1_valid [2];
   int          pending_residual_cycle [2][$];
   int          pending_residual_symbol [2][$];
 
@@ -103,6 +109,7 @@ module ec_top_tb;
   logic [31:0] command_data;
   bit          request_post [3];
   int          step_post;
+  bit          decided_post;
 
   // memory port driver
   bit          access_active;
@@ -114,9 +121,33 @@ module ec_top_tb;
   int          access_addr;
   logic [31:0] access_data;
   int          access_ack_expected;
+  logic [31:0] access_seen;
 
   function automatic int history_x(int n);
     return symbols.exists(n) ? symbols[n] : 0;
+  endfunction
+
+  // phase-1 step: the residual carries the far end's signal once the decided error drives phase 0
+  function automatic int phase_step(int p, int s);
+    if (p == 1 && echo_decided) begin
+      return s + 3 > 15 ? 15 : s + 3;
+    end
+    return s;
+  endfunction
+
+  // far end's signal at receive symbol t: two tones and some white noise, uncorrelated with our symbols
+  function automatic int far_signal(real t);
+    return int'(2800.0 * $sin(0.5 * t + 0.3) + 1800.0 * $sin(1.3 * t + 1.1)) + int'($urandom % 1024) - 512;
+  endfunction
+
+  // line echo of phase 1 for the estimate handed with symbol n
+  function automatic int phase1_echo(int n);
+    longint sum;
+    sum = 8192;
+    for (int k = 0; k < ECHO_TAPS; k++) begin
+      sum += longint'(line_echo[k]) * longint'(history_x(n - 1 - k - ECHO_LATENCY));
+    end
+    return int'(sum >>> 14);
   endfunction
 
   function automatic int saturate16(longint v);
@@ -175,7 +206,7 @@ module ec_top_tb;
         end else if (error_fresh[p] && s != 0) begin
           longint product;
           product = longint'(error_value[p]) * longint'(history_x(error_symbol[p] - 1 - k - ECHO_LATENCY));
-          active[p][k] = saturate16(longint'(active[p][k]) + (((product >>> (5 + s)) + 1) >>> 1));
+          active[p][k] = saturate16(longint'(active[p][k]) + (((product >>> (5 + phase_step(p, s))) + 1) >>> 1));
           updates++;
         end
       end
@@ -262,6 +293,14 @@ module ec_top_tb;
     model_converged = 1'b0;
     error_fresh[0] = 1'b0;
     error_fresh[1] = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      near0[i] = 0;
+    end
+    for (int i = 0; i < 2; i++) begin
+      held1[i] = 0;
+      held1_symbol[i] = 0;
+      held1_valid[i] = 1'b0;
+    end
     pending_residual_cycle[0].delete();
     pending_residual_cycle[1].delete();
     pending_residual_symbol[0].delete();
@@ -310,6 +349,7 @@ module ec_top_tb;
       request_post[1] = 1'b0;
       request_post[2] = 1'b0;
       echo_step = 4'(step_post);
+      echo_decided = decided_post;
     end
 
     // pass monitor
@@ -333,6 +373,7 @@ module ec_top_tb;
           if ((mem_rdata & access_mask) !== (access_data & access_mask)) begin
             fail($sformatf("read ram %0d word %0d: %h, expected %h", access_ram, access_addr, mem_rdata, access_data));
           end
+          access_seen = mem_rdata;
           checked_reads++;
         end
         access_active = 1'b0;
@@ -393,12 +434,39 @@ module ec_top_tb;
           void'(pending_residual_cycle[p].pop_front());
           if (rx_send[r] && !residual_valid) begin
             value = int'($urandom % 16384) - 8192;
+            if (far_echo) begin
+              value = far_signal(real'(r) + 0.5 * p);
+              if (p == 1 && rx_valid[r]) begin
+                value = saturate16(longint'(phase1_echo(rx_handed[r]) - estimates[1][rx_handed[r]] + value));
+              end
+            end
             residual_valid = 1'b1;
             residual_phase = 1'(p);
             residual = 16'(value);
-            error_fresh[p] = rx_valid[r];
-            error_value[p] = value;
-            error_symbol[p] = rx_handed[r];
+            if (!echo_decided) begin
+              error_fresh[p] = rx_valid[r];
+              error_value[p] = value;
+              error_symbol[p] = rx_handed[r];
+            end
+
+            // phase 1 of two symbols back, less the far signal interpolated from the phase-0 residuals
+            if (p == 0 && echo_decided) begin
+              error_fresh[1] = held1_valid[1];
+              error_value[1] = saturate16(held1[1] - ((9 * (near0[0] + near0[1]) - near0[2] - value + 8) >>> 4));
+              error_symbol[1] = held1_symbol[1];
+            end
+            if (p == 0) begin
+              near0[2] = near0[1];
+              near0[1] = near0[0];
+              near0[0] = value;
+            end else begin
+              held1[1] = held1[0];
+              held1_symbol[1] = held1_symbol[0];
+              held1_valid[1] = held1_valid[0];
+              held1[0] = value;
+              held1_symbol[0] = rx_handed[r];
+              held1_valid[0] = rx_valid[r];
+            end
           end
         end
       end
@@ -445,6 +513,17 @@ module ec_top_tb;
     end
   endtask
 
+  // residual echo rms that the phase-1 taps leave, read from u_ec1_ram, at the rms of a uniform 12-bit symbol
+  task automatic phase1_residual(output real rms);
+    real power;
+    power = 0.0;
+    for (int k = 0; k < ECHO_TAPS; k++) begin
+      run_access(1'b0, 1, k, 32'b0);
+      power += (real'(line_echo[k] - int'(signed'(access_seen[15:0]))) / 16384.0) ** 2;
+    end
+    rms = 4096.0 / $sqrt(12.0) * $sqrt(power);
+  endtask
+
   task automatic wait_passes(int n);
     int target;
     target = passes + n;
@@ -455,6 +534,7 @@ module ec_top_tb;
   endtask
 
   initial begin
+    real echo_rms;
     errors = 0;
     cycle = 0;
     rx_symbol = 0;
@@ -473,6 +553,8 @@ module ec_top_tb;
     request_post[1] = 1'b0;
     request_post[2] = 1'b0;
     step_post = 0;
+    decided_post = 1'b0;
+    far_echo = 1'b0;
     access_mask = '1;
     tx_period = 98;
     rx_period = 97;
@@ -625,6 +707,41 @@ module ec_top_tb;
       fail("warm request without a converged set did not run as a clear pass");
     end
     check_all_words();
+    wait_passes(3);
+
+    // Phase 1 with a far signal four times the echo (2380 against 606 rms) while the decided error drives
+    // phase 0. The interpolated far signal leaves some 400 rms in its error, and at echo step 7 and 8 phase 1
+    // takes 2^-10 and 2^-11, which should leave about 50 rms of misadjustment. The residual echo must fall to
+    // a sixth.
+    for (int k = 0; k < ECHO_TAPS; k++) begin
+      line_echo[k] = int'(6000.0 * (k % 2 == 0 ? 1.0 : -1.0) * 0.7 ** k);
+    end
+    late_phase1 = 0;
+    far_echo = 1'b1;
+    decided_post = 1'b1;
+    step_post = 7;
+    phase1_residual(echo_rms);
+    $display("phase 1 residual echo %.1f rms at the start", echo_rms);
+    for (int round = 1; round <= 8; round++) begin
+      if (round == 4) begin
+        step_post = 8;
+      end
+      wait_passes(2000);
+      phase1_residual(echo_rms);
+      $display("phase 1 residual echo %.1f rms after %0d symbols", echo_rms, 2000 * round);
+    end
+    check_all_words();
+    if (echo_rms > 606.0 / 6.0) begin
+      fail($sformatf("phase 1 residual echo %.1f rms with the far end present", echo_rms));
+    end
+
+    // the finest phase-1 step, clamped
+    step_post = 12;
+    wait_passes(40);
+    check_all_words();
+    far_echo = 1'b0;
+    decided_post = 1'b0;
+    step_post = 0;
     wait_passes(3);
 
     // history shifts only with the clock gate enabled
