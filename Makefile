@@ -112,6 +112,8 @@ test: check
 # whole sign-off from a clean checkout
 # Four jobs kept run f7 within the 47 GB of this machine beside other work; more were not tried.
 SIGNOFF_JOBS ?= 4
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: final
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cierzo
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cierzo
 	$(MAKE) own-checks
