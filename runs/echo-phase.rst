@@ -214,7 +214,37 @@ Checks
 
 The sign-off bench (``--only lock,design,bench -j 3``) passed 12 of 12 runs at ff81e94 with pass_cycles 64 and
 payload_kbps 5714, as at the branch start. ``make unit`` passes all ten unit benches and ``make loop`` still
-reports loop_cycles 15.
+reports loop_cycles 15 (limit 16). Sign-off's coverage check (``--only coverage -j 3``) passes with 99.37% of lines and
+99.32% of branches. The one new point that no run reaches is the clamp of the phase-1 step, which needs an echo
+step of 13 or more in a decided phase.
+
+Synthesis (``make synth THREADS=3``) at commit 9159574 gives 105,041 cells, 19,058 of them registers, and
+3,655,605 um2 over all instances, against 104,056 cells, 18,870 registers and 3,640,646 um2 for the same RTL as
+the branch start (run s3 in the run record "Echo span at 48 taps"). The 188 new registers are, in each pair, the three phase-0
+residuals, the two waiting phase-1 residuals with their tags and the phase-1 step. The outline script
+reads 2,009,770 um2 of logic after scan, 0.89% above the frozen netlist's 1,992,116, which is inside the 2% that
+would resize the outline. Synthesis estimates a clock miss of 0.60 ns (1.32 ns in run s3), with its latest path
+in pair 1's FFE update as before.
+
+Sign-off's mutants check (``--only mutants -j 3``, 1555 s) passes with 27 of 30 over all modules and 15 of 20
+in control logic (bars 26 and 14), against 26 and 16 in run m7. Its report reads:
+
+::
+
+    note: survivor 106 (control): rtl/ec_top.sv:430: u_core.u_pair1.u_act.u_fsm.echo_decided stuck at 1 as the
+    condition of 'if (echo_decided) begin', in the logic of u_core.u_pair1.u_ec.error1
+
+Survivors 0, 8, 17, 90, 95, 101 and 102 are those of the run record "Tests for the weak spots of run f12". The
+new survivor 106 writes the interpolated error into phase 1's error at every phase-0 residual, also in the STU-C
+echo training. There the raw phase-1 residual follows a few cycles later and overwrites it, so only a pass that
+starts between the two takes the interpolated error, and with the far end silent that error also converges on
+the echo. The echo canceller's unit bench catches it (a copy of ec_top with the condition tied high fails from
+cycle 2951, ``read ram 1 word 14: da5cf670, expected da5c0d0e``), but sign-off's check runs only the top bench,
+and no top-bench test for it was found.
+
+The bench check at commit 9159574 passed 12 of 12 again, with the note that the runs took 41 s in all (28 s at
+the branch start). The load average was 5 to 6, and the registers and handshake runs, whose work the change does
+not touch, were 16 to 48% slower as well.
 
 Not done
 --------
