@@ -5,7 +5,7 @@ import time
 
 import pya
 
-THREADS = 4
+THREADS = 3
 TILE = 200.0
 BORDER = 10.0
 WINDOW = 800.0
@@ -23,6 +23,13 @@ METALS = {
     "Metal4": (50, 1.0),
     "Metal5": (67, 1.2),
 }
+# Near a black box the windows that hold most of it can reach their minimum only from the rest, so there the cuts
+# narrow to the kit's smallest filler space on a pitch that leaves 5 um pieces, and a piece is cut across only where
+# it is taller than 5 um. The zone is the black box grown by half a window. Its border and the tile edges are cut
+# too, so that no piece passes 5 um where the two grids meet, and none crosses a tile.
+DENSE_ZONE = 400.0
+DENSE_CUT_PITCH = 5.6
+MAX_FILLER = 5.0
 METAL_KEEPOUT = 0.42
 METAL_WIDTH = 1.0
 METAL_SPACE = 0.6
@@ -45,6 +52,17 @@ FRONT_END_PITCH = 5.0
 ACTIV_BOX = (0.8, 0.5, 4.2, 4.5)
 GATPOLY_BOX = (0.4, 1.0, 4.6, 4.0)
 FRONT_END_KEEPOUT = 1.5
+
+# In the dense zone the cell is 5.8 x 5.8 um, with an Activ rectangle of 4.6 x 4.8 and a GatPoly bar of 5.0 x 3.0 that
+# passes it by 0.2 at both ends. Activ stays 1.2 and 1.0 apart, GatPoly 0.8, and neither passes the kit's 5 um.
+DENSE_FRONT_END_PITCH = 5.8
+DENSE_ACTIV_BOX = (0.6, 0.5, 5.2, 5.3)
+DENSE_GATPOLY_BOX = (0.4, 1.4, 5.4, 4.4)
+
+# Fill keeps out of the keep-out of a black box, and from its outline, whose layout is not known, by the fill's
+# own spacing to its layer's metal.
+METAL_MARGIN = 0.5
+TOP_METAL_MARGIN = 3.05
 
 # global and local density limits of the kit's density deck, as fractions
 LIMITS = {
@@ -69,7 +87,8 @@ def log(message):
 
 
 def black_box_outline(layout, def_path, cell, lef_path):
-    """Outline of a block that has no GDS, from its placement in the DEF and its size in the LEF."""
+    """Outline of a block that has no GDS, from its placement in the DEF and its size in the LEF, and the placement
+    blockages of the DEF that enclose it, which are its keep-out."""
     lef = open(lef_path).read()
     size = re.search(r"MACRO\s+" + re.escape(cell) + r"\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef, re.S)
     text = open(def_path).read()
@@ -82,7 +101,15 @@ def black_box_outline(layout, def_path, cell, lef_path):
     width, height = float(size.group(1)), float(size.group(2))
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
-    return pya.Region(pya.DBox(x, y, x + width, y + height).to_itype(layout.dbu))
+    outline = pya.DBox(x, y, x + width, y + height)
+    keepout = pya.Region()
+    for match in re.finditer(r"-\s+PLACEMENT[^;]*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text):
+        box = pya.DBox(*[int(value) / units for value in match.groups()])
+        if box.contains(outline.p1) and box.contains(outline.p2):
+            keepout.insert(box.to_itype(layout.dbu))
+    if keepout.is_empty():
+        sys.exit(f"finish_gds: no placement blockage around {cell}")
+    return pya.Region(outline.to_itype(layout.dbu)), keepout
 
 
 def outlines(layout, top, front_end_layers):
@@ -113,8 +140,9 @@ def outlines(layout, top, front_end_layers):
 
 
 def cut_lines(die, pitch, width, length, dbu):
-    """Lines of the given width centred on a pitch grid from the origin, both ways, in pieces of the given length."""
-    lines = pya.Region()
+    """Lines of the given width centred on a pitch grid from the origin, in pieces of the given length: the vertical
+    lines and the horizontal ones."""
+    vertical, horizontal = pya.Region(), pya.Region()
     half = width / 2
     die = die.to_dtype(dbu)
     steps = int(max(die.right, die.top) / pitch) + 2
@@ -123,9 +151,9 @@ def cut_lines(die, pitch, width, length, dbu):
         position = step * pitch
         for piece in range(pieces):
             start, end = piece * length - half, (piece + 1) * length + half
-            lines.insert(pya.DBox(position - half, start, position + half, end).to_itype(dbu))
-            lines.insert(pya.DBox(start, position - half, end, position + half).to_itype(dbu))
-    return lines
+            vertical.insert(pya.DBox(position - half, start, position + half, end).to_itype(dbu))
+            horizontal.insert(pya.DBox(start, position - half, end, position + half).to_itype(dbu))
+    return vertical, horizontal
 
 
 def placed(top, cell):
@@ -163,11 +191,16 @@ def main():
         sys.exit("finish_gds: the seal ring encloses nothing")
     inside = inside.sized(int(-2.0 / dbu))
 
-    black = pya.Region()
+    black, keepouts = pya.Region(), pya.Region()
     for item in black_box.split():
         cell, lef = item.split(":")
-        black += black_box_outline(layout, def_file, cell, lef)
-    log(f"black boxes {black.bbox().to_dtype(dbu)}")
+        outline, keepout = black_box_outline(layout, def_file, cell, lef)
+        black += outline
+        keepouts += keepout
+    log(f"black boxes {black.bbox().to_dtype(dbu)}, with keep-out {keepouts.bbox().to_dtype(dbu)}")
+    no_fill = {margin: (black.sized(int(round(margin / dbu))) + keepouts).merged()
+               for margin in (METAL_MARGIN, TOP_METAL_MARGIN, FRONT_END_KEEPOUT)}
+    dense = black.sized(int(round(DENSE_ZONE / dbu))) & pya.Region(top.bbox())
 
     # front end, clear of every cell and of the front-end layers that the kit's AFil and GFil rules name
     front_end_layers = [layout.layer(number, datatype) for number, datatype in FRONT_END_LAYERS]
@@ -178,7 +211,7 @@ def main():
         shapes = pya.RecursiveShapeIterator(layout, top, layer)
         shapes.max_depth = 0
         front_end.insert(shapes)
-    free_front_end = inside - front_end.sized(int(round(FRONT_END_KEEPOUT / dbu))) - black.sized(int(5.0 / dbu)) - pads
+    free_front_end = inside - front_end.sized(int(round(FRONT_END_KEEPOUT / dbu))) - no_fill[FRONT_END_KEEPOUT] - pads
     log(f"front-end fill area {free_front_end.area() * dbu * dbu / 1e6:.3f} mm2")
 
     die = top.bbox()
@@ -201,7 +234,8 @@ def main():
         return "(" + " + ".join(layer_input(f"{name}_{datatype}", number, datatype) for datatype in datatypes) + ")"
 
     # The processor reads its regions only when it runs, so every region handed to it is kept here till then.
-    regions = {"inside": inside, "black": black.sized(int(5.0 / dbu)), "pads": pads, "srams": srams}
+    regions = {"inside": inside, "black": no_fill[METAL_MARGIN], "black_top": no_fill[TOP_METAL_MARGIN], "pads": pads,
+               "srams": srams}
     for name, region in regions.items():
         processor.input(name, region)
     trans = layers("trans", TRANS, [0])
@@ -212,19 +246,29 @@ def main():
     um = 1.0 / dbu
     keepout = int(round(METAL_KEEPOUT * um))
     half_width = int(round(METAL_WIDTH / 2 * um))
-    blocked = f"black + pads + {no_metal_fill} + {trans}.sized({int(round(1.0 * um))})"
+    blocked = f"pads + {no_metal_fill} + {trans}.sized({int(round(1.0 * um))})"
+    border = dense.sized(int(round(METAL_SPACE / 2 * um))) - dense.sized(-int(round(METAL_SPACE / 2 * um)))
+    dense_vertical, dense_horizontal = cut_lines(die, DENSE_CUT_PITCH, METAL_SPACE, TILE / 10, dbu)
+    tile_vertical, tile_horizontal = cut_lines(die, TILE, METAL_SPACE, TILE / 10, dbu)
+    regions["dense_cuts"] = ((dense_vertical + tile_vertical + tile_horizontal) & dense) + border
+    regions["dense_across"] = dense_horizontal & dense
+    processor.input("dense_cuts", regions["dense_cuts"])
+    processor.input("dense_across", regions["dense_across"])
     for name, (number, cut_width) in METALS.items():
-        regions[f"cuts_{name}"] = cut_lines(die, CUT_PITCH, cut_width, TILE / 10, dbu)
+        vertical, horizontal = cut_lines(die, CUT_PITCH, cut_width, TILE / 10, dbu)
+        regions[f"cuts_{name}"] = (vertical + horizontal) - dense
         processor.input(f"cuts_{name}", regions[f"cuts_{name}"])
         own = layers(name, number, [0, 2, FILLER, NO_FILL])
         # The SRAMs' own layers end at Metal4, and Metal5 crosses them with the grid's straps.
-        block = blocked if name == "Metal5" else blocked + " + srams"
+        block = "black + " + blocked if name == "Metal5" else "black + " + blocked + " + srams"
         results[name] = pya.Region()
         processor.output(f"fill_{name}", results[name])
+        limit = int(round(MAX_FILLER * um)) + 1
         processor.queue(f"""
             var free = inside & _tile.sized({int(BORDER * um)}) - {own}.sized({keepout}) - ({block});
-            var pieces = free.sized(-{half_width}).sized({half_width}) - cuts_{name};
-            pieces = pieces.sized(-{half_width}).sized({half_width});
+            var pieces = free.sized(-{half_width}).sized({half_width}) - cuts_{name} - dense_cuts;
+            pieces = pieces.with_bbox_height(0, {limit}, false) + (pieces.with_bbox_height({limit}, nil, false) - dense_across);
+            pieces = pieces.sized(-{half_width}).sized({half_width}).with_bbox_max(0, {limit}, false);
             var faults = pieces.space_check({int(round(METAL_SPACE * um))}).polygons(1)
                 + pieces.width_check({2 * half_width}).polygons(1);
             pieces = pieces.not_interacting(faults);
@@ -237,7 +281,7 @@ def main():
         results[name] = pya.Region()
         processor.output(f"free_{name}", results[name])
         processor.queue(f"""
-            var free = inside - {own}.sized({int(3.05 * um)}) - ({blocked}) - {trans}.sized({int(3.9 * um)});
+            var free = inside - {own}.sized({int(3.05 * um)}) - black_top - ({blocked}) - {trans}.sized({int(3.9 * um)});
             _output(free_{name}, free & _tile)
         """)
 
@@ -258,15 +302,22 @@ def main():
                         pya.Vector(0, int(13.05 * um)), pya.Point(0, 0))
         counts[name] = placed(top, bar)
 
-    tile_cell = layout.create_cell("cierzo_fill_front_end")
-    tile_cell.shapes(layout.layer(ACTIV, FILLER)).insert(pya.DBox(*ACTIV_BOX))
-    tile_cell.shapes(layout.layer(GATPOLY, FILLER)).insert(pya.DBox(*GATPOLY_BOX))
-    pitch = int(FRONT_END_PITCH * um)
     # Each polygon of the free area takes its own origin. Two polygons lie at least twice the keep-out apart, so
-    # cells of different origins still keep the kit's spacing.
-    top.fill_region(free_front_end, tile_cell.cell_index(), tile_cell.bbox(), pya.Vector(pitch, 0),
-                    pya.Vector(0, pitch), None)
-    counts["Activ and GatPoly"] = placed(top, tile_cell)
+    # cells of different origins still keep the kit's spacing. The border of the dense zone cuts some polygons, so
+    # the normal cells keep twice the keep-out from it, and dense pieces that lie closer to each other are dropped.
+    spacing = int(round(2 * FRONT_END_KEEPOUT * um))
+    dense_front_end = free_front_end & dense
+    dense_front_end = dense_front_end.not_interacting(dense_front_end.isolated_check(spacing).polygons(1))
+    counts["Activ and GatPoly"] = 0
+    for name, pitch, activ_box, gatpoly_box, area in (
+            ("cierzo_fill_front_end_dense", DENSE_FRONT_END_PITCH, DENSE_ACTIV_BOX, DENSE_GATPOLY_BOX, dense_front_end),
+            ("cierzo_fill_front_end", FRONT_END_PITCH, ACTIV_BOX, GATPOLY_BOX, free_front_end - dense.sized(spacing))):
+        tile_cell = layout.create_cell(name)
+        tile_cell.shapes(layout.layer(ACTIV, FILLER)).insert(pya.DBox(*activ_box))
+        tile_cell.shapes(layout.layer(GATPOLY, FILLER)).insert(pya.DBox(*gatpoly_box))
+        step = int(round(pitch * um))
+        top.fill_region(area, tile_cell.cell_index(), tile_cell.bbox(), pya.Vector(step, 0), pya.Vector(0, step), None)
+        counts["Activ and GatPoly"] += placed(top, tile_cell)
     log("fill: " + ", ".join(f"{name} {count}" for name, count in counts.items()))
 
     report_density(layout, top, die)
