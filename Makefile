@@ -15,7 +15,8 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 -include flow/flow.mk
 -include flow/checks.mk
 
-.PHONY: help test check signoff views cases lint loop unit design-check early own-faults afe-placed
+.PHONY: help test check signoff views cases lint loop unit design-check early own-faults afe-placed \
+  density-windows density-windows-fault
 
 help:
 	@echo "make test       what CI runs: lock, design, bench and mutants, unit and loop benches, flow to placement,"
@@ -27,6 +28,8 @@ help:
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make loop       timing-loop unit bench"
 	@echo "make unit       unit benches"
+	@echo "make density-windows  density windows below their minimum in the finished GDS, and the same check"
+	@echo "                on two bad copies of it, where it must fail"
 
 # generated views and cases
 views:
@@ -89,6 +92,26 @@ afe-placed: place
 own-faults: check-floorplan-fault checks-faults
 
 test: check
+
+# density windows of the finished GDS, split into the AFE, its keep-out, pads, seal ring and the fillable rest
+DENSITY_FINAL := $(BUILD)/cierzo/final
+DENSITY_RUN = klayout -b -r scripts/density_windows.py -rd def_file=$(DENSITY_FINAL)/cierzo.def \
+  -rd lef=views/afe/cierzo_afe.lef -rd afe_cell=cierzo_afe
+density-windows: density-windows-fault
+	$(DENSITY_RUN) -rd gds=$(DENSITY_FINAL)/cierzo.gds -rd table=$(DENSITY_FINAL)/density_windows.rst \
+	  | tee $(DENSITY_FINAL)/density_windows.txt
+
+# the same analysis on a copy without the AFE's instance and on one without Metal2, which must fail
+density-windows-fault:
+	mkdir -p $(BUILD)/checks
+	klayout -b -r scripts/plant_density_fault.py -rd input=$(DENSITY_FINAL)/cierzo.gds -rd afe_cell=cierzo_afe \
+	  -rd output=$(BUILD)/checks/density
+	for fault in no_afe no_metal2; do \
+	  status=0 && { $(DENSITY_RUN) -rd gds=$(BUILD)/checks/density_$$fault.gds > $(BUILD)/checks/density_$$fault.txt \
+	    2>&1 || status=$$?; } && cat $(BUILD)/checks/density_$$fault.txt && test $$status = 1; \
+	done
+	grep -q 'no instance of cierzo_afe' $(BUILD)/checks/density_no_afe.txt
+	grep -q 'no Metal2' $(BUILD)/checks/density_no_metal2.txt
 
 # whole sign-off from a clean checkout
 # Four jobs kept run f7 within the 47 GB of this machine beside other work; more were not tried.
