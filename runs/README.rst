@@ -147,3 +147,13 @@ has a short record beside this table.
      - 13 (density windows over the AFE)
      - 2,128,536 (cells)
      - third-signoff
+   * - d1
+     - e41f0bb
+     - finishing step (seal ring, fill) on the f11 layout, density deck, fill rules and sign-off drc
+     -
+     -
+     -
+     -
+     - 11 (density windows over the AFE)
+     -
+     - density

@@ -231,7 +231,7 @@ def main():
         most = ((drawn & rest).area() * dbu * dbu + share * grown) / rest_area
         verdict = "reach" if most >= needs else "beyond"
         shares = [zones[key].area() * dbu * dbu / area for key in ("afe", "keepout", "pads", "seal")]
-        values = [f"{100 * value:.1f}%" for value in shares + [rest_area / area, density, needs, now, most]]
+        values = [f"{100 * value:.2f}%" for value in shares + [rest_area / area, density, needs, now, most]]
         rows.append([f"{window.left:.0f}, {window.bottom:.0f} to {window.right:.0f}, {window.top:.0f}", name] +
                     values + [verdict])
         print(f"{str(window):<24} {name:<7} " + " ".join(f"{value:>8}" for value in values) + f" {verdict:>8}")
