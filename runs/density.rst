@@ -431,7 +431,8 @@ The kit's density deck (``density.drc``, run by KLayout directly on two threads)
      - Activ 36.8, GatPoly 16.4, Metal1 45.1, Metal2 39.6, Metal3 51.0, Metal4 53.9, Metal5 55.6, TopMetal1 44.8,
        TopMetal2 36.1%
 
-The highest window is Metal4's 64.4%, unchanged, below the 75% maximum. The kit's fill tables (activfiller,
+The finishing step's own estimate puts the highest window at Metal4's 64.4%, as in run f11, and the deck finds
+no window above its maximum. The kit's fill tables (activfiller,
 gatpolyfiller, metalnfiller, topmetal1filler and topmetal2filler of ``ihp-sg13g2.drc``, 22 rules) give no marker
 on run d1's GDS.
 
