@@ -191,6 +191,9 @@ has a short record beside this table.
      - 7e80106
      - synthesis, 48 taps
      - (estimate) -1.32
+   * - d1
+     - e41f0bb
+     - finishing step (seal ring, fill) on the f11 layout, density deck, fill rules and sign-off drc
      -
      -
      -
@@ -217,3 +220,6 @@ has a short record beside this table.
      - not run
      -
      - reference-pad-and-ports
+     - 11 (density windows over the AFE)
+     -
+     - density
