@@ -191,9 +191,6 @@ has a short record beside this table.
      - 7e80106
      - synthesis, 48 taps
      - (estimate) -1.32
-   * - d1
-     - e41f0bb
-     - finishing step (seal ring, fill) on the f11 layout, density deck, fill rules and sign-off drc
      -
      -
      -
@@ -210,6 +207,16 @@ has a short record beside this table.
      -
      -
      - echo-span
+   * - d1
+     - e41f0bb
+     - finishing step (seal ring, fill) on the f11 layout, density deck, fill rules and sign-off drc
+     -
+     -
+     -
+     -
+     - 11 (density windows over the AFE)
+     -
+     - density
    * - f13
      - ddcace9
      - GDS, nine sign-off groups, reference pad and ports on Metal5
@@ -220,6 +227,4 @@ has a short record beside this table.
      - not run
      -
      - reference-pad-and-ports
-     - 11 (density windows over the AFE)
-     -
-     - density
+
