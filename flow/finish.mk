@@ -84,13 +84,14 @@ $(CIERZO_BUILD)/grt.def: $(CIERZO_BUILD)/grt.sum
 	$(CIERZO_FLOW)scan_logs.sh '$(LAYOUT_FAILURE_PATTERN)' $(CIERZO_FINISH_LOGS)
 	$(call keep_stage,5_1_grt,grt)
 
-# Detailed route and fill cells. The stage fails while the router leaves markers, and the flow's database
-# stays in its results for a look.
+# Detailed route and fill cells, then hold repair on the routed layout where its extraction asks for it. The
+# stage fails while the router leaves markers, and the flow's database stays in its results for a look.
 .PHONY: route
 route: $(CIERZO_BUILD)/routed.def
 
 $(CIERZO_BUILD)/route.sum: $(CIERZO_BUILD)/grt.def cierzo-always
-	$(call stage_sum,$(CIERZO_TIMING_INPUTS) $(CIERZO_FLOW)hooks/fill.tcl $(CIERZO_FLOW)hooks/decap.tcl)
+	$(call stage_sum,$(CIERZO_TIMING_INPUTS) $(CIERZO_FLOW)hooks/fill.tcl $(CIERZO_FLOW)hooks/decap.tcl \
+	  $(CIERZO_FLOW)eco_hold.tcl $(CIERZO_FLOW)hooks/fastroute.tcl)
 
 $(CIERZO_BUILD)/routed.def: $(CIERZO_BUILD)/route.sum
 	rm -f $(CIERZO_FINISH_RESULTS)/5_[23]_* $(CIERZO_FINISH_RESULTS)/5_route* $(CIERZO_FINISH_RESULTS)/6_* \
@@ -98,6 +99,9 @@ $(CIERZO_BUILD)/routed.def: $(CIERZO_BUILD)/route.sum
 	cp $(CIERZO_BUILD)/grt.odb $(CIERZO_FINISH_RESULTS)/5_1_grt.odb
 	cp $(CIERZO_BUILD)/grt.sdc $(CIERZO_FINISH_RESULTS)/5_1_grt.sdc
 	$(CIERZO_FINISH_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(CIERZO_FINISH_ORFS) run RUN_SCRIPT=$(CIERZO_FLOW)eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
+	grep -q '^eco hold: done' $(CIERZO_FINISH_LOGS)/5_4_eco_hold.log
+	grep '^eco hold' $(CIERZO_FINISH_LOGS)/5_4_eco_hold.log
 	$(CIERZO_FLOW)scan_logs.sh '$(LAYOUT_FAILURE_PATTERN)' $(CIERZO_FINISH_LOGS)
 	markers=$$(grep -c '^violation type' $(CIERZO_FINISH_REPORTS)/5_route_drc.rpt || true); \
 	  echo "router markers: $$markers, see $(CIERZO_FINISH_REPORTS)/5_route_drc.rpt"; \
