@@ -42,8 +42,8 @@ if {$before >= $margin} {
 }
 
 # repair
-set cells_before [llength [[ord::get_db_block] getInsts]]
 remove_fillers
+set cells_before [llength [[ord::get_db_block] getInsts]]
 if {[info exists ::env(FASTROUTE_TCL)]} { source $::env(FASTROUTE_TCL) }
 global_route -start_incremental
 repair_timing -hold -hold_margin $margin
