@@ -94,8 +94,8 @@ $(CIERZO_BUILD)/route.sum: $(CIERZO_BUILD)/grt.def cierzo-always
 	  $(CIERZO_FLOW)eco_hold.tcl $(CIERZO_FLOW)hooks/fastroute.tcl)
 
 $(CIERZO_BUILD)/routed.def: $(CIERZO_BUILD)/route.sum
-	rm -f $(CIERZO_FINISH_RESULTS)/5_[23]_* $(CIERZO_FINISH_RESULTS)/5_route* $(CIERZO_FINISH_RESULTS)/6_* \
-	  $(CIERZO_FINISH_LOGS)/5_[23]_* $(CIERZO_FINISH_LOGS)/6_*
+	rm -f $(CIERZO_FINISH_RESULTS)/5_[234]_* $(CIERZO_FINISH_RESULTS)/5_route* $(CIERZO_FINISH_RESULTS)/6_* \
+	  $(CIERZO_FINISH_LOGS)/5_[234]_* $(CIERZO_FINISH_LOGS)/6_*
 	cp $(CIERZO_BUILD)/grt.odb $(CIERZO_FINISH_RESULTS)/5_1_grt.odb
 	cp $(CIERZO_BUILD)/grt.sdc $(CIERZO_FINISH_RESULTS)/5_1_grt.sdc
 	$(CIERZO_FINISH_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
