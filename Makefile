@@ -17,7 +17,7 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 -include flow/handoff.mk
 
 .PHONY: help test check signoff views cases lint loop unit echo-probe design-check early own-faults afe-placed \
-  density-windows density-windows-fault
+  density-windows density-windows-fault views-check views-check-fault
 
 help:
 	@echo "make test       what CI runs: lock, design, bench and mutants, unit and loop benches, flow to placement,"
@@ -26,6 +26,7 @@ help:
 	@echo "make signoff    every level from a clean checkout to GDS, the whole sign-off, then the own checks"
 	@echo "make doc-picture  the README's layout picture from the final layout"
 	@echo "make views      regenerate the AFE Liberty views"
+	@echo "make views-check  the AFE views rebuilt by their generators, unchanged, and afe_ref a digital input"
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make loop       timing-loop unit bench"
 	@echo "make unit       unit benches"
@@ -39,6 +40,29 @@ views:
 
 cases:
 	$(PYTHON) model/gen_cases.py
+
+# AFE views rebuilt by their generators into the build folder, held to the committed ones
+VIEWS_CHECK := $(BUILD)/views-check
+$(VIEWS_CHECK)/cierzo_afe.lef: views/afe/make_lef.py views/afe/make_liberty.py
+	rm -rf $(VIEWS_CHECK)
+	mkdir -p $(VIEWS_CHECK)
+	$(PYTHON) views/afe/make_liberty.py --out $(VIEWS_CHECK)
+	$(PYTHON) views/afe/make_lef.py --out $@
+
+views-check: $(VIEWS_CHECK)/cierzo_afe.lef
+	$(PYTHON) scripts/check_afe_views.py --views views/afe --rebuilt $(VIEWS_CHECK)
+
+# a copy of the views with the reference pin drawn as an analog pin, which must fail
+views-check-fault: $(VIEWS_CHECK)/cierzo_afe.lef
+	rm -rf $(VIEWS_CHECK)/fault
+	mkdir -p $(VIEWS_CHECK)/fault
+	cp views/afe/cierzo_afe* $(VIEWS_CHECK)/fault/
+	sed -i '/PIN afe_ref/,/END afe_ref/s/USE CLOCK ;/USE ANALOG ;/' $(VIEWS_CHECK)/fault/cierzo_afe.lef
+	! cmp -s views/afe/cierzo_afe.lef $(VIEWS_CHECK)/fault/cierzo_afe.lef
+	status=0 && { $(PYTHON) scripts/check_afe_views.py --views $(VIEWS_CHECK)/fault --rebuilt $(VIEWS_CHECK) \
+	  > $(VIEWS_CHECK)/fault.txt 2>&1 || status=$$?; } && cat $(VIEWS_CHECK)/fault.txt && test $$status = 1
+	grep -q 'cierzo_afe.lef: differs' $(VIEWS_CHECK)/fault.txt
+	grep -q 'afe_ref is INPUT ANALOG' $(VIEWS_CHECK)/fault.txt
 
 # kit models for the project's own benches
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -101,14 +125,14 @@ early: $(BUILD)/cierzo/placed.def
 	signoff run $(CONFIG) --early $(BUILD)/cierzo/placed.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 # what CI runs
-check: design-check loop unit place equiv scan-sim reset-sim early check-floorplan afe-placed own-faults
+check: design-check loop unit views-check place equiv scan-sim reset-sim early check-floorplan afe-placed own-faults
 
 # the AFE checks on the placed design, and on a copy with two planted faults
 afe-placed: place
 	$(MAKE) check-afe check-afe-fault CHECK_AFE_DEF=$(CURDIR)/$(BUILD)/cierzo/placed.def
 
 # the project's own checks, each on its bad input, where it must fail
-own-faults: check-floorplan-fault checks-faults
+own-faults: check-floorplan-fault checks-faults views-check-fault
 
 test: check
 
