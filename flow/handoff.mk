@@ -343,6 +343,25 @@ endef
 
 reports-ir: | handoff-inputs
 	$(call ir_report,$(CIERZO_SIGNOFF)/ir,$(HANDOFF_FINAL)/cierzo.def,$(REPORTS)/ir.rpt,$(CIERZO_SIGNOFF)/report.json)
+	$(call ir_map,VDD,1.2)
+	$(call ir_map,VSS,0)
+
+# $(call ir_map,NET,VOLTS): the rail's drop map, worst drop of each 10 um tile, with its scale written under it
+define ir_map
+	python3 $(CIERZO_ROOT)/scripts/ir_map.py $(CIERZO_SIGNOFF)/ir/$(1).voltage.csv --supply $(2) --die \
+	  $$(awk '/^DIEAREA/ { print $$7 / 1000.0; exit }' $(HANDOFF_FINAL)/cierzo.def) --out $(REPORTS)/ir_$(1).ppm \
+	  | tee $(REPORTS)/ir_$(1).txt
+	magick $(REPORTS)/ir_$(1).ppm -filter point -resize 608x608 -gravity south -background white -splice 0x24 \
+	  -font DejaVu-Sans -pointsize 14 -annotate +0+4 \
+	  "$(1) drop, blue 0 to red $$(sed -n 's/.*worst drop \([0-9.]*\) mV.*/\1/p' $(REPORTS)/ir_$(1).txt) mV$(if $(REPORTS_RUN), (run $(REPORTS_RUN)))" \
+	  $(REPORTS)/ir_$(1).png
+endef
+
+# the README's drop map, a copy of the VDD map of the signed-off run
+.PHONY: doc-ir-picture
+doc-ir-picture:
+	test -s $(REPORTS)/ir_VDD.png
+	magick $(REPORTS)/ir_VDD.png -colors 64 $(CIERZO_ROOT)/doc/cierzo_ir_vdd.png
 
 # the IR report on the small made-up case, and on a sign-off folder without ir output, which must fail
 reports-ir-case:
