@@ -171,14 +171,16 @@ CIERZO_FAST_LIBS = $(CIERZO_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(CIERZO_PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(CIERZO_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
   $(CIERZO_ROOT)/views/afe/cierzo_afe_fast.lib
+# The AFE's reference clock reaches no register, only the AFE's own pin.
+CLOCK_ENDS_AT := afe_ref u_afe/afe_ref
 CLOCK_DEF ?= $(CIERZO_FINAL)/cierzo.def
 CLOCK_SPEF ?= $(CIERZO_FINAL)/cierzo.spef
 
 .PHONY: clock-report
 clock-report: $(CLOCK_DEF)
 	LEFS="$(CIERZO_PICTURE_LEFS)" LIBS="$(CIERZO_SLOW_LIBS)" DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) \
-	  SDC=$(CIERZO_ROOT)/constraints/func.sdc PLATFORM_DIR=$(CIERZO_PLATFORM) CORNER=slow \
+	  SDC=$(CIERZO_ROOT)/constraints/func.sdc PLATFORM_DIR=$(CIERZO_PLATFORM) CORNER=slow CLOCK_ENDS_AT='$(CLOCK_ENDS_AT)' \
 	  REPORT=$(dir $(CLOCK_DEF))clocks_slow.rpt openroad -no_init -exit $(CIERZO_ROOT)/scripts/clock_report.tcl
 	LEFS="$(CIERZO_PICTURE_LEFS)" LIBS="$(CIERZO_FAST_LIBS)" DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) \
-	  SDC=$(CIERZO_ROOT)/constraints/func.sdc PLATFORM_DIR=$(CIERZO_PLATFORM) CORNER=fast \
+	  SDC=$(CIERZO_ROOT)/constraints/func.sdc PLATFORM_DIR=$(CIERZO_PLATFORM) CORNER=fast CLOCK_ENDS_AT='$(CLOCK_ENDS_AT)' \
 	  REPORT=$(dir $(CLOCK_DEF))clocks_fast.rpt openroad -no_init -exit $(CIERZO_ROOT)/scripts/clock_report.tcl

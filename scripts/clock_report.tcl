@@ -30,6 +30,7 @@ set report [open $::env(REPORT) w]
 puts $report "Clock tree at the $::env(CORNER) corner ($parasitics), rising edges, in ns\n"
 puts $report [format "%-10s %-10s %7s %9s %9s %9s %9s" clock sinks count earliest mean latest spread]
 set failures 0
+set ends_at [expr {[info exists ::env(CLOCK_ENDS_AT)] ? $::env(CLOCK_ENDS_AT) : {}}]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set registers {}
@@ -44,6 +45,18 @@ foreach clock [all_clocks] {
     } else {
       lappend registers $arrival
     }
+  }
+  # A clock that is meant to end at a macro pin (the AFE's reference) is reported at that pin instead.
+  if {[llength $registers] == 0 && [dict exists $ends_at $name]} {
+    set pin [dict get $ends_at $name]
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      puts $report [format "%-10s does not reach %s" $name $pin]
+      incr failures
+    } else {
+      puts $report [format "%-10s %-10s %7d %9.3f %9.3f %9.3f %9.3f" $name $pin 1 $arrival $arrival $arrival 0.0]
+    }
+    continue
   }
   if {[llength $registers] == 0} {
     puts $report [format "%-10s no register reached" $name]
