@@ -135,23 +135,25 @@ removed) were read against the design at run f12. The table keeps what that read
      - high
      - Taken. The limit stays at Metal5. Each port is drawn on its pad cell's pad pin at Metal5 or below, and the
        analog nets lose their TopMetal2 pieces, so no signal wire or port lies above Metal5.
-     - sign-off's routing check (top layer, opens, shorts) and LVS on the final layout
+     - sign-off's routing check (top layer, opens, shorts) and LVS on the final layout (run f16: 0 nets above
+       Metal5, LVS clean)
    * - C2
      - At 64 taps the design would lie nearer a corrected size of 100,000 cells than at 48.
      - medium
      - Not taken. The sizing rule compares the tap count with the requirements' 34,000 cells at the first
        synthesis, which 48 taps come nearest, and only what is still off corrects the planned size.
-     - every bench run at 48 taps, and the line model's echo tail against the 45-symbol reach in the echo span
-       record
+     - every bench run at 48 taps (run f16: 12 of 12, on both netlists too), and the line model's echo tail
+       against the 45-symbol reach in the echo span record
    * - C3
      - A ceiling of 200,000 cells does not guard the outline.
      - medium
      - Not taken. The die-area goal and the utilization check guard the outline, and the planned size is
        corrected rather than listed as a miss.
-     - sign-off's structure check, the die-area goal and the floorplan check's utilization
+     - sign-off's size check and die-area goal, and the floorplan check's utilization (run f16: 9,235,521 um2,
+       54.1%)
    * - C4
      - Not every density window over the AFE is out of reach: Metal1, Metal2 and Activ fail in more windows than
        the AFE's share explains.
      - medium
      - Taken. Each failing window is worked out layer by layer, and the windows that fill can reach are filled.
-     - the per-window table in the density record, and sign-off's drc
+     - the per-window table in the density record, and sign-off's drc (run f16: 11 windows, each out of reach)

@@ -9,9 +9,12 @@ chip on a board and for the analog team who deliver the AFE. The pins, their num
 inside the chip are listed in the pad list (cierzo pads and pinout), and the registers and packets in the
 interface specification (cierzo interface).
 
-Unless a line says otherwise, every timing figure below comes from the timing report of run f11's routed
-layout, with the parasitics that sign-off run f12 extracted and the constraints that it read. The chip is
-not signed off: run f12 ended SIGNOFF OPEN, with its open items on the pending list.
+Unless a line says otherwise, every figure below comes from run f16, one ``make signoff`` from a clean checkout,
+and from the timing report of its routed layout (``make reports``), with the parasitics that its sign-off
+extracted and the constraints that it read. The clock latency and host bus tables still come from the timing
+report of run f11, the last layout before the closure changes, and were not taken again. The chip is not
+signed off: run f16 ended SIGNOFF OPEN, and its only open item is
+the density windows over the AFE, which wait for the AFE's own layout (below).
 
 Supplies
 --------
@@ -36,12 +39,31 @@ Supplies
      - AFE analog supply of pair 1 and the shared one
 
 The AFE's analog rails are separate nets that reach only their own pads and never the core grid, which the
-layout's AFE check confirmed on run f11's final layout.
+layout's AFE check confirmed on run f16's final layout.
 
 The AFE's 1.2 V interface supply pins draw at most 5 mA for both pairs (cierzo interface, section AFE
-interface). The chip's own supply current has not been measured, because sign-off did not judge power or IR drop
-on this layout (its netlist simulation fails on its model of the analog pad), so no figure for VDD or IOVDD
-current is given here.
+interface). Sign-off's power check gives 250.7 mW for the chip on the workload run (both pairs in data mode, the
+host streaming payload) at the typical corner, of which 123.1 mW are the pads driving the board's 10 pF loads
+and 127.6 mW the core and the SRAMs, about 106 mA on VDD at 1.2 V. The AFE's own power is not in these figures,
+since its timing views give it none. Static IR drop at that power, fed from the seven VDD and seven VSS pads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - where
+     - at the AFE's interface supply pins
+   * - VDD
+     - 18.6 mV (1.55%)
+     - ``u_core.u_pair0._041142_`` at (1968, 1705) um, in the L's north arm
+     - 18.3 mV (1.52%)
+   * - VSS
+     - 12.5 mV (1.04%)
+     - ``clkbuf_9_207__f__0292_`` at (1550, 1769) um
+     - 9.9 mV (0.82%)
+
+The limit is 3% of 1.2 V on each rail. The IOVDD and IOVSS rails feed no core cell and were not analysed.
 
 Clocks and the reference input
 ------------------------------
@@ -70,12 +92,11 @@ Clocks and the reference input
      - 36.864 MHz
      - the AFE's sample clock, asynchronous to clk_core
 
-``afe_ref`` is moving from an analog pad to the digital input pad ``sg13g2_IOPadIn`` in the same place (pin 39,
-east side). Its core-side output then drives the AFE's reference pin, so the board drives it like any other
-digital input, at IOVDD levels. With that change the constraints give the reference a clock of 27.126 ns at
-its port in both modes, and the path into the AFE is not a timed endpoint. Run f11's layout still has the
-analog pad, so its hand-off views treat ``afe_ref`` as an untimed analog pin and the pad list shows
-``sg13g2_IOPadAnalog``. The views and the pad list must be built again from the first layout with the new pad.
+``afe_ref`` enters through the digital input pad ``sg13g2_IOPadIn`` (pin 39, east side), whose core-side
+output drives the AFE's reference pin over a 35 um wire on Metal3 and Metal5, kept out of the clock tree. The
+board drives it like any other digital input, at IOVDD levels. The constraints give the reference a clock of
+27.126 ns at its port in both modes, and the AFE's pin has no timing check, so the path into the AFE is not a
+timed endpoint. The AFE makes ``afe_clk`` from it.
 
 Clock latency from the pin to the register clock pins, rising edges, function mode:
 
@@ -106,42 +127,36 @@ ns at the slow corner with the 5% derate) and must reach their capture flops wit
 they cross into clk_core through a synchronizer and carry no hold check. Transmit data, strobe and the static
 controls must arrive 13 ns before the afe_clk edge that takes them.
 
-.. list-table:: Worst bit of each group, mode func
+.. list-table:: Worst bit of each group, mode func, slow corner
    :header-rows: 1
 
    * - pins
      - direction
      - check
-     - slack, slow (ns)
-     - slack, fast (ns)
+     - slack (ns)
    * - ``afe_rx_data_p0``, ``afe_rx_strobe_p0``
      - AFE to core
      - 13 ns bound
-     - 0.465, 0.649
-     - 4.154, 4.237
+     - 0.535, 0.563
    * - ``afe_rx_data_p1``, ``afe_rx_strobe_p1``
      - AFE to core
      - 13 ns bound
-     - 0.731, 0.935
-     - 4.279, 4.360
+     - 0.658, 0.937
    * - ``afe_tx_data_pn``, ``afe_tx_strobe_pn``
      - core to AFE
-     - setup
-     - 9.252 or more
-     - 12.133 or more
-   * - ``afe_tx_data_pn``, ``afe_tx_strobe_pn``, ``afe_pga_gain_pn``, ``afe_en_pn``
-     - core to AFE
-     - hold
-     - 1.788 or more
-     - 0.457 or more
+     - setup, hold
+     - 10.187 or more, 1.650 or more
    * - ``afe_pga_gain_pn``, ``afe_en_pn``
      - core to AFE
-     - setup
-     - 9.411 or more
-     - 12.169 or more
+     - setup, hold
+     - 10.135 or more, 2.199 or more
+   * - ``afe_ref``
+     - pad to AFE
+     - none
+     - no timed path, by design
 
 The receive data path of pair 0 has the least margin of any AFE pin. The analog team should hold the
-AFE's clock-to-output at or below the 11 ns of its timing views, since each 0.1 ns more comes off that 0.465 ns.
+AFE's clock-to-output at or below the 11 ns of its timing views, since each 0.1 ns more comes off that 0.535 ns.
 
 Test mode
 ---------
@@ -154,7 +169,7 @@ bus budgets, against the scan clock. In normal operation the board holds ``test_
 In test mode every pin that the chip drives into the AFE is held at 0: ``afe_en_pn`` low, the PGA code 0, the
 transmit word 0 and no transmit strobe. The line therefore stays quiet, and the timing report finds these pins
 constant in mode shift. The AFE keeps running ``afe_clk`` and its receive outputs keep changing, which the
-flops that take them ignore while they shift. The scan shift simulation on run f11's placed and routed netlists
+flops that take them ignore while they shift. The scan shift simulation on run f16's placed and routed netlists
 shifted every chain intact with the AFE pins unchanged.
 
 Keep-out and routing over the AFE
@@ -162,13 +177,34 @@ Keep-out and routing over the AFE
 
 The core keeps a 30 um placement keep-out along the AFE's west and north edges, which the wires to the AFE's
 digital pins cross, and nothing is routed over the AFE, whose abstract blocks every metal layer. The AFE check
-found no instance in the keep-out and no net over the AFE on run f11's final layout. The chip's own abstract
+found no instance in the keep-out and no net over the AFE on run f16's final layout. The chip's own abstract
 blocks every metal layer over the die, so a tool that reads it routes nothing over the chip.
 
-Metal fill keeps out of the AFE, which has no layout yet. Thirteen density windows over it fail in run f11
-(Activ in four 800 um windows, Metal1 and Metal2 in three, Metal3 to Metal5 in one), and the AFE's own layout
-must bring its area up to the densities that those windows need once it is merged. That density has not been
-derived yet.
+Metal fill keeps out of the AFE and its keep-out, since the AFE has no layout yet. Eleven density windows over
+it fail in run f16 (Activ in four 800 um windows, Metal2 in three, Metal1, Metal3, Metal4 and Metal5 in one),
+and in each one the rest of the window could not reach the kit's 25% minimum with any fill. Once merged, the
+AFE's own layout must reach these densities over its own area for the worst window, (2000, 400 to 2800, 1200)
+um, to pass with the keep-out still empty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activ
+     - Metal1
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+   * - 19.0%
+     - 11.8%
+     - 20.0%
+     - 8.6%
+     - 2.7%
+     - 6.6%
+
+At these densities spread evenly over the AFE, each of the other failing windows passes too, since each needs
+less of it (Metal2 in (2000, 0 to 2800, 800) um, for example, needs 12.2%). The run record "Closure sign-off"
+has the table of every window, from run f15, whose layout run f16 repeats.
 
 Power-up and reset
 ------------------
@@ -262,13 +298,11 @@ chains' first flops, as well as against hclk. The integrator's constraints must 
 asynchronous for those checks. Sign-off's SPEF still names the bond pads that the netlist leaves out, on the
 analog nets, and a timer warns of those names when it reads the two together.
 
-Figures still to add
---------------------
+Open items
+----------
 
-These figures need runs that have not been made, and the integrator must add them:
-
-* the static IR drop of each rail and at the AFE's 1.2 V interface supply pins, from sign-off's IR check
-* the chip's power and its current on VDD and IOVDD, from sign-off's power check
-* the density that the AFE's own layout must reach under the failing fill windows
-* the power-up order of VDD, IOVDD and the AFE's analog rails
-* the timing and pad figures of ``afe_ref`` on its digital input pad
+* The density windows over the AFE stay below the kit's minimum until the AFE's layout is merged with the
+  densities above.
+* No order between VDD, IOVDD and the AFE's analog rails at power-up has been specified or checked here.
+* The IOVDD current of the pads and the AFE's own supply currents are not in the power figures.
+* The chip has not been through the release run of sign-off.

@@ -556,6 +556,11 @@ the outline, which then has to be restated here.
        it, so no signal lies above Metal5.
      - Run f12's routing check found 37 nets above the top signal layer: the ports on their TopMetal2 bond pads
        and the analog nets' TopMetal2 pieces.
+   * - e41f0bb
+     - Fill stays out of the AFE's keep-out, and is denser within 400 um of the AFE.
+     - Run f11 had fill in 25 of the keep-out's 30 um, and 13 density windows over the AFE failed. Of those,
+       the two Metal1 windows were within reach of fill and now pass; the other 11 are out of reach without the
+       AFE's own layout.
    * - fa81c6b, ff81e94
      - Where phase 0 adapts on the slicer error, echo phase 1 adapts on its residual less the far signal
        interpolated from the phase-0 residuals, at the echo step plus 3.

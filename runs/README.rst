@@ -227,4 +227,33 @@ has a short record beside this table.
      - not run
      -
      - reference-pad-and-ports
-
+   * - f14
+     - c623942
+     - GDS, sign-off slack, electrical, clocks and constrained groups
+     - +0.408
+     - 0
+     - +0.059 (fast)
+     -
+     - 0 router markers
+     -
+     - closure-signoff
+   * - f15
+     - 2ffa13e
+     - GDS with hold repair on the routed layout, whole sign-off (OPEN, drc only), own checks up to the clock report
+     - +0.440
+     - 0
+     - +0.068 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,168,226 (cell area)
+     - closure-signoff
+   * - f16
+     - 16284d1
+     - make signoff from a clean checkout: GDS, whole sign-off (OPEN, drc only), every own check passes
+     - +0.440
+     - 0
+     - +0.068 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,168,226 (cell area)
+     - closure-signoff

@@ -8,55 +8,57 @@ named `cierzo` (top module `cierzo_chip`).
 
 ![routed layout](doc/cierzo_routed.png)
 
-The picture is the routed layout of run f11 (`runs/third-signoff.rst`), on the frozen 53% outline.
+The picture is the routed layout of run f16 (`runs/closure-signoff.rst`), on the frozen 53% outline.
 
 ## State
 
-The design is **not signed off**. The RTL was frozen at commit ca8c2db; the plan's RTL freeze section lists the
-changes since, each with the failing run it mended (the AGC clamp of ff37a70, and the cold start fix of d693e94:
-scrambled exchange frames, the equalizer's guard in the exchange, working step defaults and the AGC interval).
-The outline is a die of 3039 x 3039 um (9,235,521 um2), committed in `flow/outline.mk`. Run f11 laid out
-commit d693e94 on it. Run f12 is the whole sign-off of that layout with the final bench, from commit 9932996
-(the RTL and flow are d693e94's; bench, documents and pending list have changed since): SIGNOFF OPEN, 24
-groups pass, and every open item (gatesim, power, ir, drc, routing) is on the pending list,
-`signoff/pending`, with its figure. The figures below come from run f12 unless the row says otherwise, and
-`runs/signoff.csv` holds them (written by f11 and again, unchanged, by f12).
+The design is **not signed off**. Run f16, one `make signoff` from a clean checkout of commit 16284d1, gives
+SIGNOFF OPEN: 28 groups pass, and the only open group is drc, on 11 density windows over the AFE black box, which
+no fill can bring to the kit's minimum while the AFE has no layout (`signoff/pending`). Every own check of that
+`make signoff` passes. The figures below come from run f16, and `runs/signoff.csv` holds them. The RTL was frozen
+at commit ca8c2db; the plan's RTL freeze section lists each change since with the failing run or review finding
+that it mended. The outline is a die of 3039 x 3039 um (9,235,521 um2), committed in `flow/outline.mk` and held
+by a locked goal.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clk_core setup, slow 1.08 V 125 C, 5% OCV | 7.142 ns, no negative slack | +0.060 ns (func), +0.465 ns (shift) | f12 |
-| hold, all corners | no negative slack | +0.053 ns (fast corner) | f12 |
-| starting utilization | 53% of the L | 53.4% by the plan's definition after placement (56.6% over the whole core; 57.7% at sign-off, after repair) | CI dry run of the final commit, f11 |
-| die area | outline at 53% | 9,235,521 um2 (3039 x 3039 um) | f9 outline, f11 |
-| cells | about 34,000 | 104,037 synthesized, 99,727 without buffers and ties (the locked limit allows 102,000) | f11 |
+| clk_core setup, slow 1.08 V 125 C, 5% OCV | 7.142 ns, no negative slack | +0.440 ns (func), +0.535 ns (shift) | f16 |
+| hold, all corners | no negative slack | +0.068 ns (fast corner, both modes) | f16 |
+| starting utilization | 53% of the L | 54.1% by the plan's definition after placement (57.3% over the whole core) | f16 |
+| die area | outline at 53%, at most 9,235,521 um2 | 9,235,521 um2 (3039 x 3039 um) | f16 |
+| cells | about 34,000, planned size corrected to about 100,000 | 105,206 synthesized, 100,939 without buffers and ties | f16 |
 | timing loop | at most 16 clk_core cycles | 15 | `make loop` |
-| pass length | at most 64 cycles | 64 (`FIGURE pass_cycles`) | f12 bench |
-| payload | 5696 kbit/s a pair, bit-exact | 5714 kbit/s, bit-exact both ways (workload run) | f12 bench |
-| cold activation, both roles | data mode, bit-exact | both roles reach data mode, payload bit-exact both ways, on both pairs | f12 bench (both pairs) |
-| scan | four balanced chains, AFE pins still in shift | 4 x 4704 flops, shifted intact on the placed and routed netlists | own checks on f11 |
-| routing | no marker, no open or short | 0 router markers, LVS clean; 37 ports on their TopMetal2 bond pads | f11 |
-| density | kit's global and window rules | every global density met; 13 window markers over the AFE black box | f11 |
-| coverage | 90% of lines and branches | 99.2% of lines, 99.1% of branches | f12 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 16 of 20 (26 of 30 in runs m5 to m7, where one survivor's proof did not finish) | f12 |
-| IR drop, power | 3% per rail | not judged: the netlist simulations fail on the sign-off's analog pad model | f11, f12 |
+| pass length | at most 64 cycles | 64 (`FIGURE pass_cycles`) | f16 bench |
+| payload | 5696 kbit/s a pair, bit-exact | 5714 kbit/s, bit-exact both ways (workload run) | f16 bench |
+| cold activation, both roles | data mode, bit-exact | both roles on both pairs reach data mode, payload bit-exact both ways | f16 bench |
+| netlist simulations | every bench run on the synthesized and final netlists | 24 of 24 | f16 |
+| static IR drop | 3% per rail, also at the AFE's 1.2 V interface pins | VDD 1.55% (18.6 mV), VSS 1.04% (12.5 mV); AFE pins VDD 1.52%, VSS 0.82% | f16 |
+| power | from the workload run | 250.7 mW at the typical corner, 123.1 mW of it in the pads | f16 |
+| AFE ports, keep-out, analog rails | budgets in every mode, keep-out empty, rails on their own pads | every AFE pin within its budget in both modes (timing report), keep-out empty, 15 analog rails on their own pads alone | f16 |
+| crossings | every crossing passes CDC | 8 of 8 | f16 |
+| scan | four balanced chains, AFE pins still in shift | 4 chains of 4764 and 4765 flops, shifted intact on the placed and routed netlists | f16 own checks |
+| routing | no marker, no open or short, signals on Metal1 to Metal5 | 0 markers, 0 opens, 0 shorts, 0 nets above Metal5, LVS clean | f16 |
+| density | kit's global and window rules | every global density met; 11 windows over the AFE below the minimum, each out of reach of fill | f16 |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | f16 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 15 of 20 | f16 |
 
-Closed: the specification, interface and review table (doc/), the whole RTL at full size, the AFE views, the
-reference model, the top testbench (twelve runs, all pass, about 35 s together) and ten unit benches,
+Closed: the specification, interface and review tables (doc/), the whole RTL at full size, the AFE views, the
+reference model, the top testbench (twelve runs, all pass, about 40 s together) and ten unit benches,
 constraints for both modes, and the flow from a clean checkout to a routed, filled and sealed GDS with scan,
-clock trees, antenna and shift-mode hold repair. Bench, coverage, slack, clocks, crossings, equivalence, RTL
-comparison, LVS, antennas, parasitics, electrical limits, structure, placement, grid, macros, corners,
-constraints, goals and mutants pass at sign-off (24 groups in run f12).
+clock trees, antenna repair, shift-mode hold repair and a hold repair on the routed layout. Every sign-off group
+but drc passes in run f16, the netlist simulations, power and IR drop among them, and so do the project's own
+checks (equivalence, scan shift, four-state reset, IR drop at the AFE's pins, the clock report, both AFE checks
+and the pad list).
 
-Open: the netlist simulations, power and IR drop, which the sign-off's model of the analog pad stops (a tool
-fault, see `signoff/pending`; the equivalence check of the placed netlist against the RTL stands in for the netlist
-simulations, and the project's IR check at the AFE's supply pins fails because it reads the voltage files that
-sign-off writes only when its ir group runs); the density windows over the AFE, which has no layout; and the locked
-top layer, which the bond pads exceed. Listed weaknesses (`runs/tests-closure.rst`): the surviving mutants, of which
-by reading the RTL seven change no output and one only the time of a DPSK report at the tone floor, and a margin
-of none to two on the mutant bars. The echo canceller's second phase trains with the far end talking and settles
-over some 20 ms of data mode after a cold start, longer than the bench's data mode, so only the echo probe
-(`make echo-probe`, 60 ms of data mode a run) shows it settled (run record "Echo phase 1 with the far end
-talking").
+Open: the 11 density windows over the AFE. For each one, `runs/closure-signoff.rst` gives the density that the
+window's fillable rest would need against the most that fill can reach there, and the AFE's own layout must reach
+Activ 19.0%, Metal1 11.8%, Metal2 20.0%, Metal3 8.6%, Metal4 2.7% and Metal5 6.6% of its area for the worst window
+to pass. The release run (`signoff run --release`) has not been made. Listed weaknesses: the surviving mutants
+(0, 8, 17, 20, 90, 95, 101, 102, 106), which the run records "Tests for the weak spots of run f12" and "Echo phase
+1 with the far end talking" trace, and no margin on the bar over all modules; the echo canceller's second phase
+settles over some 20 ms of data mode after a cold start, longer than the bench's data mode, so only the echo probe
+(`make echo-probe`) shows it settled, and a warm STU-R's phase 1 tracks at about 50 rms against 20 before; the
+flow's estimates at global route still read about 0.5 ns below the routed slack (run t4 in the timing record).
 
 ## Use
 
@@ -64,14 +66,16 @@ The test command, which CI runs, is
 
     make test
 
-It runs the sign-off tool's lock, design, bench and mutants checks, the unit and timing-loop benches, synthesis and the
-flow through placement, the equivalence check of the placed netlist against the RTL, the scan shift and
-four-state reset simulations, the tool's early sign-off on the placed DEF, the floorplan and AFE checks, and each
-own check on its fault case. It took 14.5 minutes on 8 threads here, of which sign-off's mutants check took
-9.5. `make final` continues to the GDS (6 minutes from an empty build folder in run f11, synthesis included),
-and `make signoff` runs the whole sign-off (103 minutes at four jobs in run f11) and then the own checks
-on the final layout: equivalence, scan shift on the placed and routed netlists, reset, the IR drop at the AFE's
-supply pins, the clock report and the AFE checks. `make help` lists the other targets.
+It runs the sign-off tool's lock, design, bench and mutants checks, the unit and timing-loop benches, the AFE
+views check, synthesis and the flow through placement, the equivalence check of the placed netlist against the
+RTL, the scan shift and four-state reset simulations, the tool's early sign-off on the placed DEF, the floorplan
+and AFE checks, and each own check on its fault case. The CI dry run of commit 4595505 took 17.5 minutes on 8
+threads, with other runs on the machine, of which sign-off's mutants check took 11.7. `make final` continues to
+the GDS (8.5 minutes from an empty build folder in run f15, synthesis and the hold repair on the routed layout
+included), and `make signoff` runs the whole sign-off (61 minutes at eight jobs in run f15, `SIGNOFF_JOBS=8`;
+`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) and then the own checks on the final layout: equivalence,
+scan shift on the placed and routed netlists, reset, the IR drop at the AFE's supply pins, the clock report, the
+AFE checks and the pad list. `make help` lists the other targets.
 
 The project needs the installed sign-off command `signoff` (its verdict is the sign-off), the IHP SG13G2 kit in
 `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3 with NumPy, and ImageMagick for
@@ -87,9 +91,27 @@ mode (func, shift) and corner (slow, typical, fast), sign-off's own SPEF of each
 as signed off. `make handoff-fault` shows the read-back failing on six bad views. The pad list and pinout (pin 1
 at the top of the west side, counter-clockwise) is generated into `doc/pads.rst` by `make pads` and held to the
 routed database by `make check-pads`. `make reports` writes the timing report (paths, clock latency and skew,
-ports against their budgets and the AFE pins, each mode and corner) and the IR report into `build/reports`. The
-IR report fails until sign-off's ir group has run. The integration notes in `doc/` say how the chip goes on a
-board, and `runs/handoff.rst` records the views and reports made from run f11 and sign-off run f12.
+ports against their budgets and the AFE pins, each mode and corner), the IR report (each rail's worst drop and
+where, and the drop at the AFE's interface supply pins) and each rail's drop map into `build/reports`; the VDD
+map of run f16 is `doc/cierzo_ir_vdd.png`. The integration notes (`doc/integration.rst`) say how the chip goes
+on a board and what the AFE's layout must bring. `runs/handoff.rst` records the views made from run f11; they
+have not been made again from run f16's layout.
+
+### AFE views
+
+The AFE's views are hand-off items of their own, each written by a generator in `views/afe/`:
+
+| view | file | generator |
+|---|---|---|
+| abstract, 650 x 650 um, pins facing their pads, every layer blocked | `cierzo_afe.lef` | `make_lef.py` |
+| timing views at the slow, typical and fast corners | `cierzo_afe_slow.lib`, `cierzo_afe_typ.lib`, `cierzo_afe_fast.lib` | `make_liberty.py` |
+| behavioural model, with the line model of `tb/line_pkg.sv` | `cierzo_afe_model.sv` | written by hand |
+| supply-current budget | the interface specification, section AFE interface | |
+
+`make views-check` (in CI) rebuilds the LEF and the three Liberty views and holds them to the committed files,
+and checks that `afe_ref` is a digital input in every view; sign-off's macros check holds the LEF, the Liberty
+views and the model to the same pins (11 of 11 in run f16), and the AFE checks on the final layout hold the pins
+to the pads they face.
 
 ## Layout of the repository
 
