@@ -93,7 +93,7 @@
       "+test=workload",
       "+test=isolation",
       "+test=cold_c +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=cold_r",
+      "+test=cold_r +dur_echo=64",
       "+test=cold_c +own_end",
       "+test=handshake",
       "+test=save_restart"

@@ -1381,10 +1381,15 @@ module cierzo_tb;
   // cold activation of both pairs at once, each against a far end playing the other role: pair 0 takes the
   // role that the run names and pair 1 the other, so each run starts one STU-C and one STU-R on their own lines
   // With +own_end both far ends hold their data until the chip's, so each exchange ends on its own.
+  // With +dur_echo=N the echo training lasts N x 16 symbols, and from four time constants on the STU-C's taps
+  // are checked at its end.
   task automatic run_cold(bit stu_r);
     real offset_ppm;
     logic [95:0] cold_steps;
     int dur_eq;
+    int dur_echo_value;
+    bit echo_converges;
+    bit echo_checked [2] = '{0, 0};
     realtime far_data_at [2];
     bit role_r [2];
     bit in_data [2];
@@ -1398,18 +1403,22 @@ module cierzo_tb;
 
     if (!$value$plusargs("ppm=%f", offset_ppm)) offset_ppm = 50.0;
     if (!$value$plusargs("dur_eq=%d", dur_eq)) dur_eq = 64;
+    if (!$value$plusargs("dur_echo=%d", dur_echo_value)) dur_echo_value = 16;
     if (!$value$plusargs("cold_steps=%h", cold_steps)) cold_steps = 96'h0006_0806_0846_7858_8978_9A68;
+
+    // echo training of four time constants or more, from the echo field of STEP_ECHO
+    echo_converges = dur_echo_value * 16 >= 4 << cold_steps[16 * 4 + 8 +: 4];
     role_r[0] = stu_r;
     role_r[1] = !stu_r;
     for (int pair = 0; pair < 2; pair++) begin
       setup_line(pair, role_r[pair] ? 0 : 1, offset_ppm);
       far_sequence[pair] = role_r[pair] ? SEQ_STU_C : SEQ_STU_R;
       dur_tones[pair] = 4 * 16;
-      dur_echo[pair] = 16 * 16;
+      dur_echo[pair] = dur_echo_value * 16;
       dur_exchange[pair] = 170 * 16;
       far_waits[pair] = $test$plusargs("own_end");
       write(pair_reg(pair, DUR_TONES), 16'd4);
-      write(pair_reg(pair, DUR_ECHO), 16'd16);
+      write(pair_reg(pair, DUR_ECHO), 16'(dur_echo_value));
       write(pair_reg(pair, DUR_TIMING), 16'd16);
       write(pair_reg(pair, DUR_EQ), 16'(dur_eq));
       write(pair_reg(pair, DUR_EXCHANGE), 16'd170);
@@ -1440,6 +1449,10 @@ module cierzo_tb;
           show_receiver(pair);
           last_state[pair] = status[3:0];
         end
+        if (status[3:0] == cierzo_pkg::ACT_TIMING && !role_r[pair] && echo_converges && !echo_checked[pair]) begin
+          echo_training_check(pair);
+          echo_checked[pair] = 1;
+        end
         in_data[pair] = status[ST_DATA];
         // The exchange ends once the far end is seen sending data, a few symbols after it starts; the host
         // polls every 10 us.
@@ -1467,6 +1480,10 @@ module cierzo_tb;
                  received_taps[pair][1], received_taps[pair][2], $rtoi(channel_tap[pair][1] * 16384),
                  $rtoi(channel_tap[pair][2] * 16384), $rtoi(channel_tap[pair][3] * 16384));
     end
+    for (int pair = 0; pair < 2; pair++)
+      if (!role_r[pair] && echo_converges)
+        check(echo_checked[pair], $sformatf("pair %0d echo taps checked after its echo training", pair),
+              "the timing phase was never seen");
     if (!(in_data[0] && in_data[1])) return;
     for (int pair = 0; pair < 2; pair++) if (far_waits[pair]) check_own_end(pair, 170);
 
@@ -1498,6 +1515,72 @@ module cierzo_tb;
       check_eq_lock(pair, "after 300 us of data");
     end
     if ($test$plusargs("echo_window")) echo_windows();
+  endtask
+
+  // echo left by the STU-C echo training, read in the timing phase, where both phases hold
+  // With the far end silent both phases adapt on their own residual at the echo step's time constant, so after
+  // four time constants each phase must cancel at least 10 dB of the line's echo. The receive instant is
+  // fitted to both phases at once, phase 1 half a symbol after phase 0.
+  task automatic echo_training_check(int pair);
+    host_pkg::reply_t reply;
+    real taps [2][ECHO_WORDS];
+    real echo [LINE_TAPS];
+    real best_error;
+    real best_instant;
+    real line_power [2];
+    real residual_power [2];
+    real cancelled [2];
+    logic [15:0] status;
+    int failed_reads = 0;
+
+    host.lock();
+    for (int k = 0; k < ECHO_WORDS + no_unroll; k++) begin
+      host.post_mem_read(pair, RAM_EC0, 8'(k));
+      host.post_mem_read(pair, RAM_EC1, 8'(k));
+    end
+    for (int k = 0; k < ECHO_WORDS + no_unroll; k++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        host.wait_reply(reply);
+        if (reply.kind != 4'hB || reply.status != 0) failed_reads++;
+        taps[phase][k] = real'($signed(reply.data[15:0])) / 16384.0;
+      end
+    end
+    host.unlock();
+    read(pair_reg(pair, PAIR_STATUS), status);
+    check(failed_reads == 0 && status[3:0] == cierzo_pkg::ACT_TIMING,
+          $sformatf("pair %0d echo taps read in the timing phase", pair),
+          $sformatf("%0d reads failed, PAIR_STATUS %h after the reads", failed_reads, status));
+    for (int j = 0; j < LINE_TAPS; j++) echo[j] = 4.0 * line_gain[pair] * echo_tap[pair][j];
+
+    // instant in 1/64 symbol
+    best_error = 1e30;
+    best_instant = 0.0;
+    for (int step = -64; step <= 64 + no_unroll; step++) begin
+      real error = 0.0;
+      for (int phase = 0; phase < 2; phase++)
+        for (int k = 0; k < ECHO_WORDS; k++)
+          error += (taps[phase][k] - response(echo, k - cierzo_pkg::ECHO_PRECURSORS + 0.5 * phase + step / 64.0)) ** 2;
+      if (error < best_error) begin
+        best_error = error;
+        best_instant = step / 64.0;
+      end
+    end
+
+    for (int phase = 0; phase < 2; phase++) begin
+      line_power[phase] = 0.0;
+      residual_power[phase] = 0.0;
+      for (int k = 0; k < ECHO_WORDS + no_unroll; k++) begin
+        real line_echo = response(echo, k - cierzo_pkg::ECHO_PRECURSORS + 0.5 * phase + best_instant);
+        line_power[phase] += line_echo ** 2;
+        residual_power[phase] += (taps[phase][k] - line_echo) ** 2;
+      end
+      cancelled[phase] = 10.0 * $log10(line_power[phase] / (residual_power[phase] + 1e-30));
+    end
+    $display("pair %0d echo training at %0.1f us: instant %.3f symbol, %.1f dB cancelled at phase 0, %.1f dB at phase 1",
+             pair, $realtime / 1000.0, best_instant, cancelled[0], cancelled[1]);
+    for (int phase = 0; phase < 2; phase++)
+      check(cancelled[phase] >= 10.0, $sformatf("pair %0d STU-C echo training converges phase %0d", pair, phase),
+            $sformatf("%.1f dB of the line's echo cancelled after %0d symbols", cancelled[phase], dur_echo[pair]));
   endtask
 
   // residual echo windows for a probe of the receiver, which the sign-off runs leave out
