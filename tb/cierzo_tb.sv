@@ -1754,6 +1754,47 @@ module cierzo_tb;
     join
   endtask
 
+  // first phase reversal near the hold floor, run with +reversal_level=N (units), which the sign-off runs leave
+  // out because the receiver fails it
+  // The far end reverses its carrier just after a plain-carrier report, so the reversal lies early in the block
+  // after that report, and the window in line with it ends four blocks after the report. A window one block
+  // earlier holds almost a block of the old phase and must not report it. The level has held for more than
+  // five blocks, so the window one bit earlier is at the floor level too. +floor_phase=D sets the far carrier's
+  // phase in degrees as the floor test starts.
+  task automatic reversal_near_floor(int pair);
+    logic [15:0] status;
+    logic [15:0] bits;
+    realtime plain_seen;
+    realtime reversal_seen;
+    realtime limit;
+    real level;
+    void'($value$plusargs("reversal_level=%f", level));
+    line_gain[pair] = level / 1024.0;
+    wait_us(340.0);
+    read(pair_reg(pair, TONE_STATUS), status);
+    limit = $realtime + 300.0e3;
+    do read(pair_reg(pair, TONE_STATUS), status);
+    while (status[4:0] == 0 && $realtime < limit);
+    plain_seen = $realtime;
+    read(pair_reg(pair, TONE_RX_BITS), bits);
+    check(status[8] && status[4:0] == 1 && bits[0] == 0,
+          $sformatf("pair %0d reports plain carrier of %0.0f units as zeros", pair, level),
+          $sformatf("TONE_STATUS %h, TONE_RX_BITS %h", status, bits));
+    tone_phase[pair] += PI;
+    limit = $realtime + 400.0e3;
+    do read(pair_reg(pair, TONE_STATUS), status);
+    while (status[4:0] == 0 && $realtime < limit);
+    reversal_seen = $realtime;
+    read(pair_reg(pair, TONE_RX_BITS), bits);
+    $display("pair %0d reversal at %0.0f units reported %0.1f us after the last plain-carrier report", pair, level,
+             (reversal_seen - plain_seen) / 1000.0);
+    check(status[8] && status[4:0] == 1 && bits[0] == 1 &&
+          reversal_seen - plain_seen > 218.75e3 && reversal_seen - plain_seen < 281.25e3,
+          $sformatf("pair %0d reports a reversal at %0.0f units four blocks after the plain carrier's report", pair, level),
+          $sformatf("TONE_STATUS %h, TONE_RX_BITS %h, %0.1f us after that report", status, bits,
+                    (reversal_seen - plain_seen) / 1000.0));
+  endtask
+
   // tone present against the fixed floors: set at 32 units, held down to 16
   // A carrier of amplitude a gives a block threshold of about 0.95 a, so 22 units neither sets the flag nor lets
   // it fall, 40 units sets it and 10 units lets it fall. Each level lasts longer than eight blocks (500 us).
@@ -1768,6 +1809,10 @@ module cierzo_tb;
       collect_tone_bits(pair, present, sending);
     end while (present && $realtime < limit);
     check(!present, $sformatf("pair %0d tone present falls before the floor test", pair), "TONE_STATUS bit 8 stays set");
+    begin
+      real phase_deg;
+      if ($value$plusargs("floor_phase=%f", phase_deg)) tone_phase[pair] = phase_deg * PI / 180.0;
+    end
     start_mode(pair, FE_TONE);
     line_gain[pair] = 22.0 / 1024.0;
     wait_us(600.0);
@@ -1777,6 +1822,7 @@ module cierzo_tb;
     wait_us(600.0);
     expect_read(pair_reg(pair, TONE_STATUS), 16'h0100, $sformatf("pair %0d far tone of 40 units sets tone present", pair),
                 16'h0100);
+    if ($test$plusargs("reversal_level")) reversal_near_floor(pair);
     line_gain[pair] = 22.0 / 1024.0;
     wait_us(700.0);
     expect_read(pair_reg(pair, TONE_STATUS), 16'h0100, $sformatf("pair %0d far tone of 22 units holds tone present", pair),
