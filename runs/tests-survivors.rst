@@ -58,13 +58,13 @@ Survivor 8: first reversal near the tone floor
 The mutant moves only the dot products of the tone detector's windows, so near the 16-unit hold floor it can
 pass the reversal test one block early, and the first reversal is then reported 62.5 us early. The tone
 detector paragraph of "cierzo interface" (section Registers) says that the first reversal moves the decisions to
-the block where it lies in line with the window. The test
-reads that as the window that starts in the reversal's block. In the floor test of pair 1, once 40 units have
+the block where it lies in line with the window. The test reads that as the window that starts in the
+reversal's block. In the floor test of pair 1, once 40 units have
 set tone present, the far tone drops to the level under test for 340 us. The far end then reverses its carrier
 just after a plain-carrier report, so the reversal lies early in the next block (about 0.08 of a block in), and
 its report must come four blocks after that plain-carrier report (218.75 to 281.25 us). It is run with
 ``+reversal_level=N`` and, for a sweep, ``+floor_phase=D``, which sets the far carrier's phase as the floor test
-starts.
+starts, and ``+reversal_delay_us=T``, which sends the reversal later.
 
 Interval from the plain-carrier report to the reversal's report in the handshake run, 250.2 us for four blocks
 and 187.8 us for three:
@@ -85,20 +85,27 @@ and 187.8 us for three:
      - all nine
      - all but 135
 
-A first probe with the reversal sent at a fixed time, about 0.16 of a block into its block, gave the same
-picture: the RTL was on time at 17, 18 and 20 units for all eight phases but early at 22 units for 0, 90 and
+A first probe in a copy of the bench, which was not kept, sent the reversal at a fixed time, about 0.16 of a
+block into its block, and polled for its report. There the RTL was on time at 17, 18 and 20 units for all eight phases but early at 22 units for 0, 90 and
 135 degrees, and the mutant was early at 18 units for 180 degrees, at 20 units for 135, 270 and 315, and at 22
 units for 0, 90, 135 and 180.
 
-So the receiver itself reports the first reversal a block early near the floor, in 21 of the 27 cases above.
-We traced one case (22 units, phase 0) in the detector: the window energy reads 7 after its shift by 4, so the
-reversal level, half plus an eighth of it, comes to 3 instead of 4.4. The test then sits at 3/7 of the energy
-instead of 5/8, and the window one block early, which gives about (1 - f)/2 of it, passes. The mutant's
-perturbation lands in the same margin, so wherever the mutant fails the test the RTL fails it too, except at
-20 units and 135 degrees, and at 22 units and 135 degrees the RTL fails and the mutant passes. A test tied to
-that one phase would hold a signature of the present RTL's rounding, not a rule of the interface, so the stage
-stays out of the sign-off runs and 8 stays a survivor. Each further lock would also cost about 0.85 ms of
-simulated time, since the tone must be lost and set again.
+So the receiver itself reports the first reversal a block early near the floor, in 21 of the 27 cases of the
+table. We traced one case (22 units, phase 0) in the detector: the window energy reads 7 after its shift by 4,
+so the reversal level, half plus an eighth of it, comes to 3 instead of 4.4. The test then sits at 3/7 of the
+energy instead of 5/8, and the window one block early, which gives about (1 - f)/2 of it at a reversal f of a
+block into its block, passes. The mutant's perturbation lands in the same margin.
+
+In the table the mutant fails the test only where the RTL fails it too, except at 20 units and 135 degrees,
+and at 22 units and 135 degrees the RTL fails and the mutant passes. With the reversal sent 3 us later at 20
+units the RTL is on time at eight of the nine start phases, and the mutant is early at 180 degrees and at the
+unset phase, where the RTL is early too. With 6 us only the unset phase is early, for both. In the probe at
+about 0.16 of a block the mutant was early where the RTL was on time at 5 of 32 points. Whether the RTL meets
+the rule at a given point rests on how its energy rounds, so it moves with the carrier phase, the level and the
+reversal's place in the block. A sign-off test would have to use one of the few points picked by their outcome,
+which holds a signature of the present rounding and not a rule of the interface. The stage therefore stays out
+of the sign-off runs and 8 stays a survivor. A test over several phases would also cost about 0.85 ms of
+simulated time for each one, since the tone must be lost and set again before the next first reversal.
 
 Run time
 --------

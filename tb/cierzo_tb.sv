@@ -1760,7 +1760,7 @@ module cierzo_tb;
   // after that report, and the window in line with it ends four blocks after the report. A window one block
   // earlier holds almost a block of the old phase and must not report it. The level has held for more than
   // five blocks, so the window one bit earlier is at the floor level too. +floor_phase=D sets the far carrier's
-  // phase in degrees as the floor test starts.
+  // phase in degrees as the floor test starts, and +reversal_delay_us=T sends the reversal T us later.
   task automatic reversal_near_floor(int pair);
     logic [15:0] status;
     logic [15:0] bits;
@@ -1780,6 +1780,10 @@ module cierzo_tb;
     check(status[8] && status[4:0] == 1 && bits[0] == 0,
           $sformatf("pair %0d reports plain carrier of %0.0f units as zeros", pair, level),
           $sformatf("TONE_STATUS %h, TONE_RX_BITS %h", status, bits));
+    begin
+      real delay_us;
+      if ($value$plusargs("reversal_delay_us=%f", delay_us)) wait_us(delay_us);
+    end
     tone_phase[pair] += PI;
     limit = $realtime + 400.0e3;
     do read(pair_reg(pair, TONE_STATUS), status);
