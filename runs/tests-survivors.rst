@@ -15,21 +15,20 @@ pair 1, which is the STU-C in the ``cold_r`` run. That training lasted 256 symbo
 16), one time constant at the cold runs' echo step of 8, and nothing looked at the taps it left. The timing
 phase that follows holds both echo phases, so the host can read them through the memory map at leisure.
 
-A probe copy of the bench read pair 1's taps as the timing phase began and fitted them against the line's
-echo, with the receive instant fitted to both phases at once. With 256 and 512 symbols of training the RTL
-cancelled 2.4 and 7.0 dB at phase 0 and 3.0 and 6.9 dB at phase 1, and the mutant 2.0 and 4.9 dB at phase 0 but
-only 0.3 and 0.4 dB at phase 1. These probe reads ran partly into the equalizer training, so the figures show
-the trend only. With 1024 symbols the mutant's phase 1 moves away from the echo. So the interpolated error does not converge on the echo
-in this training, as the run record "Echo phase 1 with the far end talking" had assumed.
+A probe copy of the bench read pair 1's taps as the timing phase began and fitted them against the line's echo,
+with the receive instant fitted to both phases at once. With 256 and 512 symbols of training the RTL cancelled 2.4
+and 7.0 dB at phase 0 and 3.0 and 6.9 dB at phase 1, and the mutant 2.0 and 4.9 dB at phase 0 but only 0.3 and 0.4
+dB at phase 1. These probe reads ran partly into the equalizer training, so the figures show the trend only. With
+1024 symbols the mutant's phase 1 moves away from the echo. So the interpolated error does not converge on the echo
+in this training, although the run record "Echo phase 1 with the far end talking" expected it to.
 
 The check follows from the "Loop steps" table in the section Registers of "cierzo interface": in the STU-C echo
 training both phases adapt on their own residual, at a time constant of 2^*s* symbols, and the bench's far end is
-silent then. The ``cold_r`` run now trains for
-1024 symbols (``+dur_echo=64``), four time constants, where an ideal loop would leave the tap error some 35 dB
-down. The bench reads both phases' 48 words in the timing phase, confirms that the pair is still in it, and
-requires each phase to cancel at least 10 dB of the line's echo. A run that never sees the timing phase fails.
-The check runs only where the training lasts four time constants or more, so the two ``cold_c`` runs are
-unchanged.
+silent then. The ``cold_r`` run now trains for 1024 symbols (``+dur_echo=64``), four time constants, where an ideal
+loop would leave the tap error some 35 dB down. The bench reads both phases' 48 words in the timing phase, confirms
+that the pair is still in it, and requires each phase to cancel at least 10 dB of the line's echo. A run that never
+sees the timing phase fails. The check runs only where the training lasts four time constants or more, so the two
+``cold_c`` runs are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -55,16 +54,15 @@ unchanged.
 Survivor 8: first reversal near the tone floor
 ----------------------------------------------
 
-The mutant moves only the dot products of the tone detector's windows, so near the 16-unit hold floor it can
-pass the reversal test one block early, and the first reversal is then reported 62.5 us early. The tone
-detector paragraph of "cierzo interface" (section Registers) says that the first reversal moves the decisions to
-the block where it lies in line with the window. The test reads that as the window that starts in the
-reversal's block. In the floor test of pair 1, once 40 units have
-set tone present, the far tone drops to the level under test for 340 us. The far end then reverses its carrier
-just after a plain-carrier report, so the reversal lies early in the next block (about 0.08 of a block in), and
-its report must come four blocks after that plain-carrier report (218.75 to 281.25 us). It is run with
-``+reversal_level=N`` and, for a sweep, ``+floor_phase=D``, which sets the far carrier's phase as the floor test
-starts, and ``+reversal_delay_us=T``, which sends the reversal later.
+The mutant moves only the dot products of the tone detector's windows, so near the 16-unit hold floor it can pass
+the reversal test one block early, and the first reversal is then reported 62.5 us early. The tone detector
+paragraph of "cierzo interface" (section Registers) says that the first reversal moves the decisions to the block
+where it lies in line with the window. The test reads that as the window that starts in the reversal's block. In
+the floor test of pair 1, once 40 units have set tone present, the far tone drops to the level under test for 340
+us. The far end then reverses its carrier just after a plain-carrier report, so the reversal lies a few
+microseconds into the next block, and its report must come four blocks after that plain-carrier report (218.75 to
+281.25 us). The stage runs with ``+reversal_level=N``. For a sweep, ``+floor_phase=D`` sets the far carrier's phase
+as the floor test starts, and ``+reversal_delay_us=T`` sends the reversal later.
 
 Interval from the plain-carrier report to the reversal's report in the handshake run, 250.2 us for four blocks
 and 187.8 us for three:
@@ -131,14 +129,15 @@ Times are for one run alone on an otherwise idle machine, every run from the sam
 Sign-off
 --------
 
-Sign-off's bench, coverage and mutants checks ran on commit 64cd6ee (``--only bench,coverage,mutants -j 4``,
-126 s, 139 s and 1082 s). All three pass, and the control bar gains one over run f16:
+Sign-off's bench, coverage and mutants checks (``--only bench,coverage,mutants -j 4``) ran twice, on commit
+64cd6ee and again on commit 3cb1308, which only adds the opt-in delay to the reversal stage. Both runs pass all
+three checks with the same mutant results, and the control bar gains one over run f16. The second run reads:
 
 ::
 
-    PASS  bench        16 of 16 items passed, 126 s
-    PASS  coverage     7 of 7 items passed, 139 s
-    PASS  mutants      2 of 2 items passed, 1082 s
+    PASS  bench        16 of 16 items passed, 130 s
+    PASS  coverage     7 of 7 items passed, 134 s
+    PASS  mutants      2 of 2 items passed, 1152 s
     all pass 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
     control pass 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
 
@@ -150,9 +149,30 @@ The mutants list reads for the two survivors:
     106,control,caught,"test=cold_r,dur_echo=64","rtl/ec_top.sv:430: u_core.u_pair1.u_act.u_fsm.echo_decided stuck at 1 as the condition of 'if (echo_decided) begin', in the logic of u_core.u_pair1.u_ec.error1"
 
 The other survivors are run f16's: 0, 17 and 20 over all modules, 90, 95, 101 and 102 in control logic. Coverage
-holds at 99.37% of lines and 99.32% of branches. The bench's twelve runs took 28.1 s (``rtl_simulation_s``), the
-``cold_r`` run 3.9 s and the handshake run 6.6 s, against 34.3 s, 3.8 s and 8.0 s in run f16, whose machine was
-more heavily loaded.
+holds at 99.37% of lines and 99.32% of branches.
+
+.. list-table:: Bench time in sign-off (``rtl_simulation_s`` and the two changed runs)
+   :header-rows: 1
+
+   * - sign-off run
+     - twelve runs
+     - ``cold_r``
+     - ``handshake``
+   * - run f16 (before)
+     - 34.3 s
+     - 3.8 s
+     - 8.0 s
+   * - 64cd6ee
+     - 28.1 s
+     - 3.9 s
+     - 6.6 s
+   * - 3cb1308
+     - 35.4 s
+     - 5.6 s
+     - 8.7 s
+
+The spread comes from the machine's load, which the handshake run, unchanged in simulated time, shows as well.
+The second figure is 0.6 s under the 36 s that the bench may take and 4.6 s under sign-off's limit of 40 s.
 
 What failed or went unchecked
 -----------------------------
