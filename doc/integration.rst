@@ -11,10 +11,8 @@ interface specification (cierzo interface).
 
 Unless a line says otherwise, every figure below comes from run f16, one ``make signoff`` from a clean checkout,
 and from the timing report of its routed layout (``make reports``), with the parasitics that its sign-off
-extracted and the constraints that it read. The clock latency and host bus tables still come from the timing
-report of run f11, the last layout before the closure changes, and were not taken again. The chip is not
-signed off: run f16 ended SIGNOFF OPEN, and its only open item is
-the density windows over the AFE, which wait for the AFE's own layout (below).
+extracted and the constraints that it read. The chip is not signed off: run f16 ended SIGNOFF OPEN, and its only
+open item is the density windows over the AFE, which wait for the AFE's own layout (below).
 
 Supplies
 --------
@@ -98,23 +96,28 @@ board drives it like any other digital input, at IOVDD levels. The constraints g
 27.126 ns at its port in both modes, and the AFE's pin has no timing check, so the path into the AFE is not a
 timed endpoint. The AFE makes ``afe_clk`` from it.
 
-Clock latency from the pin to the register clock pins, rising edges, function mode:
+Clock latency from the pin to the clock pins of the registers and SRAMs, rising edges, mode func. The earliest
+clk_core pin is an SRAM's clock pin (pair 1's DFE memory) at the slow and typical corners.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - slow corner (ns)
+     - typical corner (ns)
      - fast corner (ns)
    * - clk_core
-     - 2.314 to 2.974, skew 0.660
-     - 1.041 to 1.337, skew 0.296
+     - 2.450 to 3.369, skew 0.919
+     - 1.574 to 2.166, skew 0.592
+     - 1.066 to 1.462, skew 0.396
    * - hclk
-     - 1.316 to 1.665, skew 0.348
-     - 0.571 to 0.707, skew 0.135
+     - 1.568 to 1.999, skew 0.431
+     - 0.987 to 1.256, skew 0.269
+     - 0.654 to 0.829, skew 0.175
    * - afe_clk, from the AFE's clock pin
-     - up to 1.406
-     - up to 0.630
+     - up to 1.316
+     - up to 0.828
+     - up to 0.553
 
 AFE interface
 -------------
@@ -161,7 +164,7 @@ AFE's clock-to-output at or below the 11 ns of its timing views, since each 0.1 
 Test mode
 ---------
 
-With ``test_mode`` and ``scan_en`` high the chip shifts its four scan chains of 4704 flops each from
+With ``test_mode`` and ``scan_en`` high the chip shifts its four scan chains of 4764 and 4765 flops from
 ``hi_data[3:0]`` to ``ho_data[3:0]``, on a 25 MHz scan clock at the ``clk_core`` pin. The test clock muxes put
 every flop on that clock and the reset synchronizers are bypassed. The tester uses the host pads with the host
 bus budgets, against the scan clock. In normal operation the board holds ``test_mode`` and ``scan_en`` low.
@@ -219,7 +222,7 @@ afe_clk only runs once the AFE is powered and gets ``afe_ref``. The order is the
 4. The host configures the pairs over the host bus.
 
 After reset the AFE enable in ``PAIR_CTRL`` is set and reaches ``afe_en_pn`` through its synchronizer, and both
-pairs stay idle until the host sets their START bit. The reset's path from the pin to every flop has 15.98 ns of
+pairs stay idle until the host sets their START bit. The reset's path from the pin to every flop has 13.81 ns of
 slack against its bound of 20 ns at the slow corner. No order between VDD, IOVDD and the AFE's analog rails has
 been specified or checked in this project.
 
@@ -237,23 +240,24 @@ board model in the constraints is an ``sg13g2_buf_4`` driver on each input and 1
      - chip at its pins
    * - ``hi_data[3:0]``, ``hi_valid``, ``hi_start``, setup
      - valid 18 ns after the hclk edge
-     - takes data up to 34.616 ns after the edge (``hi_data[2]``, slow)
+     - takes data up to 34.241 ns after the edge (``hi_data[1]``, slow)
    * - same pins, hold
      - held 2 ns past the edge
-     - needs data held 0.611 ns past the edge (``hi_data[0]``, slow)
+     - needs data held 0.741 ns past the edge (``hi_data[2]``, slow)
    * - ``ho_data[3:0]``, ``ho_valid``, ``ho_start``, ``hi_ready``, latest
      - valid 20 ns after the edge into 10 pF
-     - 9.097 ns after the edge (``hi_ready``, slow)
+     - 9.385 ns after the edge (``hi_ready``, slow)
    * - same pins, earliest
      - 0 ns
-     - 2.266 ns after the edge (``ho_valid``, fast)
+     - 2.315 ns after the edge (``ho_valid``, fast)
    * - ``irq``, ``led_link[1:0]``
      - 20 ns from their clk_core register to the pin
-     - 14.463 ns or more to spare (slow)
+     - 14.161 ns or more to spare (``led_link[1]``, slow)
 
 In mode shift the same pins run against the scan clock. At the slow corner the chip takes scan data up to
-35.644 ns after the edge (``hi_data[2]``) and needs it held 1.747 ns past the edge (``hi_data[0]``, 0.253 ns
-inside the 2 ns budget), and the scan outputs are valid 10.299 ns after the edge (``ho_data[0]``).
+36.265 ns after the edge (``hi_data[0]``) and needs it held 1.700 ns past the edge (``hi_data[2]``, 0.300 ns
+inside the 2 ns budget), and the scan outputs are valid 9.752 ns after the edge (``ho_data[0]``). The slow corner
+is the worst of the three for each of these.
 
 Views and how to rebuild them
 -----------------------------

@@ -240,7 +240,9 @@ echo training. There the raw phase-1 residual follows a few cycles later and ove
 starts between the two takes the interpolated error, and with the far end silent that error also converges on
 the echo. The echo canceller's unit bench catches it (a copy of ec_top with the condition tied high fails from
 cycle 2951, ``read ram 1 word 14: da5cf670, expected da5c0d0e``), but sign-off's check runs only the top bench,
-and no top-bench test for it was found.
+and no top-bench test for it was found. The run record "Tests for survivors 8 and 106" has since added one: the
+cold_r run checks the STU-C echo training of pair 1 after 1024 symbols, where the mutant leaves phase 1 at -6.7
+dB against 18.3 dB without it. The interpolated error does not converge on the echo, as assumed above.
 
 The bench check at commit 9159574 passed 12 of 12 again, with the note that the runs took 41 s in all (28 s at
 the branch start). The load average was 5 to 6, and the registers and handshake runs, whose work the change does
