@@ -179,10 +179,12 @@ What failed or went unchecked
 
 * Survivor 8 is not caught. The receiver's early report of the first reversal near the floor is a weakness
   against the interface's tone detector rule. It gives the same bits, but each DPSK report comes 62.5 us early.
-  The interface gives no tolerance for "in line with the window", and it was not changed here.
+  The interface gives no tolerance for "in line with the window", and it was not changed here. Forming the
+  reversal level from the window energy before its shift by 4 would remove the rounding. That is an RTL change
+  after freeze with a new layout, and it was not made for this release.
 * The quick loop ran mutants 8 and 106 only, on run f16's mutated netlist with this bench.
 * Pair 0's STU-C echo training (the ``cold_c`` runs) still lasts 256 symbols and is not checked.
 * How often a pass starts between the phase-0 and phase-1 residuals was not measured.
 * The 10 dB bound rests on the bench's one line and the cold runs' echo step of 8.
-* The run record "Echo phase 1 with the far end talking" still says that no top-bench test catches 106 and that
-  the interpolated error converges on the echo. Both are superseded by this record.
+* The run record "Echo phase 1 with the far end talking" expected the interpolated error to converge on the
+  echo. This record shows that it does not, and that record now points here.
