@@ -9,10 +9,11 @@ chip on a board and for the analog team who deliver the AFE. The pins, their num
 inside the chip are listed in the pad list (cierzo pads and pinout), and the registers and packets in the
 interface specification (cierzo interface).
 
-Unless a line says otherwise, every figure below comes from run f16, one ``make signoff`` from a clean checkout,
-and from the timing report of its routed layout (``make reports``), with the parasitics that its sign-off
-extracted and the constraints that it read. The chip is not signed off: run f16 ended SIGNOFF OPEN, and its only
-open item is the density windows over the AFE, which wait for the AFE's own layout (below).
+These notes go with release 1.0 (commit fa10abc). Unless a line says otherwise, every figure below comes from
+run f16, one ``make signoff`` from a clean checkout, and from the timing report of its routed layout (``make
+reports``), with the parasitics that its sign-off extracted and the constraints that it read. Runs f17 and r2
+built the same layout again, file for file, and gave the same figures. The chip is not signed off: the release
+run r2 fails only on the density windows over the AFE, which wait for the AFE's own layout (below).
 
 Supplies
 --------
@@ -309,4 +310,4 @@ Open items
   densities above.
 * No order between VDD, IOVDD and the AFE's analog rails at power-up has been specified or checked here.
 * The IOVDD current of the pads and the AFE's own supply currents are not in the power figures.
-* The chip has not been through the release run of sign-off.
+* The release run of sign-off (r2) fails on the density windows over the AFE, and on nothing else.

@@ -257,3 +257,33 @@ has a short record beside this table.
      - 11 (density windows over the AFE)
      - 2,168,226 (cell area)
      - closure-signoff
+   * - r1
+     - f7addea
+     - release run of sign-off on a fresh clone's GDS (FAIL, drc alone: the density windows over the AFE)
+     - +0.440
+     - 0
+     - +0.068 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,168,226 (cell area)
+     - release
+   * - f17
+     - f7addea
+     - make signoff in r1's clone: whole sign-off (OPEN, drc only), every own check passes; hand-off views
+     - +0.440
+     - 0
+     - +0.068 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,168,226 (cell area)
+     - release, handoff
+   * - r2
+     - fa10abc
+     - release 1.0: make signoff with the release bars from a clean checkout, then the own checks
+     - +0.440
+     - 0
+     - +0.068 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,168,226 (cell area)
+     - release

@@ -12,53 +12,89 @@ The picture is the routed layout of run f16 (`runs/closure-signoff.rst`), on the
 
 ## State
 
-The design is **not signed off**. Run f16, one `make signoff` from a clean checkout of commit 16284d1, gives
-SIGNOFF OPEN: 28 groups pass, and the only open group is drc, on 11 density windows over the AFE black box, which
-no fill can bring to the kit's minimum while the AFE has no layout (`signoff/pending`). Every own check of that
-`make signoff` passes. The figures below come from run f16, and `runs/signoff.csv` holds them. The RTL was frozen
-at commit ca8c2db; the plan's RTL freeze section lists each change since with the failing run or review finding
-that it mended. The outline is a die of 3039 x 3039 um (9,235,521 um2), committed in `flow/outline.mk` and held
-by a locked goal.
+The design is **not signed off**. Release 1.0 is commit fa10abc. Its release run r2 (`make signoff` with the
+release bars, from a clean checkout) gives SIGNOFF FAIL with drc as the only failing group, on 11 density windows
+over the AFE black box, which no fill can bring to the kit's minimum while the AFE has no layout
+(`signoff/pending`). Without the release bars that item is open rather than failed: run f17, `make signoff` on
+the same layout, gives SIGNOFF OPEN with 28 groups passing, and every own check of both runs passes. The figures
+below come from run r2, and `runs/signoff.csv` holds those that sign-off records (written by runs f16 and f17,
+and compared by r2). The RTL was frozen at commit ca8c2db; the plan's RTL freeze section lists each change since
+with the failing run or review finding that it mended. The outline is a die of 3039 x 3039 um (9,235,521 um2),
+committed in `flow/outline.mk` and held by a locked goal.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clk_core setup, slow 1.08 V 125 C, 5% OCV | 7.142 ns, no negative slack | +0.440 ns (func), +0.535 ns (shift) | f16 |
-| hold, all corners | no negative slack | +0.068 ns (fast corner, both modes) | f16 |
+| clk_core setup, slow 1.08 V 125 C, 5% OCV | 7.142 ns, no negative slack | +0.440 ns (func), +0.535 ns (shift) | r2 |
+| hold, all corners | no negative slack | +0.068 ns (fast corner, both modes) | r2 |
 | starting utilization | 53% of the L | 54.1% by the plan's definition after placement (57.3% over the whole core) | f16 |
-| die area | outline at 53%, at most 9,235,521 um2 | 9,235,521 um2 (3039 x 3039 um) | f16 |
-| cells | about 34,000, planned size corrected to about 100,000 | 105,206 synthesized, 100,939 without buffers and ties | f16 |
+| die area | outline at 53%, at most 9,235,521 um2 | 9,235,521 um2 (3039 x 3039 um) | r2 |
+| cells | about 34,000, planned size corrected to about 100,000 | 105,206 synthesized, 100,939 without buffers and ties | r2 |
 | timing loop | at most 16 clk_core cycles | 15 | `make loop` |
-| pass length | at most 64 cycles | 64 (`FIGURE pass_cycles`) | f16 bench |
-| payload | 5696 kbit/s a pair, bit-exact | 5714 kbit/s, bit-exact both ways (workload run) | f16 bench |
-| cold activation, both roles | data mode, bit-exact | both roles on both pairs reach data mode, payload bit-exact both ways | f16 bench |
-| netlist simulations | every bench run on the synthesized and final netlists | 24 of 24 | f16 |
-| static IR drop | 3% per rail, also at the AFE's 1.2 V interface pins | VDD 1.55% (18.6 mV), VSS 1.04% (12.5 mV); AFE pins VDD 1.52%, VSS 0.82% | f16 |
-| power | from the workload run | 250.7 mW at the typical corner, 123.1 mW of it in the pads | f16 |
+| pass length | at most 64 cycles | 64 (`FIGURE pass_cycles`) | r2 bench |
+| payload | 5696 kbit/s a pair, bit-exact | 5714 kbit/s, bit-exact both ways (workload run) | r2 bench |
+| cold activation, both roles | data mode, bit-exact | both roles on both pairs reach data mode, payload bit-exact both ways | r2 bench |
+| netlist simulations | every bench run on the synthesized and final netlists | 24 of 24 | r2 |
+| static IR drop | 3% per rail, also at the AFE's 1.2 V interface pins | VDD 1.55% (18.6 mV), VSS 1.04% (12.5 mV); AFE pins VDD 1.52%, VSS 0.82% | r2 |
+| power | from the workload run | 250.7 mW at the typical corner, 123.1 mW of it in the pads | r2 |
 | AFE ports, keep-out, analog rails | budgets in every mode, keep-out empty, rails on their own pads | every AFE pin within its budget in both modes (timing report), keep-out empty, 15 analog rails on their own pads alone | f16 |
-| crossings | every crossing passes CDC | 8 of 8 | f16 |
-| scan | four balanced chains, AFE pins still in shift | 4 chains of 4764 and 4765 flops, shifted intact on the placed and routed netlists | f16 own checks |
-| routing | no marker, no open or short, signals on Metal1 to Metal5 | 0 markers, 0 opens, 0 shorts, 0 nets above Metal5, LVS clean | f16 |
-| density | kit's global and window rules | every global density met; 11 windows over the AFE below the minimum, each out of reach of fill | f16 |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | f16 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 15 of 20 | f16 |
+| crossings | every crossing passes CDC | 8 of 8 | r2 |
+| scan | four balanced chains, AFE pins still in shift | 4 chains of 4764 and 4765 flops, shifted intact on the placed and routed netlists | r2 own checks |
+| routing | no marker, no open or short, signals on Metal1 to Metal5 | 0 markers, 0 opens, 0 shorts, 0 nets above Metal5, LVS clean | r2 |
+| density | kit's global and window rules | every global density met; 11 windows over the AFE below the minimum, each out of reach of fill | r2 |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | r2 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 16 of 20 | r2 |
 
 Closed: the specification, interface and review tables (doc/), the whole RTL at full size, the AFE views, the
-reference model, the top testbench (twelve runs, all pass, about 40 s together) and ten unit benches,
+reference model, the top testbench (twelve runs, all pass, about 35 s together in sign-off) and ten unit benches,
 constraints for both modes, and the flow from a clean checkout to a routed, filled and sealed GDS with scan,
 clock trees, antenna repair, shift-mode hold repair and a hold repair on the routed layout. Every sign-off group
-but drc passes in run f16, the netlist simulations, power and IR drop among them, and so do the project's own
-checks (equivalence, scan shift, four-state reset, IR drop at the AFE's pins, the clock report, both AFE checks
-and the pad list).
+but drc passes in run r2, under the release bars, the netlist simulations, power and IR drop among them, and so
+do the project's own checks (equivalence, scan shift, four-state reset, IR drop at the AFE's pins, the clock
+report, both AFE checks and the pad list). The hand-off views are built by `make handoff` (below).
 
 Open: the 11 density windows over the AFE. For each one, `runs/closure-signoff.rst` gives the density that the
 window's fillable rest would need against the most that fill can reach there, and the AFE's own layout must reach
 Activ 19.0%, Metal1 11.8%, Metal2 20.0%, Metal3 8.6%, Metal4 2.7% and Metal5 6.6% of its area for the worst window
-to pass. The release run (`signoff run --release`) has not been made. Listed weaknesses: the surviving mutants
-(0, 8, 17, 20, 90, 95, 101, 102, 106), which the run records "Tests for the weak spots of run f12" and "Echo phase
-1 with the far end talking" trace, and no margin on the bar over all modules; the echo canceller's second phase
-settles over some 20 ms of data mode after a cold start, longer than the bench's data mode, so only the echo probe
-(`make echo-probe`) shows it settled, and a warm STU-R's phase 1 tracks at about 50 rms against 20 before; the
-flow's estimates at global route still read about 0.5 ns below the routed slack (run t4 in the timing record).
+to pass. Listed weaknesses:
+
+- Surviving mutants 0, 8, 17, 20, 90, 95, 101 and 102, with no margin on the bar over all modules (run records
+  "Tests for the weak spots of run f12" and "Tests for survivors 8 and 106"). Mutant 106 is now caught by the
+  cold_r run's echo training check.
+- Near the 16-unit hold floor of the tone detector, the receiver reports the first DPSK reversal one block
+  (62.5 us) early in most carrier phases, because the reversal level is rounded from a window energy already
+  shifted right by 4. The bits are the same. The bench's opt-in stage `+reversal_level=N` shows it and fails, so
+  the sign-off runs leave it out, and mutant 8 stays a survivor. The fix (the level from the unshifted energy) is
+  an RTL change after freeze with a new layout, and it was not made for release 1.0.
+- The echo canceller's second phase settles over some 20 ms of data mode after a cold start, longer than the
+  bench's data mode, so only the echo probe (`make echo-probe`) shows it settled, and a warm STU-R's phase 1
+  tracks at about 50 rms against 20 before.
+- The flow's estimates at global route still read about 0.5 ns below the routed slack (run t4 in the timing
+  record).
+
+## Release 1.0
+
+Release 1.0 is commit fa10abc, judged by run r2 (`runs/release.rst`), and built from a clean checkout with
+
+    make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release THREADS=8
+    make own-checks
+    make handoff
+
+where the first command ends on sign-off's verdict (SIGNOFF FAIL, drc alone) and the second then runs the own
+checks. With `SIGNOFF_FLAGS=--record` in place of `--release`, the same layout gives SIGNOFF OPEN (run f17).
+
+| item | state in run r2 |
+|---|---|
+| function: design, bench, coverage, mutants, netlist simulations, equivalence, RTL against netlist | pass |
+| timing: slack, corners, clocks, constraints, exceptions, electrical, parasitics | pass, setup +0.440 ns, hold +0.068 ns |
+| layout: structure, placement, grid, routing, antenna, LVS, macros, crossings | pass |
+| power and IR drop | pass, 250.7 mW, 1.55% on VDD |
+| drc | fails on 11 density windows over the AFE only, open until the AFE's layout is merged |
+| own checks | pass |
+
+The hand-off views are the GDS with fill and seal ring, the chip's LEF abstract, the netlist with and without
+supply pins, a timing model for each mode and corner, sign-off's SPEF of each corner and the SDC of each mode
+(`build/handoff`, listed under Hand-off), with the AFE views, the pad list (`doc/pads.rst`), the timing and IR
+reports (`make reports`) and the integration notes (`doc/integration.rst`).
 
 ## Use
 
@@ -93,9 +129,9 @@ at the top of the west side, counter-clockwise) is generated into `doc/pads.rst`
 routed database by `make check-pads`. `make reports` writes the timing report (paths, clock latency and skew,
 ports against their budgets and the AFE pins, each mode and corner), the IR report (each rail's worst drop and
 where, and the drop at the AFE's interface supply pins) and each rail's drop map into `build/reports`; the VDD
-map of run f16 is `doc/cierzo_ir_vdd.png`. The integration notes (`doc/integration.rst`) say how the chip goes
-on a board and what the AFE's layout must bring. `runs/handoff.rst` records the views made from run f11; they
-have not been made again from run f16's layout.
+map of run f16, the same layout, is `doc/cierzo_ir_vdd.png`. The integration notes (`doc/integration.rst`) say how the chip goes
+on a board and what the AFE's layout must bring. `runs/handoff.rst` records the views made from run f17, whose
+layout is release 1.0's.
 
 ### AFE views
 
