@@ -9,7 +9,9 @@ judged. Sign-off's verdict was OPEN, with the density windows over the AFE as it
 
 The SPEF of each corner is sign-off's own extraction, copied unchanged, because those are the parasitics that
 the chip was timed with. The flow's own SPEF of the final stage is not handed off. The runs used two threads.
-The views of runs f11 and f12, the first ones, were made on the analog reference pad and are superseded.
+The views of runs f11 and f12, the first ones, were made on the analog reference pad and are superseded. ``make handoff``
+on release run r2's clone gave the same views, apart from the SPEF's date line and the GDS's time stamps (the
+two GDS files compare equal in KLayout).
 
 Views and their read-back
 -------------------------

@@ -135,5 +135,7 @@ Not done
 
 * No ``make signoff`` without the release bars was run on commit fa10abc. Its layout and figures are those of
   run f17 on f7addea, and fa10abc changes only the bench and documents. Run r2 judged the whole of fa10abc.
-* The hand-off views were made from run f17's database and sign-off output (run record "Hand-off views and
-  reports of run f17"), whose layout is the one of run r2. They were not made again from r2.
+* The hand-off views were recorded from run f17 (run record "Hand-off views and reports of run f17"). ``make
+  handoff`` on run r2's clone wrote and read back the same 15 views: the LEF, both netlists, the six models and
+  both SDCs are byte for byte those of f17, the three SPEFs differ only in their date line, and KLayout's layout
+  comparison finds the two GDS files equal. The reports (``make reports``) were made from f17 only.

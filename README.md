@@ -105,13 +105,14 @@ The test command, which CI runs, is
 It runs the sign-off tool's lock, design, bench and mutants checks, the unit and timing-loop benches, the AFE
 views check, synthesis and the flow through placement, the equivalence check of the placed netlist against the
 RTL, the scan shift and four-state reset simulations, the tool's early sign-off on the placed DEF, the floorplan
-and AFE checks, and each own check on its fault case. The CI dry run of commit 4595505 took 17.5 minutes on 8
-threads, with other runs on the machine, of which sign-off's mutants check took 11.7. `make final` continues to
+and AFE checks, and each own check on its fault case. The CI dry run of commit 5571a35 took 13.7 minutes on 8
+threads, with a hand-off run on the machine, of which sign-off's mutants check took 9.3. `make final` continues to
 the GDS (8.5 minutes from an empty build folder in run f15, synthesis and the hold repair on the routed layout
 included), and `make signoff` runs the whole sign-off (61 minutes at eight jobs in run f15, `SIGNOFF_JOBS=8`;
 `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) and then the own checks on the final layout: equivalence,
 scan shift on the placed and routed netlists, reset, the IR drop at the AFE's supply pins, the clock report, the
-AFE checks and the pad list. `make help` lists the other targets.
+AFE checks and the pad list. A whole sign-off run holds some 13 GB, so two at once exhaust a 47 GB machine
+(`runs/release.rst`). `make help` lists the other targets.
 
 The project needs the installed sign-off command `signoff` (its verdict is the sign-off), the IHP SG13G2 kit in
 `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3 with NumPy, and ImageMagick for
