@@ -287,3 +287,13 @@ has a short record beside this table.
      - 11 (density windows over the AFE)
      - 2,168,226 (cell area)
      - release
+   * - f18
+     - fa10abc
+     - make signoff in r2's clone: whole sign-off (OPEN, drc only), every own check passes
+     - +0.440
+     - 0
+     - +0.068 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,168,226 (cell area)
+     - release

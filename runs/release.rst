@@ -3,8 +3,9 @@ Release 1.0
 
 Release 1.0 is the chip of commit fa10abc: the RTL frozen at ca8c2db with the changes listed after it in the
 plan, the layout of run f16 (the final DEF is the same file, SHA-256 41618b36..., in runs f16, f17 and r2), and
-the bench with the echo training check of the run record "Tests for survivors 8 and 106". Three sign-off runs
-judged it. Each started from a fresh clone with an empty build folder and ``make final THREADS=8``.
+the bench with the echo training check of the run record "Tests for survivors 8 and 106". Four sign-off runs
+judged it and its predecessor f7addea. Runs r1 and r2 each began in a fresh clone with an empty build folder and
+``make final THREADS=8``, and runs f17 and f18 ran in those clones after them.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +28,11 @@ judged it. Each started from a fresh clone with an empty build folder and ``make
      - ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release``, then ``make own-checks``
      - SIGNOFF FAIL: 29 groups pass, drc fails on the same 11 windows; the record group finds all 15 recorded
        figures within their bands; every own check passes
+   * - f18
+     - fa10abc, same clone as r2, after it
+     - ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record THREADS=8``, own checks included
+     - SIGNOFF OPEN: 28 groups pass, drc open on the same windows; every own check passes; the recorded figures
+       were rewritten unchanged
 
 A release run applies the release bars, under which nothing may stay open, so the pending row of the density
 windows no longer turns the drc group's failure into an open item. That row stands because the AFE is a black
@@ -133,8 +139,6 @@ Runs that failed
 Not done
 --------
 
-* No ``make signoff`` without the release bars was run on commit fa10abc. Its layout and figures are those of
-  run f17 on f7addea, and fa10abc changes only the bench and documents. Run r2 judged the whole of fa10abc.
 * The hand-off views were recorded from run f17 (run record "Hand-off views and reports of run f17"). ``make
   handoff`` on run r2's clone wrote and read back the same 15 views: the LEF, both netlists, the six models and
   both SDCs are byte for byte those of f17, the three SPEFs differ only in their date line, and KLayout's layout

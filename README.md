@@ -15,9 +15,9 @@ The picture is the routed layout of run f16 (`runs/closure-signoff.rst`), on the
 The design is **not signed off**. Release 1.0 is commit fa10abc. Its release run r2 (`make signoff` with the
 release bars, from a clean checkout) gives SIGNOFF FAIL with drc as the only failing group, on 11 density windows
 over the AFE black box, which no fill can bring to the kit's minimum while the AFE has no layout
-(`signoff/pending`). Without the release bars that item is open rather than failed: run f17, `make signoff` on
-the same layout, gives SIGNOFF OPEN with 28 groups passing, and every own check of both runs passes. The figures
-below come from run r2, and `runs/signoff.csv` holds those that sign-off records (written by runs f16 and f17,
+(`signoff/pending`). Without the release bars that item is open rather than failed: run f18, `make signoff` on
+the same checkout after r2, gives SIGNOFF OPEN with 28 groups passing, and every own check of both runs passes. The figures
+below come from run r2, and `runs/signoff.csv` holds those that sign-off records (written by runs f16 to f18,
 and compared by r2). The RTL was frozen at commit ca8c2db; the plan's RTL freeze section lists each change since
 with the failing run or review finding that it mended. The outline is a die of 3039 x 3039 um (9,235,521 um2),
 committed in `flow/outline.mk` and held by a locked goal.
@@ -80,7 +80,7 @@ Release 1.0 is commit fa10abc, judged by run r2 (`runs/release.rst`), and built 
     make handoff
 
 where the first command ends on sign-off's verdict (SIGNOFF FAIL, drc alone) and the second then runs the own
-checks. With `SIGNOFF_FLAGS=--record` in place of `--release`, the same layout gives SIGNOFF OPEN (run f17).
+checks. With `SIGNOFF_FLAGS=--record` in place of `--release`, the same checkout gives SIGNOFF OPEN (run f18).
 
 | item | state in run r2 |
 |---|---|
