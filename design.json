@@ -95,7 +95,7 @@
       "+test=cold_c +verilator+rand+reset+2 +verilator+seed+5",
       "+test=cold_r +dur_echo=64",
       "+test=cold_c +own_end",
-      "+test=handshake",
+      "+test=handshake +reversal_level=18",
       "+test=save_restart"
     ]
   },

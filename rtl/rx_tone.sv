@@ -103,7 +103,7 @@ module rx_tone
   logic signed [17:0] window_imag;
   logic signed [17:0] window_past_real [4];
   logic signed [17:0] window_past_imag [4];
-  logic [21:0]        energy_now;
+  logic [25:0]        energy_now;
   logic signed [17:0] threshold;
   logic signed [32:0] accumulator;
   logic               tone_now;
@@ -272,7 +272,7 @@ module rx_tone
         end
         4'd13: begin
           tone_now <= (accumulator >= 33'(product)) && (threshold >= (tone_present ? FLOOR_HOLD : FLOOR_SET));
-          energy_now <= 22'(accumulator >>> 4);
+          energy_now <= 26'(accumulator);
           step <= 4'd14;
         end
         4'd14: begin
@@ -292,20 +292,21 @@ module rx_tone
   // decisions at the end of each block
   logic               dot_negative;
   logic               reversal;
-  logic [21:0]        reversal_level;
+  logic [25:0]        reversal_level;
   logic signed [34:0] reversal_margin;
   logic [1:0]         block_index;
   logic [1:0]         bit_offset;
   logic               offset_locked;
-  logic [21:0]        energy_past [4];
+  logic [25:0]        energy_past [4];
   logic [1:0]         pass_count;
   logic [2:0]         fail_count;
 
   // A reversal in line with the blocks gives a product of minus the earlier window's energy, one a block off
   // gives half of that, so the test sits at five eighths. The level is registered a step ahead to keep the
-  // test to one three-input sum.
+  // test to one three-input sum. It is formed from the energy at full precision: near the hold floor the energy
+  // is a few units of 16, and a level rounded after a shift by 4 let the window one block early pass.
   assign dot_negative = (accumulator + 33'(product)) < 33'sd0;
-  assign reversal_margin = 35'(accumulator) + 35'(product) + 35'({reversal_level, 4'd0});
+  assign reversal_margin = 35'(accumulator) + 35'(product) + 35'(reversal_level);
   assign reversal = reversal_margin < 35'sd0;
 
   always_ff @(posedge clk or negedge rst_n) begin

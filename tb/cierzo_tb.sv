@@ -1754,8 +1754,7 @@ module cierzo_tb;
     join
   endtask
 
-  // first phase reversal near the hold floor, run with +reversal_level=N (units), which the sign-off runs leave
-  // out because the receiver fails it
+  // first phase reversal near the hold floor, run with +reversal_level=N (units)
   // The far end reverses its carrier just after a plain-carrier report, so the reversal lies early in the block
   // after that report, and the window in line with it ends four blocks after the report. A window one block
   // earlier holds almost a block of the old phase and must not report it. The level has held for more than
