@@ -567,7 +567,7 @@ the outline, which then has to be restated here.
      - The echo probe of the cold runs found phase 1 untrained in data mode: 390 to 620 rms of residual echo,
        0 to 3 dB below the echo, with an estimate of exactly 0 on the STU-R (run record "Tests for the weak
        spots of run f12", section "Residual echo").
-   * - (this change)
+   * - 834a73d
      - The tone detector's reversal level is formed from the window energy at full precision, 26 bits in
        place of 22 after a shift by 4.
      - The handshake run's test of the first reversal near the hold floor failed at 18, 20 and 22 units: the
