@@ -4,8 +4,8 @@ Tests for survivors 8 and 106
 Sign-off's mutants check runs only the top testbench. Run f16 left two survivors there that a test can reach
 in principle: 8, bit 4 of pair 1's tone detector window (real part) stuck at 1, and 106, pair 1's
 ``echo_decided`` stuck at 1 where the echo canceller writes the interpolated error into phase 1's error. This
-record covers a check that now catches 106, a test for 8 that the receiver itself fails, and the bench's run
-time. No RTL was changed.
+record covers a check that now catches 106, a test for 8 that the receiver itself failed, the fix of that
+failure in commit 834a73d, and the bench's run time.
 
 Survivor 106: phase 1 of the STU-C echo training
 ------------------------------------------------
@@ -101,9 +101,63 @@ unset phase, where the RTL is early too. With 6 us only the unset phase is early
 about 0.16 of a block the mutant was early where the RTL was on time at 5 of 32 points. Whether the RTL meets
 the rule at a given point rests on how its energy rounds, so it moves with the carrier phase, the level and the
 reversal's place in the block. A sign-off test would have to use one of the few points picked by their outcome,
-which holds a signature of the present rounding and not a rule of the interface. The stage therefore stays out
-of the sign-off runs and 8 stays a survivor. A test over several phases would also cost about 0.85 ms of
-simulated time for each one, since the tone must be lost and set again before the next first reversal.
+which holds a signature of the present rounding and not a rule of the interface. The stage therefore stayed
+out of the sign-off runs until the fix of the next section. A test over several phases would also cost about
+0.85 ms of simulated time for each one, since the tone must be lost and set again before the next first
+reversal.
+
+Reversal level at full precision
+--------------------------------
+
+Commit 834a73d forms the reversal level from the window energy as the accumulator holds it (26 bits), where the
+energy had been stored shifted right by 4 in 22 bits and the level shifted back. The test of the previous
+section became part of the handshake run (``+test=handshake +reversal_level=18``). The same sweep as above, with
+three reversal delays at 20 units, was run on a bench built by sign-off's bench check (``--only design,bench``)
+and on a copy of it in which pair 1's ``window_real`` reads bit 4 as 1, which is mutant 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cases
+     - RTL of 834a73d
+     - mutant 8 on that RTL
+   * - 18, 20 and 22 units, nine start phases each
+     - all 27 on time (250.2 us)
+     - all 27 on time
+   * - 20 units, nine start phases, reversal 3 and 6 us later
+     - all 18 on time
+     - all 18 on time
+
+Every one of the 45 runs ends in BENCH PASS. With the full energy the test sits at 5/8 of the earlier window's
+energy *E*, and a reversal *f* of a block into its block gives about -(1 - *f*/2) *E* in the window that starts
+in its block and -(1 - *f*)/2 *E* in the window one block earlier. The early window is therefore at least 1/8 *E*
+short of the level at any *f*, and the window in line passes for *f* under 3/4.
+
+Mutant 8 adds 16 to the real part of a window whose bit 4 is 0, in the window and in its copy one bit later.
+Its largest effect on the early window's product is 16 times the real part of the earlier window, which is
+at most 16 |*w*| against a margin of |*w*|^2 / 8, so it can pass the test only for a window magnitude |*w*|
+under 128. Near the floor the window magnitude is about 8 per unit of carrier amplitude (at 22 units the
+energy read 7 after its shift, some 30,000 for |*w*|^2), and tone present holds down to about 17 units, or
+|*w*| near 136. The mutant therefore reaches the output only where the far tone is below the hold floor, at
+most eight blocks before tone present falls, or for a reversal near 3/4 of a block, where the test's margin is
+the design's own choice of level rather than a rule of the interface. This is arithmetic on the detector, not a
+proof, and the runs above agree with it. Mutant 8 stays a survivor.
+
+Sign-off's bench, coverage and mutants checks on 834a73d (``--only lock,design,bench,coverage,mutants -j 4``,
+19 minutes, beside a ``make final`` for part of the time) read:
+
+::
+
+    PASS  bench        16 of 16 items passed, 138 s
+    PASS  coverage     7 of 7 items passed, 150 s
+    PASS  mutants      2 of 2 items passed, 1139 s
+    all     90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+    control 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+The draw is unchanged. Mutant 20 was proved equivalent within its minute in this run, so 0, 8 and 17 are the
+survivors over all modules and 90, 95, 101 and 102 in control logic. The handshake run, with the reversal stage
+now in it, catches mutants 15 and 105 as before. Coverage holds at 99.37% of lines and 99.32% of branches, and
+the twelve runs took 35.7 s together (``rtl_simulation_s``), 9.4 s of it in the handshake run.
 
 Run time
 --------
@@ -177,11 +231,10 @@ The second figure is 0.6 s under the 36 s that the bench may take and 4.6 s unde
 What failed or went unchecked
 -----------------------------
 
-* Survivor 8 is not caught. The receiver's early report of the first reversal near the floor is a weakness
-  against the interface's tone detector rule. It gives the same bits, but each DPSK report comes 62.5 us early.
-  The interface gives no tolerance for "in line with the window", and it was not changed here. Forming the
-  reversal level from the window energy before its shift by 4 would remove the rounding. That is an RTL change
-  after freeze with a new layout, and it was not made for this release.
+* Survivor 8 is not caught. Before commit 834a73d the receiver reported the first reversal near the floor one
+  block (62.5 us) early, with the same bits. That commit removed the rounding, and the reversal test now runs in
+  the handshake run. The reason given above for why no test above the hold floor reaches 8 rests on arithmetic,
+  not on a proof.
 * The quick loop ran mutants 8 and 106 only, on run f16's mutated netlist with this bench.
 * Pair 0's STU-C echo training (the ``cold_c`` runs) still lasts 256 symbols and is not checked.
 * How often a pass starts between the phase-0 and phase-1 residuals was not measured.
