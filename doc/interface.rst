@@ -394,8 +394,8 @@ gives at the highest PGA code, so that an AGC which has raised the PGA in silenc
 While the tone is present the detector reports one DPSK bit every four blocks into ``TONE_RX_BITS``. Plain
 carrier gives zeros at whatever block offset the detector started on. The first phase reversal moves the
 decisions to the block where it lies in line with the window and fixes them there until the tone is lost. A
-reversal in the first half of a block is in line with the window that begins with that block, so its bit is
-reported four blocks after the report before it. One later in the block goes with that window or the next. A
+reversal in the first half of a block is in line with the window that begins with that block, and its bit is
+reported as that window ends. One later in the block goes with that window or the next. A
 reversal that the old offset has already reported is not reported again, so the host sees exactly one bit per
 bit period.
 
