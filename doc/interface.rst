@@ -395,9 +395,8 @@ While the tone is present the detector reports one DPSK bit every four blocks in
 carrier gives zeros at whatever block offset the detector started on. The first phase reversal moves the
 decisions to the block where it lies in line with the window and fixes them there until the tone is lost. A
 reversal in the first half of a block is in line with the window that begins with that block, and its bit is
-reported as that window ends. One later in the block goes with that window or the next. A
-reversal that the old offset has already reported is not reported again, so the host sees exactly one bit per
-bit period.
+reported as that window ends. One later in the block goes with that window or the next. A reversal that the
+old offset has already reported is not reported again, so the host sees exactly one bit per bit period.
 
 Activation states, as read in ``PAIR_STATUS``: 0 idle, 1 clear, 2 tones, 3 echo training (STU-C), 4 timing
 acquisition, 5 equalizer training, 6 echo training (STU-R), 7 coefficient exchange, 8 data, 9 warm restart,
