@@ -1,16 +1,16 @@
 name,figure,value
 cierzo,bench_pass_cycles,64
 cierzo,bench_payload_kbps,5714
-cierzo,cell_area_um2,2.16823e+06
+cierzo,cell_area_um2,2.16905e+06
 cierzo,core_area_um2,5.42182e+06
 cierzo,die_area_um2,9.23552e+06
-cierzo,excepted_endpoints,35768
+cierzo,excepted_endpoints,35864
 cierzo,exceptions,26
-cierzo,hold_slack_ns,0.06849
+cierzo,hold_slack_ns,0.063926
 cierzo,max_delays_ns,107.268
 cierzo,period_ns,7.142
-cierzo,power_mw,250.726
-cierzo,setup_slack_ns,0.439879
-cierzo,synth_cells,105206
-cierzo,timed_endpoints,112196
-cierzo,wire_length_um,6.47978e+06
+cierzo,power_mw,249.264
+cierzo,setup_slack_ns,0.186731
+cierzo,synth_cells,105489
+cierzo,timed_endpoints,112484
+cierzo,wire_length_um,6.64688e+06
