@@ -9,11 +9,11 @@ chip on a board and for the analog team who deliver the AFE. The pins, their num
 inside the chip are listed in the pad list (cierzo pads and pinout), and the registers and packets in the
 interface specification (cierzo interface).
 
-These notes go with release 1.0 (commit fa10abc). Unless a line says otherwise, every figure below comes from
-run f16, one ``make signoff`` from a clean checkout, and from the timing report of its routed layout (``make
-reports``), with the parasitics that its sign-off extracted and the constraints that it read. Runs f17 and r2
+These notes go with release 1.1 (commit 8e42e75). Unless a line says otherwise, every figure below comes from
+run f19, one ``make signoff`` from a clean checkout, and from the timing report of its routed layout (``make
+reports``), with the parasitics that its sign-off extracted and the constraints that it read. Run r3
 built the same layout again, file for file, and gave the same figures. The chip is not signed off: the release
-run r2 fails only on the density windows over the AFE, which wait for the AFE's own layout (below).
+run r3 fails only on the density windows over the AFE, which wait for the AFE's own layout (below).
 
 Supplies
 --------
@@ -38,12 +38,12 @@ Supplies
      - AFE analog supply of pair 1 and the shared one
 
 The AFE's analog rails are separate nets that reach only their own pads and never the core grid, which the
-layout's AFE check confirmed on run f16's final layout.
+layout's AFE check confirmed on run f19's final layout.
 
 The AFE's 1.2 V interface supply pins draw at most 5 mA for both pairs (cierzo interface, section AFE
-interface). Sign-off's power check gives 250.7 mW for the chip on the workload run (both pairs in data mode, the
+interface). Sign-off's power check gives 249.3 mW for the chip on the workload run (both pairs in data mode, the
 host streaming payload) at the typical corner, of which 123.1 mW are the pads driving the board's 10 pF loads
-and 127.6 mW the core and the SRAMs, about 106 mA on VDD at 1.2 V. The AFE's own power is not in these figures,
+and 126.1 mW the core and the SRAMs, about 105 mA on VDD at 1.2 V. The AFE's own power is not in these figures,
 since its timing views give it none. Static IR drop at that power, fed from the seven VDD and seven VSS pads:
 
 .. list-table::
@@ -54,12 +54,12 @@ since its timing views give it none. Static IR drop at that power, fed from the 
      - where
      - at the AFE's interface supply pins
    * - VDD
-     - 18.6 mV (1.55%)
-     - ``u_core.u_pair0._041142_`` at (1968, 1705) um, in the L's north arm
-     - 18.3 mV (1.52%)
+     - 19.0 mV (1.58%)
+     - a filler cell at (1977, 1455) um, 450 um north of the AFE's north-west corner
+     - 18.4 mV (1.53%)
    * - VSS
-     - 12.5 mV (1.04%)
-     - ``clkbuf_9_207__f__0292_`` at (1550, 1769) um
+     - 11.8 mV (0.98%)
+     - a filler cell at (1559, 1746) um
      - 9.9 mV (0.82%)
 
 The limit is 3% of 1.2 V on each rail. The IOVDD and IOVSS rails feed no core cell and were not analysed.
@@ -97,8 +97,7 @@ board drives it like any other digital input, at IOVDD levels. The constraints g
 27.126 ns at its port in both modes, and the AFE's pin has no timing check, so the path into the AFE is not a
 timed endpoint. The AFE makes ``afe_clk`` from it.
 
-Clock latency from the pin to the clock pins of the registers and SRAMs, rising edges, mode func. The earliest
-clk_core pin is an SRAM's clock pin (pair 1's DFE memory) at the slow and typical corners.
+Clock latency from the pin to the clock pins of the registers and SRAMs, rising edges, mode func:
 
 .. list-table::
    :header-rows: 1
@@ -108,17 +107,17 @@ clk_core pin is an SRAM's clock pin (pair 1's DFE memory) at the slow and typica
      - typical corner (ns)
      - fast corner (ns)
    * - clk_core
-     - 2.450 to 3.369, skew 0.919
-     - 1.574 to 2.166, skew 0.592
-     - 1.066 to 1.462, skew 0.396
+     - 2.159 to 2.743, skew 0.584
+     - 1.400 to 1.784, skew 0.384
+     - 0.960 to 1.234, skew 0.274
    * - hclk
-     - 1.568 to 1.999, skew 0.431
-     - 0.987 to 1.256, skew 0.269
-     - 0.654 to 0.829, skew 0.175
+     - 1.235 to 1.604, skew 0.369
+     - 0.796 to 1.019, skew 0.224
+     - 0.542 to 0.675, skew 0.133
    * - afe_clk, from the AFE's clock pin
-     - up to 1.316
-     - up to 0.828
-     - up to 0.553
+     - up to 1.252
+     - up to 0.823
+     - up to 0.576
 
 AFE interface
 -------------
@@ -141,31 +140,31 @@ controls must arrive 13 ns before the afe_clk edge that takes them.
    * - ``afe_rx_data_p0``, ``afe_rx_strobe_p0``
      - AFE to core
      - 13 ns bound
-     - 0.535, 0.563
+     - 0.368, 0.515
    * - ``afe_rx_data_p1``, ``afe_rx_strobe_p1``
      - AFE to core
      - 13 ns bound
-     - 0.658, 0.937
+     - 0.357, 0.704
    * - ``afe_tx_data_pn``, ``afe_tx_strobe_pn``
      - core to AFE
      - setup, hold
-     - 10.187 or more, 1.650 or more
+     - 10.585 or more, 1.664 or more
    * - ``afe_pga_gain_pn``, ``afe_en_pn``
      - core to AFE
      - setup, hold
-     - 10.135 or more, 2.199 or more
+     - 10.515 or more, 1.661 or more
    * - ``afe_ref``
      - pad to AFE
      - none
      - no timed path, by design
 
-The receive data path of pair 0 has the least margin of any AFE pin. The analog team should hold the
-AFE's clock-to-output at or below the 11 ns of its timing views, since each 0.1 ns more comes off that 0.535 ns.
+The receive data path of pair 1 has the least margin of any AFE pin. The analog team should hold the
+AFE's clock-to-output at or below the 11 ns of its timing views, since each 0.1 ns more comes off that 0.357 ns.
 
 Test mode
 ---------
 
-With ``test_mode`` and ``scan_en`` high the chip shifts its four scan chains of 4764 and 4765 flops from
+With ``test_mode`` and ``scan_en`` high the chip shifts its four scan chains of 4776 and 4777 flops from
 ``hi_data[3:0]`` to ``ho_data[3:0]``, on a 25 MHz scan clock at the ``clk_core`` pin. The test clock muxes put
 every flop on that clock and the reset synchronizers are bypassed. The tester uses the host pads with the host
 bus budgets, against the scan clock. In normal operation the board holds ``test_mode`` and ``scan_en`` low.
@@ -173,7 +172,7 @@ bus budgets, against the scan clock. In normal operation the board holds ``test_
 In test mode every pin that the chip drives into the AFE is held at 0: ``afe_en_pn`` low, the PGA code 0, the
 transmit word 0 and no transmit strobe. The line therefore stays quiet, and the timing report finds these pins
 constant in mode shift. The AFE keeps running ``afe_clk`` and its receive outputs keep changing, which the
-flops that take them ignore while they shift. The scan shift simulation on run f16's placed and routed netlists
+flops that take them ignore while they shift. The scan shift simulation on run f19's placed and routed netlists
 shifted every chain intact with the AFE pins unchanged.
 
 Keep-out and routing over the AFE
@@ -181,11 +180,11 @@ Keep-out and routing over the AFE
 
 The core keeps a 30 um placement keep-out along the AFE's west and north edges, which the wires to the AFE's
 digital pins cross, and nothing is routed over the AFE, whose abstract blocks every metal layer. The AFE check
-found no instance in the keep-out and no net over the AFE on run f16's final layout. The chip's own abstract
+found no instance in the keep-out and no net over the AFE on run f19's final layout. The chip's own abstract
 blocks every metal layer over the die, so a tool that reads it routes nothing over the chip.
 
 Metal fill keeps out of the AFE and its keep-out, since the AFE has no layout yet. Eleven density windows over
-it fail in run f16 (Activ in four 800 um windows, Metal2 in three, Metal1, Metal3, Metal4 and Metal5 in one),
+it fail in run f19 (Activ in four 800 um windows, Metal2 in three, Metal1, Metal3, Metal4 and Metal5 in one),
 and in each one the rest of the window could not reach the kit's 25% minimum with any fill. Once merged, the
 AFE's own layout must reach these densities over its own area for the worst window, (2000, 400 to 2800, 1200)
 um, to pass with the keep-out still empty:
@@ -199,16 +198,16 @@ um, to pass with the keep-out still empty:
      - Metal3
      - Metal4
      - Metal5
-   * - 19.0%
-     - 11.8%
-     - 20.0%
-     - 8.6%
-     - 2.7%
-     - 6.6%
+   * - 18.9%
+     - 12.0%
+     - 20.5%
+     - 9.2%
+     - 3.5%
+     - 6.8%
 
 At these densities spread evenly over the AFE, each of the other failing windows passes too, since each needs
-less of it (Metal2 in (2000, 0 to 2800, 800) um, for example, needs 12.2%). The run record "Closure sign-off"
-has the table of every window, from run f15, whose layout run f16 repeats.
+less of it (Metal2 in (2000, 0 to 2800, 800) um, for example, needs 12.2%). The run record "Release 1.1" has
+the table of every window for run f19's layout.
 
 Power-up and reset
 ------------------
@@ -223,7 +222,7 @@ afe_clk only runs once the AFE is powered and gets ``afe_ref``. The order is the
 4. The host configures the pairs over the host bus.
 
 After reset the AFE enable in ``PAIR_CTRL`` is set and reaches ``afe_en_pn`` through its synchronizer, and both
-pairs stay idle until the host sets their START bit. The reset's path from the pin to every flop has 13.81 ns of
+pairs stay idle until the host sets their START bit. The reset's path from the pin to every flop has 15.49 ns of
 slack against its bound of 20 ns at the slow corner. No order between VDD, IOVDD and the AFE's analog rails has
 been specified or checked in this project.
 
@@ -241,23 +240,23 @@ board model in the constraints is an ``sg13g2_buf_4`` driver on each input and 1
      - chip at its pins
    * - ``hi_data[3:0]``, ``hi_valid``, ``hi_start``, setup
      - valid 18 ns after the hclk edge
-     - takes data up to 34.241 ns after the edge (``hi_data[1]``, slow)
+     - takes data up to 34.686 ns after the edge (``hi_data[2]``, slow)
    * - same pins, hold
      - held 2 ns past the edge
-     - needs data held 0.741 ns past the edge (``hi_data[2]``, slow)
+     - needs data held 0.656 ns past the edge (``hi_data[2]``, slow)
    * - ``ho_data[3:0]``, ``ho_valid``, ``ho_start``, ``hi_ready``, latest
      - valid 20 ns after the edge into 10 pF
-     - 9.385 ns after the edge (``hi_ready``, slow)
+     - 9.752 ns after the edge (``hi_ready``, slow)
    * - same pins, earliest
      - 0 ns
-     - 2.315 ns after the edge (``ho_valid``, fast)
+     - 2.187 ns after the edge (``ho_valid``, fast)
    * - ``irq``, ``led_link[1:0]``
      - 20 ns from their clk_core register to the pin
-     - 14.161 ns or more to spare (``led_link[1]``, slow)
+     - 14.280 ns or more to spare (``led_link[1]``, slow)
 
 In mode shift the same pins run against the scan clock. At the slow corner the chip takes scan data up to
-36.265 ns after the edge (``hi_data[0]``) and needs it held 1.700 ns past the edge (``hi_data[2]``, 0.300 ns
-inside the 2 ns budget), and the scan outputs are valid 9.752 ns after the edge (``ho_data[0]``). The slow corner
+35.622 ns after the edge (``hi_data[2]``) and needs it held 1.690 ns past the edge (``hi_data[2]``, 0.310 ns
+inside the 2 ns budget), and the scan outputs are valid 9.449 ns after the edge (``ho_data[1]``). The slow corner
 is the worst of the three for each of these.
 
 Views and how to rebuild them
@@ -310,4 +309,4 @@ Open items
   densities above.
 * No order between VDD, IOVDD and the AFE's analog rails at power-up has been specified or checked here.
 * The IOVDD current of the pads and the AFE's own supply currents are not in the power figures.
-* The release run of sign-off (r2) fails on the density windows over the AFE, and on nothing else.
+* The release run of sign-off (r3) fails on the density windows over the AFE, and on nothing else.

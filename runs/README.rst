@@ -297,3 +297,36 @@ has a short record beside this table.
      - 11 (density windows over the AFE)
      - 2,168,226 (cell area)
      - release
+   * - m8
+     - 834a73d
+     - sign-off's lock, design, bench, coverage and mutants checks on the tone detector fix: all pass, 27 of 30
+       and 16 of 20 mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - tests-survivors
+   * - f19
+     - 76d87ab
+     - make signoff with the tone detector fix, laid out again: whole sign-off (OPEN, drc only), figures
+       recorded; own checks pass but the stale pad list
+     - +0.187
+     - 0
+     - +0.064 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,169,046 (cell area)
+     - release-1.1
+   * - r3
+     - 8e42e75
+     - release 1.1: make signoff with the release bars from a clean checkout (FAIL, drc alone), then the own
+       checks, all pass; hand-off views
+     - +0.187
+     - 0
+     - +0.064 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,169,046 (cell area)
+     - release-1.1
