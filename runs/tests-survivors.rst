@@ -143,8 +143,9 @@ most eight blocks before tone present falls, or for a reversal near 3/4 of a blo
 the design's own choice of level rather than a rule of the interface. This is arithmetic on the detector, not a
 proof, and the runs above agree with it. Mutant 8 stays a survivor.
 
-Sign-off's bench, coverage and mutants checks on 834a73d (``--only lock,design,bench,coverage,mutants -j 4``,
-19 minutes, beside a ``make final`` for part of the time) read:
+Run m8, sign-off's bench, coverage and mutants checks on 834a73d
+(``--only lock,design,bench,coverage,mutants -j 4``, 19 minutes, beside a ``make final`` for part of the time),
+reads:
 
 ::
 

@@ -8,86 +8,91 @@ named `cierzo` (top module `cierzo_chip`).
 
 ![routed layout](doc/cierzo_routed.png)
 
-The picture is the routed layout of run f16 (`runs/closure-signoff.rst`), on the frozen 53% outline.
+The picture is the routed layout of run f19 (`runs/release-1.1.rst`), on the frozen 53% outline.
 
 ## State
 
-The design is **not signed off**. Release 1.0 is commit fa10abc. Its release run r2 (`make signoff` with the
-release bars, from a clean checkout) gives SIGNOFF FAIL with drc as the only failing group, on 11 density windows
-over the AFE black box, which no fill can bring to the kit's minimum while the AFE has no layout
-(`signoff/pending`). Without the release bars that item is open rather than failed: run f18, `make signoff` on
-the same checkout after r2, gives SIGNOFF OPEN with 28 groups passing, and every own check of both runs passes. The figures
-below come from run r2, and `runs/signoff.csv` holds those that sign-off records (written by runs f16 to f18,
-and compared by r2). The RTL was frozen at commit ca8c2db; the plan's RTL freeze section lists each change since
-with the failing run or review finding that it mended. The outline is a die of 3039 x 3039 um (9,235,521 um2),
-committed in `flow/outline.mk` and held by a locked goal.
+The design is **not signed off**. Release 1.1 is commit 8e42e75, and the figures below come from its runs f19
+and r3 (`runs/release-1.1.rst`). Its release run r3 (`make signoff` with the release bars, from a clean
+checkout) gives SIGNOFF FAIL with drc as the only failing group, on 11 density windows over the AFE black box,
+which no fill can bring to the kit's minimum while the AFE has no layout (`signoff/pending`). Without the
+release bars that item is open rather than failed: run f20, `make signoff` on the same checkout after r3, gives
+SIGNOFF OPEN with 28 groups passing, and every own check of both runs passes. `runs/signoff.csv` holds the
+figures that sign-off records (written by run f19, compared by r3). The RTL was frozen at commit ca8c2db; the
+plan's RTL freeze section lists each change since with the failing run or review finding that it mended, the
+last being the tone detector's reversal level (commit 834a73d). The outline is a die of 3039 x 3039 um
+(9,235,521 um2), committed in `flow/outline.mk` and held by a locked goal.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clk_core setup, slow 1.08 V 125 C, 5% OCV | 7.142 ns, no negative slack | +0.440 ns (func), +0.535 ns (shift) | r2 |
-| hold, all corners | no negative slack | +0.068 ns (fast corner, both modes) | r2 |
-| starting utilization | 53% of the L | 54.1% by the plan's definition after placement (57.3% over the whole core) | f16 |
-| die area | outline at 53%, at most 9,235,521 um2 | 9,235,521 um2 (3039 x 3039 um) | r2 |
-| cells | about 34,000, planned size corrected to about 100,000 | 105,206 synthesized, 100,939 without buffers and ties | r2 |
+| clk_core setup, slow 1.08 V 125 C, 5% OCV | 7.142 ns, no negative slack | +0.187 ns (func), +0.357 ns (shift) | f19, r3 |
+| hold, all corners | no negative slack | +0.064 ns (fast corner, both modes) | f19, r3 |
+| starting utilization | 53% of the L | 54.2% by the plan's definition after placement (57.4% over the whole core) | `make check-floorplan` on f19's layout |
+| die area | outline at 53%, at most 9,235,521 um2 | 9,235,521 um2 (3039 x 3039 um) | f19, r3 |
+| cells | about 34,000, planned size corrected to about 100,000 | 105,489 synthesized, 101,140 without buffers and ties | f19, r3 |
 | timing loop | at most 16 clk_core cycles | 15 | `make loop` |
-| pass length | at most 64 cycles | 64 (`FIGURE pass_cycles`) | r2 bench |
-| payload | 5696 kbit/s a pair, bit-exact | 5714 kbit/s, bit-exact both ways (workload run) | r2 bench |
-| cold activation, both roles | data mode, bit-exact | both roles on both pairs reach data mode, payload bit-exact both ways | r2 bench |
-| netlist simulations | every bench run on the synthesized and final netlists | 24 of 24 | r2 |
-| static IR drop | 3% per rail, also at the AFE's 1.2 V interface pins | VDD 1.55% (18.6 mV), VSS 1.04% (12.5 mV); AFE pins VDD 1.52%, VSS 0.82% | r2 |
-| power | from the workload run | 250.7 mW at the typical corner, 123.1 mW of it in the pads | r2 |
-| AFE ports, keep-out, analog rails | budgets in every mode, keep-out empty, rails on their own pads | every AFE pin within its budget in both modes (timing report), keep-out empty, 15 analog rails on their own pads alone | f16 |
-| crossings | every crossing passes CDC | 8 of 8 | r2 |
-| scan | four balanced chains, AFE pins still in shift | 4 chains of 4764 and 4765 flops, shifted intact on the placed and routed netlists | r2 own checks |
-| routing | no marker, no open or short, signals on Metal1 to Metal5 | 0 markers, 0 opens, 0 shorts, 0 nets above Metal5, LVS clean | r2 |
-| density | kit's global and window rules | every global density met; 11 windows over the AFE below the minimum, each out of reach of fill | r2 |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | r2 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 16 of 20 | r2 |
+| pass length | at most 64 cycles | 64 (`FIGURE pass_cycles`) | f19, r3 bench |
+| payload | 5696 kbit/s a pair, bit-exact | 5714 kbit/s, bit-exact both ways (workload run) | f19, r3 bench |
+| cold activation, both roles | data mode, bit-exact | both roles on both pairs reach data mode, payload bit-exact both ways | f19, r3 bench |
+| netlist simulations | every bench run on the synthesized and final netlists | 24 of 24 | f19, r3 |
+| static IR drop | 3% per rail, also at the AFE's 1.2 V interface pins | VDD 1.58% (19.0 mV), VSS 0.98% (11.8 mV); AFE pins VDD 1.53%, VSS 0.82% | f19, r3 |
+| power | from the workload run | 249.3 mW at the typical corner, 123.1 mW of it in the pads | f19, r3 |
+| AFE ports, keep-out, analog rails | budgets in every mode, keep-out empty, rails on their own pads | every AFE pin within its budget in both modes (timing report, least 0.357 ns), keep-out empty, 15 analog rails on their own pads alone | f19 |
+| crossings | every crossing passes CDC | 8 of 8 | f19, r3 |
+| scan | four balanced chains, AFE pins still in shift | 4 chains of 4776 and 4777 flops, shifted intact on the placed and routed netlists | f19, r3 own checks |
+| routing | no marker, no open or short, signals on Metal1 to Metal5 | 0 markers, 0 opens, 0 shorts, 0 nets above Metal5, LVS clean | f19, r3 |
+| density | kit's global and window rules | every global density met; 11 windows over the AFE below the minimum, each out of reach of fill | f19, r3 |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | f19, r3 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30 (2 more proved equivalent), 16 of 20 | f19, r3 |
 
 Closed: the specification, interface and review tables (doc/), the whole RTL at full size, the AFE views, the
-reference model, the top testbench (twelve runs, all pass, about 35 s together in sign-off) and ten unit benches,
+reference model, the top testbench (twelve runs, all pass, 36 to 40 s together in sign-off) and ten unit benches,
 constraints for both modes, and the flow from a clean checkout to a routed, filled and sealed GDS with scan,
 clock trees, antenna repair, shift-mode hold repair and a hold repair on the routed layout. Every sign-off group
-but drc passes in run r2, under the release bars, the netlist simulations, power and IR drop among them, and so
+but drc passes in run r3, under the release bars, the netlist simulations, power and IR drop among them, and so
 do the project's own checks (equivalence, scan shift, four-state reset, IR drop at the AFE's pins, the clock
 report, both AFE checks and the pad list). The hand-off views are built by `make handoff` (below).
 
-Open: the 11 density windows over the AFE. For each one, `runs/closure-signoff.rst` gives the density that the
+Open: the 11 density windows over the AFE. For each one, `runs/release-1.1.rst` gives the density that the
 window's fillable rest would need against the most that fill can reach there, and the AFE's own layout must reach
-Activ 19.0%, Metal1 11.8%, Metal2 20.0%, Metal3 8.6%, Metal4 2.7% and Metal5 6.6% of its area for the worst window
+Activ 18.9%, Metal1 12.0%, Metal2 20.5%, Metal3 9.2%, Metal4 3.5% and Metal5 6.8% of its area for the worst window
 to pass. Listed weaknesses:
 
-- Surviving mutants 0, 8, 17, 20, 90, 95, 101 and 102, with no margin on the bar over all modules (run records
-  "Tests for the weak spots of run f12" and "Tests for survivors 8 and 106"). Mutant 106 is now caught by the
-  cold_r run's echo training check.
-- Near the 16-unit hold floor of the tone detector, the receiver reports the first DPSK reversal one block
-  (62.5 us) early in most carrier phases, because the reversal level is rounded from a window energy already
-  shifted right by 4. The bits are the same. The bench's opt-in stage `+reversal_level=N` shows it and fails, so
-  the sign-off runs leave it out, and mutant 8 stays a survivor. The fix (the level from the unshifted energy) is
-  an RTL change after freeze with a new layout, and it was not made for release 1.0.
+- Surviving mutants 0, 8 and 17 over all modules and 90, 95, 101 and 102 in control logic, with one over the
+  bar over all modules where sign-off's proof of mutant 20 finishes and none where it does not (run records
+  "Tests for the weak spots of run f12" and "Tests for survivors 8 and 106"). The reasons for 0, 17, 90, 95,
+  101 and 102 come from reading the RTL, and that for 8, whose change stays inside the tone detector's margin
+  above the hold floor, from arithmetic on it. Neither is a proof.
+- The tone detector's first reversal near the hold floor came one block (62.5 us) early in release 1.0. Release
+  1.1 forms the reversal level at full precision, and the handshake run now tests it at 18 units.
+- Setup slack is +0.187 ns in release 1.1 against +0.440 ns in release 1.0, lost to the placement of the
+  changed netlist on an echo step path, and the AFE's receive data bound has 0.357 ns left against 0.535 ns.
+- The bench's twelve runs took 39.5 s together in run f19, close to the 40 s that sign-off asks for, because
+  the handshake run now holds the reversal test.
 - The echo canceller's second phase settles over some 20 ms of data mode after a cold start, longer than the
   bench's data mode, so only the echo probe (`make echo-probe`) shows it settled, and a warm STU-R's phase 1
   tracks at about 50 rms against 20 before.
 - The flow's estimates at global route still read about 0.5 ns below the routed slack (run t4 in the timing
   record).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit fa10abc, judged by run r2 (`runs/release.rst`), and built from a clean checkout with
+Release 1.1 is commit 8e42e75, judged by run r3 (`runs/release-1.1.rst`), and built from a clean checkout with
 
     make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release THREADS=8
     make own-checks
     make handoff
 
 where the first command ends on sign-off's verdict (SIGNOFF FAIL, drc alone) and the second then runs the own
-checks. With `SIGNOFF_FLAGS=--record` in place of `--release`, the same checkout gives SIGNOFF OPEN (run f18).
+checks. With `SIGNOFF_FLAGS=--record` in place of `--release`, the same checkout gives SIGNOFF OPEN (run f20).
+Release 1.0 (commit fa10abc, `runs/release.rst`) had the tone detector's rounding and the layout of run f16.
 
-| item | state in run r2 |
+| item | state in run r3 |
 |---|---|
 | function: design, bench, coverage, mutants, netlist simulations, equivalence, RTL against netlist | pass |
-| timing: slack, corners, clocks, constraints, exceptions, electrical, parasitics | pass, setup +0.440 ns, hold +0.068 ns |
+| timing: slack, corners, clocks, constraints, exceptions, electrical, parasitics | pass, setup +0.187 ns, hold +0.064 ns |
 | layout: structure, placement, grid, routing, antenna, LVS, macros, crossings | pass |
-| power and IR drop | pass, 250.7 mW, 1.55% on VDD |
+| power and IR drop | pass, 249.3 mW, 1.58% on VDD |
 | drc | fails on 11 density windows over the AFE only, open until the AFE's layout is merged |
 | own checks | pass |
 
@@ -130,9 +135,9 @@ at the top of the west side, counter-clockwise) is generated into `doc/pads.rst`
 routed database by `make check-pads`. `make reports` writes the timing report (paths, clock latency and skew,
 ports against their budgets and the AFE pins, each mode and corner), the IR report (each rail's worst drop and
 where, and the drop at the AFE's interface supply pins) and each rail's drop map into `build/reports`; the VDD
-map of run f16, the same layout, is `doc/cierzo_ir_vdd.png`. The integration notes (`doc/integration.rst`) say how the chip goes
+map of run f19 is `doc/cierzo_ir_vdd.png`. The integration notes (`doc/integration.rst`) say how the chip goes
 on a board and what the AFE's layout must bring. `runs/handoff.rst` records the views made from run f17, whose
-layout is release 1.0's.
+layout is release 1.0's, and `runs/release-1.1.rst` those of run r3.
 
 ### AFE views
 
@@ -147,7 +152,7 @@ The AFE's views are hand-off items of their own, each written by a generator in 
 
 `make views-check` (in CI) rebuilds the LEF and the three Liberty views and holds them to the committed files,
 and checks that `afe_ref` is a digital input in every view; sign-off's macros check holds the LEF, the Liberty
-views and the model to the same pins (11 of 11 in run f16), and the AFE checks on the final layout hold the pins
+views and the model to the same pins (11 of 11 in runs f19 and r3), and the AFE checks on the final layout hold the pins
 to the pads they face.
 
 ## Layout of the repository
