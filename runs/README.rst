@@ -330,3 +330,13 @@ has a short record beside this table.
      - 11 (density windows over the AFE)
      - 2,169,046 (cell area)
      - release-1.1
+   * - f20
+     - 8e42e75
+     - make signoff in r3's clone: whole sign-off (OPEN, drc only), every own check passes
+     - +0.187
+     - 0
+     - +0.064 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,169,046 (cell area)
+     - release-1.1

@@ -7,7 +7,8 @@ after freeze), and in the handshake run, which now tests the first reversal near
 (``+test=handshake +reversal_level=18``). The run record "Tests for survivors 8 and 106" gives the failure that
 the change mends. The layout was made again from synthesis on, on the frozen outline, with the same flow.
 
-Two sign-off runs judged it, each in a fresh clone with an empty build folder:
+Three sign-off runs judged it. f19 and r3 each began in a fresh clone with an empty build folder, and f20 ran in
+r3's clone after it:
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +27,11 @@ Two sign-off runs judged it, each in a fresh clone with an empty build folder:
      - ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release THREADS=8``, then ``make own-checks``
      - SIGNOFF FAIL: 29 groups pass, drc fails on the same 11 windows; the record group finds all 15 recorded
        figures within their bands; every own check passes
+   * - f20
+     - 8e42e75, same clone as r3, after it
+     - ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record THREADS=8``, own checks included
+     - SIGNOFF OPEN: 28 groups pass, drc open on the same windows; every own check passes (exit 0); the recorded
+       figures were rewritten unchanged
 
 Commit 8e42e75 adds to 76d87ab only the figures that f19 recorded and the pad list that ``make pads RUN=f19``
 wrote from f19's routed database. The own checks of f19 stopped at the pad table (``make check-pads``), which
@@ -33,7 +39,7 @@ found six differences against the committed list, all in the "connects to" colum
 ``scan_en``, ``clk_core``, ``hi_start`` and ``hi_valid`` changed with the new netlist, and ``hi_data[2]`` and
 ``hi_data[3]`` now reach their first flops in the other pair. The regenerated list passes the same check.
 Run r3's final DEF is the file of f19 (SHA-256 1b479c41...), and ``make final`` in the working tree gave it as
-well, so r3's figures are f19's but for the bench time (36.8 s).
+well, so the figures of r3 and f20 are f19's but for the bench time (36.8 and 33.8 s).
 
 Sign-off's last lines of run r3:
 

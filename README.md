@@ -46,7 +46,7 @@ last being the tone detector's reversal level (commit 834a73d). The outline is a
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30 (2 more proved equivalent), 16 of 20 | f19, r3 |
 
 Closed: the specification, interface and review tables (doc/), the whole RTL at full size, the AFE views, the
-reference model, the top testbench (twelve runs, all pass, 36 to 40 s together in sign-off) and ten unit benches,
+reference model, the top testbench (twelve runs, all pass, 34 to 40 s together in sign-off) and ten unit benches,
 constraints for both modes, and the flow from a clean checkout to a routed, filled and sealed GDS with scan,
 clock trees, antenna repair, shift-mode hold repair and a hold repair on the routed layout. Every sign-off group
 but drc passes in run r3, under the release bars, the netlist simulations, power and IR drop among them, and so
@@ -67,8 +67,8 @@ to pass. Listed weaknesses:
   1.1 forms the reversal level at full precision, and the handshake run now tests it at 18 units.
 - Setup slack is +0.187 ns in release 1.1 against +0.440 ns in release 1.0, lost to the placement of the
   changed netlist on an echo step path, and the AFE's receive data bound has 0.357 ns left against 0.535 ns.
-- The bench's twelve runs took 39.5 s together in run f19, close to the 40 s that sign-off asks for, because
-  the handshake run now holds the reversal test.
+- The bench's twelve runs took 39.5 s together in run f19 (33.8 s in f20), close to the 40 s that sign-off asks
+  for, because the handshake run now holds the reversal test.
 - The echo canceller's second phase settles over some 20 ms of data mode after a cold start, longer than the
   bench's data mode, so only the echo probe (`make echo-probe`) shows it settled, and a warm STU-R's phase 1
   tracks at about 50 rms against 20 before.
@@ -110,8 +110,8 @@ The test command, which CI runs, is
 It runs the sign-off tool's lock, design, bench and mutants checks, the unit and timing-loop benches, the AFE
 views check, synthesis and the flow through placement, the equivalence check of the placed netlist against the
 RTL, the scan shift and four-state reset simulations, the tool's early sign-off on the placed DEF, the floorplan
-and AFE checks, and each own check on its fault case. The CI dry run of commit 5571a35 took 13.7 minutes on 8
-threads, with a hand-off run on the machine, of which sign-off's mutants check took 9.3. `make final` continues to
+and AFE checks, and each own check on its fault case. The CI dry run of commit 755171c took 18.3 minutes on 8
+threads, beside a whole sign-off run on the machine, of which sign-off's mutants check took 12.1. `make final` continues to
 the GDS (8.5 minutes from an empty build folder in run f15, synthesis and the hold repair on the routed layout
 included), and `make signoff` runs the whole sign-off (61 minutes at eight jobs in run f15, `SIGNOFF_JOBS=8`;
 `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) and then the own checks on the final layout: equivalence,
