@@ -15,6 +15,7 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 -include flow/flow.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 .PHONY: help test check signoff views cases lint loop unit echo-probe design-check early own-faults afe-placed \
   density-windows density-windows-fault views-check views-check-fault
