@@ -79,3 +79,24 @@ CHECK_GATE_SIM = $(CHECK_SIM) -nospecify
 CHECK_SIM_ERROR = ^ERROR
 
 endif
+
+# $(call equivalence_points_job,FOLDER): job file in FOLDER that compares in/golden.v with in/candidate.v register
+# by register and lists every compare point that differs or stays open, for the cones of an ECO
+define equivalence_points_job
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/golden.v', 'in/ref.v.boxes']" \
+	  "  - ['in/candidate.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'cierzo_chip'" \
+	  "verilog_design2_top: 'cierzo_chip'" \
+	  "liberty_files: [$(subst $() ,$(EQUIV_COMMA) ,$(foreach lib,$(EQUIV_LIBERTY),'$(lib)')), 'in/pads.lib']" \
+	  "registers: paired" \
+	  "search: points" \
+	  "clock: [clk_core, hclk, afe_ref]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "budget_wall_s: $(EQUIV_BUDGET_S)" \
+	  "threads: $(EQUIV_THREADS)" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'detail.log'" > $(1)/job.yaml
+endef
