@@ -13,7 +13,7 @@ CHECKS_RTL := $(addprefix $(CIERZO_ROOT)/,$(shell python3 -c \
   "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(CIERZO_ROOT)/design.json))
 CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-.PHONY: own-checks equiv equiv-fault equiv-synth scan-sim scan-sim-final scan-sim-fault reset-sim reset-sim-fault \
+.PHONY: own-checks equiv equiv-final equiv-fault equiv-synth scan-sim scan-sim-final scan-sim-fault reset-sim reset-sim-fault \
   ir-afe ir-afe-case ir-afe-fault checks-faults
 
 own-checks: equiv scan-sim scan-sim-final reset-sim ir-afe clock-report check-afe
@@ -67,6 +67,11 @@ endef
 equiv: $(CIERZO_CHECKS)/netlist/placed.v $(CIERZO_CHECKS)/reference/ref.v
 	$(call check_proof,equiv-placed,$<)
 	test "$$(cat $(CHECKS_REAL)/equiv-placed/exit)" = 0
+
+# routed netlist against the RTL
+equiv-final: $(CIERZO_CHECKS)/netlist/final.v $(CIERZO_CHECKS)/reference/ref.v
+	$(call check_proof,equiv-final,$<)
+	test "$$(cat $(CHECKS_REAL)/equiv-final/exit)" = 0
 
 # The fault case sends ho_valid and ho_start out on each other's pads, which must be found as a difference.
 $(CIERZO_CHECKS)/netlist/fault/placed.v: $(CIERZO_CHECKS)/netlist/placed.v $(CHECKS_CASES)/equiv_fault.sed
@@ -171,7 +176,7 @@ CHECKS_AFE_LEF := $(CIERZO_ROOT)/views/afe/cierzo_afe.lef
 CHECKS_IR_DROP = python3 $(CIERZO_ROOT)/scripts/afe_ir_drop.py --lef $(CHECKS_AFE_LEF) --supply 1.2 --limit-pct 3
 
 ir-afe:
-	$(CHECKS_IR_DROP) --ir $(CIERZO_SIGNOFF)/ir --def $(CIERZO_BUILD)/final/cierzo.def
+	$(CHECKS_IR_DROP) --ir $(CIERZO_SIGNOFF)/ir --def $(CIERZO_FINAL)/cierzo.def
 
 # a small made-up case that passes, and the same with one point of VDD 41 mV down, which must fail
 ir-afe-case:

@@ -142,15 +142,20 @@ $(CIERZO_FINAL)/cierzo.def: $(CIERZO_BUILD)/final.sum
 CIERZO_KLAYOUT = PDK_ROOT=$(PDK_ROOT) PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
   klayout -n sg13g2 -zz
 
-$(CIERZO_FINAL)/cierzo.gds: $(CIERZO_FINAL)/cierzo.def $(CIERZO_ROOT)/scripts/finish_gds.py
-	size=$$(awk '/^DIEAREA/ { print $$7 / 1000.0, $$8 / 1000.0; exit }' $<) && \
+# $(call finish_gds,FOLDER): seal ring and fill on FOLDER/cierzo_merged.gds, by the layout in FOLDER/cierzo.def
+define finish_gds
+	size=$$(awk '/^DIEAREA/ { print $$7 / 1000.0, $$8 / 1000.0; exit }' $(1)/cierzo.def) && \
 	$(CIERZO_KLAYOUT) -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
-	  -rd width=$${size% *} -rd height=$${size#* } -rd output=$(CIERZO_FINAL)/sealring.gds
-	$(CIERZO_KLAYOUT) -r $(CIERZO_ROOT)/scripts/finish_gds.py -rd input=$(CIERZO_FINAL)/cierzo_merged.gds \
-	  -rd seal=$(CIERZO_FINAL)/sealring.gds -rd def_file=$< \
-	  -rd black_box=cierzo_afe:$(CIERZO_ROOT)/views/afe/cierzo_afe.lef -rd output=$@.new \
-	  > $(CIERZO_FINAL)/finish_gds.log 2>&1 || (tail -20 $(CIERZO_FINAL)/finish_gds.log; false)
-	mv $@.new $@
+	  -rd width=$${size% *} -rd height=$${size#* } -rd output=$(1)/sealring.gds
+	$(CIERZO_KLAYOUT) -r $(CIERZO_ROOT)/scripts/finish_gds.py -rd input=$(1)/cierzo_merged.gds \
+	  -rd seal=$(1)/sealring.gds -rd def_file=$(1)/cierzo.def \
+	  -rd black_box=cierzo_afe:$(CIERZO_ROOT)/views/afe/cierzo_afe.lef -rd output=$(1)/cierzo.gds.new \
+	  > $(1)/finish_gds.log 2>&1 || (tail -20 $(1)/finish_gds.log; false)
+	mv $(1)/cierzo.gds.new $(1)/cierzo.gds
+endef
+
+$(CIERZO_FINAL)/cierzo.gds: $(CIERZO_FINAL)/cierzo.def $(CIERZO_ROOT)/scripts/finish_gds.py
+	$(call finish_gds,$(CIERZO_FINAL))
 
 $(CIERZO_FINAL)/cierzo.png: $(CIERZO_FINAL)/cierzo.def
 	LEFS="$(CIERZO_PICTURE_LEFS)" DEF=$< PNG=$@ $(PICTURE_RUN) $(CIERZO_FLOW)picture.tcl

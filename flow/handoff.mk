@@ -3,11 +3,14 @@
 CIERZO_HANDOFF_FLOW := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 CIERZO_ROOT ?= $(abspath $(CIERZO_HANDOFF_FLOW)..)
 CIERZO_BUILD ?= $(CIERZO_ROOT)/build/cierzo
-CIERZO_SIGNOFF ?= $(CIERZO_ROOT)/build/signoff/cierzo
+# The hand-off is release 1.2's chip, ECO 1 on release 1.1's database. HANDOFF_LEVEL=cierzo points every target
+# here at the release itself.
+HANDOFF_LEVEL ?= cierzo_eco1
+HANDOFF_SIGNOFF ?= $(CIERZO_ROOT)/build/signoff/$(HANDOFF_LEVEL)
 include $(CIERZO_ROOT)/tools/tools.mk
 
 HANDOFF ?= $(CIERZO_ROOT)/build/handoff
-HANDOFF_FINAL ?= $(CIERZO_BUILD)/final
+HANDOFF_FINAL ?= $(CIERZO_ROOT)/build/$(HANDOFF_LEVEL)/final
 HANDOFF_SCRIPTS := $(CIERZO_HANDOFF_FLOW)handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_RUN = $(LAYOUT_TOOL) -no_init -threads $(HANDOFF_THREADS) -exit
@@ -54,11 +57,12 @@ handoff: handoff-readback
 # The views come from the signed-off run, so its database and sign-off's output must both be there, and the
 # database and constraints must be the ones that sign-off recorded.
 handoff-inputs:
-	@for file in $(HANDOFF_ODB) $(HANDOFF_FINAL)/cierzo.def $(HANDOFF_FINAL)/cierzo.gds $(CIERZO_SIGNOFF)/report.json \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(CIERZO_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$(corner)).spef); do \
+	@for file in $(HANDOFF_ODB) $(HANDOFF_FINAL)/cierzo.def $(HANDOFF_FINAL)/cierzo.gds $(HANDOFF_SIGNOFF)/report.json \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$(corner)).spef); do \
 	  test -s $$file || { echo "hand-off: $$file is missing or empty, run make signoff first"; exit 1; }; done
-	python3 $(HANDOFF_SCRIPTS)/signed_off.py $(CIERZO_SIGNOFF)/report.json \
-	  build/cierzo/final/cierzo.def=$(HANDOFF_FINAL)/cierzo.def build/cierzo/final/cierzo.gds=$(HANDOFF_FINAL)/cierzo.gds \
+	python3 $(HANDOFF_SCRIPTS)/signed_off.py $(HANDOFF_SIGNOFF)/report.json \
+	  build/$(HANDOFF_LEVEL)/final/cierzo.def=$(HANDOFF_FINAL)/cierzo.def \
+	  build/$(HANDOFF_LEVEL)/final/cierzo.gds=$(HANDOFF_FINAL)/cierzo.gds \
 	  $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc=$(CIERZO_ROOT)/constraints/$(mode).sdc)
 
 # merged GDS with fill and seal ring, as make final wrote it
@@ -79,7 +83,7 @@ $(HANDOFF)/cierzo.lef $(HANDOFF)/cierzo_pg.v: $(HANDOFF)/cierzo.v
 
 # SPEF: sign-off's own extraction at each corner, the parasitics that the chip was signed off with
 define handoff_spef
-$(HANDOFF)/spef/cierzo_$(1).spef: $(CIERZO_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$(1)).spef | handoff-inputs
+$(HANDOFF)/spef/cierzo_$(1).spef: $(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$(1)).spef | handoff-inputs
 	mkdir -p $$(dir $$@)
 	cp $$< $$@
 endef
@@ -223,7 +227,7 @@ handoff-fault: $(HANDOFF_VIEWS)
 	sed 's/get_ports {irq led_link\[\*\]}/get_ports {irq led_link[*] afe_ref_out}/' $(HANDOFF)/sdc/cierzo_func.sdc \
 	  > $(HANDOFF_FAULT)/cierzo_func.sdc
 	! cmp -s $(HANDOFF)/sdc/cierzo_func.sdc $(HANDOFF_FAULT)/cierzo_func.sdc
-	status=0; python3 $(HANDOFF_SCRIPTS)/signed_off.py $(CIERZO_SIGNOFF)/report.json \
+	status=0; python3 $(HANDOFF_SCRIPTS)/signed_off.py $(HANDOFF_SIGNOFF)/report.json \
 	  constraints/func.sdc=$(HANDOFF_FAULT)/cierzo_func.sdc > $(HANDOFF_FAULT)/inputs.txt 2>&1 || status=$$?; \
 	  cat $(HANDOFF_FAULT)/inputs.txt; test $$status = 1
 	grep -q 'is not the constraints/func.sdc that sign-off read' $(HANDOFF_FAULT)/inputs.txt
@@ -248,7 +252,7 @@ endef
 
 # pad list and pinout, from the routed database
 .PHONY: pads check-pads check-pads-fault
-PADS_DIR := $(CIERZO_BUILD)/pads
+PADS_DIR := $(CIERZO_ROOT)/build/$(HANDOFF_LEVEL)/pads
 PADS_DUMP := $(PADS_DIR)/pads.tsv
 PADS_TABLE = python3 $(CIERZO_ROOT)/scripts/pad_table.py $(PADS_DUMP)
 
@@ -287,10 +291,10 @@ reports: reports-timing reports-ir
 # chip out again.
 define report_session
 $(REPORTS)/timing/$(1)_$(2).rpt: $(CIERZO_ROOT)/constraints/$(1).sdc $(HANDOFF_ODB) \
-  $(CIERZO_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$(2)).spef $(CIERZO_ROOT)/scripts/timing_report.tcl | handoff-inputs
+  $(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$(2)).spef $(CIERZO_ROOT)/scripts/timing_report.tcl | handoff-inputs
 	mkdir -p $$(dir $$@)
 	LEFS="$(HANDOFF_TECH_LEF) $(HANDOFF_CELL_LEFS)" LIBS="$(HANDOFF_LIBS_$(2))" DEF=$(HANDOFF_FINAL)/cierzo.def \
-	  SPEF=$(CIERZO_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$(2)).spef \
+	  SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$(2)).spef \
 	  SDC=$(CIERZO_ROOT)/constraints/$(1).sdc SDC_NAME=constraints/$(1).sdc MODE=$(1) CORNER=$(HANDOFF_CORNER_$(2)) \
 	  AFE=$(REPORTS_AFE) REPORT=$$@.new $(HANDOFF_READ) $(CIERZO_ROOT)/scripts/timing_report.tcl \
 	  > $(REPORTS)/timing/$(1)_$(2).log 2>&1 || (tail -20 $(REPORTS)/timing/$(1)_$(2).log; false)
@@ -317,7 +321,7 @@ reports-timing-fault: | handoff-inputs
 	mkdir -p $(REPORTS)/fault
 	grep -v '^create_clock' $(CIERZO_ROOT)/constraints/func.sdc > $(REPORTS)/fault/func_no_clocks.sdc
 	status=0; LEFS="$(HANDOFF_TECH_LEF) $(HANDOFF_CELL_LEFS)" LIBS="$(HANDOFF_LIBS_slow)" \
-	  DEF=$(HANDOFF_FINAL)/cierzo.def SPEF=$(CIERZO_SIGNOFF)/parasitics/$(HANDOFF_CORNER_slow).spef \
+	  DEF=$(HANDOFF_FINAL)/cierzo.def SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_CORNER_slow).spef \
 	  SDC=$(REPORTS)/fault/func_no_clocks.sdc SDC_NAME=func_no_clocks.sdc MODE=func CORNER=$(HANDOFF_CORNER_slow) \
 	  AFE=$(REPORTS_AFE) REPORT=$(REPORTS)/fault/func_slow.rpt $(HANDOFF_READ) $(CIERZO_ROOT)/scripts/timing_report.tcl \
 	  > $(REPORTS)/fault/func_slow.log 2>&1 || status=$$?; test $$status != 0
@@ -342,13 +346,13 @@ define ir_report
 endef
 
 reports-ir: | handoff-inputs
-	$(call ir_report,$(CIERZO_SIGNOFF)/ir,$(HANDOFF_FINAL)/cierzo.def,$(REPORTS)/ir.rpt,$(CIERZO_SIGNOFF)/report.json)
+	$(call ir_report,$(HANDOFF_SIGNOFF)/ir,$(HANDOFF_FINAL)/cierzo.def,$(REPORTS)/ir.rpt,$(HANDOFF_SIGNOFF)/report.json)
 	$(call ir_map,VDD,1.2)
 	$(call ir_map,VSS,0)
 
 # $(call ir_map,NET,VOLTS): the rail's drop map, worst drop of each 10 um tile, with its scale written under it
 define ir_map
-	python3 $(CIERZO_ROOT)/scripts/ir_map.py $(CIERZO_SIGNOFF)/ir/$(1).voltage.csv --supply $(2) --die \
+	python3 $(CIERZO_ROOT)/scripts/ir_map.py $(HANDOFF_SIGNOFF)/ir/$(1).voltage.csv --supply $(2) --die \
 	  $$(awk '/^DIEAREA/ { print $$7 / 1000.0; exit }' $(HANDOFF_FINAL)/cierzo.def) --out $(REPORTS)/ir_$(1).ppm \
 	  | tee $(REPORTS)/ir_$(1).txt
 	magick $(REPORTS)/ir_$(1).ppm -filter point -resize 608x608 -gravity south -background white -splice 0x24 \
