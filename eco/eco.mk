@@ -4,7 +4,7 @@ ECO_NAME := cierzo_eco1
 ECO_DIR := eco/echo_step
 ECO_BUILD := $(BUILD)/$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(ECO_DIR)/rtl.patch $(ECO_DIR)/bench.patch
+ECO_PATCHES ?= $(ECO_DIR)/rtl.patch $(ECO_DIR)/bench.patch
 ECO_SOURCES := $(wildcard rtl/*.sv) $(shell find tb -type f | sort) design.json
 
 .PHONY: eco-src
@@ -29,3 +29,93 @@ $(ECO_BUILD)/design.json: $(ECO_BUILD)/src.sum
 	  design['bench']['files'] = [patched(path) for path in design['bench']['files']]; \
 	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $(ECO_SRC) $@.new
 	mv $@.new $@
+
+# synthesis of the patched copy, with the release's script and settings
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/design.json $(CIERZO_BUILD)/views/sg13g2_io_slow.lib tools/synth.tcl constraints/func.sdc
+	$(PYTHON) -c "import json, sys; \
+	  files = json.load(open(sys.argv[1]))['files']; \
+	  print('\n'.join([path for path in files if path.endswith('cierzo_pkg.sv')] + \
+	    sorted(path for path in files if not path.endswith('cierzo_pkg.sv'))))" $< > $(ECO_BUILD)/sources.txt
+	$(SYNTH_RUN) $(abspath $(ECO_BUILD))/synth $(CIERZO_BUILD)/views/sg13g2_io_slow.lib $(abspath $(ECO_BUILD))/sources.txt \
+	  > $(ECO_BUILD)/synth.log 2>&1 || (tail -20 $(ECO_BUILD)/synth.log; false)
+	@! grep -E '$(SYNTH_FAILURE_PATTERN)' $(ECO_BUILD)/synth.log
+	cp $(ECO_BUILD)/synth/synth.v $@
+
+# edits: the cones of changed and new registers, from the release's netlist and the patched copy's
+ECO_FINAL := $(abspath $(ECO_BUILD))/final
+ECO_PREFIX := eco1
+ECO_LEFS := $(CIERZO_PLATFORM)/lef/sg13g2_stdcell.lef $(CIERZO_PLATFORM)/lef/sg13g2_io.lef \
+  $(CIERZO_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef views/afe/cierzo_afe.lef
+
+# The checker compares the release's netlist, with a stub for each new register, with the patched copy's, and
+# lists the pins whose cones changed. It refuses a path through a symbolic link, so it runs in the real folder.
+ECO_CONES = $(shell realpath -m $(ECO_BUILD))/cones
+ECO_RTL = $(addprefix $(CURDIR)/,$(shell $(PYTHON) -c "import json; \
+  print(' '.join(json.load(open('$(ECO_BUILD)/design.json'))['files']))" 2> /dev/null))
+ECO_CONE_ARGS = --old $(CIERZO_BUILD)/synth.v --new $(ECO_BUILD)/synth.v $(addprefix --lef ,$(ECO_LEFS))
+
+$(ECO_BUILD)/cones/reference/ref.v: $(ECO_BUILD)/design.json
+	rm -rf $(ECO_CONES)/reference
+	$(call equivalence_inputs,$(ECO_CONES)/reference,$(ECO_RTL))
+
+$(ECO_BUILD)/cones/points/report.json: $(ECO_BUILD)/synth.v $(CIERZO_BUILD)/synth.v $(ECO_BUILD)/cones/reference/ref.v \
+  eco/cones.py tools/equivalence.mk
+	rm -rf $(ECO_CONES)/points
+	mkdir -p $(ECO_CONES)/points/in
+	$(PYTHON) eco/cones.py $(ECO_CONE_ARGS) --golden $(ECO_CONES)/points/in/golden.v
+	cp $(ECO_BUILD)/synth.v $(ECO_CONES)/points/in/candidate.v
+	cp $(ECO_CONES)/reference/ref.v.boxes $(ECO_CONES)/reference/pads.lib $(ECO_CONES)/points/in/
+	$(call equivalence_points_job,$(ECO_CONES)/points)
+	cd $(ECO_CONES)/points && status=0 && { $(EQUIV_RUN) > run.log 2>&1 || status=$$?; } && echo $$status > exit
+	grep -E '$(EQUIV_VERDICT_PATTERN)' $(ECO_CONES)/points/run.log | cut -c 1-300
+	test -s $@
+
+$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/cones/points/report.json $(CIERZO_FINAL)/cierzo.def eco/cones.py
+	$(PYTHON) eco/cones.py $(ECO_CONE_ARGS) --points $< --def $(CIERZO_FINAL)/cierzo.def \
+	  --liberty $(CIERZO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --prefix $(ECO_PREFIX) --edits $@.new --report $(ECO_BUILD)/cones.txt
+	mv $@.new $@
+
+# The ECO stage runs in a flow variant of its own, on a copy of the release's final database.
+ECO_RESULTS := $(CIERZO_WORK)/results/ihp-sg13g2/cierzo/eco1
+ECO_LOGS := $(CIERZO_WORK)/logs/ihp-sg13g2/cierzo/eco1
+ECO_REPORTS := $(CIERZO_WORK)/reports/ihp-sg13g2/cierzo/eco1
+ECO_ORFS = $(CIERZO_FINISH_ORFS) FLOW_VARIANT=eco1
+
+.PHONY: eco eco-final
+eco eco-final: $(ECO_FINAL)/cierzo.gds
+
+$(ECO_FINAL)/cierzo.def: $(ECO_BUILD)/edits.tcl $(ECO_DIR)/eco.tcl $(CIERZO_FINAL)/cierzo.def
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_FINAL)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_FINAL)
+	cp $(CIERZO_FINAL)/cierzo.odb $(ECO_RESULTS)/6_final.odb
+	cp $(CIERZO_FINAL)/cierzo.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR))/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  ECO_EDITS=$(abspath $(ECO_BUILD))/edits.tcl ECO_PREFIX=$(ECO_PREFIX) ECO_REPORT_DIR=$(ECO_FINAL)
+	grep -q '^eco: done' $(ECO_LOGS)/7_eco.log
+	grep '^eco' $(ECO_LOGS)/7_eco.log | tee $(ECO_FINAL)/eco.txt
+	$(CIERZO_FLOW)scan_logs.sh '$(LAYOUT_FAILURE_PATTERN)' $(ECO_LOGS)
+	$(ECO_ORFS) do-gds
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_FINAL)/cierzo.odb
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/cierzo.v
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_FINAL)/cierzo.sdc
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL)/cierzo.spef
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/cierzo_merged.gds
+	cp $(ECO_REPORTS)/eco_*.rpt $(ECO_FINAL)/
+	cp $(ECO_RESULTS)/6_final.def $@
+
+$(ECO_FINAL)/cierzo.gds: $(ECO_FINAL)/cierzo.def scripts/finish_gds.py
+	$(call finish_gds,$(ECO_FINAL))
+
+# own checks of the ECO level: the release's checks, pointed at the ECO's database, its sign-off run and
+# the patched RTL, and never allowed to lay out the release again
+ECO_CHECKS = $(MAKE) --no-print-directory -o $(ECO_FINAL)/cierzo.def -o $(ECO_FINAL)/cierzo.odb \
+  CIERZO_FINAL=$(ECO_FINAL) CIERZO_CHECKS=$(abspath $(ECO_BUILD))/checks CHECKS_RTL="$(ECO_RTL)" \
+  CIERZO_SIGNOFF=$(CURDIR)/$(BUILD)/signoff/$(ECO_NAME) HANDOFF_LEVEL=$(ECO_NAME) \
+  PADS_DIR=$(abspath $(ECO_BUILD))/pads PADS_DUMP=$(abspath $(ECO_BUILD))/pads/pads.tsv
+
+.PHONY: eco-own-checks
+eco-own-checks: $(ECO_FINAL)/cierzo.def
+	$(ECO_CHECKS) equiv-final scan-sim-final reset-sim ir-afe check-afe check-pads \
+	  CLOCK_DEF=$(ECO_FINAL)/cierzo.def CLOCK_SPEF=$(ECO_FINAL)/cierzo.spef clock-report
+	$(MAKE) --no-print-directory eco-echo-targets

@@ -1,0 +1,491 @@
+#!/usr/bin/env python3
+"""Functional patch for a routed database from two synthesized netlists.
+
+Synthesis of a changed RTL restructures logic far from the change, so cones are compared by function, not by
+structure. The first step writes the old netlist with a stub for each register that only the new one has, so
+that the equivalence checker can pair every register by name and list each register, macro and pad input
+whose next state or value differs. The second step reads that list and copies the new cone of each such pin
+whole, down to register and macro outputs, as edits for the layout tool: new gates, new nets, and the pin
+that the cone now drives. Input pins of new registers are joined where an old register's same pin meets the
+same signal, found by simulating both netlists from the same random leaf values, so that new flops hang on
+the leaves of the existing clock, reset and scan enable trees.
+"""
+
+import argparse
+import hashlib
+import json
+import random
+import re
+import sys
+
+sys.setrecursionlimit(1000000)
+
+BOUNDARY = re.compile(r"^(sg13g2_s?dfrbp|sg13g2_s?dfrbpq|sg13g2_dl|sg13g2_s?lgcp|sg13g2_IOPad|RM_IHPSG13|cierzo_afe)")
+TIES = {"sg13g2_tielo": ("L_LO", "0"), "sg13g2_tiehi": ("L_HI", "1")}
+SCAN_MASTER = {
+    "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
+    "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
+    "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
+    "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
+}
+# pins that a register's sibling can lend its net for: clock, reset and scan enable trees
+TREE_PINS = {"CLK", "RESET_B", "SCE", "GATE", "GATE_N"}
+
+
+def lef_directions(paths):
+    directions = {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path, errors="replace"):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                directions.setdefault(macro, {})
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and macro and pin:
+                directions[macro][pin] = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+    return directions
+
+
+# Liberty functions as small expression trees: ("var", NAME), ("const", 0 or 1), ("not", X), (OP, X, Y)
+def parse_function(text):
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!'*&+|^()]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            node = ("not", primary())
+        elif token == "(":
+            node = sum_of()
+            if take() != ")":
+                raise ValueError(text)
+        elif token in ("0", "1"):
+            node = ("const", int(token))
+        else:
+            node = ("var", token)
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    def xor_of():
+        node = primary()
+        while peek() == "^":
+            take()
+            node = ("xor", node, primary())
+        return node
+
+    def product():
+        node = xor_of()
+        while peek() in ("*", "&") or (peek() not in (None, "+", "|", ")")):
+            if peek() in ("*", "&"):
+                take()
+            node = ("and", node, xor_of())
+        return node
+
+    def sum_of():
+        node = product()
+        while peek() in ("+", "|"):
+            take()
+            node = ("or", node, product())
+        return node
+
+    tree = sum_of()
+    if position != len(tokens):
+        raise ValueError(text)
+    return tree
+
+
+def liberty_functions(path):
+    functions = {}
+    cell = pin = None
+    for line in open(path, errors="replace"):
+        match = re.match(r"\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", line)
+        if match:
+            cell = match.group(1)
+            continue
+        match = re.match(r"\s*pin\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", line)
+        if match:
+            pin = match.group(1)
+            continue
+        match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+        if match and cell and pin:
+            functions.setdefault(cell, {})[pin] = parse_function(match.group(1))
+    return functions
+
+
+def evaluate(tree, values, mask):
+    kind = tree[0]
+    if kind == "var":
+        return values[tree[1]]
+    if kind == "const":
+        return mask if tree[1] else 0
+    if kind == "not":
+        return evaluate(tree[1], values, mask) ^ mask
+    left = evaluate(tree[1], values, mask)
+    right = evaluate(tree[2], values, mask)
+    if kind == "and":
+        return left & right
+    if kind == "or":
+        return left | right
+    return left ^ right
+
+
+# Random words for a leaf: one 64-bit word for each bias, the same biases for every leaf, so that a decode of
+# many inputs meets all of them high or all low in some word.
+WORDS = 64
+MASK = (1 << (64 * WORDS)) - 1
+
+
+def leaf_value(key):
+    generator = random.Random(hashlib.sha1(key.encode()).digest())
+    value = 0
+    for word in range(WORDS):
+        depth = word % 12
+        bits = generator.getrandbits(64)
+        for _ in range(depth // 2):
+            if depth % 2:
+                bits |= generator.getrandbits(64)
+            else:
+                bits &= generator.getrandbits(64)
+        value |= bits << (64 * word)
+    return value
+
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bhd][0-9a-fA-FxzXZ]+|[(){}.,;\[\]:]|\S")
+
+
+def name(token):
+    return token[1:] if token.startswith("\\") else token
+
+
+class Netlist:
+    def __init__(self, path, directions):
+        self.instances = {}
+        self.drivers = {}
+        self.loads = {}
+        self.ports = set()
+        text = open(path).read()
+        body = text[text.index(");", text.index("module ")) + 2:text.rindex("endmodule")]
+        for statement in body.split(";\n"):
+            statement = statement.strip()
+            if not statement:
+                continue
+            tokens = TOKEN.findall(statement)
+            keyword = tokens[0]
+            if keyword in ("input", "output", "inout"):
+                width = 1
+                if tokens[1] == "[":
+                    high, low = int(tokens[2]), int(tokens[4])
+                    self.ports.update(f"{tokens[6]}[{bit}]" for bit in range(low, high + 1))
+                    if keyword == "input":
+                        for bit in range(low, high + 1):
+                            self.drivers[f"{tokens[6]}[{bit}]"] = ("port", f"{tokens[6]}[{bit}]")
+                else:
+                    self.ports.add(name(tokens[1]))
+                    if keyword == "input":
+                        self.drivers[name(tokens[1])] = ("port", name(tokens[1]))
+                continue
+            if keyword == "wire":
+                continue
+            if keyword == "assign":
+                raise SystemExit(f"{path}: assign statements are not handled: {statement[:120]}")
+            master, instance = keyword, name(tokens[1])
+            pins = {}
+            position = 2
+            while position < len(tokens):
+                if tokens[position] == "." and position + 1 < len(tokens):
+                    pin = tokens[position + 1]
+                    depth = 0
+                    expression = []
+                    position += 2
+                    while position < len(tokens):
+                        token = tokens[position]
+                        if token == "(":
+                            depth += 1
+                            if depth == 1:
+                                position += 1
+                                continue
+                        elif token == ")":
+                            depth -= 1
+                            if depth == 0:
+                                break
+                        expression.append(token)
+                        position += 1
+                    bits = [name(token) for token in expression if token not in "{},"]
+                    if len(bits) == 1:
+                        pins[pin] = bits[0]
+                    elif len(bits) > 1:
+                        for index, bit in enumerate(bits):
+                            pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
+                position += 1
+            self.instances[instance] = (master, pins)
+            pin_directions = directions.get(master)
+            if pin_directions is None:
+                raise SystemExit(f"{path}: no LEF view of {master}")
+            for pin, net in pins.items():
+                base = pin.split("[")[0] if pin not in pin_directions else pin
+                direction = pin_directions.get(pin, pin_directions.get(base))
+                if direction is None:
+                    raise SystemExit(f"{path}: {master} has no pin {pin}")
+                if direction == "OUTPUT":
+                    if net in self.drivers:
+                        raise SystemExit(f"{path}: net {net} has two drivers")
+                    self.drivers[net] = (instance, pin)
+                else:
+                    self.loads.setdefault(net, []).append((instance, pin))
+        self.directions = directions
+        self.values = {}
+
+    def boundary(self, instance):
+        return BOUNDARY.match(self.instances[instance][0]) is not None
+
+    def inputs(self, instance):
+        master, pins = self.instances[instance]
+        directions = self.directions[master]
+        return sorted((pin, net) for pin, net in pins.items()
+                      if directions.get(pin, directions.get(pin.split("[")[0])) != "OUTPUT")
+
+    def value(self, net, functions):
+        """Simulated value of a net, evaluated through combinational gates back to leaves."""
+        if net in self.values:
+            return self.values[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            driver = self.drivers.get(current)
+            if driver is None or driver[0] == "port":
+                self.values[current] = leaf_value(f"port:{current}")
+                stack.pop()
+                continue
+            instance, pin = driver
+            master = self.instances[instance][0]
+            if master in TIES:
+                self.values[current] = MASK if TIES[master][1] == "1" else 0
+                stack.pop()
+                continue
+            if self.boundary(instance):
+                self.values[current] = leaf_value(f"leaf:{instance}/{pin}")
+                stack.pop()
+                continue
+            waiting = [input_net for _, input_net in self.inputs(instance) if input_net not in self.values]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            inputs = {input_pin: self.values[input_net] for input_pin, input_net in self.inputs(instance)}
+            for output_pin, output_net in self.instances[instance][1].items():
+                tree = functions.get(master, {}).get(output_pin)
+                if self.directions[master].get(output_pin) != "OUTPUT":
+                    continue
+                if tree is None:
+                    raise SystemExit(f"no Liberty function for {master}/{output_pin}")
+                self.values[output_net] = evaluate(tree, inputs, MASK)
+            stack.pop()
+        return self.values[net]
+
+
+POINT_PINS = {"data": "D", "clear": "RESET_B", "clear or preset": "RESET_B", "clock": "CLK"}
+
+
+def write_golden(path, old, new, golden):
+    """The old netlist with a stub of each new register, on constant data and the chip's clock and reset."""
+    text = open(path).read()
+    stubs = []
+    for instance in sorted(set(new.instances) - set(old.instances)):
+        master, pins = new.instances[instance]
+        if master not in SCAN_MASTER:
+            continue
+        stubs.append(f"  {master} \\{instance}  (\n    .D(1'b0),\n    .CLK(clk_core),\n    .RESET_B(rst_n),\n"
+                     f"    .Q()\n  );\n")
+    end = text.rindex("endmodule")
+    with open(golden, "w") as output:
+        output.write(text[:end] + "".join(stubs) + text[end:])
+    print(f"golden: {len(stubs)} new registers stubbed")
+
+
+def changed_points(report_path, new):
+    """Register and macro pins that the checker found different or could not decide."""
+    report = json.load(open(report_path))
+    if report.get("verdict") == "EQUIVALENT":
+        return []
+    reasons = report.get("reasons") or []
+    if [reason["code"] for reason in reasons] != ["points-left"]:
+        raise SystemExit(f"{report_path}: verdict {report.get('verdict')}, {report.get('why')}")
+    objects = reasons[0]["objects"]
+    if len(objects) != reasons[0]["objects_count"]:
+        raise SystemExit(f"{report_path}: the list of points is cut short")
+    points = []
+    for text in objects:
+        state, _, point = text.partition(" ")
+        if state not in ("differs", "undecided", "open"):
+            raise SystemExit(f"{report_path}: can't read the point '{text}'")
+        name, _, kind = point.rpartition(":")
+        if name in new.instances and kind in POINT_PINS:
+            points.append((name, POINT_PINS[kind]))
+            continue
+        for separator in ("/", ":"):
+            instance, _, pin = point.rpartition(separator)
+            if instance in new.instances and pin in new.instances[instance][1]:
+                points.append((instance, pin))
+                break
+        else:
+            raise SystemExit(f"{report_path}: can't place the point '{text}' in the new netlist")
+    return sorted(set(points))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True)
+    parser.add_argument("--new", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--golden", help="write the old netlist with stubs for the new registers here, and stop")
+    parser.add_argument("--points", help="the equivalence checker's report on that netlist and the new one")
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--liberty")
+    parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--edits")
+    parser.add_argument("--report")
+    args = parser.parse_args()
+
+    directions = lef_directions(args.lef)
+    old = Netlist(args.old, directions)
+    new = Netlist(args.new, directions)
+    if args.golden:
+        write_golden(args.old, old, new, args.golden)
+        return
+    for option in ("points", "def_file", "liberty", "edits", "report"):
+        if getattr(args, option) is None:
+            parser.error(f"--{option.replace('_file', '')} is needed to write the edits")
+
+    # instances of the database
+    placed = set()
+    in_components = False
+    for line in open(args.def_file):
+        if line.startswith("COMPONENTS"):
+            in_components = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif in_components and line.startswith("    - "):
+            placed.add(line.split()[1].replace("\\", ""))
+
+    # boundary instances in both, and those that came or went
+    old_boundary = {instance for instance in old.instances if old.boundary(instance)}
+    new_boundary = {instance for instance in new.instances if new.boundary(instance)}
+    added = sorted(new_boundary - old_boundary)
+    removed = sorted(old_boundary - new_boundary)
+    missing = sorted(instance for instance in new_boundary & old_boundary if instance not in placed)
+    if removed:
+        raise SystemExit("registers or macros removed by the change, not handled: " + " ".join(removed[:10]))
+    if missing:
+        raise SystemExit("boundary instances missing from the database: " + " ".join(missing[:10]))
+    for instance in added:
+        if new.instances[instance][0] not in SCAN_MASTER:
+            raise SystemExit(f"new boundary instance {instance} of {new.instances[instance][0]} is not a register")
+
+    # roots whose cone changed, as the equivalence checker found them
+    functions = liberty_functions(args.liberty)
+    changed = []
+    for instance, pin in changed_points(args.points, new):
+        if instance in added:
+            continue
+        net = new.instances[instance][1].get(pin)
+        if net is None:
+            raise SystemExit(f"{instance} has no pin {pin} in the new netlist")
+        changed.append((instance, pin, net))
+    roots = changed + [(instance, pin, net) for instance in added for pin, net in new.inputs(instance)]
+
+    # old register pins on the clock, reset and scan enable trees, by the signal they meet
+    siblings = {}
+    for instance in sorted(old_boundary):
+        for pin, net in old.inputs(instance):
+            if pin in TREE_PINS:
+                siblings.setdefault((pin, old.value(net, functions)), []).append(instance)
+
+    # new cone gates, from the roots back to register, macro and pad outputs
+    gates = {}
+    nets = {}
+    ties = set()
+    lines = []
+
+    def source(net):
+        driver = new.drivers.get(net)
+        if driver is None or driver[0] == "port":
+            raise SystemExit(f"cone reaches the port or open net {net}, not handled")
+        instance, pin = driver
+        master = new.instances[instance][0]
+        if master in TIES:
+            ties.add(TIES[master][1])
+            return f"tie {TIES[master][1]}"
+        if new.boundary(instance):
+            if instance in added:
+                return f"net {{{nets.setdefault(net, f'{args.prefix}_net_{len(nets)}')}}}"
+            return f"pin {{{instance}}} {pin}"
+        if instance not in gates:
+            gates[instance] = f"{args.prefix}_gate_{len(gates)}"
+            lines.append(f"eco_gate {{{gates[instance]}}} {master}")
+            for output_pin, output_net in new.instances[instance][1].items():
+                if directions[master].get(output_pin) == "OUTPUT":
+                    net_name = nets.setdefault(output_net, f"{args.prefix}_net_{len(nets)}")
+                    lines.append(f"eco_connect {{{gates[instance]}}} {output_pin} net {{{net_name}}}")
+            for input_pin, input_net in new.inputs(instance):
+                lines.append(f"eco_connect {{{gates[instance]}}} {input_pin} {source(input_net)}")
+        return f"net {{{nets[net]}}}"
+
+    for instance in added:
+        master = new.instances[instance][0]
+        lines.append(f"eco_flop {{{instance}}} {SCAN_MASTER[master]}")
+        for pin, net in new.instances[instance][1].items():
+            if directions[master].get(pin) == "OUTPUT":
+                net_name = nets.setdefault(net, f"{args.prefix}_net_{len(nets)}")
+                lines.append(f"eco_connect {{{instance}}} {pin} net {{{net_name}}}")
+    for instance, pin, net in roots:
+        found = siblings.get((pin, new.value(net, functions))) if pin in TREE_PINS else None
+        if found:
+            lines.append(f"eco_root {{{instance}}} {pin} sibling {{{' '.join('{' + s + '}' for s in found)}}}")
+        elif pin in TREE_PINS:
+            raise SystemExit(f"{instance}/{pin} meets a signal that no old register's {pin} meets")
+        else:
+            lines.append(f"eco_root {{{instance}}} {pin} {source(net)}")
+
+    with open(args.edits, "w") as edits:
+        edits.write(f"# generated by eco/cones.py from {args.old} and {args.new}\n")
+        for value in sorted(ties):
+            edits.write(f"eco_tie {value}\n")
+        edits.write("\n".join(lines) + "\n")
+
+    masters = {}
+    for instance in gates:
+        masters[new.instances[instance][0]] = masters.get(new.instances[instance][0], 0) + 1
+    with open(args.report, "w") as report:
+        report.write(f"changed register and macro pins: {len(changed)}\n")
+        for instance, pin, _ in changed:
+            report.write(f"  changed {instance}/{pin}\n")
+        report.write(f"new registers: {len(added)}\n")
+        for instance in added:
+            report.write(f"  new {instance} {new.instances[instance][0]}\n")
+        report.write(f"gates copied: {len(gates)}\n")
+        for master, count in sorted(masters.items()):
+            report.write(f"  {master} {count}\n")
+        report.write(f"ties: {' '.join(sorted(ties)) or 'none'}\n")
+    print(open(args.report).read(), end="")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,435 @@
+# ECO 1 on the routed database of release 1.1: new cones in, dead gates out, only the new cells placed,
+# only the changed nets routed again
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+set_thread_count $::env(NUM_CORES)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set prefix $::env(ECO_PREFIX)
+
+# fill cells out, with their places kept for the ones that no new cell needs
+set fillers {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+  lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  odb::dbInst_destroy $inst
+}
+puts "eco: [llength $fillers] fill cells taken out"
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# edits from the two netlists
+set new_insts {}
+set new_flops {}
+set touched_nets {}
+set old_root_nets {}
+set deferred {}
+
+proc eco_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+  }
+  return $net
+}
+
+proc eco_tie {value} {
+  set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] "${::prefix}_tie_$value"]
+  lappend ::new_insts $inst
+  set net [eco_net "${::prefix}_tie_net_$value"]
+  [$inst findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
+}
+
+proc eco_gate {name master} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  if {$inst eq "NULL"} { utl::error FLW 200 "eco: $name of $master can't be made" }
+  lappend ::new_insts $inst
+}
+
+proc eco_flop {name master} {
+  eco_gate $name $master
+  lappend ::new_flops [$::block findInst $name]
+}
+
+# a source is 'net NAME', 'pin INSTANCE PIN' (the net on an old pin) or 'tie VALUE'
+proc eco_source {kind args} {
+  switch $kind {
+    net { return [eco_net [lindex $args 0]] }
+    tie { return [eco_net "${::prefix}_tie_net_[lindex $args 0]"] }
+    pin {
+      lassign $args name pin
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL"} { utl::error FLW 201 "eco: no instance $name" }
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} { utl::error FLW 202 "eco: $name has no pin $pin" }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "${::prefix}_net_[string map {/ _ . _ [ _ ] _ $ _} $name]_$pin"]
+        $iterm connect $net
+      }
+      return $net
+    }
+  }
+  utl::error FLW 203 "eco: unknown source $kind"
+}
+
+proc eco_connect {name pin kind args} {
+  set iterm [[$::block findInst $name] findITerm $pin]
+  if {$iterm eq "NULL"} { utl::error FLW 204 "eco: $name has no pin $pin" }
+  set net [eco_source $kind {*}$args]
+  $iterm connect $net
+  dict set ::touched_nets [$net getName] 1
+}
+
+proc eco_root {name pin kind args} {
+  set inst [$::block findInst $name]
+  set iterm [$inst findITerm $pin]
+  if {$kind eq "sibling"} {
+    lappend ::deferred [list $inst $pin [lindex $args 0]]
+    return
+  }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    lappend ::old_root_nets $old
+    dict set ::touched_nets [$old getName] 1
+  }
+  eco_connect $name $pin $kind {*}$args
+}
+
+source $::env(ECO_EDITS)
+puts "eco: [llength $new_insts] cells and [llength $new_flops] flops made"
+
+# first places: the mean of the old cells that each new cell's nets reach, new cells followed three times
+proc centre {inst} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isSpecial] || [string match *_tie_net_* [$net getName]]} continue
+    if {[llength [$net getITerms]] > 40} continue
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer eq $inst || ![$peer isPlaced]} continue
+      lassign [$peer getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} { return {} }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  foreach inst $new_insts {
+    set place [centre $inst]
+    if {$place eq {}} continue
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $new_insts {
+  if {![$inst isPlaced]} { utl::error FLW 205 "eco: [$inst getName] has no placed neighbour" }
+}
+
+# clock, reset and scan enable of new flops from the nearest old flop on the same signal
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc nearest {inst candidates} {
+  set best "NULL"
+  foreach candidate $candidates {
+    if {$best eq "NULL" || [distance $inst $candidate] < [distance $inst $best]} { set best $candidate }
+  }
+  return $best
+}
+
+foreach item $deferred {
+  lassign $item inst pin names
+  set candidates [lmap name $names { $block findInst $name }]
+  set sibling [nearest $inst $candidates]
+  set net [[$sibling findITerm $pin] getNet]
+  [$inst findITerm $pin] connect $net
+  dict set touched_nets [$net getName] 1
+}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && [lsearch -exact $new_flops $inst] < 0} {
+    lappend scan_flops $inst
+  }
+}
+foreach flop $new_flops {
+  set net [[[nearest $flop $scan_flops] findITerm SCE] getNet]
+  [$flop findITerm SCE] connect $net
+  dict set touched_nets [$net getName] 1
+}
+
+# scan: new flops at the end of the nearest chain, a lockup latch where the clock tree changes
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [$net getName] }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *clk_mux* [$inst getName]]} { return [$inst getName] }
+    if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp|clkbuf|clkinv)} $master]} {
+      set net [[$inst findITerm [expr {[string match *gcp* $master] ? "CLK" : "A"}]] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+  return [$net getName]
+}
+
+proc chain_end {chain} {
+  set mux [$::block findInst "u_core.g_scan_out\[$chain\].u_scan_mux.u_mux"]
+  set net [[$mux findITerm A1] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set inst [[$net getFirstOutput] getInst]
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} { return [list $mux $inst] }
+    set net [[$inst findITerm A] getNet]
+  }
+  utl::error FLW 206 "eco: no flop found behind the scan-out mux of chain $chain"
+}
+
+if {[llength $new_flops] > 0} {
+  set best {}
+  for {set chain 0} {$chain < 4} {incr chain} {
+    lassign [chain_end $chain] mux last
+    set cost [distance $last [lindex $new_flops 0]]
+    if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost $chain $mux $last] }
+  }
+  lassign $best cost chain mux last
+  set ordered {}
+  set remaining $new_flops
+  set at $last
+  while {[llength $remaining] > 0} {
+    set next [nearest $at $remaining]
+    lappend ordered $next
+    set remaining [lsearch -all -inline -not -exact $remaining $next]
+    set at $next
+  }
+  set ordered [lsort -command {apply {{a b} {
+    string compare [clock_root [$a findITerm CLK]] [clock_root [$b findITerm CLK]]
+  }}} $ordered]
+  set lockups 0
+  set previous $last
+  foreach flop $ordered {
+    set data [[$previous findITerm Q] getNet]
+    if {[clock_root [$previous findITerm CLK]] ne [clock_root [$flop findITerm CLK]]} {
+      set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] "${prefix}_scan_lockup_$lockups"]
+      set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "${prefix}_scan_lockup_tie_$lockups"]
+      set high [odb::dbNet_create $block "${prefix}_scan_lockup_high_$lockups"]
+      set latched [odb::dbNet_create $block "${prefix}_scan_lockup_q_$lockups"]
+      [$latch findITerm D] connect $data
+      [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+      [$tie findITerm L_HI] connect $high
+      [$latch findITerm RESET_B] connect $high
+      [$latch findITerm Q] connect $latched
+      foreach cell [list $latch $tie] {
+        $cell setLocation {*}[$flop getLocation]
+        $cell setPlacementStatus PLACED
+        lappend new_insts $cell
+      }
+      dict set touched_nets [[[$previous findITerm CLK] getNet] getName] 1
+      set data $latched
+      incr lockups
+    }
+    [$flop findITerm SCD] connect $data
+    dict set touched_nets [$data getName] 1
+    set previous $flop
+  }
+  set tail [[$mux findITerm A1] getNet]
+  [$mux findITerm A1] disconnect
+  [$mux findITerm A1] connect [[$previous findITerm Q] getNet]
+  dict set touched_nets [$tail getName] 1
+  dict set touched_nets [[[$previous findITerm Q] getNet] getName] 1
+  lappend old_root_nets $tail
+  puts "eco: [llength $ordered] new flops at the end of scan chain $chain after [$last getName], $lockups lockup latches"
+}
+# dead gates
+# Each old net that a root left is followed back: a gate whose outputs then drive nothing goes, and so on
+# through its inputs. Registers, macros and pads are never removed.
+set swept {}
+set queue [lmap net $old_root_nets { $net getName }]
+while {[llength $queue] > 0} {
+  set net [$block findNet [lindex $queue 0]]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+  set driver "NULL"
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+  }
+  if {$loads > 0} continue
+  if {$driver eq "NULL"} {
+    odb::dbNet_destroy $net
+    continue
+  }
+  if {[regexp {^sg13g2_(s?dfrbp|dl|s?lgcp|IOPad)|^RM_IHPSG13|^cierzo_afe} [[$driver getMaster] getName]]} continue
+  set busy 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {![$other isOutputSignal]} { set busy 1 }
+      }
+    }
+  }
+  if {$busy} continue
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [[$iterm getNet] getName] }
+  }
+  lappend swept [$driver getName]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    dict set touched_nets $input 1
+    lappend queue $input
+  }
+}
+puts "eco: [llength $swept] dead cells removed"
+set report [open $::env(ECO_REPORT_DIR)/swept.txt w]
+puts $report [join [lsort $swept] "\n"]
+close $report
+
+global_connect
+
+# only the new cells move
+set held {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_insts $inst] >= 0} continue
+  set status [$inst getPlacementStatus]
+  if {$status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# changed nets lose their wires and are routed again
+set rerouted 0
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+if {[info exists ::env(OR_SEED)] && $::env(OR_SEED) ne ""} { lappend route_args -or_seed $::env(OR_SEED) }
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+# fill: the old fill cells where no new cell stands, then the gaps
+proc overlaps {box x0 y0 x1 y1} {
+  expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}
+}
+set boxes [lmap inst $new_insts { $inst getBBox }]
+set kept 0
+foreach filler $fillers {
+  lassign $filler name master x y orient
+  set cell [$db findMaster $master]
+  set x1 [expr {$x + [$cell getWidth]}]
+  set y1 [expr {$y + [$cell getHeight]}]
+  set free 1
+  foreach box $boxes {
+    if {[overlaps $box $x $y $x1 $y1]} { set free 0; break }
+  }
+  if {!$free} continue
+  set inst [odb::dbInst_create $block $cell $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr kept
+}
+puts "eco: [llength $fillers] fill cells before, $kept kept in place"
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+if {![design_is_routed]} { utl::error FLW 207 "eco: nets left unrouted" }
+
+# timing at each corner on the flow's own extraction
+proc extract_and_time {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+  set spef $::env(RESULTS_DIR)/6_final.spef
+  write_spef $spef
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set scale [dict get $::env(CIERZO_RC_SCALES) $corner]
+    set copy $::env(RESULTS_DIR)/6_final_$corner.spef
+    exec sed "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $spef > $copy
+    read_spef -corner $corner $copy
+  }
+  set worst {}
+  foreach scene [sta::scenes] {
+    set hold [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+    set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+    puts [format "eco timing, %s: setup %.3f ns, hold %.3f ns" [$scene name] $setup $hold]
+    lappend worst $setup $hold
+  }
+  return [tcl::mathfunc::min {*}$worst]
+}
+
+# Repair, only where timing is missed, may size and buffer the new cells and their nets alone: every old
+# cell and every net without a new cell is held.
+if {[extract_and_time] < 0.0} {
+  set new_names [lmap inst $new_insts { $inst getName }]
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_names [$inst getName]] < 0} { set_dont_touch [$inst getName] }
+  }
+  foreach net [$block getNets] {
+    set mine 0
+    foreach iterm [$net getITerms] {
+      if {[lsearch -exact $new_names [[$iterm getInst] getName]] >= 0} { set mine 1; break }
+    }
+    if {!$mine} { set_dont_touch [$net getName] }
+  }
+  set before [llength [$block getInsts]]
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -hold -hold_margin 0.02
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst isDontTouch]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  puts "eco: timing repair added [expr {[llength [$block getInsts]] - $before}] cells"
+  if {[extract_and_time] < 0.0} { utl::error FLW 208 "eco: timing still missed after the repair" }
+}
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $::env(REPORTS_DIR)/eco_setup.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $::env(REPORTS_DIR)/eco_hold.rpt
+
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v
+puts "eco: done"
