@@ -17,14 +17,15 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 -include flow/handoff.mk
 -include eco/eco.mk
 
-.PHONY: help test check signoff views cases lint loop unit echo-probe design-check early own-faults afe-placed \
+.PHONY: help test check signoff signoff-level eco-design-check views cases lint loop unit echo-probe design-check early own-faults afe-placed \
   density-windows density-windows-fault views-check views-check-fault
 
 help:
 	@echo "make test       what CI runs: lock, design, bench and mutants, unit and loop benches, flow to placement,"
 	@echo "                equivalence, scan and reset simulations, early sign-off, floorplan and AFE checks"
 	@echo "make final      the flow on to the merged GDS"
-	@echo "make signoff    every level from a clean checkout to GDS, the whole sign-off, then the own checks"
+	@echo "make signoff    release 1.1 and then ECO 1 from a clean checkout to GDS, each level's sign-off and own checks"
+	@echo "make eco        ECO 1: patched sources, their synthesis, and the change laid into release 1.1's database"
 	@echo "make doc-picture  the README's layout picture from the final layout"
 	@echo "make views      regenerate the AFE Liberty views"
 	@echo "make views-check  the AFE views rebuilt by their generators, unchanged, and afe_ref a digital input"
@@ -121,12 +122,17 @@ design-check:
 	mkdir -p $(BUILD)/signoff
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
+# the same on ECO 1's patched copy, whose mutants and coverage the whole sign-off judges
+eco-design-check: eco-src
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/cierzo_eco1.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/eco-function
+
 # constraints and taps on the placed design
 early: $(BUILD)/cierzo/placed.def
 	signoff run $(CONFIG) --early $(BUILD)/cierzo/placed.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 # what CI runs
-check: design-check loop unit views-check place equiv scan-sim reset-sim early check-floorplan afe-placed own-faults
+check: design-check eco-design-check loop unit views-check place equiv scan-sim reset-sim early check-floorplan afe-placed own-faults
 
 # the AFE checks on the placed design, and on a copy with two planted faults
 afe-placed: place
@@ -157,11 +163,35 @@ density-windows-fault:
 	grep -q 'no instance of cierzo_afe' $(BUILD)/checks/density_no_afe.txt
 	grep -q 'no Metal2' $(BUILD)/checks/density_no_metal2.txt
 
-# whole sign-off from a clean checkout
+# whole sign-off from a clean checkout: release 1.1 from its own sources, then ECO 1 on its database
 # Four jobs kept run f7 within the 47 GB of this machine beside other work; more were not tried.
 SIGNOFF_JOBS ?= 4
-# --record writes the run's figures to runs/signoff.csv
+# --record writes the run's figures to runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
-signoff: final
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cierzo
-	$(MAKE) own-checks
+SIGNOFF_VERDICTS := $(BUILD)/signoff/verdicts.txt
+signoff:
+	mkdir -p $(BUILD)/signoff
+	rm -f $(SIGNOFF_VERDICTS)
+	status=0; \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=cierzo LEVEL_BUILD=final LEVEL_CHECKS=own-checks || status=1; \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=cierzo_eco1 LEVEL_BUILD=eco-final LEVEL_CHECKS=eco-own-checks || \
+	    status=1; \
+	  echo "sign-off of every level:"; cat $(SIGNOFF_VERDICTS); \
+	  worse=$$(grep -o 'SIGNOFF [A-Z]*\|layout failed' $(SIGNOFF_VERDICTS) | \
+	    awk '{ rank = ($$0 == "SIGNOFF PASS") ? 0 : ($$0 == "SIGNOFF OPEN") ? 1 : ($$0 == "SIGNOFF FAIL") ? 3 : 2; \
+	      if (rank >= best) { best = rank; text = $$0 } } END { print text }'); \
+	  echo "worse verdict: $$worse"; exit $$status
+
+# one level: its layout, the sign-off run and its own checks, each recorded and none stopping the next level
+signoff-level:
+	built=0; $(MAKE) --no-print-directory $(LEVEL_BUILD) || built=$$?; \
+	verdict="layout failed"; run=1; \
+	if [ $$built = 0 ]; then \
+	  run=0; signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(LEVEL) \
+	    2>&1 | tee $(BUILD)/signoff/$(LEVEL).log || run=$$?; \
+	  verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(BUILD)/signoff/$(LEVEL).log | tail -n 1); \
+	fi; \
+	checks=0; $(MAKE) --no-print-directory $(LEVEL_CHECKS) HANDOFF_LEVEL=$(LEVEL) || checks=$$?; \
+	echo "$(LEVEL): $${verdict:-no verdict}, sign-off exit $$run, own checks $$([ $$checks = 0 ] && echo pass || echo fail)" \
+	  | tee -a $(SIGNOFF_VERDICTS); \
+	test $$run = 0 -a $$checks = 0
