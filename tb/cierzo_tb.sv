@@ -832,10 +832,10 @@ module cierzo_tb;
     int wrong_code = 0;
     write(pair_reg(pair, STEP_TONES), 16'h0001);
     line_gain[pair] = 0.001;
-    wait_us(700.0);
+    quiet_wait_us(700.0);
     read(pair_reg(pair, 8'h14), previous);
     for (int k = 0; k < 12 + no_unroll; k++) begin
-      wait_us(50.0);
+      quiet_wait_us(50.0);
       read(pair_reg(pair, 8'h14), agc);
       if (agc[3:0] != 4'd15) wrong_code++;
       if (agc[15:4] < previous[15:4]) begin
@@ -849,11 +849,11 @@ module cierzo_tb;
     check(falls == 0, $sformatf("pair %0d fine gain never falls on a quiet line", pair),
           $sformatf("%0d of 12 reads lower than the one before", falls));
     line_gain[pair] = 64.0;
-    wait_us(1400.0);
+    quiet_wait_us(1400.0);
     read(pair_reg(pair, 8'h14), agc);
     check(agc[3:0] == 4'd0, $sformatf("pair %0d PGA code falls to 0 on a loud line", pair),
           $sformatf("AGC_STATUS %h", agc));
-    wait_us(100.0);
+    quiet_wait_us(100.0);
     expect_read(pair_reg(pair, 8'h14), 16'h0000, $sformatf("pair %0d PGA code stays at 0", pair), 16'h000F);
     line_gain[pair] = 1.0;
   endtask
@@ -866,6 +866,9 @@ module cierzo_tb;
     write(pair_reg(1, TONE_CTRL), 16'h0001);
     write(pair_reg(1, PAIR_CTRL), CTRL_RESET_VALUE | CTRL_START);
     fork
+      saturation_sender();
+    join_none
+    fork
       agc_range_pair(0);
       agc_range_pair(1);
     join
@@ -877,7 +880,7 @@ module cierzo_tb;
     real expected;
     wait_us(10.0);
     heard = rx_count[pair];
-    wait_us(200.0);
+    quiet_wait_us(200.0);
     heard = rx_count[pair] - heard;
     expected = 200.0e3 / (period * clk_ns);
     check(heard > expected - 2.0 && heard < expected + 2.0,
@@ -886,13 +889,43 @@ module cierzo_tb;
   endtask
 
   // DISCARD_P0 saturates, then clears on read
-  task automatic discard_saturation();
+  // The 260 packets of 256 nibbles hold the host port for 2.7 ms. They are sent in the quiet waits of the AGC
+  // and symbol rate tests, where pair 0 is in the tone phase and discards them as well. A packet starts only if
+  // it ends 12 us before the wait does, which keeps the reads of those tests at their times.
+  localparam int SATURATION_PACKETS = 260;
+  localparam real QUIET_MARGIN_NS = 12000.0;
+  realtime quiet_until = 0.0;
+  int saturation_sent = 0;
+
+  task automatic quiet_wait_us(real us);
+    quiet_until = $realtime + us * 1000.0;
+    wait_us(us);
+  endtask
+
+  task automatic saturation_sender();
     logic [3:0] payload [$];
     logic [15:0] data;
-    read(DISCARD_P0, data);
+    bit cleared = 0;
     for (int k = 0; k < 256; k++) payload.push_back(4'(k));
-    for (int k = 0; k < 260 + no_unroll; k++) host.post_payload(0, payload);
-    while (host.send_queue.size() > 0) hclk_cycles(64);
+    while (saturation_sent < SATURATION_PACKETS) begin
+      @(posedge hclk);
+      if ($realtime + QUIET_MARGIN_NS > quiet_until) continue;
+      if (!cleared) begin
+        read(DISCARD_P0, data);
+        cleared = 1;
+      end else begin
+        host.post_payload(0, payload);
+        saturation_sent++;
+        while (host.send_queue.size() > 0) @(posedge hclk);
+      end
+    end
+  endtask
+
+  task automatic discard_saturation();
+    $display("%0d of %0d saturation packets sent in the AGC and symbol rate waits", saturation_sent,
+             SATURATION_PACKETS);
+    quiet_until = 1.0e15;
+    while (saturation_sent < SATURATION_PACKETS || host.send_queue.size() > 0) hclk_cycles(64);
     wait_us(2.0);
     expect_read(DISCARD_P0, 16'hFFFF, "DISCARD_P0 holds at FFFF after 66560 nibbles");
     expect_read(DISCARD_P0, 16'd0, "DISCARD_P0 clears on read after saturating");
