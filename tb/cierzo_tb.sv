@@ -1545,8 +1545,11 @@ module cierzo_tb;
     for (int pair = 0; pair < 2; pair++) begin
       compare_to_far_end(pair, $sformatf("cold pair %0d", pair), compared, kbps);
       compare_to_host(pair, $sformatf("cold pair %0d", pair), compared, kbps);
-      check_eq_lock(pair, "after 300 us of data");
     end
+    fork
+      check_eq_lock(0, "after 300 us of data");
+      check_eq_lock(1, "after 300 us of data");
+    join
     if ($test$plusargs("echo_window")) echo_windows();
   endtask
 
