@@ -340,3 +340,14 @@ has a short record beside this table.
      - 11 (density windows over the AFE)
      - 2,169,046 (cell area)
      - release-1.1
+   * - b5
+     - db4b2fe
+     - bench, 12 runs with sign-off's lock, design, coverage and mutants checks: simulated time 36.3 to 32.9 ms,
+       coverage and mutants as at release 1.1
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench-time
