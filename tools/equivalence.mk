@@ -2,6 +2,7 @@
 
 ifndef CIERZO_EQCHECK_MK
 CIERZO_EQCHECK_MK := 1
+EQUIV_TOOLS := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 
 EQUIV_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQUIV_LIBERTY := $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -72,6 +73,9 @@ EQUIV_RUN = eqcheck --config job.yaml
 # lines of the run that tell the verdict, and the line that names the first output that differs
 EQUIV_VERDICT_PATTERN = Verdict:|Found difference for|diagnosis: (suspect|points)
 EQUIV_DIFFERENCE_AT = Found difference for PO:
+
+# the points of a points job's report, one a line
+EQUIV_POINTS = python3 $(EQUIV_TOOLS)equivalence_points.py
 
 # gate-level and four-state simulation of the project's own checks: $(CHECK_SIM) FILES --top TOP
 CHECK_SIM = poppy sim -DFUNCTIONAL --threads 4
