@@ -13,7 +13,6 @@ the leaves of the existing clock, reset and scan enable trees.
 
 import argparse
 import hashlib
-import json
 import random
 import re
 import sys
@@ -301,7 +300,7 @@ class Netlist:
         return self.values[net]
 
 
-POINT_PINS = {"data": "D", "clear": "RESET_B", "clear or preset": "RESET_B", "clock": "CLK"}
+POINT_PINS = {"data": "D", "clear": "RESET_B", "clock": "CLK"}
 
 
 def write_golden(path, old, new, golden):
@@ -320,33 +319,21 @@ def write_golden(path, old, new, golden):
     print(f"golden: {len(stubs)} new registers stubbed")
 
 
-def changed_points(report_path, new):
-    """Register and macro pins that the checker found different or could not decide."""
-    report = json.load(open(report_path))
-    if report.get("verdict") == "EQUIVALENT":
-        return []
-    reasons = report.get("reasons") or []
-    if [reason["code"] for reason in reasons] != ["points-left"]:
-        raise SystemExit(f"{report_path}: verdict {report.get('verdict')}, {report.get('why')}")
-    objects = reasons[0]["objects"]
-    if len(objects) != reasons[0]["objects_count"]:
-        raise SystemExit(f"{report_path}: the list of points is cut short")
+def changed_points(path, new):
+    """Register and macro pins that the checker found different or could not decide, one a line."""
     points = []
-    for text in objects:
-        state, _, point = text.partition(" ")
-        if state not in ("differs", "undecided", "open"):
-            raise SystemExit(f"{report_path}: can't read the point '{text}'")
-        name, _, kind = point.rpartition(":")
-        if name in new.instances and kind in POINT_PINS:
-            points.append((name, POINT_PINS[kind]))
+    for line in open(path):
+        words = line.split()
+        if len(words) == 2 and words[0] in new.instances and words[1] in POINT_PINS:
+            points.append((words[0], POINT_PINS[words[1]]))
             continue
         for separator in ("/", ":"):
-            instance, _, pin = point.rpartition(separator)
+            instance, _, pin = line.strip().rpartition(separator)
             if instance in new.instances and pin in new.instances[instance][1]:
                 points.append((instance, pin))
                 break
         else:
-            raise SystemExit(f"{report_path}: can't place the point '{text}' in the new netlist")
+            raise SystemExit(f"{path}: can't place the point '{line.strip()}' in the new netlist")
     return sorted(set(points))
 
 
@@ -356,7 +343,7 @@ def main():
     parser.add_argument("--new", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--golden", help="write the old netlist with stubs for the new registers here, and stop")
-    parser.add_argument("--points", help="the equivalence checker's report on that netlist and the new one")
+    parser.add_argument("--points", help="the pins that the equivalence checker left on that netlist and the new one")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--liberty")
     parser.add_argument("--prefix", default="eco1")
@@ -448,15 +435,19 @@ def main():
                 lines.append(f"eco_connect {{{gates[instance]}}} {input_pin} {source(input_net)}")
         return f"net {{{nets[net]}}}"
 
+    # The database keeps the brackets of a name escaped, as the DEF writes them.
     for instance in added:
         master = new.instances[instance][0]
-        lines.append(f"eco_flop {{{instance}}} {SCAN_MASTER[master]}")
+        escaped = instance.replace("[", "\\[").replace("]", "\\]")
+        lines.append(f"eco_flop {{{escaped}}} {SCAN_MASTER[master]}")
         for pin, net in new.instances[instance][1].items():
             if directions[master].get(pin) == "OUTPUT":
                 net_name = nets.setdefault(net, f"{args.prefix}_net_{len(nets)}")
-                lines.append(f"eco_connect {{{instance}}} {pin} net {{{net_name}}}")
+                lines.append(f"eco_connect {{{escaped}}} {pin} net {{{net_name}}}")
     for instance, pin, net in roots:
         found = siblings.get((pin, new.value(net, functions))) if pin in TREE_PINS else None
+        if instance in added:
+            instance = instance.replace("[", "\\[").replace("]", "\\]")
         if found:
             lines.append(f"eco_root {{{instance}}} {pin} sibling {{{' '.join('{' + s + '}' for s in found)}}}")
         elif pin in TREE_PINS:

@@ -58,8 +58,8 @@ $(ECO_BUILD)/cones/reference/ref.v: $(ECO_BUILD)/design.json
 	rm -rf $(ECO_CONES)/reference
 	$(call equivalence_inputs,$(ECO_CONES)/reference,$(ECO_RTL))
 
-$(ECO_BUILD)/cones/points/report.json: $(ECO_BUILD)/synth.v $(CIERZO_BUILD)/synth.v $(ECO_BUILD)/cones/reference/ref.v \
-  eco/cones.py tools/equivalence.mk
+$(ECO_BUILD)/cones/points.txt: $(ECO_BUILD)/synth.v $(CIERZO_BUILD)/synth.v $(ECO_BUILD)/cones/reference/ref.v \
+  eco/cones.py tools/equivalence.mk tools/equivalence_points.py
 	rm -rf $(ECO_CONES)/points
 	mkdir -p $(ECO_CONES)/points/in
 	$(PYTHON) eco/cones.py $(ECO_CONE_ARGS) --golden $(ECO_CONES)/points/in/golden.v
@@ -68,9 +68,10 @@ $(ECO_BUILD)/cones/points/report.json: $(ECO_BUILD)/synth.v $(CIERZO_BUILD)/synt
 	$(call equivalence_points_job,$(ECO_CONES)/points)
 	cd $(ECO_CONES)/points && status=0 && { $(EQUIV_RUN) > run.log 2>&1 || status=$$?; } && echo $$status > exit
 	grep -E '$(EQUIV_VERDICT_PATTERN)' $(ECO_CONES)/points/run.log | cut -c 1-300
-	test -s $@
+	$(EQUIV_POINTS) $(ECO_CONES)/points/report.json > $@.new
+	mv $@.new $@
 
-$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/cones/points/report.json $(CIERZO_FINAL)/cierzo.def eco/cones.py
+$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/cones/points.txt $(CIERZO_FINAL)/cierzo.def eco/cones.py
 	$(PYTHON) eco/cones.py $(ECO_CONE_ARGS) --points $< --def $(CIERZO_FINAL)/cierzo.def \
 	  --liberty $(CIERZO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --prefix $(ECO_PREFIX) --edits $@.new --report $(ECO_BUILD)/cones.txt

@@ -155,13 +155,34 @@ proc nearest {inst candidates} {
   return $best
 }
 
+# Liberty's fanout limit of 8 binds the clock, reset and scan enable trees too, so a new flop takes the
+# nearest old flop's net that still has room.
+set fanout_limit 8
+
+proc loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr count }
+  }
+  return $count
+}
+
+proc join_nearest {inst pin candidates} {
+  set order [lsort -integer -index 0 [lmap candidate $candidates { list [distance $inst $candidate] $candidate }]]
+  foreach item $order {
+    set net [[[lindex $item 1] findITerm $pin] getNet]
+    if {$net ne "NULL" && [loads $net] < $::fanout_limit} {
+      [$inst findITerm $pin] connect $net
+      dict set ::touched_nets [$net getName] 1
+      return
+    }
+  }
+  utl::error FLW 209 "eco: no net with room for [$inst getName]/$pin among [llength $candidates] old flops"
+}
+
 foreach item $deferred {
   lassign $item inst pin names
-  set candidates [lmap name $names { $block findInst $name }]
-  set sibling [nearest $inst $candidates]
-  set net [[$sibling findITerm $pin] getNet]
-  [$inst findITerm $pin] connect $net
-  dict set touched_nets [$net getName] 1
+  join_nearest $inst $pin [lmap name $names { $block findInst $name }]
 }
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -170,9 +191,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach flop $new_flops {
-  set net [[[nearest $flop $scan_flops] findITerm SCE] getNet]
-  [$flop findITerm SCE] connect $net
-  dict set touched_nets [$net getName] 1
+  join_nearest $flop SCE $scan_flops
 }
 
 # scan: new flops at the end of the nearest chain, a lockup latch where the clock tree changes
@@ -305,6 +324,39 @@ set report [open $::env(ECO_REPORT_DIR)/swept.txt w]
 puts $report [join [lsort $swept] "\n"]
 close $report
 
+# Old nets that the new cones load past the fanout limit hand their new loads, and as many old ones as the
+# limit asks, to a buffer beside them.
+set buffers 0
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [string match ${prefix}_* $name] || [loads $net] <= $fanout_limit} continue
+  set moved {}
+  set kept {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[lsearch -exact $new_insts [$iterm getInst]] >= 0} { lappend moved $iterm } else { lappend kept $iterm }
+  }
+  while {[llength $kept] + 1 > $fanout_limit} {
+    lappend moved [lindex $kept end]
+    set kept [lrange $kept 0 end-1]
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "${prefix}_fanout_$buffers"]
+  set output [odb::dbNet_create $block "${prefix}_fanout_net_$buffers"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lappend new_insts $buffer
+  set place [centre $buffer]
+  if {$place eq {}} { set place [[[$net getFirstOutput] getInst] getLocation] }
+  $buffer setLocation {*}$place
+  $buffer setPlacementStatus PLACED
+  dict set touched_nets [$output getName] 1
+  incr buffers
+}
+puts "eco: $buffers buffers where new loads passed the fanout limit"
 global_connect
 
 # only the new cells move
