@@ -280,7 +280,8 @@ answer with status 2.
      - ``PAIR_STATUS``
      - RO
      - bits 3:0 activation state, bit 4 timing lock, bit 5 data mode, bit 6 strobe lost, bit 7 converged set valid,
-       bit 8 tone present, bit 9 echo cleared, bit 10 DFE cleared, bit 11 equalizer lock
+       bit 8 tone present, bit 9 echo cleared, bit 10 DFE cleared, bit 11 equalizer lock, bit 12 echo phase 1
+       on its smaller data-mode step
    * - 0x02
      - ``SYMBOL_PERIOD``
      - RW
@@ -349,7 +350,8 @@ overrides the fields in the phases named in the last column.
    * - echo
      - tap update e x / 2^(6 + *s*), a step of 2^-*s* and a time constant of 2^*s* symbols at the transmit
        power; values below 8 are unstable with the update delay. Where phase 0 adapts on the slicer error,
-       phase 1 takes *s* + 3 (15 at most)
+       phase 1 takes *s* + 3 (15 at most), except in data mode, where it takes *s* + 2 and then *s* + 5 (15 at
+       most) as described below the table
      - every phase but the STU-C echo training, which adapts both phases on the residual, and the cold
        equalizer training, the STU-R echo training, the exchange up to the far end's complete frame and data
        mode, where the residual carries the far end's signal. There phase 0 adapts on the slicer error, and
@@ -365,6 +367,32 @@ overrides the fields in the phases named in the last column.
        coefficient exchange from the far end's complete frame on, the equalizer adapts until the first 2-PAM
        decision more than half a level off, which only the far end's data gives, and holds from that decision's
        own update on
+
+In data mode phase 1 of the echo canceller has two steps. After a cold start it takes *s* + 2, and the sequencer
+counts the transmit symbol strobes of data mode. The strobe that brings the count to 12,288 switches phase 1 to
+*s* + 5 (15 at most) from the next symbol's pass on and sets ``PAIR_STATUS`` bit 12 within three clk_core cycles.
+The count then stops until data mode ends. After a warm start with a valid converged set, phase 1 takes *s* + 5
+from the first symbol of data mode, and bit 12 is set as data mode begins. Bit 12 is clear outside data mode.
+For example, a cold STU-C at the default period of 98 cycles switches 8.6 ms after its data mode begins.
+
+.. list-table:: Data-mode symbol count of the phase-1 switch
+   :header-rows: 1
+
+   * - event
+     - count and ``PAIR_STATUS`` bit 12
+   * - data mode ends (strobe lost, START cleared)
+     - count cleared and bit 12 clear; the next data mode counts from zero and takes *s* + 2 again, unless it
+       follows a warm start
+   * - chip reset, soft reset of the pair, also in the cycle of the switch
+     - count cleared and bit 12 clear; both are clk_core logic of the pair, which only these two resets reach
+   * - warm start with a valid converged set
+     - bit 12 set from the first cycle of data mode; the count runs but switches nothing
+   * - warm start without a valid converged set
+     - runs as a cold start, with the count
+   * - host write of the echo field of ``STEP_DATA`` while the count runs
+     - the new *s* applies to both phases from the next pass, and phase 1 keeps its offset (+2 before the
+       switch, +5 after it); the count and the switch point do not move, and a field of 0 freezes both phases
+       while the count runs on
 
 Writes to read-only registers are acknowledged with status 0 and change nothing. Unused bits read 0.
 

@@ -210,10 +210,103 @@ The residual that phase 1 has to remove is 390 to 620 rms, so the raw residual w
 well below it, and the 4-bit step field ends at 15. The interpolated error reaches 25 rms at 2^-13. A second
 floor comes from the interpolant itself, which carries the phase-0 residual echo into the error, so phase 1
 settles on its echo less the interpolated phase-0 error, which is about as large as phase 0's own residual.
-Phase 1 therefore takes the echo step plus 3: 2^-11 in the equalizer training and the STU-R echo training, 2^-12
-in the exchange and 2^-13 in data mode with the default steps. One place finer would take the first floor from
-25 to 18 rms, under the second, and double the time. In the STU-C echo training, where the far end is silent,
-phase 1 adapts on the raw residual at phase 0's step as before.
+Phase 1 therefore takes the echo step plus 3: 2^-11 in the equalizer training and the STU-R echo training and
+2^-12 in the exchange with the default steps. Release 1.1 took 2^-13 in data mode as well, where one place finer
+would take the first floor from 25 to 18 rms, under the second, and double the time. Data mode now has two
+steps, derived below. In the STU-C echo training, where the far end is silent, phase 1 adapts on the raw
+residual at phase 0's step as before.
+
+One data-mode step could not serve both kinds of start. At 2^-13, phase 1 settles over some 20 ms of data mode
+after a cold start, and the warm STU-R of the workload run tracks from the 20.4 rms that its stored taps kept up
+to 50.8 rms (run record "Echo phase 1 with the far end talking"). In ECO 1 phase 1 starts data mode at the echo
+step plus 2 (2^-12) after a cold start and moves to the echo step plus 5 (2^-15, clamped at 15) after 12,288
+symbols of data mode. After a warm start it takes the smaller step from the first symbol. The sequencer counts
+data-mode symbols for this itself, because its block counter stops once a phase's time has run out. The step
+field keeps its four bits, so the shifter next to the worst path of run f19 keeps its width.
+
+The smaller step comes from the warm STU-R's own floor. That floor has a part that no step removes (the
+phase-0 residual that the interpolant carries into the error), F, and the step's share, which goes as
+2^(-s/2) by the law above. The echo probe's workload run at two phase-1 steps gives both:
+
+.. list-table:: Warm STU-R, phase-1 residual after 60 ms of data mode
+   :header-rows: 1
+
+   * - phase-1 step
+     - residual (rms)
+     - run
+   * - 2^-13
+     - 50.8
+     - e1, release 1.1
+   * - 2^-15
+     - 29.5
+     - e2, release 1.1 with phase 1 at the echo step plus 5 in data mode
+
+From 50.8^2 = F^2 + 4 E^2 and 29.5^2 = F^2 + E^2, the step's share E is 23.9 rms at 2^-15 (47.8 at 2^-13) and
+F is 17.3 rms. The share at 2^-13 puts the warm STU-R's error noise at about 880 rms, nearly twice the cold
+STU-C's 470 rms of the table above, which is why that table promised 25 rms. At 2^-14 the warm STU-R would
+sit at 38.0 rms, so only 2^-15, the field's limit, brings it under 30 rms. That sets the smaller step.
+
+The larger step has to bring the cold residual at data-mode entry, 240 to 480 rms, down to its floor before
+the switch. What that step leaves in excess is a power, so after the switch it decays with half the smaller
+step's time constant, 11.4 ms at 2^-15, and it has to be mostly gone by 20 ms. For each cold pair we take F as
+its phase-0 residual and the step's share at 2^-13 from release 1.1's phase-1 figure at 60 ms (run e1), and the
+entry residual from the bench's print at 0.45 ms. The phase-1 residual t into data mode is then the root of the
+sum of F^2, the excess and the square of the entry residual decayed with each step's time constant
+(``scripts/echo_schedule.py`` prints the figures). The window ends five time constants of the smaller step
+after the switch.
+
+.. list-table:: Phase-1 residual by the law, at 20 ms of data mode and at the end of the window (rms)
+   :header-rows: 1
+
+   * - schedule (switch)
+     - cold_c pair 0, STU-C
+     - cold_c pair 1, STU-R
+     - cold_r pair 0, STU-R
+     - cold_r pair 1, STU-C
+   * - target: release 1.1 at 60 ms
+     - 42.6
+     - 28.8
+     - 35.7
+     - 27.4
+   * - 2^-13, 2^-15 (16,384 symbols, 11.5 ms)
+     - 42.1, 23.2
+     - 36.3, 16.3
+     - 53.4, 20.4
+     - 32.0, 17.7
+   * - 2^-12, 2^-15 (8,192 symbols, 5.7 ms)
+     - 42.2, 23.2
+     - 33.5, 16.3
+     - 47.1, 20.4
+     - 30.2, 17.7
+   * - 2^-12, 2^-15 (12,288 symbols, 8.6 ms)
+     - 41.3, 23.2
+     - 28.9, 16.3
+     - 37.0, 20.4
+     - 27.3, 17.7
+   * - 2^-12, 2^-15 (16,384 symbols, 11.5 ms)
+     - 44.3, 23.2
+     - 30.1, 16.3
+     - 37.5, 20.4
+     - 28.4, 17.7
+   * - 2^-11, 2^-15 (6,144 symbols, 4.3 ms)
+     - 47.0, 23.2
+     - 32.2, 16.3
+     - 40.7, 20.4
+     - 30.1, 17.7
+
+2^-12 switching at 12,288 symbols comes nearest. An earlier switch leaves more of the entry residual to the slow
+step, and a later one or a larger step leaves more excess at 20 ms. We checked all the targets together on this
+schedule before writing the change:
+
+- warm STU-R at the end of the window: 29.5 rms against at most 30, with no margin;
+- cold pairs at 20 ms: two of four targets met, cold_c pair 1 0.1 rms and cold_r pair 0 1.3 rms over theirs;
+- cold pairs at the end of the window: 16 to 23 rms, every one under its target;
+- phase 0: its step is unchanged, so the law moves none of its figures.
+
+So the law itself leaves the 20 ms target without margin for the cold pairs, since 20 ms is not enough for both
+the convergence from the entry residual and the decay of the larger step's excess. The window ends at 12,288 +
+5 x 32,768 = 176,128 symbols, 123.3 ms of data mode. The probe's figures for ECO 1 are in the run record "ECO 1:
+two phase-1 steps in data mode".
 
 A warm start holds the equalizer through its timing phase, where the far end already precodes with the stored
 DFE set. The AGC holds in the coefficient exchange and in data mode, where the FFE keeps the level instead,
@@ -573,3 +666,10 @@ the outline, which then has to be restated here.
      - The handshake run's test of the first reversal near the hold floor failed at 18, 20 and 22 units: the
        receiver reported the reversal one block early in 21 of 27 cases, because the rounded level let the
        window one block early pass (run record "Tests for survivors 8 and 106").
+   * - ECO 1 (``eco/echo_step/rtl.patch``)
+     - In data mode echo phase 1 takes the echo step plus 2 after a cold start and the echo step plus 5 (15 at
+       most) after 12,288 symbols of data mode, or from the start of data mode after a warm start. The
+       sequencer counts data-mode symbols for the switch, and ``PAIR_STATUS`` bit 12 shows the smaller step.
+     - The echo probe of release 1.1: after a cold start phase 1 settled over some 20 ms of data mode, and the
+       warm STU-R of the workload run tracked from 20.4 to 50.8 rms on phase 1, because one step (2^-13) served
+       both (run record "Echo phase 1 with the far end talking").
