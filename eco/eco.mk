@@ -29,3 +29,4 @@ $(ECO_BUILD)/design.json: $(ECO_BUILD)/src.sum
 	  design['bench']['files'] = [patched(path) for path in design['bench']['files']]; \
 	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $(ECO_SRC) $@.new
 	mv $@.new $@
+-include $(ECO_DIR)/probe.mk

@@ -9,6 +9,10 @@ import math
 SYMBOL_MS = 98 * 7.142e-6
 SMALL = 15
 
+# The probe's early point, 20 ms of settling, opens its silent window 25.1 ms into a cold data mode: the
+# settling starts 1 ms in, and each of its milliseconds also reads the taps of both pairs (1.19 ms in all).
+EARLY_MS = 25.1
+
 # warm STU-R of the workload run, phase 1 at two steps (rms)
 WARM = {13: 50.8, 15: 29.5}
 
@@ -53,7 +57,7 @@ def main():
     print("  error noise %.0f rms" % (2 * share15 / math.sqrt(48 * 2 ** -13 / 2)))
 
     print()
-    print("schedule, then phase 1 at 20 ms and at the end of the window (target: release 1.1 at 60 ms)")
+    print("schedule, then phase 1 at %.1f ms and at the end of the window (target: release 1.1 at 60 ms)" % EARLY_MS)
     for large, switch in SCHEDULES:
         switch_ms = switch * SYMBOL_MS
         end_ms = switch_ms + 5 * tau_ms(SMALL)
@@ -62,7 +66,7 @@ def main():
         for name, at60, phase0, entry_print in COLD:
             share13 = math.sqrt(at60 ** 2 - phase0 ** 2)
             entry = entry_print * math.exp(0.45 / tau_ms(13))
-            at20 = residual(20.0, large, switch_ms, phase0, share13, entry)
+            at20 = residual(EARLY_MS, large, switch_ms, phase0, share13, entry)
             at_end = residual(end_ms, large, switch_ms, phase0, share13, entry)
             met += at20 <= at60 and at_end < at60
             cells.append("%.1f / %.1f (%.1f)" % (at20, at_end, at60))
