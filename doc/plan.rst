@@ -308,8 +308,13 @@ on this schedule before writing the change:
 The cold margins are thin where it matters. At a true 20 ms of data mode the same law puts cold_c pair 1 0.1
 rms and cold_r pair 0 1.3 rms over their targets, because 20 ms is hardly enough for both the convergence from
 the entry residual and the decay of the larger step's excess. The window ends at 12,288 + 5 x 32,768 = 176,128
-symbols, 123.3 ms of data mode, which the probe reaches at 103 ms of settling. The probe's figures for ECO 1 are in the run record "ECO 1:
-two phase-1 steps in data mode".
+symbols, 123.3 ms of data mode, which the probe reaches at 103 ms of settling.
+
+The probe bore out the warm start and the end of the window: the warm STU-R ends at 26.1 rms, and every cold
+pair ends below release 1.1's 60 ms figure. At the 20 ms point the two pair-0 roles meet their targets and the
+two pair-1 roles miss theirs (31.6 against 28.8 and 32.1 against 27.4 rms), and no other schedule tried met
+both. After the switch the larger step's excess decayed more slowly than the law's 11.4 ms. The figures are in
+the run record "ECO 1: two phase-1 steps in data mode".
 
 A warm start holds the equalizer through its timing phase, where the far end already precodes with the stored
 DFE set. The AGC holds in the coefficient exchange and in data mode, where the FFE keeps the level instead,

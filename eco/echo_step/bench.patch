@@ -1,6 +1,6 @@
 diff -ruN a/tb/cierzo_tb.sv b/tb/cierzo_tb.sv
 --- a/tb/cierzo_tb.sv	2026-12-24 22:45:51.539847902 +0000
-+++ b/tb/cierzo_tb.sv	2026-12-24 23:01:35.676955923 +0000
++++ b/tb/cierzo_tb.sv	2026-12-24 23:30:55.121678369 +0000
 @@ -167,10 +167,11 @@
    end
  
@@ -14,7 +14,20 @@ diff -ruN a/tb/cierzo_tb.sv b/tb/cierzo_tb.sv
      $display("BENCH FAIL watchdog: %s still running at %0t", test_name, $realtime);
      $finish;
    end
-@@ -1514,9 +1515,52 @@
+@@ -1224,6 +1225,12 @@
+     real kbps;
+     real slowest = 1e9;
+     start_traffic(in_data);
++    for (int pair = 0; pair < 2 && !$test$plusargs("echo_window"); pair++) begin
++      logic [15:0] status;
++      read(pair_reg(pair, PAIR_STATUS), status);
++      check(status[ST_DATA] && status[12], $sformatf("pair %0d warm data mode on the smaller phase-1 step", pair),
++            $sformatf("PAIR_STATUS %h", status));
++    end
+     for (int k = 0; k < 6 + no_unroll; k++) begin
+       wait_us(200.0);
+       sample_pass_monitor(0);
+@@ -1514,9 +1521,81 @@
        compare_to_host(pair, $sformatf("cold pair %0d", pair), compared, kbps);
        check_eq_lock(pair, "after 300 us of data");
      end
@@ -22,14 +35,37 @@ diff -ruN a/tb/cierzo_tb.sv b/tb/cierzo_tb.sv
      if ($test$plusargs("echo_window")) echo_windows();
    endtask
  
-+  // phase-1 echo step switch, PAIR_STATUS bit 12 against the far end's count of the chip's data symbols
++  // phase-1 echo step switch, PAIR_STATUS bit 12 against the far end's count of the chip's data symbols, and the
++  // step itself from how far pair 1's phase-1 taps move in 512 symbols before and after it
 +  // When the switch shows in the status the far end has counted one or two data symbols fewer, and a read
 +  // spans one or two symbols. Pair 1 is polled alone around its switch: the last read that sees bit 12 clear must
 +  // start at the 12,285th data symbol or later, and the first that sees it set must end by the 12,288th.
-+  // Pair 0 is read once on each side.
++  // Pair 0 is read once on each side. The taps wander with the step, so from 2^-12 to 2^-15 their movement
++  // should fall to an eighth, and one place less would leave a quarter. The check takes 0.18 between the two.
 +  localparam int PHASE1_SWITCH = 12288;
++  localparam int DRIFT_SYMBOLS = 512;
++
++  // rms change of pair 1's phase-1 taps over DRIFT_SYMBOLS data symbols
++  task automatic phase1_drift(longint from, output real drift);
++    logic [31:0] word;
++    real first [ECHO_WORDS];
++    real power = 0.0;
++    wait (rx_count[1] - chip_data_start[1] >= from);
++    for (int k = 0; k < ECHO_WORDS + no_unroll; k++) begin
++      mem_read(1, RAM_EC1, k, word);
++      first[k] = real'($signed(word[15:0]));
++    end
++    wait (rx_count[1] - chip_data_start[1] >= from + DRIFT_SYMBOLS);
++    for (int k = 0; k < ECHO_WORDS + no_unroll; k++) begin
++      mem_read(1, RAM_EC1, k, word);
++      power += (real'($signed(word[15:0])) - first[k]) ** 2;
++    end
++    drift = $sqrt(power / ECHO_WORDS);
++  endtask
 +
 +  task automatic phase1_switch_check();
++    real drift_before;
++    real drift_after;
 +    logic [15:0] status;
 +    longint ahead;
 +    longint behind;
@@ -39,6 +75,7 @@ diff -ruN a/tb/cierzo_tb.sv b/tb/cierzo_tb.sv
 +    check(chip_data_start[0] >= 0 && chip_data_start[1] >= 0, "far end heard the chip's data mode",
 +          $sformatf("first data words %0d and %0d", chip_data_start[0], chip_data_start[1]));
 +    if (chip_data_start[0] < 0 || chip_data_start[1] < 0) return;
++    phase1_drift(PHASE1_SWITCH - 1200, drift_before);
 +
 +    wait (rx_count[1] - chip_data_start[1] >= PHASE1_SWITCH - 10);
 +    read(pair_reg(0, PAIR_STATUS), status);
@@ -62,6 +99,11 @@ diff -ruN a/tb/cierzo_tb.sv b/tb/cierzo_tb.sv
 +    read(pair_reg(0, PAIR_STATUS), status);
 +    check(status[ST_DATA] && status[12], "pair 0 on the smaller phase-1 step after its switch",
 +          $sformatf("PAIR_STATUS %h at data symbol %0d", status, rx_count[0] - chip_data_start[0]));
++    phase1_drift(PHASE1_SWITCH + 40, drift_after);
++    $display("pair 1 phase-1 taps move %.2f before the switch and %.2f after it over %0d symbols", drift_before,
++             drift_after, DRIFT_SYMBOLS);
++    check(drift_after < 0.18 * drift_before, "pair 1 phase-1 step falls by three places at the switch",
++          $sformatf("taps move %.2f before and %.2f after", drift_before, drift_after));
 +  endtask
 +
    // echo left by the STU-C echo training, read in the timing phase, where both phases hold
