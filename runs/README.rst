@@ -340,3 +340,79 @@ has a short record beside this table.
      - 11 (density windows over the AFE)
      - 2,169,046 (cell area)
      - release-1.1
+   * - e1
+     - 8d818ac
+     - echo probe of release 1.1 (make echo-probe at 60 ms, cold runs at 20 ms too): warm STU-R phase 1 50.8 rms,
+       cold phase 1 27.4 to 42.6 rms at 60 ms
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco1-echo-step
+   * - e2
+     - 8d818ac
+     - echo probe, workload run at 60 ms on a copy of release 1.1 with phase 1 at the echo step plus 5 in data
+       mode: warm STU-R phase 1 29.5 rms, the second step of the plan's fit
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco1-echo-step
+   * - e4
+     - a1349a5
+     - echo probe, cold runs at 20 ms on copies of the ECO 1 patch with other schedules (switch at 8,192 and
+       16,383, and 2^-11 to 6,144): none meets cold_r's STU-C target
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco1-echo-step
+   * - b5
+     - b799a3b
+     - ECO 1 patched copy: sign-off's lock, design and bench checks, 12 of 12 runs, with the cold_r switch check
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco1-echo-step
+   * - e3
+     - 2c172f6
+     - make eco-echo-probe, release 1.1 and ECO 1 at 20, 60 and 103 ms: 25 of 27 targets met, warm STU-R 26.1 rms,
+       the pair-1 roles miss the 20 ms point
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco1-echo-step
+   * - m9
+     - b799a3b
+     - ECO 1 patched copy: sign-off's lock, design, bench, coverage and mutants checks: all pass, 99.37% of lines,
+       27 of 30 and 16 of 20 mutants, none drawn in the changed code
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco1-echo-step
+   * - m10
+     - a10864a
+     - ECO 1 patched copy with the tests for three hand mutants: sign-off's lock, design, bench, coverage and mutants
+       checks: all pass, as m9, with the same survivors
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco1-echo-step
