@@ -119,4 +119,6 @@ ECO_CHECKS = $(MAKE) --no-print-directory -o $(ECO_FINAL)/cierzo.def -o $(ECO_FI
 eco-own-checks: $(ECO_FINAL)/cierzo.def
 	$(ECO_CHECKS) equiv-final scan-sim-final reset-sim ir-afe check-afe check-pads \
 	  CLOCK_DEF=$(ECO_FINAL)/cierzo.def CLOCK_SPEF=$(ECO_FINAL)/cierzo.spef clock-report
-	$(MAKE) --no-print-directory eco-echo-targets
+	$(MAKE) --no-print-directory -j 6 eco-echo-probe
+
+-include $(ECO_DIR)/probe.mk
