@@ -31,11 +31,19 @@ $(ECO_BUILD)/design.json: $(ECO_BUILD)/src.sum
 	mv $@.new $@
 
 # synthesis of the patched copy, with the release's script and settings
-$(ECO_BUILD)/synth.v: $(ECO_BUILD)/design.json $(CIERZO_BUILD)/views/sg13g2_io_slow.lib tools/synth.tcl constraints/func.sdc
+# Synthesis is redone when the content of the patched RTL or of its settings changes, not when a bench patch
+# copies the sources again.
+$(ECO_BUILD)/synth.sum: $(ECO_BUILD)/design.json
+	@sha256sum $(ECO_SRC)/rtl/*.sv tools/synth.tcl constraints/func.sdc views/afe/cierzo_afe.lef \
+	  $(wildcard views/afe/cierzo_afe_*.lib) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sum $(CIERZO_BUILD)/views/sg13g2_io_slow.lib
 	$(PYTHON) -c "import json, sys; \
 	  files = json.load(open(sys.argv[1]))['files']; \
 	  print('\n'.join([path for path in files if path.endswith('cierzo_pkg.sv')] + \
-	    sorted(path for path in files if not path.endswith('cierzo_pkg.sv'))))" $< > $(ECO_BUILD)/sources.txt
+	    sorted(path for path in files if not path.endswith('cierzo_pkg.sv'))))" $(ECO_BUILD)/design.json \
+	  > $(ECO_BUILD)/sources.txt
 	$(SYNTH_RUN) $(abspath $(ECO_BUILD))/synth $(CIERZO_BUILD)/views/sg13g2_io_slow.lib $(abspath $(ECO_BUILD))/sources.txt \
 	  > $(ECO_BUILD)/synth.log 2>&1 || (tail -20 $(ECO_BUILD)/synth.log; false)
 	@! grep -E '$(SYNTH_FAILURE_PATTERN)' $(ECO_BUILD)/synth.log
@@ -54,7 +62,7 @@ ECO_RTL = $(addprefix $(CURDIR)/,$(shell $(PYTHON) -c "import json; \
   print(' '.join(json.load(open('$(ECO_BUILD)/design.json'))['files']))" 2> /dev/null))
 ECO_CONE_ARGS = --old $(CIERZO_BUILD)/synth.v --new $(ECO_BUILD)/synth.v $(addprefix --lef ,$(ECO_LEFS))
 
-$(ECO_BUILD)/cones/reference/ref.v: $(ECO_BUILD)/design.json
+$(ECO_BUILD)/cones/reference/ref.v: $(ECO_BUILD)/synth.sum
 	rm -rf $(ECO_CONES)/reference
 	$(call equivalence_inputs,$(ECO_CONES)/reference,$(ECO_RTL))
 
@@ -69,13 +77,13 @@ $(ECO_BUILD)/cones/points.txt: $(ECO_BUILD)/synth.v $(CIERZO_BUILD)/synth.v $(EC
 	cd $(ECO_CONES)/points && status=0 && { $(EQUIV_RUN) > run.log 2>&1 || status=$$?; } && echo $$status > exit
 	grep -E '$(EQUIV_VERDICT_PATTERN)' $(ECO_CONES)/points/run.log | cut -c 1-300
 	$(EQUIV_POINTS) $(ECO_CONES)/points/report.json > $@.new
-	mv $@.new $@
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/cones/points.txt $(CIERZO_FINAL)/cierzo.def eco/cones.py
 	$(PYTHON) eco/cones.py $(ECO_CONE_ARGS) --points $< --def $(CIERZO_FINAL)/cierzo.def \
 	  --liberty $(CIERZO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --prefix $(ECO_PREFIX) --edits $@.new --report $(ECO_BUILD)/cones.txt
-	mv $@.new $@
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The ECO stage runs in a flow variant of its own, on a copy of the release's final database.
 ECO_RESULTS := $(CIERZO_WORK)/results/ihp-sg13g2/cierzo/eco1
