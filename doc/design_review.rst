@@ -157,3 +157,68 @@ removed) were read against the design at run f12. The table keeps what that read
      - medium
      - Taken. Each failing window is worked out layer by layer, and the windows that fill can reach are filled.
      - the per-window table in the density record, and sign-off's drc (run f16: 11 windows, each out of reach)
+
+ECO 1 and the bench's time
+--------------------------
+
+The plan for ECO 1 and for the bench's time was read against release 1.1 before any of it was built. The
+table keeps the five cases that reading found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - The ECO copies new cones in and sweeps the gates that they leave dead, and fill makes way for new cells.
+       Sign-off's frozen placement counts every start cell that is gone, so a [frozen] table that lists only
+       the added flops can never pass. Sign-off also cannot read the layout tool's database as the start.
+     - high
+     - Taken. The start is the release's final DEF. The exceptions list the new flops by pattern and each
+       swept cell by name, under one reason, and goals bound cells added, removed and moved and nets rerouted.
+       Fill needs no entry, because sign-off counts no fill cell among the changes (run t1 listed the fill
+       prefix and failed on a name that matched nothing).
+     - sign-off's frozen check and goals on cierzo_eco1 (run g1: 387 cells added, 68 removed, none moved,
+       815 nets rerouted, all within the goals)
+   * - E2
+     - The warm STU-R reads 50.8 rms on phase 1 at 2^-13. At 2^-15, the step field's limit, the loop-steps
+       law gives about 28 rms in all, so a 25 rms target needs 2^-16 and a fifth bit, which widens the shifter
+       beside the worst path of release 1.1.
+     - high
+     - Taken. The target is 30 rms and the field stays four bits. The smaller step comes from the warm
+       STU-R's own floor measured at two steps, and the ECO stage times every corner and would repair only
+       new cells.
+     - the extended echo probe (run e3: 26.1 rms), and sign-off's slack group on cierzo_eco1
+   * - E3
+     - No switch inside 60 ms brings phase 1 within 1 dB of its final figure by 10 ms of data mode, a switch
+       after 60 ms is never seen by the probe, and the sequencer's block counter stops in data mode, so it
+       cannot time the switch.
+     - high
+     - Taken. The probe runs to the switch plus five time constants of the smaller step, the cold target is
+       phase 1 at 20 ms against release 1.1's 60 ms figure, every target was checked against the formulas
+       first, and the sequencer counts data-mode symbols itself, with its reset and retrain stated in the
+       interface.
+     - the probe's target check (run e3: 25 of 27 met; the pair-1 20 ms targets missed by four schedules stand
+       open in ``signoff/pending``), the unit benches of the switch, and the ``cold_r`` run's check of the
+       switch symbol
+   * - E4
+     - With the release bars, release 1.1 fails on the density windows over the AFE, and a make that stops
+       there never judges ECO 1. The level cierzo_eco1 had no locked limits and no open items of its own, so
+       lock and drc would fail.
+     - high
+     - Taken. ``make signoff`` records each level's verdict and goes on, runs both levels' own checks and ends
+       on the worse verdict. The ECO stage reads the flow's own extraction, not sign-off's. The ECO level has
+       its locked limits and its own rows in ``signoff/pending``.
+     - ``make signoff`` from a clean checkout, with the release bars and without
+   * - E5
+     - The bench takes about 25 s on an idle machine and 1.4 to 1.6 times that in sign-off, so an idle-machine
+       target does not keep sign-off's own figure under 40 s, and each millisecond of cold data mode that the
+       ECO's check adds costs about 0.7 s.
+     - medium
+     - Taken. The target is sign-off's own bench figure in a make signoff at eight jobs, at most 32 s with
+       ECO 1's check in, and the speed-up lands in ``tb/``, under the ECO's bench patch.
+     - sign-off's bench group in both levels of the release 1.2 runs (run record "Bench run time")

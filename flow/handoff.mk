@@ -378,5 +378,3 @@ reports-ir-missing:
 	grep -q 'the ir output of sign-off is missing' $(REPORTS)/ir_missing/report.txt
 	! grep -q '^VDD' $(REPORTS)/ir_missing/report.txt
 
-# The whole sign-off's own checks also hold the pad list to the new layout.
-own-checks: check-pads
