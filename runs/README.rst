@@ -427,3 +427,46 @@ has a short record beside this table.
      -
      -
      - eco1-echo-step
+   * - t1
+     - b55cc6e
+     - ECO layout of a test patch on release 1.1's database, sign-off's frozen and equivalence checks: cones found
+       by simulation missed 3 changed registers
+     - +0.203
+     - 0
+     - +0.058 (fast)
+     -
+     - 0 markers
+     -
+     - eco1-build
+   * - t2
+     - b55cc6e
+     - the same with cones from the equivalence checker: equivalence, antenna and routing pass
+     - +0.203
+     - 0
+     - +0.058 (fast)
+     -
+     - 0 markers
+     -
+     - eco1-build
+   * - t3
+     - b55cc6e
+     - ECO 1 laid out, whole sign-off of cierzo_eco1 (stopped after routing): parasitics and fanout fail, the
+       rest passes
+     - +0.204
+     - 0
+     - +0.058 (fast)
+     -
+     - 0 markers
+     -
+     - eco1-build
+   * - g1
+     - 78d920c
+     - ECO 1 laid out with escaped names and fanout-aware joins: equivalence, frozen, electrical, parasitics
+       and the ECO's goals pass (387 cells added, 68 removed, 0 moved, 815 nets rerouted)
+     - +0.204 (ECO stage)
+     - 0
+     - +0.058 (fast, ECO stage)
+     -
+     - 0 markers
+     -
+     - eco1-build

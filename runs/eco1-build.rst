@@ -29,7 +29,7 @@ How the change is laid in
    cells go, among them four repair buffers. One old net that the new cones loaded past the fanout limit gets a
    buffer for its new loads.
 5. The new flops join scan chain 1 at its end, after ``u_core.u_pair0.u_ec.u_lms0.write_data[16]``, on the same
-   clock tree, so no lockup latch is needed. The chain grows from 4776 to 4806 flops.
+   clock tree, so no lockup latch is needed. The chain grows from 4777 to 4807 flops.
 6. Fill cells come out, the new cells are placed with every start cell locked, and the old fill goes back
    wherever no new cell stands (616,829 of 618,327). Only the nets whose pins changed lose their wires and are
    routed again (586 nets, incremental global route and detailed route, no violation). Antennas are checked,
