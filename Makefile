@@ -177,7 +177,7 @@ signoff:
 	  $(MAKE) --no-print-directory signoff-level LEVEL=cierzo_eco1 LEVEL_BUILD=eco-final LEVEL_CHECKS=eco-own-checks || \
 	    status=1; \
 	  echo "sign-off of every level:"; cat $(SIGNOFF_VERDICTS); \
-	  worse=$$(grep -o 'SIGNOFF [A-Z]*\|layout failed' $(SIGNOFF_VERDICTS) | \
+	  worse=$$(grep -o 'SIGNOFF [A-Z]*\|layout failed\|no verdict' $(SIGNOFF_VERDICTS) | \
 	    awk '{ rank = ($$0 == "SIGNOFF PASS") ? 0 : ($$0 == "SIGNOFF OPEN") ? 1 : ($$0 == "SIGNOFF FAIL") ? 3 : 2; \
 	      if (rank >= best) { best = rank; text = $$0 } } END { print text }'); \
 	  echo "worse verdict: $$worse"; exit $$status
@@ -189,7 +189,7 @@ signoff-level:
 	if [ $$built = 0 ]; then \
 	  run=0; signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(LEVEL) \
 	    2>&1 | tee $(BUILD)/signoff/$(LEVEL).log || run=$$?; \
-	  verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(BUILD)/signoff/$(LEVEL).log | tail -n 1); \
+	  verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(BUILD)/signoff/$(LEVEL).log | tail -n 1 || true); \
 	fi; \
 	checks=0; $(MAKE) --no-print-directory $(LEVEL_CHECKS) HANDOFF_LEVEL=$(LEVEL) || checks=$$?; \
 	echo "$(LEVEL): $${verdict:-no verdict}, sign-off exit $$run, own checks $$([ $$checks = 0 ] && echo pass || echo fail)" \
