@@ -14,3 +14,18 @@ cierzo,setup_slack_ns,0.186731
 cierzo,synth_cells,105489
 cierzo,timed_endpoints,112484
 cierzo,wire_length_um,6.64688e+06
+cierzo_eco1,bench_pass_cycles,64
+cierzo_eco1,bench_payload_kbps,5714
+cierzo_eco1,cell_area_um2,2.17338e+06
+cierzo_eco1,core_area_um2,5.42182e+06
+cierzo_eco1,die_area_um2,9.23552e+06
+cierzo_eco1,excepted_endpoints,35924
+cierzo_eco1,exceptions,26
+cierzo_eco1,hold_slack_ns,0.063924
+cierzo_eco1,max_delays_ns,107.268
+cierzo_eco1,period_ns,7.142
+cierzo_eco1,power_mw,249.249
+cierzo_eco1,setup_slack_ns,0.186514
+cierzo_eco1,synth_cells,105563
+cierzo_eco1,timed_endpoints,112664
+cierzo_eco1,wire_length_um,6.6931e+06
