@@ -202,9 +202,9 @@ table keeps the five cases that reading found.
        phase 1 at 20 ms against release 1.1's 60 ms figure, every target was checked against the formulas
        first, and the sequencer counts data-mode symbols itself, with its reset and retrain stated in the
        interface.
-     - the probe's target check (run e3: 25 of 27 met; the pair-1 20 ms targets missed by four schedules stand
-       open in ``signoff/pending``), the unit benches of the switch, and the ``cold_r`` run's check of the
-       switch symbol
+     - the probe's target check (run e3: 25 of 27 met; run f21: 26 of 27, cold_r's pair 1 at 20 ms missed by
+       four schedules and open in ``signoff/pending``), the unit benches of the switch, and the ``cold_r`` run's
+       check of the switch symbol
    * - E4
      - With the release bars, release 1.1 fails on the density windows over the AFE, and a make that stops
        there never judges ECO 1. The level cierzo_eco1 had no locked limits and no open items of its own, so

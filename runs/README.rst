@@ -470,3 +470,25 @@ has a short record beside this table.
      - 0 markers
      -
      - eco1-build
+   * - f21
+     - 9cda218
+     - make signoff --record from a clean checkout: cierzo SIGNOFF OPEN (drc only), own checks pass; the ECO
+       level's sign-off killed for memory when a second run started beside it
+     - +0.187
+     - 0
+     - +0.064 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,169,046 (cell area)
+     - release-1.2
+   * - f21
+     - f8a4d79
+     - the ECO level again in the same clone: cierzo_eco1 SIGNOFF OPEN (drc only), frozen and goals pass, own
+       checks pass, figures recorded
+     - +0.187
+     - 0
+     - +0.064 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,173,375 (cell area)
+     - release-1.2

@@ -1,0 +1,134 @@
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 (commit 8e42e75) with ECO 1, the echo canceller's second phase on two steps in data
+mode (run record "ECO 1: two phase-1 steps in data mode"), laid into release 1.1's routed database (run record
+"ECO 1 on release 1.1's routed database"). ``make signoff`` now judges two levels one after the other:
+``cierzo``, release 1.1 rebuilt from its own RTL, constraints and flow, and ``cierzo_eco1``, the ECO on that
+database. Each level's verdict and own checks are written to ``build/signoff/verdicts.txt``, a failing level
+does not stop the next, and the run ends on the worse verdict.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - command
+     - verdict
+   * - f21
+     - 9cda218, a fresh clone with an empty build folder
+     - ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record THREADS=8``
+     - cierzo: SIGNOFF OPEN, 28 groups pass, drc open on the 11 density windows over the AFE; every own check
+       passes. cierzo_eco1: the sign-off process was killed by the kernel for memory 27 minutes into its sign-off,
+       when a second sign-off started beside it on the same machine, so the run recorded no verdict for it.
+   * - f21, ECO level again
+     - f8a4d79 (9cda218 and the fix below), same clone
+     - ``make signoff-level LEVEL=cierzo_eco1 LEVEL_BUILD=eco-final LEVEL_CHECKS=eco-own-checks`` with the same
+       settings, alone on the machine at first
+     - cierzo_eco1: SIGNOFF OPEN, 29 groups pass, frozen, goals and equivalence among them, drc open on the
+       same 11 windows; 15 figures written to ``runs/signoff.csv``; every own check passes but the echo
+       probe's target check (below)
+
+The kill showed a fault of the make rule itself: with no verdict in the level's log, the shell line that reads
+it failed and ended the whole ``make signoff`` before the level's own checks and its line in the verdict file.
+Commit f8a4d79 records such a level as "no verdict" and goes on. The ECO layout was not made again for the
+second pass: ``make eco-final`` found every input unchanged. Both levels' layouts are the ones that f21 built
+from the empty folder, and ECO 1's DEF equals that of run g1 (SHA-256 76088127...).
+
+``make final`` gave release 1.1's DEF byte for byte: SHA-256
+1b479c41cd91338afe31fbf192267cb511f6f62bf9a00a231dc72e482d53bbd7, the file of runs f19, r3 and f20.
+
+Sign-off's last lines for the ECO level:
+
+.. code-block:: text
+
+    OPEN  drc          3 of 9 items passed, 2007 s
+    PASS  gatesim      24 of 24 items passed, 2170 s
+    PASS  rtl          7 of 7 items passed, 2565 s
+    PASS  mutants      2 of 2 items passed, 2640 s
+    PASS  lvs          25 of 25 items passed, 3126 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN cierzo_eco1 (not signed off): 29 passed; open: drc; not applicable: rebuilt, levels, faults, record
+
+The ECO level's own checks: equivalence of the routed netlist with the patched RTL (EQUIVALENT, 163 s), the
+scan shift on the routed netlist (chains of 4776, 4807, 4776 and 4777 flops, 0 wrong bits, AFE pins unchanged
+over 4871 shifts), the four-state reset on the patched RTL, the IR drop at the AFE pins (VDD 18.35 mV, 1.53%,
+VSS 9.86 mV, 0.82%), the clock report, the AFE check and the pad table from the ECO's database pass. The echo
+probe's target check failed, and as it should: cold_c's pair 1 (STU-R) met its 20 ms target in this probe
+(30.5 against 33.4 rms), though ``signoff/pending`` listed it as missed from run e3 (31.6 against 28.8). The
+bench of f21 is the faster one, whose cold runs open the probe's windows 244 us sooner, and single windows of
+these figures move by several rms (run record "Bench run time"). The row was removed and the other open row
+given f21's figure (cold_r's pair 1, STU-C, 31.2 against 27.8 rms). ``make eco-echo-targets`` on f21's probe
+logs then passes: 26 of 27 met, 1 open as listed.
+
+.. code-block:: text
+
+    FAIL listed but met: cold_c pair 1 STU-R phase 1 at 20 ms no higher than release 1.1 at 60 ms: 30.5 rms against 33.4
+    OPEN cold_r pair 1 STU-C phase 1 at 20 ms no higher than release 1.1 at 60 ms: 31.2 rms against 27.8
+    echo targets: 0 of 27 missed, 1 listed but met, 0 input problems
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cierzo_eco1 (f21)
+     - cierzo (f21)
+   * - setup slack, func and shift, slow corner
+     - +0.187 ns, +0.348 ns
+     - +0.187 ns, +0.357 ns
+   * - hold slack, fast corner
+     - +0.064 ns
+     - +0.064 ns
+   * - ECO stage's own timing of its layout (flow's extraction)
+     - +0.204 ns setup, +0.058 ns hold
+     -
+   * - power, workload run, typical corner
+     - 249.2 mW, 123.1 mW in the pads
+     - 249.3 mW, 123.1 mW
+   * - static IR drop, VDD
+     - 19.0 mV (1.58%)
+     - 19.0 mV (1.58%)
+   * - synthesized cells, registers
+     - 105,563 (100,978 without buffers and ties), 19,136
+     - 105,489 (101,140), 19,106
+   * - placed cells, wire length, vias
+     - 122,415, 6.69 m, 935,779
+     - 122,096, 6.65 m, 932,208
+   * - frozen: cells added, removed, moved, resized; nets rerouted
+     - 387, 68, 0, 0; 815
+     -
+   * - netlist simulations, coverage (lines, branches), mutants (all, control)
+     - 24 of 24; 99.37%, 99.32%; 27 of 30, 16 of 20
+     - 24 of 24; 99.37%, 99.32%; 27 of 30, 16 of 20
+   * - bench time, twelve runs
+     - 51.5 s
+     - 42.3 s
+   * - density windows over the AFE below the minimum
+     - 11, the same windows and figures as f19
+     - 11
+
+The ECO stage's timing and sign-off's agree within 18 ps on setup and 6 ps on hold. The ECO's worst setup path
+is the release's (pair 1's echo step register to its LMS stage), and no path through the new cells comes near
+it. Shift mode lost 9 ps of setup.
+
+The bench time is the sum of the twelve runs' wall times while sign-off's other groups ran beside them, and in
+f21 other runs shared the machine as well: two sign-offs and a CI dry run during the release level's bench,
+the release-bars run's flow during the ECO level's. Both figures miss the 32 s target. The ECO level's bench
+holds 40.8 ms of simulated time, of which ECO 1's switch check takes 7.9 ms (run record "Bench run time").
+
+Hand-off
+--------
+
+``make handoff`` and ``make reports`` were run in f21's clone from the ECO level's database and sign-off output.
+
+Not run
+-------
+
+The release bars on both levels (run r4) were started in f21's clone after it and had not finished when this
+record was written. ``make handoff-fault`` was not run again for release 1.2.

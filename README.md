@@ -8,98 +8,93 @@ named `cierzo` (top module `cierzo_chip`).
 
 ![routed layout](doc/cierzo_routed.png)
 
-The picture is the routed layout of run f19 (`runs/release-1.1.rst`), on the frozen 53% outline.
+The picture is the routed layout of release 1.1 (run f19, `runs/release-1.1.rst`), on the frozen 53% outline.
+ECO 1 changes 387 of its 122,000 placed cells and moves none.
 
 ## State
 
-The design is **not signed off**. Release 1.1 is commit 8e42e75, and the figures below come from its runs f19
-and r3 (`runs/release-1.1.rst`). Its release run r3 (`make signoff` with the release bars, from a clean
-checkout) gives SIGNOFF FAIL with drc as the only failing group, on 11 density windows over the AFE black box,
-which no fill can bring to the kit's minimum while the AFE has no layout (`signoff/pending`). Without the
-release bars that item is open rather than failed: run f20, `make signoff` on the same checkout after r3, gives
-SIGNOFF OPEN with 28 groups passing, and every own check of both runs passes. `runs/signoff.csv` holds the
-figures that sign-off records (written by run f19, compared by r3). The RTL was frozen at commit ca8c2db; the
-plan's RTL freeze section lists each change since with the failing run or review finding that it mended, the
-last being the tone detector's reversal level (commit 834a73d). The outline is a die of 3039 x 3039 um
-(9,235,521 um2), committed in `flow/outline.mk` and held by a locked goal.
+The design is **not signed off**. The chip of release 1.2 is release 1.1 (commit 8e42e75) with ECO 1, the echo
+canceller's second phase on two steps in data mode, laid into release 1.1's routed database. `make signoff`
+judges two levels, `cierzo` (release 1.1, rebuilt from its own RTL, constraints and flow) and `cierzo_eco1`
+(ECO 1 on that database, `signoff/cierzo_eco1.toml`). In run f21, `make signoff` from a clean checkout of
+commit 9cda218, both levels give SIGNOFF OPEN with drc the only open group, on the 11 density windows over the
+AFE black box. Every own check of both levels passes, the ECO level's echo target check once its open rows
+were brought to f21's own probe figures (`runs/release-1.2.rst`). `make final` still gives
+release 1.1's DEF byte for byte (SHA-256 1b479c41...). The figures below are f21's, from the ECO level where
+they differ, and `runs/signoff.csv` holds what sign-off records for both levels. The RTL was frozen at commit
+ca8c2db; the plan's RTL freeze section lists each change since, the last being ECO 1.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clk_core setup, slow 1.08 V 125 C, 5% OCV | 7.142 ns, no negative slack | +0.187 ns (func), +0.357 ns (shift) | f19, r3 |
-| hold, all corners | no negative slack | +0.064 ns (fast corner, both modes) | f19, r3 |
-| starting utilization | 53% of the L | 54.2% by the plan's definition after placement (57.4% over the whole core) | `make check-floorplan` on f19's layout |
-| die area | outline at 53%, at most 9,235,521 um2 | 9,235,521 um2 (3039 x 3039 um) | f19, r3 |
-| cells | about 34,000, planned size corrected to about 100,000 | 105,489 synthesized, 101,140 without buffers and ties | f19, r3 |
+| clk_core setup, slow 1.08 V 125 C, 5% OCV | 7.142 ns, no negative slack | +0.187 ns (func), +0.348 ns (shift) on cierzo_eco1; +0.187 and +0.357 ns on cierzo | f21 |
+| hold, all corners | no negative slack | +0.064 ns (fast corner, both modes, both levels) | f21 |
+| starting utilization | 53% of the L | 54.2% by the plan's definition after placement (57.4% over the whole core) | `make check-floorplan` on release 1.1's layout |
+| die area | outline at 53%, at most 9,235,521 um2 | 9,235,521 um2 (3039 x 3039 um) | f21 |
+| cells | about 34,000, planned size corrected to about 100,000 | 105,563 synthesized, 100,978 without buffers and ties (cierzo_eco1) | f21 |
 | timing loop | at most 16 clk_core cycles | 15 | `make loop` |
-| pass length | at most 64 cycles | 64 (`FIGURE pass_cycles`) | f19, r3 bench |
-| payload | 5696 kbit/s a pair, bit-exact | 5714 kbit/s, bit-exact both ways (workload run) | f19, r3 bench |
-| cold activation, both roles | data mode, bit-exact | both roles on both pairs reach data mode, payload bit-exact both ways | f19, r3 bench |
-| netlist simulations | every bench run on the synthesized and final netlists | 24 of 24 | f19, r3 |
-| static IR drop | 3% per rail, also at the AFE's 1.2 V interface pins | VDD 1.58% (19.0 mV), VSS 0.98% (11.8 mV); AFE pins VDD 1.53%, VSS 0.82% | f19, r3 |
-| power | from the workload run | 249.3 mW at the typical corner, 123.1 mW of it in the pads | f19, r3 |
-| AFE ports, keep-out, analog rails | budgets in every mode, keep-out empty, rails on their own pads | every AFE pin within its budget in both modes (timing report, least 0.357 ns), keep-out empty, 15 analog rails on their own pads alone | f19 |
-| crossings | every crossing passes CDC | 8 of 8 | f19, r3 |
-| scan | four balanced chains, AFE pins still in shift | 4 chains of 4776 and 4777 flops, shifted intact on the placed and routed netlists | f19, r3 own checks |
-| routing | no marker, no open or short, signals on Metal1 to Metal5 | 0 markers, 0 opens, 0 shorts, 0 nets above Metal5, LVS clean | f19, r3 |
-| density | kit's global and window rules | every global density met; 11 windows over the AFE below the minimum, each out of reach of fill | f19, r3 |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | f19, r3 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30 (2 more proved equivalent), 16 of 20 | f19, r3 |
+| pass length | at most 64 cycles | 64 (`FIGURE pass_cycles`) | f21 bench |
+| payload | 5696 kbit/s a pair, bit-exact | 5714 kbit/s, bit-exact both ways (workload run) | f21 bench |
+| cold activation, both roles | data mode, bit-exact | both roles on both pairs reach data mode, payload bit-exact both ways | f21 bench |
+| netlist simulations | every bench run on the synthesized and final netlists | 24 of 24 on each level | f21 |
+| static IR drop | 3% per rail, also at the AFE's 1.2 V interface pins | VDD 1.58% (19.0 mV) on both levels; AFE pins within 3% | f21 |
+| power | from the workload run | 249.2 mW at the typical corner, 123.1 mW of it in the pads | f21 |
+| ECO 1's changes | no start cell moved, bounded change | 387 cells added, 68 removed, 0 moved, 815 nets rerouted | f21 (frozen, goals) |
+| echo probe of ECO 1 | warm STU-R phase 1 at most 30 rms; cold phase 1 no higher at 20 ms and lower at the end than release 1.1 at 60 ms; phase 0 within 1 dB | 26 of 27 met, warm STU-R 26.1 rms; cold_r's pair 1 (STU-C) at 20 ms 31.2 against 27.8 rms, missed by every schedule tried, open in `signoff/pending` | f21 own checks (e3: 25 of 27) |
+| bench time | at most 32 s in sign-off with ECO 1's checks | 42.3 s (cierzo) and 51.5 s (cierzo_eco1) on a loaded machine; missed, open in `signoff/pending` | f21 |
+| crossings | every crossing passes CDC | 8 of 8 | f21 |
+| scan | balanced chains, AFE pins still in shift | 4 chains of 4776, 4807, 4776 and 4777 flops (ECO 1's 30 flops at the end of chain 1), shifted intact on the routed netlist | f21 own checks |
+| routing | no marker, no open or short, signals on Metal1 to Metal5 | 0 markers, 0 opens, 0 shorts, 0 nets above Metal5, LVS clean | f21 |
+| density | kit's global and window rules | every global density met; 11 windows over the AFE below the minimum, each out of reach of fill | f21 |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | f21 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30 (2 more proved equivalent), 16 of 20 | f21 |
 
 Closed: the specification, interface and review tables (doc/), the whole RTL at full size, the AFE views, the
-reference model, the top testbench (twelve runs, all pass, 34 to 40 s together in sign-off) and ten unit benches,
-constraints for both modes, and the flow from a clean checkout to a routed, filled and sealed GDS with scan,
-clock trees, antenna repair, shift-mode hold repair and a hold repair on the routed layout. Every sign-off group
-but drc passes in run r3, under the release bars, the netlist simulations, power and IR drop among them, and so
-do the project's own checks (equivalence, scan shift, four-state reset, IR drop at the AFE's pins, the clock
-report, both AFE checks and the pad list). The hand-off views are built by `make handoff` (below).
+reference model, the top testbench (twelve runs, all pass) and ten unit benches, constraints for both modes, the
+flow from a clean checkout to a routed, filled and sealed GDS, ECO 1 as a patch and a scripted change on the
+routed database (`eco/`), and both levels' sign-off and own checks (equivalence, scan shift, four-state
+reset, IR drop at the AFE's pins, the clock report, the AFE checks, the pad list on the ECO level, and ECO 1's
+echo probe targets). The hand-off views are built by `make handoff` from ECO 1's database (below).
 
-Open: the 11 density windows over the AFE. For each one, `runs/release-1.1.rst` gives the density that the
-window's fillable rest would need against the most that fill can reach there, and the AFE's own layout must reach
-Activ 18.9%, Metal1 12.0%, Metal2 20.5%, Metal3 9.2%, Metal4 3.5% and Metal5 6.8% of its area for the worst window
-to pass. Listed weaknesses:
+Open: the 11 density windows over the AFE on both levels, which no fill can bring to the kit's minimum while
+the AFE has no layout (`runs/density.rst`, `signoff/pending`); one echo probe target; the bench time.
+Listed weaknesses:
 
+- The echo probe misses its 20 ms target on cold_r's pair 1, the STU-C (31.2 against 27.8 rms in f21's own
+  checks), and none of four schedules met it (run record "ECO 1: two phase-1 steps in data mode"). After the
+  switch the larger step's excess decays over 11.4 ms or more, so at 20 ms phase 1 still sits near release
+  1.1's own floor. cold_c's pair 1 missed its 20 ms target in run e3 (31.6 against 28.8) and met it in f21
+  (30.5 against 33.4), whose faster bench opens the windows 244 us sooner: single windows of these figures move
+  by several rms.
+- Sign-off's bench time reads 42.3 s on the release and 51.5 s on ECO 1, against 32 s. The speed-up (run b5,
+  "Bench run time") took the simulated time from 36.3 to 32.9 ms, but the simulator spends about three quarters
+  of its time in the design's own gated clocks, and ECO 1's switch check waits 12,288 symbols of cold data
+  mode (7.9 ms of simulated time). Both figures come from runs with other work on the machine.
+- One hand mutant of the switch counter (the count not cleared outside data mode) passes the top bench and is
+  caught only by the unit bench.
 - Surviving mutants 0, 8 and 17 over all modules and 90, 95, 101 and 102 in control logic, with one over the
-  bar over all modules where sign-off's proof of mutant 20 finishes and none where it does not (run records
-  "Tests for the weak spots of run f12" and "Tests for survivors 8 and 106"). The reasons for 0, 17, 90, 95,
-  101 and 102 come from reading the RTL, and that for 8, whose change stays inside the tone detector's margin
-  above the hold floor, from arithmetic on it. Neither is a proof.
-- The tone detector's first reversal near the hold floor came one block (62.5 us) early in release 1.0. Release
-  1.1 forms the reversal level at full precision, and the handshake run now tests it at 18 units.
-- Setup slack is +0.187 ns in release 1.1 against +0.440 ns in release 1.0, lost to the placement of the
-  changed netlist on an echo step path, and the AFE's receive data bound has 0.357 ns left against 0.535 ns.
-- The bench's twelve runs took 39.5 s together in run f19 (33.8 s in f20), close to the 40 s that sign-off asks
-  for, because the handshake run now holds the reversal test.
-- The echo canceller's second phase settles over some 20 ms of data mode after a cold start, longer than the
-  bench's data mode, so only the echo probe (`make echo-probe`) shows it settled, and a warm STU-R's phase 1
-  tracks at about 50 rms against 20 before.
+  bar over all modules where sign-off's proof of mutant 20 finishes (run records "Tests for the weak spots of
+  run f12" and "Tests for survivors 8 and 106"). Their reasons rest on reading and arithmetic, not on proofs.
+- Setup slack is +0.187 ns, against +0.440 ns in release 1.0, lost to the placement of release 1.1's changed
+  netlist, and the AFE's receive data bound has 0.357 ns left.
 - The flow's estimates at global route still read about 0.5 ns below the routed slack (run t4 in the timing
   record).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 8e42e75, judged by run r3 (`runs/release-1.1.rst`), and built from a clean checkout with
+Release 1.2 is ECO 1 on release 1.1 (`runs/release-1.2.rst`, `runs/eco1-build.rst`, `runs/eco1-echo-step.rst`).
+From a clean checkout,
 
-    make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release THREADS=8
-    make own-checks
+    make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record THREADS=8
     make handoff
 
-where the first command ends on sign-off's verdict (SIGNOFF FAIL, drc alone) and the second then runs the own
-checks. With `SIGNOFF_FLAGS=--record` in place of `--release`, the same checkout gives SIGNOFF OPEN (run f20).
-Release 1.0 (commit fa10abc, `runs/release.rst`) had the tone detector's rounding and the layout of run f16.
+rebuild release 1.1, lay ECO 1 into its database, sign off both levels one after the other with each level's
+own checks, and write the hand-off views from the ECO level. `SIGNOFF_FLAGS=--release` applies the release
+bars. The verdict of each level is written to `build/signoff/verdicts.txt` and the run ends on the worse one.
 
-| item | state in run r3 |
+| level | run f21 (make signoff --record, clean checkout of 9cda218) |
 |---|---|
-| function: design, bench, coverage, mutants, netlist simulations, equivalence, RTL against netlist | pass |
-| timing: slack, corners, clocks, constraints, exceptions, electrical, parasitics | pass, setup +0.187 ns, hold +0.064 ns |
-| layout: structure, placement, grid, routing, antenna, LVS, macros, crossings | pass |
-| power and IR drop | pass, 249.3 mW, 1.58% on VDD |
-| drc | fails on 11 density windows over the AFE only, open until the AFE's layout is merged |
-| own checks | pass |
-
-The hand-off views are the GDS with fill and seal ring, the chip's LEF abstract, the netlist with and without
-supply pins, a timing model for each mode and corner, sign-off's SPEF of each corner and the SDC of each mode
-(`build/handoff`, listed under Hand-off), with the AFE views, the pad list (`doc/pads.rst`), the timing and IR
-reports (`make reports`) and the integration notes (`doc/integration.rst`).
+| cierzo | SIGNOFF OPEN: 28 groups pass, drc open on the 11 windows; own checks pass |
+| cierzo_eco1 | SIGNOFF OPEN: 29 groups pass, frozen and goals among them, drc open on the same windows (sign-off run again alone after the kernel killed the first for memory); own checks pass but the echo target check, which failed on an open row that f21's probe met, and passes on the same logs with the row corrected |
 
 ## Use
 
@@ -107,27 +102,26 @@ The test command, which CI runs, is
 
     make test
 
-It runs the sign-off tool's lock, design, bench and mutants checks, the unit and timing-loop benches, the AFE
-views check, synthesis and the flow through placement, the equivalence check of the placed netlist against the
-RTL, the scan shift and four-state reset simulations, the tool's early sign-off on the placed DEF, the floorplan
-and AFE checks, and each own check on its fault case. The CI dry run of commit 755171c took 18.3 minutes on 8
-threads, beside a whole sign-off run on the machine, of which sign-off's mutants check took 12.1. `make final` continues to
-the GDS (8.5 minutes from an empty build folder in run f15, synthesis and the hold repair on the routed layout
-included), and `make signoff` runs the whole sign-off (61 minutes at eight jobs in run f15, `SIGNOFF_JOBS=8`;
-`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) and then the own checks on the final layout: equivalence,
-scan shift on the placed and routed netlists, reset, the IR drop at the AFE's supply pins, the clock report, the
-AFE checks and the pad list. A whole sign-off run holds some 13 GB, so two at once exhaust a 47 GB machine
-(`runs/release.rst`). `make help` lists the other targets.
+It runs the sign-off tool's lock, design, bench and mutants checks on release 1.1, its lock, design and bench
+checks on ECO 1's patched copy, the unit and timing-loop benches, the AFE views check, synthesis and the flow
+through placement, the equivalence check of the placed netlist against the RTL, the scan shift and four-state
+reset simulations, the tool's early sign-off on the placed DEF, the floorplan and AFE checks, and each own check
+on its fault case. The CI dry run of commit ad1156e (a clean clone, an empty home folder) passed in 18.2 minutes
+on 8 threads, beside two sign-off runs on the machine. `make final` continues to release 1.1's GDS, `make eco`
+lays ECO 1 into it (9 minutes, most of it the seal ring and fill), and `make signoff` runs both levels' whole
+sign-off and own checks (run f21: 14 minutes from an empty build folder to release 1.1's GDS, about an hour for each
+level's sign-off at eight jobs, and 10 to 20 minutes for each level's own checks). A whole sign-off run holds some 13 GB, and two at once
+ran this 47 GB machine out of memory in f21, so run one at a time. `make help` lists the other targets.
 
 The project needs the installed sign-off command `signoff` (its verdict is the sign-off), the IHP SG13G2 kit in
-`$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3 with NumPy, and ImageMagick for
-the picture above. The
-synthesis, layout, simulation and equivalence tools and the steps each runs are listed in `tools/README.rst`.
+`$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3 with NumPy, GNU patch,
+and ImageMagick for the picture above. The synthesis, layout, simulation and equivalence tools and the steps
+each runs are listed in `tools/README.rst`.
 
 ## Hand-off
 
-After `make signoff`, `make handoff` writes the hand-off views into `build/handoff` from the final routed
-database and sign-off's output, and reads each one back in the tool that takes it: the GDS with fill and seal
+After `make signoff`, `make handoff` writes the hand-off views into `build/handoff` from ECO 1's routed
+database and the ECO level's sign-off output (`HANDOFF_LEVEL=cierzo` points it at release 1.1), and reads each one back in the tool that takes it: the GDS with fill and seal
 ring, a LEF abstract of the chip, the netlist with and without supply pins, a timing model of the chip for each
 mode (func, shift) and corner (slow, typical, fast), sign-off's own SPEF of each corner, and the SDC of each mode
 as signed off. `make handoff-fault` shows the read-back failing on six bad views. The pad list and pinout (pin 1
@@ -165,8 +159,9 @@ to the pads they face.
 | `views/afe/` | AFE abstract, timing views and behavioural model, with their generators |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | layout flow settings, hooks and make rules |
+| `eco/` | ECO 1: RTL and bench patches, the layout change script, the cone finder and their make rules |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configurations of both levels, locked limits and the pending list |
 | `doc/` | plan, interface, design review, pad list, integration notes |
 | `runs/` | run table and records |
 | `tools/` | tool commands, synthesis script and tool notes |
