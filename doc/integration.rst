@@ -9,11 +9,12 @@ chip on a board and for the analog team who deliver the AFE. The pins, their num
 inside the chip are listed in the pad list (cierzo pads and pinout), and the registers and packets in the
 interface specification (cierzo interface).
 
-These notes go with release 1.1 (commit 8e42e75). Unless a line says otherwise, every figure below comes from
-run f19, one ``make signoff`` from a clean checkout, and from the timing report of its routed layout (``make
-reports``), with the parasitics that its sign-off extracted and the constraints that it read. Run r3
-built the same layout again, file for file, and gave the same figures. The chip is not signed off: the release
-run r3 fails only on the density windows over the AFE, which wait for the AFE's own layout (below).
+These notes go with release 1.2, release 1.1 (commit 8e42e75) with ECO 1 laid into its routed database. The
+timing of the AFE pins below comes from the timing report of ECO 1's layout in run f21 (``make reports``), with
+the parasitics that its sign-off extracted and the constraints that it read. Unless a line says otherwise, the
+other figures come from run f19 on release 1.1, and f21 gave the same on both levels within a tenth of a
+percent. The chip is not signed off: both levels are open only on the density windows over the AFE, which wait
+for the AFE's own layout (below).
 
 Supplies
 --------
@@ -144,7 +145,7 @@ controls must arrive 13 ns before the afe_clk edge that takes them.
    * - ``afe_rx_data_p1``, ``afe_rx_strobe_p1``
      - AFE to core
      - 13 ns bound
-     - 0.357, 0.704
+     - 0.348, 0.704
    * - ``afe_tx_data_pn``, ``afe_tx_strobe_pn``
      - core to AFE
      - setup, hold
@@ -159,7 +160,7 @@ controls must arrive 13 ns before the afe_clk edge that takes them.
      - no timed path, by design
 
 The receive data path of pair 1 has the least margin of any AFE pin. The analog team should hold the
-AFE's clock-to-output at or below the 11 ns of its timing views, since each 0.1 ns more comes off that 0.357 ns.
+AFE's clock-to-output at or below the 11 ns of its timing views, since each 0.1 ns more comes off that 0.348 ns.
 
 Test mode
 ---------

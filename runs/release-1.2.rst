@@ -125,7 +125,13 @@ holds 40.8 ms of simulated time, of which ECO 1's switch check takes 7.9 ms (run
 Hand-off
 --------
 
-``make handoff`` and ``make reports`` were run in f21's clone from the ECO level's database and sign-off output.
+``make handoff`` and ``make reports`` were run in f21's clone from the ECO level's database and a copy of its
+sign-off output (``HANDOFF_SIGNOFF``), since the release-bars run was about to rewrite that folder. The
+hand-off check found the DEF, GDS and both SDCs to be the files that sign-off read, and all 15 views were read
+back: the GDS, the LEF abstract, both netlists, six timing models (37 pins each), and each corner's SPEF with
+each mode's SDC, which timed the chip at +0.187 ns setup (func) and +0.348 ns (shift) at the slow corner and
++0.064 ns hold at the fast one, sign-off's own figures. The timing report gives pair 1's receive data bound as
+the AFE pin with the least margin, 0.348 ns (0.357 ns on release 1.1); the integration notes take it.
 
 Not run
 -------

@@ -38,6 +38,7 @@ ca8c2db; the plan's RTL freeze section lists each change since, the last being E
 | netlist simulations | every bench run on the synthesized and final netlists | 24 of 24 on each level | f21 |
 | static IR drop | 3% per rail, also at the AFE's 1.2 V interface pins | VDD 1.58% (19.0 mV) on both levels; AFE pins within 3% | f21 |
 | power | from the workload run | 249.2 mW at the typical corner, 123.1 mW of it in the pads | f21 |
+| AFE ports, keep-out, analog rails | budgets in every mode, keep-out empty, rails on their own pads | every AFE pin within its budget in both modes (least 0.348 ns, pair 1's receive data bound), keep-out empty, 15 analog rails on their own pads alone | f21 reports and AFE check |
 | ECO 1's changes | no start cell moved, bounded change | 387 cells added, 68 removed, 0 moved, 815 nets rerouted | f21 (frozen, goals) |
 | echo probe of ECO 1 | warm STU-R phase 1 at most 30 rms; cold phase 1 no higher at 20 ms and lower at the end than release 1.1 at 60 ms; phase 0 within 1 dB | 26 of 27 met, warm STU-R 26.1 rms; cold_r's pair 1 (STU-C) at 20 ms 31.2 against 27.8 rms, missed by every schedule tried, open in `signoff/pending` | f21 own checks (e3: 25 of 27) |
 | bench time | at most 32 s in sign-off with ECO 1's checks | 42.3 s (cierzo) and 51.5 s (cierzo_eco1) on a loaded machine; missed, open in `signoff/pending` | f21 |
@@ -75,7 +76,7 @@ Listed weaknesses:
   bar over all modules where sign-off's proof of mutant 20 finishes (run records "Tests for the weak spots of
   run f12" and "Tests for survivors 8 and 106"). Their reasons rest on reading and arithmetic, not on proofs.
 - Setup slack is +0.187 ns, against +0.440 ns in release 1.0, lost to the placement of release 1.1's changed
-  netlist, and the AFE's receive data bound has 0.357 ns left.
+  netlist, and the AFE's receive data bound has 0.348 ns left on ECO 1's layout (0.357 ns on release 1.1's).
 - The flow's estimates at global route still read about 0.5 ns below the routed slack (run t4 in the timing
   record).
 
@@ -131,7 +132,8 @@ ports against their budgets and the AFE pins, each mode and corner), the IR repo
 where, and the drop at the AFE's interface supply pins) and each rail's drop map into `build/reports`; the VDD
 map of run f19 is `doc/cierzo_ir_vdd.png`. The integration notes (`doc/integration.rst`) say how the chip goes
 on a board and what the AFE's layout must bring. `runs/handoff.rst` records the views made from run f17, whose
-layout is release 1.0's, and `runs/release-1.1.rst` those of run r3.
+layout is release 1.0's, `runs/release-1.1.rst` those of run r3, and `runs/release-1.2.rst` those of run
+f21's ECO level (15 views, each read back).
 
 ### AFE views
 
