@@ -492,3 +492,14 @@ has a short record beside this table.
      - 11 (density windows over the AFE)
      - 2,173,375 (cell area)
      - release-1.2
+   * - r4
+     - f8a4d79, 621b09a from its ECO level
+     - make signoff --release in f21's clone: cierzo SIGNOFF FAIL on drc alone (29 pass, record 17 of 17), own
+       checks pass; ECO level unfinished at this record
+     - +0.187
+     - 0
+     - +0.064 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,169,046 (cell area)
+     - release-1.2

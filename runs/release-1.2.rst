@@ -136,5 +136,9 @@ the AFE pin with the least margin, 0.348 ns (0.357 ns on release 1.1); the integ
 Not run
 -------
 
-The release bars on both levels (run r4) were started in f21's clone after it and had not finished when this
-record was written. ``make handoff-fault`` was not run again for release 1.2.
+The release bars (run r4, ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release THREADS=8`` in f21's clone
+after it, started at f8a4d79 and brought to 621b09a, which changes only ``runs/signoff.csv``, the open items
+and documents, before its ECO level) judged the release level: SIGNOFF FAIL, 29 groups pass, drc fails on the
+same 11 windows alone, the record group finds all 17 figures within their bands, the own checks pass, and the
+bench read 35.4 s. Its ECO level had just begun when this record was written and has no verdict here.
+``make handoff-fault`` was not run again for release 1.2.

@@ -95,6 +95,7 @@ bars. The verdict of each level is written to `build/signoff/verdicts.txt` and t
 | level | run f21 (make signoff --record, clean checkout of 9cda218) |
 |---|---|
 | cierzo | SIGNOFF OPEN: 28 groups pass, drc open on the 11 windows; own checks pass |
+| cierzo, release bars (run r4, same clone after f21) | SIGNOFF FAIL: 29 groups pass, drc fails on the 11 windows alone, record 17 of 17; own checks pass; the ECO level of r4 had not finished at this commit |
 | cierzo_eco1 | SIGNOFF OPEN: 29 groups pass, frozen and goals among them, drc open on the same windows (sign-off run again alone after the kernel killed the first for memory); own checks pass but the echo target check, which failed on an open row that f21's probe met, and passes on the same logs with the row corrected |
 
 ## Use
@@ -108,7 +109,8 @@ checks on ECO 1's patched copy, the unit and timing-loop benches, the AFE views 
 through placement, the equivalence check of the placed netlist against the RTL, the scan shift and four-state
 reset simulations, the tool's early sign-off on the placed DEF, the floorplan and AFE checks, and each own check
 on its fault case. The CI dry run of commit ad1156e (a clean clone, an empty home folder) passed in 18.2 minutes
-on 8 threads, beside two sign-off runs on the machine. `make final` continues to release 1.1's GDS, `make eco`
+on 8 threads, beside two sign-off runs on the machine, and that of commit 30921e0 in 17.8 minutes beside the
+release-bars run. `make final` continues to release 1.1's GDS, `make eco`
 lays ECO 1 into it (9 minutes, most of it the seal ring and fill), and `make signoff` runs both levels' whole
 sign-off and own checks (run f21: 14 minutes from an empty build folder to release 1.1's GDS, about an hour for each
 level's sign-off at eight jobs, and 10 to 20 minutes for each level's own checks). A whole sign-off run holds some 13 GB, and two at once
