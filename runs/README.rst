@@ -503,3 +503,35 @@ has a short record beside this table.
      - 11 (density windows over the AFE)
      - 2,169,046 (cell area)
      - release-1.2
+   * - r5
+     - 75f8f1a
+     - the ECO level with the release bars in f21's clone (make held to 12 cores): cierzo_eco1 SIGNOFF FAIL on
+       drc alone (30 pass, frozen, goals and record 17 of 17 among them), own checks pass, bench 59.4 s
+     - +0.187
+     - 0
+     - +0.064 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,173,375 (cell area)
+     - release-1.2
+   * - b7
+     - 75f8f1a
+     - both benches' twelve runs one at a time on a quiet core, sign-off's build: release 1.1 24.7 s, ECO 1
+       31.6 s (fastest pass of each run); profile of ECO 1's cold_r
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench-time
+   * - h12
+     - 75f8f1a
+     - make handoff-fault on f21's hand-off views of the ECO level: each of the seven bad inputs fails its check
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.2

@@ -295,3 +295,123 @@ Open items
   a change to the model itself.
 - The echo probe's cold-run figures move by up to 5 rms in phase 1 when the windows open 244 us sooner (see
   above), so a single probe run gives no more than a rough figure for phase 1.
+
+ECO 1's bench on a quiet core and in sign-off (run b7)
+------------------------------------------------------
+
+Run b7 timed the twelve runs of both benches one at a time on one core (core 13, the simulator's own wall time
+from its closing report), while run r5's sign-off ran on cores 0 to 11. Both benches were built with
+sign-off's own build command (the simulator at ``-O1``, from its ``build.log.cmd``): release 1.1's from
+``tb/`` at 75f8f1a, ECO 1's from ``build/cierzo_eco1/src`` with both patches applied. Release 1.1's bench was
+run twice, ECO 1's three times, the first of them while a bench build ran on the two cores beside it. The table
+gives the fastest pass of each run, and beside it each run's wall time in the release-bars sign-offs: run r4's
+release level (all 15 cores) and run r5's ECO level (make held to cores 0 to 11).
+
+.. list-table:: Per-run times, run b7 and sign-off
+   :header-rows: 1
+
+   * - run
+     - simulated, ECO 1 (us)
+     - release 1.1, quiet core (s)
+     - ECO 1, quiet core (s)
+     - release 1.1, r4 sign-off (s)
+     - ECO 1, r5 sign-off (s)
+   * - registers
+     - 3914.0
+     - 2.73
+     - 2.83
+     - 5.40
+     - 6.05
+   * - packets
+     - 54.6
+     - 0.04
+     - 0.04
+     - 0.04
+     - 0.05
+   * - memory
+     - 256.3
+     - 0.17
+     - 0.18
+     - 0.26
+     - 0.38
+   * - resets
+     - 300.6
+     - 0.20
+     - 0.22
+     - 0.25
+     - 0.39
+   * - resets, seed 11
+     - 300.6
+     - 0.20
+     - 0.22
+     - 0.43
+     - 0.57
+   * - workload
+     - 2238.9
+     - 1.63
+     - 1.71
+     - 2.78
+     - 3.54
+   * - isolation
+     - 1462.9
+     - 1.06
+     - 1.13
+     - 1.31
+     - 2.38
+   * - cold_c, seed 5
+     - 4106.6
+     - 2.96
+     - 3.04
+     - 3.84
+     - 4.75
+   * - cold_r +dur_echo=64
+     - 12821.8
+     - 3.89
+     - 9.87
+     - 4.43
+     - 21.61
+   * - cold_c +own_end
+     - 5821.5
+     - 4.99
+     - 4.62
+     - 7.85
+     - 8.86
+   * - handshake +reversal_level=18
+     - 9277.5
+     - 6.50
+     - 7.37
+     - 7.95
+     - 10.12
+   * - save_restart
+     - 480.3
+     - 0.31
+     - 0.35
+     - 0.85
+     - 0.77
+   * - sum
+     - 41035.6
+     - 24.7
+     - 31.6
+     - 35.4
+     - 59.4
+
+On a quiet core ECO 1's bench takes 31.6 s, 6.9 s more than release 1.1's, almost all of it cold_r's
+8,174 us of added data mode (12,821.8 us against 4,647.9 us; the workload run's warm-flag reads add 5.6 us). The sums of single passes were 27.6 and 28.3 s
+for release 1.1 and 31.8, 35.5 and 44.2 s for ECO 1: the same binary on the same core took from 3.9 to 5.0 s
+for release 1.1's cold_r and from 9.9 to 15.7 s for ECO 1's, as the rest of the machine changed. In sign-off
+the runs go beside sign-off's other groups and each other, and each took up to 2.7 times its quiet time;
+cold_r of ECO 1 took 21.6 s in r5, on a make held to 12 of the 15 cores.
+
+A profile of ECO 1's cold_r (``perf record`` at 499 Hz on a quiet core, 7,011 samples, 14.0 s) gives the same
+picture as the release's: 49% in the design's module functions, 15% in the top's act and NBA evaluation (the
+logic behind the gated clocks), 8% in trigger evaluation, 20% in the simulator's scheduling (resumption of
+processes waiting on edges, the delay queue), 1.5% in the line model's sine, cosine and power calls, and 6%
+elsewhere. The bench's own processes and the scheduling they cause are at most a quarter of the time, so no
+change in ``tb/`` can take a third off the sign-off figure, and the switch check's 12,288 symbols of cold data
+mode (8.6 ms at the default symbol period) cannot be shortened: the symbol period is already at its minimum of
+98 cycles, and both pairs must stay in data mode to be read on both sides of the switch. The registers run
+was read for room to take the handshake run's tone floors of pair 1 (3.9 ms): its AGC test runs both pairs,
+so it has none.
+
+The 32 s target holds for the quiet-core sum of ECO 1's bench (31.6 s) and not for sign-off's own figure,
+which in a ``make signoff`` at eight jobs counts the runs' time beside sign-off's other work.

@@ -133,12 +133,49 @@ each mode's SDC, which timed the chip at +0.187 ns setup (func) and +0.348 ns (s
 +0.064 ns hold at the fast one, sign-off's own figures. The timing report gives pair 1's receive data bound as
 the AFE pin with the least margin, 0.348 ns (0.357 ns on release 1.1); the integration notes take it.
 
-Not run
--------
+Release bars
+------------
 
-The release bars (run r4, ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release THREADS=8`` in f21's clone
-after it, started at f8a4d79 and brought to 621b09a, which changes only ``runs/signoff.csv``, the open items
-and documents, before its ECO level) judged the release level: SIGNOFF FAIL, 29 groups pass, drc fails on the
-same 11 windows alone, the record group finds all 17 figures within their bands, the own checks pass, and the
-bench read 35.4 s. Its ECO level had just begun when this record was written and has no verdict here.
-``make handoff-fault`` was not run again for release 1.2.
+Run r4 judged both levels with ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release THREADS=8`` in f21's
+clone, started at f8a4d79 and brought to 621b09a (which changes only ``runs/signoff.csv``, the open items and
+documents) before its ECO level. The release level gave SIGNOFF FAIL: 29 groups pass, drc fails on the same
+11 windows alone, the record group finds all 17 figures within their bands, the own checks pass, and the bench
+read 35.4 s. Its ECO level had just begun when the session ended, and no verdict was written for it.
+
+Run r5 judged the ECO level again with the release bars, in the same clone brought to 75f8f1a (documents only
+since 621b09a): ``make signoff-level LEVEL=cierzo_eco1 LEVEL_BUILD=eco-final LEVEL_CHECKS=eco-own-checks
+SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release THREADS=8``, with the make process held to cores 0 to 11 so that
+three cores stayed free for the bench timings of run b7. ``make eco-final`` found every input unchanged, so the
+ECO level's layout is f21's. Its last lines:
+
+.. code-block:: text
+
+    FAIL  drc          3 of 9 items passed, 2307 s
+    PASS  gatesim      24 of 24 items passed, 2330 s
+    PASS  ir           2 of 2 items passed, 2502 s
+    PASS  rtl          7 of 7 items passed, 2698 s
+    PASS  mutants      2 of 2 items passed, 2887 s
+    PASS  lvs          25 of 25 items passed, 3326 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL cierzo_eco1 (not signed off): 30 passed; failed: drc; not applicable: rebuilt, levels, faults
+
+At the release bars the open drc group fails, and nothing else does: frozen, goals, equivalence and the record
+of f21's figures (17 of 17 within their bands) pass. Every figure equals f21's: setup +0.187 ns (func) and
++0.348 ns (shift), hold +0.064 ns, 249.2 mW, IR drop 19.0 mV (1.58%), 105,563 synthesized cells, mutants 27 of
+30 and 16 of 20. The bench read 59.4 s, with the make held to 12 cores (below, and run record "Bench run
+time"). The own checks pass: equivalence of the routed netlist, the scan shift, the four-state reset, the IR
+drop at the AFE pins, the clock report, the AFE check, the pad table and the echo probe's targets, whose 27
+figures repeat f21's to the printed digit (26 met, cold_r's pair 1 open as listed, 31.2 against 27.8 rms).
+
+Hand-off fault cases
+--------------------
+
+``make handoff-fault`` (run h12) ran on f21's hand-off views of the ECO level and a copy of its sign-off
+output, in 71 s. Each bad copy failed its read-back: the signed-off input check rejected an SDC that is not
+the one sign-off read, a GDS cut at 1 MB does not read ("Unexpected end-of-file"), a LEF cut in half stops
+the parser (LEFPARS-1), a netlist without its last 50 lines stops the timer (STA-0171), a timing model cut in
+half does not parse ("unterminated string constant"), a SPEF cut at three quarters stops its read (STA-1670),
+and the SDC that names a port the chip does not have fails the timing read-back (STA-0366, port
+``afe_ref_out`` not found).
+

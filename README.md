@@ -66,10 +66,12 @@ Listed weaknesses:
   1.1's own floor. cold_c's pair 1 missed its 20 ms target in run e3 (31.6 against 28.8) and met it in f21
   (30.5 against 33.4), whose faster bench opens the windows 244 us sooner: single windows of these figures move
   by several rms.
-- Sign-off's bench time reads 42.3 s on the release and 51.5 s on ECO 1, against 32 s. The speed-up (run b5,
-  "Bench run time") took the simulated time from 36.3 to 32.9 ms, but the simulator spends about three quarters
-  of its time in the design's own gated clocks, and ECO 1's switch check waits 12,288 symbols of cold data
-  mode (7.9 ms of simulated time). Both figures come from runs with other work on the machine.
+- Sign-off's bench time reads 42.3 s on the release and 51.5 s on ECO 1 in f21, 35.4 s on the release in r4
+  and 59.4 s on ECO 1 in r5, against 32 s. The speed-up (run b5, "Bench run time") took the simulated time
+  from 36.3 to 32.9 ms, but the simulator spends about three quarters of its time in the design's own
+  evaluation, and ECO 1's switch check waits 12,288 symbols of cold data mode (8.2 ms of simulated time in
+  cold_r). One at a time on a quiet core the twelve runs take 24.7 s on the release and 31.6 s on ECO 1 (run
+  b7); in sign-off they run beside its other groups and each other, and take up to 2.7 times as long.
 - One hand mutant of the switch counter (the count not cleared outside data mode) passes the top bench and is
   caught only by the unit bench.
 - Surviving mutants 0, 8 and 17 over all modules and 90, 95, 101 and 102 in control logic, with one over the
@@ -95,8 +97,9 @@ bars. The verdict of each level is written to `build/signoff/verdicts.txt` and t
 | level | run f21 (make signoff --record, clean checkout of 9cda218) |
 |---|---|
 | cierzo | SIGNOFF OPEN: 28 groups pass, drc open on the 11 windows; own checks pass |
-| cierzo, release bars (run r4, same clone after f21) | SIGNOFF FAIL: 29 groups pass, drc fails on the 11 windows alone, record 17 of 17; own checks pass; the ECO level of r4 had not finished at this commit |
+| cierzo, release bars (run r4, same clone after f21) | SIGNOFF FAIL: 29 groups pass, drc fails on the 11 windows alone, record 17 of 17; own checks pass |
 | cierzo_eco1 | SIGNOFF OPEN: 29 groups pass, frozen and goals among them, drc open on the same windows (sign-off run again alone after the kernel killed the first for memory); own checks pass but the echo target check, which failed on an open row that f21's probe met, and passes on the same logs with the row corrected |
+| cierzo_eco1, release bars (run r5, same clone at 75f8f1a) | SIGNOFF FAIL: 30 groups pass, frozen, goals and record 17 of 17 among them, drc fails on the 11 windows alone; own checks pass, the echo probe's 27 figures equal to f21's |
 
 ## Use
 
@@ -127,7 +130,8 @@ After `make signoff`, `make handoff` writes the hand-off views into `build/hando
 database and the ECO level's sign-off output (`HANDOFF_LEVEL=cierzo` points it at release 1.1), and reads each one back in the tool that takes it: the GDS with fill and seal
 ring, a LEF abstract of the chip, the netlist with and without supply pins, a timing model of the chip for each
 mode (func, shift) and corner (slow, typical, fast), sign-off's own SPEF of each corner, and the SDC of each mode
-as signed off. `make handoff-fault` shows the read-back failing on six bad views. The pad list and pinout (pin 1
+as signed off. `make handoff-fault` shows the read-back failing on six bad views and the input check on an SDC that sign-off did
+not read (run h12 on release 1.2's views: each of the seven fails). The pad list and pinout (pin 1
 at the top of the west side, counter-clockwise) is generated into `doc/pads.rst` by `make pads` and held to the
 routed database by `make check-pads`. `make reports` writes the timing report (paths, clock latency and skew,
 ports against their budgets and the AFE pins, each mode and corner), the IR report (each rail's worst drop and
