@@ -11,9 +11,9 @@ interface specification (cierzo interface).
 
 These notes go with release 1.2, release 1.1 (commit 8e42e75) with ECO 1 laid into its routed database. The
 timing of the AFE pins below comes from the timing report of ECO 1's layout in run f21 (``make reports``), with
-the parasitics that its sign-off extracted and the constraints that it read. Unless a line says otherwise, the
-other figures come from run f19 on release 1.1, and f21 gave the same on both levels within a tenth of a
-percent. The chip is not signed off: both levels are open only on the density windows over the AFE, which wait
+the parasitics that its sign-off extracted and the constraints that it read; the release run r6 gave the same
+report line for line. Unless a line says otherwise, the other figures come from run f19 on release 1.1, and
+f21 and r6 gave the same on both levels within a tenth of a percent. The chip is not signed off: both levels are open only on the density windows over the AFE, which wait
 for the AFE's own layout (below).
 
 Supplies

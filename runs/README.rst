@@ -535,3 +535,25 @@ has a short record beside this table.
      -
      -
      - release-1.2
+   * - r6
+     - 75f8f1a
+     - make signoff --record from a clean checkout, alone on the machine: cierzo SIGNOFF OPEN (drc only, 28
+       pass), own checks pass; bench 37.7 s
+     - +0.187
+     - 0
+     - +0.064 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,169,046 (cell area)
+     - release-1.2
+   * - r6
+     - 75f8f1a
+     - the same run's ECO level: cierzo_eco1 SIGNOFF OPEN (drc only, 29 pass, frozen and goals among them),
+       own checks pass with 26 of 27 echo targets and one listed; bench 35.6 s; exit 0 in 2 h 5 min
+     - +0.187
+     - 0
+     - +0.064 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,173,375 (cell area)
+     - release-1.2

@@ -18,6 +18,13 @@ Runs
      - commit
      - command
      - verdict
+   * - r6
+     - 75f8f1a, a fresh clone with an empty build folder, alone on the machine
+     - ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record THREADS=8``
+     - cierzo: SIGNOFF OPEN, 28 groups pass, drc open on the 11 density windows over the AFE; every own check
+       passes. cierzo_eco1: SIGNOFF OPEN, 29 groups pass, frozen, goals and equivalence among them, drc open on
+       the same 11 windows; every own check passes, the echo probe's target check with 26 of 27 met and the
+       one open row as listed. Exit 0, worse verdict SIGNOFF OPEN, 2 h 5 min in all.
    * - f21
      - 9cda218, a fresh clone with an empty build folder
      - ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record THREADS=8``
@@ -31,6 +38,45 @@ Runs
      - cierzo_eco1: SIGNOFF OPEN, 29 groups pass, frozen, goals and equivalence among them, drc open on the
        same 11 windows; 15 figures written to ``runs/signoff.csv``; every own check passes but the echo
        probe's target check (below)
+   * - r4
+     - f8a4d79, 621b09a from its ECO level, f21's clone
+     - ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release THREADS=8``
+     - cierzo: SIGNOFF FAIL, drc alone fails, 29 groups pass, record 17 of 17; own checks pass. ECO level
+       unfinished when the session ended.
+   * - r5
+     - 75f8f1a, f21's clone
+     - the ECO level alone with ``SIGNOFF_FLAGS=--release`` (below)
+     - cierzo_eco1: SIGNOFF FAIL, drc alone fails, 30 groups pass, record 17 of 17; own checks pass.
+
+Run r6
+------
+
+Run r6 is the release run of record: one ``make signoff`` from a fresh clone of 75f8f1a with an empty build
+folder, on a machine with nothing else running. It took 9.5 minutes from the empty folder to release 1.1's
+GDS, 47 minutes for the release level's sign-off, 2 minutes for its own checks, 9 minutes to lay ECO 1 into the
+database, 47 minutes for the ECO level's sign-off and 11 minutes for its own checks, 2 h 5 min in all. The
+release DEF is f19's file (SHA-256 1b479c41...) and ECO 1's DEF that of runs g1 and f21 (SHA-256
+76088127...). ``--record`` found every figure equal to the ones in ``runs/signoff.csv`` and left the file
+unchanged.
+
+.. code-block:: text
+
+    SIGNOFF OPEN cierzo (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN cierzo_eco1 (not signed off): 29 passed; open: drc; not applicable: rebuilt, levels, faults, record
+    sign-off of every level:
+    cierzo: SIGNOFF OPEN, sign-off exit 0, own checks pass
+    cierzo_eco1: SIGNOFF OPEN, sign-off exit 0, own checks pass
+    worse verdict: SIGNOFF OPEN
+
+Both levels' own checks pass: equivalence of the routed netlist with the RTL (EQUIVALENT on each level), the
+scan shift on the routed netlist (ECO 1: chains of 4776, 4807, 4776 and 4777 flops, 0 wrong bits, AFE pins
+unchanged over 4871 shifts), the four-state reset, the IR drop at the AFE pins (ECO 1: VDD 18.35 mV, 1.53%,
+VSS 9.86 mV, 0.82%), the clock report, the AFE check, the pad table on the ECO level (0 differences from
+``doc/pads.rst``), and the echo probe's targets, whose 27 figures equal f21's (26 met, cold_r's pair 1 at
+31.2 against 27.8 rms open as listed).
+
+Run f21
+-------
 
 The kill showed a fault of the make rule itself: with no verdict in the level's log, the shell line that reads
 it failed and ended the whole ``make signoff`` before the level's own checks and its line in the verdict file.
@@ -77,8 +123,8 @@ Figures
    :header-rows: 1
 
    * - figure
-     - cierzo_eco1 (f21)
-     - cierzo (f21)
+     - cierzo_eco1 (r6, equal in f21)
+     - cierzo (r6, equal in f21)
    * - setup slack, func and shift, slow corner
      - +0.187 ns, +0.348 ns
      - +0.187 ns, +0.357 ns
@@ -107,8 +153,8 @@ Figures
      - 24 of 24; 99.37%, 99.32%; 27 of 30, 16 of 20
      - 24 of 24; 99.37%, 99.32%; 27 of 30, 16 of 20
    * - bench time, twelve runs
-     - 51.5 s
-     - 42.3 s
+     - 35.6 s in r6 (51.5 s in f21, 59.4 s in r5)
+     - 37.7 s in r6 (42.3 s in f21, 35.4 s in r4)
    * - density windows over the AFE below the minimum
      - 11, the same windows and figures as f19
      - 11
@@ -117,21 +163,29 @@ The ECO stage's timing and sign-off's agree within 18 ps on setup and 6 ps on ho
 is the release's (pair 1's echo step register to its LMS stage), and no path through the new cells comes near
 it. Shift mode lost 9 ps of setup.
 
-The bench time is the sum of the twelve runs' wall times while sign-off's other groups ran beside them, and in
-f21 other runs shared the machine as well: two sign-offs and a CI dry run during the release level's bench,
-the release-bars run's flow during the ECO level's. Both figures miss the 32 s target. The ECO level's bench
-holds 40.8 ms of simulated time, of which ECO 1's switch check takes 7.9 ms (run record "Bench run time").
+Every figure of r6 equals f21's but the bench time. The bench time is the sum of the twelve runs' wall times
+while sign-off's other groups ran beside them. In r6 nothing else ran on the machine, and it read 37.7 s on the
+release level and 35.6 s on the ECO level: both miss the 32 s target. In f21 other runs shared the machine (two
+sign-offs and a CI dry run during the release level's bench, the release-bars run's flow during the ECO
+level's), and r5 held its make to 12 of the 15 cores. The ECO level's bench holds 41.0 ms of simulated time,
+of which ECO 1's switch check adds 8.2 ms in cold_r; one run at a time on a quiet core, the twelve runs take
+31.6 s (run b7, run record "Bench run time").
 
 Hand-off
 --------
 
-``make handoff`` and ``make reports`` were run in f21's clone from the ECO level's database and a copy of its
-sign-off output (``HANDOFF_SIGNOFF``), since the release-bars run was about to rewrite that folder. The
+``make handoff`` and ``make reports`` were first run in f21's clone from the ECO level's database and a copy of
+its sign-off output (``HANDOFF_SIGNOFF``), since the release-bars run was about to rewrite that folder. The
 hand-off check found the DEF, GDS and both SDCs to be the files that sign-off read, and all 15 views were read
 back: the GDS, the LEF abstract, both netlists, six timing models (37 pins each), and each corner's SPEF with
 each mode's SDC, which timed the chip at +0.187 ns setup (func) and +0.348 ns (shift) at the slow corner and
 +0.064 ns hold at the fast one, sign-off's own figures. The timing report gives pair 1's receive data bound as
 the AFE pin with the least margin, 0.348 ns (0.357 ns on release 1.1); the integration notes take it.
+
+After run r6, ``make handoff`` ran again in r6's clone from its ECO level (267 s): the same 15 views, each read
+back with the same figures. Their SHA-256 sums in ``MANIFEST`` equal f21's but for the GDS and the three SPEF
+files, which differ only in their time stamps (the SPEF's ``*DATE`` line, the GDS's library and cell dates).
+``make handoff-fault`` on r6's views also passed (every bad view failed its read-back).
 
 Release bars
 ------------

@@ -16,38 +16,39 @@ ECO 1 changes 387 of its 122,000 placed cells and moves none.
 The design is **not signed off**. The chip of release 1.2 is release 1.1 (commit 8e42e75) with ECO 1, the echo
 canceller's second phase on two steps in data mode, laid into release 1.1's routed database. `make signoff`
 judges two levels, `cierzo` (release 1.1, rebuilt from its own RTL, constraints and flow) and `cierzo_eco1`
-(ECO 1 on that database, `signoff/cierzo_eco1.toml`). In run f21, `make signoff` from a clean checkout of
-commit 9cda218, both levels give SIGNOFF OPEN with drc the only open group, on the 11 density windows over the
-AFE black box. Every own check of both levels passes, the ECO level's echo target check once its open rows
-were brought to f21's own probe figures (`runs/release-1.2.rst`). `make final` still gives
-release 1.1's DEF byte for byte (SHA-256 1b479c41...). The figures below are f21's, from the ECO level where
-they differ, and `runs/signoff.csv` holds what sign-off records for both levels. The RTL was frozen at commit
-ca8c2db; the plan's RTL freeze section lists each change since, the last being ECO 1.
+(ECO 1 on that database, `signoff/cierzo_eco1.toml`). In run r6, `make signoff` from a clean checkout of
+commit 75f8f1a, both levels give SIGNOFF OPEN with drc the only open group, on the 11 density windows over the
+AFE black box, and every own check of both levels passes (`runs/release-1.2.rst`). With the release bars (runs
+r4 and r5) each level fails on drc alone. `make final` still gives release 1.1's DEF byte for byte (SHA-256
+1b479c41...). The figures below are r6's, from the ECO level where they differ; f21, from a clean checkout of
+9cda218, gave the same figures but the bench time. `runs/signoff.csv` holds what sign-off records for both
+levels. The RTL was frozen at commit ca8c2db; the plan's RTL freeze section lists each change since, the
+last being ECO 1.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clk_core setup, slow 1.08 V 125 C, 5% OCV | 7.142 ns, no negative slack | +0.187 ns (func), +0.348 ns (shift) on cierzo_eco1; +0.187 and +0.357 ns on cierzo | f21 |
-| hold, all corners | no negative slack | +0.064 ns (fast corner, both modes, both levels) | f21 |
+| clk_core setup, slow 1.08 V 125 C, 5% OCV | 7.142 ns, no negative slack | +0.187 ns (func), +0.348 ns (shift) on cierzo_eco1; +0.187 and +0.357 ns on cierzo | r6 |
+| hold, all corners | no negative slack | +0.064 ns (fast corner, both modes, both levels) | r6 |
 | starting utilization | 53% of the L | 54.2% by the plan's definition after placement (57.4% over the whole core) | `make check-floorplan` on release 1.1's layout |
-| die area | outline at 53%, at most 9,235,521 um2 | 9,235,521 um2 (3039 x 3039 um) | f21 |
-| cells | about 34,000, planned size corrected to about 100,000 | 105,563 synthesized, 100,978 without buffers and ties (cierzo_eco1) | f21 |
+| die area | outline at 53%, at most 9,235,521 um2 | 9,235,521 um2 (3039 x 3039 um) | r6 |
+| cells | about 34,000, planned size corrected to about 100,000 | 105,563 synthesized, 100,978 without buffers and ties (cierzo_eco1) | r6 |
 | timing loop | at most 16 clk_core cycles | 15 | `make loop` |
-| pass length | at most 64 cycles | 64 (`FIGURE pass_cycles`) | f21 bench |
-| payload | 5696 kbit/s a pair, bit-exact | 5714 kbit/s, bit-exact both ways (workload run) | f21 bench |
-| cold activation, both roles | data mode, bit-exact | both roles on both pairs reach data mode, payload bit-exact both ways | f21 bench |
-| netlist simulations | every bench run on the synthesized and final netlists | 24 of 24 on each level | f21 |
-| static IR drop | 3% per rail, also at the AFE's 1.2 V interface pins | VDD 1.58% (19.0 mV) on both levels; AFE pins within 3% | f21 |
-| power | from the workload run | 249.2 mW at the typical corner, 123.1 mW of it in the pads | f21 |
-| AFE ports, keep-out, analog rails | budgets in every mode, keep-out empty, rails on their own pads | every AFE pin within its budget in both modes (least 0.348 ns, pair 1's receive data bound), keep-out empty, 15 analog rails on their own pads alone | f21 reports and AFE check |
-| ECO 1's changes | no start cell moved, bounded change | 387 cells added, 68 removed, 0 moved, 815 nets rerouted | f21 (frozen, goals) |
-| echo probe of ECO 1 | warm STU-R phase 1 at most 30 rms; cold phase 1 no higher at 20 ms and lower at the end than release 1.1 at 60 ms; phase 0 within 1 dB | 26 of 27 met, warm STU-R 26.1 rms; cold_r's pair 1 (STU-C) at 20 ms 31.2 against 27.8 rms, missed by every schedule tried, open in `signoff/pending` | f21 own checks (e3: 25 of 27) |
-| bench time | at most 32 s in sign-off with ECO 1's checks | 42.3 s (cierzo) and 51.5 s (cierzo_eco1) on a loaded machine; missed, open in `signoff/pending` | f21 |
-| crossings | every crossing passes CDC | 8 of 8 | f21 |
-| scan | balanced chains, AFE pins still in shift | 4 chains of 4776, 4807, 4776 and 4777 flops (ECO 1's 30 flops at the end of chain 1), shifted intact on the routed netlist | f21 own checks |
-| routing | no marker, no open or short, signals on Metal1 to Metal5 | 0 markers, 0 opens, 0 shorts, 0 nets above Metal5, LVS clean | f21 |
-| density | kit's global and window rules | every global density met; 11 windows over the AFE below the minimum, each out of reach of fill | f21 |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | f21 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30 (2 more proved equivalent), 16 of 20 | f21 |
+| pass length | at most 64 cycles | 64 (`FIGURE pass_cycles`) | r6 bench |
+| payload | 5696 kbit/s a pair, bit-exact | 5714 kbit/s, bit-exact both ways (workload run) | r6 bench |
+| cold activation, both roles | data mode, bit-exact | both roles on both pairs reach data mode, payload bit-exact both ways | r6 bench |
+| netlist simulations | every bench run on the synthesized and final netlists | 24 of 24 on each level | r6 |
+| static IR drop | 3% per rail, also at the AFE's 1.2 V interface pins | VDD 1.58% (19.0 mV) on both levels; AFE pins within 3% | r6 |
+| power | from the workload run | 249.2 mW at the typical corner, 123.1 mW of it in the pads | r6 |
+| AFE ports, keep-out, analog rails | budgets in every mode, keep-out empty, rails on their own pads | every AFE pin within its budget in both modes (least 0.348 ns, pair 1's receive data bound), keep-out empty, 15 analog rails on their own pads alone | r6 (reports, AFE check) |
+| ECO 1's changes | no start cell moved, bounded change | 387 cells added, 68 removed, 0 moved, 815 nets rerouted | r6 (frozen, goals) |
+| echo probe of ECO 1 | warm STU-R phase 1 at most 30 rms; cold phase 1 no higher at 20 ms and lower at the end than release 1.1 at 60 ms; phase 0 within 1 dB | 26 of 27 met, warm STU-R 26.1 rms; cold_r's pair 1 (STU-C) at 20 ms 31.2 against 27.8 rms, missed by every schedule tried, open in `signoff/pending` | r6 own checks, equal to f21's (e3: 25 of 27) |
+| bench time | at most 32 s in sign-off with ECO 1's checks | 35.6 s (cierzo_eco1) and 37.7 s (cierzo) with nothing else on the machine; 31.6 s one run at a time on a quiet core (b7); missed, open in `signoff/pending` | r6 |
+| crossings | every crossing passes CDC | 8 of 8 | r6 |
+| scan | balanced chains, AFE pins still in shift | 4 chains of 4776, 4807, 4776 and 4777 flops (ECO 1's 30 flops at the end of chain 1), shifted intact on the routed netlist | r6 own checks |
+| routing | no marker, no open or short, signals on Metal1 to Metal5 | 0 markers, 0 opens, 0 shorts, 0 nets above Metal5, LVS clean | r6 |
+| density | kit's global and window rules | every global density met; 11 windows over the AFE below the minimum, each out of reach of fill | r6 |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | r6 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30 (2 more proved equivalent), 16 of 20 | r6 |
 
 Closed: the specification, interface and review tables (doc/), the whole RTL at full size, the AFE views, the
 reference model, the top testbench (twelve runs, all pass) and ten unit benches, constraints for both modes, the
@@ -60,18 +61,19 @@ Open: the 11 density windows over the AFE on both levels, which no fill can brin
 the AFE has no layout (`runs/density.rst`, `signoff/pending`); one echo probe target; the bench time.
 Listed weaknesses:
 
-- The echo probe misses its 20 ms target on cold_r's pair 1, the STU-C (31.2 against 27.8 rms in f21's own
-  checks), and none of four schedules met it (run record "ECO 1: two phase-1 steps in data mode"). After the
-  switch the larger step's excess decays over 11.4 ms or more, so at 20 ms phase 1 still sits near release
-  1.1's own floor. cold_c's pair 1 missed its 20 ms target in run e3 (31.6 against 28.8) and met it in f21
-  (30.5 against 33.4), whose faster bench opens the windows 244 us sooner: single windows of these figures move
-  by several rms.
-- Sign-off's bench time reads 42.3 s on the release and 51.5 s on ECO 1 in f21, 35.4 s on the release in r4
-  and 59.4 s on ECO 1 in r5, against 32 s. The speed-up (run b5, "Bench run time") took the simulated time
-  from 36.3 to 32.9 ms, but the simulator spends about three quarters of its time in the design's own
-  evaluation, and ECO 1's switch check waits 12,288 symbols of cold data mode (8.2 ms of simulated time in
-  cold_r). One at a time on a quiet core the twelve runs take 24.7 s on the release and 31.6 s on ECO 1 (run
-  b7); in sign-off they run beside its other groups and each other, and take up to 2.7 times as long.
+- The echo probe misses its 20 ms target on cold_r's pair 1, the STU-C (31.2 against 27.8 rms in the own
+  checks of r6, equal to f21's), and none of four schedules met it (run record "ECO 1: two phase-1 steps in
+  data mode"). After the switch the larger step's excess decays over 11.4 ms or more, so at 20 ms phase 1
+  still sits near release 1.1's own floor. cold_c's pair 1 missed its 20 ms target in run e3 (31.6 against
+  28.8) and met it in f21 and r6 (30.5 against 33.4), whose faster bench opens the windows 244 us sooner:
+  single windows of these figures move by several rms.
+- Sign-off's bench time reads 37.7 s on the release and 35.6 s on ECO 1 in r6, with nothing else on the
+  machine, against 32 s (42.3 and 51.5 s in f21, and 59.4 s on ECO 1 in r5, beside other work). The speed-up
+  (run b5, "Bench run time") took the simulated time from 36.3 to 32.9 ms, but the simulator spends about
+  three quarters of its time in the design's own evaluation, and ECO 1's switch check waits 12,288 symbols of
+  cold data mode (8.2 ms of simulated time in cold_r). One at a time on a quiet core the twelve runs take
+  24.7 s on the release and 31.6 s on ECO 1 (run b7); in sign-off they run beside its other groups and each
+  other, and take up to 2.7 times as long.
 - One hand mutant of the switch counter (the count not cleared outside data mode) passes the top bench and is
   caught only by the unit bench.
 - Surviving mutants 0, 8 and 17 over all modules and 90, 95, 101 and 102 in control logic, with one over the
@@ -94,12 +96,14 @@ rebuild release 1.1, lay ECO 1 into its database, sign off both levels one after
 own checks, and write the hand-off views from the ECO level. `SIGNOFF_FLAGS=--release` applies the release
 bars. The verdict of each level is written to `build/signoff/verdicts.txt` and the run ends on the worse one.
 
-| level | run f21 (make signoff --record, clean checkout of 9cda218) |
-|---|---|
-| cierzo | SIGNOFF OPEN: 28 groups pass, drc open on the 11 windows; own checks pass |
-| cierzo, release bars (run r4, same clone after f21) | SIGNOFF FAIL: 29 groups pass, drc fails on the 11 windows alone, record 17 of 17; own checks pass |
-| cierzo_eco1 | SIGNOFF OPEN: 29 groups pass, frozen and goals among them, drc open on the same windows (sign-off run again alone after the kernel killed the first for memory); own checks pass but the echo target check, which failed on an open row that f21's probe met, and passes on the same logs with the row corrected |
-| cierzo_eco1, release bars (run r5, same clone at 75f8f1a) | SIGNOFF FAIL: 30 groups pass, frozen, goals and record 17 of 17 among them, drc fails on the 11 windows alone; own checks pass, the echo probe's 27 figures equal to f21's |
+| level | run r6 (make signoff --record, clean checkout of 75f8f1a) | release bars (runs r4 and r5, f21's clone) |
+|---|---|---|
+| cierzo | SIGNOFF OPEN: 28 groups pass, drc open on the 11 windows; own checks pass | r4: SIGNOFF FAIL, 29 groups pass, drc fails on the 11 windows alone, record 17 of 17; own checks pass |
+| cierzo_eco1 | SIGNOFF OPEN: 29 groups pass, frozen, goals and equivalence among them, drc open on the same windows; own checks pass, 26 of 27 echo targets met and one open as listed | r5: SIGNOFF FAIL, 30 groups pass, frozen, goals and record 17 of 17 among them, drc fails on the 11 windows alone; own checks pass |
+
+Run f21, from a clean checkout of 9cda218, gave the same verdicts and figures once its ECO level had been run
+again alone (the kernel killed the first for memory beside a second sign-off), with the echo target check
+failing once on an open row that its probe met, since corrected.
 
 ## Use
 
@@ -112,11 +116,13 @@ checks on ECO 1's patched copy, the unit and timing-loop benches, the AFE views 
 through placement, the equivalence check of the placed netlist against the RTL, the scan shift and four-state
 reset simulations, the tool's early sign-off on the placed DEF, the floorplan and AFE checks, and each own check
 on its fault case. The CI dry run of commit ad1156e (a clean clone, an empty home folder) passed in 18.2 minutes
-on 8 threads, beside two sign-off runs on the machine, and that of commit 30921e0 in 17.8 minutes beside the
-release-bars run. `make final` continues to release 1.1's GDS, `make eco`
+on 8 threads, beside two sign-off runs on the machine, that of commit 30921e0 in 17.8 minutes beside the
+release-bars run, and that of commit 9ef31e2 in 13.2 minutes beside the hand-off runs. `make final`
+continues to release 1.1's GDS, `make eco`
 lays ECO 1 into it (9 minutes, most of it the seal ring and fill), and `make signoff` runs both levels' whole
-sign-off and own checks (run f21: 14 minutes from an empty build folder to release 1.1's GDS, about an hour for each
-level's sign-off at eight jobs, and 10 to 20 minutes for each level's own checks). A whole sign-off run holds some 13 GB, and two at once
+sign-off and own checks (run r6, alone on the machine: 9.5 minutes from an empty build folder to release 1.1's
+GDS, 47 minutes for each level's sign-off at eight jobs, 2 and 11 minutes for the two levels' own checks, 9
+minutes for the ECO, 2 h 5 min in all). A whole sign-off run holds some 13 GB, and two at once
 ran this 47 GB machine out of memory in f21, so run one at a time. `make help` lists the other targets.
 
 The project needs the installed sign-off command `signoff` (its verdict is the sign-off), the IHP SG13G2 kit in
@@ -139,7 +145,7 @@ where, and the drop at the AFE's interface supply pins) and each rail's drop map
 map of run f19 is `doc/cierzo_ir_vdd.png`. The integration notes (`doc/integration.rst`) say how the chip goes
 on a board and what the AFE's layout must bring. `runs/handoff.rst` records the views made from run f17, whose
 layout is release 1.0's, `runs/release-1.1.rst` those of run r3, and `runs/release-1.2.rst` those of run
-f21's ECO level (15 views, each read back).
+f21's ECO level and again of run r6's (15 views, each read back).
 
 ### AFE views
 
