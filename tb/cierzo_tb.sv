@@ -1082,8 +1082,11 @@ module cierzo_tb;
         int ram = targets_ram[k % 6];
         int word = targets_word[k % 6];
         logic [31:0] pattern = 32'h1357_9BDF * (k + 3);
+        // Every wait on the far ends' word counts is a loop on one event control, @(rx_count[0] or
+        // rx_count[1]), not wait(): the simulator computes each wait expression and each distinct event
+        // control of the bench in every pass of its trigger loop, in every run.
         heard = rx_count[0];
-        wait (rx_count[0] != heard);
+        while (rx_count[0] == heard) @(rx_count[0] or rx_count[1]);
         #(symbol * k / 48.0);
         host.lock();
         host.post_mem_write(0, ram, 8'(word), pattern);
@@ -1111,7 +1114,7 @@ module cierzo_tb;
       int loud = 0;
       int words = 0;
       heard = rx_count[0];
-      wait (rx_count[0] > heard + 2);
+      while (rx_count[0] <= heard + 2) @(rx_count[0] or rx_count[1]);
       check(chip_word[0][0] != 0, "chip sends tones before test mode", "far end hears zero words");
       test_mode = 1'b1;
       heard = rx_count[0];

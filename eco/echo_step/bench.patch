@@ -1,6 +1,6 @@
 diff -ruN a/tb/cierzo_tb.sv b/tb/cierzo_tb.sv
---- a/tb/cierzo_tb.sv	2026-12-25 00:09:45.392029720 +0000
-+++ b/tb/cierzo_tb.sv	2026-12-25 00:09:48.042469536 +0000
+--- a/tb/cierzo_tb.sv	2026-12-25 09:26:50.926505693 +0000
++++ b/tb/cierzo_tb.sv	2026-12-25 09:26:51.121503771 +0000
 @@ -167,10 +167,11 @@
    end
  
@@ -14,7 +14,7 @@ diff -ruN a/tb/cierzo_tb.sv b/tb/cierzo_tb.sv
      $display("BENCH FAIL watchdog: %s still running at %0t", test_name, $realtime);
      $finish;
    end
-@@ -1257,6 +1258,12 @@
+@@ -1260,6 +1261,12 @@
      real kbps;
      real slowest = 1e9;
      start_traffic(in_data);
@@ -27,7 +27,7 @@ diff -ruN a/tb/cierzo_tb.sv b/tb/cierzo_tb.sv
      for (int k = 0; k < 6 + no_unroll; k++) begin
        wait_us(200.0);
        sample_pass_monitor(0);
-@@ -1550,9 +1557,82 @@
+@@ -1553,9 +1560,82 @@
        check_eq_lock(0, "after 300 us of data");
        check_eq_lock(1, "after 300 us of data");
      join
@@ -50,12 +50,12 @@ diff -ruN a/tb/cierzo_tb.sv b/tb/cierzo_tb.sv
 +    logic [31:0] word;
 +    real first [ECHO_WORDS];
 +    real power = 0.0;
-+    wait (rx_count[1] - chip_data_start[1] >= from);
++    while (rx_count[1] - chip_data_start[1] < from) @(rx_count[0] or rx_count[1]);
 +    for (int k = 0; k < ECHO_WORDS + no_unroll; k++) begin
 +      mem_read(1, RAM_EC1, k, word);
 +      first[k] = real'($signed(word[15:0]));
 +    end
-+    wait (rx_count[1] - chip_data_start[1] >= from + DRIFT_SYMBOLS);
++    while (rx_count[1] - chip_data_start[1] < from + DRIFT_SYMBOLS) @(rx_count[0] or rx_count[1]);
 +    for (int k = 0; k < ECHO_WORDS + no_unroll; k++) begin
 +      mem_read(1, RAM_EC1, k, word);
 +      power += (real'($signed(word[15:0])) - first[k]) ** 2;
@@ -77,7 +77,7 @@ diff -ruN a/tb/cierzo_tb.sv b/tb/cierzo_tb.sv
 +    if (chip_data_start[0] < 0 || chip_data_start[1] < 0) return;
 +    phase1_drift(PHASE1_SWITCH - 1200, drift_before);
 +
-+    wait (rx_count[1] - chip_data_start[1] >= PHASE1_SWITCH - 10);
++    while (rx_count[1] - chip_data_start[1] < PHASE1_SWITCH - 10) @(rx_count[0] or rx_count[1]);
 +    read(pair_reg(0, PAIR_STATUS), status);
 +    check(status[ST_DATA] && !status[12], "pair 0 on the larger phase-1 step before its switch",
 +          $sformatf("PAIR_STATUS %h at data symbol %0d", status, rx_count[0] - chip_data_start[0]));
@@ -95,7 +95,7 @@ diff -ruN a/tb/cierzo_tb.sv b/tb/cierzo_tb.sv
 +          $sformatf("PAIR_STATUS bit 12 clear at symbol %0d, set by %0d%s", clear_at, set_by,
 +                    undone ? ", then clear again" : ""));
 +
-+    wait (rx_count[0] - chip_data_start[0] >= PHASE1_SWITCH + 3);
++    while (rx_count[0] - chip_data_start[0] < PHASE1_SWITCH + 3) @(rx_count[0] or rx_count[1]);
 +    read(pair_reg(0, PAIR_STATUS), status);
 +    check(status[ST_DATA] && status[12], "pair 0 on the smaller phase-1 step after its switch",
 +          $sformatf("PAIR_STATUS %h at data symbol %0d", status, rx_count[0] - chip_data_start[0]));
@@ -111,8 +111,8 @@ diff -ruN a/tb/cierzo_tb.sv b/tb/cierzo_tb.sv
    // With the far end silent both phases adapt on their own residual at the echo step's time constant, so after
    // four time constants each phase must cancel at least 10 dB of the line's echo. The receive instant is
 diff -ruN a/tb/unit/act_pair_tb.sv b/tb/unit/act_pair_tb.sv
---- a/tb/unit/act_pair_tb.sv	2026-12-25 00:09:45.392915762 +0000
-+++ b/tb/unit/act_pair_tb.sv	2026-12-25 00:09:45.402248111 +0000
+--- a/tb/unit/act_pair_tb.sv	2026-12-25 09:26:50.927701125 +0000
++++ b/tb/unit/act_pair_tb.sv	2026-12-25 09:26:50.937951275 +0000
 @@ -6,6 +6,7 @@
    localparam logic [15:0] SHORT_DURATION = 16'd2;
    localparam logic [15:0] LONG_EXCHANGE = 16'd4096;
@@ -296,8 +296,8 @@ diff -ruN a/tb/unit/act_pair_tb.sv b/tb/unit/act_pair_tb.sv
      $display("BENCH FAIL");
      $finish;
 diff -ruN a/tb/unit/ec_top_tb.sv b/tb/unit/ec_top_tb.sv
---- a/tb/unit/ec_top_tb.sv	2026-12-25 00:09:45.393021119 +0000
-+++ b/tb/unit/ec_top_tb.sv	2026-12-25 00:09:45.402619147 +0000
+--- a/tb/unit/ec_top_tb.sv	2026-12-25 09:26:50.927789961 +0000
++++ b/tb/unit/ec_top_tb.sv	2026-12-25 09:26:50.938398013 +0000
 @@ -24,6 +24,8 @@
    logic                   residual_phase;
    logic [3:0]             echo_step;
