@@ -210,6 +210,12 @@ At these densities spread evenly over the AFE, each of the other failing windows
 less of it (Metal2 in (2000, 0 to 2800, 800) um, for example, needs 12.2%). The run record "Release 1.1" has
 the table of every window for run f19's layout.
 
+The AFE's LEF gives its pins no antenna areas, so neither the flow nor sign-off judged the wires that reach
+the AFE's inputs against the gates behind them. The AFE's layout must protect those gates itself (a diode at
+each digital input), or its LEF must state ``ANTENNAGATEAREA`` for each input so that the chip's flow repairs
+the wires. A stricter copy of the kit's antenna deck found no marker anywhere else on release 1.2's GDS (run
+record "Antennas at the macro and pad edges").
+
 Power-up and reset
 ------------------
 

@@ -557,3 +557,48 @@ has a short record beside this table.
      - 11 (density windows over the AFE)
      - 2,173,375 (cell area)
      - release-1.2
+   * - b8
+     - 227bf1f
+     - both benches' twelve runs under cachegrind, before and after the bench's waits became one event
+       control: ECO 1 205.7 to 181.0 billion instructions (-12.0%), release 1.1 145.4 to 144.0 (-0.9%); same
+       logs in every run
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench-time
+   * - r7
+     - 227bf1f
+     - make signoff --record from a clean checkout, alone on the machine: cierzo SIGNOFF OPEN (drc only, 28
+       pass), own checks pass; bench 35.6 s
+     - +0.187
+     - 0
+     - +0.064 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,169,046 (cell area)
+     - release-1.2
+   * - r7
+     - 227bf1f
+     - the same run's ECO level: cierzo_eco1 SIGNOFF OPEN (drc only, 29 pass, frozen and goals among them),
+       own checks pass with 26 of 27 echo targets and one listed; bench 39.6 s; exit 0 in 2 h 41 min
+     - +0.187
+     - 0
+     - +0.064 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,173,375 (cell area)
+     - release-1.2
+   * - a1
+     - 227bf1f
+     - a stricter copy of the kit's antenna deck (a diode counts only once the layers checked join it) on
+       release 1.2's GDS from r7: no marker in any category, 40 minutes
+     -
+     -
+     -
+     -
+     - 0 (antenna)
+     -
+     - antenna-strict

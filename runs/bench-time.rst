@@ -415,3 +415,160 @@ so it has none.
 
 The 32 s target holds for the quiet-core sum of ECO 1's bench (31.6 s) and not for sign-off's own figure,
 which in a ``make signoff`` at eight jobs counts the runs' time beside sign-off's other work.
+
+Wait expressions in the trigger loop (run b8)
+---------------------------------------------
+
+Run b8 read the code that the simulator generates for ECO 1's bench (sign-off's build command, as in run b7)
+and counted the instructions of every run under cachegrind (no cache model), which gives the same count on a
+loaded machine as on a quiet one. The function that computes the triggers took 14% of the instructions of ECO
+1's isolation run, the schedulers' resume and queue calls 7.7% more. The trigger function is computed in every
+pass of the loop that evaluates a time slot, several passes a slot, whatever the run does. It took the edges
+of 30 signals, 26 of them the design's clocks, gated clocks and resets and four the bench's clocks and reset,
+and 12 conditions from the bench's ``wait ()`` statements, each of which the simulator turns into a trigger of
+its own and a scheduler that it resumes in every pass. Two of them are release 1.1's, in the memory run's
+aimed accesses and its test mode check, and ten are ECO 1's: the switch check's two waits, and the drift
+task's two waits once for each of the four copies that the build inlines, since each copy waits on a variable
+of its own. Each wait compared 64-bit counts, so these 12 cost more than the design's one-bit clocks.
+
+Every wait on the far ends' word counts is now a loop on one event control, ``@(rx_count[0] or
+rx_count[1])``, in ``tb/`` and in ECO 1's bench patch (commit 227bf1f). The loop tests the same condition each
+time a count changes, and the only other variable in the conditions, ``chip_data_start``, is set in the same
+call of the line model that counts the word, so each wait ends in the same time slot as before. All twelve
+runs of both benches give the same logs, line for line, as before (runs compared with the simulator's time and
+speed lines taken out). ECO 1's bench has 4 schedulers left of 15, release 1.1's 4 of 5.
+
+.. list-table:: Instructions per run (billions, cachegrind), and the fastest of two to four passes on one
+   core (s), before (75f8f1a) and after (227bf1f)
+   :header-rows: 1
+
+   * - run
+     - release 1.1 before
+     - release 1.1 after
+     - ECO 1 before
+     - ECO 1 after
+     - ECO 1 change
+     - ECO 1 before (s)
+     - ECO 1 after (s)
+   * - registers
+     - 17.208
+     - 17.046
+     - 19.356
+     - 17.078
+     - -11.8%
+     - 3.03
+     - 2.65
+   * - packets
+     - 0.260
+     - 0.257
+     - 0.290
+     - 0.258
+     - -11.0%
+     - 0.04
+     - 0.04
+   * - memory
+     - 1.126
+     - 1.114
+     - 1.267
+     - 1.116
+     - -11.9%
+     - 0.19
+     - 0.17
+   * - resets
+     - 1.301
+     - 1.288
+     - 1.466
+     - 1.290
+     - -12.0%
+     - 0.22
+     - 0.22
+   * - resets, seed 11
+     - 1.305
+     - 1.292
+     - 1.470
+     - 1.294
+     - -11.9%
+     - 0.22
+     - 0.20
+   * - workload
+     - 10.115
+     - 10.024
+     - 11.372
+     - 10.070
+     - -11.5%
+     - 1.76
+     - 1.62
+   * - isolation
+     - 6.464
+     - 6.405
+     - 7.258
+     - 6.417
+     - -11.6%
+     - 1.07
+     - 0.98
+   * - cold_c, seed 5
+     - 18.405
+     - 18.236
+     - 20.663
+     - 18.274
+     - -11.6%
+     - 3.09
+     - 2.84
+   * - cold_r +dur_echo=64
+     - 20.792
+     - 20.601
+     - 65.546
+     - 57.297
+     - -12.6%
+     - 9.75
+     - 8.78
+   * - cold_c +own_end
+     - 26.068
+     - 25.829
+     - 29.269
+     - 25.882
+     - -11.6%
+     - 4.28
+     - 4.00
+   * - handshake +reversal_level=18
+     - 40.305
+     - 39.907
+     - 45.396
+     - 39.982
+     - -11.9%
+     - 6.46
+     - 6.08
+   * - save_restart
+     - 2.064
+     - 2.044
+     - 2.328
+     - 2.048
+     - -12.0%
+     - 0.34
+     - 0.31
+   * - sum
+     - 145.41
+     - 144.04
+     - 205.68
+     - 181.01
+     - -12.0%
+     - 30.5
+     - 27.9
+
+ECO 1's bench now takes 12.0% fewer instructions and release 1.1's 0.9% fewer. Apart from cold_r's added data
+mode, ECO 1's runs now cost what release 1.1's do. The passes on one core were run on cores 8 to 14 of this
+machine, one bench a core or one bench at a time, and the same binary took up to 1.5 times as long from one
+pass to the next; the figures in seconds are therefore rough, and the instruction counts exact.
+
+Three other changes were measured on ECO 1's isolation run and not made:
+
+- the host model driving and sampling at hclk's falling edge instead of 10 and 30 ns after the rising edge:
+  3.2% fewer instructions, but the bench would no longer drive inside the input window it models (2 to 18 ns
+  after the edge) nor sample after the outputs' valid time (20 ns);
+- the AFE model's receive data at afe_clk's falling edge instead of 11 ns after the rising edge: 1.0% fewer,
+  but the model is a hand-off view, and its 11 ns is the receive timing that its Liberty views state;
+- the host model's request server waiting on an event instead of looking at each hclk edge: 1.1% more, since
+  the event added a trigger of its own.
+
+What remains is the design's own evaluation: its 26 clock and reset signals in every pass, and the logic
+behind each clk_core edge.

@@ -18,6 +18,14 @@ Runs
      - commit
      - command
      - verdict
+   * - r7
+     - 227bf1f, a fresh clone with an empty build folder, alone on the machine until the ECO level's bench
+       had run
+     - ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record THREADS=8``
+     - cierzo: SIGNOFF OPEN, 28 groups pass, drc open on the 11 density windows over the AFE; every own check
+       passes. cierzo_eco1: SIGNOFF OPEN, 29 groups pass, frozen, goals and equivalence among them, drc open on
+       the same 11 windows; every own check passes, the echo probe's target check with 26 of 27 met and the
+       one open row as listed. Exit 0, worse verdict SIGNOFF OPEN, 2 h 41 min in all.
    * - r6
      - 75f8f1a, a fresh clone with an empty build folder, alone on the machine
      - ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record THREADS=8``
@@ -48,11 +56,43 @@ Runs
      - the ECO level alone with ``SIGNOFF_FLAGS=--release`` (below)
      - cierzo_eco1: SIGNOFF FAIL, drc alone fails, 30 groups pass, record 17 of 17; own checks pass.
 
+Run r7
+------
+
+Run r7 is the release run of record for the bench whose waits are one event control (commit 227bf1f, run
+record "Bench run time", section on run b8). It is one ``make signoff`` from a fresh clone of 227bf1f with an
+empty build folder. Nothing else ran on the machine until the ECO level's bench group had ended; from then
+until 40 minutes before the end, cachegrind counted the instructions of run b8 on four other cores, which
+made the ECO level's later groups slower but read none of its files. It took 12 minutes from the empty folder
+to release 1.1's GDS, 61 minutes for the release level's sign-off, 5 minutes for its own checks, 9 minutes to
+lay ECO 1 into the database, 62 minutes for the ECO level's sign-off and 12 minutes for its own checks, 2 h 41
+min in all, over half an hour more than r6 on the same steps; the release level's sign-off, with nothing else
+running, took 14 minutes more than r6's. The release
+DEF is f19's file (SHA-256 1b479c41...) and ECO 1's DEF that of runs g1, f21 and r6 (SHA-256 76088127...).
+``--record`` left ``runs/signoff.csv`` unchanged.
+
+.. code-block:: text
+
+    SIGNOFF OPEN cierzo (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN cierzo_eco1 (not signed off): 29 passed; open: drc; not applicable: rebuilt, levels, faults, record
+    sign-off of every level:
+    cierzo: SIGNOFF OPEN, sign-off exit 0, own checks pass
+    cierzo_eco1: SIGNOFF OPEN, sign-off exit 0, own checks pass
+    worse verdict: SIGNOFF OPEN
+
+Every figure that r6 reports is the same in r7 but the bench time and the groups' run times: setup +0.187 ns
+(func) and +0.348 ns (shift) on ECO 1, +0.357 ns in shift on release 1.1, hold +0.064 ns, 249.2 mW, IR drop
+1.58%, coverage 99.37% of lines and 99.32% of branches, mutants 27 of 30 and 16 of 20 with the same survivors,
+and the echo probe's 27 figures (26 met, cold_r's pair 1 at 31.2 against 27.8 rms open as listed). Sign-off's
+bench figure read 35.6 s on cierzo and 39.6 s on cierzo_eco1, against 37.7 and 35.6 s in r6, though ECO 1's
+runs now take 12.0% fewer instructions: cold_r alone took 12.2 s in r7 and 11.4 s in r6, and some 8.8 s on a
+quiet core.
+
 Run r6
 ------
 
-Run r6 is the release run of record: one ``make signoff`` from a fresh clone of 75f8f1a with an empty build
-folder, on a machine with nothing else running. It took 9.5 minutes from the empty folder to release 1.1's
+Run r6 was the release run of record before the bench's waits changed: one ``make signoff`` from a fresh
+clone of 75f8f1a with an empty build folder, on a machine with nothing else running. It took 9.5 minutes from the empty folder to release 1.1's
 GDS, 47 minutes for the release level's sign-off, 2 minutes for its own checks, 9 minutes to lay ECO 1 into the
 database, 47 minutes for the ECO level's sign-off and 11 minutes for its own checks, 2 h 5 min in all. The
 release DEF is f19's file (SHA-256 1b479c41...) and ECO 1's DEF that of runs g1 and f21 (SHA-256

@@ -16,39 +16,40 @@ ECO 1 changes 387 of its 122,000 placed cells and moves none.
 The design is **not signed off**. The chip of release 1.2 is release 1.1 (commit 8e42e75) with ECO 1, the echo
 canceller's second phase on two steps in data mode, laid into release 1.1's routed database. `make signoff`
 judges two levels, `cierzo` (release 1.1, rebuilt from its own RTL, constraints and flow) and `cierzo_eco1`
-(ECO 1 on that database, `signoff/cierzo_eco1.toml`). In run r6, `make signoff` from a clean checkout of
-commit 75f8f1a, both levels give SIGNOFF OPEN with drc the only open group, on the 11 density windows over the
-AFE black box, and every own check of both levels passes (`runs/release-1.2.rst`). With the release bars (runs
-r4 and r5) each level fails on drc alone. `make final` still gives release 1.1's DEF byte for byte (SHA-256
-1b479c41...). The figures below are r6's, from the ECO level where they differ; f21, from a clean checkout of
-9cda218, gave the same figures but the bench time. `runs/signoff.csv` holds what sign-off records for both
+(ECO 1 on that database, `signoff/cierzo_eco1.toml`). In run r7, `make signoff` from a clean checkout of
+commit 227bf1f, both levels give SIGNOFF OPEN with drc the only open group, on the 11 density windows over the
+AFE black box, and every own check of both levels passes (`runs/release-1.2.rst`); run r6, on 75f8f1a before
+the bench's waits changed, gave the same. With the release bars (runs r4 and r5, on 75f8f1a's sources) each
+level fails on drc alone. `make final` still gives release 1.1's DEF byte for byte (SHA-256 1b479c41...). The
+figures below are r7's, from the ECO level where they differ; r6 and f21 gave the same figures but the bench
+time. `runs/signoff.csv` holds what sign-off records for both
 levels. The RTL was frozen at commit ca8c2db; the plan's RTL freeze section lists each change since, the
 last being ECO 1.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clk_core setup, slow 1.08 V 125 C, 5% OCV | 7.142 ns, no negative slack | +0.187 ns (func), +0.348 ns (shift) on cierzo_eco1; +0.187 and +0.357 ns on cierzo | r6 |
-| hold, all corners | no negative slack | +0.064 ns (fast corner, both modes, both levels) | r6 |
+| clk_core setup, slow 1.08 V 125 C, 5% OCV | 7.142 ns, no negative slack | +0.187 ns (func), +0.348 ns (shift) on cierzo_eco1; +0.187 and +0.357 ns on cierzo | r7 |
+| hold, all corners | no negative slack | +0.064 ns (fast corner, both modes, both levels) | r7 |
 | starting utilization | 53% of the L | 54.2% by the plan's definition after placement (57.4% over the whole core) | `make check-floorplan` on release 1.1's layout |
-| die area | outline at 53%, at most 9,235,521 um2 | 9,235,521 um2 (3039 x 3039 um) | r6 |
-| cells | about 34,000, planned size corrected to about 100,000 | 105,563 synthesized, 100,978 without buffers and ties (cierzo_eco1) | r6 |
+| die area | outline at 53%, at most 9,235,521 um2 | 9,235,521 um2 (3039 x 3039 um) | r7 |
+| cells | about 34,000, planned size corrected to about 100,000 | 105,563 synthesized, 100,978 without buffers and ties (cierzo_eco1) | r7 |
 | timing loop | at most 16 clk_core cycles | 15 | `make loop` |
-| pass length | at most 64 cycles | 64 (`FIGURE pass_cycles`) | r6 bench |
-| payload | 5696 kbit/s a pair, bit-exact | 5714 kbit/s, bit-exact both ways (workload run) | r6 bench |
-| cold activation, both roles | data mode, bit-exact | both roles on both pairs reach data mode, payload bit-exact both ways | r6 bench |
-| netlist simulations | every bench run on the synthesized and final netlists | 24 of 24 on each level | r6 |
-| static IR drop | 3% per rail, also at the AFE's 1.2 V interface pins | VDD 1.58% (19.0 mV) on both levels; AFE pins within 3% | r6 |
-| power | from the workload run | 249.2 mW at the typical corner, 123.1 mW of it in the pads | r6 |
-| AFE ports, keep-out, analog rails | budgets in every mode, keep-out empty, rails on their own pads | every AFE pin within its budget in both modes (least 0.348 ns, pair 1's receive data bound), keep-out empty, 15 analog rails on their own pads alone | r6 (reports, AFE check) |
-| ECO 1's changes | no start cell moved, bounded change | 387 cells added, 68 removed, 0 moved, 815 nets rerouted | r6 (frozen, goals) |
-| echo probe of ECO 1 | warm STU-R phase 1 at most 30 rms; cold phase 1 no higher at 20 ms and lower at the end than release 1.1 at 60 ms; phase 0 within 1 dB | 26 of 27 met, warm STU-R 26.1 rms; cold_r's pair 1 (STU-C) at 20 ms 31.2 against 27.8 rms, missed by every schedule tried, open in `signoff/pending` | r6 own checks, equal to f21's (e3: 25 of 27) |
-| bench time | at most 32 s in sign-off with ECO 1's checks | 35.6 s (cierzo_eco1) and 37.7 s (cierzo) with nothing else on the machine; 31.6 s one run at a time on a quiet core (b7); missed, open in `signoff/pending` | r6 |
-| crossings | every crossing passes CDC | 8 of 8 | r6 |
-| scan | balanced chains, AFE pins still in shift | 4 chains of 4776, 4807, 4776 and 4777 flops (ECO 1's 30 flops at the end of chain 1), shifted intact on the routed netlist | r6 own checks |
-| routing | no marker, no open or short, signals on Metal1 to Metal5 | 0 markers, 0 opens, 0 shorts, 0 nets above Metal5, LVS clean | r6 |
-| density | kit's global and window rules | every global density met; 11 windows over the AFE below the minimum, each out of reach of fill | r6 |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | r6 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30 (2 more proved equivalent), 16 of 20 | r6 |
+| pass length | at most 64 cycles | 64 (`FIGURE pass_cycles`) | r7 bench |
+| payload | 5696 kbit/s a pair, bit-exact | 5714 kbit/s, bit-exact both ways (workload run) | r7 bench |
+| cold activation, both roles | data mode, bit-exact | both roles on both pairs reach data mode, payload bit-exact both ways | r7 bench |
+| netlist simulations | every bench run on the synthesized and final netlists | 24 of 24 on each level | r7 |
+| static IR drop | 3% per rail, also at the AFE's 1.2 V interface pins | VDD 1.58% (19.0 mV) on both levels; AFE pins within 3% | r7 |
+| power | from the workload run | 249.2 mW at the typical corner, 123.1 mW of it in the pads | r7 |
+| AFE ports, keep-out, analog rails | budgets in every mode, keep-out empty, rails on their own pads | every AFE pin within its budget in both modes (least 0.348 ns, pair 1's receive data bound), keep-out empty, 15 analog rails on their own pads alone | r6 (reports), r7 (AFE check) |
+| ECO 1's changes | no start cell moved, bounded change | 387 cells added, 68 removed, 0 moved, 815 nets rerouted | r7 (frozen, goals) |
+| echo probe of ECO 1 | warm STU-R phase 1 at most 30 rms; cold phase 1 no higher at 20 ms and lower at the end than release 1.1 at 60 ms; phase 0 within 1 dB | 26 of 27 met, warm STU-R 26.1 rms; cold_r's pair 1 (STU-C) at 20 ms 31.2 against 27.8 rms, missed by every schedule tried, open in `signoff/pending` | r7 own checks, equal to r6's and f21's (e3: 25 of 27) |
+| bench time | at most 32 s in sign-off with ECO 1's checks | 39.6 s (cierzo_eco1) and 35.6 s (cierzo) with nothing else on the machine (r6: 35.6 and 37.7 s), though ECO 1's runs now take 12.0% fewer instructions (b8) and some 27.9 s one at a time on one core; missed, open in `signoff/pending` | r7 |
+| crossings | every crossing passes CDC | 8 of 8 | r7 |
+| scan | balanced chains, AFE pins still in shift | 4 chains of 4776, 4807, 4776 and 4777 flops (ECO 1's 30 flops at the end of chain 1), shifted intact on the routed netlist | r7 own checks |
+| routing | no marker, no open or short, signals on Metal1 to Metal5 | 0 markers, 0 opens, 0 shorts, 0 nets above Metal5, LVS clean | r7 |
+| density | kit's global and window rules | every global density met; 11 windows over the AFE below the minimum, each out of reach of fill | r7 |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | r7 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30 (2 more proved equivalent), 16 of 20 | r7 |
 
 Closed: the specification, interface and review tables (doc/), the whole RTL at full size, the AFE views, the
 reference model, the top testbench (twelve runs, all pass) and ten unit benches, constraints for both modes, the
@@ -62,18 +63,25 @@ the AFE has no layout (`runs/density.rst`, `signoff/pending`); one echo probe ta
 Listed weaknesses:
 
 - The echo probe misses its 20 ms target on cold_r's pair 1, the STU-C (31.2 against 27.8 rms in the own
-  checks of r6, equal to f21's), and none of four schedules met it (run record "ECO 1: two phase-1 steps in
+  checks of r7, equal to r6's and f21's), and none of four schedules met it (run record "ECO 1: two phase-1 steps in
   data mode"). After the switch the larger step's excess decays over 11.4 ms or more, so at 20 ms phase 1
   still sits near release 1.1's own floor. cold_c's pair 1 missed its 20 ms target in run e3 (31.6 against
-  28.8) and met it in f21 and r6 (30.5 against 33.4), whose faster bench opens the windows 244 us sooner:
+  28.8) and met it in f21, r6 and r7 (30.5 against 33.4), whose faster bench opens the windows 244 us sooner:
   single windows of these figures move by several rms.
-- Sign-off's bench time reads 37.7 s on the release and 35.6 s on ECO 1 in r6, with nothing else on the
-  machine, against 32 s (42.3 and 51.5 s in f21, and 59.4 s on ECO 1 in r5, beside other work). The speed-up
-  (run b5, "Bench run time") took the simulated time from 36.3 to 32.9 ms, but the simulator spends about
-  three quarters of its time in the design's own evaluation, and ECO 1's switch check waits 12,288 symbols of
-  cold data mode (8.2 ms of simulated time in cold_r). One at a time on a quiet core the twelve runs take
-  24.7 s on the release and 31.6 s on ECO 1 (run b7); in sign-off they run beside its other groups and each
-  other, and take up to 2.7 times as long.
+- Sign-off's bench time reads 35.6 s on the release and 39.6 s on ECO 1 in r7, with nothing else on the
+  machine, against 32 s (37.7 and 35.6 s in r6, 42.3 and 51.5 s in f21, and 59.4 s on ECO 1 in r5, beside
+  other work). The speed-up of run b5 ("Bench run time") took the simulated time from 36.3 to 32.9 ms, and
+  run b8 replaced the bench's wait() expressions, which the simulator computed in every pass of its trigger
+  loop, by one event control: ECO 1's twelve runs now take 181.0 billion instructions instead of 205.7
+  (12.0% fewer) with the same logs, and some 27.9 s one at a time on one core. What is left is the design's
+  own evaluation and ECO 1's switch check, which waits 12,288 symbols of cold data mode (8.2 ms of simulated
+  time in cold_r, a fifth of the instructions). In sign-off the runs go beside its other groups, and the same
+  binary varies by up to 1.5 times from pass to pass on this machine, so r7 read more than r6 for fewer
+  instructions.
+- No check judges the wires into the AFE's inputs for antennas, since the AFE's LEF gives no antenna areas;
+  its layout must protect those gates (integration notes). A stricter copy of the kit's antenna deck, in
+  which a diode counts only once the layers checked so far join it, found no marker on release 1.2's GDS
+  (run a1, `runs/antenna-strict.rst`).
 - One hand mutant of the switch counter (the count not cleared outside data mode) passes the top bench and is
   caught only by the unit bench.
 - Surviving mutants 0, 8 and 17 over all modules and 90, 95, 101 and 102 in control logic, with one over the
@@ -117,12 +125,14 @@ through placement, the equivalence check of the placed netlist against the RTL, 
 reset simulations, the tool's early sign-off on the placed DEF, the floorplan and AFE checks, and each own check
 on its fault case. The CI dry run of commit ad1156e (a clean clone, an empty home folder) passed in 18.2 minutes
 on 8 threads, beside two sign-off runs on the machine, that of commit 30921e0 in 17.8 minutes beside the
-release-bars run, and that of commit 9ef31e2 in 13.2 minutes beside the hand-off runs. `make final`
+release-bars run, that of commit 9ef31e2 in 13.2 minutes beside the hand-off runs, and that of commit 227bf1f
+in 17.3 minutes beside the release-bars run r8 and a KLayout antenna run. `make final`
 continues to release 1.1's GDS, `make eco`
 lays ECO 1 into it (9 minutes, most of it the seal ring and fill), and `make signoff` runs both levels' whole
 sign-off and own checks (run r6, alone on the machine: 9.5 minutes from an empty build folder to release 1.1's
 GDS, 47 minutes for each level's sign-off at eight jobs, 2 and 11 minutes for the two levels' own checks, 9
-minutes for the ECO, 2 h 5 min in all). A whole sign-off run holds some 13 GB, and two at once
+minutes for the ECO, 2 h 5 min in all; run r7 took 2 h 41 min, its release level's sign-off 14 minutes
+longer on the same work). A whole sign-off run holds some 13 GB, and two at once
 ran this 47 GB machine out of memory in f21, so run one at a time. `make help` lists the other targets.
 
 The project needs the installed sign-off command `signoff` (its verdict is the sign-off), the IHP SG13G2 kit in
