@@ -602,3 +602,14 @@ has a short record beside this table.
      - 0 (antenna)
      -
      - antenna-strict
+   * - r8
+     - 227bf1f
+     - the ECO level with the release bars in r7's clone: cierzo_eco1 SIGNOFF FAIL on drc alone (30 pass,
+       frozen, goals and record 17 of 17 among them), own checks pass, bench 47 s beside the CI dry run and a1
+     - +0.187
+     - 0
+     - +0.064 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,173,375 (cell area)
+     - release-1.2

@@ -572,3 +572,9 @@ Three other changes were measured on ECO 1's isolation run and not made:
 
 What remains is the design's own evaluation: its 26 clock and reset signals in every pass, and the logic
 behind each clk_core edge.
+
+In run r7, a whole ``make signoff`` from a clean checkout of 227bf1f with nothing else on the machine during
+either bench group, sign-off's figure read 35.6 s on release 1.1 and 39.6 s on ECO 1, against 37.7 and 35.6
+s in r6 before the change. ECO 1's cold_r took 12.2 s there (11.4 s in r6), some 8.8 s on one core of a quiet
+machine. With 12% fewer instructions the figure still rose, so on this machine one sign-off's figure follows
+the machine's speed at that moment more than the bench, and the 32 s target stays open (``signoff/pending``).

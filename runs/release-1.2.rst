@@ -26,6 +26,13 @@ Runs
        passes. cierzo_eco1: SIGNOFF OPEN, 29 groups pass, frozen, goals and equivalence among them, drc open on
        the same 11 windows; every own check passes, the echo probe's target check with 26 of 27 met and the
        one open row as listed. Exit 0, worse verdict SIGNOFF OPEN, 2 h 41 min in all.
+   * - r8
+     - 227bf1f, r7's clone after r7, with the CI dry run and run a1 beside it
+     - ``make signoff-level LEVEL=cierzo_eco1 LEVEL_BUILD=eco-final LEVEL_CHECKS=eco-own-checks
+       SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release THREADS=8``
+     - cierzo_eco1: SIGNOFF FAIL, drc alone fails on the 11 density windows, 30 groups pass, frozen, goals and
+       record 17 of 17 among them; own checks pass, 26 of 27 echo targets met and the one open row as listed.
+       61 minutes; the bench read 47 s beside the other runs.
    * - r6
      - 75f8f1a, a fresh clone with an empty build folder, alone on the machine
      - ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record THREADS=8``

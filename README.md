@@ -19,8 +19,8 @@ judges two levels, `cierzo` (release 1.1, rebuilt from its own RTL, constraints 
 (ECO 1 on that database, `signoff/cierzo_eco1.toml`). In run r7, `make signoff` from a clean checkout of
 commit 227bf1f, both levels give SIGNOFF OPEN with drc the only open group, on the 11 density windows over the
 AFE black box, and every own check of both levels passes (`runs/release-1.2.rst`); run r6, on 75f8f1a before
-the bench's waits changed, gave the same. With the release bars (runs r4 and r5, on 75f8f1a's sources) each
-level fails on drc alone. `make final` still gives release 1.1's DEF byte for byte (SHA-256 1b479c41...). The
+the bench's waits changed, gave the same. With the release bars each level fails on drc alone (run r8 on the
+ECO level at 227bf1f, runs r4 and r5 on 75f8f1a's sources). `make final` still gives release 1.1's DEF byte for byte (SHA-256 1b479c41...). The
 figures below are r7's, from the ECO level where they differ; r6 and f21 gave the same figures but the bench
 time. `runs/signoff.csv` holds what sign-off records for both
 levels. The RTL was frozen at commit ca8c2db; the plan's RTL freeze section lists each change since, the
@@ -104,14 +104,16 @@ rebuild release 1.1, lay ECO 1 into its database, sign off both levels one after
 own checks, and write the hand-off views from the ECO level. `SIGNOFF_FLAGS=--release` applies the release
 bars. The verdict of each level is written to `build/signoff/verdicts.txt` and the run ends on the worse one.
 
-| level | run r6 (make signoff --record, clean checkout of 75f8f1a) | release bars (runs r4 and r5, f21's clone) |
+| level | run r7 (make signoff --record, clean checkout of 227bf1f) | release bars |
 |---|---|---|
-| cierzo | SIGNOFF OPEN: 28 groups pass, drc open on the 11 windows; own checks pass | r4: SIGNOFF FAIL, 29 groups pass, drc fails on the 11 windows alone, record 17 of 17; own checks pass |
-| cierzo_eco1 | SIGNOFF OPEN: 29 groups pass, frozen, goals and equivalence among them, drc open on the same windows; own checks pass, 26 of 27 echo targets met and one open as listed | r5: SIGNOFF FAIL, 30 groups pass, frozen, goals and record 17 of 17 among them, drc fails on the 11 windows alone; own checks pass |
+| cierzo | SIGNOFF OPEN: 28 groups pass, drc open on the 11 windows; own checks pass | r4 (f21's clone, same RTL, layout and bench logs): SIGNOFF FAIL, 29 groups pass, drc fails on the 11 windows alone, record 17 of 17; own checks pass |
+| cierzo_eco1 | SIGNOFF OPEN: 29 groups pass, frozen, goals and equivalence among them, drc open on the same windows; own checks pass, 26 of 27 echo targets met and one open as listed | r8 (r7's clone, 227bf1f): SIGNOFF FAIL, 30 groups pass, frozen, goals and record 17 of 17 among them, drc fails on the 11 windows alone; own checks pass (r5 on 75f8f1a the same) |
 
-Run f21, from a clean checkout of 9cda218, gave the same verdicts and figures once its ECO level had been run
-again alone (the kernel killed the first for memory beside a second sign-off), with the echo target check
-failing once on an open row that its probe met, since corrected.
+Run r6, from a clean checkout of 75f8f1a before the bench's waits changed, gave the same verdicts and figures
+but the bench time. The release level's bars were not run again on 227bf1f: its RTL, layout and bench logs
+are r4's. Run f21, from a clean checkout of 9cda218, gave the same verdicts and figures once its ECO level had
+been run again alone (the kernel killed the first for memory beside a second sign-off), with the echo target
+check failing once on an open row that its probe met, since corrected.
 
 ## Use
 
