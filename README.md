@@ -128,7 +128,8 @@ reset simulations, the tool's early sign-off on the placed DEF, the floorplan an
 on its fault case. The CI dry run of commit ad1156e (a clean clone, an empty home folder) passed in 18.2 minutes
 on 8 threads, beside two sign-off runs on the machine, that of commit 30921e0 in 17.8 minutes beside the
 release-bars run, that of commit 9ef31e2 in 13.2 minutes beside the hand-off runs, and that of commit 227bf1f
-in 17.3 minutes beside the release-bars run r8 and a KLayout antenna run. `make final`
+in 17.3 minutes beside the release-bars run r8 and a KLayout antenna run, and that of commit acac43e in 15.3
+minutes alone. `make final`
 continues to release 1.1's GDS, `make eco`
 lays ECO 1 into it (9 minutes, most of it the seal ring and fill), and `make signoff` runs both levels' whole
 sign-off and own checks (run r6, alone on the machine: 9.5 minutes from an empty build folder to release 1.1's
