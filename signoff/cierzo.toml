@@ -1,4 +1,4 @@
-include = ["signoff/cierzo.limits.toml", "signoff/chip.toml"]
+include = ["signoff/cierzo.limits.toml", "signoff/chip.toml", "signoff/crossings.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,4 +1,4 @@
-include = ["signoff/cierzo_eco1.limits.toml", "signoff/chip.toml"]
+include = ["signoff/cierzo_eco1.limits.toml", "signoff/chip.toml", "signoff/crossings.toml"]
 design = "build/cierzo_eco1/design.json"
 patience = 4
 
