@@ -24,8 +24,9 @@ help:
 	@echo "make test       what CI runs: lock, design, bench and mutants, unit and loop benches, flow to placement,"
 	@echo "                equivalence, scan and reset simulations, early sign-off, floorplan and AFE checks"
 	@echo "make final      the flow on to the merged GDS"
-	@echo "make signoff    release 1.1 and then ECO 1 from a clean checkout to GDS, each level's sign-off and own checks"
+	@echo "make signoff    release 1.1, ECO 1 and ECO 2 from a clean checkout to GDS, each level's sign-off and own checks"
 	@echo "make eco        ECO 1: patched sources, their synthesis, and the change laid into release 1.1's database"
+	@echo "make eco2       ECO 2: the same on ECO 1's patched sources and database"
 	@echo "make doc-picture  the README's layout picture from the final layout"
 	@echo "make views      regenerate the AFE Liberty views"
 	@echo "make views-check  the AFE views rebuilt by their generators, unchanged, and afe_ref a digital input"
@@ -71,16 +72,18 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-UNIT_RTL := $(filter-out rtl/cierzo_chip.sv rtl/cierzo_afe.sv,$(RTL))
-UNIT_BENCHES := $(sort $(basename $(notdir $(wildcard tb/unit/*_tb.sv))))
+UNIT_RTL = $(filter-out %/cierzo_chip.sv %/cierzo_afe.sv,$(RTL))
+UNIT_DIR ?= tb/unit
+UNIT_LOGS ?= $(BUILD)/unit
+UNIT_BENCHES = $(sort $(basename $(notdir $(wildcard $(UNIT_DIR)/*_tb.sv))))
 
 # unit benches, each must end in BENCH PASS
 unit:
-	@mkdir -p $(BUILD)/unit
+	@mkdir -p $(UNIT_LOGS)
 	@for bench in $(UNIT_BENCHES); do \
-	  $(UNIT_SIM) $(UNIT_RTL) $(KIT_MODELS) tb/unit/$$bench.sv --top $$bench > $(BUILD)/unit/$$bench.log 2>&1 || true; \
-	  if [ "$$(tail -n 1 $(BUILD)/unit/$$bench.log)" = "BENCH PASS" ]; then echo "PASS $$bench"; \
-	  else echo "FAIL $$bench"; tail -n 5 $(BUILD)/unit/$$bench.log; exit 1; fi; \
+	  $(UNIT_SIM) $(UNIT_RTL) $(KIT_MODELS) $(UNIT_DIR)/$$bench.sv --top $$bench > $(UNIT_LOGS)/$$bench.log 2>&1 || true; \
+	  if [ "$$(tail -n 1 $(UNIT_LOGS)/$$bench.log)" = "BENCH PASS" ]; then echo "PASS $$bench"; \
+	  else echo "FAIL $$bench"; tail -n 5 $(UNIT_LOGS)/$$bench.log; exit 1; fi; \
 	done
 
 # residual echo of both receive phases, from a probe of the interpolator in the echo windows of three runs
@@ -117,22 +120,23 @@ lint:
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	  2>&1 | tee $(BUILD)/lint.log | grep -E "^%Error" && exit 1 || true
 
-# sign-off checks that need only the sources: every run of the bench passes, so its mutants are judged too
+# sign-off checks that need only the sources: the bench, its coverage and its mutants
 design-check:
 	mkdir -p $(BUILD)/signoff
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
-# the same on ECO 1's patched copy, whose mutants and coverage the whole sign-off judges
-eco-design-check: eco-src
+# the same on ECO 2's patched copy, which holds ECO 1's changes too; ECO 1's level is judged by make signoff
+eco-design-check: eco2-src
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/cierzo_eco1.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/eco-function
+	signoff run signoff/cierzo_eco2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(BUILD)/signoff/eco-function
 
 # constraints and taps on the placed design
 early: $(BUILD)/cierzo/placed.def
 	signoff run $(CONFIG) --early $(BUILD)/cierzo/placed.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 # what CI runs
-check: design-check eco-design-check loop unit views-check place equiv scan-sim reset-sim early check-floorplan afe-placed own-faults
+check: design-check eco-design-check loop unit eco2-unit views-check place equiv scan-sim reset-sim early check-floorplan afe-placed own-faults
 
 # the AFE checks on the placed design, and on a copy with two planted faults
 afe-placed: place
@@ -163,7 +167,8 @@ density-windows-fault:
 	grep -q 'no instance of cierzo_afe' $(BUILD)/checks/density_no_afe.txt
 	grep -q 'no Metal2' $(BUILD)/checks/density_no_metal2.txt
 
-# whole sign-off from a clean checkout: release 1.1 from its own sources, then ECO 1 on its database
+# whole sign-off from a clean checkout: release 1.1 from its own sources, then ECO 1 on its database and ECO 2 on
+# ECO 1's
 # Four jobs kept run f7 within the 47 GB of this machine beside other work; more were not tried.
 SIGNOFF_JOBS ?= 4
 # --record writes the run's figures to runs/signoff.csv, --release applies the release bars
@@ -175,6 +180,8 @@ signoff:
 	status=0; \
 	  $(MAKE) --no-print-directory signoff-level LEVEL=cierzo LEVEL_BUILD=final LEVEL_CHECKS=own-checks || status=1; \
 	  $(MAKE) --no-print-directory signoff-level LEVEL=cierzo_eco1 LEVEL_BUILD=eco-final LEVEL_CHECKS=eco-own-checks || \
+	    status=1; \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=cierzo_eco2 LEVEL_BUILD=eco2-final LEVEL_CHECKS=eco2-own-checks || \
 	    status=1; \
 	  echo "sign-off of every level:"; cat $(SIGNOFF_VERDICTS); \
 	  worse=$$(grep -o 'SIGNOFF [A-Z]*\|layout failed\|no verdict' $(SIGNOFF_VERDICTS) | \

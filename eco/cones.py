@@ -303,6 +303,60 @@ class Netlist:
 POINT_PINS = {"data": "D", "clear": "RESET_B", "clock": "CLK"}
 
 
+def register_renames(old, new):
+    """New registers that are old ones under another mapping suffix ($_DFF_PN0_ against $_DFFE_PN0P_, say)."""
+    def base(instance):
+        return instance.split("$_")[0]
+
+    gone = {}
+    for instance in set(old.instances) - set(new.instances):
+        if old.boundary(instance):
+            gone.setdefault(base(instance), []).append(instance)
+    renames = {}
+    for instance in sorted(set(new.instances) - set(old.instances)):
+        candidates = gone.get(base(instance), [])
+        if new.boundary(instance) and len(candidates) == 1 and "$_" in instance:
+            renames[instance] = candidates[0]
+    return renames
+
+
+def rename_registers(netlist, renames):
+    for new_name, old_name in renames.items():
+        netlist.instances[old_name] = netlist.instances.pop(new_name)
+    for table in (netlist.drivers,):
+        for net, (instance, pin) in list(table.items()):
+            if instance in renames:
+                table[net] = (renames[instance], pin)
+    for net, loads in netlist.loads.items():
+        netlist.loads[net] = [(renames.get(instance, instance), pin) for instance, pin in loads]
+
+
+def stub(master, instance):
+    return (f"  {master} \\{instance}  (\n    .D(1'b0),\n    .CLK(clk_core),\n    .RESET_B(rst_n),\n"
+            f"    .Q()\n  );\n")
+
+
+def removed_registers(old, new):
+    return sorted(instance for instance in set(old.instances) - set(new.instances)
+                  if old.boundary(instance) and old.instances[instance][0] in SCAN_MASTER)
+
+
+def write_candidate(path, old, new, renames, candidate):
+    """The new netlist with each renamed register under its old name and a stub of each removed one."""
+    text = open(path).read()
+    for new_name, old_name in renames.items():
+        token = "\\" + new_name + " "
+        if text.count(token) != 1:
+            raise SystemExit(f"{path}: register {new_name} is named {text.count(token)} times")
+        text = text.replace(token, "\\" + old_name + " ")
+    removed = removed_registers(old, new)
+    end = text.rindex("endmodule")
+    text = text[:end] + "".join(stub(old.instances[instance][0], instance) for instance in removed) + text[end:]
+    with open(candidate, "w") as output:
+        output.write(text)
+    print(f"candidate: {len(renames)} registers take their old names, {len(removed)} removed ones stubbed")
+
+
 def write_golden(path, old, new, golden):
     """The old netlist with a stub of each new register, on constant data and the chip's clock and reset."""
     text = open(path).read()
@@ -311,23 +365,25 @@ def write_golden(path, old, new, golden):
         master, pins = new.instances[instance]
         if master not in SCAN_MASTER:
             continue
-        stubs.append(f"  {master} \\{instance}  (\n    .D(1'b0),\n    .CLK(clk_core),\n    .RESET_B(rst_n),\n"
-                     f"    .Q()\n  );\n")
+        stubs.append(stub(master, instance))
     end = text.rindex("endmodule")
     with open(golden, "w") as output:
         output.write(text[:end] + "".join(stubs) + text[end:])
     print(f"golden: {len(stubs)} new registers stubbed")
 
 
-def changed_points(path, new):
+def changed_points(path, new, removed):
     """Register and macro pins that the checker found different or could not decide, one a line."""
     points = []
     for line in open(path):
         words = line.split()
+        if words and (words[0] in removed or line.strip().rpartition("/")[0] in removed
+                      or line.strip().rpartition(":")[0] in removed):
+            continue
         if len(words) == 2 and words[0] in new.instances and words[1] in POINT_PINS:
             points.append((words[0], POINT_PINS[words[1]]))
             continue
-        for separator in ("/", ":"):
+        for separator in ("/", ":", "."):
             instance, _, pin = line.strip().rpartition(separator)
             if instance in new.instances and pin in new.instances[instance][1]:
                 points.append((instance, pin))
@@ -343,6 +399,7 @@ def main():
     parser.add_argument("--new", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--golden", help="write the old netlist with stubs for the new registers here, and stop")
+    parser.add_argument("--candidate", help="with --golden, write the new netlist with renamed registers here")
     parser.add_argument("--points", help="the pins that the equivalence checker left on that netlist and the new one")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--liberty")
@@ -354,7 +411,12 @@ def main():
     directions = lef_directions(args.lef)
     old = Netlist(args.old, directions)
     new = Netlist(args.new, directions)
+    renames = register_renames(old, new)
+    rename_registers(new, renames)
     if args.golden:
+        if args.candidate is None:
+            parser.error("--candidate is needed with --golden")
+        write_candidate(args.new, old, new, renames, args.candidate)
         write_golden(args.old, old, new, args.golden)
         return
     for option in ("points", "def_file", "liberty", "edits", "report"):
@@ -376,10 +438,14 @@ def main():
     old_boundary = {instance for instance in old.instances if old.boundary(instance)}
     new_boundary = {instance for instance in new.instances if new.boundary(instance)}
     added = sorted(new_boundary - old_boundary)
-    removed = sorted(old_boundary - new_boundary)
+    removed = removed_registers(old, new)
+    others = sorted(old_boundary - new_boundary - set(removed))
     missing = sorted(instance for instance in new_boundary & old_boundary if instance not in placed)
-    if removed:
-        raise SystemExit("registers or macros removed by the change, not handled: " + " ".join(removed[:10]))
+    if others:
+        raise SystemExit("macros, latches or clock gates removed by the change, not handled: " + " ".join(others[:10]))
+    if any(instance not in placed for instance in removed):
+        raise SystemExit("removed registers missing from the database: "
+                         + " ".join(instance for instance in removed if instance not in placed)[:300])
     if missing:
         raise SystemExit("boundary instances missing from the database: " + " ".join(missing[:10]))
     for instance in added:
@@ -389,7 +455,7 @@ def main():
     # roots whose cone changed, as the equivalence checker found them
     functions = liberty_functions(args.liberty)
     changed = []
-    for instance, pin in changed_points(args.points, new):
+    for instance, pin in changed_points(args.points, new, set(removed)):
         if instance in added:
             continue
         net = new.instances[instance][1].get(pin)
@@ -436,6 +502,8 @@ def main():
         return f"net {{{nets[net]}}}"
 
     # The database keeps the brackets of a name escaped, as the DEF writes them.
+    for instance in removed:
+        lines.append(f"eco_remove_flop {{{instance.replace('[', chr(92) + '[').replace(']', chr(92) + ']')}}}")
     for instance in added:
         master = new.instances[instance][0]
         escaped = instance.replace("[", "\\[").replace("]", "\\]")
@@ -457,8 +525,6 @@ def main():
 
     with open(args.edits, "w") as edits:
         edits.write(f"# generated by eco/cones.py from {args.old} and {args.new}\n")
-        for value in sorted(ties):
-            edits.write(f"eco_tie {value}\n")
         edits.write("\n".join(lines) + "\n")
 
     masters = {}
@@ -468,6 +534,9 @@ def main():
         report.write(f"changed register and macro pins: {len(changed)}\n")
         for instance, pin, _ in changed:
             report.write(f"  changed {instance}/{pin}\n")
+        report.write(f"removed registers: {len(removed)}\n")
+        for instance in removed:
+            report.write(f"  removed {instance}\n")
         report.write(f"new registers: {len(added)}\n")
         for instance in added:
             report.write(f"  new {instance} {new.instances[instance][0]}\n")

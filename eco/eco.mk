@@ -1,11 +1,18 @@
-# ECO 1 on release 1.1: patched sources, synthesis of the copy, the layout change on the release's database
+# ECOs on a routed database: patched sources, synthesis of the copy, the layout change on the start level's
+# database. The settings below give ECO 1 on release 1.1; ECO 2 runs the same stages on ECO 1's database.
 
-ECO_NAME := cierzo_eco1
-ECO_DIR := eco/echo_step
+ECO_NAME ?= cierzo_eco1
+ECO_DIR ?= eco/echo_step
+ECO_PREFIX ?= eco1
 ECO_BUILD := $(BUILD)/$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES ?= $(ECO_DIR)/rtl.patch $(ECO_DIR)/bench.patch
-ECO_SOURCES := $(wildcard rtl/*.sv) $(shell find tb -type f | sort) design.json
+# the bench runs, one a line, in place of the release's
+ECO_RUNS ?=
+# the level that the ECO starts from: its synthesized netlist and its final database
+ECO_START_SYNTH ?= $(CIERZO_BUILD)/synth.v
+ECO_START_FINAL ?= $(CIERZO_FINAL)
+ECO_SOURCES := $(wildcard rtl/*.sv) $(shell find tb -type f | sort) design.json $(ECO_RUNS)
 
 .PHONY: eco-src
 eco-src: $(ECO_BUILD)/design.json
@@ -27,7 +34,9 @@ $(ECO_BUILD)/design.json: $(ECO_BUILD)/src.sum
 	  patched = lambda path: sys.argv[1] + '/' + path if path.startswith(('rtl/', 'tb/')) else path; \
 	  design['files'] = [patched(path) for path in design['files']]; \
 	  design['bench']['files'] = [patched(path) for path in design['bench']['files']]; \
-	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $(ECO_SRC) $@.new
+	  runs = [line.strip() for path in sys.argv[3:] for line in open(path) if line.strip()]; \
+	  design['bench']['plusargs'] = runs or design['bench']['plusargs']; \
+	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $(ECO_SRC) $@.new $(ECO_RUNS)
 	mv $@.new $@
 
 # synthesis of the patched copy, with the release's script and settings
@@ -51,7 +60,6 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sum $(CIERZO_BUILD)/views/sg13g2_io_slo
 
 # edits: the cones of changed and new registers, from the release's netlist and the patched copy's
 ECO_FINAL := $(abspath $(ECO_BUILD))/final
-ECO_PREFIX := eco1
 ECO_LEFS := $(CIERZO_PLATFORM)/lef/sg13g2_stdcell.lef $(CIERZO_PLATFORM)/lef/sg13g2_io.lef \
   $(CIERZO_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef views/afe/cierzo_afe.lef
 
@@ -60,18 +68,18 @@ ECO_LEFS := $(CIERZO_PLATFORM)/lef/sg13g2_stdcell.lef $(CIERZO_PLATFORM)/lef/sg1
 ECO_CONES = $(shell realpath -m $(ECO_BUILD))/cones
 ECO_RTL = $(addprefix $(CURDIR)/,$(shell $(PYTHON) -c "import json; \
   print(' '.join(json.load(open('$(ECO_BUILD)/design.json'))['files']))" 2> /dev/null))
-ECO_CONE_ARGS = --old $(CIERZO_BUILD)/synth.v --new $(ECO_BUILD)/synth.v $(addprefix --lef ,$(ECO_LEFS))
+ECO_CONE_ARGS = --old $(ECO_START_SYNTH) --new $(ECO_BUILD)/synth.v $(addprefix --lef ,$(ECO_LEFS))
 
 $(ECO_BUILD)/cones/reference/ref.v: $(ECO_BUILD)/synth.sum
 	rm -rf $(ECO_CONES)/reference
 	$(call equivalence_inputs,$(ECO_CONES)/reference,$(ECO_RTL))
 
-$(ECO_BUILD)/cones/points.txt: $(ECO_BUILD)/synth.v $(CIERZO_BUILD)/synth.v $(ECO_BUILD)/cones/reference/ref.v \
+$(ECO_BUILD)/cones/points.txt: $(ECO_BUILD)/synth.v $(ECO_START_SYNTH) $(ECO_BUILD)/cones/reference/ref.v \
   eco/cones.py tools/equivalence.mk tools/equivalence_points.py
 	rm -rf $(ECO_CONES)/points
 	mkdir -p $(ECO_CONES)/points/in
-	$(PYTHON) eco/cones.py $(ECO_CONE_ARGS) --golden $(ECO_CONES)/points/in/golden.v
-	cp $(ECO_BUILD)/synth.v $(ECO_CONES)/points/in/candidate.v
+	$(PYTHON) eco/cones.py $(ECO_CONE_ARGS) --golden $(ECO_CONES)/points/in/golden.v \
+	  --candidate $(ECO_CONES)/points/in/candidate.v
 	cp $(ECO_CONES)/reference/ref.v.boxes $(ECO_CONES)/reference/pads.lib $(ECO_CONES)/points/in/
 	$(call equivalence_points_job,$(ECO_CONES)/points)
 	cd $(ECO_CONES)/points && status=0 && { $(EQUIV_RUN) > run.log 2>&1 || status=$$?; } && echo $$status > exit
@@ -79,27 +87,27 @@ $(ECO_BUILD)/cones/points.txt: $(ECO_BUILD)/synth.v $(CIERZO_BUILD)/synth.v $(EC
 	$(EQUIV_POINTS) $(ECO_CONES)/points/report.json > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/cones/points.txt $(CIERZO_FINAL)/cierzo.def eco/cones.py
-	$(PYTHON) eco/cones.py $(ECO_CONE_ARGS) --points $< --def $(CIERZO_FINAL)/cierzo.def \
+$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/cones/points.txt $(ECO_START_FINAL)/cierzo.def eco/cones.py
+	$(PYTHON) eco/cones.py $(ECO_CONE_ARGS) --points $< --def $(ECO_START_FINAL)/cierzo.def \
 	  --liberty $(CIERZO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --prefix $(ECO_PREFIX) --edits $@.new --report $(ECO_BUILD)/cones.txt
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The ECO stage runs in a flow variant of its own, on a copy of the release's final database.
-ECO_RESULTS := $(CIERZO_WORK)/results/ihp-sg13g2/cierzo/eco1
-ECO_LOGS := $(CIERZO_WORK)/logs/ihp-sg13g2/cierzo/eco1
-ECO_REPORTS := $(CIERZO_WORK)/reports/ihp-sg13g2/cierzo/eco1
-ECO_ORFS = $(CIERZO_FINISH_ORFS) FLOW_VARIANT=eco1
+# The ECO stage runs in a flow variant of its own, on a copy of the start level's final database.
+ECO_RESULTS := $(CIERZO_WORK)/results/ihp-sg13g2/cierzo/$(ECO_PREFIX)
+ECO_LOGS := $(CIERZO_WORK)/logs/ihp-sg13g2/cierzo/$(ECO_PREFIX)
+ECO_REPORTS := $(CIERZO_WORK)/reports/ihp-sg13g2/cierzo/$(ECO_PREFIX)
+ECO_ORFS = $(CIERZO_FINISH_ORFS) FLOW_VARIANT=$(ECO_PREFIX)
 
 .PHONY: eco eco-final
 eco eco-final: $(ECO_FINAL)/cierzo.gds
 
-$(ECO_FINAL)/cierzo.def: $(ECO_BUILD)/edits.tcl $(ECO_DIR)/eco.tcl $(CIERZO_FINAL)/cierzo.def
+$(ECO_FINAL)/cierzo.def: $(ECO_BUILD)/edits.tcl eco/eco.tcl $(ECO_START_FINAL)/cierzo.def
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_FINAL)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_FINAL)
-	cp $(CIERZO_FINAL)/cierzo.odb $(ECO_RESULTS)/6_final.odb
-	cp $(CIERZO_FINAL)/cierzo.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR))/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	cp $(ECO_START_FINAL)/cierzo.odb $(ECO_RESULTS)/6_final.odb
+	cp $(ECO_START_FINAL)/cierzo.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
 	  ECO_EDITS=$(abspath $(ECO_BUILD))/edits.tcl ECO_PREFIX=$(ECO_PREFIX) ECO_REPORT_DIR=$(ECO_FINAL)
 	grep -q '^eco: done' $(ECO_LOGS)/7_eco.log
 	grep '^eco' $(ECO_LOGS)/7_eco.log | tee $(ECO_FINAL)/eco.txt
@@ -123,10 +131,55 @@ ECO_CHECKS = $(MAKE) --no-print-directory -o $(ECO_FINAL)/cierzo.def -o $(ECO_FI
   CIERZO_SIGNOFF=$(CURDIR)/$(BUILD)/signoff/$(ECO_NAME) HANDOFF_LEVEL=$(ECO_NAME) \
   PADS_DIR=$(abspath $(ECO_BUILD))/pads PADS_DUMP=$(abspath $(ECO_BUILD))/pads/pads.tsv
 
-.PHONY: eco-own-checks
+.PHONY: eco-own-checks eco-restart
 eco-own-checks: $(ECO_FINAL)/cierzo.def
 	$(ECO_CHECKS) equiv-final scan-sim-final reset-sim ir-afe check-afe check-pads \
 	  CLOCK_DEF=$(ECO_FINAL)/cierzo.def CLOCK_SPEF=$(ECO_FINAL)/cierzo.spef clock-report
-	$(MAKE) --no-print-directory -j 6 eco-echo-probe
+	$(MAKE) --no-print-directory -j 6 eco-echo-probe $(ECO_EXTRA_CHECKS)
 
--include $(ECO_DIR)/probe.mk
+# restart by START after a strobe loss, on the patched bench, as a run of its own outside the sign-off bench
+# It passes on BENCH PASS, and stands open while signoff/pending lists it with its failing payload check.
+ECO_EXTRA_CHECKS ?=
+ECO_RESTART := $(ECO_BUILD)/restart
+ECO_RESTART_ROW := $(ECO_PREFIX)_restart
+eco-restart: $(ECO_BUILD)/design.json
+	@mkdir -p $(ECO_RESTART)
+	$(UNIT_SIM) $(ECHO_MODELS) $(addprefix $(ECO_SRC)/,$(RTL)) $(ECO_SRC)/tb/line_pkg.sv views/afe/cierzo_afe_model.sv \
+	  $(ECO_SRC)/tb/host_bfm.sv $(ECO_SRC)/tb/cierzo_tb.sv --top cierzo_tb +test=restart +noise_seed=1 \
+	  > $(ECO_RESTART)/restart.log 2>&1 || true
+	@if [ "$$(tail -n 1 $(ECO_RESTART)/restart.log)" = "BENCH PASS" ]; then \
+	  if grep -q '^$(ECO_RESTART_ROW) ' signoff/pending; then echo "FAIL restart passes: remove its pending row"; exit 1; fi; \
+	  echo "PASS restart by START, payload bit-exact"; \
+	elif grep -q '^$(ECO_RESTART_ROW) ' signoff/pending && [ "$$(grep -c '^BENCH FAIL' $(ECO_RESTART)/restart.log)" = 2 ] && \
+	  grep -q '^BENCH FAIL after the restart far end to host bit-exact' $(ECO_RESTART)/restart.log; then \
+	  echo "OPEN restart by START: $$(grep '^BENCH FAIL after' $(ECO_RESTART)/restart.log | cut -c 18-), listed in signoff/pending"; \
+	else echo "FAIL restart by START"; tail -n 4 $(ECO_RESTART)/restart.log; exit 1; fi
+
+# ECO 1's echo probe and its targets; ECO 2 runs the same probe against release 1.1's logs of ECO 1's level
+ECO_PROBE_MK ?= $(ECO_DIR)/probe.mk
+-include $(ECO_PROBE_MK)
+
+# ECO 2 on ECO 1's database: ECO 1's patches and then its own, the same stages in a make of their own
+ECO2_DIR := eco/port_defects
+ECO2 = $(MAKE) --no-print-directory ECO_NAME=cierzo_eco2 ECO_DIR=$(ECO2_DIR) ECO_PREFIX=eco2 \
+  ECO_PATCHES="eco/echo_step/rtl.patch eco/echo_step/bench.patch $(ECO2_DIR)/rtl.patch $(ECO2_DIR)/bench.patch" \
+  ECO_RUNS=$(ECO2_DIR)/runs.txt ECO_START_SYNTH=$(abspath $(ECO_BUILD))/synth.v ECO_START_FINAL=$(ECO_FINAL) \
+  ECO_PROBE_MK=$(ECO_DIR)/probe.mk ECO_PROBE_RELEASE=$(abspath $(ECO_BUILD))/echo/release \
+  ECO_EXTRA_CHECKS=eco-restart
+
+.PHONY: eco2 eco2-src eco2-final eco2-own-checks eco-unit eco2-unit
+eco2-src:
+	$(ECO2) eco-src
+
+# unit benches of a patched copy, on its RTL
+eco-unit: $(ECO_BUILD)/design.json
+	$(MAKE) --no-print-directory unit RTL="$(ECO_RTL)" UNIT_DIR=$(ECO_SRC)/tb/unit UNIT_LOGS=$(ECO_BUILD)/unit
+
+eco2-unit:
+	$(ECO2) eco-unit
+
+eco2 eco2-final: $(ECO_FINAL)/cierzo.gds
+	$(ECO2) eco-final
+
+eco2-own-checks: eco2-final $(filter $(ECO_PROBE)/release/%,$(ECO_PROBE_LOGS))
+	$(ECO2) eco-own-checks

@@ -3,9 +3,9 @@
 CIERZO_HANDOFF_FLOW := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 CIERZO_ROOT ?= $(abspath $(CIERZO_HANDOFF_FLOW)..)
 CIERZO_BUILD ?= $(CIERZO_ROOT)/build/cierzo
-# The hand-off is release 1.2's chip, ECO 1 on release 1.1's database. HANDOFF_LEVEL=cierzo points every target
-# here at the release itself.
-HANDOFF_LEVEL ?= cierzo_eco1
+# The hand-off is release 1.3's chip, ECO 2 on ECO 1's database. HANDOFF_LEVEL=cierzo_eco1 or cierzo points every
+# target here at an earlier level.
+HANDOFF_LEVEL ?= cierzo_eco2
 HANDOFF_SIGNOFF ?= $(CIERZO_ROOT)/build/signoff/$(HANDOFF_LEVEL)
 include $(CIERZO_ROOT)/tools/tools.mk
 

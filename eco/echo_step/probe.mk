@@ -8,7 +8,10 @@ ECO_PROBE := $(ECO_BUILD)/echo
 ECO_PROBE_POINTS := 20 60 103
 ECO_PROBE_RUNS := cold_c cold_r workload
 ECO_PROBE_NAMES := $(foreach run,$(ECO_PROBE_RUNS),$(foreach point,$(ECO_PROBE_POINTS),$(run)-$(point)))
-ECO_PROBE_LOGS := $(foreach tree,release eco,$(addprefix $(ECO_PROBE)/$(tree)/,$(addsuffix .log,$(ECO_PROBE_NAMES))))
+# ECO 2 takes the release's logs from ECO 1's level, since its own bench no longer activates release 1.1
+ECO_PROBE_RELEASE ?= $(ECO_PROBE)/release
+ECO_PROBE_LOGS := $(addprefix $(ECO_PROBE_RELEASE)/,$(addsuffix .log,$(ECO_PROBE_NAMES))) \
+  $(addprefix $(ECO_PROBE)/eco/,$(addsuffix .log,$(ECO_PROBE_NAMES)))
 ECO_PROBE_BENCH := $(ECO_SRC)/tb/line_pkg.sv views/afe/cierzo_afe_model.sv $(ECO_SRC)/tb/host_bfm.sv \
   $(ECO_SRC)/tb/cierzo_tb.sv $(ECO_SRC)/tb/echo_probe_tb.sv
 ECO_TARGETS := $(PYTHON) scripts/echo_targets.py --early 20 --late 60 --end 103 --pending signoff/pending
@@ -32,10 +35,10 @@ $(ECO_PROBE)/eco/%.log: $(ECO_BUILD)/design.json
 	mv $@.new $@
 
 eco-echo-probe: $(ECO_PROBE_LOGS)
-	$(ECO_TARGETS) --release $(ECO_PROBE)/release --eco $(ECO_PROBE)/eco
+	$(ECO_TARGETS) --release $(ECO_PROBE_RELEASE) --eco $(ECO_PROBE)/eco
 
 eco-echo-targets:
-	$(ECO_TARGETS) --release $(ECO_PROBE)/release --eco $(ECO_PROBE)/eco
+	$(ECO_TARGETS) --release $(ECO_PROBE_RELEASE) --eco $(ECO_PROBE)/eco
 
 # The committed case is the silent-window lines of run e3's logs with the warm STU-R's phase 1 at the end of
 # the window raised over 30 rms. It must fail on that figure, and again with a phase line cut out.

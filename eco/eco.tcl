@@ -1,5 +1,5 @@
-# ECO 1 on the routed database of release 1.1: new cones in, dead gates out, only the new cells placed,
-# only the changed nets routed again
+# A functional ECO on a routed database: new cones in, dead gates out, only the new cells placed, only the
+# changed nets routed again
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -19,6 +19,8 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
 }
 puts "eco: [llength $fillers] fill cells taken out"
+set start_names [dict create]
+foreach inst [$block getInsts] { dict set start_names [$inst getName] 1 }
 
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -38,12 +40,18 @@ proc eco_net {name} {
   return $net
 }
 
-proc eco_tie {value} {
+# Each pin tied by the change gets a tie cell of its own, placed at that pin.
+set tie_insts {}
+
+proc eco_tie_net {value} {
   set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] "${::prefix}_tie_$value"]
+  set count [llength $::tie_insts]
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] "${::prefix}_tie_${value}_$count"]
   lappend ::new_insts $inst
-  set net [eco_net "${::prefix}_tie_net_$value"]
+  lappend ::tie_insts $inst
+  set net [eco_net "${::prefix}_tie_net_${value}_$count"]
   [$inst findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
+  return $net
 }
 
 proc eco_gate {name master} {
@@ -61,7 +69,7 @@ proc eco_flop {name master} {
 proc eco_source {kind args} {
   switch $kind {
     net { return [eco_net [lindex $args 0]] }
-    tie { return [eco_net "${::prefix}_tie_net_[lindex $args 0]"] }
+    tie { return [eco_tie_net [lindex $args 0]] }
     pin {
       lassign $args name pin
       set inst [$::block findInst $name]
@@ -103,6 +111,11 @@ proc eco_root {name pin kind args} {
   eco_connect $name $pin $kind {*}$args
 }
 
+proc eco_remove_flop {name} {
+  lappend ::removed_flops $name
+}
+
+set removed_flops {}
 source $::env(ECO_EDITS)
 puts "eco: [llength $new_insts] cells and [llength $new_flops] flops made"
 
@@ -126,6 +139,23 @@ proc centre {inst} {
   }
   if {$count == 0} { return {} }
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+foreach inst $tie_insts {
+  set net [[lindex [$inst getITerms] 0] getNet]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {![$load isPlaced]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [$load getLocation] x y }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    break
+  }
 }
 
 for {set round 0} {$round < 4} {incr round} {
@@ -177,6 +207,14 @@ proc join_nearest {inst pin candidates} {
       return
     }
   }
+  # A reset or scan enable net without room takes the load all the same, and the fanout repair below gives
+  # it a buffer. A clock net never does, since that would change the clock tree.
+  if {$pin ne "CLK" && ![string match GATE* $pin] && [llength $order] > 0} {
+    set net [[[lindex $order 0 1] findITerm $pin] getNet]
+    [$inst findITerm $pin] connect $net
+    dict set ::touched_nets [$net getName] 1
+    return
+  }
   utl::error FLW 209 "eco: no net with room for [$inst getName]/$pin among [llength $candidates] old flops"
 }
 
@@ -223,6 +261,24 @@ proc chain_end {chain} {
   utl::error FLW 206 "eco: no flop found behind the scan-out mux of chain $chain"
 }
 
+# A lockup latch opens on the clock of the flop before it, taken from the nearest leaf net of the same tree
+# that still has room.
+proc lockup_clock {previous} {
+  set net [[$previous findITerm CLK] getNet]
+  if {[loads $net] < $::fanout_limit} { return $net }
+  set root [clock_root [$previous findITerm CLK]]
+  set order [lsort -integer -index 0 [lmap flop $::scan_flops { list [distance $previous $flop] $flop }]]
+  foreach item [lrange $order 0 400] {
+    set iterm [[lindex $item 1] findITerm CLK]
+    set candidate [$iterm getNet]
+    if {$candidate ne "NULL" && [loads $candidate] < $::fanout_limit && [clock_root $iterm] eq $root} {
+      return $candidate
+    }
+  }
+  utl::error FLW 212 "eco: no clock net of [$previous getName]'s tree with room for a lockup latch"
+}
+
+set lockup_names {}
 if {[llength $new_flops] > 0} {
   set best {}
   for {set chain 0} {$chain < 4} {incr chain} {
@@ -248,12 +304,13 @@ if {[llength $new_flops] > 0} {
   foreach flop $ordered {
     set data [[$previous findITerm Q] getNet]
     if {[clock_root [$previous findITerm CLK]] ne [clock_root [$flop findITerm CLK]]} {
-      set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] "${prefix}_scan_lockup_$lockups"]
-      set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "${prefix}_scan_lockup_tie_$lockups"]
-      set high [odb::dbNet_create $block "${prefix}_scan_lockup_high_$lockups"]
-      set latched [odb::dbNet_create $block "${prefix}_scan_lockup_q_$lockups"]
+      set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] "scan_lockup_${prefix}_$lockups"]
+      lappend lockup_names [$latch getName]
+      set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "scan_lockup_${prefix}_tie_$lockups"]
+      set high [odb::dbNet_create $block "scan_lockup_${prefix}_high_$lockups"]
+      set latched [odb::dbNet_create $block "scan_lockup_${prefix}_q_$lockups"]
       [$latch findITerm D] connect $data
-      [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+      [$latch findITerm GATE_N] connect [lockup_clock $previous]
       [$tie findITerm L_HI] connect $high
       [$latch findITerm RESET_B] connect $high
       [$latch findITerm Q] connect $latched
@@ -278,6 +335,61 @@ if {[llength $new_flops] > 0} {
   lappend old_root_nets $tail
   puts "eco: [llength $ordered] new flops at the end of scan chain $chain after [$last getName], $lockups lockup latches"
 }
+# registers that the change removes
+# The scan chain closes over each one: what took its Q as scan data takes its own scan data instead. Its
+# data cone and the gates that read it go with the dead gates below.
+proc scan_input {iterm} {
+  set peer [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  return [expr {([string match sg13g2_sdfrbp* [[$peer getMaster] getName]] && $pin eq "SCD") ||
+                ([string match *scan_lockup* [$peer getName]] && $pin eq "D")}]
+}
+
+# a pin that reaches scan data through buffers alone, as hold repair leaves them
+proc scan_path {iterm depth} {
+  if {[scan_input $iterm]} { return 1 }
+  set peer [$iterm getInst]
+  if {$depth > 8 || ![regexp {^sg13g2_(buf|dlygate)} [[$peer getMaster] getName]]} { return 0 }
+  set output [[$peer findITerm X] getNet]
+  if {$output eq "NULL"} { return 0 }
+  foreach load [$output getITerms] {
+    if {![$load isOutputSignal] && [scan_path $load [expr {$depth + 1}]]} { return 1 }
+  }
+  return 0
+}
+
+set removed_nets {}
+foreach name $removed_flops {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { utl::error FLW 210 "eco: no register $name to remove" }
+  set scan_in [[$inst findITerm SCD] getNet]
+  set output [[$inst findITerm Q] getNet]
+  if {$output ne "NULL"} {
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[scan_path $iterm 0]} {
+        $iterm disconnect
+        $iterm connect $scan_in
+        dict set touched_nets [$scan_in getName] 1
+      }
+    }
+    dict set touched_nets [$output getName] 1
+    lappend removed_nets [$output getName]
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [[$iterm getMTerm] getName] in {D CLK}} {
+      lappend old_root_nets $net
+      dict set touched_nets [$net getName] 1
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+if {[llength $removed_flops] > 0} {
+  puts "eco: [llength $removed_flops] registers removed, their scan chains closed over them"
+}
+lappend old_root_nets {*}[lmap name $removed_nets { $block findNet $name }]
+
 # dead gates
 # Each old net that a root left is followed back: a gate whose outputs then drive nothing goes, and so on
 # through its inputs. Registers, macros and pads are never removed.
@@ -320,8 +432,17 @@ while {[llength $queue] > 0} {
   }
 }
 puts "eco: [llength $swept] dead cells removed"
+foreach name $removed_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 0} {
+    utl::error FLW 211 "eco: the removed register on $name still has [llength [$net getITerms]] loads"
+  }
+}
 set report [open $::env(ECO_REPORT_DIR)/swept.txt w]
 puts $report [join [lsort $swept] "\n"]
+close $report
+set report [open $::env(ECO_REPORT_DIR)/lockups.txt w]
+puts $report [join $lockup_names "\n"]
 close $report
 
 # Old nets that the new cones load past the fanout limit hand their new loads, and as many old ones as the
@@ -355,6 +476,50 @@ foreach name [dict keys $touched_nets] {
   $buffer setPlacementStatus PLACED
   dict set touched_nets [$output getName] 1
   incr buffers
+}
+
+# New nets past the limit, as synthesis leaves them, take a buffer for each group of nearby loads.
+proc load_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+  return [list $x $y]
+}
+
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ![string match ${prefix}_* $name] || [loads $net] <= $fanout_limit} continue
+  while {[loads $net] > $fanout_limit} {
+    set placed {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lappend placed [list {*}[load_place $iterm] $iterm]
+    }
+    set placed [lsort -integer -index 1 [lsort -integer -index 0 $placed]]
+    set groups {}
+    for {set first 0} {$first < [llength $placed]} {incr first $fanout_limit} {
+      lappend groups [lrange $placed $first [expr {$first + $fanout_limit - 1}]]
+    }
+    foreach group $groups {
+      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "${prefix}_fanout_$buffers"]
+      set output [odb::dbNet_create $block "${prefix}_fanout_net_$buffers"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        lassign $item x y iterm
+        $iterm disconnect
+        $iterm connect $output
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      lappend new_insts $buffer
+      dict set touched_nets [$output getName] 1
+      incr buffers
+    }
+  }
 }
 puts "eco: $buffers buffers where new loads passed the fanout limit"
 global_connect
@@ -396,7 +561,11 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 proc overlaps {box x0 y0 x1 y1} {
   expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}
 }
-set boxes [lmap inst $new_insts { $inst getBBox }]
+# The new cells are those of the edits, the buffers and whatever the antenna repair added.
+set boxes {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_names [$inst getName]]} { lappend boxes [$inst getBBox] }
+}
 set kept 0
 foreach filler $fillers {
   lassign $filler name master x y orient
@@ -447,13 +616,19 @@ proc extract_and_time {} {
 # cell and every net without a new cell is held.
 if {[extract_and_time] < 0.0} {
   set new_names [lmap inst $new_insts { $inst getName }]
+  set new_dict [dict create]
+  foreach name $new_names { dict set new_dict $name 1 }
+  set touch_held [dict create]
   foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_names [$inst getName]] < 0} { set_dont_touch [$inst getName] }
+    if {![dict exists $new_dict [$inst getName]]} {
+      set_dont_touch [$inst getName]
+      dict set touch_held [$inst getName] 1
+    }
   }
   foreach net [$block getNets] {
     set mine 0
     foreach iterm [$net getITerms] {
-      if {[lsearch -exact $new_names [[$iterm getInst] getName]] >= 0} { set mine 1; break }
+      if {[dict exists $new_dict [[$iterm getInst] getName]]} { set mine 1; break }
     }
     if {!$mine} { set_dont_touch [$net getName] }
   }
@@ -463,7 +638,7 @@ if {[extract_and_time] < 0.0} {
   repair_timing -setup -hold -hold_margin 0.02
   set held {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst isDontTouch]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $touch_held [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
