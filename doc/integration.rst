@@ -9,12 +9,18 @@ chip on a board and for the analog team who deliver the AFE. The pins, their num
 inside the chip are listed in the pad list (cierzo pads and pinout), and the registers and packets in the
 interface specification (cierzo interface).
 
-These notes go with release 1.2, release 1.1 (commit 8e42e75) with ECO 1 laid into its routed database. The
-timing of the AFE pins below comes from the timing report of ECO 1's layout in run f21 (``make reports``), with
-the parasitics that its sign-off extracted and the constraints that it read; the release run r6 gave the same
-report line for line. Unless a line says otherwise, the other figures come from run f19 on release 1.1, and
-f21 and r6 gave the same on both levels within a tenth of a percent. The chip is not signed off: both levels are open only on the density windows over the AFE, which wait
-for the AFE's own layout (below).
+These notes go with release 1.3, release 1.2 with ECO 2 laid into ECO 1's routed database. ECO 2 mends defects
+found at the chip's ports: the order of pass requests, the tone carriers, the soft reset's entry into the host
+side, a packet error count and the pass monitor (run record "ECO 2: defects found at the ports"). The timing of
+the AFE pins below comes from the timing report of ECO 1's layout in run f21 (``make reports``), with the
+parasitics that its sign-off extracted and the constraints that it read, and was not written again for ECO 2's
+layout, whose sign-off timing is given in the README. Unless a line says otherwise, the other figures come from
+run f19 on release 1.1, and f21 and r6 gave the same on both levels within a tenth of a percent. The chip is
+not signed off (README, section State).
+
+Since ECO 2 the STU-C sends tone carrier *c* and detects *c* + 4 (mod 8), and the STU-R the reverse (cierzo
+interface, section Registers). A far end must follow the same pairing with the same carrier code, or neither
+end detects the other's tone.
 
 Supplies
 --------
@@ -300,6 +306,12 @@ committed list against it. ``make reports`` writes the timing and IR reports int
      - ``sdc/cierzo_MODE.sdc``
      - the committed SDC, checked against the copy that sign-off read
 
+The AFE's behavioural model reads the line and far end of each pair from its line package. A testbench sets
+the line (channel and echo taps, noise, gain, delay) and the far end (role, sequence, PAM32, clock offset,
+carrier, phase lengths, precoder taps and payload) of each pair, and each pair has a far end of its own. Where a
+testbench sets nothing the model runs with a silent far end on each pair over the default line: one channel tap
+of 1.0, no echo, 1 unit rms of noise and four symbols of delay.
+
 The timing models come from constraints without the board's driving cell, which the integrator's own constraints
 give. They leave out path exceptions given with ``-through`` or ``-to``, so they can read tighter than the flat
 timing. In mode func this shows at ``hi_data``. The chip's constraints bound the path from ``hi_data`` to the
@@ -316,4 +328,8 @@ Open items
   densities above.
 * No order between VDD, IOVDD and the AFE's analog rails at power-up has been specified or checked here.
 * The IOVDD current of the pads and the AFE's own supply currents are not in the power figures.
-* The release run of sign-off (r3) fails on the density windows over the AFE, and on nothing else.
+* The release bars of sign-off fail on the density windows over the AFE and on nothing else on releases 1.1
+  and 1.2 (runs r4 and r8); they were not run on release 1.3.
+* A restart by START can still give payload errors (pending row ``eco2_restart``); a soft reset of the pair
+  before the next START avoided them in every run made here.
+* The DFE pass holds its SRAM for 67 cycles against 64 (pending row).

@@ -149,9 +149,10 @@ sent most significant nibble first. Addresses are 8 bits, register data 16 bits 
      - select (1), word address (2)
 
 The memory select nibble holds the pair in bit 3 and the SRAM in bits 1 and 0 (0 ``ec0``, 1 ``ec1``, 2 ``dfe``).
-A packet of any other type, a memory select naming SRAM 3, and a packet cut short by a new ``hi_start`` are
-packet errors. The packet is dropped and counted in ``PACKET_ERRORS``, and a cut-short packet's successor is
-decoded normally.
+Bit 2 is ignored. A packet of any other type, a memory select naming SRAM 3, and a packet cut short by a new
+``hi_start`` are packet errors. Such a packet is dropped and counted in ``PACKET_ERRORS``, and a cut-short
+packet's successor is decoded normally. A payload packet cut short is the exception: the payload nibbles already
+taken have gone to the pair's transmit FIFO and are sent, or were discarded and counted in ``DISCARD_Pn``.
 
 .. list-table:: Outbound packets
    :header-rows: 1
@@ -188,8 +189,13 @@ into nibbles in the same order. At 98 clk_core cycles a symbol, TC-PAM32 carries
 
 Inbound payload for a pair that is in reset or not in data mode is discarded and counted in ``DISCARD_Pn``. For
 a pair in data mode whose transmit FIFO is full, ``hi_ready`` is held low until there is room, so payload for a
-working pair is never lost. The FIFO always drains at the symbol rate. ``hi_ready`` is also low while the
-configuration FIFO is full, and high otherwise.
+working pair is never lost. The FIFO always drains at the symbol rate. ``hi_ready`` is also low during the
+chip reset and while the last nibble of a request meets a full configuration FIFO (see the buffers below), and
+high otherwise.
+
+The first bits of a data mode can be wrong: the pair's descrambler and trellis decoder take some symbols to pick
+up a far end that began sending data before them, and the host may receive up to 256 wrong bits (64 TC-PAM32
+symbols) at the start of each data mode. From then on the payload is bit-exact.
 
 When a data-mode pair's transmit FIFO runs empty, the transmitter sends a nibble of zeros in its place,
 scrambled and coded like payload, so the far host receives zero nibbles for the gap. The host keeps the FIFO fed
@@ -242,7 +248,7 @@ Global registers sit in the host interface and are cleared only by the chip rese
    * - 0x03
      - ``IRQ_ENABLE``
      - RW
-     - ``irq`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``
+     - bit *n* enables ``IRQ_STATUS`` bit *n*; ``irq`` is high while any bit is set in both registers
    * - 0x04
      - ``PACKET_ERRORS``
      - RC
@@ -250,11 +256,11 @@ Global registers sit in the host interface and are cleared only by the chip rese
    * - 0x05, 0x06
      - ``DISCARD_P0``, ``DISCARD_P1``
      - RC
-     - payload nibbles discarded for the pair
+     - payload nibbles discarded for the pair, saturating at 0xFFFF
    * - 0x07, 0x08
      - ``RX_OVERFLOW_P0``, ``RX_OVERFLOW_P1``
      - RC
-     - received nibbles dropped
+     - received nibbles dropped, saturating at 0xFFFF
    * - 0x09
      - ``SCRATCH``
      - RW
@@ -285,11 +291,12 @@ answer with status 2.
    * - 0x02
      - ``SYMBOL_PERIOD``
      - RW
-     - STU-C transmit symbol period in clk_core cycles (98); smaller values act as 98
+     - STU-C transmit symbol period in clk_core cycles, 16 bits (98); a write below 98 stores 98
    * - 0x03 to 0x07
      - ``DUR_TONES``, ``DUR_ECHO``, ``DUR_TIMING``, ``DUR_EQ``, ``DUR_EXCHANGE``
      - RW
-     - phase lengths in units of 16 transmit symbols (64 each)
+     - phase lengths in units of 16 transmit symbols, 16 bits (64 each); a length of 0 ends its phase as soon as
+       the phase's other conditions hold
    * - 0x08 to 0x0D
      - ``STEP_TONES``, ``STEP_ECHO``, ``STEP_TIMING``, ``STEP_EQ``, ``STEP_EXCHANGE``, ``STEP_DATA``
      - RW
@@ -299,11 +306,11 @@ answer with status 2.
    * - 0x0E
      - ``TONE_CTRL``
      - RW
-     - bit 0 send tones, bits 3:1 carrier, bit 4 send the DPSK bits (self-clearing)
+     - bit 0 send tones (0), bits 3:1 carrier (0), bit 4 send the DPSK bits (self-clearing)
    * - 0x0F
      - ``TONE_TX_BITS``
      - RW
-     - 16 DPSK bits to send, bit 0 first
+     - 16 DPSK bits to send, bit 0 first (0)
    * - 0x10
      - ``TONE_RX_BITS``
      - RO
@@ -315,7 +322,8 @@ answer with status 2.
    * - 0x12
      - ``PASS_MONITOR``
      - RC
-     - the largest number of cycles a pass held an SRAM port since the last read
+     - the largest number of cycles a pass held an SRAM port since the last read, from its first read to its
+       last write-back: 62 for the echo pass, 64 for the clear and precoder passes, 67 for the DFE pass
    * - 0x13
      - ``TIMING_FREQ``
      - RO
@@ -397,8 +405,13 @@ For example, a cold STU-C at the default period of 98 cycles switches 8.6 ms aft
 Writes to read-only registers are acknowledged with status 0 and change nothing. Unused bits read 0.
 
 Tones are sent only in the tone phase. The STU-C sends them for the whole phase, the STU-R once it has detected
-the far end's tone, or from the start of the phase when ``TONE_CTRL`` bit 0 is set. The carrier field selects
-the frequency both sent and detected. The coefficient exchange lasts ``DUR_EXCHANGE`` x 16 symbols and at least
+the far end's tone, or from the start of the phase when ``TONE_CTRL`` bit 0 is set. The carrier field *c*
+selects a pair of carriers four codes apart: the STU-C sends carrier *c* and detects carrier (*c* + 4) mod 8,
+and the STU-R sends (*c* + 4) mod 8 and detects *c*, so that a pair's own tone returning through the line's
+echo is never taken for the far end's. Both ends are set to the same *c*. A DPSK send requested outside the
+tone phase waits for it, with ``TONE_STATUS`` bit 9 set meanwhile. The tone phase of either role ends once
+``DUR_TONES`` x 16 symbols have passed, the far end's tone has been present and no DPSK send is in progress.
+The coefficient exchange lasts ``DUR_EXCHANGE`` x 16 symbols and at least
 until a complete frame from the far end has been received and written, and the pair's own sync word has then
 been sent three more times, so that the far end can take a whole frame too. It ends earlier, at once, when the
 far end is seen sending data after its frame has been taken: the eighth 2-PAM decision more than half a level
@@ -430,6 +443,18 @@ Activation states, as read in ``PAIR_STATUS``: 0 idle, 1 clear, 2 tones, 3 echo 
 acquisition, 5 equalizer training, 6 echo training (STU-R), 7 coefficient exchange, 8 data, 9 warm restart,
 10 save pass.
 
+A cold start clears the active halves of ``ec0`` and ``ec1`` and ``dfe`` words 0 to 63 in the clear state and
+sets ``PAIR_STATUS`` bits 9 and 10 as each clear ends. A warm start with a valid converged set, or with a save
+still waiting or running, copies each converged half into its active half at the next echo pass, shown as
+state 9. It keeps ``dfe`` words 0 to 127 and the converged flag, and runs the timing phase before data mode.
+Bits 9 and 10 show the last cold start's clears, and a warm start leaves them as they are. ``SAVE`` starts a save pass at the next echo pass in any
+state, shown as state 10 until it ends, which copies each active half into its converged half and sets bit 7.
+
+Strobe lost (``PAIR_STATUS`` bit 6) is set after 256 clk_core cycles without a receive strobe, in every state,
+idle included, and cleared by the next strobe. Its rise sets ``IRQ_STATUS`` bit 2 or 3. A started pair that
+loses its strobes goes to the clear state and waits there until they return, so a warm start then runs as a
+cold start.
+
 Coefficient memories
 --------------------
 
@@ -453,6 +478,9 @@ Each pair has three two-port 256x32 SRAMs. The host reads and writes them by wor
    * - ``dfe``
      - 64 to 127
      - precoder taps received from the far end, taps 2 *k* and 2 *k* + 1 in word 64 + *k*
+
+Words ECHO_TAPS to 255 of ``ec0`` and ``ec1`` and words 128 to 255 of ``dfe`` are plain SRAM words that no
+pass touches. The host reads and writes them with status 0.
 
 Taps are Q1.14. Tap *t* (0 to 127) of the DFE or precoder multiplies the decision or symbol *t* + 1 symbols
 back, and echo tap *k* multiplies the symbol sent *k* - 2 symbols before the newest one that the echo delay lets it
@@ -480,6 +508,17 @@ its last write-back.
      - the sequencer goes first; the host access follows in the next free cycle
    * - host access to ``ec0`` or ``ec1`` while the sequencer uses ``dfe``
      - both are served at once, since the sequencer only ever reaches ``dfe`` (coefficient exchange)
+   * - clear, warm restore and save waiting for the same echo pass
+     - served by that pass in the order in which they reached the pair, as if each had run on its own: a clear
+       sets the active halves to 0, a warm restore copies the converged halves into the active halves and a save
+       copies the active halves into the converged halves. ``SAVE`` and then a cold ``START`` store the trained
+       set and clear it, while ``START`` and then ``SAVE`` store the cleared set. A warm start that is stopped
+       and started cold, or that loses its receive strobes before its pass, ends with the active halves at 0.
+       Requests in the same clk_core cycle go in the order save, warm restore, clear, and one that comes after
+       a pass has started waits for the next. ``PAIR_STATUS`` bits 7, 9 and 10 read as after that order
+   * - host access to ``ec0`` or ``ec1`` while a clear, warm restore or save waits for its pass
+     - the host access is served at once, ahead of the waiting pass, so the host bus never waits on the
+       transmit strobes
    * - two host accesses
      - executed in packet order, one at a time
    * - host access to a pair in reset
@@ -496,10 +535,13 @@ Resets
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer in each clock domain. It must
 be held low for at least 80 ns (two ``hclk`` periods). Every flop clears asynchronously, and both sides of each
 FIFO and handshake clear from the same reset, so the length only has to let the slowest clock's synchronizer
-see the reset on one edge before it is released. The soft reset of a pair lasts 48 clk_core cycles (343 ns). It clears the pair's clk_core and afe_clk logic, its registers, and both sides of its
-host FIFOs, and nothing else. While a pair is in reset its FIFOs accept nothing and its configuration accesses
-complete at once with status 1. The converged-set flag is cleared by either reset, so a warm restart after a
-reset runs as a cold start.
+see the reset on one edge before it is released. The soft reset of a pair lasts 48 clk_core cycles (343 ns). It clears the pair's clk_core and afe_clk logic, its
+registers, and both sides of its host FIFOs, and nothing else. The clk_core side enters the reset two cycles
+after it starts and the hclk side at the second or third hclk edge, each on its own clock's edge, and both
+leave it the same way. Until the hclk side is in reset, payload for the pair still enters its transmit FIFO,
+which the reset then empties without counting it in ``DISCARD_Pn``. While a pair is in reset its FIFOs accept nothing and its configuration accesses
+complete at once with status 1. Neither reset changes a word of the SRAMs. Only the converged-set flag is
+cleared, by either reset, so a warm restart after a reset runs as a cold start.
 
 AFE interface
 -------------

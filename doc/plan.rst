@@ -98,15 +98,17 @@ reads one word a cycle and writes the updated word back a fixed pipeline depth D
 has no collision handling, so the wrapper asserts that the two ports never address one word in one cycle.
 
 A pass takes its span in cycles: the echo pass ECHO_TAPS (48) cycles with both phase SRAMs at once, the DFE and
-precoder passes 64 cycles at two taps a word. Each port is therefore busy for at most 64 cycles a symbol, which
-the pass monitor records. A pass holds both ports until its last write-back. The echo pass reads the history
+precoder passes 64 cycles at two taps a word. The pass monitor records the cycles from a pass's first read to
+its last write-back, which are more than its span by the write-back depth. A pass holds both ports until its last write-back. The echo pass reads the history
 into a small window ten cycles ahead of its SRAM reads and writes back four cycles after them (D = 4), so it
 holds its SRAMs for 62 cycles from the cycle after the strobe, and the host has the 28 cycles left in the
 shortest symbol of 90. The sequencer reaches only the DFE SRAM, where it goes ahead of the host. The DFE pass
 holds its SRAM for 67 cycles (D = 3).
 
-Warm restart, save and clear are flags on a pass that write one half of each word through the bit mask, with no
-extra cycles. A converged-valid flag per pair, in flops, is cleared by either reset and by the start of a save
+Warm restart, save and clear are flags on a pass that write the halves of each word through the bit mask, with
+no extra cycles. Requests that wait for the same pass are folded, in the order they came, into a choice of
+source for each half (its own value, the other half or zero), so that one pass gives the outcome of serving
+them one after another. A converged-valid flag per pair, in flops, is cleared by either reset and by the start of a save
 pass, and set by its last write-back. A warm restart with the flag clear runs as a cold start. Every cold start
 runs a clear pass on the echo SRAMs (active halves) and on ``dfe`` words 0 to 63 (both halves) first, and the echo
 estimate and the DFE sum are held at zero until the clear has run, so training never starts from the SRAMs'
@@ -681,3 +683,12 @@ the outline, which then has to be restated here.
      - The echo probe of release 1.1: after a cold start phase 1 settled over some 20 ms of data mode, and the
        warm STU-R of the workload run tracked from 20.4 to 50.8 rms on phase 1, because one step (2^-13) served
        both (run record "Echo phase 1 with the far end talking").
+   * - ECO 2 (``eco/port_defects/rtl.patch``)
+     - Pass requests that meet are served in the order they came. The STU-C sends carrier *c* and detects
+       *c* + 4 (mod 8), the STU-R the reverse. A pair's soft reset enters its clk_core and hclk sides through
+       their synchronizers. A start nibble that is both a cut-short packet and an unknown type counts two
+       errors. ``PASS_MONITOR`` counts the cycles a pass holds its ports.
+     - Defects found at the chip's ports on releases 1.1 and 1.2: a save behind a cold start stored the cleared
+       set, a lone STU-C left its tone phase on its own echo, the soft reset cleared hclk logic at a moment
+       unrelated to hclk, one packet error went uncounted, and ``PASS_MONITOR`` read the words a pass moved
+       (run record "ECO 2: defects found at the ports").

@@ -613,3 +613,38 @@ has a short record beside this table.
      - 11 (density windows over the AFE)
      - 2,173,375 (cell area)
      - release-1.2
+   * - r9
+     - 9e2e13b
+     - make signoff --record from a clean checkout, beside ECO 2's development: cierzo SIGNOFF OPEN (drc only,
+       28 pass), own checks pass; bench 27.1 s
+     - +0.187
+     - 0
+     - +0.064 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,169,046 (cell area)
+     - release-1.3
+   * - r9
+     - 9e2e13b
+     - the same run's ECO 1 level: cierzo_eco1 SIGNOFF OPEN (drc only, 29 pass), own checks pass with 26 of 27
+       echo targets and one listed; bench 33.5 s; exit 0 in 2 h 51 min; ECO 1's DEF equal to r7's
+     - +0.187
+     - 0
+     - +0.064 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,173,375 (cell area)
+     - release-1.3
+   * - g1 to g13
+     - ee6c0b8's parents
+     - ECO 2's layouts on ECO 1's database while the patch and the ECO stages took shape: removed and renamed
+       registers, the LMS update cone copied whole (2,929 gates, routing oscillating at 40 to 80 violations),
+       the fine gain's update cone (setup -1.07 ns, -0.45 ns after repair, dropped), antenna diodes under
+       restored fill, lockup latch names and clock nets; g13 is the layout of ee6c0b8
+     - +0.163 (flow estimate)
+     -
+     - +0.057 (fast)
+     -
+     - 0
+     -
+     - eco2-port-defects
