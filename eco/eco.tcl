@@ -314,8 +314,9 @@ if {[llength $new_flops] > 0} {
       [$tie findITerm L_HI] connect $high
       [$latch findITerm RESET_B] connect $high
       [$latch findITerm Q] connect $latched
+      # The latch sits by the flop whose clock it takes, so its clock wire stays short.
       foreach cell [list $latch $tie] {
-        $cell setLocation {*}[$flop getLocation]
+        $cell setLocation {*}[$previous getLocation]
         $cell setPlacementStatus PLACED
         lappend new_insts $cell
       }
