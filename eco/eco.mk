@@ -133,9 +133,12 @@ ECO_CHECKS = $(MAKE) --no-print-directory -o $(ECO_FINAL)/cierzo.def -o $(ECO_FI
 
 .PHONY: eco-own-checks eco-restart
 eco-own-checks: $(ECO_FINAL)/cierzo.def
-	$(ECO_CHECKS) equiv-final scan-sim-final reset-sim ir-afe check-afe check-pads \
+	$(ECO_CHECKS) equiv-final scan-sim-final reset-sim ir-afe check-afe $(ECO_PAD_CHECK) \
 	  CLOCK_DEF=$(ECO_FINAL)/cierzo.def CLOCK_SPEF=$(ECO_FINAL)/cierzo.spef clock-report
 	$(MAKE) --no-print-directory -j 6 eco-echo-probe $(ECO_EXTRA_CHECKS)
+
+# The committed pad list is that of the chip of record, ECO 2's level, which alone holds the layout to it.
+ECO_PAD_CHECK ?=
 
 # restart by START after a strobe loss, on the patched bench, as a run of its own outside the sign-off bench
 # It passes on BENCH PASS, and stands open while signoff/pending lists it with its failing payload check.
@@ -165,7 +168,7 @@ ECO2 = $(MAKE) --no-print-directory ECO_NAME=cierzo_eco2 ECO_DIR=$(ECO2_DIR) ECO
   ECO_PATCHES="eco/echo_step/rtl.patch eco/echo_step/bench.patch $(ECO2_DIR)/rtl.patch $(ECO2_DIR)/bench.patch" \
   ECO_RUNS=$(ECO2_DIR)/runs.txt ECO_START_SYNTH=$(abspath $(ECO_BUILD))/synth.v ECO_START_FINAL=$(ECO_FINAL) \
   ECO_PROBE_MK=$(ECO_DIR)/probe.mk ECO_PROBE_RELEASE=$(abspath $(ECO_BUILD))/echo/release \
-  ECO_EXTRA_CHECKS=eco-restart
+  ECO_EXTRA_CHECKS=eco-restart ECO_PAD_CHECK=check-pads
 
 .PHONY: eco2 eco2-src eco2-final eco2-own-checks eco-unit eco2-unit
 eco2-src:
