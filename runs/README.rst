@@ -648,3 +648,26 @@ has a short record beside this table.
      - 0
      -
      - eco2-port-defects
+   * - r10
+     - ee6c0b8
+     - ECO 2's level from a clean checkout, make signoff-level --record beside the CI dry run: stopped after 16
+       passing groups when clocks failed on a lockup latch's clock slew (153.06 ps against 150)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.3
+   * - r11
+     - 2587caf
+     - r10's clone: cierzo_eco2 SIGNOFF OPEN (28 pass; drc on the 11 windows, goals on the DFE pass's 67
+       cycles); own checks (again at 2dae06b after the pad list) fail on two echo targets, restart open as
+       listed, the rest pass; bench 35.5 s
+     - +0.153
+     - 0
+     - +0.061 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,170,452 (cell area)
+     - release-1.3
