@@ -133,7 +133,7 @@ RTL, the scan shift and four-state reset simulations, the tool's early sign-off 
 floorplan and AFE checks, and each own check on its fault case. ECO 1's level is judged by `make signoff`
 alone. The CI dry run of commit ee6c0b8 (a clean clone, an empty home folder) passed in 29.0 minutes on
 8 threads beside a sign-off run and an ECO layout; the two levels' mutants took 22.3 of them (`runs/release-1.3.rst`).
-Later commits change only the ECO's layout script, which CI does not run, the pad list and documents.
+Later commits change only the ECO's layout script and own-check list, which CI does not run, the pad list and documents.
 
 `make final` continues to release 1.1's GDS, `make eco` lays ECO 1 into it and `make eco2` lays ECO 2 into
 ECO 1's database (some 10 minutes each, most of it the seal ring and fill). `make signoff` runs the three
