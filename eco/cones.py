@@ -27,7 +27,8 @@ SCAN_MASTER = {
     "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
     "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
 }
-# pins that a register's sibling can lend its net for: clock, reset and scan enable trees
+# pins that a register's sibling can lend its net for: clock, reset and scan enable trees, and a clock gate's
+# enable, which gets a cone of its own where no old gate meets the same signal
 TREE_PINS = {"CLK", "RESET_B", "SCE", "GATE", "GATE_N"}
 
 
@@ -44,6 +45,7 @@ def lef_directions(paths):
                 directions.setdefault(macro, {})
             elif words[0] == "PIN" and macro:
                 pin = words[1]
+                directions[macro][pin] = "INOUT"
             elif words[0] == "DIRECTION" and macro and pin:
                 directions[macro][pin] = words[1]
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
@@ -381,7 +383,10 @@ def changed_points(path, new, removed):
                       or line.strip().rpartition(":")[0] in removed):
             continue
         if len(words) == 2 and words[0] in new.instances and words[1] in POINT_PINS:
-            points.append((words[0], POINT_PINS[words[1]]))
+            pin = POINT_PINS[words[1]]
+            if pin == "D" and "GATE" in new.instances[words[0]][1]:
+                pin = "GATE"
+            points.append((words[0], pin))
             continue
         for separator in ("/", ":", "."):
             instance, _, pin = line.strip().rpartition(separator)
@@ -406,6 +411,9 @@ def main():
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--edits")
     parser.add_argument("--report")
+    parser.add_argument("--reuse", metavar="NETLIST",
+                        help="the start database's own netlist: a new cone takes a net from one of its gates wherever "
+                             "that gate computes the same function")
     args = parser.parse_args()
 
     directions = lef_directions(args.lef)
@@ -477,6 +485,23 @@ def main():
     ties = set()
     lines = []
 
+    # Gate outputs of the start database by simulated value, for a cone that keeps most of the old logic and
+    # only gates its end. The database's own netlist gives them, since its gates are not the synthesized
+    # netlist's. A value shared by several nets goes to the first gate by name, and constants are left to tie
+    # cells.
+    reusable = {}
+    if args.reuse:
+        final = Netlist(args.reuse, directions)
+        for net, driver in sorted(final.drivers.items(), key=lambda item: item[1]):
+            instance, pin = driver
+            if instance == "port" or instance not in placed or "[" in instance or final.boundary(instance) \
+                    or final.instances[instance][0] in TIES:
+                continue
+            value = final.value(net, functions)
+            if value not in (0, MASK):
+                reusable.setdefault(value, (instance, pin))
+    reused = set()
+
     def source(net):
         driver = new.drivers.get(net)
         if driver is None or driver[0] == "port":
@@ -490,6 +515,11 @@ def main():
             if instance in added:
                 return f"net {{{nets.setdefault(net, f'{args.prefix}_net_{len(nets)}')}}}"
             return f"pin {{{instance}}} {pin}"
+        if instance not in gates and reusable:
+            match = reusable.get(new.value(net, functions))
+            if match:
+                reused.add(match)
+                return f"pin {{{match[0]}}} {match[1]}"
         if instance not in gates:
             gates[instance] = f"{args.prefix}_gate_{len(gates)}"
             lines.append(f"eco_gate {{{gates[instance]}}} {master}")
@@ -518,7 +548,7 @@ def main():
             instance = instance.replace("[", "\\[").replace("]", "\\]")
         if found:
             lines.append(f"eco_root {{{instance}}} {pin} sibling {{{' '.join('{' + s + '}' for s in found)}}}")
-        elif pin in TREE_PINS:
+        elif pin in TREE_PINS and pin != "GATE":
             raise SystemExit(f"{instance}/{pin} meets a signal that no old register's {pin} meets")
         else:
             lines.append(f"eco_root {{{instance}}} {pin} {source(net)}")
@@ -544,6 +574,8 @@ def main():
         for master, count in sorted(masters.items()):
             report.write(f"  {master} {count}\n")
         report.write(f"ties: {' '.join(sorted(ties)) or 'none'}\n")
+        if args.reuse:
+            report.write(f"old gate outputs reused: {len(reused)}\n")
     print(open(args.report).read(), end="")
 
 

@@ -61,6 +61,7 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sum $(CIERZO_BUILD)/views/sg13g2_io_slo
 # edits: the cones of changed and new registers, from the release's netlist and the patched copy's
 ECO_FINAL := $(abspath $(ECO_BUILD))/final
 ECO_LEFS := $(CIERZO_PLATFORM)/lef/sg13g2_stdcell.lef $(CIERZO_PLATFORM)/lef/sg13g2_io.lef \
+  $(CIERZO_PLATFORM)/lef/bondpad_70x70.lef \
   $(CIERZO_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef views/afe/cierzo_afe.lef
 
 # The checker compares the release's netlist, with a stub for each new register, with the patched copy's, and
@@ -69,6 +70,9 @@ ECO_CONES = $(shell realpath -m $(ECO_BUILD))/cones
 ECO_RTL = $(addprefix $(CURDIR)/,$(shell $(PYTHON) -c "import json; \
   print(' '.join(json.load(open('$(ECO_BUILD)/design.json'))['files']))" 2> /dev/null))
 ECO_CONE_ARGS = --old $(ECO_START_SYNTH) --new $(ECO_BUILD)/synth.v $(addprefix --lef ,$(ECO_LEFS))
+# ECO 2 takes each new cone's nets from the start database's gates of the same function where it can; ECO 1
+# copied whole cones.
+ECO_CONE_FLAGS ?=
 
 $(ECO_BUILD)/cones/reference/ref.v: $(ECO_BUILD)/synth.sum
 	rm -rf $(ECO_CONES)/reference
@@ -90,7 +94,7 @@ $(ECO_BUILD)/cones/points.txt: $(ECO_BUILD)/synth.v $(ECO_START_SYNTH) $(ECO_BUI
 $(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/cones/points.txt $(ECO_START_FINAL)/cierzo.def eco/cones.py
 	$(PYTHON) eco/cones.py $(ECO_CONE_ARGS) --points $< --def $(ECO_START_FINAL)/cierzo.def \
 	  --liberty $(CIERZO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --prefix $(ECO_PREFIX) --edits $@.new --report $(ECO_BUILD)/cones.txt
+	  --prefix $(ECO_PREFIX) --edits $@.new --report $(ECO_BUILD)/cones.txt $(ECO_CONE_FLAGS)
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The ECO stage runs in a flow variant of its own, on a copy of the start level's final database.
@@ -158,6 +162,27 @@ eco-restart: $(ECO_BUILD)/design.json
 	  echo "OPEN restart by START: $$(grep '^BENCH FAIL after' $(ECO_RESTART)/restart.log | cut -c 18-), listed in signoff/pending"; \
 	else echo "FAIL restart by START"; tail -n 4 $(ECO_RESTART)/restart.log; exit 1; fi
 
+# restarts over far-end delays, roles, codes and lines, one run of the patched bench for each line of the
+# ECO's restart_sweep.txt, six at a time; each run checks the payload both ways after every activation
+ECO_SWEEP := $(ECO_BUILD)/restart_sweep
+ECO_SWEEP_CASES := $(ECO_DIR)/restart_sweep.txt
+ECO_SWEEP_RUN = $(UNIT_SIM) $(ECHO_MODELS) $(addprefix $(ECO_SRC)/,$(RTL)) $(ECO_SRC)/tb/line_pkg.sv \
+  views/afe/cierzo_afe_model.sv $(ECO_SRC)/tb/host_bfm.sv $(ECO_SRC)/tb/cierzo_tb.sv --top cierzo_tb
+
+.PHONY: eco-restart-sweep
+eco-restart-sweep: $(ECO_BUILD)/design.json
+	@rm -rf $(ECO_SWEEP) && mkdir -p $(ECO_SWEEP)
+	@test -s $(ECO_SWEEP_CASES) || { echo "FAIL restart sweep: no cases in $(ECO_SWEEP_CASES)"; exit 1; }
+	@grep -v '^#' $(ECO_SWEEP_CASES) | grep . | xargs -P 6 -L 1 sh -c \
+	  '$(ECO_SWEEP_RUN) +test=restart_sweep "$$@" > $(ECO_SWEEP)/$$0.log 2>&1 || true'
+	@failed=0; runs=0; for name in $$(grep -v '^#' $(ECO_SWEEP_CASES) | awk 'NF {print $$1}'); do \
+	  runs=$$((runs + 1)); \
+	  if [ "$$(tail -n 1 $(ECO_SWEEP)/$$name.log)" != "BENCH PASS" ]; then failed=$$((failed + 1)); \
+	    echo "  $$name: $$(grep -m 1 '^BENCH FAIL' $(ECO_SWEEP)/$$name.log || tail -n 1 $(ECO_SWEEP)/$$name.log)"; fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "PASS restart sweep: $$runs runs, payload bit-exact after every activation"; \
+	else echo "FAIL restart sweep: $$failed of $$runs runs"; exit 1; fi
+
 # ECO 1's echo probe and its targets; ECO 2 runs the same probe against release 1.1's logs of ECO 1's level
 ECO_PROBE_MK ?= $(ECO_DIR)/probe.mk
 -include $(ECO_PROBE_MK)
@@ -168,9 +193,9 @@ ECO2 = $(MAKE) --no-print-directory ECO_NAME=cierzo_eco2 ECO_DIR=$(ECO2_DIR) ECO
   ECO_PATCHES="eco/echo_step/rtl.patch eco/echo_step/bench.patch $(ECO2_DIR)/rtl.patch $(ECO2_DIR)/bench.patch" \
   ECO_RUNS=$(ECO2_DIR)/runs.txt ECO_START_SYNTH=$(abspath $(ECO_BUILD))/synth.v ECO_START_FINAL=$(ECO_FINAL) \
   ECO_PROBE_MK=$(ECO_DIR)/probe.mk ECO_PROBE_RELEASE=$(abspath $(ECO_BUILD))/echo/release \
-  ECO_EXTRA_CHECKS=eco-restart ECO_PAD_CHECK=check-pads
+  ECO_EXTRA_CHECKS="eco-restart eco-restart-sweep" ECO_PAD_CHECK=check-pads ECO_CONE_FLAGS="--reuse $(ECO_FINAL)/cierzo.v"
 
-.PHONY: eco2 eco2-src eco2-final eco2-own-checks eco-unit eco2-unit
+.PHONY: eco2 eco2-src eco2-final eco2-own-checks eco-unit eco2-unit eco2-restart-sweep
 eco2-src:
 	$(ECO2) eco-src
 
@@ -180,6 +205,9 @@ eco-unit: $(ECO_BUILD)/design.json
 
 eco2-unit:
 	$(ECO2) eco-unit
+
+eco2-restart-sweep:
+	$(ECO2) eco-restart-sweep
 
 eco2 eco2-final: $(ECO_FINAL)/cierzo.gds
 	$(ECO2) eco-final

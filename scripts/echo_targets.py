@@ -74,7 +74,8 @@ def main():
     parser.add_argument("--late", type=int, default=60, help="settling of release 1.1's reference point, ms")
     parser.add_argument("--end", type=int, required=True, help="settling of the end of the window, ms")
     parser.add_argument("--pending", type=pathlib.Path,
-                        help="open items: rows 'eco1_echo_target TARGET: figure and cause' for targets missed after three schedules")
+                        help="open items: rows 'ROW TARGET: figure and cause' for targets missed after three schedules")
+    parser.add_argument("--row", default="eco1_echo_target", help="the key of the level's rows in the open items")
     args = parser.parse_args()
 
     points = (args.early, args.late, args.end)
@@ -133,7 +134,7 @@ def main():
     if args.pending:
         for line in args.pending.read_text().splitlines():
             key, _, reason = line.partition(" ")
-            if key == "eco1_echo_target":
+            if key == args.row:
                 listed.add(reason.strip().partition(":")[0].strip())
     names = {text.partition(":")[0] for _, text in results}
     for passed, text in results:

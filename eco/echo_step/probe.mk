@@ -14,7 +14,8 @@ ECO_PROBE_LOGS := $(addprefix $(ECO_PROBE_RELEASE)/,$(addsuffix .log,$(ECO_PROBE
   $(addprefix $(ECO_PROBE)/eco/,$(addsuffix .log,$(ECO_PROBE_NAMES)))
 ECO_PROBE_BENCH := $(ECO_SRC)/tb/line_pkg.sv views/afe/cierzo_afe_model.sv $(ECO_SRC)/tb/host_bfm.sv \
   $(ECO_SRC)/tb/cierzo_tb.sv $(ECO_SRC)/tb/echo_probe_tb.sv
-ECO_TARGETS := $(PYTHON) scripts/echo_targets.py --early 20 --late 60 --end 103 --pending signoff/pending
+ECO_TARGETS = $(PYTHON) scripts/echo_targets.py --early 20 --late 60 --end 103 --pending signoff/pending \
+  --row $(ECO_PREFIX)_echo_target
 ECO_TARGETS_CASE := tests/cases/echo_targets
 
 .PHONY: eco-echo-probe eco-echo-targets eco-echo-targets-fault eco-echo-targets-case
