@@ -354,7 +354,8 @@ overrides the fields in the phases named in the last column.
      - proportional gain 2^(12 - *s*) and integral gain 2^(4 - *s*) NCO units (2^-24 of a sample interval) per
        detector unit; for the first 64 symbols of the timing phase eight times the proportional gain with the
        integrator held, and in data mode both gains divided by four
-     -
+     - the STU-C echo training, which takes the field of ``STEP_TIMING`` and steers the NCO from the transmit
+       strobe, so that the phase-0 instant falls half a symbol after it
    * - echo
      - tap update e x / 2^(6 + *s*), a step of 2^-*s* and a time constant of 2^*s* symbols at the transmit
        power; values below 8 are unstable with the update delay. Where phase 0 adapts on the slicer error,
@@ -447,7 +448,9 @@ A cold start clears the active halves of ``ec0`` and ``ec1`` and ``dfe`` words 0
 sets ``PAIR_STATUS`` bits 9 and 10 as each clear ends. A warm start with a valid converged set, or with a save
 still waiting or running, copies each converged half into its active half at the next echo pass, shown as
 state 9. It keeps ``dfe`` words 0 to 127 and the converged flag, and runs the timing phase before data mode.
-Bits 9 and 10 show the last cold start's clears, and a warm start leaves them as they are. ``SAVE`` starts a save pass at the next echo pass in any
+Bits 9 and 10 show the last cold start's clears, and a warm start leaves them as they are. Every cold or warm
+start also sets the PGA code and the fine gain back to their reset values (``AGC_STATUS`` 0x4008), so a restart
+by START trains as the first activation after a reset does. ``SAVE`` starts a save pass at the next echo pass in any
 state, shown as state 10 until it ends, which copies each active half into its converged half and sets bit 7.
 
 Strobe lost (``PAIR_STATUS`` bit 6) is set after 256 clk_core cycles without a receive strobe, in every state,

@@ -69,9 +69,12 @@ steady 98), so some transmit symbols would get two passes and others none. Start
 gives every transmitted symbol exactly one pass over a stable history.
 
 The echo pass computes both phases' estimates for the next transmit symbol and queues them by symbol number. The
-interpolator takes the matching pair at the start of each receive symbol, and the residual of each interpolant
-goes back to the echo canceller as the LMS error with its symbol number, which selects the history offset of the
-update.
+interpolator takes the pair of the transmit symbol in which each receive symbol starts, and the residual of each
+interpolant goes back to the echo canceller as the LMS error with its symbol number, which selects the history
+offset of the update. A receive symbol that starts within 24 cycles of a transmit strobe takes the pair after
+the one taken last instead, while the queue still holds it. Where the far end's delay puts the phase-0 instant on
+a strobe, the timing loop's jitter moves the receive symbol's start to either side of it, and without this rule
+consecutive symbols took their neighbours' estimates in turn.
 
 .. list-table:: SRAMs per pair
    :header-rows: 1
@@ -356,8 +359,9 @@ strobe that many cycles after each tick, which spaces transmit strobes evenly to
 
 During STU-C echo training the far end is silent and nothing steers the receive NCO, while the AFE clock is
 asynchronous to clk_core. Until far-end timing acquisition starts, the NCO is steered from the phase of the
-transmit symbol counter, so the sampling phase keeps a fixed relation to the transmitted symbols and the echo
-taps can settle.
+transmit symbol counter, at the timing phase's step, so the sampling phase keeps a fixed relation to the
+transmitted symbols and the echo taps can settle. The phase-0 instant is held half a symbol after the transmit
+strobe, so the far end's delay later moves it by less than half a symbol either way and never across a strobe.
 
 Sizing
 ~~~~~~
@@ -687,8 +691,10 @@ the outline, which then has to be restated here.
      - Pass requests that meet are served in the order they came. The STU-C sends carrier *c* and detects
        *c* + 4 (mod 8), the STU-R the reverse. A pair's soft reset enters its clk_core and hclk sides through
        their synchronizers. A start nibble that is both a cut-short packet and an unknown type counts two
-       errors. ``PASS_MONITOR`` counts the cycles a pass holds its ports.
+       errors. ``PASS_MONITOR`` counts the cycles a pass holds its ports. Every start sets the PGA code and
+       the fine gain back to their reset values, the STU-C echo training steers the NCO at the timing phase's
+       step, and a receive symbol that starts near a transmit strobe takes the estimate after the last one.
      - Defects found at the chip's ports on releases 1.1 and 1.2: a save behind a cold start stored the cleared
        set, a lone STU-C left its tone phase on its own echo, the soft reset cleared hclk logic at a moment
-       unrelated to hclk, one packet error went uncounted, and ``PASS_MONITOR`` read the words a pass moved
-       (run record "ECO 2: defects found at the ports").
+       unrelated to hclk, one packet error went uncounted, ``PASS_MONITOR`` read the words a pass moved, and
+       a restart by START gave payload errors (run record "ECO 2: defects found at the ports").

@@ -1,7 +1,15 @@
 diff -ruN a/rtl/act_fsm.sv b/rtl/act_fsm.sv
---- a/rtl/act_fsm.sv	2026-12-25 21:11:14.099900154 +0000
-+++ b/rtl/act_fsm.sv	2026-12-25 21:45:10.385350869 +0000
-@@ -125,7 +125,8 @@
+--- a/rtl/act_fsm.sv	2026-12-26 03:31:59.885382526 +0000
++++ b/rtl/act_fsm.sv	2026-12-26 03:31:59.895512732 +0000
+@@ -97,6 +97,7 @@
+   logic        echo_frozen;
+   logic        echo_decided_next;
+   logic        far_frame_in;
++  logic        steering;
+   logic [13:0] data_symbols;
+ 
+   // Done flags are taken on their rising edge, which serves pulse and level
+@@ -125,7 +126,8 @@
      next = current;
      case (current)
        ACT_IDLE: begin
@@ -11,9 +19,47 @@ diff -ruN a/rtl/act_fsm.sv b/rtl/act_fsm.sv
            next = ACT_WARM;
          end else begin
            next = ACT_CLEAR;
+@@ -381,13 +383,20 @@
+ 
+   assign far_frame_in = (current == ACT_EXCHANGE) && exchange_rx_done;
+ 
++  // The STU-C's echo training steers the receive NCO so that its phase-0 instant falls half a symbol after the
++  // transmit strobe. The taps then train on the same grid in every activation, and the far end's delay moves
++  // the instant by less than half a symbol either way, never across a strobe. The steering runs at the timing
++  // phase's step, because the echo phase's own timing step is zero to hold the STU-R's loop while its
++  // canceller trains.
++  assign steering = (current == ACT_ECHO_TRAIN);
++
+   // The AGC holds in data mode. Its fine gain aims at the mean magnitude of 2-PAM, which the precoded TC-PAM32
+   // signal does not share, and it walked the gain down by 3.5 % in 1.5 ms. The FFE keeps the level instead.
+   // It also holds in the exchange, because the unscrambled frames have long runs of one level, whose magnitude
+   // is the line's DC gain. The fine gain fell by 7.5 % there in a cold run, which the frozen FFE cannot take up.
+   assign agc_frozen = frozen || (current == ACT_DATA) || (current == ACT_EXCHANGE);
+ 
+-  // A warm start keeps the FFE at its reset value and the DFE at the stored set through the timing phase.
++  // A warm start holds the FFE and keeps the DFE at the stored set through the timing phase.
+   // The far end precodes with that stored set, and an equalizer that adapts while the timing is still
+   // settling leaves data mode with a response the precoder does not match (4000 rms at the slicer).
+   // Once the far end's frame is in, the far end may start data mode while our own frames still go out, and the
+@@ -436,12 +445,12 @@
+       exchange_active <= (current == ACT_EXCHANGE);
+       tx_mode <= tx_mode_next;
+       rx_mode <= rx_mode_next;
+-      timing_enable <= (rx_mode_next != RX_IDLE);
+-      nco_steer <= (current == ACT_ECHO_TRAIN);
++      timing_enable <= (rx_mode_next != RX_IDLE) || steering;
++      nco_steer <= steering;
+       precoder_enable <= (current == ACT_DATA);
+       data_mode <= (current == ACT_DATA);
+       agc_step <= agc_frozen ? 4'd0 : step_set[3:0];
+-      timing_step <= frozen ? 4'd0 : step_set[7:4];
++      timing_step <= frozen ? 4'd0 : steering ? phase_step[PHASE_TIMING][7:4] : step_set[7:4];
+       timing_gear <= gear_next;
+       echo_step <= echo_frozen ? 4'd0 : step_set[11:8];
+       echo_decided <= echo_decided_next;
 diff -ruN a/rtl/cell_reset_sync.sv b/rtl/cell_reset_sync.sv
---- a/rtl/cell_reset_sync.sv	2026-12-25 21:11:14.095648223 +0000
-+++ b/rtl/cell_reset_sync.sv	2026-12-25 21:20:34.560025609 +0000
+--- a/rtl/cell_reset_sync.sv	2026-12-26 03:31:59.883581203 +0000
++++ b/rtl/cell_reset_sync.sv	2026-12-26 03:31:59.895561054 +0000
 @@ -1,8 +1,10 @@
 -// Asynchronous assert, synchronous release. In test mode the raw reset passes straight through so that
 -// scan controls every flop's reset.
@@ -37,8 +83,8 @@ diff -ruN a/rtl/cell_reset_sync.sv b/rtl/cell_reset_sync.sv
      end
    end
 diff -ruN a/rtl/clock_reset.sv b/rtl/clock_reset.sv
---- a/rtl/clock_reset.sv	2026-12-25 21:11:14.095896352 +0000
-+++ b/rtl/clock_reset.sv	2026-12-25 21:20:34.716408645 +0000
+--- a/rtl/clock_reset.sv	2026-12-26 03:31:59.883867259 +0000
++++ b/rtl/clock_reset.sv	2026-12-26 03:31:59.893455698 +0000
 @@ -40,6 +40,7 @@
    cell_reset_sync u_core_rst_sync (
      .clk         (clk_core),
@@ -90,8 +136,8 @@ diff -ruN a/rtl/clock_reset.sv b/rtl/clock_reset.sv
        .rst_n       (hclk_pair_rst_n[pair])
      );
 diff -ruN a/rtl/ec_lms.sv b/rtl/ec_lms.sv
---- a/rtl/ec_lms.sv	2026-12-25 21:11:14.095948920 +0000
-+++ b/rtl/ec_lms.sv	2026-12-25 22:39:40.947239674 +0000
+--- a/rtl/ec_lms.sv	2026-12-26 03:31:59.883946237 +0000
++++ b/rtl/ec_lms.sv	2026-12-26 03:31:59.893758700 +0000
 @@ -15,6 +15,7 @@
    input  logic                       clear_mode,
    input  logic                       warm_mode,
@@ -110,8 +156,8 @@ diff -ruN a/rtl/ec_lms.sv b/rtl/ec_lms.sv
      end
    end
 diff -ruN a/rtl/ec_top.sv b/rtl/ec_top.sv
---- a/rtl/ec_top.sv	2026-12-25 21:11:14.095488314 +0000
-+++ b/rtl/ec_top.sv	2026-12-25 22:39:40.948016861 +0000
+--- a/rtl/ec_top.sv	2026-12-26 03:31:59.883400564 +0000
++++ b/rtl/ec_top.sv	2026-12-26 03:31:59.893830877 +0000
 @@ -7,8 +7,10 @@
  // lagged update entry from the window instead of from the whole history. Estimates wait in a queue by transmit symbol number
  // until rx_symbol_start asks for them, and each returned residual is paired
@@ -135,7 +181,17 @@ diff -ruN a/rtl/ec_top.sv b/rtl/ec_top.sv
    logic                   pass_write0;
    logic                   pass_write1;
    logic [3:0]             pass_step;
-@@ -143,13 +148,17 @@
+@@ -131,6 +136,9 @@
+   logic                   slot_valid [2];
+   logic                   hand_slot;
+   logic                   hand_match;
++  logic [3:0]             hand_tag;
++  logic [3:0]             follow_tag;
++  logic                   follow_match;
+ 
+   // flag requests
+   logic                   clear_request_q;
+@@ -143,13 +151,17 @@
    logic                   save_pending;
    logic                   warm_pending;
    logic                   taps_ready;
@@ -157,7 +213,7 @@ diff -ruN a/rtl/ec_top.sv b/rtl/ec_top.sv
  
    // memory access port
    logic                   access_start;
-@@ -182,6 +191,7 @@
+@@ -182,6 +194,7 @@
    logic [31:0]            word1;
    logic [31:0]            lms0_write_data;
    logic [31:0]            lms1_write_data;
@@ -165,7 +221,7 @@ diff -ruN a/rtl/ec_top.sv b/rtl/ec_top.sv
    logic [SIGNAL_W-1:0]    estimate0;
    logic [SIGNAL_W-1:0]    estimate1;
  
-@@ -248,6 +258,41 @@
+@@ -248,6 +261,41 @@
    assign save_edge = save_request && !save_request_q;
    assign warm_edge = warm_request && !warm_request_q;
  
@@ -207,7 +263,7 @@ diff -ruN a/rtl/ec_top.sv b/rtl/ec_top.sv
    // A residual updates only if it is fresh and its lag fits the window.
    assign lag0 = tx_count - error0_tag + 4'd2;
    assign lag1 = tx_count - error1_tag + 4'd2;
-@@ -266,8 +311,9 @@
+@@ -266,8 +314,9 @@
    assign phase1_shift = 5'(echo_step) + phase1_extra;
    assign phase1_step = !echo_decided ? echo_step : phase1_shift[4] ? 4'd15 : phase1_shift[3:0];
  
@@ -219,7 +275,7 @@ diff -ruN a/rtl/ec_top.sv b/rtl/ec_top.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        clear_request_q <= 1'b0;
-@@ -279,6 +325,11 @@
+@@ -279,6 +328,11 @@
        pass_clear <= 1'b0;
        pass_warm <= 1'b0;
        pass_save <= 1'b0;
@@ -231,7 +287,7 @@ diff -ruN a/rtl/ec_top.sv b/rtl/ec_top.sv
        pass_write0 <= 1'b0;
        pass_write1 <= 1'b0;
        pass_step <= '0;
-@@ -296,21 +347,20 @@
+@@ -296,21 +350,20 @@
        clear_request_q <= clear_request;
        save_request_q <= save_request;
        warm_request_q <= warm_request;
@@ -265,7 +321,7 @@ diff -ruN a/rtl/ec_top.sv b/rtl/ec_top.sv
            converged_valid <= 1'b0;
          end
          pass_write0 <= clear_pending || warm_pending || save_pending || update0;
-@@ -324,13 +374,16 @@
+@@ -324,13 +377,16 @@
          pass_tag <= tx_count + 4'd2;
        end
  
@@ -285,7 +341,7 @@ diff -ruN a/rtl/ec_top.sv b/rtl/ec_top.sv
            taps_ready <= 1'b1;
          end
          if (pass_save) begin
-@@ -344,10 +397,15 @@
+@@ -344,10 +400,15 @@
          taps_ready <= 1'b0;
        end
        if (warm_edge) begin
@@ -302,7 +358,53 @@ diff -ruN a/rtl/ec_top.sv b/rtl/ec_top.sv
        if (save_edge) begin
          save_pending <= 1'b1;
        end
-@@ -499,22 +557,10 @@
+@@ -468,8 +529,36 @@
+   end
+ 
+   // estimate queue
+-  assign hand_slot = current_symbol[0];
+-  assign hand_match = taps_ready && slot_valid[hand_slot] && slot_tag[hand_slot] == current_symbol;
++  // A receive symbol that starts within STROBE_GUARD cycles of a transmit strobe takes the estimate after the
++  // one handed out last, while the queue still holds it, and any other the estimate of its own transmit
++  // symbol. Where the far end's delay puts the phase-0 instant on a strobe, the timing loop's jitter moves
++  // rx_symbol_start to either side of it, and the symbols would take their neighbours' estimates in turn.
++  // The next strobe is judged by the length of the last symbol, which SYMBOL_PERIOD sets.
++  localparam logic [11:0] STROBE_GUARD = 12'd24;
++
++  logic [11:0] strobe_age;
++  logic [11:0] last_period;
++  logic        near_strobe;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      strobe_age <= '0;
++      last_period <= '0;
++    end else if (tx_strobe) begin
++      strobe_age <= '0;
++      last_period <= strobe_age + 12'd1;
++    end else if (strobe_age != 12'hFFF) begin
++      strobe_age <= strobe_age + 12'd1;
++    end
++  end
++
++  assign near_strobe = (strobe_age < STROBE_GUARD)
++                     || ({1'b0, strobe_age} + {1'b0, STROBE_GUARD} >= {1'b0, last_period});
++  assign follow_tag = handed_tag + 4'd1;
++  assign follow_match = handed_valid && slot_valid[follow_tag[0]] && slot_tag[follow_tag[0]] == follow_tag;
++  assign hand_tag = (follow_match && near_strobe) ? follow_tag : current_symbol;
++  assign hand_slot = hand_tag[0];
++  assign hand_match = taps_ready && slot_valid[hand_slot] && slot_tag[hand_slot] == hand_tag;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -493,28 +582,16 @@
+       if (rx_symbol_start) begin
+         echo_p0 <= hand_match ? slot_estimate0[hand_slot] : '0;
+         echo_p1 <= hand_match ? slot_estimate1[hand_slot] : '0;
+-        handed_tag <= current_symbol;
++        handed_tag <= hand_tag;
+         handed_valid <= hand_match;
+       end
      end
    end
  
@@ -327,7 +429,7 @@ diff -ruN a/rtl/ec_top.sv b/rtl/ec_top.sv
        monitor_due <= 1'b0;
        pass_cycles <= '0;
        pass_cycles_valid <= 1'b0;
-@@ -522,22 +568,7 @@
+@@ -522,22 +599,7 @@
        monitor_due <= last_write;
        pass_cycles_valid <= monitor_due;
        if (monitor_due) begin
@@ -351,7 +453,7 @@ diff -ruN a/rtl/ec_top.sv b/rtl/ec_top.sv
        end
      end
    end
-@@ -584,7 +615,10 @@
+@@ -584,7 +646,10 @@
    // SRAM ports
    assign write0 = stage_valid[WRITE_DEPTH] && pass_write0;
    assign write1 = stage_valid[WRITE_DEPTH] && pass_write1;
@@ -363,7 +465,7 @@ diff -ruN a/rtl/ec_top.sv b/rtl/ec_top.sv
  
    assign ram0_read_enable = reading || (access_start && !mem_we && !mem_ram[0]);
    assign ram1_read_enable = reading || (access_start && !mem_we && mem_ram[0]);
-@@ -667,6 +701,7 @@
+@@ -667,6 +732,7 @@
      .clear_mode        (pass_clear),
      .warm_mode         (pass_warm),
      .save_mode         (pass_save),
@@ -371,7 +473,7 @@ diff -ruN a/rtl/ec_top.sv b/rtl/ec_top.sv
      .read_data         (ram0_read_data),
      .read_word         (word0),
      .update_symbol     (update0_data),
-@@ -685,6 +720,7 @@
+@@ -685,6 +751,7 @@
      .clear_mode        (pass_clear),
      .warm_mode         (pass_warm),
      .save_mode         (pass_save),
@@ -380,8 +482,8 @@ diff -ruN a/rtl/ec_top.sv b/rtl/ec_top.sv
      .read_word         (word1),
      .update_symbol     (update1_data),
 diff -ruN a/rtl/eq_dfe_pass.sv b/rtl/eq_dfe_pass.sv
---- a/rtl/eq_dfe_pass.sv	2026-12-25 21:11:14.098947946 +0000
-+++ b/rtl/eq_dfe_pass.sv	2026-12-25 21:45:10.384872968 +0000
+--- a/rtl/eq_dfe_pass.sv	2026-12-26 03:31:59.884085795 +0000
++++ b/rtl/eq_dfe_pass.sv	2026-12-26 03:31:59.893305104 +0000
 @@ -143,8 +143,6 @@
    logic [25:0]              precoder_accumulator;
  
@@ -424,8 +526,8 @@ diff -ruN a/rtl/eq_dfe_pass.sv b/rtl/eq_dfe_pass.sv
      end
    end
 diff -ruN a/rtl/host_rx_packet.sv b/rtl/host_rx_packet.sv
---- a/rtl/host_rx_packet.sv	2026-12-25 21:11:14.099324147 +0000
-+++ b/rtl/host_rx_packet.sv	2026-12-25 21:20:22.965131984 +0000
+--- a/rtl/host_rx_packet.sv	2026-12-26 03:31:59.884602685 +0000
++++ b/rtl/host_rx_packet.sv	2026-12-26 03:31:59.894171504 +0000
 @@ -54,6 +54,9 @@
    logic        in_packet;
    logic [7:0]  address_next;
@@ -467,8 +569,8 @@ diff -ruN a/rtl/host_rx_packet.sv b/rtl/host_rx_packet.sv
    end
  
 diff -ruN a/rtl/pair_top.sv b/rtl/pair_top.sv
---- a/rtl/pair_top.sv	2026-12-25 21:11:14.098774017 +0000
-+++ b/rtl/pair_top.sv	2026-12-25 21:11:14.108997031 +0000
+--- a/rtl/pair_top.sv	2026-12-26 03:31:59.883993718 +0000
++++ b/rtl/pair_top.sv	2026-12-26 03:31:59.894609917 +0000
 @@ -98,6 +98,8 @@
    logic                   pam32;
    logic [15:0]            symbol_period;
@@ -478,16 +580,17 @@ diff -ruN a/rtl/pair_top.sv b/rtl/pair_top.sv
    logic [15:0]            dpsk_bits;
    logic                   dpsk_send;
    logic                   dpsk_busy;
-@@ -185,7 +187,7 @@
+@@ -185,7 +187,8 @@
      .timing_enable    (timing_enable),
      .nco_steer        (nco_steer),
      .tx_strobe        (tx_strobe),
 -    .tone_carrier     (tone_carrier),
++    .restart          (ec_clear || ec_warm),
 +    .tone_carrier     (tone_carrier_rx),
      .rx_symbol_start  (rx_symbol_start),
      .echo_p0          (echo_p0),
      .echo_p1          (echo_p1),
-@@ -287,6 +289,11 @@
+@@ -287,6 +290,11 @@
      .mem_rdata          (dfe_mem_rdata)
    );
  
@@ -499,7 +602,7 @@ diff -ruN a/rtl/pair_top.sv b/rtl/pair_top.sv
    tx_top u_tx (
      .clk                (clk),
      .rst_n              (rst_n),
-@@ -294,7 +301,7 @@
+@@ -294,7 +302,7 @@
      .role               (role),
      .pam32              (pam32),
      .symbol_period      (symbol_period),
@@ -508,3 +611,113 @@ diff -ruN a/rtl/pair_top.sv b/rtl/pair_top.sv
      .dpsk_bits          (dpsk_bits),
      .dpsk_send          (dpsk_send),
      .dpsk_busy          (dpsk_busy),
+diff -ruN a/rtl/rx_agc.sv b/rtl/rx_agc.sv
+--- a/rtl/rx_agc.sv	2026-12-26 03:31:59.884875701 +0000
++++ b/rtl/rx_agc.sv	2026-12-26 03:31:59.894812048 +0000
+@@ -11,6 +11,7 @@
+   input  logic [RX_SAMPLE_W-1:0] rx_sample,
+   input  logic                   rx_sample_valid,
+   input  logic [3:0]             agc_step,
++  input  logic                   restart,
+ 
+   input  logic [SIGNAL_W-1:0]    residual,
+   input  logic                   residual_valid,
+@@ -64,24 +65,32 @@
+   // instead of letting the count run on through its whole range.
+   assign interval_last = ({1'b0, interval_count} >= interval_length - 23'd1);
+ 
++  // Every cold or warm start takes both gains back to their reset values, so that a restart by START trains
++  // as the first activation after reset does. The fine gain rises in the tone and silent echo phases, and kept
++  // from one activation to the next it began each restart higher than the last.
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       level <= '0;
+       interval_count <= '0;
+       pga_gain <= PGA_RESET;
+-    end else if (rx_sample_valid) begin
+-      level <= level - (level >> 6) + 20'(sample_magnitude);
+-      if (!agc_run || interval_last) begin
+-        interval_count <= '0;
+-      end else begin
+-        interval_count <= interval_count + 22'd1;
+-      end
+-      if (agc_run && interval_last) begin
+-        if (level < LEVEL_LOW && pga_gain != 4'd15) begin
+-          pga_gain <= pga_gain + 4'd1;
+-        end else if (level > LEVEL_HIGH && pga_gain != 4'd0) begin
+-          pga_gain <= pga_gain - 4'd1;
++    end else begin
++      if (rx_sample_valid) begin
++        level <= level - (level >> 6) + 20'(sample_magnitude);
++        if (!agc_run || interval_last) begin
++          interval_count <= '0;
++        end else begin
++          interval_count <= interval_count + 22'd1;
+         end
++        if (agc_run && interval_last) begin
++          if (level < LEVEL_LOW && pga_gain != 4'd15) begin
++            pga_gain <= pga_gain + 4'd1;
++          end else if (level > LEVEL_HIGH && pga_gain != 4'd0) begin
++            pga_gain <= pga_gain - 4'd1;
++          end
++        end
++      end
++      if (restart) begin
++        pga_gain <= PGA_RESET;
+       end
+     end
+   end
+@@ -147,6 +156,8 @@
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       fine_gain <= GAIN_NOMINAL;
++    end else if (restart) begin
++      fine_gain <= GAIN_NOMINAL;
+     end else if (agc_run && eq_sample_valid && !eq_sample_phase) begin
+       if (gain_next < 21'(GAIN_MIN)) begin
+         fine_gain <= 19'(GAIN_MIN);
+diff -ruN a/rtl/rx_frontend.sv b/rtl/rx_frontend.sv
+--- a/rtl/rx_frontend.sv	2026-12-26 03:31:59.884912826 +0000
++++ b/rtl/rx_frontend.sv	2026-12-26 03:31:59.894848502 +0000
+@@ -16,6 +16,7 @@
+   input  logic [1:0]             timing_gear,
+   input  logic                   timing_enable,
+   input  logic                   nco_steer,
++  input  logic                   restart,
+   input  logic                   tx_strobe,
+   input  logic [2:0]             tone_carrier,
+ 
+@@ -106,6 +107,7 @@
+     .rx_sample       (rx_sample),
+     .rx_sample_valid (rx_sample_valid),
+     .agc_step        (agc_step),
++    .restart         (restart),
+     .residual        (residual),
+     .residual_valid  (residual_valid),
+     .residual_phase  (residual_phase),
+diff -ruN a/rtl/rx_timing.sv b/rtl/rx_timing.sv
+--- a/rtl/rx_timing.sv	2026-12-26 03:31:59.885075268 +0000
++++ b/rtl/rx_timing.sv	2026-12-26 03:31:59.894994259 +0000
+@@ -207,8 +207,11 @@
+   // steering from the transmit strobe
+   // The boundary lies mu sample intervals after the requesting sample's base, so its delay from tx_strobe in
+   // eighths of a cycle is 8 d + 45.57 x 8 x mu, with 45.57 x 8 / 256 approximated by 1 + 1/4 + 1/8 + 1/32.
+-  // The target is half a 98-cycle symbol, and the error wraps at a whole symbol.
+-  localparam logic signed [12:0] STEER_TARGET = 13'sd392;
++  // The request sample comes about one sample interval after the phase-0 instant that rx_symbol_start marks,
++  // so a target of 3 cycles puts that instant half a 98-cycle symbol after the strobe. The error wraps half a
++  // symbol either side of the target.
++  localparam logic signed [12:0] STEER_TARGET = 13'sd24;
++  localparam logic signed [12:0] STEER_HALF = 13'sd392;
+   localparam logic signed [12:0] STEER_WRAP = 13'sd784;
+ 
+   logic [7:0]         tx_distance;
+@@ -236,7 +239,7 @@
+         tx_distance <= tx_distance + 8'd1;
+       end
+       if (symbol_due) begin
+-        if (steer_offset >= STEER_TARGET) begin
++        if (steer_offset >= STEER_HALF) begin
+           steer_error <= -(16'(steer_offset - STEER_WRAP) <<< 3);
+         end else begin
+           steer_error <= -(16'(steer_offset) <<< 3);
