@@ -251,6 +251,7 @@ class Netlist:
                     self.loads.setdefault(net, []).append((instance, pin))
         self.directions = directions
         self.values = {}
+        self.salted = {}
 
     def boundary(self, instance):
         return BOUNDARY.match(self.instances[instance][0]) is not None
@@ -261,8 +262,19 @@ class Netlist:
         return sorted((pin, net) for pin, net in pins.items()
                       if directions.get(pin, directions.get(pin.split("[")[0])) != "OUTPUT")
 
-    def value(self, net, functions):
-        """Simulated value of a net, evaluated through combinational gates back to leaves."""
+    def value(self, net, functions, salt=""):
+        """Simulated value of a net, evaluated through combinational gates back to leaves. Another salt draws
+        other random leaf values, with a cache of their own."""
+        if salt:
+            keep = self.values
+            self.values = self.salted.setdefault(salt, {})
+            try:
+                return self.value_unsalted(net, functions, salt)
+            finally:
+                self.values = keep
+        return self.value_unsalted(net, functions, salt)
+
+    def value_unsalted(self, net, functions, salt):
         if net in self.values:
             return self.values[net]
         stack = [net]
@@ -273,7 +285,7 @@ class Netlist:
                 continue
             driver = self.drivers.get(current)
             if driver is None or driver[0] == "port":
-                self.values[current] = leaf_value(f"port:{current}")
+                self.values[current] = leaf_value(f"{salt}port:{current}")
                 stack.pop()
                 continue
             instance, pin = driver
@@ -283,7 +295,7 @@ class Netlist:
                 stack.pop()
                 continue
             if self.boundary(instance):
-                self.values[current] = leaf_value(f"leaf:{instance}/{pin}")
+                self.values[current] = leaf_value(f"{salt}leaf:{instance}/{pin}")
                 stack.pop()
                 continue
             waiting = [input_net for _, input_net in self.inputs(instance) if input_net not in self.values]
@@ -517,7 +529,11 @@ def main():
             return f"pin {{{instance}}} {pin}"
         if instance not in gates and reusable:
             match = reusable.get(new.value(net, functions))
-            if match:
+            # Random values can meet by chance where a compare or a decode is seldom true (with one draw, 4 of
+            # ECO 2's 344 matches were false), so eight more draws must agree too. The equivalence check of the
+            # finished layout stays the proof.
+            if match and all(final.value(final.instances[match[0]][1][match[1]], functions, f"draw{draw}:")
+                             == new.value(net, functions, f"draw{draw}:") for draw in range(8)):
                 reused.add(match)
                 return f"pin {{{match[0]}}} {match[1]}"
         if instance not in gates:

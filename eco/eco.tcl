@@ -11,6 +11,46 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set prefix $::env(ECO_PREFIX)
 
+# timing at each corner on the flow's own extraction
+proc extract_and_time {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+  set spef $::env(RESULTS_DIR)/6_final.spef
+  write_spef $spef
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set scale [dict get $::env(CIERZO_RC_SCALES) $corner]
+    set copy $::env(RESULTS_DIR)/6_final_$corner.spef
+    exec sed "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $spef > $copy
+    read_spef -corner $corner $copy
+  }
+  set worst {}
+  foreach scene [sta::scenes] {
+    set hold [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+    set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+    puts [format "eco timing, %s: setup %.3f ns, hold %.3f ns" [$scene name] $setup $hold]
+    lappend worst $setup $hold
+  }
+  return [tcl::mathfunc::min {*}$worst]
+}
+
+# pins of new cells over their slew or capacitance limit, from the timer's list of violators
+proc new_electrical_violations {} {
+  set new_names [dict create]
+  foreach inst $::new_insts { dict set new_names [string map {\\ {}} [$inst getName]] 1 }
+  set report $::env(REPORTS_DIR)/eco_electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set count 0
+  foreach line [split [read $file] "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    set pin [lindex [split [string trim $line]] 0]
+    if {[dict exists $new_names [string range $pin 0 [expr {[string last / $pin] - 1}]]]} { incr count }
+  }
+  close $file
+  return $count
+}
+
 # fill cells out, with their places kept for the ones that no new cell needs
 set fillers {}
 foreach inst [$block getInsts] {
@@ -20,7 +60,11 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $fillers] fill cells taken out"
 set start_names [dict create]
-foreach inst [$block getInsts] { dict set start_names [$inst getName] 1 }
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  dict set start_names [$inst getName] 1
+  dict set start_places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
 
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -525,18 +569,44 @@ foreach name [dict keys $touched_nets] {
 puts "eco: $buffers buffers where new loads passed the fanout limit"
 global_connect
 
-# only the new cells move
+# Only the new cells move. The placer and the repair still shifted a few held cells by a site (three in ECO
+# 2's layout with the restart mends), so each held cell that stands elsewhere than in the start database goes
+# back to its place and the new cells give way.
+proc restore_held {held} {
+  set moved 0
+  foreach inst $held {
+    if {![dict exists $::start_places [$inst getName]]} continue
+    lassign [dict get $::start_places [$inst getName]] place orient
+    if {[$inst getLocation] ne $place || [$inst getOrient] ne $orient} {
+      $inst setPlacementStatus PLACED
+      $inst setOrient $orient
+      $inst setLocation {*}$place
+      $inst setPlacementStatus LOCKED
+      incr moved
+    }
+  }
+  return $moved
+}
+
+proc place_new_cells {held} {
+  foreach inst $held { $inst setPlacementStatus LOCKED }
+  set moved [restore_held $held]
+  for {set round 0} {$round < 3} {incr round} {
+    if {$moved > 0} { puts "eco: $moved held cells stood away from their start places, put back" }
+    detailed_placement
+    set moved [restore_held $held]
+    if {$moved == 0} break
+  }
+  if {$moved > 0} { utl::error FLW 213 "eco: the placer still moves $moved held cells" }
+  foreach inst $held { $inst setPlacementStatus PLACED }
+}
+
 set held {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $new_insts $inst] >= 0} continue
-  set status [$inst getPlacementStatus]
-  if {$status eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
+  if {[$inst getPlacementStatus] eq "PLACED"} { lappend held $inst }
 }
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
+place_new_cells $held
 check_placement -verbose
 
 # changed nets lose their wires and are routed again
@@ -590,32 +660,14 @@ global_connect
 check_placement -verbose
 if {![design_is_routed]} { utl::error FLW 207 "eco: nets left unrouted" }
 
-# timing at each corner on the flow's own extraction
-proc extract_and_time {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
-  set spef $::env(RESULTS_DIR)/6_final.spef
-  write_spef $spef
-  foreach scene [sta::scenes] {
-    set corner [$scene name]
-    set scale [dict get $::env(CIERZO_RC_SCALES) $corner]
-    set copy $::env(RESULTS_DIR)/6_final_$corner.spef
-    exec sed "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $spef > $copy
-    read_spef -corner $corner $copy
-  }
-  set worst {}
-  foreach scene [sta::scenes] {
-    set hold [expr {[sta::worst_slack_scene $scene min] * 1e9}]
-    set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
-    puts [format "eco timing, %s: setup %.3f ns, hold %.3f ns" [$scene name] $setup $hold]
-    lappend worst $setup $hold
-  }
-  return [tcl::mathfunc::min {*}$worst]
-}
 
-# Repair, only where timing is missed, may size and buffer the new cells and their nets alone: every old
-# cell and every net without a new cell is held.
-if {[extract_and_time] < 0.0} {
+# Repair, only where timing is missed or a pin of a new cell is over its slew or capacitance limit, may size
+# and buffer the new cells and their nets alone: every old cell and every net without a new cell is held. A
+# new register's net that spans its copied cone can pass the capacitance limit with the fanout buffers alone.
+set eco_slack [extract_and_time]
+set eco_electrical [new_electrical_violations]
+puts "eco: $eco_electrical pins of new cells over their slew or capacitance limit"
+if {$eco_slack < 0.0 || $eco_electrical > 0} {
   set new_names [lmap inst $new_insts { $inst getName }]
   set new_dict [dict create]
   foreach name $new_names { dict set new_dict $name 1 }
@@ -636,16 +688,13 @@ if {[extract_and_time] < 0.0} {
   set before [llength [$block getInsts]]
   remove_fillers
   global_route -start_incremental
+  if {$eco_electrical > 0} { repair_design }
   repair_timing -setup -hold -hold_margin 0.02
   set held {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $touch_held [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $touch_held [$inst getName]]} { lappend held $inst }
   }
-  detailed_placement
-  foreach inst $held { $inst setPlacementStatus PLACED }
+  place_new_cells $held
   global_route -end_incremental
   detailed_route {*}$route_args
   filler_placement $::env(FILL_CELLS)
@@ -653,6 +702,8 @@ if {[extract_and_time] < 0.0} {
   check_placement -verbose
   puts "eco: timing repair added [expr {[llength [$block getInsts]] - $before}] cells"
   if {[extract_and_time] < 0.0} { utl::error FLW 208 "eco: timing still missed after the repair" }
+  set eco_electrical [new_electrical_violations]
+  if {$eco_electrical > 0} { utl::error FLW 214 "eco: $eco_electrical pins of new cells still over their limits" }
 }
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $::env(REPORTS_DIR)/eco_setup.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $::env(REPORTS_DIR)/eco_hold.rpt
