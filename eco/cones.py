@@ -167,6 +167,31 @@ def leaf_value(key):
     return value
 
 
+def exhaustive_equal(first, first_net, second, second_net, functions, limit=22):
+    """Whether two nets agree on every assignment of their leaves, or None past limit leaves."""
+    leaves = sorted(first.support(first_net) | second.support(second_net))
+    if len(leaves) > limit:
+        return None
+    patterns = 1 << len(leaves)
+    mask = (1 << patterns) - 1
+    columns = {}
+    for index, key in enumerate(leaves):
+        column = ((1 << (1 << index)) - 1) << (1 << index)
+        length = 2 << index
+        while length < patterns:
+            column |= column << length
+            length *= 2
+        columns[key] = column & mask
+    salt = "exhaustive:"
+    leaf = lambda key: columns.get(key[len(salt):], 0)
+    try:
+        return (first.value(first_net, functions, salt, leaf, mask)
+                == second.value(second_net, functions, salt, leaf, mask))
+    finally:
+        first.salted.pop(salt, None)
+        second.salted.pop(salt, None)
+
+
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bhd][0-9a-fA-FxzXZ]+|[(){}.,;\[\]:]|\S")
 
 
@@ -262,19 +287,44 @@ class Netlist:
         return sorted((pin, net) for pin, net in pins.items()
                       if directions.get(pin, directions.get(pin.split("[")[0])) != "OUTPUT")
 
-    def value(self, net, functions, salt=""):
+    def value(self, net, functions, salt="", leaf=None, mask=None):
         """Simulated value of a net, evaluated through combinational gates back to leaves. Another salt draws
-        other random leaf values, with a cache of their own."""
+        other random leaf values, with a cache of their own; leaf and mask give leaf values of one's own."""
         if salt:
             keep = self.values
             self.values = self.salted.setdefault(salt, {})
             try:
-                return self.value_unsalted(net, functions, salt)
+                return self.value_unsalted(net, functions, salt, leaf, mask)
             finally:
                 self.values = keep
-        return self.value_unsalted(net, functions, salt)
+        return self.value_unsalted(net, functions, salt, leaf, mask)
 
-    def value_unsalted(self, net, functions, salt):
+    def support(self, net):
+        """The leaves that a net's value depends on, as keys of leaf_value."""
+        leaves = set()
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            driver = self.drivers.get(current)
+            if driver is None or driver[0] == "port":
+                leaves.add(f"port:{current}")
+                continue
+            instance, pin = driver
+            if self.instances[instance][0] in TIES:
+                continue
+            if self.boundary(instance):
+                leaves.add(f"leaf:{instance}/{pin}")
+                continue
+            stack.extend(input_net for _, input_net in self.inputs(instance))
+        return leaves
+
+    def value_unsalted(self, net, functions, salt, leaf=None, mask=None):
+        leaf = leaf or leaf_value
+        mask = MASK if mask is None else mask
         if net in self.values:
             return self.values[net]
         stack = [net]
@@ -285,17 +335,17 @@ class Netlist:
                 continue
             driver = self.drivers.get(current)
             if driver is None or driver[0] == "port":
-                self.values[current] = leaf_value(f"{salt}port:{current}")
+                self.values[current] = leaf(f"{salt}port:{current}")
                 stack.pop()
                 continue
             instance, pin = driver
             master = self.instances[instance][0]
             if master in TIES:
-                self.values[current] = MASK if TIES[master][1] == "1" else 0
+                self.values[current] = mask if TIES[master][1] == "1" else 0
                 stack.pop()
                 continue
             if self.boundary(instance):
-                self.values[current] = leaf_value(f"{salt}leaf:{instance}/{pin}")
+                self.values[current] = leaf(f"{salt}leaf:{instance}/{pin}")
                 stack.pop()
                 continue
             waiting = [input_net for _, input_net in self.inputs(instance) if input_net not in self.values]
@@ -309,7 +359,7 @@ class Netlist:
                     continue
                 if tree is None:
                     raise SystemExit(f"no Liberty function for {master}/{output_pin}")
-                self.values[output_net] = evaluate(tree, inputs, MASK)
+                self.values[output_net] = evaluate(tree, inputs, mask)
             stack.pop()
         return self.values[net]
 
@@ -530,10 +580,17 @@ def main():
         if instance not in gates and reusable:
             match = reusable.get(new.value(net, functions))
             # Random values can meet by chance where a compare or a decode is seldom true (with one draw, 4 of
-            # ECO 2's 344 matches were false), so eight more draws must agree too. The equivalence check of the
-            # finished layout stays the proof.
-            if match and all(final.value(final.instances[match[0]][1][match[1]], functions, f"draw{draw}:")
-                             == new.value(net, functions, f"draw{draw}:") for draw in range(8)):
+            # ECO 2's 344 matches were false, and with nine one more, wrong in 72 of the 4 million states of
+            # its 22 leaves). A match on up to 22 leaves must hold on all their values, a wider one over eight
+            # more draws. The equivalence check of the finished layout stays the proof.
+            exact = False
+            if match:
+                old_net = final.instances[match[0]][1][match[1]]
+                exact = exhaustive_equal(final, old_net, new, net, functions)
+                if exact is None:
+                    exact = all(final.value(old_net, functions, f"draw{draw}:")
+                                == new.value(net, functions, f"draw{draw}:") for draw in range(8))
+            if exact:
                 reused.add(match)
                 return f"pin {{{match[0]}}} {match[1]}"
         if instance not in gates:
