@@ -450,8 +450,8 @@ still waiting or running, copies each converged half into its active half at the
 state 9. It keeps ``dfe`` words 0 to 127 and the converged flag, and runs the timing phase before data mode.
 Bits 9 and 10 show the last cold start's clears, and a warm start leaves them as they are. Every cold or warm
 start also sets the PGA code and the fine gain back to their reset values (``AGC_STATUS`` 0x4008), so a restart
-by START trains as the first activation after a reset does. ``SAVE`` starts a save pass at the next echo pass in any
-state, shown as state 10 until it ends, which copies each active half into its converged half and sets bit 7.
+by START trains as the first activation after a reset does. ``SAVE`` starts a save pass at the next echo pass in
+any state, shown as state 10 until it ends, which copies each active half into its converged half and sets bit 7.
 
 Strobe lost (``PAIR_STATUS`` bit 6) is set after 256 clk_core cycles without a receive strobe, in every state,
 idle included, and cleared by the next strobe. Its rise sets ``IRQ_STATUS`` bit 2 or 3. A started pair that

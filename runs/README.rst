@@ -671,3 +671,94 @@ has a short record beside this table.
      - 11 (density windows over the AFE)
      - 2,170,452 (cell area)
      - release-1.3
+   * - w1 to w12
+     - a49c6d2's ECO 2 RTL
+     - restart sweeps on the simulator (+test=restart_sweep and the restart run, up to 13 at a time) over ECO
+       2's RTL and eight variants: 12 of 117 activations with payload errors on ECO 2, 5 with the gains set
+       back alone, 0 of 125 with the three mends, which a variant that followed the estimate order at every
+       symbol also reached while failing the warm workload and isolation runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco2-port-defects
+   * - g14 to g20
+     - 5736009, 6f6210b's parents
+     - ECO 2's layouts with the restart mends in the development build: --reuse on the synthesized netlist's
+       gate names (layout error, no pin Y), on the database's netlist with one draw (1,187 gates copied),
+       held start cells put back, new cells' capacitance repaired, nine draws (1,204); without --reuse 2,731
+       gates and -0.502 ns after the repair (the ECO stops on FLW-0208)
+     - +0.168 (flow estimate)
+     -
+     - +0.058 (fast)
+     -
+     - 0
+     -
+     - eco2-port-defects
+   * - r12
+     - 5736009
+     - r10's clone: make laid ECO 1 (r7's DEF again) and ECO 2, then make signoff-level --record; stopped
+       after 21 groups, of which frozen (three start cells a site away), electrical (679.8 fF on a new
+       register's output against 600) and equiv (42 registers, from false --reuse matches) failed
+     - +0.172 (flow estimate)
+     -
+     - +0.055 (fast)
+     -
+     -
+     -
+     - release-1.3
+   * - r13
+     - 6f6210b
+     - r10's clone: make laid ECO 1 (r7's DEF again) and ECO 2, then make signoff-level --record; stopped after
+       25 groups, frozen and electrical among the passes, when equiv failed on three bits of pair 1's steering
+       error
+     - +0.168 (flow estimate)
+     -
+     - +0.058 (fast)
+     -
+     -
+     -
+     - release-1.3
+   * - r14
+     - 981738c
+     - r10's clone: make laid ECO 1 (r7's DEF again) and ECO 2 (6a4993d0...), then make signoff-level
+       --record beside the CI dry run: cierzo_eco2 SIGNOFF FAIL in 114 minutes, 28 pass (frozen, electrical,
+       equiv, crossings 9 of 9, gatesim 24 of 24, coverage 99.4% and 99.3%, mutants 27 of 30 and 16 of 20, LVS
+       25 of 25), drc open on the 11 windows, goals failed on rerouted nets (4,639 against the 4,500 set from a
+       miscount) and open on the DFE pass's 67 cycles; bench 36.6 s; the own checks then started (k1 on the same
+       DEF)
+     - +0.131
+     - 0
+     - +0.060 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,178,396 (cell area)
+     - release-1.3
+   * - k1
+     - 981738c
+     - ECO 2's own checks in the development build on r14's DEF (SHA-256 6a4993d0..., equal to the clone's):
+       scan shift on the routed netlist, four-state reset, clock report, the pad list once written anew (9662a45),
+       echo targets 25 of 27 with two listed, the restart run and the twelve restart sweep runs pass; the
+       equivalence check against the RTL ends undecided (exit 2 after 1,154 s), the same job proves the
+       synthesized netlist in 74 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.3
+   * - r14g
+     - a104ea7
+     - sign-off's size, placement, frozen, bench and goals groups on r14's layout in the development build (the
+       same DEF), with the bound on rerouted nets at 5,800: size, placement, bench (16 of 16) and frozen pass,
+       goals open on the listed pass length alone (7 of 8, nets rerouted 4,639)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.3

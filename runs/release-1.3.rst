@@ -2,8 +2,8 @@ Release 1.3
 ===========
 
 Release 1.3 is release 1.2 with ECO 2 laid into ECO 1's routed database (run record "ECO 2: defects found at
-the ports"). Its three levels were signed off in two runs, one after the other, since a whole ``make signoff``
-of all three (some four hours) did not fit beside the work on ECO 2. No two sign-off runs ever ran at once.
+the ports"). Its three levels were signed off in two parts, one after the other, since a whole ``make signoff``
+of all three (some four hours) did not fit beside the work on ECO 2. No two whole sign-off runs ever ran at once.
 
 Runs
 ----
@@ -41,6 +41,31 @@ Runs
        report pass, the restart by START stands open as listed (485 of 21,312 bits), and the echo targets fail,
        24 of 27 met, cold_r's pair 1 phase 1 open as listed and two new misses at 20 ms of cold_r
 
+   * - r12
+     - r10's clone moved to 5736009 (the restart mends); make laid ECO 1 (r7's DEF again) and ECO 2, then
+       ``make signoff-level LEVEL=cierzo_eco2 ... SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record``
+     - stopped after 21 groups: frozen failed on three start cells a site away, electrical on a new register's
+       output at 679.8 fF against 600, and equiv on 42 registers from false matches of the cone reuse; the
+       other groups passed, bench, crossings, slack, coverage and clocks among them
+   * - r13
+     - the same clone at 6f6210b, which holds start cells, repairs new cells' capacitance and asks nine draws
+       of a reused gate
+     - stopped after 23 groups: frozen, electrical and the rest passed, equiv failed on three bits of pair 1's
+       steering error (one false match left, wrong in 72 of 2^22 states of its leaves)
+   * - r14
+     - the same clone at 981738c, where a reused gate with 22 leaves or fewer is checked on all their values
+     - ECO 1's DEF again r7's, ECO 2's 6a4993d0...; cierzo_eco2 SIGNOFF FAIL in 114 minutes beside the CI dry run:
+       28 groups pass (frozen, electrical, equiv, crossings 9 of 9, clocks, rtl, gatesim 24 of 24, coverage
+       99.4% and 99.3%, mutants 27 of 30 and 16 of 20, LVS 25 of 25 among them), drc open on the 11 windows,
+       goals failed on rerouted nets (4,639 against 4,500) and open on the DFE pass's 67 cycles; setup
+       +0.131 ns (func) and +0.346 ns (shift), hold +0.060 ns, 249.5 mW, IR 1.58%, bench 36.6 s. The bound of
+       4,500 was set from a count of the two DEFs' routed nets, not sign-off's; with 5,800 (a104ea7) the goals
+       group passes on the same layout apart from the listed pass length (run r14g). The own checks ran on the
+       same DEF in the development build (run k1): equivalence against the RTL ends undecided (exit 2 after
+       1,154 s), and scan shift (4 chains of 4776, 4754, 4755 and 4842), four-state reset, AFE IR and AFE
+       checks, the clock report, the pad list once written from this layout, the echo targets (25 of 27, two
+       listed), the restart run and the restart sweep (12 of 12) pass
+
 Between 9e2e13b and ee6c0b8 the two earlier levels' sources, bench, constraints, sign-off configurations and
 layouts are unchanged: the ECO scripts moved and grew, and ECO 1's DEF built with them in r10 and r11 is r7's
 byte for byte.
@@ -64,7 +89,7 @@ limit. The flow's timing of the layout after the change read +0.171 ns of setup 
 CI
 --
 
-The CI dry run of ee6c0b8 (``.ci/run`` on a clean clone with an empty home folder) passed in 29.0 minutes
-on 8 threads, beside r10's sign-off and an ECO layout. The mutants of release 1.1 took 10.3 minutes and those
-of ECO 2's patched copy 12.0, and the two coverage checks 1.3 and 2.0 minutes. 2587caf changes only the ECO's
-layout script, which CI does not run.
+The CI dry run of 981738c (``.ci/run`` on a clean clone with an empty home folder) passed in 33.1 minutes on 8
+threads, beside run r14's sign-off. The dry run of ee6c0b8 before it took 29.0 minutes, of which the mutants of
+release 1.1 took 10.3 and those of ECO 2's patched copy 12.0. Later commits change only documents and run
+records.

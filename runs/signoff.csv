@@ -31,16 +31,16 @@ cierzo_eco1,timed_endpoints,112664
 cierzo_eco1,wire_length_um,6.6931e+06
 cierzo_eco2,bench_pass_cycles,64
 cierzo_eco2,bench_payload_kbps,5714
-cierzo_eco2,cell_area_um2,2.17045e+06
+cierzo_eco2,cell_area_um2,2.1784e+06
 cierzo_eco2,core_area_um2,5.42182e+06
 cierzo_eco2,die_area_um2,9.23552e+06
-cierzo_eco2,excepted_endpoints,35830
+cierzo_eco2,excepted_endpoints,35924
 cierzo_eco2,exceptions,26
-cierzo_eco2,hold_slack_ns,0.061048
+cierzo_eco2,hold_slack_ns,0.06026
 cierzo_eco2,max_delays_ns,107.268
 cierzo_eco2,period_ns,7.142
-cierzo_eco2,power_mw,248.884
-cierzo_eco2,setup_slack_ns,0.153033
-cierzo_eco2,synth_cells,105160
-cierzo_eco2,timed_endpoints,112212
-cierzo_eco2,wire_length_um,6.7509e+06
+cierzo_eco2,power_mw,249.455
+cierzo_eco2,setup_slack_ns,0.130854
+cierzo_eco2,synth_cells,106029
+cierzo_eco2,timed_endpoints,112499
+cierzo_eco2,wire_length_um,6.81287e+06
