@@ -91,5 +91,5 @@ CI
 
 The CI dry run of 981738c (``.ci/run`` on a clean clone with an empty home folder) passed in 33.1 minutes on 8
 threads, beside run r14's sign-off. The dry run of ee6c0b8 before it took 29.0 minutes, of which the mutants of
-release 1.1 took 10.3 and those of ECO 2's patched copy 12.0. Later commits change only documents and run
-records.
+release 1.1 took 10.3 and those of ECO 2's patched copy 12.0. Later commits change the pad list, the goals bound
+on rerouted nets, which CI does not judge, and documents.

@@ -145,8 +145,8 @@ views check, synthesis and the flow through placement, the equivalence check of 
 RTL, the scan shift and four-state reset simulations, the tool's early sign-off on the placed DEF, the
 floorplan and AFE checks, and each own check on its fault case. ECO 1's level is judged by `make signoff`
 alone. The CI dry run of commit 981738c (a clean clone, an empty home folder) passed in 33.1 minutes on
-8 threads beside run r14's sign-off (`runs/release-1.3.rst`). Later commits change only
-documents and run records.
+8 threads beside run r14's sign-off (`runs/release-1.3.rst`). Later commits change the pad list, the ECO
+level's bound on rerouted nets (the goals group, which CI does not run) and documents.
 
 `make final` continues to release 1.1's GDS, `make eco` lays ECO 1 into it and `make eco2` lays ECO 2 into
 ECO 1's database (some 10 minutes each, most of it the seal ring and fill). `make signoff` runs the three
