@@ -727,8 +727,8 @@ has a short record beside this table.
        --record beside the CI dry run: cierzo_eco2 SIGNOFF FAIL in 114 minutes, 28 pass (frozen, electrical,
        equiv, crossings 9 of 9, gatesim 24 of 24, coverage 99.4% and 99.3%, mutants 27 of 30 and 16 of 20, LVS
        25 of 25), drc open on the 11 windows, goals failed on rerouted nets (4,639 against the 4,500 set from a
-       miscount) and open on the DFE pass's 67 cycles; bench 36.6 s; the own checks then started (k1 on the same
-       DEF)
+       miscount) and open on the DFE pass's 67 cycles; bench 36.6 s; the own checks stopped on their first, the
+       equivalence proof against the RTL, undecided (exit 2 after 290 s), and ran whole as k1
      - +0.131
      - 0
      - +0.060 (fast)

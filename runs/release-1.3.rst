@@ -60,8 +60,9 @@ Runs
        goals failed on rerouted nets (4,639 against 4,500) and open on the DFE pass's 67 cycles; setup
        +0.131 ns (func) and +0.346 ns (shift), hold +0.060 ns, 249.5 mW, IR 1.58%, bench 36.6 s. The bound of
        4,500 was set from a count of the two DEFs' routed nets, not sign-off's; with 5,800 (a104ea7) the goals
-       group passes on the same layout apart from the listed pass length (run r14g). The own checks ran on the
-       same DEF in the development build (run k1): equivalence against the RTL ends undecided (exit 2 after
+       group passes on the same layout apart from the listed pass length (run r14g). The level's own checks in
+       the clone stopped on their first, the equivalence proof against the RTL, undecided (exit 2 after 290 s);
+       they ran on the same DEF in the development build (run k1): equivalence undecided again (exit 2 after
        1,154 s), and scan shift (4 chains of 4776, 4754, 4755 and 4842), four-state reset, AFE IR and AFE
        checks, the clock report, the pad list once written from this layout, the echo targets (25 of 27, two
        listed), the restart run and the restart sweep (12 of 12) pass
