@@ -9,8 +9,10 @@ include $(CIERZO_ROOT)/tools/equivalence.mk
 CIERZO_CHECKS ?= $(CIERZO_BUILD)/checks
 CHECKS_REAL = $(shell realpath -m $(CIERZO_CHECKS))
 CHECKS_CASES := $(CIERZO_ROOT)/tests/cases
-CHECKS_RTL := $(addprefix $(CIERZO_ROOT)/,$(shell python3 -c \
-  "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(CIERZO_ROOT)/design.json))
+# design.json, rtl/ and tb/ of the level, the release's or a patched copy's
+CHECKS_SOURCES ?= $(CIERZO_ROOT)
+CHECKS_RTL := $(addprefix $(CHECKS_SOURCES)/,$(shell python3 -c \
+  "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(CHECKS_SOURCES)/design.json))
 CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 .PHONY: own-checks equiv equiv-final equiv-fault equiv-synth scan-sim scan-sim-final scan-sim-fault reset-sim reset-sim-fault \
@@ -42,7 +44,7 @@ $(CIERZO_CHECKS)/netlist/final.v: $(CIERZO_FINAL)/cierzo.def
 	mv $@.new $@
 
 # reference
-$(CIERZO_CHECKS)/reference/ref.v: $(CHECKS_RTL) $(CIERZO_ROOT)/design.json $(CIERZO_ROOT)/tools/equivalence.mk
+$(CIERZO_CHECKS)/reference/ref.v: $(CHECKS_RTL) $(CHECKS_SOURCES)/design.json $(CIERZO_ROOT)/tools/equivalence.mk
 	rm -rf $(dir $@)
 	$(call equivalence_inputs,$(CIERZO_CHECKS)/reference,$(CHECKS_RTL))
 
@@ -97,7 +99,7 @@ CHECKS_CELL_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v \
   $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-CHECKS_AFE_MODEL := $(CIERZO_ROOT)/tb/line_pkg.sv $(CIERZO_ROOT)/views/afe/cierzo_afe_model.sv
+CHECKS_AFE_MODEL := $(CHECKS_SOURCES)/tb/line_pkg.sv $(CIERZO_ROOT)/views/afe/cierzo_afe_model.sv
 
 # $(call check_shift,FOLDER,NETLIST): chains found in NETLIST, then the shift bench, with its log in FOLDER/sim.log
 define check_shift
@@ -107,7 +109,7 @@ define check_shift
 	  --header $(1)/scan_chains.svh --report $(1)/chains.txt
 	start=$$(date +%s) && status=0 && \
 	  { $(CHECK_GATE_SIM) +incdir+$(1) $(CHECKS_CELL_MODELS) $(CHECKS_AFE_MODEL) $(2) \
-	    $(CIERZO_ROOT)/tb/scan/scan_shift_tb.sv --top scan_shift_tb > $(1)/sim.log 2>&1 || status=$$?; } && \
+	    $(CHECKS_SOURCES)/tb/scan/scan_shift_tb.sv --top scan_shift_tb > $(1)/sim.log 2>&1 || status=$$?; } && \
 	  echo $$status > $(1)/exit && echo "shift: exit $$status after $$(( $$(date +%s) - start )) s"
 	grep -E '^chain [0-9]:|^AFE pins|$(CHECK_SIM_ERROR)|BENCH' $(1)/sim.log | cut -c 1-200 | head -20
 endef
@@ -145,7 +147,7 @@ CHECKS_RESET_RTL := $(filter-out %/cierzo_afe.sv,$(CHECKS_RTL))
 define check_reset
 	mkdir -p $(1)
 	start=$$(date +%s) && status=0 && \
-	  { $(CHECK_SIM) $(CHECKS_CELL_MODELS) $(CHECKS_AFE_MODEL) $(2) $(CIERZO_ROOT)/tb/reset/reset_tb.sv \
+	  { $(CHECK_SIM) $(CHECKS_CELL_MODELS) $(CHECKS_AFE_MODEL) $(2) $(CHECKS_SOURCES)/tb/reset/reset_tb.sv \
 	    --top reset_tb > $(1)/sim.log 2>&1 || status=$$?; } && \
 	  echo $$status > $(1)/exit && echo "reset: exit $$status after $$(( $$(date +%s) - start )) s"
 	grep -E '$(CHECK_SIM_ERROR)|samples after reset|BENCH' $(1)/sim.log | cut -c 1-200 | head -12
@@ -158,13 +160,14 @@ reset-sim:
 	test "$$(tail -n 1 $(CIERZO_CHECKS)/reset/sim.log)" = "BENCH PASS"
 
 # The fault case loses the reset of the AFE transmit word, which must show as unknown AFE pins.
+CHECKS_AFE_PORT := $(filter %/rtl/afe_port.sv,$(CHECKS_RESET_RTL))
 CHECKS_RESET_FAULT_RTL = $(patsubst %/rtl/afe_port.sv,$(CIERZO_CHECKS)/reset-fault/afe_port.sv,$(CHECKS_RESET_RTL))
 
 reset-sim-fault:
 	rm -rf $(CIERZO_CHECKS)/reset-fault
 	mkdir -p $(CIERZO_CHECKS)/reset-fault
-	sed -f $(CHECKS_CASES)/reset_fault.sed $(CIERZO_ROOT)/rtl/afe_port.sv > $(CIERZO_CHECKS)/reset-fault/afe_port.sv
-	! cmp -s $(CIERZO_ROOT)/rtl/afe_port.sv $(CIERZO_CHECKS)/reset-fault/afe_port.sv
+	sed -f $(CHECKS_CASES)/reset_fault.sed $(CHECKS_AFE_PORT) > $(CIERZO_CHECKS)/reset-fault/afe_port.sv
+	! cmp -s $(CHECKS_AFE_PORT) $(CIERZO_CHECKS)/reset-fault/afe_port.sv
 	$(call check_reset,$(CIERZO_CHECKS)/reset-fault,$(CHECKS_RESET_FAULT_RTL))
 	test "$$(cat $(CIERZO_CHECKS)/reset-fault/exit)" != 0
 	test "$$(tail -n 1 $(CIERZO_CHECKS)/reset-fault/sim.log)" = "BENCH FAIL"
