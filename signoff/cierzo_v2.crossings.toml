@@ -1,4 +1,4 @@
-# clock and reset crossings of ECO 2
+# clock and reset crossings of ECO 2, which cierzo_v2 holds too
 
 # A pair's soft reset enters clk_core and hclk as data, so its hclk chain is a synchronizer and comes first.
 [[crossing]]
