@@ -15,19 +15,21 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 -include flow/flow.mk
 -include flow/checks.mk
 -include flow/handoff.mk
--include eco/eco.mk
+-include eco/patched.mk
 
-.PHONY: help test check signoff signoff-level eco-design-check views cases lint loop unit echo-probe design-check early own-faults afe-placed \
-  density-windows density-windows-fault views-check views-check-fault
+.PHONY: help test check signoff signoff-level v2-design-check v2-placed-checks views cases lint loop unit echo-probe \
+  design-check early own-faults afe-placed density-windows density-windows-fault views-check views-check-fault
 
 help:
-	@echo "make test       what CI runs: lock, design, bench and mutants, unit and loop benches, flow to placement,"
-	@echo "                equivalence, scan and reset simulations, early sign-off, floorplan and AFE checks"
-	@echo "make final      the flow on to the merged GDS"
-	@echo "make signoff    release 1.1, ECO 1 and ECO 2 from a clean checkout to GDS, each level's sign-off and own checks"
-	@echo "make eco        ECO 1: patched sources, their synthesis, and the change laid into release 1.1's database"
-	@echo "make eco2       ECO 2: the same on ECO 1's patched sources and database"
-	@echo "make doc-picture  the README's layout picture from the final layout"
+	@echo "make test       what CI runs: lock, design, bench and mutants of release 1.1 and cierzo_v2, unit benches of"
+	@echo "                both, the loop bench, and on cierzo_v2 the flow to placement, equivalence, scan and reset"
+	@echo "                simulations, early sign-off, floorplan and AFE checks"
+	@echo "make final      release 1.1's flow on to the GDS with seal ring and fill"
+	@echo "make v2-final   cierzo_v2: the release's sources with the three change sets, laid out by the same flow"
+	@echo "make v2-own-checks  cierzo_v2's own checks on its final layout and patched sources"
+	@echo "make v2-unit    unit benches of cierzo_v2's patched sources"
+	@echo "make signoff    release 1.1 and cierzo_v2 from a clean checkout to GDS, each level's sign-off and own checks"
+	@echo "make doc-picture  the README's layout picture from cierzo_v2's final layout"
 	@echo "make views      regenerate the AFE Liberty views"
 	@echo "make views-check  the AFE views rebuilt by their generators, unchanged, and afe_ref a digital input"
 	@echo "make cases      regenerate tests/cases from the reference model"
@@ -125,22 +127,27 @@ design-check:
 	mkdir -p $(BUILD)/signoff
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
-# the same on ECO 2's patched copy, which holds ECO 1's changes too; ECO 1's level is judged by make signoff
-eco-design-check: eco2-src
+# the same on cierzo_v2's patched copy
+v2-design-check: v2-src
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/cierzo_eco2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	  --out $(BUILD)/signoff/eco-function
+	signoff run signoff/cierzo_v2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(BUILD)/signoff/v2-function
 
 # constraints and taps on the placed design
-early: $(BUILD)/cierzo/placed.def
-	signoff run $(CONFIG) --early $(BUILD)/cierzo/placed.def -j $(THREADS) --out $(BUILD)/signoff/early
+early: $(CIERZO_BUILD)/placed.def
+	signoff run $(CONFIG) --early $(CIERZO_BUILD)/placed.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 # what CI runs
-check: design-check eco-design-check loop unit eco2-unit views-check place equiv scan-sim reset-sim early check-floorplan afe-placed own-faults
+check: design-check v2-design-check loop unit v2-unit views-check v2-placed-checks
+
+# the flow through placement and the checks on it, with every own check's fault case, on cierzo_v2, the chip
+# of record
+v2-placed-checks: v2-src
+	$(V2_FLOW) place equiv scan-sim reset-sim early check-floorplan afe-placed own-faults
 
 # the AFE checks on the placed design, and on a copy with two planted faults
 afe-placed: place
-	$(MAKE) check-afe check-afe-fault CHECK_AFE_DEF=$(CURDIR)/$(BUILD)/cierzo/placed.def
+	$(MAKE) check-afe check-afe-fault CHECK_AFE_DEF=$(CIERZO_BUILD)/placed.def
 
 # the project's own checks, each on its bad input, where it must fail
 own-faults: check-floorplan-fault checks-faults views-check-fault
@@ -167,8 +174,7 @@ density-windows-fault:
 	grep -q 'no instance of cierzo_afe' $(BUILD)/checks/density_no_afe.txt
 	grep -q 'no Metal2' $(BUILD)/checks/density_no_metal2.txt
 
-# whole sign-off from a clean checkout: release 1.1 from its own sources, then ECO 1 on its database and ECO 2 on
-# ECO 1's
+# whole sign-off from a clean checkout: release 1.1 from its own sources, then cierzo_v2 from the patched copy
 # Four jobs kept run f7 within the 47 GB of this machine beside other work; more were not tried.
 SIGNOFF_JOBS ?= 4
 # --record writes the run's figures to runs/signoff.csv, --release applies the release bars
@@ -179,9 +185,7 @@ signoff:
 	rm -f $(SIGNOFF_VERDICTS)
 	status=0; \
 	  $(MAKE) --no-print-directory signoff-level LEVEL=cierzo LEVEL_BUILD=final LEVEL_CHECKS=own-checks || status=1; \
-	  $(MAKE) --no-print-directory signoff-level LEVEL=cierzo_eco1 LEVEL_BUILD=eco-final LEVEL_CHECKS=eco-own-checks || \
-	    status=1; \
-	  $(MAKE) --no-print-directory signoff-level LEVEL=cierzo_eco2 LEVEL_BUILD=eco2-final LEVEL_CHECKS=eco2-own-checks || \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=cierzo_v2 LEVEL_BUILD=v2-final LEVEL_CHECKS=v2-own-checks || \
 	    status=1; \
 	  echo "sign-off of every level:"; cat $(SIGNOFF_VERDICTS); \
 	  worse=$$(grep -o 'SIGNOFF [A-Z]*\|layout failed\|no verdict' $(SIGNOFF_VERDICTS) | \

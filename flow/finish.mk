@@ -161,11 +161,6 @@ $(CIERZO_FINAL)/cierzo.png: $(CIERZO_FINAL)/cierzo.def
 	LEFS="$(CIERZO_PICTURE_LEFS)" DEF=$< PNG=$@ $(PICTURE_RUN) $(CIERZO_FLOW)picture.tcl
 	test -s $@
 
-# the README's picture, a small copy of the final layout's
-.PHONY: doc-picture
-doc-picture: $(CIERZO_FINAL)/cierzo.png
-	magick $< -resize 600x600 -colors 64 $(CIERZO_ROOT)/doc/cierzo_routed.png
-
 # Skew and insertion delay of each clock on the routed design, one corner a session. CLOCK_DEF and CLOCK_SPEF
 # point it at another stage, which then goes by estimated wires if it has no SPEF.
 CIERZO_SLOW_LIBS = $(CIERZO_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

@@ -3,9 +3,8 @@
 CIERZO_HANDOFF_FLOW := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 CIERZO_ROOT ?= $(abspath $(CIERZO_HANDOFF_FLOW)..)
 CIERZO_BUILD ?= $(CIERZO_ROOT)/build/cierzo
-# The hand-off is release 1.3's chip, ECO 2 on ECO 1's database. HANDOFF_LEVEL=cierzo_eco1 or cierzo points every
-# target here at an earlier level.
-HANDOFF_LEVEL ?= cierzo_eco2
+# The hand-off is the chip of record, cierzo_v2. HANDOFF_LEVEL=cierzo points every target here at release 1.1.
+HANDOFF_LEVEL ?= cierzo_v2
 HANDOFF_SIGNOFF ?= $(CIERZO_ROOT)/build/signoff/$(HANDOFF_LEVEL)
 include $(CIERZO_ROOT)/tools/tools.mk
 
