@@ -27,7 +27,7 @@ help:
 	@echo "make final      release 1.1's flow on to the GDS with seal ring and fill"
 	@echo "make v2-final   cierzo_v2: the release's sources with the three change sets, laid out by the same flow"
 	@echo "make v2-own-checks  cierzo_v2's own checks on its final layout and patched sources"
-	@echo "make v2-unit    unit benches of cierzo_v2's patched sources"
+	@echo "make v2-unit    unit and timing-loop benches of cierzo_v2's patched sources"
 	@echo "make signoff    release 1.1 and cierzo_v2 from a clean checkout to GDS, each level's sign-off and own checks"
 	@echo "make doc-picture  the README's layout picture from cierzo_v2's final layout"
 	@echo "make views      regenerate the AFE Liberty views"
@@ -107,12 +107,13 @@ echo-probe:
 
 # timing loop, at most 16 clk_core cycles from the afe_clk edge that launches the strobe
 LOOP_LIMIT := 16
+LOOP_BENCH ?= tb/rx_loop_tb.sv
 loop:
-	@mkdir -p $(BUILD)/unit
-	$(UNIT_SIM) $(UNIT_RTL) $(KIT_MODELS) tb/rx_loop_tb.sv --top rx_loop_tb > $(BUILD)/unit/rx_loop_tb.log 2>&1
-	@test "$$(tail -n 1 $(BUILD)/unit/rx_loop_tb.log)" = "BENCH PASS"
+	@mkdir -p $(UNIT_LOGS)
+	$(UNIT_SIM) $(UNIT_RTL) $(KIT_MODELS) $(LOOP_BENCH) --top rx_loop_tb > $(UNIT_LOGS)/rx_loop_tb.log 2>&1
+	@test "$$(tail -n 1 $(UNIT_LOGS)/rx_loop_tb.log)" = "BENCH PASS"
 	@awk '/^FIGURE loop_cycles/ { found = 1; print; if ($$3 > $(LOOP_LIMIT)) bad = 1 } \
-	  END { if (!found) { print "no FIGURE loop_cycles"; exit 1 } exit bad }' $(BUILD)/unit/rx_loop_tb.log
+	  END { if (!found) { print "no FIGURE loop_cycles"; exit 1 } exit bad }' $(UNIT_LOGS)/rx_loop_tb.log
 
 # RTL lint
 lint:

@@ -48,10 +48,11 @@ $(ECO_BUILD)/sources.txt: $(ECO_BUILD)/design.json
 ECO_RTL = $(addprefix $(CURDIR)/,$(shell $(PYTHON) -c "import json; \
   print(' '.join(json.load(open('$(ECO_BUILD)/design.json'))['files']))" 2> /dev/null))
 
-# unit benches of a patched copy, on its RTL
+# unit benches and the timing-loop bench of a patched copy, on its RTL
 .PHONY: eco-unit eco-restart
 eco-unit: $(ECO_BUILD)/design.json
-	$(MAKE) --no-print-directory unit RTL="$(ECO_RTL)" UNIT_DIR=$(ECO_SRC)/tb/unit UNIT_LOGS=$(ECO_BUILD)/unit
+	$(MAKE) --no-print-directory unit loop RTL="$(ECO_RTL)" UNIT_DIR=$(ECO_SRC)/tb/unit UNIT_LOGS=$(ECO_BUILD)/unit \
+	  LOOP_BENCH=$(ECO_SRC)/tb/rx_loop_tb.sv
 
 # restart by START after a strobe loss, on the patched bench, as a run of its own outside the sign-off bench
 # It passes on BENCH PASS, and stands open while signoff/pending lists it with its failing payload check.
