@@ -139,21 +139,20 @@ The test command, which CI runs, is
 
     make test
 
-It runs the sign-off tool's lock, design, bench, coverage and mutants checks on release 1.1 and on ECO 2's
-patched copy (which holds ECO 1's changes too), the unit benches of both and the timing-loop bench, the AFE
-views check, synthesis and the flow through placement, the equivalence check of the placed netlist against the
-RTL, the scan shift and four-state reset simulations, the tool's early sign-off on the placed DEF, the
-floorplan and AFE checks, and each own check on its fault case. ECO 1's level is judged by `make signoff`
-alone. The CI dry run of commit 981738c (a clean clone, an empty home folder) passed in 33.1 minutes on
-8 threads beside run r14's sign-off (`runs/release-1.3.rst`). Later commits change the pad list, the ECO
-level's bound on rerouted nets (the goals group, which CI does not run) and documents.
+It runs the sign-off tool's lock, design, bench, coverage and mutants checks on release 1.1 and on
+cierzo_v2's patched copy (release 1.1's sources with the three change sets of `eco/`), the unit and timing-loop
+benches of both, the AFE views check, and on cierzo_v2 synthesis and the flow through placement, the
+equivalence check of the placed netlist against the patched RTL, the scan shift and four-state reset
+simulations, the tool's early sign-off on the placed DEF, the floorplan and AFE checks, and each own check on
+its fault case. The CI dry run of commit 981738c (a clean clone, an empty home folder) passed in 33.1 minutes
+on 8 threads beside run r14's sign-off (`runs/release-1.3.rst`), when CI still judged ECO 2; CI has not been
+run since it moved to cierzo_v2.
 
-`make final` continues to release 1.1's GDS, `make eco` lays ECO 1 into it and `make eco2` lays ECO 2 into
-ECO 1's database (some 10 minutes each, most of it the seal ring and fill). `make signoff` runs the three
-levels' whole sign-off and own checks one after the other (run r9 took 2 h 51 min for the first two levels,
-beside other work, and r14 114 minutes for ECO 2's sign-off beside the CI dry run). A whole sign-off run holds
-some 13 GB, and two at once ran this 47 GB machine out of memory in f21, so run one at a time. `make help`
-lists the other targets.
+`make final` continues to release 1.1's GDS, and `make v2-final` lays out cierzo_v2 from its patched copy by
+the same flow in `build/cierzo_v2` (about 15 minutes on 6 threads). `make signoff` runs the whole sign-off and
+own checks of release 1.1 and then of cierzo_v2 (run r9 took 2 h 51 min for release 1.1 and ECO 1 beside other
+work; cierzo_v2's has not been run). A whole sign-off run holds some 13 GB, and two at once ran this 47 GB
+machine out of memory in f21, so run one at a time. `make help` lists the other targets.
 
 The project needs the installed sign-off command `signoff` (its verdict is the sign-off), the IHP SG13G2 kit in
 `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3 with NumPy, GNU patch,
