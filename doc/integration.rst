@@ -328,8 +328,6 @@ Open items
   densities above.
 * No order between VDD, IOVDD and the AFE's analog rails at power-up has been specified or checked here.
 * The IOVDD current of the pads and the AFE's own supply currents are not in the power figures.
-* The release bars of sign-off fail on the density windows over the AFE and on nothing else on releases 1.1
-  and 1.2 (runs r4 and r8); they were not run on release 1.3.
-* A restart by START can still give payload errors (pending row ``eco2_restart``); a soft reset of the pair
-  before the next START avoided them in every run made here.
-* The DFE pass holds its SRAM for 67 cycles against 64 (pending row).
+
+The chip's own open items, with the runs that show them, are listed once, in the State section of the project
+overview.

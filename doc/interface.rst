@@ -349,11 +349,13 @@ overrides the fields in the phases named in the last column.
    * - AGC
      - PGA stepped at most every 2^(*s* + 7) samples, fine gain updated by its error shifted right by *s* + 2
      - data mode, where the precoded TC-PAM32 signal does not have the 2-PAM mean magnitude the fine gain aims at,
-       and the coefficient exchange, where the far end may start data mode at any time
+       the coefficient exchange, where the far end may start data mode at any time, and the timing phase of a
+       warm start that follows a data mode, where the FFE keeps the level it was trained at
    * - timing
      - proportional gain 2^(12 - *s*) and integral gain 2^(4 - *s*) NCO units (2^-24 of a sample interval) per
        detector unit; for the first 64 symbols of the timing phase eight times the proportional gain with the
-       integrator held, and in data mode both gains divided by four
+       integrator held, and in data mode both gains divided by four, as they are for the whole timing phase of
+       a warm start that follows a data mode
      - the STU-C echo training, which takes the field of ``STEP_TIMING`` and steers the NCO from the transmit
        strobe, so that the phase-0 instant falls half a symbol after it
    * - echo
@@ -374,8 +376,8 @@ overrides the fields in the phases named in the last column.
        symbols
      - the timing phase of a warm start, where the far end already precodes with the stored DFE set; in the
        coefficient exchange from the far end's complete frame on, the equalizer adapts until the first 2-PAM
-       decision more than half a level off, which only the far end's data gives, and holds from that decision's
-       own update on
+       decision an eighth of a level (1024 at the slicer) or more off, which only the far end's data gives,
+       and holds from that decision's own update on
 
 In data mode phase 1 of the echo canceller has two steps. After a cold start it takes *s* + 2, and the sequencer
 counts the transmit symbol strobes of data mode. The strobe that brings the count to 12,288 switches phase 1 to
@@ -415,8 +417,8 @@ tone phase waits for it, with ``TONE_STATUS`` bit 9 set meanwhile. The tone phas
 The coefficient exchange lasts ``DUR_EXCHANGE`` x 16 symbols and at least
 until a complete frame from the far end has been received and written, and the pair's own sync word has then
 been sent three more times, so that the far end can take a whole frame too. It ends earlier, at once, when the
-far end is seen sending data after its frame has been taken: the eighth 2-PAM decision more than half a level
-(4096 at the slicer) off its level. The far end only sends data once it holds our taps.
+far end is seen sending data after its frame has been taken: the eighth 2-PAM decision half a level (4096 at
+the slicer) or more off its level. The far end only sends data once it holds our taps.
 
 A frame is 1296 symbols (a 16-bit sync word and 128 taps of 10 bits), so our own sync words begin at symbols
 0, 1296, 2592 and so on of the exchange. With no data from the far end, the exchange ends at the later of
@@ -448,10 +450,14 @@ A cold start clears the active halves of ``ec0`` and ``ec1`` and ``dfe`` words 0
 sets ``PAIR_STATUS`` bits 9 and 10 as each clear ends. A warm start with a valid converged set, or with a save
 still waiting or running, copies each converged half into its active half at the next echo pass, shown as
 state 9. It keeps ``dfe`` words 0 to 127 and the converged flag, and runs the timing phase before data mode.
-Bits 9 and 10 show the last cold start's clears, and a warm start leaves them as they are. Every cold or warm
-start also sets the PGA code and the fine gain back to their reset values (``AGC_STATUS`` 0x4008), so a restart
-by START trains as the first activation after a reset does. ``SAVE`` starts a save pass at the next echo pass in
-any state, shown as state 10 until it ends, which copies each active half into its converged half and sets bit 7.
+Bits 9 and 10 show the last cold start's clears, and a warm start leaves them as they are. A cold start also
+sets the PGA code and the fine gain (``AGC_STATUS`` 0x4008), the FFE (centre tap 16384, every other tap 0) and
+the timing loop's integrator (``TIMING_FREQ`` 0) back to their reset values, so a restart by START trains as
+the first activation after a reset does. A warm start keeps all three, since the stored sets were trained with
+them. A warm start follows a data mode when the pair has been in data mode since its last reset and its last
+cold start; only then does it hold the AGC and keep the timing loop's data gear through its timing phase.
+``SAVE`` starts a save pass at the next echo pass in any state, shown as state 10 until it ends, which copies each
+active half into its converged half and sets bit 7.
 
 Strobe lost (``PAIR_STATUS`` bit 6) is set after 256 clk_core cycles without a receive strobe, in every state,
 idle included, and cleared by the next strobe. Its rise sets ``IRQ_STATUS`` bit 2 or 3. A started pair that

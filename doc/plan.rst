@@ -72,9 +72,11 @@ The echo pass computes both phases' estimates for the next transmit symbol and q
 interpolator takes the pair of the transmit symbol in which each receive symbol starts, and the residual of each
 interpolant goes back to the echo canceller as the LMS error with its symbol number, which selects the history
 offset of the update. A receive symbol that starts within 24 cycles of a transmit strobe takes the pair after
-the one taken last instead, while the queue still holds it. Where the far end's delay puts the phase-0 instant on
-a strobe, the timing loop's jitter moves the receive symbol's start to either side of it, and without this rule
-consecutive symbols took their neighbours' estimates in turn.
+the one taken last instead, while the queue still holds it, also when the symbol before it got none. Where the
+far end's delay puts the phase-0 instant on a strobe, the timing loop's jitter moves the receive symbol's start
+to either side of it, and without this rule consecutive symbols took their neighbours' estimates in turn. A
+chain that ended at a symbol without an estimate, as in a warm restore, could start again one symbol off and
+shift the stored taps against the echo.
 
 .. list-table:: SRAMs per pair
    :header-rows: 1
@@ -698,3 +700,11 @@ the outline, which then has to be restated here.
        set, a lone STU-C left its tone phase on its own echo, the soft reset cleared hclk logic at a moment
        unrelated to hclk, one packet error went uncounted, ``PASS_MONITOR`` read the words a pass moved, and
        a restart by START gave payload errors (run record "ECO 2: defects found at the ports").
+   * - change set 3 (``eco/restart_payload/rtl.patch``)
+     - A cold start also sets the FFE and the timing loop's integrator back to their reset values, and only a
+       cold start sets the gains back. A warm start's timing phase holds the AGC and runs the timing loop in
+       its data gear. In the exchange the equalizer holds from the first 2-PAM decision an eighth of a level
+       off. The estimate hand-off's chain holds over a symbol that got no estimate.
+     - Payload lost on release 1.3: after every warm restart of an STU-C and some of an STU-R, after some first
+       activations where the far end's data came in the exchange, and in mid data mode after some restarts by
+       START (run record "Change set 3: payload after restarts").
