@@ -184,6 +184,7 @@ SIGNOFF_VERDICTS := $(BUILD)/signoff/verdicts.txt
 signoff:
 	mkdir -p $(BUILD)/signoff
 	rm -f $(SIGNOFF_VERDICTS)
+	case "$(firstword -$(MAKEFLAGS))" in *n*) echo "dry run: no level laid out or signed off"; exit 0;; esac; \
 	status=0; \
 	  $(MAKE) --no-print-directory signoff-level LEVEL=cierzo LEVEL_BUILD=final LEVEL_CHECKS=own-checks || status=1; \
 	  $(MAKE) --no-print-directory signoff-level LEVEL=cierzo_v2 LEVEL_BUILD=v2-final LEVEL_CHECKS=v2-own-checks || \
@@ -195,7 +196,10 @@ signoff:
 	  echo "worse verdict: $$worse"; exit $$status
 
 # one level: its layout, the sign-off run and its own checks, each recorded and none stopping the next level
+# Make runs a line that holds $(MAKE) even under -n, so a dry run stops here instead of starting the sign-off.
 signoff-level:
+	case "$(firstword -$(MAKEFLAGS))" in *n*) echo "dry run: $(LEVEL) not laid out or signed off"; exit 0;; esac; \
+	mkdir -p $(BUILD)/signoff; \
 	built=0; $(MAKE) --no-print-directory $(LEVEL_BUILD) || built=$$?; \
 	verdict="layout failed"; run=1; \
 	if [ $$built = 0 ]; then \

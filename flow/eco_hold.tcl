@@ -1,8 +1,10 @@
-# hold repair on the routed layout, timed on its own extraction
+# hold and capacitance repair on the routed layout, timed on its own extraction
 # Repair after global routing works on estimated wires, and the routed clock trees can still move a short path
-# past its hold margin (run f15: -0.014 ns into an SRAM data pin at the fast corner). The routed layout is
+# past its hold margin (run f15: -0.014 ns into an SRAM data pin at the fast corner), while a routed net can come
+# out heavier than its estimate (run r16: a scan flop's output at 316.7 fF against its 300). The routed layout is
 # extracted here and timed at each corner's capacitance factor, as the final report and sign-off do. Only if a
-# corner misses the margin are hold buffers added, placed and routed incrementally, and the layout filled again.
+# corner misses the hold margin, or a core driver its capacitance limit, are hold buffers added or the driver
+# sized up, placed and routed incrementally, and the layout filled again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -34,9 +36,42 @@ proc extract_and_time {name} {
   return [tcl::mathfunc::min {*}$worst]
 }
 
+# core drivers over their capacitance limit
+# The pads' board-facing pins carry the board's load, which their own delay tables range over, so they stay out.
+proc heavy_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set insts {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)/\S+\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} { continue }
+    set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
+    if {$inst eq "NULL" || $inst eq ""} { utl::error FLW 92 "no instance $name behind a capacitance violation" }
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} { continue }
+    lappend insts $inst
+  }
+  return $insts
+}
+
+# the next drive strength of the same cell
+proc size_up {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_)([0-9]+)$} $master -> stem drive]} { utl::error FLW 93 "$master has no drive strength" }
+  foreach larger {2 4 8 16} {
+    if {$larger > $drive && [[ord::get_db] findMaster $stem$larger] ne "NULL"} {
+      replace_cell [$inst getName] $stem$larger
+      puts "eco hold: [$inst getName] sized up from $master to $stem$larger for its load"
+      return
+    }
+  }
+  utl::error FLW 94 "no larger cell than $master for [$inst getName]"
+}
+
 set before [extract_and_time before]
-if {$before >= $margin} {
-  puts [format "eco hold: worst hold %.3f ns meets the margin of %.3f ns, layout unchanged" $before $margin]
+set heavy [heavy_drivers]
+if {$before >= $margin && [llength $heavy] == 0} {
+  puts [format "eco hold: worst hold %.3f ns meets the margin of %.3f ns, no core driver over its capacitance\
+    limit, layout unchanged" $before $margin]
   puts "eco hold: done"
   exit
 }
@@ -46,7 +81,8 @@ remove_fillers
 set cells_before [llength [[ord::get_db_block] getInsts]]
 if {[info exists ::env(FASTROUTE_TCL)]} { source $::env(FASTROUTE_TCL) }
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin
+foreach inst $heavy { size_up $inst }
+if {$before < $margin} { repair_timing -hold -hold_margin $margin }
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -67,5 +103,7 @@ if {![design_is_routed]} { utl::error FLW 90 "nets left unrouted after the hold 
 
 set after [extract_and_time after]
 if {$after < 0.0} { utl::error FLW 91 [format "hold still %.3f ns after the repair" $after] }
+set heavy [heavy_drivers]
+if {[llength $heavy] > 0} { utl::error FLW 95 "[llength $heavy] core drivers still over their capacitance limit" }
 write_db $::env(RESULTS_DIR)/5_route.odb
 puts "eco hold: done"
