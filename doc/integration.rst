@@ -9,14 +9,15 @@ chip on a board and for the analog team who deliver the AFE. The pins, their num
 inside the chip are listed in the pad list (cierzo pads and pinout), and the registers and packets in the
 interface specification (cierzo interface).
 
-These notes go with release 1.3, release 1.2 with ECO 2 laid into ECO 1's routed database. ECO 2 mends defects
-found at the chip's ports: the order of pass requests, the tone carriers, the soft reset's entry into the host
-side, a packet error count and the pass monitor (run record "ECO 2: defects found at the ports"). The timing of
-the AFE pins below comes from the timing report of ECO 1's layout in run f21 (``make reports``), with the
-parasitics that its sign-off extracted and the constraints that it read, and was not written again for ECO 2's
-layout, whose sign-off timing is given in the README. Unless a line says otherwise, the other figures come from
-run f19 on release 1.1, and f21 and r6 gave the same on both levels within a tenth of a percent. The chip is
-not signed off (README, section State).
+These notes go with release 2.0, the chip laid out again by the whole flow from release 1.1's RTL with the three
+change sets after freeze (ECO 1, ECO 2 and change set 3), on release 1.1's floorplan and pads (run record
+"Release 2.0"). The timing of the AFE pins below comes from the timing report of ECO 1's layout in run f21
+(``make reports``), with the parasitics that its sign-off extracted and the constraints that it read. On release
+2.0's layout the same report (run h13) gives every AFE pin within its budget in both modes, the least setup
+0.545 ns at pair 0's receive data bound and the least hold 0.446 ns; the table was not written again from it. Unless a line
+says otherwise, the other figures come from run f19 on release 1.1; runs f21 and r6 gave the same on their
+levels within a tenth of a percent, and release 2.0's sign-off (run r18) gave power and IR drop within 2% of
+them. The chip is not signed off (README, section State).
 
 Since ECO 2 the STU-C sends tone carrier *c* and detects *c* + 4 (mod 8), and the STU-R the reverse (cierzo
 interface, section Registers). A far end must follow the same pairing with the same carrier code, or neither
@@ -329,5 +330,4 @@ Open items
 * No order between VDD, IOVDD and the AFE's analog rails at power-up has been specified or checked here.
 * The IOVDD current of the pads and the AFE's own supply currents are not in the power figures.
 
-The chip's own open items, with the runs that show them, are listed once, in the State section of the project
-overview.
+The chip's own open items, with the runs that show them, are listed once, in the README, section State.

@@ -613,7 +613,10 @@ made on that die. The cold activation runs failed at freeze, for receive causes,
 datapath were expected; the table below lists them. Any later RTL change must come with a failing bench
 run, sign-off check or review finding that it mends, named in its commit and in the run record, and must be
 laid out again before it counts. A change that moves the synthesized logic area by more than 2% also resizes
-the outline, which then has to be restated here.
+the outline, which then has to be restated here. ECO 1 and ECO 2 were first laid into release 1.1's routed
+database as metal changes (releases 1.2 and 1.3); release 2.0 lays out the frozen RTL with all three change sets
+below by the whole flow, and its logic area after scan is 1.7% above the frozen netlist's, so the outline
+stands.
 
 .. list-table:: Changes after freeze
    :header-rows: 1

@@ -762,3 +762,85 @@ has a short record beside this table.
      -
      -
      - release-1.3
+   * - w3
+     - 21ca0c4
+     - simulations of change set 3: warm restarts on release 1.3 (13 of 16 with payload errors) and on four
+       candidates, 300 first activations and restarts on release 1.3 (no payload error), 68 runs on the mended
+       RTL (the sign-off bench runs, the restart run and 39 restart sweep runs), all passing
+     -
+     -
+     -
+     -
+     -
+     -
+     - restart-payload
+   * - f22
+     - 660642a
+     - make v2-final in the development clone: cierzo_v2 laid out by the whole flow (DEF ed33f4b3...), 0
+       router markers, one core driver over its capacitance limit in the flow's limits report
+     - +0.510 (flow)
+     - 0
+     - +0.047 (fast, flow)
+     -
+     - 0
+     -
+     - release-2.0
+   * - r15
+     - 7cfc416
+     - make signoff-level of cierzo in a clean clone beside r16: DEF again 1b479c41..., SIGNOFF OPEN, 28 pass,
+       drc open on the 11 windows, own checks pass, 88 minutes
+     - +0.187
+     - 0
+     - +0.064 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,169,046 (cell area)
+     - release-2.0
+   * - r16
+     - 5e48fe2
+     - make signoff-level of cierzo_v2 in a clean clone: DEF again f22's, SIGNOFF FAIL on electrical (one scan
+       flop's output at 316.7 fF against 300), 26 pass, drc and goals open as listed; own checks pass, the
+       routed netlist equal to the patched RTL in 138 s
+     - +0.489
+     - 0
+     - +0.047 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,179,201 (cell area)
+     - release-2.0
+   * - r17
+     - 39bc9c1
+     - make v2-final in a clean clone (DEF ed33f4b3... again), a sign-off with the release bars started on it
+       and stopped after two groups when r16's electrical miss was read, then the route stage again with the
+       post-route script of 03d0a91: the scan flop sized up, the flow's extraction unchanged to the picosecond,
+       DEF f3326c03..., the README's picture
+     - +0.510 (flow)
+     - 0
+     - +0.047 (fast, flow)
+     -
+     - 0
+     -
+     - release-2.0
+   * - r18
+     - 03d0a91
+     - make signoff-level of cierzo_v2 in a clean clone beside the CI dry run: DEF f3326c03..., SIGNOFF OPEN,
+       27 pass, electrical 19 of 19 among them, drc and goals open as listed; own checks pass, the routed
+       netlist equal to the patched RTL in 72 s; 79 minutes
+     - +0.489
+     - 0
+     - +0.047 (fast)
+     -
+     - 11 (density windows over the AFE)
+     - 2,179,203 (cell area)
+     - release-2.0
+   * - h13
+     - 03d0a91
+     - make handoff, make handoff-fault and make reports in r18's clone: 15 views from cierzo_v2, each read back,
+       each of six bad views failing; every AFE pin within its budget (least setup 0.545 ns, hold 0.446 ns)
+     - +0.489
+     -
+     - +0.047 (fast)
+     -
+     -
+     -
+     - release-2.0

@@ -61,7 +61,7 @@ two lines, 20,000 bits each way after each restart) gave on release 1.3:
    * - and the loop in its data gear through the warm timing phase
      - 2 of 16, both STU-C TC-PAM32 at the far-end delay that puts the receive symbol start 15 to 20 cycles
        from a transmit strobe
-   * - and the hand-off chain held over a symbol without an estimate
+   * - and the hand-off chain held over a symbol without an estimate, with the other mends (the change set)
      - 0 of 16
 
 A probe of the hand-off showed the cause of the last two: the cold training took each symbol's estimate from the

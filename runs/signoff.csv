@@ -44,3 +44,18 @@ cierzo_eco2,setup_slack_ns,0.130854
 cierzo_eco2,synth_cells,106029
 cierzo_eco2,timed_endpoints,112499
 cierzo_eco2,wire_length_um,6.81287e+06
+cierzo_v2,bench_pass_cycles,64
+cierzo_v2,bench_payload_kbps,5714
+cierzo_v2,cell_area_um2,2.1792e+06
+cierzo_v2,core_area_um2,5.42182e+06
+cierzo_v2,die_area_um2,9.23552e+06
+cierzo_v2,excepted_endpoints,35926
+cierzo_v2,exceptions,26
+cierzo_v2,hold_slack_ns,0.046545
+cierzo_v2,max_delays_ns,107.268
+cierzo_v2,period_ns,7.142
+cierzo_v2,power_mw,249.189
+cierzo_v2,setup_slack_ns,0.489067
+cierzo_v2,synth_cells,106442
+cierzo_v2,timed_endpoints,112528
+cierzo_v2,wire_length_um,6.47287e+06
