@@ -120,9 +120,9 @@ Releases 1.2 and 1.3 were ECO 1 and ECO 2 laid as metal changes into release 1.1
 
 rebuild release 1.1 and release 2.0, sign off both levels one after the other with each level's own checks, and
 write the hand-off views from `cierzo_v2`. `SIGNOFF_FLAGS=--release` applies the release bars. The verdict of
-each level is written to `build/signoff/verdicts.txt` and the run ends on the worse one. In this release the two
-levels were run side by side in two clean clones (r15 and r16, `make signoff-level` each); a single `make
-signoff` of both was not run.
+each level is written to `build/signoff/verdicts.txt` and the run ends on the worse one. In this release each
+level ran in a clean clone of its own (r15 for cierzo, r18 for cierzo_v2, `make signoff-level` each); a single
+`make signoff` of both was not run.
 
 ## Use
 
@@ -136,14 +136,15 @@ benches of both, the AFE views check, and on cierzo_v2 synthesis and the flow th
 equivalence check of the placed netlist against the patched RTL, the scan shift and four-state reset
 simulations, the tool's early sign-off on the placed DEF, the floorplan and AFE checks, and each own check on
 its fault case. The CI dry run of commit 03d0a91 (a clean clone, an empty home folder) passed in 28.0
-minutes on 8 threads beside run r18's sign-off (`runs/release-2.0.rst`).
+minutes on 8 threads beside run r18's sign-off (`runs/release-2.0.rst`). Later commits change documents, the
+pending list and the figures that sign-off recorded.
 
 `make final` continues to release 1.1's GDS, and `make v2-final` lays out cierzo_v2 from its patched copy by
 the same flow in `build/cierzo_v2` (about 10 minutes on 6 to 8 threads). `make signoff` runs the whole sign-off
-and own checks of release 1.1 and then of cierzo_v2 (r15 took 88 minutes for release 1.1 at four jobs and
-79 minutes for cierzo_v2 at ten, each with its layout and own checks and beside other runs). Runs r15 and r16 ran side by side at four jobs
-each with memory to spare, where two whole runs at once had run the machine out of memory in f21. `make help`
-lists the other targets.
+and own checks of release 1.1 and then of cierzo_v2; with its layout and own checks each level took r15 88
+minutes at four jobs and r18 79 minutes at ten, beside other runs. Runs r15 and r16 ran side by side at four
+jobs each with memory to spare, where two whole runs at once had run the machine out of memory in f21. `make
+help` lists the other targets.
 
 The project needs the installed sign-off command `signoff` (its verdict is the sign-off), the IHP SG13G2 kit in
 `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3 with NumPy, GNU patch,
