@@ -705,9 +705,10 @@ stands.
        a restart by START gave payload errors (run record "ECO 2: defects found at the ports").
    * - change set 3 (``eco/restart_payload/rtl.patch``)
      - A cold start also sets the FFE and the timing loop's integrator back to their reset values, and only a
-       cold start sets the gains back. A warm start's timing phase holds the AGC and runs the timing loop in
-       its data gear. In the exchange the equalizer holds from the first 2-PAM decision an eighth of a level
-       off. The estimate hand-off's chain holds over a symbol that got no estimate.
+       cold start sets the gains back. The timing phase of a warm start that follows a data mode holds the AGC
+       and runs the timing loop in its data gear. In the exchange the equalizer holds from the first 2-PAM
+       decision an eighth of a level off. The estimate hand-off's chain holds over a symbol that got no
+       estimate.
      - Payload lost on release 1.3: after every warm restart of an STU-C and some of an STU-R, after some first
        activations where the far end's data came in the exchange, and in mid data mode after some restarts by
        START (run record "Change set 3: payload after restarts").

@@ -81,8 +81,6 @@ Open, each in `signoff/pending` or below:
 
 Listed weaknesses:
 
-- `signoff/cierzo_v2.limits.toml` is release 1.1's locked limits under the new level's name and is not in the
-  lock, so sign-off's lock check notes that this level's limits are its own.
 - The two other cases of change set 3, the far end's data adapted on in the exchange and wrong bits in mid data
   mode after a restart by START, were not reproduced at the chip's ports on release 1.3 in 300 activations of
   the restart sweep; their mends rest on the unit tests and on the cases as described.
